@@ -1,0 +1,404 @@
+==========================
+Downpour-PLRX specification
+==========================
+
+Downpour-PLRX is a broadband power-line OFDM receiver for smart meters, built in
+IHP SG13G2 at 117.5 MHz. It takes 12-bit real samples from the meter's analog
+front end at 25 MS/s, finds each frame, demodulates 1,024-point symbols with up
+to 411 active tones and streams 4-bit LLRs to the host SoC on an 8-bit bus. The
+host configures the chip and reads the tone maps over SPI. Ports, registers, the
+SPI protocol and the resets are specified in doc/interface.rst.
+
+This document fixes the function down to the bit, so that the reference model in
+model/ and the RTL give identical outputs for identical samples.
+
+Frame format
+============
+
+A frame is a short preamble, two channel-estimation symbols and
+``FRAME_SYMBOLS`` data symbols (1 to 255).
+
+* The short preamble is ten copies of a 64-sample sequence S followed by two
+  copies of -S, 768 samples in all. The receiver does not need to know S.
+* Estimation and data symbols are a guard interval of G samples (the last G
+  samples of the symbol, repeated) followed by 1,024 samples. G is the ``GUARD``
+  register, an even number from 264 to 2,046. At G = 264 a symbol lasts 1,288
+  samples, which is 51.52 us or 6,054 core cycles.
+* Both estimation symbols carry the reference pattern: BPSK on tones 74 to 484,
+  value r[k] = +1 or -1. r[k] is taken from the 9-bit LFSR x^9 + x^5 + 1,
+  started at all ones for tone 74 and stepped once per tone. Bit 0 of the state
+  (the bit shifted out) gives r[k] = -1 when it is 1. Tones outside 74 to 484
+  carry nothing.
+* A data tone k carries the number of bits b[k] (0 to 8) that the active map
+  gives it, as the QAM constellation described under `Slicer`_.
+
+The transmitter and the channel are not part of the chip. The model in model/
+generates frames through a multipath channel with noise and impulse bursts.
+
+Receive chain
+=============
+
+Capture and preamble detection (``adc_clk``)
+--------------------------------------------
+
+``cap_adc`` registers ``adc_data`` on the rising edge of ``adc_clk`` as a signed
+12-bit sample x[n]. A sample is impulse-flagged when \|x[n]\| >= ``IMP_LEVEL``
+(\|-2048\| counts as 2048). Samples are numbered from the first one captured after
+the receiver starts, and packed in pairs into 32-bit FIFO words:
+
+====== =====================================================
+bits   content
+====== =====================================================
+11:0   x[2m], the earlier sample
+23:12  x[2m+1]
+24     impulse flag of x[2m]
+25     impulse flag of x[2m+1]
+26     frame-start flag on x[2m]
+27     frame-start flag on x[2m+1]
+31:28  zero
+====== =====================================================
+
+``pre_corr`` computes, for every sample n, the delayed autocorrelation and the
+window energy over W = ``CORR_WINDOW`` samples, with exact integer arithmetic and
+zero for samples before the start::
+
+    C(n) = sum over i = 0 .. W-1 of x[n-i] * x[n-i-64]
+    E(n) = sum over i = 0 .. W-1 of x[n-i-64]^2
+
+A sample n is *on the plateau* when 4 C(n) > 3 E(n) and E(n) >= 1024 *
+``SYNC_ENERGY_MIN``. The detector is *armed* after 64 consecutive plateau
+samples. The frame-start sample n_s is the first sample of an armed detector with
+C(n) < 0, which is where the window reaches the two negated copies. The detector
+disarms at n_s and can arm again at once; frame control reads the flag only while
+it searches for a frame. Without noise n_s = 640 + W/2 samples after the start of
+the preamble, so the end of the preamble lies D = 128 - W/2 samples after n_s.
+
+The flag is written into the FIFO word at the position of sample n_s. The RTL
+delays the samples by the correlator's pipeline depth to keep them aligned.
+
+Sample FIFO
+-----------
+
+``cap_fifo`` holds 1,024 words (2,048 samples) in ``fifo_ram0`` (even words) and
+``fifo_ram1`` (odd words). Port A writes on ``adc_clk``, port B reads on ``clk``.
+The pointers cross in Gray code through two-flop synchronizers. A word that
+arrives when the FIFO is full is dropped and sets ``FIFO_OVERFLOW``. Frame control
+reads up to two words per cycle.
+
+Frame control
+-------------
+
+``frm_ctrl`` searches the FIFO for a frame-start flag, discarding words as fast
+as they arrive. From n_s it places the FFT window of the first estimation symbol
+at sample::
+
+    w_1 = (n_s + D + G - 16) rounded down to an even number
+
+The 16-sample back-off keeps timing jitter inside the guard interval. Symbol j
+of the frame (j = 1, 2 for the estimation symbols, then the data symbols) starts
+its window at w_1 + (j - 1)(G + 1,024). Because G is even, every window starts on
+a word boundary. The words between windows are discarded.
+
+A data symbol is *impulse-hit* when its window holds at least ``IMP_COUNT``
+impulse-flagged samples (``IMP_COUNT`` = 0 disables the test). A hit symbol is
+still streamed, with its header flag set and every LLR zero, and it leaves the
+noise sums, the symbol count and the new map unchanged.
+
+After the last data symbol frame control searches again. The ``FRAME_COUNT``
+register counts detected frames.
+
+FFT
+---
+
+The 1,024 real samples of a window form 512 complex values z[m] = x[2m] + j
+x[2m+1], which is exactly one FIFO word each. Each component is loaded as a
+16-bit value x * 8. ``fft_core`` computes the 512-point DFT in place, radix 2,
+decimation in frequency, over nine stages with spans h = 256, 128, ..., 1. Each
+butterfly on the pair (a, b) at indices i and i + h of stage s uses the twiddle
+W = c - j sn with t = (i mod h) * 2^s::
+
+    c  = round(16384 * cos(2 pi t / 512))
+    sn = round(16384 * sin(2 pi t / 512))
+
+    a' = sat16((a + b + 1) >> 1)                      per component
+    d  = a - b                                        17 bits per component
+    pr = dr*c + di*sn,   pi = di*c - dr*sn
+    b' = sat16((p + 2^14) >> 15)                      per component
+
+Shifts are arithmetic and sat16 clamps to -32,768 .. 32,767. Each stage halves
+the values, so the output is the DFT divided by 512, and Z[k] ends up at address
+bitrev9(k).
+
+Word m of the FFT memory is in bank parity(m) (the XOR of its nine address bits),
+at row m >> 1. A butterfly's two operands always differ in one address bit, so
+they sit in different banks, and each cycle reads one word from each bank on
+port A and writes one to each bank on port B. The load writes words 2q and 2q+1
+in one cycle, which are also in different banks. The memory word holds the real
+part in bits 15:0 and the imaginary part in bits 31:16.
+
+Tone pass
+---------
+
+``tone_pass`` visits the tones 74 to 484 in ascending order, two cycles per tone.
+
+**Split.** With Zk = Z[k] and Zm = Z[512 - k]::
+
+    Fe = (Zk.r + Zm.r,  Zk.i - Zm.i)
+    Fo = (Zk.r - Zm.r,  Zk.i + Zm.i)
+    c  = round(16384 * cos(2 pi k / 1024)),  sn = round(16384 * sin(2 pi k / 1024))
+    Pr = c*Fo.r + sn*Fo.i,   Pi = c*Fo.i - sn*Fo.r
+    X.r = sat16((Fe.r * 16384 + Pi + 2^14) >> 15)
+    X.i = sat16((Fe.i * 16384 - Pr + 2^14) >> 15)
+
+**Channel estimate** (``eq_ram``, one 32-bit word per tone).
+
+* First estimation symbol: H1 = X * r[k], stored as sat14 of each component in
+  bits 13:0 (real) and 27:14 (imaginary). Bits 31:28 are not written.
+* Second estimation symbol: H = (H1 + X * r[k] + 1) >> 1 per component, with H1
+  read back from ``eq_ram``. The inverse G is then::
+
+    D  = H.r^2 + H.i^2
+    if D = 0 then G = 0, else
+    s  = the left shift that brings D into [2^27, 2^28)    (s = 0 .. 27)
+    R  = floor(2^43 / (D << s))                            (17 bits)
+    sh = 25 - s
+    G.r = sat14(round_sh( H.r * R)),  G.i = sat14(round_sh(-H.i * R))
+
+  where round_sh(v) = (v + 2^(sh-1)) >> sh for sh >= 1 and v << -sh otherwise.
+  G replaces H1 in bits 27:0. The loading field (bits 31:28) is rewritten with
+  map 0 of ``state_ram`` if, and only if, ``MAP_COMMIT`` was set when the frame
+  was detected. ``MAP_COMMIT`` is then cleared. Otherwise the loading field keeps
+  the map that was last committed.
+
+**Equalizer** (data symbols)::
+
+    Y.r = sat12((X.r*G.r - X.i*G.i + 2^7) >> 8)
+    Y.i = sat12((X.r*G.i + X.i*G.r + 2^7) >> 8)
+
+A transmitted point p appears at Y = 1,024 p, so the reference level +1 reads
+1,024 and 12 bits span +-2.
+
+Slicer
+------
+
+A tone with b bits puts mI = ceil(b/2) bits on the real axis and mQ = floor(b/2)
+on the imaginary axis (b = 1 is BPSK on the real axis). An axis with m >= 1 bits
+has the 2^m levels (2i + 1 - 2^m) * 2^(10-m), i = 0 .. 2^m - 1, Gray-labelled.
+The slicer picks, per axis::
+
+    i = clamp((y + 1024) >> (11 - m), 0, 2^m - 1)
+    L = (2i + 1 - 2^m) * 2^(10 - m)
+    e = y - L
+
+An axis with m = 0 (the imaginary axis of BPSK, and both axes of a tone with
+0 bits) slices to L = 0, so all of its power counts as error. A tone that the
+active map has turned off is therefore measured at its full received power and
+can come back when its noise falls. The error power of the symbol is::
+
+    p = min((e.r^2 + e.i^2) >> 6, 2^18 - 1)
+
+Noise statistics and tone maps
+------------------------------
+
+``noise_map`` keeps one 64-bit ``state_ram`` word per tone:
+
+======= ======================================= ==============
+bits    field                                   written by
+======= ======================================= ==============
+25:0    error power sum                         chain
+33:26   erasure count (saturates at 255)        chain
+34      erasure flag                            chain
+38:35   map 1, the measured map                 chain
+42:39   map 0, the host's map                   host
+63:43   zero                                    clear pass
+======= ======================================= ==============
+
+Each side writes only its own fields through the macro's bit mask. The chain
+never writes map 0 and the host never writes anything else, so neither can undo
+the other's update.
+
+* Clear pass, after ``rst_n`` and after every receiver restart: all 64 bits of
+  every word are written to zero.
+* First estimation symbol: bits 34:0 are cleared, both maps are kept, and the
+  symbol count n restarts at 0.
+* Each data symbol that is not impulse-hit increments n, then per tone: the
+  symbol is an erasure for the tone when p >= 4 * ``ERASE_THR``, which sets the
+  erasure flag and increments the erasure count. The sum becomes S' = S + p, and
+  the new map 1 entry is the largest j in 1 .. 8 with S' < ``TONE_THR``\ j * n,
+  or 0 when there is none.
+
+The thresholds are multiplied by n once per symbol, so the state update needs
+only the add, eight compares and the encode in its one cycle.
+
+The tone's weight for this symbol is its new map 1 entry q, or 0 when the erasure
+flag is set after the update.
+
+Demapper and LLR stream
+-----------------------
+
+The tone pass writes one 32-bit word per tone into the ping-pong buffer
+(``pp_ram0`` for odd data symbols, ``pp_ram1`` for even ones): Y.r in bits 11:0,
+Y.i in 23:12, b in 27:24 and the weight w in 31:28. ``demap`` streams one buffer
+while the chain fills the other.
+
+For each axis value y with m bits the soft values are l_0 = y and
+l_j = 2^(10-j) - \|l_(j-1)\| for j = 1 .. m - 1. Each becomes a 4-bit LLR::
+
+    LLR = clamp((l_j * w + 64) >> 7, -7, 7)       two's complement
+
+The LLRs of a symbol go out tone by tone in ascending order, the real axis's
+before the imaginary axis's, l_0 first. Two LLRs make a byte, the first in bits
+3:0. An odd count leaves the last high nibble zero. Each symbol opens with a
+header byte: bit 7 is the impulse-hit flag and bits 6:0 the data symbol's number
+in its frame (1 to 255, modulo 128). The header byte has ``llr_sos`` high, and
+every byte has ``llr_valid`` high. A hit symbol carries the same number of bytes
+as a clean one, with every LLR zero. Estimation symbols send nothing.
+
+At 256-QAM on all 411 tones a symbol is 1 + 1,644 bytes, or 3,290 core cycles at
+one byte per ``llr_clk`` period.
+
+The chain and its cycle budget
+==============================
+
+The chain takes one symbol at a time, and must finish it within 4,000 core
+cycles. The ``SYMBOL_CYCLES`` register holds the longest chain time since it was
+cleared, from the first load cycle to the last ``state_ram`` write.
+
+======== ====== ===========================================================
+step     cycles how
+======== ====== ===========================================================
+load     256    two FIFO words per cycle into both FFT banks
+FFT      2,394  nine stages of 256 butterflies, at most 10 cycles of drain each
+tone     842    411 tones at two cycles each, plus the pipeline fill
+host     10     at most five SPI accesses to ``state_ram`` per tone pass
+control  50
+total    3,552  11% under the budget
+======== ====== ===========================================================
+
+A tone's state update takes four cycles from the ``state_ram`` read to its
+write-back. The read is issued in cycle t, its data is registered at the macro in
+cycle t + 1, the accumulate, compares and encode are registered at the end of
+cycle t + 2, and the write is issued in cycle t + 3. Reads go in even cycles and
+writes in odd ones, so the pipeline never meets itself on the single port. The
+slicer and error power are computed before the state read, from the loading that
+``eq_ram`` holds beside the inverse estimate.
+
+A pending host access takes the next tone slot: the tone pass skips one tone
+issue at its front, and the empty slot reaches ``state_ram`` a fixed number of
+cycles later, where the host's read or masked write uses it.
+
+Clocks
+======
+
+=========== ================================ ========= ===================================
+clock       source                           period    domain
+=========== ================================ ========= ===================================
+``clk``     pad ``clk``                      8.51 ns   FIFO read, frame control, FFT, tone
+                                                       pass, demapper, registers, MBIST
+``adc_clk`` pad ``adc_clk``                  40 ns     ADC registers, correlator, FIFO write
+``spi_sclk`` pad ``spi_sclk``                50 ns     SPI shifter and command decode
+``llr_div`` divider flop on ``clk``, through 17.02 ns  LLR data registers
+            the test clock mux
+``llr_clk`` falling-edge flop on ``clk``,    17.02 ns  forwarded to the host
+            out through pad ``llr_clk``
+=========== ================================ ========= ===================================
+
+The three input clocks are mutually asynchronous and cross only through the
+schemes listed in doc/interface.rst.
+
+Units and their boundaries
+==========================
+
+``plrx_chip`` holds the 55 pad cells and ``u_core``, one instance of
+``plrx_core``. ``plrx_core`` holds the units below and the eight memory wrappers,
+so that the MBIST controller reaches every macro's BIST pins without passing
+through the units. Each wrapper instance is named after its memory
+(``fifo_ram0`` .. ``pp_ram1``) and holds the macro as ``u_sram``, with every read
+port's data registered in the wrapper on that port's clock. A unit that issues a
+read in cycle t sees the data in a flop in cycle t + 2.
+
+=============== ================================================= ===========================
+unit            function                                          memories it drives
+=============== ================================================= ===========================
+``clk_rst``     test clock muxes for ``adc_clk`` and ``spi_sclk``,
+                reset synchronizers, test bypass, SPI hold flag
+``cap_adc``     input registers, impulse compare, word packing
+``pre_corr``    correlator and frame-start flag
+``cap_fifo``    FIFO pointers, run handshake, port A clock mux    ``fifo_ram0``, ``fifo_ram1``
+``frm_ctrl``    frame search, symbol windows, chain sequencing,
+                restart and clear sequence, cycle counter
+``fft_core``    load, butterflies, twiddle table, read port for   ``fft_ram0``, ``fft_ram1``
+                the tone pass
+``tone_pass``   split, estimate and inverse, equalizer, slicer,   ``eq_ram``, ping-pong writes
+                error power
+``noise_map``   state update, clear pass, host slots              ``state_ram``
+``demap``       LLR computation, nibble packing, header           ``pp_ram0``, ``pp_ram1`` reads
+``llr_out``     ``llr_div`` divider and its test mux, forwarded
+                clock flop, output registers
+``spi_slave``   SPI shifter, command decode, held request
+``reg_file``    registers, request synchronizer, MBIST start
+                check, irq
+``mbist_ctrl``  March C- on every port, FIFO stop handshake       every macro, BIST pins
+=============== ================================================= ===========================
+
+The signals between units, all in ``clk`` unless noted:
+
+=========================== =============== ==================================================
+signal                      from, to        meaning
+=========================== =============== ==================================================
+cap_word[31:0], cap_write   cap_adc,        one FIFO word, strobe in ``adc_clk``
+                            cap_fifo
+adc_run                     cap_fifo,       run request synchronized into ``adc_clk``; capture
+                            cap_adc,        and correlator clear their state while it is low
+                            pre_corr
+fifo_run                    frm_ctrl,       run request
+                            cap_fifo
+fifo_hold                   mbist_ctrl,     stop request for MBIST, overrides fifo_run
+                            cap_fifo
+fifo_run_ack                cap_fifo        adc_run synchronized back into ``clk``
+fifo_flush                  frm_ctrl,       pulse: read pointer takes the write pointer
+                            cap_fifo
+fifo_count[10:0]            cap_fifo        words available
+fifo_pop[1:0]               frm_ctrl        words taken this cycle (0, 1 or 2)
+fifo_word0[31:0],           cap_fifo        the older and the newer popped word, two cycles
+fifo_word1[31:0]                            after the pop
+fifo_overflow               cap_fifo        pulse per dropped word (toggle across domains)
+mbist_sel                   mbist_ctrl,     FIFO port A clock on ``clk``
+                            cap_fifo
+tp_start, tp_mode[1:0],     frm_ctrl,       start a tone pass: mode 0 first estimation,
+tp_hit, tp_symbol[7:0],     tone_pass       1 second estimation, 2 data; the hit flag, the
+tp_commit                                   data symbol number, and the map copy for mode 1
+tp_done                     tone_pass       pulse after the last write of the pass
+fft_rd_en,                  tone_pass,      read of Z[k] in natural order
+fft_rd_index[8:0]           fft_core
+fft_rd_data[31:0]           fft_core        Z[k], three cycles after the request
+clear_start                 frm_ctrl,       start the clear pass
+                            noise_map
+clear_busy                  noise_map       the clear pass runs
+chain_clear                 frm_ctrl        synchronous clear of fft_core, tone_pass,
+                                            noise_map, demap and llr_out during a restart
+demap_idle                  demap           nothing buffered or streaming
+symbol_sent                 demap           pulse per streamed symbol
+chain_cycles[15:0],         frm_ctrl,       the last symbol's chain time
+chain_cycles_valid          reg_file
+host_req, host_write,       reg_file,       one tone-state access
+host_addr[11:0],            noise_map
+host_wdata[15:0]
+host_done, host_refused,    noise_map       its completion, two pulses on one cycle, with the
+host_rdata[15:0]                            read data
+erase_thr[15:0],            reg_file        thresholds, TONE_THR1 in bits 15:0
+tone_thr[127:0]
+spi_req_toggle, spi_write,  spi_slave,      the held request, in ``spi_sclk``
+spi_space, spi_addr[15:0],  reg_file
+spi_wdata[15:0]
+spi_rdata[15:0]             reg_file,       the read data, held from the request to the next
+                            spi_slave
+mbist_start                 reg_file        pulse: start accepted
+mbist_busy, mbist_done,     mbist_ctrl      status, done pulse and fail bits
+mbist_fail[7:0]
+=========================== =============== ==================================================
+
+Clock gates are ``cell_clock_gate`` instances with the test enable on
+``scan_en``. Each unit that sits idle for long stretches (the FFT, the tone pass,
+the demapper, the MBIST controller) runs its datapath registers from a gated
+clock enabled while it works.

@@ -1,0 +1,16 @@
+// clock multiplexer, select high picks clk1
+module cell_clock_mux (
+    input  wire clk0,
+    input  wire clk1,
+    input  wire select,
+    output wire clk_out
+);
+
+    sg13g2_mux2_2 u_cell (
+        .A0 (clk0),
+        .A1 (clk1),
+        .S  (select),
+        .X  (clk_out)
+    );
+
+endmodule
