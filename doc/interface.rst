@@ -108,8 +108,8 @@ address name             access reset     content
 0x03    MBIST_RESULT     RO     0x0000    one fail bit per macro: 0 fifo_ram0,
                                           1 fifo_ram1, 2 fft_ram0, 3 fft_ram1, 4 eq_ram,
                                           5 state_ram, 6 pp_ram0, 7 pp_ram1
-0x04    GUARD            RW     264       guard interval in samples, 10:1; bit 0 reads
-                                          0; a write below 264 stores 264
+0x04    GUARD            RW     264       guard interval in samples, 10:0; a write
+                                          below 264 stores 264
 0x05    FRAME_SYMBOLS    RW     16        data symbols per frame, 7:0; 0 stores 1
 0x06    IMP_LEVEL        static 2047      impulse level, 11:0
 0x07    IMP_COUNT        RW     8         impulse samples that make a symbol hit, 9:0

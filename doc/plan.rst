@@ -22,8 +22,8 @@ A frame is a short preamble, two channel-estimation symbols and
   copies of -S, 768 samples in all. The receiver does not need to know S.
 * Estimation and data symbols are a guard interval of G samples (the last G
   samples of the symbol, repeated) followed by 1,024 samples. G is the ``GUARD``
-  register, an even number from 264 to 2,046. At G = 264 a symbol lasts 1,288
-  samples, which is 51.52 us or 6,054 core cycles.
+  register, from 264 to 2,047 samples, odd or even. At G = 264 a symbol lasts
+  1,288 samples, which is 51.52 us or 6,054 core cycles.
 * Both estimation symbols carry the reference pattern: BPSK on tones 74 to 484,
   value r[k] = +1 or -1. r[k] is taken from the 9-bit LFSR x^9 + x^5 + 1,
   started at all ones for tone 74 and stepped once per tone. Bit 0 of the state
@@ -92,12 +92,15 @@ Frame control
 as they arrive. From n_s it places the FFT window of the first estimation symbol
 at sample::
 
-    w_1 = (n_s + D + G - 16) rounded down to an even number
+    w_1 = n_s + D + G - 16
 
 The 16-sample back-off keeps timing jitter inside the guard interval. Symbol j
 of the frame (j = 1, 2 for the estimation symbols, then the data symbols) starts
-its window at w_1 + (j - 1)(G + 1,024). Because G is even, every window starts on
-a word boundary. The words between windows are discarded.
+its window at w_1 + (j - 1)(G + 1,024). A window can start on either sample of a
+word: the load then takes the second sample of one word and the first of the
+next as one complex value, so every window lies exactly where the frame puts it
+and the outputs do not depend on how the sample stream was paired into words
+when capture started. The words between windows are discarded.
 
 A data symbol is *impulse-hit* when its window holds at least ``IMP_COUNT``
 impulse-flagged samples (``IMP_COUNT`` = 0 disables the test). A hit symbol is
@@ -110,8 +113,8 @@ register counts detected frames.
 FFT
 ---
 
-The 1,024 real samples of a window form 512 complex values z[m] = x[2m] + j
-x[2m+1], which is exactly one FIFO word each. Each component is loaded as a
+The 1,024 real samples x[w], x[w+1], ... of a window form 512 complex values
+z[m] = x[w+2m] + j x[w+2m+1], which is one FIFO word each when w is even. Each component is loaded as a
 16-bit value x * 8. ``fft_core`` computes the 512-point DFT in place, radix 2,
 decimation in frequency, over nine stages with spans h = 256, 128, ..., 1. Each
 butterfly on the pair (a, b) at indices i and i + h of stage s uses the twiddle
@@ -132,7 +135,7 @@ bitrev9(k).
 Word m of the FFT memory is in bank parity(m) (the XOR of its nine address bits),
 at row m >> 1. A butterfly's two operands always differ in one address bit, so
 they sit in different banks, and each cycle reads one word from each bank on
-port A and writes one to each bank on port B. The load writes words 2q and 2q+1
+port A and writes one to each bank on port B. The load writes z[2q] and z[2q+1]
 in one cycle, which are also in different banks. The memory word holds the real
 part in bits 15:0 and the imaginary part in bits 31:16.
 
