@@ -2,9 +2,10 @@
 Downpour-PLRX interface
 =============================
 
-This document specifies what the host and the board see at the chip's pads:
-ports, the SPI protocol, the registers, the LLR bus, the resets and the outcome
-of every pair of requests that can meet on one resource.
+The host SoC configures Downpour-PLRX over SPI and takes its LLRs on an 8-bit
+bus, while the meter's front end feeds samples into the ADC port. Everything that
+either side can see at the pads is fixed here, including the outcome wherever two
+requests can meet on one resource.
 
 Ports
 =====
@@ -41,6 +42,18 @@ pads (one pair each on the west and east edges).
 Board conditions assumed by the timing: inputs are driven with the slew of the
 pad cell's input driver, and each output drives 10 pF.
 
+============================ ================================================
+pins                         timing at the pads
+============================ ================================================
+adc_data                     valid 2 ns to 16 ns after the rising ``adc_clk``
+spi_mosi, spi_cs_n           valid 0 ns to 20 ns after the falling
+                             ``spi_sclk`` edge, held to the rising one
+spi_miso                     valid 25 ns before the rising ``spi_sclk`` edge
+                             on which the host samples it
+llr_data, llr_valid, llr_sos 7.5 ns setup and 1 ns hold at the host, against
+                             the rising ``llr_clk``
+============================ ================================================
+
 SPI protocol
 ============
 
@@ -65,8 +78,11 @@ dummy byte gives the chip 8 periods (400 ns at 20 MHz) to fetch the data, which
 covers the crossing into ``clk`` and the wait for a ``state_ram`` slot.
 
 A transfer that is shorter than its length is ignored. Clocks after the last
-byte are ignored. Chip select must stay high for at least 50 ns between
-transfers. A write is taken by ``clk`` after its last bit, even if chip select
+byte are ignored. Bits 5:0 of the command and bits 15:12 of a tone-state
+address are ignored, as are bits 15:8 of a register address. Chip select must
+stay high for at least 50 ns between transfers, and for 50 ns after ``rst_n``
+rises before the first transfer, so that the SPI hold flag has cleared before
+chip select falls. A write is taken by ``clk`` after its last bit, even if chip select
 rises right after that bit.
 
 Tone-state addresses are ``{field[2:0], tone[8:0]}``:
@@ -83,19 +99,28 @@ field content (bits 14:0 of the data)   access
 
 Bit 15 of a tone-state read is the not-ready flag. While the clear pass runs, a
 read returns 0x8000 and a write is refused and sets ``TONE_WRITE_REFUSED``.
-Writes to read-only fields and to other fields codes are ignored.
+Writes to read-only fields and to other field codes are ignored, and field codes
+5 to 7 read 0. A map 0 value above 8 is stored as 8. Map 1 and the sums change
+with every data symbol, so a consistent map is read while ``RX_ACTIVE`` is 0.
+The sum is read in two halves, which can come from different symbols while a
+frame is in progress.
 
 Registers
 =========
 
-Registers are 16 bits wide. Unused bits read 0 and ignore writes. Only
-``rst_n`` resets them.
+Registers are 16 bits wide. Unused bits and addresses above 0x14 read 0 and
+ignore writes. Only ``rst_n`` resets them, except that a restart also sets
+``MAP_COMMIT``. Where a write that clears a bit meets the event that sets it in
+the same cycle, the bit is set. ``GUARD``, ``FRAME_SYMBOLS`` and ``MAP_COMMIT``
+are taken when a frame is detected and hold for that frame. ``IMP_COUNT`` is
+taken at the end of each symbol's load, and the thresholds at the start of each
+tone pass.
 
 ======= ================ ====== ========= =============================================
 address name             access reset     content
 ======= ================ ====== ========= =============================================
 0x00    CHIP_ID          RO     0x504C
-0x01    CTRL             RW     0x0000    0 RX_ENABLE, 1 RESTART (write 1, reads 0),
+0x01    CTRL             RW     0x0008    0 RX_ENABLE, 1 RESTART (write 1, reads 0),
                                           2 MBIST_START (write 1, reads 0),
                                           3 MAP_COMMIT (write 1, reads 1 until copied),
                                           4 IRQ_ENABLE
@@ -138,33 +163,35 @@ one while ``RX_ENABLE`` is 1 is ignored and sets ``CONFIG_REFUSED``.
 LLR bus
 =======
 
-``llr_data``, ``llr_valid`` and ``llr_sos`` change on the falling edge of
-``llr_clk`` (they are launched by the internal divided clock, whose rising edge
-precedes the forwarded clock's falling edge) and are sampled by the host on the
-rising edge of ``llr_clk``. The host has 7.5 ns of setup and 1 ns of hold at its
-pins. ``llr_clk`` runs whenever ``clk`` runs. A byte is transferred in each
+``llr_data``, ``llr_valid`` and ``llr_sos`` are launched by the rising edge of
+the internal divided clock ``llr_div``, half a ``clk`` period (4.26 ns) before
+``llr_clk`` falls, and are sampled by the host on the rising edge of ``llr_clk``,
+1.5 ``clk`` periods (12.77 ns) after the launch. That leaves 5.3 ns against the
+host's 7.5 ns setup and 4.3 ns after the launch of the next byte, against its
+1 ns hold, before skew and OCV. ``llr_clk`` runs whenever ``clk`` runs and the
+LLR output is out of reset (``rst_n`` and a restart hold it low). A byte is transferred in each
 ``llr_clk`` period in which ``llr_valid`` is high. ``llr_valid`` is low while the
 demapper is in reset and between symbols.
 
 Resets
 ======
 
-======================= ======================================= ==============================
-reset                   clears                                  minimum length
-======================= ======================================= ==============================
-``rst_n`` low           every register and state machine in     100 ns (2.5 ``adc_clk`` and
-                        every domain, asynchronously; sets the  11.8 ``clk`` periods)
+======================= ========================================== ================================
+reset                   clears                                     minimum length
+======================= ========================================== ================================
+``rst_n`` low           every register and state machine in        100 ns (2.5 ``adc_clk`` and
+                        every domain, asynchronously; sets the     11.8 ``clk`` periods)
                         SPI hold flag; starts the clear pass
                         when released
-RESTART bit             the chain (frame control, FIFO contents, self-timed: ends when the
-                        FFT, tone pass, demapper, LLR output),  clear pass has finished, about
-                        the capture and correlator side, and    530 ``clk`` cycles plus the
-                        all of ``state_ram``; registers stay    ``adc_clk`` handshake
-``spi_cs_n`` high       the SPI bit counter, shifter and        50 ns
+RESTART bit             the chain (frame control, FIFO contents,   self-timed: ends when the
+                        FFT, tone pass, demapper, LLR output),     clear pass has finished, about
+                        the capture and correlator side, and       530 ``clk`` cycles plus the
+                        all of ``state_ram``; registers stay       ``adc_clk`` handshake
+``spi_cs_n`` high       the SPI bit counter, shifter and           50 ns
                         ``spi_miso``
-SPI hold flag           the whole SPI domain                    ends 2 to 3 ``clk`` cycles after
-                                                                ``spi_cs_n`` is seen high
-======================= ======================================= ==============================
+SPI hold flag           the whole SPI domain                       ends 2 to 3 ``clk`` cycles after
+                                                                   ``spi_cs_n`` is seen high
+======================= ========================================== ================================
 
 ``rst_n`` is released into ``clk`` and ``adc_clk`` through two-flop
 synchronizers. The SPI domain is held in reset while ``spi_cs_n`` is high or the
@@ -181,6 +208,9 @@ While the logic behind a port is in reset:
 * ADC samples are dropped.
 * A tone-state read returns 0x8000 and a write is refused.
 * ``irq`` is low.
+
+The restart and MBIST both wait for an acknowledge from the ``adc_clk`` side, so
+``adc_clk`` must run for either to finish.
 
 The receiver restart is a sequence in ``clk``. Frame control drops the FIFO's
 run request, waits for the ``adc_clk`` side to acknowledge that it has stopped
@@ -210,6 +240,8 @@ RX_ENABLE cleared mid-frame              the FIFO stops taking samples; the symb
                                          finished and streamed, the rest of the frame is dropped
                                          and frame control waits, idle
 RX_ENABLE set after MBIST                ignored until a restart or ``rst_n``; NEED_RESTART reads 1
+RESTART or RX_ENABLE written during      ignored; MBIST runs to its end
+MBIST
 static register write with RX_ENABLE 1   ignored, CONFIG_REFUSED set
 ======================================== ==========================================================
 
@@ -225,3 +257,33 @@ to ``clk``, and holds every memory enable low for two cycles before and after
 each BIST enable edge. At the end ``MBIST_DONE`` is set, ``MBIST_FAIL`` and
 ``MBIST_RESULT`` give the result, and ``NEED_RESTART`` is set, because every
 macro then holds test data.
+
+Clock-domain crossings
+======================
+
+Every signal that crosses between ``clk``, ``adc_clk`` and ``spi_sclk`` uses one
+of these schemes:
+
+================================== ============================================================
+crossing                           scheme
+================================== ============================================================
+FIFO pointers                      Gray code through two-flop synchronizers, both ways
+FIFO run request and acknowledge   level through a two-flop synchronizer each way
+FIFO overflow                      toggle in ``adc_clk`` through a two-flop synchronizer
+SPI request                        toggle through a two-flop synchronizer; the command,
+                                   address and data are held from the toggle to the next
+                                   request, and taken two cycles after the toggle is seen
+SPI read data                      held in ``clk`` from the request to the next one; the
+                                   dummy byte gives it 400 ns to settle before the shifter
+                                   loads it
+SPI reset                          chip select and the hold flag reset the SPI domain
+                                   asynchronously; the flag is cleared only while chip select
+                                   is high, so the reset ends with the next falling chip select
+``rst_n``                          asserted asynchronously, released through a two-flop
+                                   synchronizer in ``clk`` and ``adc_clk``
+static configuration               ``IMP_LEVEL`` and ``SYNC_ENERGY_MIN`` change only while the
+                                   receiver is disabled, so the ``adc_clk`` side sees them
+                                   stable
+FIFO port A read data              read only in MBIST, when port A runs on ``clk``; static in
+                                   normal operation
+================================== ============================================================

@@ -1,13 +1,14 @@
-==========================
+===========================
 Downpour-PLRX specification
-==========================
+===========================
 
 Downpour-PLRX is a broadband power-line OFDM receiver for smart meters, built in
 IHP SG13G2 at 117.5 MHz. It takes 12-bit real samples from the meter's analog
 front end at 25 MS/s, finds each frame, demodulates 1,024-point symbols with up
 to 411 active tones and streams 4-bit LLRs to the host SoC on an 8-bit bus. The
 host configures the chip and reads the tone maps over SPI. Ports, registers, the
-SPI protocol and the resets are specified in doc/interface.rst.
+SPI protocol and the resets are specified in the interface document (Downpour-PLRX
+interface).
 
 This document fixes the function down to the bit, so that the reference model in
 model/ and the RTL give identical outputs for identical samples.
@@ -25,10 +26,10 @@ A frame is a short preamble, two channel-estimation symbols and
   register, from 264 to 2,047 samples, odd or even. At G = 264 a symbol lasts
   1,288 samples, which is 51.52 us or 6,054 core cycles.
 * Both estimation symbols carry the reference pattern: BPSK on tones 74 to 484,
-  value r[k] = +1 or -1. r[k] is taken from the 9-bit LFSR x^9 + x^5 + 1,
-  started at all ones for tone 74 and stepped once per tone. Bit 0 of the state
-  (the bit shifted out) gives r[k] = -1 when it is 1. Tones outside 74 to 484
-  carry nothing.
+  value r[k] = +1 or -1. r[k] comes from a 9-bit shift register s that starts
+  at all ones for tone 74. For each tone r[k] = -1 when s[0] is 1, and then s
+  shifts right by one with s[0] XOR s[5] entering at s[8] (the sequence of
+  x^9 + x^5 + 1). Tones outside 74 to 484 carry nothing.
 * A data tone k carries the number of bits b[k] (0 to 8) that the active map
   gives it, as the QAM constellation described under `Slicer`_.
 
@@ -68,8 +69,13 @@ zero for samples before the start::
 A sample n is *on the plateau* when 4 C(n) > 3 E(n) and E(n) >= 1024 *
 ``SYNC_ENERGY_MIN``. The detector is *armed* after 64 consecutive plateau
 samples. The frame-start sample n_s is the first sample of an armed detector with
-C(n) < 0, which is where the window reaches the two negated copies. The detector
-disarms at n_s and can arm again at once; frame control reads the flag only while
+C(n) < 0, which is where the window reaches the two negated copies. It must come
+within W/2 samples of the last plateau sample: an armed detector that passes W/2
+samples after its last plateau sample without C(n) < 0 disarms. In a real
+preamble the plateau ends 3W/8 samples before n_s, while ten copies of S followed
+by other signal take about W samples to bring C(n) below zero, so such a false
+preamble is not taken. The detector also disarms at n_s, and can arm again at
+once. Frame control reads the flag only while
 it searches for a frame. Without noise n_s = 640 + W/2 samples after the start of
 the preamble, so the end of the preamble lies D = 128 - W/2 samples after n_s.
 
@@ -114,11 +120,11 @@ FFT
 ---
 
 The 1,024 real samples x[w], x[w+1], ... of a window form 512 complex values
-z[m] = x[w+2m] + j x[w+2m+1], which is one FIFO word each when w is even. Each component is loaded as a
-16-bit value x * 8. ``fft_core`` computes the 512-point DFT in place, radix 2,
-decimation in frequency, over nine stages with spans h = 256, 128, ..., 1. Each
-butterfly on the pair (a, b) at indices i and i + h of stage s uses the twiddle
-W = c - j sn with t = (i mod h) * 2^s::
+z[m] = x[w+2m] + j x[w+2m+1], which is one FIFO word each when w is even. Each
+component is loaded as a 16-bit value x * 8. ``fft_core`` computes the 512-point
+DFT in place, radix 2, decimation in frequency, over nine stages with spans
+h = 256, 128, ..., 1. Each butterfly on the pair (a, b) at indices i and i + h of
+stage s uses the twiddle W = c - j sn with t = (i mod h) * 2^s::
 
     c  = round(16384 * cos(2 pi t / 512))
     sn = round(16384 * sin(2 pi t / 512))
@@ -163,15 +169,21 @@ Tone pass
     D  = H.r^2 + H.i^2
     if D = 0 then G = 0, else
     s  = the left shift that brings D into [2^27, 2^28)    (s = 0 .. 27)
-    R  = floor(2^43 / (D << s))                            (17 bits)
+         or 0 when D >= 2^28 already
+    R  = floor(2^43 / (D << s))                            (at most 17 bits)
     sh = 25 - s
     G.r = sat14(round_sh( H.r * R)),  G.i = sat14(round_sh(-H.i * R))
 
   where round_sh(v) = (v + 2^(sh-1)) >> sh for sh >= 1 and v << -sh otherwise.
   G replaces H1 in bits 27:0. The loading field (bits 31:28) is rewritten with
   map 0 of ``state_ram`` if, and only if, ``MAP_COMMIT`` was set when the frame
-  was detected. ``MAP_COMMIT`` is then cleared. Otherwise the loading field keeps
-  the map that was last committed.
+  was detected. ``MAP_COMMIT`` is cleared once that copy has been made, so a
+  frame dropped before its second estimation symbol leaves it set. Otherwise the
+  loading field keeps the map that was last committed. ``rst_n`` and every
+  receiver restart set ``MAP_COMMIT``, because the clear pass sets map 0 to zero
+  and the loading field of ``eq_ram`` holds nothing valid until the first copy.
+  The first frame after either therefore runs with the map 0 that the host has
+  written by its detection, and with 0 bits on every tone if it wrote none.
 
 **Equalizer** (data symbols)::
 
@@ -293,21 +305,21 @@ cycles later, where the host's read or masked write uses it.
 Clocks
 ======
 
-=========== ================================ ========= ===================================
-clock       source                           period    domain
-=========== ================================ ========= ===================================
-``clk``     pad ``clk``                      8.51 ns   FIFO read, frame control, FFT, tone
-                                                       pass, demapper, registers, MBIST
-``adc_clk`` pad ``adc_clk``                  40 ns     ADC registers, correlator, FIFO write
-``spi_sclk`` pad ``spi_sclk``                50 ns     SPI shifter and command decode
-``llr_div`` divider flop on ``clk``, through 17.02 ns  LLR data registers
-            the test clock mux
-``llr_clk`` falling-edge flop on ``clk``,    17.02 ns  forwarded to the host
-            out through pad ``llr_clk``
-=========== ================================ ========= ===================================
+============ ================================= ========= =====================================
+clock        source                            period    domain
+============ ================================= ========= =====================================
+``clk``      pad ``clk``                       8.51 ns   FIFO read, frame control, FFT, tone
+                                                         pass, demapper, registers, MBIST
+``adc_clk``  pad ``adc_clk``                   40 ns     ADC registers, correlator, FIFO write
+``spi_sclk`` pad ``spi_sclk``                  50 ns     SPI shifter and command decode
+``llr_div``  divider flop on ``clk``, through  17.02 ns  LLR data registers
+             the test clock mux
+``llr_clk``  falling-edge flop on ``clk``,     17.02 ns  forwarded to the host
+             out through pad ``llr_clk``
+============ ================================= ========= =====================================
 
 The three input clocks are mutually asynchronous and cross only through the
-schemes listed in doc/interface.rst.
+schemes listed in the interface document.
 
 Units and their boundaries
 ==========================
@@ -320,29 +332,29 @@ through the units. Each wrapper instance is named after its memory
 port's data registered in the wrapper on that port's clock. A unit that issues a
 read in cycle t sees the data in a flop in cycle t + 2.
 
-=============== ================================================= ===========================
-unit            function                                          memories it drives
-=============== ================================================= ===========================
+=============== =================================================== ===========================
+unit            function                                            memories it drives
+=============== =================================================== ===========================
 ``clk_rst``     test clock muxes for ``adc_clk`` and ``spi_sclk``,
                 reset synchronizers, test bypass, SPI hold flag
 ``cap_adc``     input registers, impulse compare, word packing
 ``pre_corr``    correlator and frame-start flag
-``cap_fifo``    FIFO pointers, run handshake, port A clock mux    ``fifo_ram0``, ``fifo_ram1``
+``cap_fifo``    FIFO pointers, run handshake, port A clock mux      ``fifo_ram0``, ``fifo_ram1``
 ``frm_ctrl``    frame search, symbol windows, chain sequencing,
                 restart and clear sequence, cycle counter
-``fft_core``    load, butterflies, twiddle table, read port for   ``fft_ram0``, ``fft_ram1``
+``fft_core``    load, butterflies, twiddle table, read port for     ``fft_ram0``, ``fft_ram1``
                 the tone pass
-``tone_pass``   split, estimate and inverse, equalizer, slicer,   ``eq_ram``, ping-pong writes
+``tone_pass``   split, estimate and inverse, equalizer, slicer,     ``eq_ram``, ping-pong writes
                 error power
-``noise_map``   state update, clear pass, host slots              ``state_ram``
-``demap``       LLR computation, nibble packing, header           ``pp_ram0``, ``pp_ram1`` reads
+``noise_map``   state update, clear pass, host slots                ``state_ram``
+``demap``       LLR computation, nibble packing, header             ``pp_ram0``, ``pp_ram1`` reads
 ``llr_out``     ``llr_div`` divider and its test mux, forwarded
                 clock flop, output registers
 ``spi_slave``   SPI shifter, command decode, held request
 ``reg_file``    registers, request synchronizer, MBIST start
                 check, irq
-``mbist_ctrl``  March C- on every port, FIFO stop handshake       every macro, BIST pins
-=============== ================================================= ===========================
+``mbist_ctrl``  March C- on every port, FIFO stop handshake         every macro, BIST pins
+=============== =================================================== ===========================
 
 The signals between units, all in ``clk`` unless noted:
 
@@ -405,3 +417,283 @@ Clock gates are ``cell_clock_gate`` instances with the test enable on
 ``scan_en``. Each unit that sits idle for long stretches (the FFT, the tone pass,
 the demapper, the MBIST controller) runs its datapath registers from a gated
 clock enabled while it works.
+
+Modes and test
+==============
+
+The chip is signed off in three modes, each with its own constraint file, at the
+slow and the fast corner.
+
+========= ================================ ============================================
+mode      entered by                       clocks
+========= ================================ ============================================
+func      ``test_mode`` = 0                every clock at its own period, the three
+                                           input clocks asynchronous
+shift     ``test_mode`` = 1                every domain on the ``clk`` pad through the
+                                           test clock muxes, one clock of 50 ns
+mbist     ``test_mode`` = 0, MBIST started as in func, with the BIST enables on and
+          over SPI                         FIFO port A on ``clk``
+========= ================================ ============================================
+
+The shift constraints leave ``scan_en`` free and define one 50 ns clock on the
+``clk`` pad for every domain, so they time the capture paths between the former
+domains as well as the shift paths, hold included (design review, DR-14). The select of the FIFO
+port-A clock mux is set by case analysis, to ``adc_clk`` in func and to ``clk`` in
+mbist.
+
+Scan
+----
+
+Synthesis replaces every flip-flop with a scan flip-flop and stitches four chains,
+from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by at most one flop.
+The chains are reordered after placement. A lockup latch sits wherever a chain
+passes from one clock tree to another, that is between the ``clk`` tree and the
+trees behind the test clock muxes of ``adc_clk``, ``spi_sclk`` and ``llr_div``.
+The flops on the falling edge of ``clk`` (the ``llr_clk`` flop) sit at the head of
+a chain. No chain ends on the first stage of a synchronizer. Shift runs at
+20 MHz.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``cell_clock_gate``, with the test
+enable on ``scan_en``, so every gated register shifts. During capture the gates
+follow their functional enables.
+
+With ``test_mode`` at 1 the reset synchronizers of ``clk`` and ``adc_clk`` are
+bypassed and ``rst_n`` drives every asynchronous reset directly. The SPI domain's
+reset then ignores ``spi_cs_n`` and the hold flag as well, because a chip select
+pad left high would otherwise hold the SPI flops in reset through the whole shift.
+
+MBIST
+-----
+
+``mbist_ctrl`` drives the ``*_BIST_*`` pins of all eight macros at once at the
+core clock. March C- makes ten accesses per word, so a 512-word port takes 5,120
+cycles, and the two-port FIFO macros run port A and then port B. A run therefore
+lasts about 10,300 cycles (88 us) with the enable guards. The start conditions,
+the results and the restart that must follow are in the interface document,
+MBIST.
+
+Power plan
+==========
+
+The core runs from ``VDD`` at 1.2 V (1.08 V at the slow corner) and the pad ring
+from ``IOVDD`` at 3.3 V. The five ``VDD`` and five ``VSS`` pads feed the core, and
+``IOVDD`` and ``IOVSS`` feed only the pad ring.
+
+A ``VDD`` ring and a ``VSS`` ring circle the core in the 70 um margin between the
+core and the pad cells, on TopMetal1 along the west and east sides and on
+TopMetal2 along the north and south sides. Each ring is 20 um wide, and the two
+are 5 um apart, the wide-metal spacing of TopMetal2. The core-side supply pin of
+each pad (70 um wide, on every layer from Metal2 up) is tied straight into its
+ring. Within the EM target below, a 20 um ring may carry 101 mA on TopMetal1 and
+107 mA on TopMetal2 at the workload, and the power run decides whether that is
+enough.
+
+Inside the core the grid has Metal1 followpins along every row, horizontal straps
+on Metal5 and vertical straps on TopMetal1, with via stacks from Metal1 to Metal5
+where a followpin meets a Metal5 strap. The macros block Metal1 to Metal4 and
+bring ``VDD!``, ``VDDARRAY!`` and ``VSS!`` out as vertical Metal4 stripes, so
+Metal5 straps cross every macro, over both its periphery band along the pin edge
+and its array, and drop onto those stripes through Via4 arrays. ``VDDARRAY!``
+joins ``VDD``. Metal5 also carries the FFT bank buses and the runs to the east
+pads, and the strap pitch must leave most of its tracks to them. The power-grid
+script sets the pitch and width from the first IR run, and they are recorded here
+then.
+
+The keep-out takes no straps. TopMetal1 straps that would cross it end at its
+south edge and are fed from the south ring alone, and Metal5 straps that would
+cross it end at its west edge and are fed from the west ring alone. Current for
+the northeast quadrant therefore detours around the keep-out, and the straps
+beside it carry the most. We expect the worst drop and the hottest straps near the
+keep-out's southwest corner (1,380, 1,380 in core coordinates).
+
+IR and EM targets
+-----------------
+
+The requirements set both targets at 1.25 times the peak workload, which is
+256-QAM on all 411 tones at G = 264. The testbench's workload run is that peak
+workload, its power window covers only data symbols, and sign-off measures at its
+power, so we scale the targets to the workload itself.
+
+Static drop is proportional to current, so 2% at 1.25 times the workload is
+2% / 1.25 = 1.6% per rail at the workload, or 19.2 mV at 1.2 V. The chip is flat,
+so the whole budget belongs to this one level.
+
+For EM the kit's DC limit is derated to 60% for 20 years at a 125 C junction, and
+70% of that may flow at 1.25 times the workload. At the workload every stripe,
+ring segment and via array may therefore carry 0.7 x 0.6 / 1.25 = 33.6% of the
+kit's limit:
+
+============== ============== =======================
+layer          kit's limit    allowed at the workload
+============== ============== =======================
+Metal1         1 mA/um        0.336 mA/um
+Metal2..5      2 mA/um        0.672 mA/um
+TopMetal1      15 mA/um       5.04 mA/um
+TopMetal2      16 mA/um       5.38 mA/um
+Via1..4        0.4 mA a cut   0.134 mA a cut
+TopVia1        1.4 mA a cut   0.470 mA a cut
+TopVia2        10 mA a cut    3.36 mA a cut
+============== ============== =======================
+
+The kit's technology LEF gives the cut-layer limits as bare numbers, and we apply
+them per cut. LEF syntax would read a cut-layer density per square micron, which
+makes a 0.19 um cut about 28 times weaker, so the EM script states the reading it
+applies. That script reads the sign-off run's current files and names each rail's
+worst stripe and via array with their margin against this table.
+
+Floorplan
+=========
+
+The core is square and sized for 53% utilization on the routed design, counting
+standard cells without fill or decap, plus macros, over the whole core. The
+figures below are the first estimate, from the unit estimates of about 31,000
+cells. The flow prints the synthesized cell area, the core is then recomputed from
+it by the same steps, and it is corrected once more after the first routed run.
+
+=============================== ===================== =================================
+quantity                        value                 from
+=============================== ===================== =================================
+cells before repair             590,000 um2           unit estimates
+cells after tree and repair     678,500 to 708,000    15 to 20% growth
+                                um2
+macros                          883,096 um2           table below
+core area at 53%                2,946,000 to          (cells + macros) / 0.53
+                                3,002,000 um2
+core edge                       1,725 um              square root, middle of the range
+keep-out                        345 um square         one fifth of the core edge
+ring margin                     70 um                 Power plan
+pad ring                        180 um                height of the pad cells
+die edge                        2,225 um              1,725 + 2 x 70 + 2 x 180
+=============================== ===================== =================================
+
+The macro area comes from the SIZE lines of the four masters' LEF views:
+
+================================ ================= ======== ======= ==========
+master                           size (um)         um2      count   um2
+================================ ================= ======== ======= ==========
+RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77   150,650  2       301,300
+RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97    96,267  2       192,533
+RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34    79,720  3       239,160
+RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34   150,102  1       150,102
+total                                                               883,096
+================================ ================= ======== ======= ==========
+
+At 1,725 um the core is 2,975,625 um2, so utilization lands between 52.5% (15%
+growth) and 53.5% (20% growth). The keep-out is 4% of the core and counts in the
+core area although it holds no cells.
+
+Each side of the pad ring has 1,865 um between its corner cells. The south side
+needs 1,520 um for its 19 pads, and the 15 east pads need 1,200 um of the 1,450 um
+that lie below the keep-out.
+
+====== ===== =====================================================================
+side   pads  contents
+====== ===== =====================================================================
+west   17    ``adc_clk``, ``adc_data[11:0]``, one ``VDD`` and ``VSS`` pair, one
+             ``IOVDD`` and ``IOVSS`` pair
+east   15    ``llr_clk``, ``llr_data[7:0]``, ``llr_valid``, ``llr_sos``, one ``VDD``
+             and ``VSS`` pair, one ``IOVDD`` and ``IOVSS`` pair, all below the keep-out
+south  19    SPI and ``irq`` west of the middle, ``clk`` and ``rst_n`` in the
+             middle, the ten test pads east of it, one ``VDD`` and ``VSS`` pair
+north  4     two ``VDD`` and ``VSS`` pairs on the west half
+====== ===== =====================================================================
+
+Macros keep their Metal2 pins along one edge, so they are placed R0 (pins down)
+or MX (pins up) and never rotated. Channels are 80 um on the pin sides and at
+least 40 um elsewhere. The first placement is:
+
+============= ============ ======== ======================= ==================
+instance      master       orient   lower left (core, um)   pins face
+============= ============ ======== ======================= ==================
+``fifo_ram0`` 2P_512x32    R0       0, 1,505.2              capture channel
+``fifo_ram1`` 2P_512x32    MX       0, 1,205.5              capture channel
+``fft_ram0``  2P_256x32    R0       765.5, 1,203.0          butterfly channel
+``fft_ram1``  2P_256x32    MX       765.5, 986.1            butterfly channel
+``eq_ram``    1P_512x32    R0       0, 271.3                tone pass channel
+``state_ram`` 1P_512x64    MX       0, 0                    tone pass channel
+``pp_ram1``   1P_512x32    R0       1,308.4, 271.3          demapper channel
+``pp_ram0``   1P_512x32    MX       1,308.4, 0              demapper channel
+============= ============ ======== ======================= ==================
+
+::
+
+             north: VDD VSS VDD VSS
+   +------------------------------------------------+---------+
+   |[ fifo_ram0 R0       ]  twiddle table, MBIST    |keep-out |
+   |   capture, correlator                          |  fill   |
+   |[ fifo_ram1 MX       ]  [ fft_ram0 R0        ]  +---------+
+   |                           butterfly                      |
+   |   frame control        [ fft_ram1 MX        ]            |
+  W|                                                          |E
+   |                              :                           |
+   |[ eq_ram R0 ]                 :               [pp_ram1 R0]|
+   |   tone pass, noise_map       :  reg_file,     demap,     |
+   |[ state_ram MX          ]     :  spi_slave    [pp_ram0 MX]|
+   +------------------------------:---------------------------+
+       SPI, irq              clk, rst_n                  test
+
+Samples enter from the ADC pads on the west into the capture channel between the
+FIFO macros, go east into the FFT banks, which face each other across the
+butterfly, come back to the tone pass between ``eq_ram`` and ``state_ram`` in the
+southwest, and leave through the ping-pong pair in the southeast beside the LLR
+pads. The south edge holds only ``state_ram`` and ``pp_ram0``, which leaves 524 um
+free in its middle for the ``clk`` trunk (the dotted line) and the SPI and test
+signals. ``fft_ram0`` stays 40 um below the keep-out, and the space above it holds
+the twiddle table and the MBIST controller. The macros block Metal1 to Metal4, so
+Metal5 carries the FFT bank buses and the runs to the east pads.
+
+Clock distribution
+==================
+
+The ``clk`` pad sits in the middle of the south edge. Its trunk climbs from the
+pad's core-side pin to Metal4 and runs straight north through the free middle of
+the south edge to the root of the tree near the core center, about 930 um, with
+Metal5 for any horizontal run. Trunk wires are 0.40 um wide with 0.42 um to their
+neighbors, twice the kit's minimum width (0.20 um) and spacing (0.21 um) on
+both layers. The trunk is routed before the signals, and a project script checks
+its routed width and layers.
+
+Below the root the tree is built by the clock tree step with at most 0.6 ns of
+skew and at most 3.5 ns of insertion delay from the pad. ``adc_clk`` feeds a
+small tree on the west side behind its test clock mux, ``spi_sclk`` one near the
+south SPI pads, and ``llr_div`` one that starts at the divider flop beside the
+east pads. The ``llr_clk`` flop is placed at the ``llr_clk`` pad.
+
+Clock-offset tolerance
+======================
+
+The receiver does not track the transmitter's sample clock (design review,
+DR-11). A relative offset f turns tone k by 2 pi k (1,024 + G) f / 1,024 radians
+per symbol, which is 3,825 f on tone 484 at G = 264. The equalizer takes its
+reference from the mean of the two estimation symbols, so data symbol d is turned
+by (d + 0.5) times that against it. A square constellation with m bits on an axis
+moves its outermost point across a decision boundary after about 1 / (2^m - 1)
+radians, which for 256-QAM is 1/15 rad (3.8 degrees). That bound gives about
+1.1 ppm for 16 data symbols at 256-QAM. The window also slides by
+(1,024 + G) f samples a symbol, which at such offsets stays well inside the
+16-sample back-off.
+
+The tolerated offsets are those of the reference model's sweep (Reference model,
+Clock offset). Every tone carries the same loading, G = 264, the channel is flat
+and noise-free, and each entry is the largest offset, found to within 2%, at
+which no data symbol of the frame has a slicer error. Only a slower receiver
+clock was swept.
+
+====== ============= ============== ==============
+bits   4 symbols     16 symbols     64 symbols
+====== ============= ============== ==============
+1      88 ppm        25 ppm         6.3 ppm
+2      42 ppm        12 ppm         3.2 ppm
+3      21 ppm        6.0 ppm        1.6 ppm
+4      17 ppm        4.7 ppm        1.2 ppm
+5      8.7 ppm       2.5 ppm        0.60 ppm
+6      7.4 ppm       2.1 ppm        0.54 ppm
+7      3.8 ppm       1.0 ppm        0.26 ppm
+8      3.4 ppm       1.0 ppm        0.23 ppm
+====== ============= ============== ==============
+
+With noise added 10 dB above each loading's threshold, the same document finds
+0.4 to 1 times these figures. Longer frames were not swept.
+Because the turn grows with d + 0.5, a 255-symbol frame should tolerate about a
+quarter of the 64-symbol column (about 0.06 ppm at 256-QAM), which is an estimate
+and not a run.

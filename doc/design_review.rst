@@ -1,0 +1,414 @@
+===========================
+Downpour-PLRX design review
+===========================
+
+Every fault below was shown with a concrete case worked through the plan or the
+specification. DR-1 to DR-11 were found in the architecture before design work
+started, DR-12 to DR-16 came with later changes to the specification, and DR-17
+onwards come from a review of the specification as it now stands. A row marked
+*fix pending* has no agreed change yet. The last column names the testbench run
+or the sign-off step that must show the fault gone. The testbench is still being
+written, so none of these runs has passed yet, and a row is closed only when its
+run does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 42 7 33 12
+
+   * - DR
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - The host raises ``spi_cs_n`` 25 ns after the last bit of a write. The
+       request reaches ``clk`` 17.5 to 34.5 ns after that bit, but chip select
+       has cleared it, with the held address and data, at about 27 ns, so the
+       write is lost or lands as zero at address zero.
+     - high
+     - Chip select clears only the bit counter, the shifter and ``spi_miso``.
+       The request toggle and the held address and data are cleared by
+       ``rst_n`` alone. Chip select stays high for at least 50 ns.
+     - spi
+   * - DR-2
+     - The tone pass holds the single port of ``state_ram`` for 822 of its 842
+       cycles and the clear pass for 512. A tone read with a fixed turnaround
+       returns stale shifter contents about one time in seven, and a host
+       write between a tone's read and its write-back is overwritten.
+     - high
+     - A pending host access takes the next two-cycle tone slot (five per pass
+       are budgeted), reads have a 400 ns dummy byte, both sides write only
+       their own fields through the bit mask, and the clear pass answers as
+       reset.
+     - spi, resets
+   * - DR-3
+     - Tone 200 at 256-QAM. Selecting the grid, slicing, squaring,
+       accumulating, comparing eight thresholds and encoding between the state
+       read and its write-back takes 10 to 11 ns at the slow corner against
+       8.25 ns. A third port access per tone would take the chain to 3,953
+       cycles.
+     - high
+     - The second estimation pass stores the bit loading in ``eq_ram`` beside
+       the inverse, so the slicer and the error power run before the state
+       read. The state cycle keeps only the add, the compares and the encode.
+     - func timing at the slow corner, workload
+   * - DR-4
+     - MBIST started over SPI in mid-frame. A ``*_BIST_EN`` edge meets an FFT
+       bank access about 40% of the time, FIFO port A switches between two
+       asynchronous clocks, and the macros are left holding March data, so the
+       equalizer multiplies by zero.
+     - high
+     - MBIST starts only with the receiver disabled and the chain and demapper
+       idle, and is refused with a status bit otherwise. FIFO writes stop
+       behind a request and acknowledge in ``adc_clk``, every ``*_MEN`` and
+       ``*_BIST_MEN`` is low for two cycles around each ``*_BIST_EN`` edge, and
+       reception needs ``rst_n`` or a restart afterwards.
+     - mbist, MBIST simulation of the final netlist
+   * - DR-5
+     - ``rst_n`` is released five bits into a command byte. The bit counter
+       starts at the sixth bit, every later byte is framed five bits off, and
+       ``clk`` executes the misframed request, which can set RESTART or
+       MBIST_START.
+     - high
+     - The SPI domain stays in reset while ``spi_cs_n`` is high or a hold flag
+       in ``clk`` is set. ``rst_n`` sets the flag, and ``clk`` clears it only
+       after it has seen chip select high. DR-18 shows a window that this
+       leaves open.
+     - resets, crossings check
+   * - DR-6
+     - At 53%, (590,000 + 883,096) / 0.53 gives a core of 1,667 um on a side.
+       ``eq_ram``, ``state_ram`` and ``pp_ram0`` in one south row take 1,618 um
+       of it, which leaves 9 um for two channels and the clock trunk.
+     - high
+     - ``eq_ram`` moves up the west column to face ``state_ram``, the south
+       edge holds only ``state_ram`` and ``pp_ram0`` in its two corners,
+       pin-side channels are 80 um, and the core is sized from the placed cell
+       area.
+     - floorplan check, global route
+   * - DR-7
+     - Frame 1 has 100 data symbols and tone 200 is at 30 dB. At the first data
+       symbol of frame 2 the sum holds 101 symbols of error over a count of 1,
+       so the tone reads about 10 dB and gets 2 bits instead of 8.
+     - medium
+     - The first estimation pass clears the sums, counts and erasure flags
+       through the bit mask and keeps both maps, and n restarts at every
+       frame.
+     - twoframes
+   * - DR-8
+     - The Liberty views time ``A_DOUT`` of the FIFO macros only from
+       ``A_CLK``. With ``A_CLK`` on ``adc_clk``, the at-speed March reads that
+       ``clk`` launches are never timed (about 1 ns of real slack), and 64 bits
+       show as an unsynchronized crossing.
+     - medium
+     - FIFO port A takes its clock through a mux that selects ``clk`` in MBIST,
+       switched only behind the FIFO stop handshake and fixed by case analysis
+       in each mode. In func port A never reads, so its read data is a static
+       crossing.
+     - mbist timing mode, crossings check
+   * - DR-9
+     - Data launched on the ``clk`` edge that makes ``llr_clk`` fall has
+       8.51 ns, 1.01 ns more than the host's 7.5 ns of setup. Uncertainty and
+       5% OCV on about 3.9 ns of unshared path leave 0.1 to 0.4 ns before any
+       skew.
+     - medium
+     - The LLR registers run on ``llr_div`` and ``llr_clk`` comes from a
+       falling-edge flop, so the host's edge comes 12.77 ns after launch. That
+       leaves 5.3 ns of setup and 3.3 ns of hold before OCV and skew.
+     - port budgets on ``llr_data``, ``llr_valid``, ``llr_sos`` at both
+       corners
+   * - DR-10
+     - Banks chosen by the low address bit put both operands of every stage
+       with a span of 2 or more in one bank, and the FFT takes 4,442 cycles.
+       The split reads of Z[100] and Z[412] also share a bank.
+     - medium
+     - The bank is the XOR of all nine address bits, which separates every
+       butterfly pair and the two words of each load cycle. The split keeps
+       two cycles per tone.
+     - workload (``SYMBOL_CYCLES``), bank-conflict assertion in every run
+   * - DR-11
+     - A relative sample-clock offset turns tone 484 by about 3,825 times the
+       offset in radians per symbol. At 20 ppm that is 4.4 degrees a symbol,
+       while the outer 256-QAM points tolerate about 3.8 degrees.
+     - medium
+     - None, because the requirements name no tracking unit. The
+       specification states the tolerated offset for each constellation and
+       frame length, and the testbench channel has no offset.
+     - offset sweep of the reference model (pending)
+   * - DR-12
+     - Plan as it was: two tone maps with no owner. ``noise_map`` rewrote the
+       map that the host reads and writes, and a host write of the active map
+       during a second estimation pass was copied partly old and partly new,
+       so the receiver could demap with a map the transmitter never used.
+     - high
+     - Holds for the plan as it was. Now ``noise_map`` writes only map 1 and
+       the host only map 0. Map 0 is copied into the loading in ``eq_ram`` only
+       when MAP_COMMIT was set at frame detection, and otherwise the loading is
+       kept through the bit mask. DR-17 and DR-20 remain open.
+     - twoframes, spi
+   * - DR-13
+     - Plan as it was: a tone with 0 bits had no slicer levels, so it either
+       read as noise-free and got 256-QAM at the next map, or was never
+       measured again and stayed off.
+     - medium
+     - Holds for the plan as it was. Now an axis with no bits slices to the
+       origin, so the whole equalized power of a 0-bit tone counts as error,
+       and its map 1 entry is updated like any other.
+     - erasure, twoframes
+   * - DR-14
+     - Plan as it was: scan capture was timed in no mode. shift fixed
+       ``scan_en`` at 1 and func keeps the domains asynchronous, so a hold
+       failure on a capture path from an ``adc_clk`` flop to a ``clk`` flop
+       signed off clean.
+     - medium
+     - Holds for the plan as it was. Now the shift constraints leave
+       ``scan_en`` free and time every domain as one clock from the ``clk``
+       pad, so capture paths are checked at both corners. Those constraints
+       are still being written.
+     - shift timing mode, scan shift simulation
+   * - DR-15
+     - Plan as it was: n counted every data symbol, but hit symbols were not
+       accumulated. After 3 hits in 10 symbols the thresholds were scaled by 10
+       against 7 symbols of error, so every tone looked 1.5 dB cleaner than it
+       was and could take a bit it cannot carry.
+     - medium
+     - Holds for the plan as it was. Now n counts only the data symbols
+       accumulated so far in the frame, and a hit symbol leaves the sums, the
+       count and the map unchanged.
+     - impulse
+   * - DR-16
+     - Plan as it was: ``GUARD`` was even and w_1 was rounded down to an even
+       sample. A transmitter at G = 265 had to be received with ``GUARD`` at
+       264 or 266, so the windows slid one sample a symbol, and at 266 they
+       left the 16-sample back-off after 16 symbols.
+     - medium
+     - Holds for the plan as it was. Now the load realigns the window to any
+       sample with a one-sample carry between FIFO words, so odd guard
+       intervals and odd frame starts both work. An odd window reads 513
+       words in 257 cycles.
+     - guardmax (G = 2,047), a frame at G = 265
+   * - DR-17
+     - ``rst_n``, then RX_ENABLE without a MAP_COMMIT, then a frame. The clear
+       pass writes only ``state_ram``, the first estimation pass leaves bits
+       31:28 of ``eq_ram`` alone and the second rewrites them only on a commit,
+       so the slicer and the LLR count read power-up contents (0 to 15 bits a
+       tone). The model and the RTL part at the first data symbol, and a
+       four-state simulation would show ``llr_data`` unknown.
+     - high
+     - Fix pending, for example the clear pass also writes the loading field
+       of ``eq_ram`` to zero. The reference model stops with an error here.
+       Until then the host must commit a map before the first frame after
+       ``rst_n``.
+     - resets, four-state reset simulation
+   * - DR-18
+     - After ``rst_n`` the ``clk`` side samples ``spi_cs_n`` high 1 ns before
+       the host lowers it. The hold flag clears 2 to 3 cycles later (17 to
+       26 ns), when chip select is already low, and at 20 MHz with a
+       half-period lead the first rising ``spi_sclk`` edge comes 25 ns after
+       chip select falls. The SPI reset then ends within a few ns of that
+       edge, and the bit counter and the shifter can resolve it differently.
+       A read of CTRL whose first bit is counted but not shifted in decodes as
+       a write, and with MOSI high through the dummy and first data byte it
+       writes 0xFFFF to CTRL at bit 40.
+     - medium
+     - Fix pending, for example the flag takes effect only while chip select
+       is high (a latch open while ``spi_cs_n`` is high), so that a flag
+       cleared after chip select fell keeps that transfer in reset.
+     - resets (chip select falling in each cycle of the flag's synchronizer)
+   * - DR-19
+     - The host writes 15 into map 0 of every tone and commits. Nothing limits
+       the 4-bit field to 8, so 411 tones carry 6,165 LLRs, 3,084 bytes or
+       6,168 core cycles a symbol, against 6,054 at G = 264. The demapper
+       falls 114 cycles further behind with every symbol, and from about the
+       45th symbol the chain overwrites a ping-pong buffer that is still being
+       streamed.
+     - medium
+     - Fix pending, for example a write above 8 stores 8, as ``GUARD`` stores
+       264 for a smaller value.
+     - spi
+   * - DR-20
+     - Back-to-back frames at G = 264. The next frame clears the sums about
+       100 us after the last data symbol and rewrites map 1 from about 200 us
+       on, while reading map 1 of 411 tones at 20 MHz takes 411 x 2.45 us =
+       1.0 ms, so about four fifths of the entries the host reads come from
+       the new frame after 1 to 16 symbols. Within one frame the 26-bit sum
+       is read as two 13-bit fields, and a data symbol between the two reads
+       turns 8,191 into 8,192, which the host assembles as 16,383.
+     - medium
+     - Fix pending. Options are a copy of map 1 frozen at the end of each
+       frame in the spare bits 63:43 of ``state_ram``, or a rule that the host
+       reads tone state only with RX_ENABLE low.
+     - backtoback, spi
+   * - DR-21
+     - A frame is at data symbol 10 of 16 and the host writes
+       ``FRAME_SYMBOLS`` = 5. Nothing says when frame control reads the
+       register, so the frame may end at once, after 16 symbols, or run on
+       until its count wraps. ``GUARD`` written in mid-frame moves the later
+       windows, and a ``TONE_THR`` write during a tone pass changes the
+       thresholds mid-symbol unless the products are latched. The model and
+       the RTL may pick differently.
+     - medium
+     - Fix pending. The reference model samples ``GUARD`` and
+       ``FRAME_SYMBOLS`` at frame detection and the thresholds at the end of
+       each data window, and the specification should say so, or refuse these
+       writes while RX_ENABLE is 1 as for the static registers.
+     - spi, long
+   * - DR-22
+     - Input at -12 dBFS rms (rms 512) gives about 286 per tone after the
+       split (0.56 times the rms). A tone faded by 20 dB has \|H\| = 29, whose
+       inverse 2^18 / 29 = 9,039 is beyond the 14 bits of G, so G stops at
+       8,191 and the noise-free tone is equalized 9% low, which moves the outer
+       256-QAM levels across a boundary. At 26 dB (\|H\| = 14) the gain is
+       0.44, and a noise-free BPSK tone reads p = 1,251 a symbol, above
+       ``TONE_THR2``, so it is held to 1 bit. A whole signal at -31 dBFS rms
+       puts every tone near \|H\| = 32, while the detector still accepts a
+       preamble at an rms of 32 (W = 64).
+     - medium
+     - Fix pending. The 28 bits of G in ``eq_ram`` cover \|H\| from 32 up, so a
+       fix needs another split of its bits or a gain per frame.
+     - no run yet (a channel with a 26 dB notch)
+   * - DR-23
+     - A full-scale square wave at 6.25 MHz (tone 256, samples +2,047,
+       +2,047, -2,048, -2,048) through both estimation symbols gives X =
+       (16,380, -16,380). H1 saturates at 14 bits and the second symbol does
+       not, so H = (12,286, -12,286) and D = 301,891,592, at least 2^28, and no
+       shift s of 0 to 27 brings D into [2^27, 2^28).
+     - low
+     - Fix pending. The reference model keeps s = 0 with R = floor(2^43 / D)
+       when D is at least 2^28, and the specification should say so (or
+       saturate X to 14 bits before the average).
+     - no run yet
+   * - DR-24
+     - The front end stops ``adc_clk`` while RX_ENABLE is 1, and the host
+       clears RX_ENABLE and writes RESTART. Frame control waits for an
+       acknowledge from the ``adc_clk`` side that never comes, so CLEAR_BUSY
+       stays 1 and every tone read returns 0x8000 until ``adc_clk`` runs again
+       or ``rst_n``. An MBIST start waits the same way on the FIFO stop.
+     - low
+     - Fix pending. The interface should say that RESTART and MBIST need
+       ``adc_clk`` running, or the handshake needs a time-out.
+     - no run yet
+   * - DR-25
+     - The host writes RESTART while MBIST runs. Nothing says it is refused,
+       so the clear pass can drive ``state_ram`` while ``*_BIST_EN`` is high or
+       in the guard cycles around its edge, against the datasheet rule of
+       DR-4. RX_ENABLE written during MBIST is equally open.
+     - low
+     - Fix pending, for example RESTART and RX_ENABLE writes ignored while
+       MBIST_BUSY is 1.
+     - mbist
+   * - DR-26
+     - A write of 1 to FIFO_OVERFLOW in the cycle in which a new overflow
+       arrives, a write to ``SYMBOL_CYCLES`` in the cycle in which a chain time
+       is recorded, MAP_COMMIT written in the cycle in which the copy clears
+       it, and a CTRL write with bit 3 at 0 while a commit is pending. None
+       has a stated outcome, which the requirements ask for wherever requests
+       meet.
+     - low
+     - Fix pending, for example the event wins over the clear. The reference
+       model already leaves MAP_COMMIT set on a write of 0.
+     - spi
+   * - DR-27
+     - An interferer at tone 96 (2.34 MHz) repeats every 64 samples, so with
+       an rms above 32 it arms the detector. The armed state has no time-out,
+       and when the interferer stops, the first sample with C(n) < 0 marks a
+       frame start. Frame control then spends 2 + ``FRAME_SYMBOLS`` symbols
+       (up to 13 ms at G = 264) on a frame that is not there, and misses the
+       real ones.
+     - low
+     - Fix pending, for example the detector disarms once the plateau has
+       been lost for W samples, which the real preamble never reaches before
+       n_s.
+     - preamble
+   * - DR-28
+     - The LFSR x^9 + x^5 + 1 of the reference pattern can be read with the
+       new bit 8 as bit 0 XOR bit 5 or as bit 0 XOR bit 4. From all ones at
+       tone 74 the two first differ at tone 87, where the sign of H flips
+       between a model and an RTL that read it differently. D = 128 - W/2 is
+       not an integer for an odd ``CORR_WINDOW``, which the sizing step may
+       choose.
+     - low
+     - Fix pending. The reference model takes bit 0 XOR bit 5 and refuses an
+       odd window, and the specification should state both, with the first
+       values of r[k].
+     - preamble, every run against the model
+   * - DR-29
+     - The interface says ``llr_clk`` runs whenever ``clk`` runs and that the
+       LLR lines change on its falling edge. ``rst_n`` clears every register
+       and ``chain_clear`` clears ``llr_out``, so ``llr_clk`` stops for a
+       restart's 530 cycles and the phase of ``llr_div`` afterwards is not
+       stated. The lines in fact change 4.26 ns before ``llr_clk`` falls, in
+       the middle of its high phase (DR-9).
+     - low
+     - Fix pending. Keep the divider and the ``llr_clk`` flop out of
+       ``chain_clear`` or say that ``llr_clk`` stops, and word the edge
+       relation as it is.
+     - resets, port budgets
+
+Budgets rechecked
+=================
+
+These cases were worked by hand against the specification as it now stands and
+showed no fault. They rest on the cycle and pipeline figures that the
+specification gives, not on a simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - check
+     - worked case
+     - figure
+     - limit
+   * - chain time
+     - 257 load cycles at an odd start, 2,394 FFT, 842 tone pass, 10 host,
+       50 control
+     - 3,553 cycles
+     - 4,000
+   * - host accesses in one tone pass
+     - a write is 40 clocks plus 50 ns of chip select high at 20 MHz, 2.05 us,
+       and the pass lasts 7.17 us
+     - 4 at most
+     - 5 budgeted
+   * - tone read before the data byte
+     - request toggle seen after 3 ``clk`` edges, 1 cycle in ``reg_file``, up
+       to 2 cycles to the next slot, the state read at most 19 cycles behind
+       the slot (the 20-cycle fill), 3 cycles of read and hold, 13 ns back
+       into ``spi_sclk``
+     - about 250 ns
+     - 400 ns
+   * - LLR eye at the host pins
+     - host edge 12.77 ns after launch and 4.26 ns before the next one, against
+       7.5 ns of setup and 1 ns of hold
+     - 5.3 ns and 3.3 ns of margin
+     - OCV and skew must fit in it
+   * - FIFO fill
+     - a window of 512 words plus 27 that arrive during its load. The chain is
+       free at most 4,000 cycles after the load starts, before the next window
+       is complete at any G from 264
+     - 539 words
+     - 1,024
+   * - FFT range
+     - loaded components are at most 16,384, and each stage keeps the complex
+       magnitude at most 23,170
+     - no saturation
+     - 32,767
+   * - error power and sums
+     - \|e\| is at most 2,048, so p is at most 131,072, and 255 symbols sum to
+       33,423,360
+     - fits 26 bits
+     - 2^26
+   * - threshold products
+     - 65,535 x 255
+     - 16,711,425
+     - below 2^24
+   * - state update
+     - read in t, data in a flop in t + 2, add, eight compares and encode in
+       t + 2, write in t + 3
+     - one cycle of logic
+     - 8.25 ns
+
+The tone-read row holds only while the ``state_ram`` access sits inside the
+20-cycle fill of the tone pass, a bound that the specification implies through
+the cycle table but does not state. A second estimation pass with a deep
+reciprocal pipeline can take longer than 842 cycles, which the 4,000-cycle budget
+absorbs.
