@@ -1,0 +1,261 @@
+===============
+Reference model
+===============
+
+The reference model computes what the chip computes, bit for bit, from the ADC
+samples to the LLR bytes and the tone state. It is plain Python 3.11 with only
+the standard library, so CI needs nothing extra. The chip's side is all integer
+arithmetic, done in the order and with the rounding of the specification.
+Floating point is used only in the transmitter and the channel, which are not
+part of the chip.
+
+Organisation
+============
+
+====================== ===========================================================
+file                   contents
+====================== ===========================================================
+model/plrx_model.py    the receive chain, as small functions, ``Correlator``,
+                       ``Receiver`` and the vector dump for unit testbenches
+model/transmitter.py   frames, multipath, noise, impulse bursts, interferers and
+                       sample-clock offset
+model/make_cases.py    the top-level testbench cases in tests/cases/
+model/clock_offset.py  the clock-offset sweep at the end of this page
+model/test_model.py    self-tests of the model
+====================== ===========================================================
+
+Unit testbenches import ``plrx_model`` and call the functions below. Complex
+values are ``(real, imag)`` tuples of Python integers, and these names and
+signatures stay fixed.
+
+=================================== ================================================
+call                                returns
+=================================== ================================================
+``fft512(z)``                       512 ``(re, im)`` in natural frequency order, from
+                                    512 inputs of 16 bits
+``split(Z, k)``                     ``(Xr, Xi)`` of tone k from ``fft512`` output
+``reference_sign(k)``               r[k], +1 or -1, for k in 74 to 484
+``inverse(Hr, Hi)``                 ``(Gr, Gi)`` from the averaged estimate
+``equalize(Xr, Xi, Gr, Gi)``        ``(Yr, Yi)``
+``slice_axis(y, m)``                ``(L, e)`` for an axis with m bits
+``error_power(Yr, Yi, b)``          p
+``tone_llrs(Yr, Yi, b, w)``         the tone's LLRs (-7 to 7) in stream order
+``Correlator(window, energy_min)``  ``frame_starts(samples)`` gives the frame-start
+                                    sample indices, ``step(x)`` gives C, E, the
+                                    plateau bit and the start bit of one sample
+``Receiver(registers, window)``     after ``run(samples, actions)``: ``llr``,
+                                    ``frame_states``, ``frame_count``,
+                                    ``symbol_count``
+``dump_vectors(folder, samples)``   per-symbol vectors, described below (optional
+                                    ``registers``, ``map0``, ``actions``, ``window``)
+=================================== ================================================
+
+``Receiver`` takes register values in a dictionary keyed by register name. The
+host's map 0 is written with ``write_map0()`` and committed with ``commit()``
+before ``run()``, as the bench does over SPI. Writes during the stream are
+tuples ``(sample, space, address, value)``, where space 0 is a register and 1
+the tone state. After ``run()``, ``llr`` holds ``(sos, byte)`` pairs and
+``frame_states`` holds, for each frame, ``(sum, count, flag, map1, map0)`` for
+every tone as it stands after the frame's last data symbol. ``symbols`` keeps
+one record per symbol with its window, its hit flag and Y.
+
+``dump_vectors()`` writes ``fifo.hex``, every capture word with its flags and the
+samples paired from the first one, and a folder per symbol (``f1_est1``,
+``f1_est2``, ``f1_d001`` and so on). Each folder has ``fft_in.hex`` and
+``fft_out.hex`` (512 words, imaginary part in bits 31:16, output in natural
+order) and, per tone 74 to 484, ``x.hex`` and ``eq.hex`` (the ``eq_ram`` word
+after the symbol). Data symbols add ``y.hex``, ``p.hex``, ``pp.hex`` and
+``state.hex`` (the 64-bit ``state_ram`` word after the update). For example,
+``python3 model/make_cases.py --vectors build/model/vectors short`` writes them
+for the short case.
+
+Where the specification is silent
+=================================
+
+The model makes the following choices. The RTL must make the same ones, or the
+specification must be changed and the cases regenerated.
+
+* The reference LFSR shifts right and feeds bit 0 XOR bit 5 into bit 8, which is
+  the recurrence s[n+9] = s[n+5] XOR s[n] of x^9 + x^5 + 1. Tones 74 to 82 get
+  r = -1 and tone 83 gets +1.
+* ``inverse`` uses s = 0 when D is 2^28 or more. That needs an estimate above
+  about 16,384, which the 16-bit X and the sat14 H1 allow but real signals never
+  reach.
+* A hit symbol's ping-pong words carry w = 0, with Y and b as computed. The LLR
+  formula then gives zeros, so the demapper needs no separate path.
+* The loading field of ``eq_ram`` is written only by a commit, so the model
+  refuses a data symbol when no map was ever committed. Every case commits map 0
+  before its first frame.
+* Frame control takes ``GUARD``, ``FRAME_SYMBOLS`` and ``MAP_COMMIT`` at the
+  frame-start sample and searches again from the sample after the last window.
+  The cases keep every register or map write thousands of samples away from
+  these instants, so the RTL's exact cycle does not matter.
+* The hit test counts flagged samples inside the 1,024-sample window only, and
+  estimation symbols are never hit.
+
+Transmitter and channel
+=======================
+
+The short preamble's S has 26 tones on every 16th tone from 80 to 480, with
+Newman phases (pi i^2 / 26). Its envelope is nearly flat, so a flat noise-free
+channel puts n_s exactly at 640 + W/2 for every window from 32 to 96. With
+random phases it moved by up to 15 samples. Data tones carry Gray-labelled
+points on the slicer's levels, with the reference at 1.0. The label of level
+index i is i XOR (i >> 1), most significant bit first, and a positive LLR means
+a 1. Data bits come from a seeded generator.
+
+Each symbol is built by a 1,024-point inverse FFT with the guard copied in
+front. The stream then goes through a short FIR channel. Most cases use taps of
+1.0, 0.18, -0.09 and 0.05 at delays 0, 3, 17 and 40 samples. A single gain sets
+the RMS of the first frame's estimation symbols to 2047 / 5. White noise is
+given as an SNR in dB of that power over the noise power across the whole ADC
+band, which is about 1 dB below the SNR per tone. Band noise, interferers on a
+tone and impulse bursts (random sign, given length and height) are added before
+the samples are rounded and clipped to 12 bits. Every random choice comes from
+one seeded generator per case, so a rerun gives identical files.
+
+A sample-clock offset is modelled by evaluating each symbol's tone sum at the
+receiver's sample times n (1 + offset), using a Taylor series in the offset
+with as many terms as needed for 1e-9 accuracy.
+
+With no noise at all, 256-QAM through the chain leaves a slicer error of 3.6
+(flat channel) to 4.1 (the taps above) RMS per axis in units of Y, and at most
+16. Half the level spacing is 64, so the chain's own rounding costs about as
+much as a 46 dB line.
+
+Test cases
+==========
+
+``python3 model/make_cases.py`` writes every case into tests/cases/ in about
+five seconds. Names on the command line select cases. The output is
+deterministic, and ``test_model`` checks that the committed files match a fresh
+run. Each case also checks in the model that it shows what it is meant to show,
+and the script stops with an error if it does not.
+
+The bench writes ``regs.hex`` in order, writes ``map0.hex`` into tone-state field
+0 of every tone, writes ``CTRL`` with the value of ``enable_ctrl`` (MAP_COMMIT and
+RX_ENABLE), and then plays ``adc.hex`` one sample per ``adc_period_ns``,
+followed by zeros. Each line of ``actions.hex`` is carried out, in order, once
+the sample it names has been played. The stream starts with ``lead_zeros`` zero
+samples, and capture may begin on any of them, because the outputs do not
+depend on it. Sample indices always count from the first line of ``adc.hex``.
+
+Every file starts with a comment line, which ``$readmemh`` skips.
+
+====================== =========== ===================================================
+file                   digits      content
+====================== =========== ===================================================
+adc.hex                3           12-bit samples, two's complement
+regs.hex               6           register writes AAVVVV (address, value)
+map0.hex               1           map 0 of tones 0 to 511
+actions.hex            16          writes during the stream: sample (bits 63:40),
+                                   space (39:32, 0 register, 1 tone state), address
+                                   (31:16), value (15:0)
+llr.hex                3           expected LLR bus bytes, ``llr_sos`` in bit 8
+map1_fN.hex            1           map 1 of tones 0 to 511 after frame N
+errsum_fN.hex          7           error power sum after frame N
+count_fN.hex           3           erasure count (7:0) and flag (8) after frame N
+info.txt                           the facts below, one ``key value`` per line
+====================== =========== ===================================================
+
+``info.txt`` gives ``samples``, ``lead_zeros``, ``adc_period_ns``,
+``corr_window``, ``frames``, ``data_symbols`` and ``guard`` (one per frame),
+``bytes``, ``symbols_streamed``, ``enable_ctrl``, ``actions`` and
+``hit_symbols``. A ``frame`` line per frame gives its frame-start sample, its
+first and last window and the span in which its tone state can be read: from
+``state_final_after`` plus one chain time until ``state_kept_until``, the end of
+the next frame's first estimation window. ``note`` lines describe the case.
+
+=========== ======================================================================
+case        content
+=========== ======================================================================
+workload    256-QAM on all 411 tones, guard 264, 6 data symbols, 48 dB, 40 ns
+backtoback  as workload with 4 data symbols at 26.43 ns per sample, so a symbol
+            arrives every 4,000 core cycles
+twoframes   64-QAM, 4 data symbols in each of two frames at 42 dB, with the second
+            frame 14 dB per tone on tones 200 to 260. Map 1 differs on every tone
+            of the band. Between the frames map 0 of tones 120 to 127 is written
+            without a commit, and frame 2 keeps the old loading.
+preamble    a frame whose preamble is covered by a 720-sample burst, ten copies of
+            S alone, then a real frame, with no noise and a flat channel. Only the
+            real frame is detected.
+short       ``FRAME_SYMBOLS`` = 1, 64-QAM, 40 dB
+long        255 QPSK data symbols at guard 264, 18 dB, 26.43 ns. An interferer on
+            tone 300 from the first data symbol erases it 255 times, and the header
+            numbers wrap from 127 to 0.
+guardmax    guard 2047 in frame 1 and 265 in frame 2, two data symbols each, 16-QAM.
+            Between the frames ``GUARD`` is written and a new map 0 on tones 400 to
+            415 is committed. Frame 2's windows alternate in sample parity.
+impulse     10 data symbols, 16-QAM, ``IMP_LEVEL`` 1900. Symbols 2, 4, 5, 7 and
+            10 carry 40-sample bursts and are hit. Symbol 3 has a 4-sample burst
+            below ``IMP_COUNT`` and symbol 6 one in its guard, and neither is hit.
+            The frame ends with n = 5.
+erasure     loading (k - 74) mod 9, so every loading 0 to 8, 44 dB, ``ERASE_THR``
+            2048. Interferers on tones 150, 151 and 155 (a 0-bit tone) from data
+            symbol 1 and on tone 300 from data symbol 4 are erased, and every
+            other 0-bit tone comes back in map 1.
+=========== ======================================================================
+
+Every case uses ``CORR_WINDOW`` = 64. A different window moves n_s and D, so
+the cases must then be regenerated with ``--window`` set to the RTL's value.
+
+Clock offset
+============
+
+The chip has no sample-clock tracking, so the phase of tone k drifts by
+2 pi k (G + 1,024) / 1,024 times the offset per symbol. We sweep the offset for
+each constellation with every tone at that loading, the shortest guard, a flat
+channel and frame lengths of 4, 16 and 64 data symbols. For each entry the
+largest offset is found by bisection, to within 2%, at which no data symbol of
+the frame has a single slicer error. Only positive offsets (a slower receiver
+clock) were run. The command is::
+
+    python3 model/clock_offset.py --jobs 2
+
+It takes about three minutes on two cores. Without noise, the largest offsets
+in ppm are:
+
+====== ======== ======== ========
+bits   4 sym    16 sym   64 sym
+====== ======== ======== ========
+1      88       25       6.3
+2      42       12       3.2
+3      21       6.0      1.6
+4      17       4.7      1.2
+5      8.7      2.5      0.60
+6      7.4      2.1      0.54
+7      3.8      1.0      0.26
+8      3.4      1.0      0.23
+====== ======== ======== ========
+
+The second sweep adds white noise 10 dB above the per-tone SNR at which the
+default ``TONE_THR`` for that loading would just be met, which keeps every
+loading error-free at zero offset. The SNR column is per tone. These figures
+rest on one noise pattern per loading, so they are not monotonic in the
+loading.
+
+====== ======= ======== ======== ========
+bits   SNR dB  4 sym    16 sym   64 sym
+====== ======= ======== ======== ========
+1      18.7    73       15       4.6
+2      21.8    35       9.4      2.1
+3      25.7    16       4.7      1.1
+4      28.3    12       3.7      0.82
+5      31.2    6.3      1.3      0.24
+6      34.2    5.5      1.6      0.40
+7      37.2    2.6      0.46     0.14
+8      40.4    3.3      0.69     0.16
+====== ======= ======== ======== ========
+
+256-QAM therefore holds for about 3 ppm over four data symbols and only 0.2 ppm
+over 64. A frame of 16 QPSK symbols tolerates about 10 ppm.
+
+Self-tests
+==========
+
+``python3 -m unittest discover -s model -p 'test_*.py'`` runs the model's own
+tests in about five seconds. They compare the FFT with a floating-point DFT, the
+split with a real 1,024-point DFT and ``inverse`` times H with 2^18, check the
+slicer levels and boundaries, the Gray signs of the LLRs, the state update and
+the correlator's running sums against their definitions, and decode a
+noise-free frame with every loading from its LLR signs.
