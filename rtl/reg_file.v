@@ -1,0 +1,326 @@
+// Register file in clk. An SPI request arrives as a toggle through a synchronizer,
+// its held fields are taken in the cycle it is seen, and the access runs in the next.
+// Tone-state accesses go to the noise unit as a one-cycle host_req and finish on
+// host_done. Every result stays in spi_rdata until the next request, where the SPI
+// side picks it up during the dummy byte.
+module reg_file (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         spi_req_toggle,
+    input  wire         spi_write,
+    input  wire         spi_space,
+    input  wire [15:0]  spi_addr,
+    input  wire [15:0]  spi_wdata,
+    output reg  [15:0]  spi_rdata,
+    output reg          host_req,
+    output wire         host_write,
+    output wire [11:0]  host_addr,
+    output wire [15:0]  host_wdata,
+    input  wire         host_done,
+    input  wire         host_refused,
+    input  wire [15:0]  host_rdata,
+    output reg          rx_enable,
+    output reg          restart,
+    output reg          map_commit,
+    input  wire         map_committed,
+    output reg          mbist_start,
+    output reg          irq,
+    output reg  [10:0]  guard,
+    output reg  [7:0]   frame_symbols,
+    output reg  [11:0]  imp_level,
+    output reg  [9:0]   imp_count,
+    output reg  [15:0]  sync_energy_min,
+    output reg  [15:0]  erase_thr,
+    output reg  [127:0] tone_thr,
+    input  wire         clear_busy,
+    input  wire         rx_active,
+    input  wire         chain_idle,
+    input  wire         demap_idle,
+    input  wire         mbist_busy,
+    input  wire         mbist_done,
+    input  wire [7:0]   mbist_fail,
+    input  wire         fifo_overflow,
+    input  wire         frame_done,
+    input  wire         frame_found,
+    input  wire         symbol_sent,
+    input  wire [15:0]  chain_cycles,
+    input  wire         chain_cycles_valid
+);
+
+    localparam CHIP_ID = 16'h504C;
+
+    localparam ADDR_CHIP_ID = 8'h00;
+    localparam ADDR_CTRL = 8'h01;
+    localparam ADDR_STATUS = 8'h02;
+    localparam ADDR_MBIST_RESULT = 8'h03;
+    localparam ADDR_GUARD = 8'h04;
+    localparam ADDR_FRAME_SYMBOLS = 8'h05;
+    localparam ADDR_IMP_LEVEL = 8'h06;
+    localparam ADDR_IMP_COUNT = 8'h07;
+    localparam ADDR_SYNC_ENERGY_MIN = 8'h08;
+    localparam ADDR_ERASE_THR = 8'h09;
+    localparam ADDR_TONE_THR1 = 8'h0A;
+    localparam ADDR_TONE_THR2 = 8'h0B;
+    localparam ADDR_TONE_THR3 = 8'h0C;
+    localparam ADDR_TONE_THR4 = 8'h0D;
+    localparam ADDR_TONE_THR5 = 8'h0E;
+    localparam ADDR_TONE_THR6 = 8'h0F;
+    localparam ADDR_TONE_THR7 = 8'h10;
+    localparam ADDR_TONE_THR8 = 8'h11;
+    localparam ADDR_SYMBOL_CYCLES = 8'h12;
+    localparam ADDR_FRAME_COUNT = 8'h13;
+    localparam ADDR_SYMBOL_COUNT = 8'h14;
+
+    localparam GUARD_MIN = 11'd264;
+
+    // request crossing
+    wire req_toggle;
+
+    cell_sync u_req_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (spi_req_toggle),
+        .q     (req_toggle)
+    );
+
+    reg        req_seen;
+    reg        req_valid;
+    reg        req_write;
+    reg        req_space;
+    reg [11:0] req_addr;
+    reg [15:0] req_wdata;
+
+    wire req_new = req_toggle != req_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            req_seen <= 1'b0;
+            req_valid <= 1'b0;
+            req_write <= 1'b0;
+            req_space <= 1'b0;
+            req_addr <= 12'd0;
+            req_wdata <= 16'd0;
+        end else begin
+            req_seen <= req_toggle;
+            req_valid <= req_new;
+            if (req_new) begin
+                req_write <= spi_write;
+                req_space <= spi_space;
+                req_addr <= spi_addr[11:0];
+                req_wdata <= spi_wdata;
+            end
+        end
+    end
+
+    wire reg_write = req_valid && req_write && !req_space;
+    wire reg_read = req_valid && !req_write && !req_space;
+    wire tone_access = req_valid && req_space;
+
+    // bits 15:8 of a register address are ignored
+    wire [7:0] reg_addr = req_addr[7:0];
+
+    wire ctrl_write = reg_write && reg_addr == ADDR_CTRL;
+    wire status_write = reg_write && reg_addr == ADDR_STATUS;
+    wire static_write = reg_write && (reg_addr == ADDR_IMP_LEVEL || reg_addr == ADDR_SYNC_ENERGY_MIN);
+    wire cycles_write = reg_write && reg_addr == ADDR_SYMBOL_CYCLES;
+
+    // control bits
+    reg irq_enable;
+    reg need_restart;
+
+    wire restart_accept = ctrl_write && req_wdata[1] && !mbist_busy;
+    wire enable_allowed = !mbist_busy && (!need_restart || req_wdata[1]);
+    wire mbist_request = ctrl_write && req_wdata[2];
+    wire mbist_allowed = !rx_enable && !req_wdata[0] && !req_wdata[1] && !clear_busy
+                         && chain_idle && demap_idle && !mbist_busy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_enable <= 1'b0;
+            restart <= 1'b0;
+            mbist_start <= 1'b0;
+            map_commit <= 1'b1;
+            irq_enable <= 1'b0;
+            need_restart <= 1'b0;
+        end else begin
+            restart <= restart_accept;
+            mbist_start <= mbist_request && mbist_allowed;
+            if (ctrl_write) begin
+                rx_enable <= req_wdata[0] && enable_allowed;
+                irq_enable <= req_wdata[4];
+            end
+            // a restart clears map 0, so the next frame must copy it again
+            if ((ctrl_write && req_wdata[3]) || restart_accept) begin
+                map_commit <= 1'b1;
+            end else if (map_committed) begin
+                map_commit <= 1'b0;
+            end
+            if (mbist_done) begin
+                need_restart <= 1'b1;
+            end else if (restart_accept) begin
+                need_restart <= 1'b0;
+            end
+        end
+    end
+
+    // sticky status, a new event wins over a clear in the same cycle
+    reg mbist_done_flag;
+    reg mbist_fail_flag;
+    reg mbist_refused;
+    reg tone_write_refused;
+    reg fifo_overflow_flag;
+    reg frame_done_flag;
+    reg config_refused;
+
+    wire [15:0] clear_mask = status_write ? req_wdata : 16'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mbist_done_flag <= 1'b0;
+            mbist_fail_flag <= 1'b0;
+            mbist_refused <= 1'b0;
+            tone_write_refused <= 1'b0;
+            fifo_overflow_flag <= 1'b0;
+            frame_done_flag <= 1'b0;
+            config_refused <= 1'b0;
+        end else begin
+            mbist_done_flag <= mbist_done || (mbist_done_flag && !clear_mask[4]);
+            mbist_fail_flag <= (mbist_done && mbist_fail != 8'd0) || (mbist_fail_flag && !clear_mask[5]);
+            mbist_refused <= (mbist_request && !mbist_allowed) || (mbist_refused && !clear_mask[6]);
+            tone_write_refused <= (host_done && host_refused && req_write)
+                                  || (tone_write_refused && !clear_mask[7]);
+            fifo_overflow_flag <= fifo_overflow || (fifo_overflow_flag && !clear_mask[8]);
+            frame_done_flag <= frame_done || (frame_done_flag && !clear_mask[9]);
+            config_refused <= (static_write && rx_enable) || (config_refused && !clear_mask[11]);
+        end
+    end
+
+    wire [15:0] status = {4'd0, config_refused, need_restart, frame_done_flag, fifo_overflow_flag,
+                          tone_write_refused, mbist_refused, mbist_fail_flag, mbist_done_flag,
+                          mbist_busy, chain_idle, rx_active, clear_busy};
+
+    // configuration
+    wire [10:0] guard_value = req_wdata[10:0] < GUARD_MIN ? GUARD_MIN : req_wdata[10:0];
+    wire [7:0]  frame_symbols_value = req_wdata[7:0] == 8'd0 ? 8'd1 : req_wdata[7:0];
+
+    wire        threshold_write = reg_addr >= ADDR_TONE_THR1 && reg_addr <= ADDR_TONE_THR8;
+    wire [2:0]  threshold_index = reg_addr[2:0] - ADDR_TONE_THR1[2:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            guard <= GUARD_MIN;
+            frame_symbols <= 8'd16;
+            imp_level <= 12'd2047;
+            imp_count <= 10'd8;
+            sync_energy_min <= 16'd64;
+            erase_thr <= 16'd4096;
+            tone_thr <= {16'd15, 16'd31, 16'd62, 16'd123, 16'd245, 16'd436, 16'd1094, 16'd2189};
+        end else if (reg_write) begin
+            if (reg_addr == ADDR_GUARD) begin
+                guard <= guard_value;
+            end
+            if (reg_addr == ADDR_FRAME_SYMBOLS) begin
+                frame_symbols <= frame_symbols_value;
+            end
+            if (reg_addr == ADDR_IMP_LEVEL && !rx_enable) begin
+                imp_level <= req_wdata[11:0];
+            end
+            if (reg_addr == ADDR_IMP_COUNT) begin
+                imp_count <= req_wdata[9:0];
+            end
+            if (reg_addr == ADDR_SYNC_ENERGY_MIN && !rx_enable) begin
+                sync_energy_min <= req_wdata;
+            end
+            if (reg_addr == ADDR_ERASE_THR) begin
+                erase_thr <= req_wdata;
+            end
+            if (threshold_write) begin
+                tone_thr[16*threshold_index +: 16] <= req_wdata;
+            end
+        end
+    end
+
+    // counters
+    reg [15:0] symbol_cycles;
+    reg [15:0] frame_count;
+    reg [15:0] symbol_count;
+
+    // a write clears the maximum, and a chain time recorded in the same cycle is kept
+    wire [15:0] cycles_base = cycles_write ? 16'd0 : symbol_cycles;
+    wire        cycles_longer = chain_cycles_valid && (cycles_write || chain_cycles > symbol_cycles);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol_cycles <= 16'd0;
+            frame_count <= 16'd0;
+            symbol_count <= 16'd0;
+        end else begin
+            symbol_cycles <= cycles_longer ? chain_cycles : cycles_base;
+            if (frame_found) begin
+                frame_count <= frame_count + 16'd1;
+            end
+            if (symbol_sent) begin
+                symbol_count <= symbol_count + 16'd1;
+            end
+        end
+    end
+
+    // read data
+    reg [15:0] read_value;
+
+    always @(*) begin
+        case (reg_addr)
+            ADDR_CHIP_ID: read_value = CHIP_ID;
+            ADDR_CTRL: read_value = {11'd0, irq_enable, map_commit, 2'b00, rx_enable};
+            ADDR_STATUS: read_value = status;
+            ADDR_MBIST_RESULT: read_value = {8'd0, mbist_fail};
+            ADDR_GUARD: read_value = {5'd0, guard};
+            ADDR_FRAME_SYMBOLS: read_value = {8'd0, frame_symbols};
+            ADDR_IMP_LEVEL: read_value = {4'd0, imp_level};
+            ADDR_IMP_COUNT: read_value = {6'd0, imp_count};
+            ADDR_SYNC_ENERGY_MIN: read_value = sync_energy_min;
+            ADDR_ERASE_THR: read_value = erase_thr;
+            ADDR_TONE_THR1: read_value = tone_thr[15:0];
+            ADDR_TONE_THR2: read_value = tone_thr[31:16];
+            ADDR_TONE_THR3: read_value = tone_thr[47:32];
+            ADDR_TONE_THR4: read_value = tone_thr[63:48];
+            ADDR_TONE_THR5: read_value = tone_thr[79:64];
+            ADDR_TONE_THR6: read_value = tone_thr[95:80];
+            ADDR_TONE_THR7: read_value = tone_thr[111:96];
+            ADDR_TONE_THR8: read_value = tone_thr[127:112];
+            ADDR_SYMBOL_CYCLES: read_value = symbol_cycles;
+            ADDR_FRAME_COUNT: read_value = frame_count;
+            ADDR_SYMBOL_COUNT: read_value = symbol_count;
+            default: read_value = 16'd0;
+        endcase
+    end
+
+    // tone state and the reply
+    assign host_write = req_write;
+    assign host_addr = req_addr;
+    assign host_wdata = req_wdata;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_req <= 1'b0;
+            spi_rdata <= 16'd0;
+        end else begin
+            host_req <= tone_access;
+            if (reg_read) begin
+                spi_rdata <= read_value;
+            end else if (host_done && !req_write) begin
+                spi_rdata <= host_refused ? 16'h8000 : host_rdata;
+            end
+        end
+    end
+
+    // interrupt
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq <= 1'b0;
+        end else begin
+            irq <= irq_enable && (mbist_done_flag || frame_done_flag || fifo_overflow_flag);
+        end
+    end
+
+endmodule
