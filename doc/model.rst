@@ -42,19 +42,24 @@ call                                returns
 ``tone_llrs(Yr, Yi, b, w)``         the tone's LLRs (-7 to 7) in stream order
 ``Correlator(window, energy_min)``  ``frame_starts(samples)`` gives the frame-start
                                     sample indices, ``step(x)`` gives C, E, the
-                                    plateau bit and the start bit of one sample
+                                    plateau bit and the start bit of one sample,
+                                    ``advance(C, E)`` runs the detector alone on
+                                    given sums, and ``timeouts`` lists the samples
+                                    at which it disarmed without a frame start
 ``Receiver(registers, window)``     after ``run(samples, actions)``: ``llr``,
                                     ``frame_states``, ``frame_count``,
-                                    ``symbol_count``
+                                    ``symbol_count``, ``detections``, ``timeouts``
 ``dump_vectors(folder, samples)``   per-symbol vectors, described below (optional
                                     ``registers``, ``map0``, ``actions``, ``window``)
 =================================== ================================================
 
-``Receiver`` takes register values in a dictionary keyed by register name. The
-host's map 0 is written with ``write_map0()`` and committed with ``commit()``
-before ``run()``, as the bench does over SPI. Writes during the stream are
-tuples ``(sample, space, address, value)``, where space 0 is a register and 1
-the tone state. After ``run()``, ``llr`` holds ``(sos, byte)`` pairs and
+``Receiver`` takes register values in a dictionary keyed by register name. It
+starts as the chip does after ``rst_n``, with ``MAP_COMMIT`` set, so the first
+frame copies map 0 as it stands at its second estimation symbol. The host's map
+0 is written with ``write_map0()`` before ``run()``, as the bench does over SPI,
+and ``commit()`` sets ``MAP_COMMIT`` as a write of CTRL would. Writes during the
+stream are tuples ``(sample, space, address, value)``, where space 0 is a
+register and 1 the tone state. After ``run()``, ``llr`` holds ``(sos, byte)`` pairs and
 ``frame_states`` holds, for each frame, ``(sum, count, flag, map1, map0)`` for
 every tone as it stands after the frame's last data symbol. ``symbols`` keeps
 one record per symbol with its window, its hit flag and Y.
@@ -69,27 +74,63 @@ after the symbol). Data symbols add ``y.hex``, ``p.hex``, ``pp.hex`` and
 ``python3 model/make_cases.py --vectors build/model/vectors short`` writes them
 for the short case.
 
+Frame-start detection
+=====================
+
+The correlator computes C(n) and E(n) as running sums and applies the plateau and
+arming rules of the specification (Receive chain, Capture and preamble
+detection). The time-out there can be read in more than one way, so we fix it
+here, and the RTL must match it sample for sample.
+
+Let L be the last plateau sample of an armed detector. A sample n that is not
+on the plateau is the frame start when C(n) < 0 and n - L <= W/2. If no frame
+start has come by n = L + W/2 + 1, the detector disarms at that sample. The
+time-out is tested first, so a sample at exactly L + W/2 + 1 with C(n) < 0 is
+not a frame start. A plateau sample always has C(n) > 0, and while the detector
+is armed every plateau sample moves L forward. After either kind of disarm the
+detector needs 64 new consecutive plateau samples, and the count can start on
+the next sample.
+
+The preamble case at W = 64 shows both outcomes. Its false preamble is ten
+copies of S followed by data-like symbols, with noise at 30 dB throughout.
+
+=========================== ============== ==============
+sample                      false preamble real preamble
+=========================== ============== ==============
+start of the preamble       7,320          12,824
+last plateau sample L       7,974          13,474
+first later C(n) < 0        8,007          13,496
+n - L                       33             22
+outcome                     disarms        frame start
+=========================== ============== ==============
+
+Note that the false preamble's first negative C(n) falls on the disarm sample
+itself. A detector without the time-out, or one that tests the sign first, takes
+it as a frame start and spends a whole frame on it.
+
 Where the specification is silent
 =================================
 
 The model makes the following choices. The RTL must make the same ones, or the
 specification must be changed and the cases regenerated.
 
-* The reference LFSR shifts right and feeds bit 0 XOR bit 5 into bit 8, which is
-  the recurrence s[n+9] = s[n+5] XOR s[n] of x^9 + x^5 + 1. Tones 74 to 82 get
-  r = -1 and tone 83 gets +1.
-* ``inverse`` uses s = 0 when D is 2^28 or more. That needs an estimate above
-  about 16,384, which the 16-bit X and the sat14 H1 allow but real signals never
-  reach.
 * A hit symbol's ping-pong words carry w = 0, with Y and b as computed. The LLR
   formula then gives zeros, so the demapper needs no separate path.
-* The loading field of ``eq_ram`` is written only by a commit, so the model
-  refuses a data symbol when no map was ever committed. Every case commits map 0
-  before its first frame.
+* A tone-state write takes bits 3:0 of the data and stores 8 for any value
+  above 8. Bits 15:4 are ignored, so 0x0017 stores 7 and 0x001C stores 8. Bits
+  15:12 of the address are ignored as well.
+* Before the first copy the loading field of ``eq_ram`` holds nothing valid in
+  the chip. The model keeps 0 there, which only shows in ``eq.hex`` of the
+  first frame's first estimation symbol, so a unit testbench should not compare
+  bits 31:28 of that file.
 * Frame control takes ``GUARD``, ``FRAME_SYMBOLS`` and ``MAP_COMMIT`` at the
   frame-start sample and searches again from the sample after the last window.
-  The cases keep every register or map write thousands of samples away from
-  these instants, so the RTL's exact cycle does not matter.
+  ``IMP_COUNT`` and the thresholds are taken as they stand after the last sample
+  of each window. The cases keep every register or map write thousands of
+  samples away from these instants, so the RTL's exact cycle does not matter.
+* The model has no receiver restart, MBIST or ``RX_ENABLE`` behaviour. It
+  receives from the first sample, and a CTRL write only sets ``MAP_COMMIT``.
+  The cases write CTRL for nothing else.
 * The hit test counts flagged samples inside the 1,024-sample window only, and
   estimation symbols are never hit.
 
@@ -98,11 +139,12 @@ Transmitter and channel
 
 The short preamble's S has 26 tones on every 16th tone from 80 to 480, with
 Newman phases (pi i^2 / 26). Its envelope is nearly flat, so a flat noise-free
-channel puts n_s exactly at 640 + W/2 for every window from 32 to 96. With
-random phases it moved by up to 15 samples. Data tones carry Gray-labelled
-points on the slicer's levels, with the reference at 1.0. The label of level
-index i is i XOR (i >> 1), most significant bit first, and a positive LLR means
-a 1. Data bits come from a seeded generator.
+channel puts n_s at 640 + W/2 for every even window from 32 to 96, except at
+W = 36, 50, 78 and 92, where it comes one sample earlier. With random phases it
+moved by up to 15 samples. Data tones carry Gray-labelled points on the
+slicer's levels, with the reference at 1.0. The label of level index i is
+i XOR (i >> 1), most significant bit first, and a positive LLR means a 1. Data
+bits come from a seeded generator.
 
 Each symbol is built by a 1,024-point inverse FFT with the guard copied in
 front. The stream then goes through a short FIR channel. Most cases use taps of
@@ -133,9 +175,9 @@ run. Each case also checks in the model that it shows what it is meant to show,
 and the script stops with an error if it does not.
 
 The bench writes ``regs.hex`` in order, writes ``map0.hex`` into tone-state field
-0 of every tone, writes ``CTRL`` with the value of ``enable_ctrl`` (MAP_COMMIT and
-RX_ENABLE), and then plays ``adc.hex`` one sample per ``adc_period_ns``,
-followed by zeros. Each line of ``actions.hex`` is carried out, in order, once
+0 of every tone, writes ``CTRL`` with the value of ``enable_ctrl`` (MAP_COMMIT,
+which the reset has already set, and RX_ENABLE), and then plays ``adc.hex`` one
+sample per ``adc_period_ns``, followed by zeros. Each line of ``actions.hex`` is carried out, in order, once
 the sample it names has been played. The stream starts with ``lead_zeros`` zero
 samples, and capture may begin on any of them, because the outputs do not
 depend on it. Sample indices always count from the first line of ``adc.hex``.
@@ -177,15 +219,18 @@ twoframes   64-QAM, 4 data symbols in each of two frames at 42 dB, with the seco
             of the band. Between the frames map 0 of tones 120 to 127 is written
             without a commit, and frame 2 keeps the old loading.
 preamble    a frame whose preamble is covered by a 720-sample burst, ten copies of
-            S alone, then a real frame, with no noise and a flat channel. Only the
-            real frame is detected.
+            S followed by three data-like symbols, then a real frame, on a flat
+            channel with noise at 30 dB throughout. The false preamble arms the
+            detector, which times out, and only the real frame is detected.
 short       ``FRAME_SYMBOLS`` = 1, 64-QAM, 40 dB
 long        255 QPSK data symbols at guard 264, 18 dB, 26.43 ns. An interferer on
             tone 300 from the first data symbol erases it 255 times, and the header
             numbers wrap from 127 to 0.
 guardmax    guard 2047 in frame 1 and 265 in frame 2, two data symbols each, 16-QAM.
             Between the frames ``GUARD`` is written and a new map 0 on tones 400 to
-            415 is committed. Frame 2's windows alternate in sample parity.
+            415 is committed. Tones 403, 407 and 411 are written 9, 12 and 15,
+            which are stored as 8, and carry 8 bits in frame 2. Frame 2's windows
+            alternate in sample parity.
 impulse     10 data symbols, 16-QAM, ``IMP_LEVEL`` 1900. Symbols 2, 4, 5, 7 and
             10 carry 40-sample bursts and are hit. Symbol 3 has a 4-sample burst
             below ``IMP_COUNT`` and symbol 6 one in its guard, and neither is hit.
@@ -196,8 +241,16 @@ erasure     loading (k - 74) mod 9, so every loading 0 to 8, 44 dB, ``ERASE_THR`
             other 0-bit tone comes back in map 1.
 =========== ======================================================================
 
-Every case uses ``CORR_WINDOW`` = 64. A different window moves n_s and D, so
-the cases must then be regenerated with ``--window`` set to the RTL's value.
+The committed cases are made for ``CORR_WINDOW`` = 64. A different window moves
+n_s and D, so the cases must then be regenerated with the RTL's value, for
+example::
+
+    python3 model/make_cases.py --window 48
+
+The script refuses an odd window or one outside 32 to 96. Every case records
+its window as ``corr_window`` in info.txt, and ``test_model`` regenerates the
+committed cases at that window and fails if they were made for different ones.
+Every case passes its own checks at every even window from 32 to 96.
 
 Clock offset
 ============
@@ -259,3 +312,15 @@ split with a real 1,024-point DFT and ``inverse`` times H with 2^18, check the
 slicer levels and boundaries, the Gray signs of the LLRs, the state update and
 the correlator's running sums against their definitions, and decode a
 noise-free frame with every loading from its LLR signs.
+
+Other tests check rules that the specification states in words. The
+reference pattern is compared with the shift register as worded there (tones 74
+to 82 get r = -1 and tone 83 gets +1), and ``inverse`` with the direct formula
+for D of 2^28 and more. The detector is driven with given sums to either side
+of the time-out, and a false preamble followed by data-like symbols must give no
+frame start at W = 32, 64 and 96 while the real preamble after it still does.
+Both of these fail with the time-out removed. A receiver with no commit must use
+the map 0 written before the frame, or 0 bits on every tone if none was
+written, and a map 0 write above 8 must store 8. The last tests check that
+``--window`` refuses an odd value and that the window moves only the frame
+start, not the first FFT window.

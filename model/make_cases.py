@@ -52,11 +52,11 @@ def noise_span(stream):
 
 
 class Case:
-    def __init__(self, name, purpose, seed):
+    def __init__(self, name, purpose, seed, window):
         self.name = name
         self.purpose = purpose
         self.stream = transmitter.Stream(seed)
-        self.window = WINDOW
+        self.window = window
         self.registers = {}
         self.map0 = None
         self.actions = []
@@ -179,8 +179,9 @@ class Case:
 
 # cases
 
-def case_workload():
-    case = Case('workload', 'peak workload, 256-QAM on all 411 tones at the shortest guard', 101)
+def case_workload(window=WINDOW):
+    case = Case('workload', 'peak workload, 256-QAM on all 411 tones at the shortest guard',
+                101, window)
     case.registers = registers(GUARD=264, FRAME_SYMBOLS=6)
     case.map0 = uniform_map(8)
     stream = case.stream
@@ -196,8 +197,8 @@ def case_workload():
     return case
 
 
-def case_backtoback():
-    case = Case('backtoback', '256-QAM with symbols every 4,000 core cycles', 102)
+def case_backtoback(window=WINDOW):
+    case = Case('backtoback', '256-QAM with symbols every 4,000 core cycles', 102, window)
     case.adc_period = BACK_TO_BACK_NS
     case.registers = registers(GUARD=264, FRAME_SYMBOLS=4)
     case.map0 = uniform_map(8)
@@ -214,9 +215,9 @@ def case_backtoback():
     return case
 
 
-def case_twoframes():
+def case_twoframes(window=WINDOW):
     case = Case('twoframes', 'two frames, the second noisy on tones 200 to 260; '
-                'sums restart per frame', 103)
+                'sums restart per frame', 103, window)
     case.registers = registers(GUARD=264, FRAME_SYMBOLS=4)
     case.map0 = uniform_map(6)
     stream = case.stream
@@ -261,9 +262,9 @@ def frame_bytes(receiver):
     return [headers[i + 1] - headers[i] for i, s in enumerate(symbols) if s['number'] == 1]
 
 
-def case_preamble():
-    case = Case('preamble', 'a preamble destroyed by a burst, ten copies of S without the '
-                'negated pair, then a real frame', 104)
+def case_preamble(window=WINDOW):
+    case = Case('preamble', 'a preamble destroyed by a burst, ten copies of S followed by '
+                'data-like symbols, then a real frame', 104, window)
     case.registers = registers(GUARD=264, FRAME_SYMBOLS=2)
     case.map0 = uniform_map(4)
     stream = case.stream
@@ -271,27 +272,51 @@ def case_preamble():
     lost = stream.frame(case.map0, 2, 264)
     stream.zeros(1000)
     false_start = stream.preamble(copies=10, negated=0)
+    for _ in range(3):
+        stream.data_symbol(case.map0, 264)
     stream.zeros(1000)
     real = stream.frame(case.map0, 2, 264)
     stream.zeros(TRAIL)
     burst = (lost.preamble + 20, 720, 4000.0)
-    samples = stream.render(((0, 1.0),), bursts=[burst])
+    samples = stream.render(((0, 1.0),), snr_db=30, noise_span=noise_span(stream), bursts=[burst])
     case.simulate(samples)
     case.expect_frames(1)
     expected = real.preamble + 640 + case.window // 2
     found = case.receiver.detections
-    case.require(found == [expected], 'detections %s, expected only %d' % (found, expected))
+    case.require(len(found) == 1 and abs(found[0] - expected) <= 4,
+                 'detections %s, expected only one near %d' % (found, expected))
     case.expect_clean(1)
-    case.notes.append('no noise and a flat channel, so the stream is exactly zero between the '
-                      'pieces and the correlator sees C = 0 there')
+
+    # false preamble times out
+    timeouts = case.receiver.timeouts
+    false_end = false_start + 640
+    case.require(len(timeouts) == 1 and false_end <= timeouts[0] < false_end + 2 * case.window,
+                 'time-outs %s, expected one after sample %d' % (timeouts, false_end))
+    last_plateau = timeouts[0] - case.window // 2 - 1
+    correlator = model.Correlator(case.window, case.registers['SYNC_ENERGY_MIN'])
+    negative = [n for n, x in enumerate(samples)
+                if correlator.step(x)[0] < 0 and timeouts[0] <= n < real.preamble]
+    case.require(bool(negative), 'C(n) never falls below zero after the false preamble')
+
+    case.notes.append('a flat channel at 30 dB, with noise between the pieces as well')
     case.notes.append('lost preamble at sample %d (burst over samples %d to %d), false preamble '
-                      'at sample %d, real preamble at sample %d'
-                      % (lost.preamble, burst[0], burst[0] + burst[1] - 1, false_start, real.preamble))
+                      'at sample %d, followed by three data-like symbols, real preamble at '
+                      'sample %d' % (lost.preamble, burst[0], burst[0] + burst[1] - 1,
+                                     false_start, real.preamble))
+    case.notes.append('the false preamble arms the detector, its last plateau sample is %d and '
+                      'the detector disarms at sample %d without a frame start'
+                      % (last_plateau, timeouts[0]))
+    case.notes.append('C(n) first falls below zero at sample %d, %d samples after the last '
+                      'plateau sample, which a detector without the time-out would take as a '
+                      'frame start' % (negative[0], negative[0] - last_plateau))
+    if negative[0] == timeouts[0]:
+        case.notes.append('that is the disarm sample itself, so the time-out must be tested '
+                          'before the sign of C(n)')
     return case
 
 
-def case_short():
-    case = Case('short', 'one data symbol per frame', 105)
+def case_short(window=WINDOW):
+    case = Case('short', 'one data symbol per frame', 105, window)
     case.registers = registers(GUARD=264, FRAME_SYMBOLS=1)
     case.map0 = uniform_map(6)
     stream = case.stream
@@ -305,9 +330,9 @@ def case_short():
     return case
 
 
-def case_long():
+def case_long(window=WINDOW):
     case = Case('long', '255 QPSK data symbols at the shortest guard and the back-to-back '
-                'sample period', 106)
+                'sample period', 106, window)
     case.adc_period = BACK_TO_BACK_NS
     case.registers = registers(GUARD=264, FRAME_SYMBOLS=255)
     case.map0 = uniform_map(2)
@@ -334,9 +359,9 @@ def case_long():
     return case
 
 
-def case_guardmax():
+def case_guardmax(window=WINDOW):
     case = Case('guardmax', 'the longest guard (2047) in frame 1 and an odd guard (265) in frame 2, '
-                'with a new map 0 committed between them', 107)
+                'with a new map 0 committed between them', 107, window)
     case.registers = registers(GUARD=2047, FRAME_SYMBOLS=2)
     case.map0 = uniform_map(4)
     stream = case.stream
@@ -354,8 +379,9 @@ def case_guardmax():
 
     action_sample = gap_start + 1500
     case.actions.append((action_sample, model.SPACE_REGISTER, model.REGISTERS['GUARD'][0], 265))
+    over = {403: 9, 407: 12, 411: 15}
     for k in changed:
-        case.actions.append((action_sample, model.SPACE_TONE, k, second_map[k]))
+        case.actions.append((action_sample, model.SPACE_TONE, k, over.get(k, second_map[k])))
     case.actions.append((action_sample, model.SPACE_REGISTER, model.REGISTERS['CTRL'][0],
                          model.CTRL_MAP_COMMIT | model.CTRL_RX_ENABLE))
     case.simulate(samples)
@@ -367,16 +393,20 @@ def case_guardmax():
     case.require(len(set(w % 2 for w in windows)) == 2, 'frame 2 windows all of one parity')
     sizes = frame_bytes(case.receiver)
     case.require(sizes[0] != sizes[1], 'committed map 0 did not change the loading')
+    stored = [case.receiver.frame_states[1][k][4] for k in sorted(over)]
+    case.require(stored == [8, 8, 8], 'map 0 written above 8 reads %s' % stored)
     case.notes.append('at sample %d, in order: GUARD = 265, map 0 of tones 400 to 415 '
                       '(values in actions.hex), CTRL = 0x0009 to commit it for frame 2'
                       % action_sample)
+    case.notes.append('tones 403, 407 and 411 are written 9, 12 and 15, which are stored as 8, '
+                      'and frame 2 carries 8 bits on them')
     case.notes.append('frame 2 windows start at alternating sample parity')
     return case
 
 
-def case_impulse():
+def case_impulse(window=WINDOW):
     case = Case('impulse', 'impulse-hit data symbols are streamed with zero LLRs and leave the '
-                'tone state alone', 108)
+                'tone state alone', 108, window)
     case.registers = registers(GUARD=264, FRAME_SYMBOLS=10, IMP_LEVEL=1900, IMP_COUNT=8)
     case.map0 = uniform_map(4)
     stream = case.stream
@@ -427,9 +457,9 @@ def case_impulse():
     return case
 
 
-def case_erasure():
+def case_erasure(window=WINDOW):
     case = Case('erasure', 'interferers drive tones over the erasure threshold; every loading '
-                '0 to 8, and 0-bit tones measured at their full power', 109)
+                '0 to 8, and 0-bit tones measured at their full power', 109, window)
     case.registers = registers(GUARD=264, FRAME_SYMBOLS=6, ERASE_THR=2048)
     case.map0 = [((k - model.TONE_FIRST) % 9) if k in model.TONES else 0
                  for k in range(model.FFT_SIZE)]
@@ -482,18 +512,26 @@ CASES = {
 }
 
 
+def corr_window(text):
+    value = int(text)
+    if value % 2 or not 32 <= value <= 96:
+        raise argparse.ArgumentTypeError('CORR_WINDOW must be even, 32 to 96, not %s' % text)
+    return value
+
+
 def main():
-    global WINDOW
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('cases', nargs='*', help='cases to write (all by default)')
     parser.add_argument('--output', default=ROOT, help='folder for the cases')
     parser.add_argument('--vectors', help='also write per-symbol unit vectors under this folder')
-    parser.add_argument('--window', type=int, default=WINDOW, help='CORR_WINDOW of the RTL')
+    parser.add_argument('--window', type=corr_window, default=WINDOW, help='CORR_WINDOW of the RTL')
     arguments = parser.parse_args()
-    WINDOW = arguments.window
+    unknown = [name for name in arguments.cases if name not in CASES]
+    if unknown:
+        parser.error('unknown case %s' % ' '.join(unknown))
     names = arguments.cases or list(CASES)
     for name in names:
-        case = CASES[name]()
+        case = CASES[name](arguments.window)
         case.write(arguments.output)
         if arguments.vectors:
             model.dump_vectors(os.path.join(arguments.vectors, name), case.samples,

@@ -14,7 +14,7 @@ BACKOFF = 16
 
 # register map: name, address, reset value, mask
 REGISTERS = {
-    'CTRL': (0x01, 0x0000, 0x0019),
+    'CTRL': (0x01, 0x0008, 0x0019),
     'GUARD': (0x04, 264, 0x07FF),
     'FRAME_SYMBOLS': (0x05, 16, 0x00FF),
     'IMP_LEVEL': (0x06, 2047, 0x0FFF),
@@ -37,6 +37,8 @@ CTRL_MAP_COMMIT = 0x0008
 
 SPACE_REGISTER = 0
 SPACE_TONE = 1
+
+MAP_BITS_MAX = 8
 
 
 # saturation and packing
@@ -314,6 +316,8 @@ class Correlator:
         self.e = 0
         self.run = 0
         self.armed = False
+        self.last_plateau = None
+        self.timeouts = []
 
     def step(self, x):
         """Take one sample; return (C, E, plateau, start) for it."""
@@ -326,20 +330,32 @@ class Correlator:
         self.c += x * delayed - leaving * oldest
         self.e += delayed * delayed - oldest * oldest
         history[position] = x
-        self.index += 1
+        plateau, start = self.advance(self.c, self.e)
+        return self.c, self.e, plateau, start
 
-        plateau = 4 * self.c > 3 * self.e and self.e >= 1024 * self.energy_min
+    def advance(self, c, e):
+        """Move to the next sample, given its C and E; return (plateau, start)."""
+        n = self.index
+        self.index += 1
+        plateau = 4 * c > 3 * e and e >= 1024 * self.energy_min
         start = False
         if plateau:
             self.run += 1
+            self.last_plateau = n
             if self.run >= self.ARM_RUN:
                 self.armed = True
         else:
             self.run = 0
-            if self.armed and self.c < 0:
-                start = True
-                self.armed = False
-        return self.c, self.e, plateau, start
+            if self.armed:
+                # The time-out is tested before the sign, so C < 0 at exactly
+                # W/2 + 1 samples after the last plateau sample is no start.
+                if n - self.last_plateau > self.window // 2:
+                    self.armed = False
+                    self.timeouts.append(n)
+                elif c < 0:
+                    start = True
+                    self.armed = False
+        return plateau, start
 
     def frame_starts(self, samples):
         """Feed samples; return the indices of the frame-start samples among them."""
@@ -364,12 +380,13 @@ class Receiver:
         self.trace = [] if trace else None
         self.state = [ToneState() for _ in range(FFT_SIZE)]
         self.eq_word = [None] * FFT_SIZE
-        self.loading = [None] * FFT_SIZE
+        self.loading = [0] * FFT_SIZE
         self.llr = []
         self.frame_states = []
         self.frame_starts = []
         self.frames = []
         self.detections = []
+        self.timeouts = []
         self.symbols = []
         self.frame_count = 0
         self.symbol_count = 0
@@ -393,14 +410,14 @@ class Receiver:
         self.regs[name] = value
 
     def write_tone(self, address, value):
-        field = address >> 9
+        field = (address >> 9) & 0x7
         tone = address & 0x1FF
         if field == 0:
-            self.state[tone].map0 = value & 0xF
+            self.state[tone].map0 = min(value & 0xF, MAP_BITS_MAX)
 
     def write_map0(self, map0):
         for tone, bits in enumerate(map0):
-            self.state[tone].map0 = bits & 0xF
+            self.write_tone(tone, bits)
 
     def commit(self):
         self.write_register('CTRL', self.regs['CTRL'] | CTRL_MAP_COMMIT)
@@ -419,6 +436,7 @@ class Receiver:
         pending = sorted(actions, key=lambda action: action[0])
         correlator = Correlator(self.window, self.regs['SYNC_ENERGY_MIN'])
         self.detections = correlator.frame_starts(samples)
+        self.timeouts = correlator.timeouts
         self.samples = samples
         depth = self.window // 2
         search_from = 0
@@ -498,13 +516,10 @@ class Receiver:
 
     def eq_word_packed(self, k):
         real, imag = self.eq_word[k]
-        loading = self.loading[k] or 0
-        return pack_eq(real, imag, loading)
+        return pack_eq(real, imag, self.loading[k])
 
     def data_pass(self, window, number):
         values, z, Z, X = self.transform(window)
-        if any(self.loading[k] is None for k in TONES):
-            raise ValueError('a data symbol arrived before any map was committed')
 
         flagged = sum(1 for x in values if abs(x) >= self.regs['IMP_LEVEL'])
         limit = self.regs['IMP_COUNT']

@@ -5,6 +5,7 @@ import filecmp
 import math
 import os
 import random
+import subprocess
 import sys
 import tempfile
 import unittest
@@ -71,6 +72,15 @@ class ReferenceTest(unittest.TestCase):
         wrong = [k for k, bit in zip(model.TONES, bits) if model.reference_sign(k) != (-1 if bit else 1)]
         self.assertEqual(len(wrong), 0, 'tones %s' % wrong[:8])
 
+    def test_shift_register_as_written(self):
+        s = [1] * 9
+        signs = []
+        for _ in model.TONES:
+            signs.append(-1 if s[0] else 1)
+            s = s[1:] + [s[0] ^ s[5]]
+        self.assertEqual([model.reference_sign(k) for k in model.TONES], signs)
+        self.assertEqual(signs[:10], [-1] * 9 + [1])
+
     def test_sequence_is_balanced(self):
         total = sum(model.reference_sign(k) for k in model.TONES)
         self.assertLessEqual(abs(total), 15)
@@ -92,6 +102,16 @@ class InverseTest(unittest.TestCase):
 
     def test_zero_estimate(self):
         self.assertEqual(model.inverse(0, 0), (0, 0))
+
+    def test_large_estimate_keeps_zero_shift(self):
+        for Hr, Hi in ((11585, 11586), (16384, 0), (16384, 16384), (20480, -20480)):
+            power = Hr * Hr + Hi * Hi
+            self.assertGreaterEqual(power, 1 << 28)
+            reciprocal = (1 << 43) // power
+            expected = tuple(model.sat14((v * reciprocal + (1 << 24)) >> 25) for v in (Hr, -Hi))
+            self.assertEqual(model.inverse(Hr, Hi), expected, (Hr, Hi))
+        self.assertEqual(model.inverse(16384, 0), (16, 0))
+        self.assertEqual(model.inverse(16384, 16384), (8, -8))
 
     def test_weak_estimate_saturates(self):
         self.assertEqual(model.inverse(1, 0), (8191, 0))
@@ -188,6 +208,50 @@ class CorrelatorTest(unittest.TestCase):
     def test_no_start_without_negated_copies(self):
         stream, _ = preamble_stream(negated=0)
         self.assertEqual(model.Correlator(64, 64).frame_starts(stream.render()), [])
+
+    def test_false_preamble_times_out(self):
+        loading = [4 if k in model.TONES else 0 for k in range(512)]
+        stream = transmitter.Stream(22)
+        stream.zeros(400)
+        stream.preamble(negated=0)
+        for _ in range(2):
+            stream.data_symbol(loading, 264)
+        real = stream.preamble()
+        stream.zeros(300)
+        samples = stream.render()
+        for window in (32, 64, 96):
+            correlator = model.Correlator(window, 64)
+            starts = correlator.frame_starts(samples)
+            self.assertEqual(starts, [real + 640 + window // 2], window)
+            self.assertEqual(len(correlator.timeouts), 1, window)
+
+    def test_disarm_boundary(self):
+        window = 40
+
+        def detector(gap, last_c):
+            correlator = model.Correlator(window, 1)
+            for _ in range(64):
+                correlator.advance(1024, 1024)
+            self.assertTrue(correlator.armed)
+            for _ in range(gap - 1):
+                self.assertEqual(correlator.advance(0, 1024), (False, False))
+            return correlator, correlator.advance(last_c, 1024)
+
+        correlator, result = detector(window // 2, -1)
+        self.assertEqual(result, (False, True))
+        self.assertEqual(correlator.timeouts, [])
+        correlator, result = detector(window // 2 + 1, -1)
+        self.assertEqual(result, (False, False))
+        self.assertEqual(correlator.timeouts, [63 + window // 2 + 1])
+        self.assertFalse(correlator.armed)
+        self.assertEqual(correlator.advance(-1, 1024), (False, False))
+
+        correlator, result = detector(window // 2, -1)
+        for _ in range(63):
+            correlator.advance(1024, 1024)
+        self.assertFalse(correlator.armed)
+        correlator.advance(1024, 1024)
+        self.assertTrue(correlator.armed)
 
     def test_energy_floor(self):
         stream, _ = preamble_stream()
@@ -294,6 +358,41 @@ class ReceiverTest(unittest.TestCase):
         self.assertEqual(sizes, [412, 412, 823])
 
 
+class MapTest(unittest.TestCase):
+
+    def run_frame(self, write):
+        loading = [3 if k in model.TONES else 0 for k in range(512)]
+        stream, frame, samples = frame_case(loading, 2, 264, 34)
+        receiver = model.Receiver({'FRAME_SYMBOLS': 2})
+        if write:
+            receiver.write_map0(loading)
+        receiver.run(samples)
+        headers = [i for i, (sos, _) in enumerate(receiver.llr) if sos] + [len(receiver.llr)]
+        return receiver, [headers[i + 1] - headers[i] for i in range(len(headers) - 1)]
+
+    def test_reset_commits_map0(self):
+        receiver, sizes = self.run_frame(write=True)
+        self.assertEqual(sizes, [1 + (411 * 3 + 1) // 2] * 2)
+        self.assertFalse(receiver.regs['CTRL'] & model.CTRL_MAP_COMMIT)
+
+    def test_no_map_gives_zero_bits(self):
+        receiver, sizes = self.run_frame(write=False)
+        self.assertEqual(sizes, [1, 1])
+        self.assertTrue(all(bits == 0 for bits in receiver.loading))
+
+    def test_map0_above_8_stored_as_8(self):
+        receiver = model.Receiver()
+        for value, stored in ((8, 8), (9, 8), (15, 8), (0x0017, 7), (0x001C, 8), (0, 0)):
+            receiver.write_tone(300, value)
+            self.assertEqual(receiver.state[300].map0, stored, value)
+        receiver.write_tone(0xF000 | 301, 12)
+        self.assertEqual(receiver.state[301].map0, 8)
+        receiver.write_tone((1 << 9) | 302, 5)
+        self.assertEqual(receiver.state[302].map0, 0)
+        receiver.write_map0([11] * 512)
+        self.assertEqual({tone.map0 for tone in receiver.state}, {8})
+
+
 class TransmitterTest(unittest.TestCase):
 
     def test_offset_rendering_matches_direct_sum(self):
@@ -314,6 +413,14 @@ class TransmitterTest(unittest.TestCase):
             self.assertAlmostEqual(output[n], direct, delta=1e-6)
 
 
+def case_window(folder):
+    with open(os.path.join(folder, 'info.txt')) as handle:
+        for line in handle:
+            if line.startswith('corr_window '):
+                return int(line.split()[1])
+    raise ValueError('%s has no corr_window' % folder)
+
+
 class CasesTest(unittest.TestCase):
 
     def test_generation_is_repeatable(self):
@@ -326,11 +433,41 @@ class CasesTest(unittest.TestCase):
                                                    shallow=False)
             self.assertEqual((mismatch, errors), ([], []))
 
+    def test_odd_window_refused(self):
+        script = os.path.join(HERE, 'make_cases.py')
+        with tempfile.TemporaryDirectory() as folder:
+            for window in ('63', '30', '98'):
+                result = subprocess.run([sys.executable, script, '--window', window,
+                                         '--output', folder, 'short'],
+                                        capture_output=True, text=True)
+                self.assertEqual(result.returncode, 2, window)
+                self.assertIn('even, 32 to 96', result.stderr)
+            self.assertEqual(os.listdir(folder), [])
+
+    def test_window_moves_only_the_frame_start(self):
+        loading = [2 if k in model.TONES else 0 for k in range(512)]
+        stream, frame, samples = frame_case(loading, 1, 265, 35)
+        for window in (32, 50, 96):
+            receiver = model.Receiver({'GUARD': 265, 'FRAME_SYMBOLS': 1}, window=window)
+            receiver.write_map0(loading)
+            receiver.run(samples)
+            start, = receiver.frame_starts
+            self.assertLessEqual(abs(start - (frame.preamble + 640 + window // 2)), 1, window)
+            first = receiver.frames[0]['windows'][0]
+            self.assertEqual(first - start, 128 - window // 2 + 265 - model.BACKOFF)
+            self.assertLessEqual(abs(first - (frame.symbol_starts[0] - model.BACKOFF)), 1)
+            self.assertEqual(receiver.frame_count, 1)
+        case = make_cases.CASES['short'](40)
+        self.assertIn('corr_window 40\n', case.info())
+
     def test_committed_cases_are_current(self):
         committed = os.path.join(HERE, '..', 'tests', 'cases')
+        windows = {case_window(os.path.join(committed, name)) for name in make_cases.CASES}
+        self.assertEqual(len(windows), 1, 'cases made for different windows %s' % windows)
+        window = windows.pop()
         with tempfile.TemporaryDirectory() as folder:
             for name, build in make_cases.CASES.items():
-                build().write(folder)
+                build(window).write(folder)
                 names = sorted(os.listdir(os.path.join(folder, name)))
                 self.assertEqual(sorted(os.listdir(os.path.join(committed, name))), names, name)
                 _, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, name),

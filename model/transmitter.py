@@ -132,20 +132,25 @@ class Stream:
         for _ in range(2):
             record.symbol_starts.append(self.symbol(guard, reference))
         for _ in range(data_symbols):
-            spectrum = {}
-            points = {}
-            for k in model.TONES:
-                bits_i, bits_q = model.axis_bits(loading[k])
-                index_i = self.rng.randrange(1 << bits_i)
-                index_q = self.rng.randrange(1 << bits_q)
-                points[k] = (index_i, index_q)
-                value = complex(level(index_i, bits_i), level(index_q, bits_q))
-                if value:
-                    spectrum[k] = value
+            start, points = self.data_symbol(loading, guard)
             record.data.append(points)
-            record.symbol_starts.append(self.symbol(guard, spectrum))
+            record.symbol_starts.append(start)
         self.frames.append(record)
         return record
+
+    def data_symbol(self, loading, guard):
+        """One symbol of random points; returns its start after the guard and the points."""
+        spectrum = {}
+        points = {}
+        for k in model.TONES:
+            bits_i, bits_q = model.axis_bits(loading[k])
+            index_i = self.rng.randrange(1 << bits_i)
+            index_q = self.rng.randrange(1 << bits_q)
+            points[k] = (index_i, index_q)
+            value = complex(level(index_i, bits_i), level(index_q, bits_q))
+            if value:
+                spectrum[k] = value
+        return self.symbol(guard, spectrum), points
 
     # rendering
 
