@@ -138,6 +138,10 @@ module noise_map (
     reg [8:0]  held_tone;
     reg [3:0]  held_map;
 
+    // a loading above 8 bits is stored as 8
+    wire       map_too_large = host_wdata[3] && host_wdata[2:0] != 3'd0;
+    wire [3:0] map_limited = map_too_large ? 4'd8 : host_wdata[3:0];
+
     wire not_ready = !ready || chain_clear;
 
     // slot use at the read cycle
@@ -276,7 +280,7 @@ module noise_map (
                 held_write <= host_write;
                 held_field <= host_addr[11:9];
                 held_tone <= host_addr[8:0];
-                held_map <= host_wdata[3:0];
+                held_map <= map_limited;
                 host_busy <= 1'b1;
                 host_waiting <= !(host_write && host_addr[11:9] != 3'd0);
             end else if (host_busy && (not_ready || clear_start)) begin

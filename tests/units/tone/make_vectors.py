@@ -150,7 +150,7 @@ class Chip:
         return s | (count << 26) | (flag << 34) | (map1 << 35) | (map0 << 39)
 
     def write_map0(self, k, value):
-        self.state[k][4] = value & 0xF
+        self.state[k][4] = min(value & 0xF, 8)
 
     def first(self, Z):
         words = {}
