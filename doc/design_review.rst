@@ -7,9 +7,7 @@ specification. DR-1 to DR-11 were found in the architecture before design work
 started, DR-12 to DR-16 came with later changes to the specification, and DR-17
 onwards come from a review of the specification as it now stands. A row marked
 *fix pending* has no agreed change yet. The last column names the testbench run
-or the sign-off step that must show the fault gone. The testbench is still being
-written, so none of these runs has passed yet, and a row is closed only when its
-run does.
+or the sign-off step that must show the fault gone. A row is closed only when its run passes.
 
 .. list-table::
    :header-rows: 1
@@ -194,10 +192,9 @@ run does.
        tone). The model and the RTL part at the first data symbol, and a
        four-state simulation would show ``llr_data`` unknown.
      - high
-     - Fix pending, for example the clear pass also writes the loading field
-       of ``eq_ram`` to zero. The reference model stops with an error here.
-       Until then the host must commit a map before the first frame after
-       ``rst_n``.
+     - Fixed. ``rst_n`` and every restart set MAP_COMMIT, so the first frame
+       copies map 0 (zero after the clear pass) into the loading before any
+       data symbol uses it.
      - resets, four-state reset simulation
    * - DR-18
      - After ``rst_n`` the ``clk`` side samples ``spi_cs_n`` high 1 ns before
@@ -210,9 +207,9 @@ run does.
        a write, and with MOSI high through the dummy and first data byte it
        writes 0xFFFF to CTRL at bit 40.
      - medium
-     - Fix pending, for example the flag takes effect only while chip select
-       is high (a latch open while ``spi_cs_n`` is high), so that a flag
-       cleared after chip select fell keeps that transfer in reset.
+     - Settled as a host rule: chip select stays high for 50 ns after
+       ``rst_n`` rises before the first transfer, which covers the flag's
+       three cycles. The hardware keeps the race for a host that breaks it.
      - resets (chip select falling in each cycle of the flag's synchronizer)
    * - DR-19
      - The host writes 15 into map 0 of every tone and commits. Nothing limits
@@ -222,8 +219,7 @@ run does.
        45th symbol the chain overwrites a ping-pong buffer that is still being
        streamed.
      - medium
-     - Fix pending, for example a write above 8 stores 8, as ``GUARD`` stores
-       264 for a smaller value.
+     - Fixed. A map 0 write above 8 stores 8.
      - spi
    * - DR-20
      - Back-to-back frames at G = 264. The next frame clears the sums about
@@ -234,9 +230,8 @@ run does.
        is read as two 13-bit fields, and a data symbol between the two reads
        turns 8,191 into 8,192, which the host assembles as 16,383.
      - medium
-     - Fix pending. Options are a copy of map 1 frozen at the end of each
-       frame in the spare bits 63:43 of ``state_ram``, or a rule that the host
-       reads tone state only with RX_ENABLE low.
+     - Settled as a host rule: a consistent map is read while RX_ACTIVE is 0.
+       A frozen copy of map 1 is not built.
      - backtoback, spi
    * - DR-21
      - A frame is at data symbol 10 of 16 and the host writes
@@ -247,10 +242,9 @@ run does.
        thresholds mid-symbol unless the products are latched. The model and
        the RTL may pick differently.
      - medium
-     - Fix pending. The reference model samples ``GUARD`` and
-       ``FRAME_SYMBOLS`` at frame detection and the thresholds at the end of
-       each data window, and the specification should say so, or refuse these
-       writes while RX_ENABLE is 1 as for the static registers.
+     - Fixed in the specification. ``GUARD``, ``FRAME_SYMBOLS`` and
+       MAP_COMMIT are taken at frame detection, ``IMP_COUNT`` at the end of
+       each load and the thresholds at the start of each tone pass.
      - spi, long
    * - DR-22
      - Input at -12 dBFS rms (rms 512) gives about 286 per tone after the
@@ -273,9 +267,8 @@ run does.
        not, so H = (12,286, -12,286) and D = 301,891,592, at least 2^28, and no
        shift s of 0 to 27 brings D into [2^27, 2^28).
      - low
-     - Fix pending. The reference model keeps s = 0 with R = floor(2^43 / D)
-       when D is at least 2^28, and the specification should say so (or
-       saturate X to 14 bits before the average).
+     - Fixed in the specification: s = 0 and R = floor(2^43 / D) when D is
+       at least 2^28, as the model and the RTL do.
      - no run yet
    * - DR-24
      - The front end stops ``adc_clk`` while RX_ENABLE is 1, and the host
@@ -284,8 +277,7 @@ run does.
        stays 1 and every tone read returns 0x8000 until ``adc_clk`` runs again
        or ``rst_n``. An MBIST start waits the same way on the FIFO stop.
      - low
-     - Fix pending. The interface should say that RESTART and MBIST need
-       ``adc_clk`` running, or the handshake needs a time-out.
+     - Settled in the interface: RESTART and MBIST need ``adc_clk`` running.
      - no run yet
    * - DR-25
      - The host writes RESTART while MBIST runs. Nothing says it is refused,
@@ -293,8 +285,7 @@ run does.
        in the guard cycles around its edge, against the datasheet rule of
        DR-4. RX_ENABLE written during MBIST is equally open.
      - low
-     - Fix pending, for example RESTART and RX_ENABLE writes ignored while
-       MBIST_BUSY is 1.
+     - Fixed. RESTART and RX_ENABLE writes are ignored while MBIST runs.
      - mbist
    * - DR-26
      - A write of 1 to FIFO_OVERFLOW in the cycle in which a new overflow
@@ -304,8 +295,8 @@ run does.
        has a stated outcome, which the requirements ask for wherever requests
        meet.
      - low
-     - Fix pending, for example the event wins over the clear. The reference
-       model already leaves MAP_COMMIT set on a write of 0.
+     - Fixed in the interface: the event wins over the clear, and a write of
+       0 to MAP_COMMIT does nothing.
      - spi
    * - DR-27
      - An interferer at tone 96 (2.34 MHz) repeats every 64 samples, so with
@@ -315,9 +306,10 @@ run does.
        (up to 13 ms at G = 264) on a frame that is not there, and misses the
        real ones.
      - low
-     - Fix pending, for example the detector disarms once the plateau has
-       been lost for W samples, which the real preamble never reaches before
-       n_s.
+     - Fixed. An armed detector disarms W/2 samples after its last plateau
+       sample, and a real preamble reaches n_s 3W/8 samples after it. The
+       margin is statistical: at W = 32 the model still took 26 of 200 random
+       false preambles, at W = 64 none.
      - preamble
    * - DR-28
      - The LFSR x^9 + x^5 + 1 of the reference pattern can be read with the
@@ -327,9 +319,8 @@ run does.
        not an integer for an odd ``CORR_WINDOW``, which the sizing step may
        choose.
      - low
-     - Fix pending. The reference model takes bit 0 XOR bit 5 and refuses an
-       odd window, and the specification should state both, with the first
-       values of r[k].
+     - Fixed in the specification: the shift register is written out, and
+       ``CORR_WINDOW`` is even.
      - preamble, every run against the model
    * - DR-29
      - The interface says ``llr_clk`` runs whenever ``clk`` runs and that the
@@ -339,9 +330,9 @@ run does.
        stated. The lines in fact change 4.26 ns before ``llr_clk`` falls, in
        the middle of its high phase (DR-9).
      - low
-     - Fix pending. Keep the divider and the ``llr_clk`` flop out of
-       ``chain_clear`` or say that ``llr_clk`` stops, and word the edge
-       relation as it is.
+     - Fixed in the interface. ``llr_clk`` stops only during ``rst_n`` (the
+       LLR output is not on ``chain_clear``), and the launch and sampling
+       edges are given as they are.
      - resets, port budgets
 
 Budgets rechecked

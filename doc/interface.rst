@@ -169,7 +169,7 @@ the internal divided clock ``llr_div``, half a ``clk`` period (4.26 ns) before
 1.5 ``clk`` periods (12.77 ns) after the launch. That leaves 5.3 ns against the
 host's 7.5 ns setup and 4.3 ns after the launch of the next byte, against its
 1 ns hold, before skew and OCV. ``llr_clk`` runs whenever ``clk`` runs and the
-LLR output is out of reset (``rst_n`` and a restart hold it low). A byte is transferred in each
+chip is out of reset (``rst_n`` holds it low, and a restart leaves it running). A byte is transferred in each
 ``llr_clk`` period in which ``llr_valid`` is high. ``llr_valid`` is low while the
 demapper is in reset and between symbols.
 
