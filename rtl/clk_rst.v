@@ -50,8 +50,20 @@ module clk_rst (
         .q     (adc_rst_sync)
     );
 
-    assign clk_rst_n = test_mode ? rst_n : clk_rst_sync;
-    assign adc_rst_n = test_mode ? rst_n : adc_rst_sync;
+    // test bypass
+    cell_reset_mux u_clk_rst_mux (
+        .reset0_n (clk_rst_sync),
+        .reset1_n (rst_n),
+        .select   (test_mode),
+        .reset_n  (clk_rst_n)
+    );
+
+    cell_reset_mux u_adc_rst_mux (
+        .reset0_n (adc_rst_sync),
+        .reset1_n (rst_n),
+        .select   (test_mode),
+        .reset_n  (adc_rst_n)
+    );
 
     // SPI hold flag
     wire cs_high;
@@ -74,6 +86,13 @@ module clk_rst (
         end
     end
 
-    assign spi_rst_n = test_mode ? rst_n : !(spi_cs_n || spi_hold);
+    wire spi_run_n = !(spi_cs_n || spi_hold);
+
+    cell_reset_mux u_spi_rst_mux (
+        .reset0_n (spi_run_n),
+        .reset1_n (rst_n),
+        .select   (test_mode),
+        .reset_n  (spi_rst_n)
+    );
 
 endmodule

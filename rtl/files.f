@@ -1,6 +1,7 @@
 rtl/cell_sync.v
 rtl/cell_clock_gate.v
 rtl/cell_clock_mux.v
+rtl/cell_reset_mux.v
 rtl/ram_2p_512x32.v
 rtl/ram_2p_256x32.v
 rtl/ram_1p_512x32.v

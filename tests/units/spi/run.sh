@@ -12,7 +12,7 @@ mkdir -p "$build"
 
 if ! verilator --binary --timing -j 2 -Wno-fatal --top-module spi_tb -Mdir "$build/obj" \
         "$here/spi_tb.sv" "$rtl/clk_rst.v" "$rtl/spi_slave.v" "$rtl/reg_file.v" \
-        "$rtl/cell_sync.v" "$rtl/cell_clock_mux.v" "$here/sg13g2_mux2_2.v" > "$log" 2>&1; then
+        "$rtl/cell_sync.v" "$rtl/cell_clock_mux.v" "$rtl/cell_reset_mux.v" "$here/sg13g2_mux2_2.v" > "$log" 2>&1; then
     tail -n 20 "$log"
     echo "FAIL (build)"
     exit 1

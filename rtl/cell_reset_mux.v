@@ -1,0 +1,16 @@
+// reset multiplexer kept as one cell, so the test bypass can't merge into the reset logic
+module cell_reset_mux (
+    input  wire reset0_n,
+    input  wire reset1_n,
+    input  wire select,
+    output wire reset_n
+);
+
+    sg13g2_mux2_2 u_cell (
+        .A0 (reset0_n),
+        .A1 (reset1_n),
+        .S  (select),
+        .X  (reset_n)
+    );
+
+endmodule
