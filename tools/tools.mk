@@ -1,0 +1,76 @@
+# Commands and options of the team's tools; the Makefile and flow/ name none of them.
+
+THREADS ?= 4
+
+# synthesis: gatesyn runs tools/synth.tcl, which takes its settings from the environment
+SYNTH_DONT_USE := sg13g2_IOPad*
+
+define run_synthesis
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_FILE_LIST=$(FILE_LIST) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_COUNTS=$(SYNTH_DIR)/counts.txt \
+	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+endef
+
+# layout: laypnr runs one stage of flow/run.tcl
+LAYOUT_UNMATCHED := '\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)'
+
+define run_layout
+	mkdir -p $(FLOW_DIR)/$(1)
+	FLOW_STAGE=$(1) FLOW_RESULTS=$(FLOW_DIR)/$(1) FLOW_INPUT_DB=$(2) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v \
+	FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_STITCH_SCAN=$(STITCH_SCAN) \
+	laypnr -exit flow/run.tcl > $(FLOW_DIR)/$(1)/$(1).log 2>&1 || (tail -30 $(FLOW_DIR)/$(1)/$(1).log; exit 1)
+	if grep -E $(LAYOUT_UNMATCHED) $(FLOW_DIR)/$(1)/$(1).log; then \
+	    echo "constraints name objects that do not exist"; exit 1; fi
+endef
+
+# equivalence: gatesyn writes the reference, eqcheck proves the placed netlist against it.
+# eqcheck refuses links and inputs in its own folder, so it runs in the real folder with
+# its inputs one level down. It takes the pad cells of Liberty for boxes, which would leave
+# scan_en free behind its pad, so both sides read a run-time copy of the kit's pad models,
+# cut down to what eqcheck parses (no specify blocks or directives, pad pins with a direction).
+# The synthesis stages that guide the search name the pads too, so their copies get the
+# models appended.
+EQUIV_CLOCKS := clk, adc_clk, spi_sclk
+
+define run_equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	    -o $(EQUIV_DIR)/inputs/reference.v -f $(FILE_LIST) > $(EQUIV_DIR)/reference.log 2>&1 \
+	    || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
+	cp $(1) $(EQUIV_DIR)/inputs/netlist.v
+	sed -e '/^\s*specify/,/^\s*endspecify/d' -e '/^`/d' $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	    | awk '/^module/ { cell = $$2 } /inout pad;/ { if (cell == "sg13g2_IOPadIn") sub(/inout/, "input"); \
+	        else if (cell ~ /IOPadOut/) sub(/inout/, "output") } { print }' > $(EQUIV_DIR)/inputs/pad_models.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	for stage in $(EQUIV_DIR)/inputs/stages/*.v; do cat $(EQUIV_DIR)/inputs/pad_models.v >> $$stage; done
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['inputs/reference.v', 'inputs/reference.v.boxes', 'inputs/pad_models.v']" \
+	    "  - ['inputs/netlist.v', 'inputs/reference.v.boxes', 'inputs/pad_models.v']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [$(EQUIV_CLOCKS)]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "reset: {rst_n: 0}" \
+	    "reset_cycles: 4" \
+	    "hints: ['inputs/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" \
+	    "report_json: report.json" \
+	    "log_file: equivalence.log" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
+endef
+comma := ,
+space := $(subst ,, )
+
+# version of each tool, for tools/README.rst
+define tool_versions
+	gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+endef
