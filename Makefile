@@ -1,0 +1,137 @@
+# Downpour-PLRX: synthesis, layout stages and the checks that CI runs
+#
+# Every stage is redone only when the content of its inputs changes. A stage depends on a
+# stamp that holds the hash of those inputs, and the stamp is rewritten only when the
+# hash differs, so new dates alone rebuild nothing.
+
+include tools/tools.mk
+
+TOP := plrx_chip
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMP_DIR := $(BUILD)/stamps
+EQUIV_DIR := $(BUILD)/equivalence
+CHECK_DIR := $(BUILD)/check
+
+FILE_LIST ?= rtl/files.f
+SDC ?= constraints/flow.sdc
+SYNTH_SDC ?= $(SDC)
+SIGNOFF_CONFIG ?= signoff/plrx_chip.toml
+STITCH_SCAN ?= 1
+PICTURE ?= runs/placed.png
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+          RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+        $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST))
+SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
+FLOW_COMMON := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/scan.tcl tools/tools.mk
+
+.PHONY: all synth floorplan place cts route picture check-floorplan check-floorplan-test equivalence early ci \
+        versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# stamp: the hash of the named files and of the settings given after them
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# synthesis
+$(STAMP_DIR)/synth.hash: FORCE
+	$(call stamp,$(FILE_LIST) $(RTL_SOURCES) $(wildcard $(dir $(SYNTH_SDC))*.sdc) tools/synth.tcl tools/tools.mk,$(TOP) $(THREADS) $(LEFS) $(SLOW_LIBS))
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.hash
+	$(run_synthesis)
+	awk '$$3 ~ /^sg13g2_/ && $$3 !~ /IOPad/ { cells += $$1; if ($$3 ~ /^sg13g2_(buf|dlygate)/) buffers += $$1 } \
+	    END { printf "standard cells %d, without buffers %d\n", cells, cells - buffers }' \
+	    $(SYNTH_DIR)/counts.txt > $(SYNTH_DIR)/summary.txt
+	cat $(SYNTH_DIR)/summary.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# floorplan: die, pads, macros, keep-out, scan flops, power grid
+$(STAMP_DIR)/floorplan.hash: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/power.tcl,$(THREADS))
+
+$(FLOW_DIR)/floorplan/floorplan.odb: $(STAMP_DIR)/floorplan.hash
+	$(call run_layout,floorplan,)
+
+floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
+
+# placement, with the stage's checks
+$(STAMP_DIR)/place.hash: $(FLOW_DIR)/floorplan/floorplan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/floorplan/floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl,$(THREADS) $(STITCH_SCAN))
+
+$(FLOW_DIR)/place/place.odb: $(STAMP_DIR)/place.hash
+	$(call run_layout,place,$(FLOW_DIR)/floorplan/floorplan.odb)
+
+place: $(FLOW_DIR)/place/place.odb
+
+# clock tree, timing and hold repair
+$(STAMP_DIR)/cts.hash: $(FLOW_DIR)/place/place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock.tcl,$(THREADS))
+
+$(FLOW_DIR)/cts/cts.odb: $(STAMP_DIR)/cts.hash
+	$(call run_layout,cts,$(FLOW_DIR)/place/place.odb)
+
+cts: $(FLOW_DIR)/cts/cts.odb
+
+# global and detailed route
+$(STAMP_DIR)/route.hash: $(FLOW_DIR)/cts/cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/cts/cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl,$(THREADS))
+
+$(FLOW_DIR)/route/route.odb: $(STAMP_DIR)/route.hash
+	$(call run_layout,route,$(FLOW_DIR)/cts/cts.odb)
+
+route: $(FLOW_DIR)/route/route.odb
+
+# picture of the placed layout
+$(PICTURE): $(FLOW_DIR)/place/place.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/place/place.def PICTURE_PNG=$@ PICTURE_WIDTH=660 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1 \
+	    || (tail -20 $(FLOW_DIR)/place/picture.log; exit 1)
+
+picture: $(PICTURE)
+
+# the floorplan targets on the placed design, and the check itself shown failing on a bad input
+check-floorplan: $(FLOW_DIR)/place/place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/place.def --settings flow/settings.tcl \
+	    --numbers $(FLOW_DIR)/floorplan/floorplan_numbers.tcl --require-chains
+
+check-floorplan-test: $(FLOW_DIR)/place/place.odb
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/place.def --rotate-macro fifo_ram0 \
+	    --write-def $(CHECK_DIR)/rotated.def
+	if python3 scripts/check_floorplan.py --def $(CHECK_DIR)/rotated.def --settings flow/settings.tcl \
+	    --numbers $(FLOW_DIR)/floorplan/floorplan_numbers.tcl > $(CHECK_DIR)/rotated.txt; then \
+	    echo "the check passed a macro turned R90"; exit 1; fi
+	grep -q 'R90' $(CHECK_DIR)/rotated.txt && echo "the check fails on a macro turned R90, as it must"
+
+# placed netlist against the RTL
+equivalence: $(FLOW_DIR)/place/place.odb
+	$(call run_equivalence,$(FLOW_DIR)/place/place_equivalence.v)
+
+# constraints and taps on the placed layout
+early: $(FLOW_DIR)/place/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/place.def
+
+ci: place check-floorplan check-floorplan-test equivalence early
+
+versions:
+	$(tool_versions)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(CHECK_DIR)
+
+FORCE:

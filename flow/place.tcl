@@ -1,0 +1,95 @@
+# global placement, scan stitching, repair and legal placement, then the stage's checks
+
+global_placement -timing_driven -density $place_density
+
+if {$stitch_scan} {
+    stitch_scan_chains
+    global_placement -timing_driven -incremental -density $place_density
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# The stage fails on any of these, once its DEF is written for a look.
+set failures {}
+
+# An output port that carries a generated clock (llr_clk) is a clock source, not an endpoint.
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops -verbose > $results/check_setup.txt
+set channel [open $results/check_setup.txt]
+set untimed {}
+foreach line [split [read $channel] \n] {
+    set name [string trim $line]
+    if {[string match "  *" $line] && [lsearch -exact $clock_sources $name] < 0} {
+        lappend untimed $name
+    }
+}
+close $channel
+if {[llength $untimed]} {
+    puts "untimed: [join $untimed {, }]"
+    lappend failures "[llength $untimed] endpoints or pins untimed (check_setup.txt)"
+}
+
+if {[catch {check_placement -verbose -report_file_name $results/check_placement.txt} message]} {
+    lappend failures "illegal placement: $message"
+}
+
+# macros: R0 or MX, inside the core, on the site and row grid and the manufacturing grid, apart
+set core [$block getCoreArea]
+set site_dbu [expr {round($site_width * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set grid_dbu [expr {round($manufacturing_grid * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[lsearch {R0 MX} [$inst getOrient]] < 0} {
+        lappend failures "macro $name is [$inst getOrient], not R0 or MX"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "macro $name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_dbu || ([$box yMin] - [$core yMin]) % $row_dbu
+            || [$box xMin] % $grid_dbu || [$box yMin] % $grid_dbu} {
+        lappend failures "macro $name is off the placement or manufacturing grid"
+    }
+    foreach {other other_box} $macro_boxes {
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend failures "macros $name and $other overlap"
+        }
+    }
+    lappend macro_boxes $name $box
+}
+
+# supply pins: every one on a supply net, and each net one connected grid
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $results/power_grid_$net.txt} message]} {
+        lappend failures "power grid $net: $message"
+    }
+}

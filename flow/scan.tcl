@@ -1,0 +1,178 @@
+# scan: flops swapped to their scan twins after the floorplan, chains stitched by location
+# after the first global placement
+
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+proc pad_net {pad pin} {
+    set inst [$::block findInst $pad]
+    if {$inst eq "NULL"} {
+        error "no pad $pad"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        error "$pad/$pin is not connected"
+    }
+    return $net
+}
+
+proc swap_scan_flops {} {
+    set db [ord::get_db]
+    set enable [pad_net u_pad_scan_en p2c]
+    set swapped 0
+    foreach inst [$::block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![dict exists $::scan_twins $name]} {
+            continue
+        }
+        # The twin has two more pins, so it takes the old cell's name and nets in place of a swap.
+        set cell_name [$inst getName]
+        $inst rename ${cell_name}_plain
+        set twin [odb::dbInst_create $::block [$db findMaster [dict get $::scan_twins $name]] $cell_name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                [$twin findITerm [[$iterm getMTerm] getName]] connect $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        [$twin findITerm SCE] connect $enable
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped to their scan twins"
+    return $swapped
+}
+
+# Follows a clock pin up through buffers, inverters and clock gates to the net that roots its
+# tree, with the number of inversions on the way.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    set inversions 0
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getInst] getMaster]
+        set cell [$master getName]
+        if {[string match sg13g2_buf_* $cell]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } elseif {[string match sg13g2_inv_* $cell]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+            incr inversions
+        } elseif {[string match sg13g2_*lgcp_* $cell]} {
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    if {$net eq "NULL"} {
+        return "none 0"
+    }
+    return "[$net getName] [expr {$inversions % 2}]"
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc stitch_scan_chains {} {
+    set db [ord::get_db]
+    set latch_master [$db findMaster sg13g2_dllrq_1]
+    set tie_master [$db findMaster sg13g2_tiehi]
+
+    # Flops on the falling edge of clk go first, at the head of a chain, then the flops of
+    # each clock tree together, so that lockup latches are few, each tree in a serpentine
+    # over horizontal bands.
+    set flops {}
+    foreach inst [$::block getInsts] {
+        if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set band [expr {int($y / ($::scan_band_height * $::dbu))}]
+            set key [expr {$band % 2 ? -$x : $x}]
+            lassign [clock_root [$inst findITerm CLK]] root inverted
+            lappend flops [list "[expr {1 - $inverted}] $root" $band $key $inst]
+        }
+    }
+    set flops [lsort -integer -index 2 $flops]
+    set flops [lsort -integer -index 1 $flops]
+    set flops [lsort -index 0 $flops]
+    set count [llength $flops]
+    if {$count < $::scan_chains} {
+        error "only $count scan flops"
+    }
+
+    # four runs whose lengths differ by one at most
+    set first 0
+    set latches 0
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        set length [expr {$count / $::scan_chains + ($chain < $count % $::scan_chains)}]
+        set members {}
+        foreach entry [lrange $flops $first [expr {$first + $length - 1}]] {
+            lappend members [lindex $entry 3]
+        }
+        incr first $length
+
+        # A chain must not end on the first stage of a synchronizer, which takes its last bit
+        # from another clock in capture.
+        set last [lindex $members end]
+        if {[regexp {stage1} [$last getName]]} {
+            set members [lreplace $members end-1 end $last [lindex $members end-1]]
+        }
+
+        set previous_net [pad_net u_pad_scan_in_$chain p2c]
+        set previous_root ""
+        set previous_clock ""
+        foreach flop $members {
+            set clock_pin [$flop findITerm CLK]
+            set root [lindex [clock_root $clock_pin] 0]
+            if {$previous_root ne "" && $root ne $previous_root} {
+                # lockup latch, open while the launching clock is low
+                set name "scan_lockup_${chain}_$latches"
+                set latch [odb::dbInst_create $::block $latch_master $name]
+                set tie [odb::dbInst_create $::block $tie_master "${name}_tie"]
+                $latch setLocation {*}[$flop getLocation]
+                $tie setLocation {*}[$flop getLocation]
+                $latch setPlacementStatus PLACED
+                $tie setPlacementStatus PLACED
+                [$latch findITerm D] connect $previous_net
+                [$latch findITerm GATE_N] connect $previous_clock
+                [$latch findITerm RESET_B] connect [output_net $tie L_HI]
+                set previous_net [output_net $latch Q]
+                incr latches
+            }
+            [$flop findITerm SCD] connect $previous_net
+            set previous_net [output_net $flop Q]
+            set previous_root $root
+            set previous_clock [$clock_pin getNet]
+        }
+
+        # the chain's end replaces the scan output's tie-off
+        set output [[$::block findInst u_pad_scan_out_$chain] findITerm c2p]
+        set old_net [$output getNet]
+        $output disconnect
+        $output connect $previous_net
+        if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+            set driver [$old_net getFirstOutput]
+            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$driver getInst]
+            }
+            odb::dbNet_destroy $old_net
+        }
+        puts "scan: chain $chain has $length flops"
+    }
+    puts "scan: $latches lockup latches"
+    global_connect
+}
