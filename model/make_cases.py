@@ -16,7 +16,8 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', '
 LEAD = 400
 TRAIL = 2500
 MILD = ((0, 1.0), (3, 0.18), (17, -0.09), (40, 0.05))
-WINDOW = 64
+# the chip's CORR_WINDOW, set from the first synthesis count
+WINDOW = 76
 BACK_TO_BACK_NS = 26.43
 DEFAULT_NS = 40.0
 CASE_REGISTERS = ('GUARD', 'FRAME_SYMBOLS', 'IMP_LEVEL', 'IMP_COUNT', 'SYNC_ENERGY_MIN',

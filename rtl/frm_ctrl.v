@@ -4,7 +4,7 @@
 // its 512 values into the FFT two per cycle (realigned when it starts on an odd sample),
 // then start the FFT and the tone pass while the next guard interval is skipped.
 module frm_ctrl #(
-    parameter CORR_WINDOW = 64
+    parameter CORR_WINDOW = 76
 ) (
     input  wire        clk,
     input  wire        rst_n,

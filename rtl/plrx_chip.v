@@ -1,6 +1,6 @@
 // Downpour-PLRX chip: the 55 pad cells around the core
 module plrx_chip #(
-    parameter CORR_WINDOW = 64
+    parameter CORR_WINDOW = 76
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -3,7 +3,7 @@
 // controller reaches every macro's BIST pins directly. While MBIST runs, the clk-side
 // memory enables of the units are held low, and FIFO port A is stopped by its handshake.
 module plrx_core #(
-    parameter CORR_WINDOW = 64
+    parameter CORR_WINDOW = 76
 ) (
     input  wire        clk,
     input  wire        rst_n,

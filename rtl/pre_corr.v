@@ -6,7 +6,7 @@
 // The first armed sample with C < 0 within half a window of the last plateau sample
 // is flagged as the frame start, two cycles after it came in.
 module pre_corr #(
-    parameter CORR_WINDOW = 64
+    parameter CORR_WINDOW = 76
 ) (
     input  wire        adc_clk,
     input  wire        rst_n,
