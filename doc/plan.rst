@@ -566,6 +566,12 @@ pad ring                        180 um                height of the pad cells
 die edge                        2,225 um              1,725 + 2 x 70 + 2 x 180
 =============================== ===================== =================================
 
+The first full synthesis of the RTL counted 32,794 standard cells at
+``CORR_WINDOW`` = 64, or 31,713 without buffers, pads and macros, which is how the
+sign-off counts logic cells. The window moves the count by about 20 cells a
+sample, and 76 gives 32,016, the nearest to the planned 32,000, so the chip is
+built with ``CORR_WINDOW`` = 76. The run record on sizing has every count.
+
 The macro area comes from the SIZE lines of the four masters' LEF views:
 
 ================================ ================= ======== ======= ==========
