@@ -89,6 +89,8 @@ proc output_net {inst pin} {
 proc stitch_scan_chains {} {
     set db [ord::get_db]
     set latch_master [$db findMaster sg13g2_dllrq_1]
+    set gate_master [$db findMaster sg13g2_and2_1]
+    set scan_enable [pad_net u_pad_scan_en p2c]
     set tie_master [$db findMaster sg13g2_tiehi]
 
     # Flops on the falling edge of clk go first, at the head of a chain, then the flops of
@@ -159,11 +161,21 @@ proc stitch_scan_chains {} {
             set previous_clock [$clock_pin getNet]
         }
 
-        # the chain's end replaces the scan output's tie-off
+        # The chain's end reaches its pad through an AND with scan_en, so the scan outputs stay
+        # low outside shift, as they are in the RTL, instead of showing a functional flop.
+        set gate [odb::dbInst_create $::block $gate_master "scan_out_gate_$chain"]
+        $gate setLocation {*}[[lindex $members end] getLocation]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm A] connect $scan_enable
+        [$gate findITerm B] connect $previous_net
+        set gated_net [odb::dbNet_create $::block "scan_out_gated_$chain"]
+        [$gate findITerm X] connect $gated_net
+
+        # the gated end replaces the scan output's tie-off
         set output [[$::block findInst u_pad_scan_out_$chain] findITerm c2p]
         set old_net [$output getNet]
         $output disconnect
-        $output connect $previous_net
+        $output connect $gated_net
         if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
             set driver [$old_net getFirstOutput]
             if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {

@@ -106,6 +106,9 @@ def successors(instances, loads, net, inverted=0, seen=None):
             found.append((name, inverted))
         elif is_buffer(kind) and pin == "A":
             found += successors(instances, loads, pins["X"], inverted, seen)
+        elif kind.startswith("and2") and pin == "B" and re.fullmatch(r"scan_out_gate_\d+", name):
+            # the scan_en gate ahead of each scan output pad, open in shift
+            found += successors(instances, loads, pins["X"], inverted, seen)
         elif is_inverter(kind) and pin == "A":
             found += successors(instances, loads, pins["Y"], inverted ^ 1, seen)
     return found
