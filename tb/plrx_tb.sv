@@ -1,0 +1,1767 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of plrx_chip. We play a case of the reference model into the ADC pins, program
+// the chip over SPI as the host would, and compare every LLR byte and every tone-state read with the
+// model's files. Monitors judge every output in every cycle once the first reset has acted. A run is
+// chosen with +test=NAME and ends with one BENCH PASS or BENCH FAIL line.
+module plrx_tb;
+
+    // pins
+    logic clk = 1'b0;
+    logic rst_n = 1'b1;
+    logic adc_clk = 1'b0;
+    logic [11:0] adc_data = 12'h000;
+    logic spi_sclk = 1'b0;
+    logic spi_cs_n = 1'b1;
+    logic spi_mosi = 1'b0;
+    logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
+    logic [3:0] scan_in = 4'h0;
+    wire llr_clk;
+    wire [7:0] llr_data;
+    wire llr_valid;
+    wire llr_sos;
+    wire spi_miso;
+    wire irq;
+    wire [3:0] scan_out;
+
+    plrx_chip dut (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .adc_clk   (adc_clk),
+        .adc_data  (adc_data),
+        .llr_clk   (llr_clk),
+        .llr_data  (llr_data),
+        .llr_valid (llr_valid),
+        .llr_sos   (llr_sos),
+        .spi_sclk  (spi_sclk),
+        .spi_cs_n  (spi_cs_n),
+        .spi_mosi  (spi_mosi),
+        .spi_miso  (spi_miso),
+        .irq       (irq),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+
+    // register map
+    localparam int REG_CHIP_ID = 'h00;
+    localparam int REG_CTRL = 'h01;
+    localparam int REG_STATUS = 'h02;
+    localparam int REG_MBIST_RESULT = 'h03;
+    localparam int REG_GUARD = 'h04;
+    localparam int REG_FRAME_SYMBOLS = 'h05;
+    localparam int REG_IMP_LEVEL = 'h06;
+    localparam int REG_IMP_COUNT = 'h07;
+    localparam int REG_SYNC_ENERGY_MIN = 'h08;
+    localparam int REG_ERASE_THR = 'h09;
+    localparam int REG_TONE_THR1 = 'h0A;
+    localparam int REG_TONE_THR8 = 'h11;
+    localparam int REG_SYMBOL_CYCLES = 'h12;
+    localparam int REG_FRAME_COUNT = 'h13;
+    localparam int REG_SYMBOL_COUNT = 'h14;
+    localparam int REG_LAST = 'h14;
+
+    // CTRL bits
+    localparam logic [15:0] RX_ENABLE = 16'h0001;
+    localparam logic [15:0] RESTART = 16'h0002;
+    localparam logic [15:0] MBIST_START = 16'h0004;
+    localparam logic [15:0] MAP_COMMIT = 16'h0008;
+    localparam logic [15:0] IRQ_ENABLE = 16'h0010;
+
+    // STATUS bits
+    localparam logic [15:0] CLEAR_BUSY = 16'h0001;
+    localparam logic [15:0] RX_ACTIVE = 16'h0002;
+    localparam logic [15:0] CHAIN_IDLE = 16'h0004;
+    localparam logic [15:0] MBIST_BUSY = 16'h0008;
+    localparam logic [15:0] MBIST_DONE = 16'h0010;
+    localparam logic [15:0] MBIST_FAIL = 16'h0020;
+    localparam logic [15:0] MBIST_REFUSED = 16'h0040;
+    localparam logic [15:0] TONE_WRITE_REFUSED = 16'h0080;
+    localparam logic [15:0] FIFO_OVERFLOW = 16'h0100;
+    localparam logic [15:0] FRAME_DONE = 16'h0200;
+    localparam logic [15:0] NEED_RESTART = 16'h0400;
+    localparam logic [15:0] CONFIG_REFUSED = 16'h0800;
+    localparam logic [15:0] STICKY = 16'h0BF0;
+    localparam logic [15:0] IRQ_SOURCES = 16'h0310;
+
+    // tone-state fields
+    localparam int FIELD_MAP0 = 0;
+    localparam int FIELD_MAP1 = 1;
+    localparam int FIELD_SUM_LOW = 2;
+    localparam int FIELD_SUM_HIGH = 3;
+    localparam int FIELD_COUNT = 4;
+    localparam logic [15:0] NOT_READY = 16'h8000;
+
+    localparam int TONE_FIRST = 74;
+    localparam int TONE_LAST = 484;
+    localparam int CHAIN_BUDGET = 4000;
+
+    // timing of the bench
+    localparam real RESET_MIN_NS = 100.0;
+    localparam real CS_HIGH_MIN_NS = 50.0;
+    localparam real ADC_DRIVE_NS = 4.0;
+    localparam real SPI_HALF_NS = 25.0;
+
+    // A clear pass after reset or RESTART takes about 530 cycles plus the adc_clk handshake,
+    // so we allow three times that before calling it stuck.
+    localparam int CLEAR_LIMIT_CYCLES = 1600;
+
+    // After RESTART lands, the demapper may finish the byte it is on, so bytes are still
+    // compared for this many clk cycles after chip select rises.
+    localparam int RESTART_STOP_CYCLES = 16;
+
+    // run settings
+    string test_name = "workload";
+    string case_root = "tests/cases";
+    int unsigned seed = 1;
+    real clk_period = 8.51;
+    real watchdog_ns = 6.0e6;
+    bit finished = 1'b0;
+    bit checks_on = 1'b0;
+
+    function automatic void fail(string reason);
+        if (!finished) begin
+            finished = 1'b1;
+            $display("BENCH FAIL %s (at %0.1f ns)", reason, $realtime);
+            $finish;
+        end
+    endfunction
+
+    function automatic void note(string text);
+        if (!finished) begin
+            $display("%0.1f ns: %s", $realtime, text);
+        end
+    endfunction
+
+    task automatic wait_ns(real delay);
+        if (delay > 0.0) begin
+            #(delay);
+        end
+    endtask
+
+    task automatic wait_until(real moment);
+        wait_ns(moment - $realtime);
+    endtask
+
+    // clocks
+    real adc_period = 40.0;
+
+    task automatic start_clocks();
+        fork
+            begin
+                wait_ns(($urandom % 1000) * clk_period / 1000.0);
+                forever begin
+                    #(clk_period / 2.0) clk = ~clk;
+                end
+            end
+            begin
+                wait_ns(($urandom % 1000) * 0.04);
+                forever begin
+                    #(adc_period / 2.0) adc_clk = ~adc_clk;
+                end
+            end
+        join_none
+    endtask
+
+    // ADC stream
+    localparam int MAX_SAMPLES = 400000;
+    logic [11:0] adc_samples [0:MAX_SAMPLES-1];
+    int stream_index = 0;
+    int stream_end = 0;
+    bit stream_on = 1'b0;
+    bit stream_pause = 1'b0;
+    bit adc_random = 1'b0;
+    int driven_index = -1;
+    real drive_time = 0.0;
+
+    always @(posedge adc_clk) begin
+        #(ADC_DRIVE_NS);
+        if (stream_on && !stream_pause && stream_index < stream_end) begin
+            adc_data <= adc_samples[stream_index];
+            driven_index = stream_index;
+            drive_time = $realtime;
+            stream_index = stream_index + 1;
+        end else if (adc_random) begin
+            adc_data <= 12'($urandom);
+        end else begin
+            adc_data <= 12'h000;
+        end
+    end
+
+    task automatic start_stream(int first, int last);
+        stream_pause = 1'b0;
+        stream_index = first;
+        stream_end = last;
+        driven_index = first - 1;
+        drive_time = $realtime;
+        stream_on = 1'b1;
+    endtask
+
+    // capture time of sample index, valid while the stream runs without a pause
+    function automatic real capture_time(int index);
+        return drive_time - ADC_DRIVE_NS + (index - driven_index + 1) * adc_period;
+    endfunction
+
+    task automatic wait_captured(int index);
+        wait (driven_index > index || stream_index >= stream_end);
+    endtask
+
+    // case files
+    localparam int MAX_BYTES = 131072;
+    localparam int MAX_FRAMES = 4;
+    localparam int MAX_ACTIONS = 256;
+    localparam int MAX_REGS = 32;
+
+    string case_name = "";
+    int case_samples = 0;
+    int case_bytes = 0;
+    int case_frames = 0;
+    int case_streamed = 0;
+    int case_action_count = 0;
+    int case_reg_count = 0;
+    real case_adc_period = 40.0;
+    logic [15:0] case_enable = 16'h0;
+    int frame_symbols [1:MAX_FRAMES];
+    int frame_guard [1:MAX_FRAMES];
+    int frame_first_window [1:MAX_FRAMES];
+    int frame_last_window [1:MAX_FRAMES];
+    int frame_kept [1:MAX_FRAMES];
+    int frame_byte_end [0:MAX_FRAMES];
+    logic [8:0] llr_expected [0:MAX_BYTES-1];
+    logic [23:0] case_regs [0:MAX_REGS-1];
+    logic [3:0] case_map0 [0:511];
+    logic [63:0] case_actions [0:MAX_ACTIONS-1];
+    logic [3:0] expected_map1 [0:MAX_FRAMES*512-1];
+    logic [25:0] expected_sum [0:MAX_FRAMES*512-1];
+    logic [8:0] expected_count [0:MAX_FRAMES*512-1];
+
+    function automatic string case_file(string name);
+        return {case_root, "/", case_name, "/", name};
+    endfunction
+
+    task automatic require_file(string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            fail($sformatf("cannot open %s", path));
+        end else begin
+            $fclose(handle);
+        end
+    endtask
+
+    task automatic read_info();
+        int handle;
+        string line;
+        string key;
+        string kept;
+        int items;
+        int number;
+        int values [0:3];
+        real period;
+
+        handle = $fopen(case_file("info.txt"), "r");
+        case_samples = 0;
+        case_bytes = 0;
+        case_frames = 0;
+        case_action_count = 0;
+        case_adc_period = 0.0;
+        while (!$feof(handle)) begin
+            line = "";
+            void'($fgets(line, handle));
+            key = "";
+            void'($sscanf(line, "%s", key));
+            if (key == "samples") begin
+                void'($sscanf(line, "samples %d", case_samples));
+            end else if (key == "adc_period_ns") begin
+                void'($sscanf(line, "adc_period_ns %f", period));
+                case_adc_period = period;
+            end else if (key == "frames") begin
+                void'($sscanf(line, "frames %d", case_frames));
+            end else if (key == "data_symbols") begin
+                values = '{-1, -1, -1, -1};
+                void'($sscanf(line, "data_symbols %d %d %d %d", values[0], values[1], values[2], values[3]));
+                for (int i = 0; i < 4 && values[i] >= 0; i++) begin
+                    frame_symbols[i + 1] = values[i];
+                end
+            end else if (key == "guard") begin
+                values = '{-1, -1, -1, -1};
+                void'($sscanf(line, "guard %d %d %d %d", values[0], values[1], values[2], values[3]));
+                for (int i = 0; i < 4 && values[i] >= 0; i++) begin
+                    frame_guard[i + 1] = values[i];
+                end
+            end else if (key == "bytes") begin
+                void'($sscanf(line, "bytes %d", case_bytes));
+            end else if (key == "symbols_streamed") begin
+                void'($sscanf(line, "symbols_streamed %d", case_streamed));
+            end else if (key == "enable_ctrl") begin
+                void'($sscanf(line, "enable_ctrl 0x%h", case_enable));
+            end else if (key == "actions") begin
+                void'($sscanf(line, "actions %d", case_action_count));
+            end else if (key == "frame") begin
+                items = $sscanf(line, "frame %d start_sample %d first_window %d last_window %d state_final_after %d state_kept_until %s",
+                                number, values[0], values[1], values[2], values[3], kept);
+                if (items == 6 && number >= 1 && number <= MAX_FRAMES) begin
+                    frame_first_window[number] = values[1];
+                    frame_last_window[number] = values[2];
+                    frame_kept[number] = (kept == "end") ? -1 : kept.atoi();
+                end
+            end
+        end
+        $fclose(handle);
+
+        if (case_samples <= 0 || case_samples > MAX_SAMPLES || case_bytes > MAX_BYTES
+                || case_frames < 1 || case_frames > MAX_FRAMES || case_adc_period <= 0.0
+                || case_action_count > MAX_ACTIONS) begin
+            fail($sformatf("%s: info.txt is incomplete or out of the bench's range", case_name));
+        end
+    endtask
+
+    task automatic load_case(string name);
+        int headers;
+        int symbol;
+        int frame;
+
+        case_name = name;
+        foreach (case_map0[tone]) begin
+            case_map0[tone] = 4'h0;
+        end
+        foreach (case_regs[index]) begin
+            case_regs[index] = 24'hFFFFFF;
+        end
+        foreach (case_actions[index]) begin
+            case_actions[index] = '1;
+        end
+
+        require_file(case_file("info.txt"));
+        if (finished) begin
+            return;
+        end
+        read_info();
+        require_file(case_file("adc.hex"));
+        require_file(case_file("regs.hex"));
+        require_file(case_file("map0.hex"));
+        require_file(case_file("llr.hex"));
+        require_file(case_file("actions.hex"));
+        for (int f = 1; f <= case_frames; f++) begin
+            require_file(case_file($sformatf("map1_f%0d.hex", f)));
+            require_file(case_file($sformatf("errsum_f%0d.hex", f)));
+            require_file(case_file($sformatf("count_f%0d.hex", f)));
+        end
+        if (finished) begin
+            return;
+        end
+        $readmemh(case_file("adc.hex"), adc_samples, 0, case_samples - 1);
+        $readmemh(case_file("regs.hex"), case_regs);
+        $readmemh(case_file("map0.hex"), case_map0);
+        $readmemh(case_file("llr.hex"), llr_expected, 0, case_bytes - 1);
+        if (case_action_count > 0) begin
+            $readmemh(case_file("actions.hex"), case_actions, 0, case_action_count - 1);
+        end
+        for (int f = 1; f <= case_frames; f++) begin
+            $readmemh(case_file($sformatf("map1_f%0d.hex", f)), expected_map1, (f - 1) * 512, f * 512 - 1);
+            $readmemh(case_file($sformatf("errsum_f%0d.hex", f)), expected_sum, (f - 1) * 512, f * 512 - 1);
+            $readmemh(case_file($sformatf("count_f%0d.hex", f)), expected_count, (f - 1) * 512, f * 512 - 1);
+        end
+
+        case_reg_count = 0;
+        while (case_reg_count < MAX_REGS && case_regs[case_reg_count] != 24'hFFFFFF) begin
+            case_reg_count++;
+        end
+
+        // split the byte stream into frames at the headers
+        headers = 0;
+        frame = 1;
+        symbol = 0;
+        frame_byte_end[0] = 0;
+        for (int index = 0; index < case_bytes; index++) begin
+            if (llr_expected[index][8]) begin
+                headers++;
+                if (symbol == frame_symbols[frame]) begin
+                    frame_byte_end[frame] = index;
+                    frame++;
+                    symbol = 0;
+                end
+                symbol++;
+            end
+        end
+        frame_byte_end[frame] = case_bytes;
+        if (headers != case_streamed || frame != case_frames) begin
+            fail($sformatf("%s: llr.hex has %0d headers in %0d frames, info.txt says %0d in %0d",
+                           case_name, headers, frame, case_streamed, case_frames));
+        end
+        note($sformatf("case %s: %0d samples, %0d frames, %0d bytes, ADC period %0.2f ns",
+                       case_name, case_samples, case_frames, case_bytes, case_adc_period));
+    endtask
+
+    // With no map 0 written after rst_n or a restart, every tone carries 0 bits, so each
+    // data symbol is its header byte alone.
+    task automatic expect_headers_only();
+        int symbols;
+        symbols = 0;
+        for (int f = 1; f <= case_frames; f++) begin
+            for (int number = 1; number <= frame_symbols[f]; number++) begin
+                llr_expected[symbols] = {1'b1, 1'b0, 7'(number)};
+                symbols++;
+            end
+            frame_byte_end[f] = symbols;
+        end
+        case_bytes = symbols;
+    endtask
+
+    // LLR bus
+    typedef enum int {LLR_QUIET, LLR_COMPARE, LLR_ANY} llr_mode_t;
+    llr_mode_t llr_mode = LLR_QUIET;
+    int byte_index = 0;
+    real last_byte_time = 0.0;
+
+    always @(posedge llr_clk) begin
+        if (checks_on && rst_n) begin
+            if (!llr_valid) begin
+                if (llr_sos !== 1'b0 || llr_data !== 8'h00) begin
+                    fail($sformatf("llr_sos %b and llr_data %02x while llr_valid is low", llr_sos, llr_data));
+                end
+            end else begin
+                last_byte_time = $realtime;
+                if (llr_mode == LLR_QUIET) begin
+                    fail($sformatf("LLR byte %03x where no byte may appear", {llr_sos, llr_data}));
+                end else if (llr_mode == LLR_COMPARE) begin
+                    if (byte_index >= case_bytes) begin
+                        fail($sformatf("%s: LLR byte %03x after the %0d expected bytes", case_name,
+                                       {llr_sos, llr_data}, case_bytes));
+                    end else if ({llr_sos, llr_data} !== llr_expected[byte_index]) begin
+                        fail($sformatf("%s: LLR byte %0d is %03x, expected %03x (bit 8 is llr_sos)", case_name,
+                                       byte_index, {llr_sos, llr_data}, llr_expected[byte_index]));
+                    end
+                    byte_index++;
+                end
+            end
+        end
+    end
+
+    // edge times
+    real clk_rise_time = 0.0;
+    real clk_fall_time = 0.0;
+    real rst_rise_time = 0.0;
+    real sclk_rise_time = 0.0;
+    real cs_rise_time = 0.0;
+    logic llr_clk_at_rise = 1'b0;
+
+    always @(posedge clk) begin
+        clk_rise_time = $realtime;
+    end
+
+    always @(negedge clk) begin
+        clk_fall_time = $realtime;
+    end
+
+    always @(posedge rst_n) begin
+        rst_rise_time = $realtime;
+    end
+
+    // llr_clk toggles on every falling clk edge while out of reset
+    always @(posedge clk) begin
+        if (checks_on && rst_n && $realtime - rst_rise_time > 6.0 * clk_period) begin
+            if (llr_clk === llr_clk_at_rise || $isunknown(llr_clk)) begin
+                fail("llr_clk missed a falling clk edge");
+            end
+        end
+        llr_clk_at_rise = llr_clk;
+    end
+
+    always @(llr_clk) begin
+        if (checks_on && rst_n && (clk !== 1'b0 || $realtime - clk_rise_time < clk_period / 2.0 - 0.002)) begin
+            fail("llr_clk changed away from a falling clk edge");
+        end
+    end
+
+    // LLR outputs change on the clk edge before llr_clk falls, or at once when reset
+    always @(llr_data or llr_valid or llr_sos) begin
+        if (checks_on && rst_n) begin
+            if (clk !== 1'b1 || llr_clk !== 1'b1 || $realtime - clk_fall_time < clk_period / 2.0 - 0.002) begin
+                fail($sformatf("LLR bus changed away from its launch edge (llr_clk %b)", llr_clk));
+            end
+        end
+    end
+
+    // outputs in reset
+    task automatic check_reset_outputs();
+        if (llr_clk !== 1'b0) begin
+            fail("llr_clk high in reset");
+        end
+        if (llr_valid !== 1'b0 || llr_sos !== 1'b0 || llr_data !== 8'h00) begin
+            fail($sformatf("LLR bus not idle in reset (valid %b sos %b data %02x)", llr_valid, llr_sos, llr_data));
+        end
+        if (spi_miso !== 1'b0) begin
+            fail("spi_miso high in reset");
+        end
+        if (irq !== 1'b0) begin
+            fail("irq high in reset");
+        end
+    endtask
+
+    always @(posedge clk or negedge clk) begin
+        if (checks_on && !rst_n) begin
+            check_reset_outputs();
+        end
+    end
+
+    // scan_in toggles at random and must change nothing
+    always begin
+        #(97.0);
+        scan_in = 4'($urandom);
+    end
+
+    // scan_out stays low outside shift mode
+    always @(posedge clk) begin
+        if (checks_on && scan_out !== 4'h0) begin
+            fail($sformatf("scan_out is %b outside shift mode", scan_out));
+        end
+    end
+
+    // spi_miso low while chip select is high, and launched only on rising spi_sclk edges
+    always @(posedge clk) begin
+        if (checks_on && spi_cs_n && spi_miso !== 1'b0) begin
+            fail("spi_miso high while spi_cs_n is high");
+        end
+    end
+
+    always @(spi_miso) begin
+        if (checks_on && rst_n) begin
+            if (spi_cs_n) begin
+                if (spi_miso !== 1'b0) begin
+                    fail("spi_miso rose while spi_cs_n is high");
+                end
+            end else if (spi_sclk !== 1'b1 || $realtime != sclk_rise_time) begin
+                fail("spi_miso changed away from a rising spi_sclk edge");
+            end
+        end
+    end
+
+    // irq is low while IRQ_ENABLE is clear, and falls only after a clear, a reset or a CTRL write
+    bit irq_enable = 1'b0;
+    real irq_settle_until = 0.0;
+
+    always @(posedge clk) begin
+        if (checks_on && rst_n && !irq_enable && $realtime > irq_settle_until && irq !== 1'b0) begin
+            fail("irq high with IRQ_ENABLE clear");
+        end
+    end
+
+    always @(negedge irq) begin
+        if (checks_on && rst_n && $realtime > irq_settle_until) begin
+            fail("irq fell with no clear, reset or IRQ_ENABLE write");
+        end
+    end
+
+    // SPI host
+    real spi_high_ns = CS_HIGH_MIN_NS;
+    real cs_to_edge_ns = SPI_HALF_NS;
+
+    // Sends edges rising spi_sclk edges of the first length bits, MSB first. The host samples
+    // spi_miso just before each rising edge. The first edge comes cs_to_edge_ns after chip select
+    // falls, and chip select rises cs_tail after the last edge.
+    task automatic spi_shift(input int length, input logic [47:0] out_bits, output logic [47:0] in_bits,
+                             input real cs_tail, input int edges);
+        in_bits = '0;
+        spi_mosi = (length > 0) ? out_bits[length - 1] : 1'b0;
+        spi_cs_n = 1'b0;
+        for (int i = 0; i < edges; i++) begin
+            spi_mosi = (i < length) ? out_bits[length - 1 - i] : 1'($urandom);
+            #((i == 0) ? cs_to_edge_ns : SPI_HALF_NS);
+            if (i < length) begin
+                in_bits[length - 1 - i] = spi_miso;
+            end
+            sclk_rise_time = $realtime;
+            spi_sclk = 1'b1;
+            if (i < edges - 1) begin
+                #(SPI_HALF_NS);
+                spi_sclk = 1'b0;
+            end
+        end
+        if (cs_tail < SPI_HALF_NS) begin
+            wait_ns(cs_tail);
+            spi_cs_n = 1'b1;
+            cs_rise_time = $realtime;
+            wait_ns(SPI_HALF_NS - cs_tail);
+            spi_sclk = 1'b0;
+        end else begin
+            #(SPI_HALF_NS);
+            spi_sclk = 1'b0;
+            wait_ns(cs_tail - SPI_HALF_NS);
+            spi_cs_n = 1'b1;
+            cs_rise_time = $realtime;
+        end
+        spi_mosi = 1'($urandom);
+        #(spi_high_ns);
+    endtask
+
+    // spi_sclk pulses for another device on the bus, with our chip select high
+    task automatic other_device(int edges);
+        for (int i = 0; i < edges; i++) begin
+            spi_mosi = 1'($urandom);
+            #(SPI_HALF_NS);
+            spi_sclk = 1'b1;
+            #(SPI_HALF_NS);
+            spi_sclk = 1'b0;
+        end
+        #(spi_high_ns);
+    endtask
+
+    // The bits that the chip ignores (command 5:0, tone address 15:12, register address 15:8) go out random.
+    function automatic logic [15:0] wire_address(bit tone, logic [15:0] address);
+        return tone ? {4'($urandom), address[11:0]} : {8'($urandom), address[7:0]};
+    endfunction
+
+    task automatic spi_write(bit tone, logic [15:0] address, logic [15:0] data, real cs_tail = SPI_HALF_NS,
+                             int edges = 40);
+        logic [47:0] unused;
+        spi_shift(40, {8'h00, 1'b0, tone, 6'($urandom), wire_address(tone, address), data}, unused, cs_tail, edges);
+    endtask
+
+    task automatic spi_read(bit tone, logic [15:0] address, output logic [15:0] data);
+        logic [47:0] in_bits;
+        spi_shift(48, {1'b1, tone, 6'($urandom), wire_address(tone, address), 8'($urandom), 16'($urandom)},
+                  in_bits, SPI_HALF_NS, 48);
+        data = in_bits[15:0];
+    endtask
+
+    // register model
+    logic [15:0] reg_model [0:REG_LAST];
+    bit rx_enable = 1'b0;
+    bit commit_pending = 1'b0;
+    int frames_counted = 0;
+    int symbols_counted = 0;
+    int symbol_cycles_max = 0;
+
+    function automatic logic [15:0] reset_value(int address);
+        case (address)
+            REG_CHIP_ID: return 16'h504C;
+            REG_GUARD: return 16'd264;
+            REG_FRAME_SYMBOLS: return 16'd16;
+            REG_IMP_LEVEL: return 16'd2047;
+            REG_IMP_COUNT: return 16'd8;
+            REG_SYNC_ENERGY_MIN: return 16'd64;
+            REG_ERASE_THR: return 16'd4096;
+            'h0A: return 16'd2189;
+            'h0B: return 16'd1094;
+            'h0C: return 16'd436;
+            'h0D: return 16'd245;
+            'h0E: return 16'd123;
+            'h0F: return 16'd62;
+            'h10: return 16'd31;
+            'h11: return 16'd15;
+            default: return 16'h0000;
+        endcase
+    endfunction
+
+    function automatic logic [15:0] config_mask(int address);
+        case (address)
+            REG_GUARD: return 16'h07FF;
+            REG_FRAME_SYMBOLS: return 16'h00FF;
+            REG_IMP_LEVEL: return 16'h0FFF;
+            REG_IMP_COUNT: return 16'h03FF;
+            REG_SYNC_ENERGY_MIN, REG_ERASE_THR, 'h0A, 'h0B, 'h0C, 'h0D, 'h0E, 'h0F, 'h10, 'h11: return 16'hFFFF;
+            default: return 16'h0000;
+        endcase
+    endfunction
+
+    function automatic bit is_config(int address);
+        return address >= REG_GUARD && address <= REG_TONE_THR8;
+    endfunction
+
+    function automatic bit is_static(int address);
+        return address == REG_IMP_LEVEL || address == REG_SYNC_ENERGY_MIN;
+    endfunction
+
+    function automatic void model_reset();
+        for (int address = 0; address <= REG_LAST; address++) begin
+            reg_model[address] = reset_value(address);
+        end
+        rx_enable = 1'b0;
+        irq_enable = 1'b0;
+        commit_pending = 1'b1;
+        frames_counted = 0;
+        symbols_counted = 0;
+    endfunction
+
+    function automatic logic [15:0] ctrl_expected();
+        return (rx_enable ? RX_ENABLE : 16'h0) | (commit_pending ? MAP_COMMIT : 16'h0) | (irq_enable ? IRQ_ENABLE : 16'h0);
+    endfunction
+
+    // register write as the model sees it; static registers refuse it while the receiver is enabled,
+    // and a restart sets MAP_COMMIT like rst_n
+    function automatic void model_write(int address, logic [15:0] data);
+        logic [15:0] value;
+        if (address == REG_CTRL) begin
+            rx_enable = data[0];
+            irq_enable = data[4];
+            if (data[1] || data[3]) begin
+                commit_pending = 1'b1;
+            end
+            return;
+        end
+        if (!is_config(address)) begin
+            return;
+        end
+        if (is_static(address) && rx_enable) begin
+            return;
+        end
+        value = data & config_mask(address);
+        if (address == REG_GUARD && value < 16'd264) begin
+            value = 16'd264;
+        end
+        if (address == REG_FRAME_SYMBOLS && value == 16'd0) begin
+            value = 16'd1;
+        end
+        reg_model[address] = value;
+    endfunction
+
+    task automatic reg_write(int address, logic [15:0] data, real cs_tail = SPI_HALF_NS);
+        if (address == REG_CTRL || address == REG_STATUS) begin
+            irq_settle_until = $realtime + 40 * 2 * SPI_HALF_NS + cs_tail + 40.0 * clk_period;
+        end
+        spi_write(1'b0, 16'(address), data, cs_tail);
+        model_write(address, data);
+    endtask
+
+    task automatic reg_read(int address, output logic [15:0] data);
+        spi_read(1'b0, 16'(address), data);
+    endtask
+
+    task automatic reg_expect(int address, logic [15:0] expected, string what);
+        logic [15:0] value;
+        reg_read(address, value);
+        if (value !== expected) begin
+            fail($sformatf("register %02x reads %04x, expected %04x (%s)", address, value, expected, what));
+        end
+    endtask
+
+    // STATUS, with irq checked against what it shows
+    task automatic read_status(output logic [15:0] value);
+        logic irq_before;
+        real start;
+        bit expected;
+        irq_before = irq;
+        start = $realtime;
+        reg_read(REG_STATUS, value);
+        expected = irq_enable && (value & IRQ_SOURCES) != 16'h0;
+        if (start > irq_settle_until && rst_n) begin
+            if (expected && irq !== 1'b1) begin
+                fail($sformatf("STATUS %04x shows an interrupt source with IRQ_ENABLE set, but irq is low", value));
+            end
+            if (!expected && irq_before === 1'b1) begin
+                fail($sformatf("irq was high before a STATUS read of %04x", value));
+            end
+        end
+    endtask
+
+    task automatic status_expect(logic [15:0] set_bits, logic [15:0] clear_bits, string what);
+        logic [15:0] value;
+        read_status(value);
+        if ((value & set_bits) != set_bits || (value & clear_bits) != 16'h0) begin
+            fail($sformatf("STATUS reads %04x, needs %04x set and %04x clear (%s)", value, set_bits, clear_bits, what));
+        end
+    endtask
+
+    task automatic clear_sticky(logic [15:0] bits);
+        reg_write(REG_STATUS, bits);
+        status_expect(16'h0, bits, "after the write-1-to-clear");
+    endtask
+
+    task automatic wait_status(logic [15:0] mask, logic [15:0] expected, int limit_cycles, string what);
+        logic [15:0] value;
+        real limit;
+        limit = $realtime + limit_cycles * clk_period;
+        forever begin
+            read_status(value);
+            if ((value & mask) == expected) begin
+                break;
+            end
+            if ($realtime > limit) begin
+                fail($sformatf("STATUS still %04x after %0d cycles (%s)", value, limit_cycles, what));
+            end
+        end
+    endtask
+
+    task automatic wait_clear_done(string what);
+        wait_status(CLEAR_BUSY, 16'h0, CLEAR_LIMIT_CYCLES + 600, what);
+    endtask
+
+    task automatic check_ctrl(string what);
+        reg_expect(REG_CTRL, ctrl_expected(), what);
+    endtask
+
+    // every register against the model, with STATUS idle
+    task automatic check_all_registers(string what);
+        logic [15:0] value;
+        for (int address = 0; address <= REG_LAST; address++) begin
+            if (address == REG_STATUS) begin
+                status_expect(CHAIN_IDLE, CLEAR_BUSY | RX_ACTIVE | MBIST_BUSY | STICKY | NEED_RESTART, what);
+            end else if (address == REG_CTRL) begin
+                check_ctrl(what);
+            end else if (address == REG_FRAME_COUNT) begin
+                reg_expect(address, 16'(frames_counted), what);
+            end else if (address == REG_SYMBOL_COUNT) begin
+                reg_expect(address, 16'(symbols_counted), what);
+            end else if (address == REG_SYMBOL_CYCLES) begin
+                reg_read(address, value);
+                if (frames_counted == 0 && value != 16'h0) begin
+                    fail($sformatf("SYMBOL_CYCLES reads %0d before any frame (%s)", value, what));
+                end
+            end else begin
+                reg_expect(address, reg_model[address], what);
+            end
+        end
+    endtask
+
+    // tone state
+    function automatic logic [15:0] tone_address(int field, int tone);
+        return {4'h0, 3'(field), 9'(tone)};
+    endfunction
+
+    task automatic tone_write(int field, int tone, logic [15:0] data, real cs_tail = SPI_HALF_NS);
+        spi_write(1'b1, tone_address(field, tone), data, cs_tail);
+    endtask
+
+    task automatic tone_read(int field, int tone, output logic [15:0] data);
+        spi_read(1'b1, tone_address(field, tone), data);
+    endtask
+
+    function automatic logic [15:0] state_field(int frame, int field, int tone);
+        int index;
+        index = (frame - 1) * 512 + tone;
+        case (field)
+            FIELD_MAP1: return {12'h0, expected_map1[index]};
+            FIELD_SUM_LOW: return {3'h0, expected_sum[index][12:0]};
+            FIELD_SUM_HIGH: return {3'h0, expected_sum[index][25:13]};
+            FIELD_COUNT: return {7'h0, expected_count[index]};
+            default: return {12'h0, case_map0[tone]};
+        endcase
+    endfunction
+
+    task automatic tone_expect(int field, int tone, logic [15:0] expected, string what);
+        logic [15:0] value;
+        tone_read(field, tone, value);
+        if (value !== expected) begin
+            fail($sformatf("tone %0d field %0d reads %04x, expected %04x (%s)", tone, field, value, expected, what));
+        end
+    endtask
+
+    // Map 1 of every map_stride-th tone, the sums and counts of every sum_stride-th tone and of every
+    // erased one, and all fields of the tones at the edges of the active band.
+    int map_stride = 1;
+    int sum_stride = 8;
+
+    task automatic compare_state(int frame);
+        for (int tone = 0; tone < 512; tone++) begin
+            bit edge_tone;
+            bit active;
+            edge_tone = tone == 0 || tone == TONE_FIRST - 1 || tone == TONE_FIRST || tone == TONE_LAST
+                        || tone == TONE_LAST + 1 || tone == 511;
+            active = tone >= TONE_FIRST && tone <= TONE_LAST;
+            if (edge_tone || (active && (tone - TONE_FIRST) % map_stride == 0)) begin
+                tone_expect(FIELD_MAP1, tone, state_field(frame, FIELD_MAP1, tone),
+                            $sformatf("%s map 1 after frame %0d", case_name, frame));
+            end
+            if (edge_tone || (active && ((tone - TONE_FIRST) % sum_stride == 0
+                                         || expected_count[(frame - 1) * 512 + tone] != 0))) begin
+                for (int field = FIELD_SUM_LOW; field <= FIELD_COUNT; field++) begin
+                    tone_expect(field, tone, state_field(frame, field, tone),
+                                $sformatf("%s state after frame %0d", case_name, frame));
+                end
+            end
+        end
+    endtask
+
+    // case programming
+    task automatic program_registers();
+        for (int index = 0; index < case_reg_count; index++) begin
+            reg_write(int'(case_regs[index][23:16]), case_regs[index][15:0]);
+        end
+    endtask
+
+    task automatic program_map0();
+        for (int tone = TONE_FIRST; tone <= TONE_LAST; tone++) begin
+            tone_write(FIELD_MAP0, tone, {12'h0, case_map0[tone]});
+        end
+    endtask
+
+    task automatic enable(bit commit);
+        reg_write(REG_CTRL, (case_enable & ~MAP_COMMIT) | IRQ_ENABLE | (commit ? MAP_COMMIT : 16'h0));
+    endtask
+
+    task automatic perform_action(int index);
+        logic [63:0] action;
+        action = case_actions[index];
+        if (action[39:32] == 8'h00) begin
+            if (int'(action[31:16]) == REG_CTRL) begin
+                reg_write(REG_CTRL, action[15:0] | (irq_enable ? IRQ_ENABLE : 16'h0));
+            end else begin
+                reg_write(int'(action[31:16]), action[15:0]);
+            end
+        end else begin
+            spi_write(1'b1, action[31:16], action[15:0]);
+        end
+    endtask
+
+    task automatic set_adc_period(real period);
+        adc_period = period;
+        @(posedge adc_clk);
+    endtask
+
+    // per-frame checks once its last byte has left
+    task automatic frame_status(int frame);
+        logic [15:0] value;
+        wait_ns(2000.0);
+        status_expect(FRAME_DONE, FIFO_OVERFLOW | MBIST_BUSY | CLEAR_BUSY,
+                      $sformatf("%s frame %0d done", case_name, frame));
+        reg_expect(REG_FRAME_COUNT, 16'(frames_counted), "FRAME_COUNT");
+        reg_expect(REG_SYMBOL_COUNT, 16'(symbols_counted), "SYMBOL_COUNT");
+        reg_read(REG_SYMBOL_CYCLES, value);
+        if (value == 16'h0 || int'(value) > CHAIN_BUDGET) begin
+            fail($sformatf("SYMBOL_CYCLES reads %0d after frame %0d of %s", value, frame, case_name));
+        end
+        if (int'(value) > symbol_cycles_max) begin
+            symbol_cycles_max = int'(value);
+        end
+        clear_sticky(FRAME_DONE);
+    endtask
+
+    // Plays the loaded case from sample first and compares its bytes and, when asked, its state.
+    // Between frames the ADC pins hold zeros while we read the state, which the correlator and
+    // the frame search see as more of the gap that is there already.
+    task automatic play_case(bit with_state, int first = 0);
+        int next_action;
+        real deadline;
+        int last_sample;
+
+        byte_index = frame_byte_end[0];
+        llr_mode = LLR_COMPARE;
+        next_action = 0;
+        while (next_action < case_action_count && int'(case_actions[next_action][63:40]) < first) begin
+            next_action++;
+        end
+        start_stream(first, case_samples);
+
+        for (int frame = 1; frame <= case_frames; frame++) begin
+            deadline = 0.0;
+            last_sample = frame_last_window[frame] + 1023;
+            while (byte_index < frame_byte_end[frame]) begin
+                if (next_action < case_action_count && stream_index > int'(case_actions[next_action][63:40])) begin
+                    perform_action(next_action);
+                    next_action++;
+                end else begin
+                    #(200.0);
+                end
+                if (deadline == 0.0 && (stream_index > last_sample + 1 || stream_index >= stream_end)) begin
+                    deadline = $realtime + 25000.0 * clk_period;
+                end
+                if (deadline != 0.0 && $realtime > deadline) begin
+                    fail($sformatf("%s frame %0d: %0d of its bytes up to %0d arrived", case_name, frame,
+                                   byte_index, frame_byte_end[frame]));
+                end
+            end
+
+            frames_counted++;
+            symbols_counted += frame_symbols[frame];
+            commit_pending = 1'b0;
+            if (frame < case_frames) begin
+                stream_pause = 1'b1;
+                if (frame_kept[frame] >= 0 && stream_index >= frame_kept[frame]) begin
+                    fail($sformatf("%s frame %0d: its state was overwritten before the bench could pause", case_name, frame));
+                end
+            end
+            frame_status(frame);
+            if (with_state) begin
+                compare_state(frame);
+            end
+            stream_pause = 1'b0;
+        end
+
+        while (next_action < case_action_count) begin
+            wait (stream_index > int'(case_actions[next_action][63:40]) || stream_index >= stream_end);
+            perform_action(next_action);
+            next_action++;
+        end
+        wait (stream_index >= stream_end);
+        wait_ns(20000.0);
+        if (byte_index != case_bytes) begin
+            fail($sformatf("%s: %0d of %0d bytes", case_name, byte_index, case_bytes));
+        end
+        llr_mode = LLR_QUIET;
+    endtask
+
+    // reset
+    task automatic apply_reset(real low = RESET_MIN_NS);
+        rst_n = 1'b0;
+        llr_mode = LLR_QUIET;
+        #0.01;
+        checks_on = 1'b1;
+        check_reset_outputs();
+        wait_ns(low - 0.01);
+        rst_n = 1'b1;
+        model_reset();
+    endtask
+
+    // first SPI access waits until the clk side has seen chip select high
+    task automatic reset_and_wait(real low = RESET_MIN_NS);
+        apply_reset(low);
+        wait_ns(150.0);
+    endtask
+
+    task automatic bring_up();
+        reset_and_wait();
+        wait_clear_done("after rst_n");
+    endtask
+
+    // chain steps of symbol (1 and 2 are the estimation symbols), in clk cycles after its last sample
+    localparam int STEP_LOAD = 100;
+    localparam int STEP_FFT = 1400;
+    localparam int STEP_TONE = 2900;
+    localparam int STEP_STREAM = 4600;
+
+    function automatic int window_end(int frame, int symbol);
+        return frame_first_window[frame] + (symbol - 1) * (frame_guard[frame] + 1024) + 1023;
+    endfunction
+
+    // Starts a transfer so that its request reaches clk about offset cycles after the last sample
+    // of the symbol's window. A write is taken after its last bit, a read after its address.
+    task automatic aim_access(int frame, int symbol, int offset, bit is_write, output real target);
+        real advance;
+        wait_captured(window_end(frame, symbol) - 200);
+        target = capture_time(window_end(frame, symbol)) + offset * clk_period;
+        advance = is_write ? (40 * 2 * SPI_HALF_NS) : (24 * 2 * SPI_HALF_NS - SPI_HALF_NS);
+        if ($realtime > target - advance) begin
+            fail($sformatf("bench could not aim an access at cycle %0d of symbol %0d", offset, symbol));
+        end
+        wait_until(target - advance);
+    endtask
+
+    // figures
+    real data_start_time = 0.0;
+
+    //------------------------------------------------------------------------------------------
+    // runs
+
+    task automatic run_case(string name, bit figures);
+        int watch;
+
+        load_case(name);
+        set_adc_period(case_adc_period);
+        bring_up();
+        program_registers();
+        program_map0();
+        enable(1'b1);
+        check_ctrl("after enable with MAP_COMMIT");
+        wait_ns(1000.0);
+
+        if (figures) begin
+            fork
+                begin
+                    watch = window_end(1, 3);
+                    wait_captured(watch);
+                    data_start_time = capture_time(watch);
+                end
+            join_none
+        end
+
+        play_case(1'b1);
+        if (case_action_count == 0) begin
+            check_ctrl("MAP_COMMIT cleared by the copy");
+        end
+
+        if (figures) begin
+            $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
+            $display("FIGURE data_start_ns %0.0f", data_start_time);
+            $display("FIGURE data_end_ns %0.0f", last_byte_time);
+        end
+    endtask
+
+    // RX_ENABLE cleared during the second data symbol's FFT: that symbol is finished and
+    // streamed, and the rest of the frame is dropped
+    task automatic disable_mid_frame();
+        real target;
+        int header;
+        int kept_bytes;
+
+        header = 0;
+        kept_bytes = case_bytes;
+        for (int index = 0; index < case_bytes; index++) begin
+            if (llr_expected[index][8]) begin
+                header++;
+                if (header == 3) begin
+                    kept_bytes = index;
+                end
+            end
+        end
+        if (case_frames != 1 || frame_symbols[1] < 3) begin
+            fail($sformatf("%s has too few data symbols to cut", case_name));
+        end
+
+        llr_mode = LLR_COMPARE;
+        byte_index = 0;
+        start_stream(0, case_samples);
+        aim_access(1, 4, STEP_FFT, 1'b1, target);
+        reg_write(REG_CTRL, IRQ_ENABLE);
+        wait (stream_index >= stream_end);
+        wait_ns(20000.0);
+        llr_mode = LLR_QUIET;
+        if (byte_index != kept_bytes) begin
+            fail($sformatf("RX_ENABLE cleared in data symbol 2 let %0d bytes out, expected %0d", byte_index, kept_bytes));
+        end
+        frames_counted++;
+        symbols_counted += 2;
+        reg_expect(REG_FRAME_COUNT, 16'(frames_counted), "frame cut by RX_ENABLE");
+        reg_expect(REG_SYMBOL_COUNT, 16'(symbols_counted), "frame cut by RX_ENABLE");
+        status_expect(CHAIN_IDLE, CLEAR_BUSY | FIFO_OVERFLOW, "idle after RX_ENABLE was cleared");
+    endtask
+
+    // MBIST_START must be refused while the receiver runs
+    task automatic mbist_refused(string what);
+        reg_write(REG_CTRL, ctrl_expected() | MBIST_START);
+        status_expect(MBIST_REFUSED, MBIST_BUSY | MBIST_DONE, what);
+        clear_sticky(MBIST_REFUSED);
+    endtask
+
+    // Targets each chain step of each symbol of frame 1 with a tone-state access (spi) or an
+    // MBIST_START (mbist), while the frame plays on.
+    task automatic chain_step_accesses(bit mbist);
+        int symbols;
+        int tone;
+        logic [15:0] value;
+        logic [15:0] final_value;
+        real target;
+        int offsets [4];
+
+        // the expected reads below hold for a frame with one data symbol
+        if (!mbist && frame_symbols[1] != 1) begin
+            fail($sformatf("%s has %0d data symbols, the chain-step reads need one", case_name, frame_symbols[1]));
+        end
+        offsets = '{STEP_LOAD, STEP_FFT, STEP_TONE, STEP_STREAM};
+        symbols = 2 + frame_symbols[1];
+        for (int symbol = 1; symbol <= symbols; symbol++) begin
+            for (int step = 0; step < 4; step++) begin
+                if (step == 3 && symbol != symbols) begin
+                    continue;
+                end
+                if (mbist) begin
+                    aim_access(1, symbol, offsets[step], 1'b1, target);
+                    mbist_refused($sformatf("MBIST_START in step %0d of symbol %0d", step, symbol));
+                    continue;
+                end
+
+                // read map 1 and the sum of one tone
+                tone = $urandom_range(TONE_LAST, TONE_FIRST);
+                aim_access(1, symbol, offsets[step], 1'b0, target);
+                tone_read((step % 2 == 0) ? FIELD_MAP1 : FIELD_SUM_LOW, tone, value);
+                final_value = state_field(1, (step % 2 == 0) ? FIELD_MAP1 : FIELD_SUM_LOW, tone);
+                if (value != 16'h0 && !(symbol == symbols && step >= 2 && value == final_value)) begin
+                    fail($sformatf("tone %0d read %04x in step %0d of symbol %0d, expected 0 or %04x",
+                                   tone, value, step, symbol, final_value));
+                end
+                note($sformatf("read of tone %0d aimed at cycle %0d of symbol %0d", tone, offsets[step], symbol));
+
+                // write map 0, with its own value while the copy may still read it
+                tone = $urandom_range(TONE_LAST, TONE_FIRST);
+                value = (symbol > 2) ? {12'h0, 4'((case_map0[tone] + 1) % 9)} : {12'h0, case_map0[tone]};
+                tone_write(FIELD_MAP0, tone, value);
+                tone_expect(FIELD_MAP0, tone, value, $sformatf("map 0 written in step %0d of symbol %0d", step, symbol));
+                case_map0[tone] = value[3:0];
+            end
+
+            // GUARD and FRAME_SYMBOLS written in mid-frame must wait for the next frame
+            if (!mbist && symbol == 2) begin
+                reg_write(REG_GUARD, reg_model[REG_GUARD] + 16'd37);
+                reg_write(REG_FRAME_SYMBOLS, reg_model[REG_FRAME_SYMBOLS] + 16'd2);
+            end
+        end
+    endtask
+
+    task automatic run_spi();
+        logic [15:0] value;
+        logic [15:0] data;
+        logic [15:0] patterns [5];
+        int read_only [5] = '{REG_CHIP_ID, REG_MBIST_RESULT, REG_FRAME_COUNT, REG_SYMBOL_COUNT, REG_SYMBOL_CYCLES};
+        int static_regs [2] = '{REG_IMP_LEVEL, REG_SYNC_ENERGY_MIN};
+        int edge_tones [8] = '{0, 1, 73, 74, 300, 484, 485, 511};
+        int unmapped [4] = '{'h15, 'h1F, 'h80, 'hFF};
+        int tone;
+        int address;
+        int boundary;
+        bit seen_refused;
+        bit seen_taken;
+
+        load_case("short");
+        set_adc_period(case_adc_period);
+
+        // tone state during the clear pass after rst_n
+        reset_and_wait();
+        tone_write(FIELD_MAP0, 200, 16'h0005);
+        tone_expect(FIELD_MAP0, 200, NOT_READY, "read during the clear pass after rst_n");
+        wait_clear_done("clear pass after rst_n");
+        status_expect(TONE_WRITE_REFUSED, 16'h0, "tone write during the clear pass");
+        clear_sticky(TONE_WRITE_REFUSED);
+        tone_expect(FIELD_MAP0, 200, 16'h0000, "refused write left no trace");
+
+        // reset values
+        check_all_registers("reset values");
+
+        // read-write behaviour
+        for (address = REG_GUARD; address <= REG_TONE_THR8; address++) begin
+            patterns = '{16'hFFFF, 16'h0000, 16'h5A5A, 16'hA5A5, reset_value(address)};
+            foreach (patterns[index]) begin
+                reg_write(address, patterns[index]);
+                reg_expect(address, reg_model[address], $sformatf("after writing %04x", patterns[index]));
+            end
+        end
+        reg_write(REG_GUARD, 16'd263);
+        reg_expect(REG_GUARD, 16'd264, "GUARD below 264");
+        reg_write(REG_GUARD, 16'd265);
+        reg_expect(REG_GUARD, 16'd265, "odd GUARD");
+        reg_write(REG_GUARD, 16'h0108);
+        reg_write(REG_FRAME_SYMBOLS, 16'hFF00);
+        reg_expect(REG_FRAME_SYMBOLS, 16'd1, "FRAME_SYMBOLS of 0");
+
+        // read-only registers and addresses above 0x14 ignore writes
+        foreach (read_only[index]) begin
+            reg_write(read_only[index], 16'hFFFF);
+            reg_expect(read_only[index], reset_value(read_only[index]), "read-only after a write");
+        end
+        foreach (unmapped[index]) begin
+            reg_write(unmapped[index], 16'hFFFF);
+            reg_expect(unmapped[index], 16'h0000, "address above 0x14");
+        end
+
+        // CTRL: unused bits, IRQ_ENABLE and RX_ENABLE, then STATUS with nothing to clear
+        reg_write(REG_CTRL, 16'hFFE0);
+        check_ctrl("unused CTRL bits");
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
+        check_ctrl("RX_ENABLE and IRQ_ENABLE");
+        reg_write(REG_STATUS, 16'hFFFF);
+        status_expect(16'h0, STICKY | CLEAR_BUSY | MBIST_BUSY | NEED_RESTART, "receiver enabled, nothing sticky");
+
+        // static registers refuse writes while the receiver is enabled
+        foreach (static_regs[index]) begin
+            reg_write(static_regs[index], 16'h0123);
+            reg_expect(static_regs[index], reg_model[static_regs[index]], "static register written while enabled");
+            status_expect(CONFIG_REFUSED, 16'h0, "static register written while enabled");
+            clear_sticky(CONFIG_REFUSED);
+        end
+
+        // MBIST_START while enabled
+        mbist_refused("MBIST_START while enabled");
+
+        // RESTART reads 0 and runs the clear pass
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE | RESTART);
+        status_expect(CLEAR_BUSY, 16'h0, "right after RESTART");
+        check_ctrl("RESTART reads 0");
+        wait_clear_done("RESTART");
+        reg_write(REG_CTRL, 16'h0000);
+        check_all_registers("after the register checks");
+
+        // tone-state fields: map 0 is read-write in every tone and stores at most 8, the rest
+        // ignore writes, and field codes 5 to 7 read 0
+        foreach (edge_tones[index]) begin
+            logic [15:0] stored;
+            tone = edge_tones[index];
+            data = {12'($urandom), 4'(index * 2 + 1)};
+            stored = (data[3:0] > 4'd8) ? 16'd8 : {12'h0, data[3:0]};
+            tone_write(FIELD_MAP0, tone, data);
+            tone_expect(FIELD_MAP0, tone, stored, "map 0 read back");
+            for (int field = FIELD_MAP1; field <= 7; field++) begin
+                tone_write(field, tone, 16'hFFFF);
+            end
+            for (int field = FIELD_MAP1; field <= 7; field++) begin
+                tone_expect(field, tone, 16'h0000, "read-only field after a write");
+            end
+            tone_expect(FIELD_MAP0, tone, stored, "map 0 after writes to other fields");
+            tone_write(FIELD_MAP0, tone, 16'h0000);
+        end
+
+        // DR-1: chip select 1 ns and half a period after the last edge, at every clk phase
+        for (int tail = 0; tail < 2; tail++) begin
+            for (int phase = 0; phase < 9; phase++) begin
+                @(posedge clk);
+                wait_ns(phase);
+                address = REG_ERASE_THR + phase % 9;
+                data = 16'($urandom);
+                reg_write(address, data, (tail != 0) ? SPI_HALF_NS : 1.0);
+                other_device(8);
+                reg_expect(address, reg_model[address], $sformatf("DR-1 register write, tail %0d, phase %0d ns", tail, phase));
+                @(posedge clk);
+                wait_ns(phase);
+                tone = $urandom_range(TONE_LAST, TONE_FIRST);
+                data = 16'($urandom_range(8, 1));
+                tone_write(FIELD_MAP0, tone, data, (tail != 0) ? SPI_HALF_NS : 1.0);
+                other_device(8);
+                tone_expect(FIELD_MAP0, tone, data, $sformatf("DR-1 tone write, tail %0d, phase %0d ns", tail, phase));
+            end
+        end
+
+        // SPI framing: clocks after the last byte, and transfers cut by chip select
+        reg_write(REG_TONE_THR1, 16'h0000);
+        spi_write(1'b0, 16'(REG_TONE_THR1), 16'h1357, SPI_HALF_NS, 48);
+        reg_model[REG_TONE_THR1] = 16'h1357;
+        reg_expect(REG_TONE_THR1, 16'h1357, "write with eight extra clocks");
+        for (int edges = 1; edges < 40; edges += 3) begin
+            spi_write(1'b0, 16'(REG_TONE_THR1), 16'(edges), SPI_HALF_NS, edges);
+            reg_expect(REG_TONE_THR1, 16'h1357, $sformatf("write cut after %0d clocks", edges));
+        end
+
+        // DR-5: rst_n released at every bit of a write, then one clean write
+        for (int bit_index = 0; bit_index < 40; bit_index++) begin
+            logic [47:0] miso_bits;
+            rst_n = 1'b0;
+            llr_mode = LLR_QUIET;
+            wait_ns(RESET_MIN_NS);
+            fork
+                begin
+                    wait_ns(SPI_HALF_NS + bit_index * 2 * SPI_HALF_NS - 10.0);
+                    rst_n = 1'b1;
+                end
+            join_none
+            spi_shift(48, {8'h00, 8'h00, 8'h00, 8'(REG_CTRL), 16'(IRQ_ENABLE | RX_ENABLE)}, miso_bits, SPI_HALF_NS, 40);
+            model_reset();
+            if (miso_bits != 48'h0) begin
+                fail($sformatf("spi_miso toggled in a transfer that began in reset (release at bit %0d)", bit_index));
+            end
+            reg_write(REG_ERASE_THR, 16'(bit_index));
+            reg_expect(REG_ERASE_THR, 16'(bit_index), $sformatf("clean write after rst_n released at bit %0d", bit_index));
+            check_ctrl($sformatf("write cut by rst_n release at bit %0d", bit_index));
+        end
+        wait_clear_done("after the DR-5 resets");
+        check_all_registers("after the DR-5 resets");
+
+        // DR-2: reads and writes stepped over the end of a RESTART clear pass
+        find_clear_end(boundary);
+        note($sformatf("the clear pass reads ready from about %0d cycles after RESTART", boundary));
+        seen_refused = 1'b0;
+        seen_taken = 1'b0;
+        for (int offset = boundary - 6; offset <= boundary + 6; offset++) begin
+            bit taken;
+            probe_after_restart(offset, 1'b1, taken);
+            seen_refused |= !taken;
+            seen_taken |= taken;
+        end
+        if (!seen_refused || !seen_taken) begin
+            fail("the write sweep did not cross the end of the clear pass");
+        end
+        for (int offset = boundary - 3; offset <= boundary + 3; offset++) begin
+            bit taken;
+            probe_after_restart(offset, 1'b0, taken);
+        end
+
+        // a frame with tone-state accesses in every step of the chain
+        program_registers();
+        program_map0();
+        enable(1'b1);
+        check_ctrl("MAP_COMMIT reads 1 until copied");
+        status_expect(16'h0, FRAME_DONE, "enabled, before the frame");
+        fork
+            play_case(1'b0);
+            chain_step_accesses(1'b0);
+        join
+        check_ctrl("MAP_COMMIT cleared after the copy");
+        compare_state(1);
+        reg_write(REG_SYMBOL_CYCLES, 16'h0000);
+        reg_expect(REG_SYMBOL_CYCLES, 16'h0000, "SYMBOL_CYCLES cleared by a write");
+
+        // FIFO overflow: the same frame with samples far faster than the chain
+        llr_mode = LLR_ANY;
+        set_adc_period(12.0);
+        start_stream(0, case_samples);
+        wait (stream_index >= stream_end);
+        wait_ns(200000.0);
+        status_expect(FIFO_OVERFLOW, 16'h0, "samples every 12 ns");
+        if (irq !== 1'b1) begin
+            fail("FIFO_OVERFLOW with IRQ_ENABLE set but irq low");
+        end
+        clear_sticky(FIFO_OVERFLOW | FRAME_DONE);
+        set_adc_period(case_adc_period);
+        reg_write(REG_CTRL, ctrl_expected() | RESTART);
+        wait_ns(RESTART_STOP_CYCLES * clk_period);
+        llr_mode = LLR_QUIET;
+        wait_clear_done("RESTART after the overflow");
+        status_expect(16'h0, FIFO_OVERFLOW | FRAME_DONE, "after the overflow was cleared");
+    endtask
+
+    // Estimates, by a binary search over tone reads, how many clk cycles after the RESTART
+    // write's chip select the clear pass starts answering.
+    task automatic find_clear_end(output int boundary);
+        int lower;
+        int upper;
+        bit taken;
+        lower = 150;
+        upper = CLEAR_LIMIT_CYCLES;
+        probe_after_restart(lower, 1'b0, taken);
+        if (taken) begin
+            fail("a tone read 150 cycles after RESTART found the clear pass over");
+        end
+        probe_after_restart(upper, 1'b0, taken);
+        if (!taken) begin
+            fail($sformatf("the clear pass still runs %0d cycles after RESTART", upper));
+        end
+        while (upper - lower > 1) begin
+            int middle;
+            middle = (lower + upper) / 2;
+            probe_after_restart(middle, 1'b0, taken);
+            if (taken) begin
+                upper = middle;
+            end else begin
+                lower = middle;
+            end
+        end
+        boundary = upper;
+    endtask
+
+    // RESTART, then one tone access whose request reaches clk offset cycles after the RESTART
+    // write's chip select rose. Either outcome is allowed, but it has to be a clean one.
+    task automatic probe_after_restart(int offset, bit is_write, output bit taken);
+        logic [15:0] value;
+        logic [15:0] data;
+        int tone;
+        real restart_time;
+        real advance;
+
+        tone = $urandom_range(TONE_LAST, TONE_FIRST);
+        data = 16'($urandom_range(8, 1));
+        @(posedge clk);
+        wait_ns(1.0);
+        reg_write(REG_CTRL, ctrl_expected() | RESTART);
+        restart_time = cs_rise_time;
+        advance = is_write ? (40 * 2 * SPI_HALF_NS) : (24 * 2 * SPI_HALF_NS - SPI_HALF_NS);
+        if ($realtime > restart_time + offset * clk_period - advance) begin
+            fail($sformatf("bench could not place a tone access %0d cycles after RESTART", offset));
+        end
+        wait_until(restart_time + offset * clk_period - advance);
+        if (is_write) begin
+            tone_write(FIELD_MAP0, tone, data);
+            wait_clear_done("after a probe write");
+            read_status(value);
+            taken = (value & TONE_WRITE_REFUSED) == 16'h0;
+            tone_expect(FIELD_MAP0, tone, taken ? data : 16'h0000,
+                        $sformatf("write %0d cycles after RESTART %s", offset, taken ? "taken" : "refused"));
+            if (!taken) begin
+                clear_sticky(TONE_WRITE_REFUSED);
+            end
+        end else begin
+            tone_read(FIELD_MAP0, tone, value);
+            if (value != NOT_READY && value != 16'h0000) begin
+                fail($sformatf("tone read %0d cycles after RESTART returned %04x", offset, value));
+            end
+            taken = value == 16'h0000;
+            wait_clear_done("after a probe read");
+        end
+    endtask
+
+    task automatic run_mbist();
+        logic [15:0] value;
+        int frames_before;
+
+        load_case("short");
+        set_adc_period(case_adc_period);
+        bring_up();
+        program_registers();
+        program_map0();
+        enable(1'b1);
+        wait_ns(1000.0);
+
+        // refused while searching and in each chain step, and the frame still decodes
+        mbist_refused("MBIST_START while searching");
+        fork
+            play_case(1'b0);
+            chain_step_accesses(1'b1);
+        join
+        compare_state(1);
+
+        // refused with the receiver disabled while a restart runs
+        reg_write(REG_CTRL, IRQ_ENABLE | RESTART);
+        mbist_refused("MBIST_START during a restart");
+        wait_clear_done("restart before MBIST");
+        status_expect(CHAIN_IDLE, RX_ACTIVE | MBIST_BUSY, "idle before MBIST");
+
+        // accepted with the ADC streaming
+        start_stream(0, case_samples);
+        reg_write(REG_CTRL, IRQ_ENABLE | MBIST_START);
+        status_expect(MBIST_BUSY, MBIST_REFUSED | MBIST_DONE, "MBIST running");
+
+        // RESTART and RX_ENABLE written while MBIST runs are ignored, so the model keeps CTRL
+        spi_write(1'b0, 16'(REG_CTRL), IRQ_ENABLE | RX_ENABLE | RESTART);
+        status_expect(MBIST_BUSY, CLEAR_BUSY | MBIST_DONE, "RESTART during MBIST");
+        wait_status(MBIST_DONE, MBIST_DONE, 40000, "MBIST to finish");
+        status_expect(MBIST_DONE | NEED_RESTART, MBIST_BUSY | MBIST_FAIL, "MBIST done");
+        reg_expect(REG_MBIST_RESULT, 16'h0000, "every macro passes");
+        if (irq !== 1'b1) begin
+            fail("MBIST_DONE with IRQ_ENABLE set but irq low");
+        end
+
+        // RX_ENABLE is ignored until a restart
+        frames_before = frames_counted;
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
+        start_stream(0, window_end(1, 2));
+        wait (stream_index >= stream_end);
+        wait_ns(20000.0);
+        status_expect(NEED_RESTART, RX_ACTIVE, "RX_ENABLE after MBIST");
+        reg_expect(REG_FRAME_COUNT, 16'(frames_before), "no frame detected before the restart");
+        clear_sticky(MBIST_DONE);
+
+        // RESTART, map 0 again, and a clean frame
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE | RESTART);
+        wait_clear_done("RESTART after MBIST");
+        status_expect(16'h0, NEED_RESTART | MBIST_DONE, "after the restart");
+        program_map0();
+        enable(1'b1);
+        wait_ns(1000.0);
+        play_case(1'b1);
+    endtask
+
+    // random SPI traffic and scan_in before any reset
+    task automatic random_traffic(real duration);
+        real finish;
+        logic [47:0] unused;
+        finish = $realtime + duration;
+        while ($realtime < finish) begin
+            scan_in = 4'($urandom);
+            spi_shift(48, {$urandom, 16'($urandom)}, unused, $urandom_range(60, 1), $urandom_range(48, 1));
+            wait_ns($urandom_range(400, 0));
+        end
+    endtask
+
+    task automatic run_resets();
+        logic [15:0] value;
+        int boundary;
+        real target;
+
+        load_case("short");
+        set_adc_period(case_adc_period);
+
+        // random start: no reset, random inputs for a random time
+        rst_n = 1'b1;
+        adc_random = 1'b1;
+        random_traffic($urandom_range(12000, 2000));
+        adc_random = 1'b0;
+
+        // rst_n at its minimum length, then the first transfer when chip select has been high
+        // for its minimum time after rst_n, stepped one clk cycle at a time, with the first
+        // spi_sclk edge 5 ns or half a period after chip select falls
+        for (int offset = 0; offset < 8; offset++) begin
+            @(posedge clk);
+            wait_ns(1.0);
+            apply_reset();
+            wait_ns(CS_HIGH_MIN_NS + offset * clk_period);
+            cs_to_edge_ns = (offset % 2 != 0) ? SPI_HALF_NS : 5.0;
+            reg_write(REG_ERASE_THR, 16'(4096 + offset));
+            cs_to_edge_ns = SPI_HALF_NS;
+            reg_expect(REG_ERASE_THR, 16'(4096 + offset),
+                       $sformatf("first write, chip select falling %0d cycles after 50 ns", offset));
+        end
+        wait_clear_done("after rst_n");
+        check_all_registers("reset values after a random start");
+
+        // rst_n sets MAP_COMMIT, so without a map 0 the first frame carries 0 bits on every tone
+        program_registers();
+        enable(1'b0);
+        expect_headers_only();
+        wait_ns(1000.0);
+        play_case(1'b0);
+
+        // rst_n in the middle of the next frame
+        llr_mode = LLR_COMPARE;
+        byte_index = 0;
+        start_stream(0, case_samples);
+        aim_access(1, 3, STEP_FFT, 1'b1, target);
+        wait_until(target);
+        reset_and_wait();
+        stream_on = 1'b0;
+        wait_clear_done("rst_n mid-frame");
+        check_all_registers("after rst_n mid-frame");
+        tone_expect(FIELD_MAP1, 300, 16'h0000, "tone state cleared by rst_n");
+
+        // rst_n at successive clk offsets of an SPI write crossing
+        for (int offset = 0; offset <= 6; offset++) begin
+            @(posedge clk);
+            wait_ns(1.0);
+            fork
+                reg_write(REG_GUARD, 16'(300 + offset));
+                begin
+                    wait_ns(SPI_HALF_NS + 39 * 2 * SPI_HALF_NS + offset * clk_period);
+                    apply_reset();
+                end
+            join
+            wait_ns(150.0);
+            reg_expect(REG_GUARD, 16'd264, $sformatf("rst_n %0d cycles after a GUARD write", offset));
+            reg_write(REG_TONE_THR8, 16'(offset));
+            reg_expect(REG_TONE_THR8, 16'(offset), "write after rst_n");
+        end
+
+        // rst_n at successive clk offsets of the run request raised by RX_ENABLE
+        for (int offset = 0; offset <= 24; offset++) begin
+            wait_clear_done("before RX_ENABLE");
+            @(posedge clk);
+            wait_ns(1.0);
+            fork
+                reg_write(REG_CTRL, RX_ENABLE);
+                begin
+                    wait_ns(40 * 2 * SPI_HALF_NS + offset * clk_period);
+                    apply_reset();
+                end
+            join
+            wait_ns(150.0);
+            check_ctrl($sformatf("rst_n %0d cycles after RX_ENABLE", offset));
+        end
+
+        // rst_n at successive clk offsets of the run request dropped by RESTART
+        for (int offset = 0; offset <= 24; offset++) begin
+            wait_clear_done("before RX_ENABLE");
+            reg_write(REG_CTRL, RX_ENABLE);
+            @(posedge clk);
+            wait_ns(1.0);
+            fork
+                reg_write(REG_CTRL, RX_ENABLE | RESTART);
+                begin
+                    wait_ns(40 * 2 * SPI_HALF_NS + offset * clk_period);
+                    apply_reset();
+                end
+            join
+            wait_ns(150.0);
+            check_ctrl($sformatf("rst_n %0d cycles after RESTART", offset));
+        end
+        wait_clear_done("after the handshake resets");
+        check_all_registers("after the handshake resets");
+
+        // a full frame after rst_n
+        load_case("short");
+        program_registers();
+        program_map0();
+        enable(1'b1);
+        wait_ns(1000.0);
+        play_case(1'b1);
+
+        // RESTART mid-frame, then a frame whose preamble meets the end of the clear pass; the
+        // restart clears map 0 and sets MAP_COMMIT, so that frame carries headers only
+        llr_mode = LLR_COMPARE;
+        byte_index = 0;
+        start_stream(0, case_samples);
+        aim_access(1, 3, STEP_STREAM, 1'b1, target);
+        reg_write(REG_CTRL, ctrl_expected() | RESTART);
+        start_stream(280, case_samples);
+        wait_ns(RESTART_STOP_CYCLES * clk_period - CS_HIGH_MIN_NS);
+        llr_mode = LLR_QUIET;
+        if (byte_index == 0 || byte_index >= frame_byte_end[1]) begin
+            fail($sformatf("RESTART was meant to cut the frame, but %0d bytes had left", byte_index));
+        end
+        status_expect(CLEAR_BUSY, 16'h0, "right after RESTART mid-frame");
+        frames_counted++;
+        reg_expect(REG_FRAME_COUNT, 16'(frames_counted), "the cut frame was counted");
+        reg_read(REG_SYMBOL_COUNT, value);
+        if (value != 16'(symbols_counted) && value != 16'(symbols_counted + 1)) begin
+            fail($sformatf("SYMBOL_COUNT reads %0d after a cut symbol, expected %0d or %0d", value,
+                           symbols_counted, symbols_counted + 1));
+        end
+        symbols_counted = int'(value);
+        expect_headers_only();
+        play_case(1'b0, 280);
+        check_all_registers_kept("after RESTART mid-frame");
+        load_case("short");
+
+        // RESTART taken at every clk phase
+        for (int phase = 0; phase < 9; phase++) begin
+            @(posedge clk);
+            wait_ns(phase);
+            reg_write(REG_CTRL, ctrl_expected() | RESTART, (phase % 2 != 0) ? 1.0 : SPI_HALF_NS);
+            status_expect(CLEAR_BUSY, 16'h0, $sformatf("RESTART with chip select at phase %0d ns", phase));
+            wait_clear_done("RESTART at a phase");
+        end
+
+        // a second RESTART at successive clk offsets of the run request raised by the first
+        find_clear_end(boundary);
+        for (int offset = boundary - 4; offset <= boundary + 24; offset++) begin
+            real restart_time;
+            @(posedge clk);
+            wait_ns(1.0);
+            reg_write(REG_CTRL, ctrl_expected() | RESTART);
+            restart_time = cs_rise_time;
+            wait_until(restart_time + offset * clk_period - 40 * 2 * SPI_HALF_NS);
+            reg_write(REG_CTRL, ctrl_expected() | RESTART);
+            status_expect(CLEAR_BUSY, 16'h0, $sformatf("second RESTART %0d cycles after the first", offset));
+            wait_clear_done("second RESTART");
+        end
+        status_expect(CHAIN_IDLE, CLEAR_BUSY, "after the restart sweep");
+
+        // and the receiver still decodes once map 0 is written again
+        program_map0();
+        enable(1'b1);
+        wait_ns(1000.0);
+        play_case(1'b1);
+    endtask
+
+    // registers kept by RESTART
+    task automatic check_all_registers_kept(string what);
+        for (int address = REG_GUARD; address <= REG_TONE_THR8; address++) begin
+            reg_expect(address, reg_model[address], what);
+        end
+        check_ctrl(what);
+        reg_expect(REG_FRAME_COUNT, 16'(frames_counted), what);
+    endtask
+
+    //------------------------------------------------------------------------------------------
+    // main
+
+    initial begin
+        finished = 1'b0;
+        checks_on = 1'b0;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("cases=%s", case_root));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("period_ns=%f", clk_period));
+        void'($urandom(seed));
+        model_reset();
+
+        case (test_name)
+            "long": watchdog_ns = 14.0e6;
+            "resets", "spi", "mbist": watchdog_ns = 10.0e6;
+            default: watchdog_ns = 6.0e6;
+        endcase
+        fork
+            begin
+                #(watchdog_ns);
+                fail($sformatf("watchdog: run %s still going after %0.1f ms", test_name, watchdog_ns / 1.0e6));
+            end
+        join_none
+
+        case (test_name)
+            "workload", "twoframes": map_stride = 1;
+            default: map_stride = 4;
+        endcase
+        sum_stride = (test_name == "workload") ? 1 : 16;
+
+        // The first reset comes as a falling edge after a few clk cycles, so that the asynchronous
+        // resets act even on flops whose clock is still stopped.
+        start_clocks();
+        wait_ns(4.0 * clk_period);
+
+        case (test_name)
+            "workload": run_case("workload", 1'b1);
+            "backtoback": begin
+                run_case(test_name, 1'b0);
+                disable_mid_frame();
+            end
+            "twoframes", "preamble", "short", "long", "guardmax", "impulse", "erasure":
+                run_case(test_name, 1'b0);
+            "spi": run_spi();
+            "mbist": run_mbist();
+            "resets": run_resets();
+            default: fail($sformatf("unknown run %s", test_name));
+        endcase
+
+        wait_ns(200.0);
+        if (!finished) begin
+            finished = 1'b1;
+            $display("BENCH PASS");
+            $finish;
+        end
+    end
+
+endmodule
