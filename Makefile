@@ -32,13 +32,13 @@ LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13
 
 RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST))
 SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
-FLOW_COMMON := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/scan.tcl tools/tools.mk
+FLOW_COMMON := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/report.tcl tools/tools.mk
 
-.PHONY: all synth floorplan place cts route picture check-floorplan check-floorplan-test equivalence early ci \
+.PHONY: all synth floorplan place cts grt route eco final picture routed-picture check-floorplan check-floorplan-test equivalence early ci \
         versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 # stamp: the hash of the named files and of the settings given after them
 define stamp
@@ -87,14 +87,48 @@ $(FLOW_DIR)/cts/cts.odb: $(STAMP_DIR)/cts.hash
 
 cts: $(FLOW_DIR)/cts/cts.odb
 
-# global and detailed route
-$(STAMP_DIR)/route.hash: $(FLOW_DIR)/cts/cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/cts/cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl,$(THREADS))
+# global route, antenna diodes and repair on its wires
+$(STAMP_DIR)/grt.hash: $(FLOW_DIR)/cts/cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/cts/cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/global_route.tcl,$(THREADS))
+
+$(FLOW_DIR)/grt/grt.odb: $(STAMP_DIR)/grt.hash
+	$(call run_layout,grt,$(FLOW_DIR)/cts/cts.odb)
+
+grt: $(FLOW_DIR)/grt/grt.odb
+
+# fillers and detailed route
+$(STAMP_DIR)/route.hash: $(FLOW_DIR)/grt/grt.odb FORCE
+	$(call stamp,$(FLOW_DIR)/grt/grt.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl,$(THREADS))
 
 $(FLOW_DIR)/route/route.odb: $(STAMP_DIR)/route.hash
-	$(call run_layout,route,$(FLOW_DIR)/cts/cts.odb)
+	$(call run_layout,route,$(FLOW_DIR)/grt/grt.odb)
 
 route: $(FLOW_DIR)/route/route.odb
+
+# ECO on the routed database
+$(STAMP_DIR)/eco.hash: $(FLOW_DIR)/route/route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/route/route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl,$(THREADS))
+
+$(FLOW_DIR)/eco/eco.odb: $(STAMP_DIR)/eco.hash
+	$(call run_layout,eco,$(FLOW_DIR)/route/route.odb)
+
+eco: $(FLOW_DIR)/eco/eco.odb
+
+# final DEF and netlist, and an OpenROAD database read from that DEF for the sign-off
+FINAL_DIR := $(FLOW_DIR)/final
+
+$(STAMP_DIR)/final.hash: $(FLOW_DIR)/eco/eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/eco/eco.odb flow/export.tcl,)
+
+$(FINAL_DIR)/$(TOP).odb: $(STAMP_DIR)/final.hash
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_DIR)/eco/eco.def $(FINAL_DIR)/$(TOP).def
+	cp $(FLOW_DIR)/eco/eco.v $(FINAL_DIR)/$(TOP).v
+	EXPORT_DEF=$(FINAL_DIR)/$(TOP).def EXPORT_ODB=$@.new openroad -no_init -exit flow/export.tcl \
+	    > $(FINAL_DIR)/export.log 2>&1 || (tail -20 $(FINAL_DIR)/export.log; exit 1)
+	mv $@.new $@
+
+final: $(FINAL_DIR)/$(TOP).odb
 
 # picture of the placed layout
 $(PICTURE): $(FLOW_DIR)/place/place.odb flow/picture.tcl
@@ -103,6 +137,16 @@ $(PICTURE): $(FLOW_DIR)/place/place.odb flow/picture.tcl
 	    || (tail -20 $(FLOW_DIR)/place/picture.log; exit 1)
 
 picture: $(PICTURE)
+
+# picture of the routed layout, with its wires
+ROUTED_PICTURE ?= runs/routed.png
+
+$(ROUTED_PICTURE): $(FINAL_DIR)/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_WIDTH=480 PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	    || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+
+routed-picture: $(ROUTED_PICTURE)
 
 # the floorplan targets on the placed design, and the check itself shown failing on a bad input
 check-floorplan: $(FLOW_DIR)/place/place.odb

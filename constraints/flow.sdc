@@ -13,12 +13,15 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join $here ports.sdc]
 source [file join $here crossings.sdc]
 
-# scan enable
-# scan_en is left free so that repair sees the shift paths. It switches only between shift
-# and capture at the test clock rate, so it is bounded to 20 ns from the pin and its hold
-# is cut.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+# scan enable and scan inputs
+# scan_en is left free so that repair sees the shift paths. The tester drives both pins
+# from the clk edge, so they get an input delay of 0 on clk, which gives their paths a start
+# and makes every SCE and first SCD pin an endpoint. They change only at the 50 ns test
+# clock, so the bound of 20 ns from the pin replaces the clk period here and hold is cut.
+# The shift scene of the flow times them against their real tester window.
+set_input_delay -clock clk 0.0 [get_ports {scan_en scan_in*}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_en scan_in*}]
+set_false_path -hold -from [get_ports {scan_en scan_in*}]
 
 # FIFO port A
 # The port A clock mux is free here, so both of its clocks reach the macros. The at-speed
@@ -31,8 +34,12 @@ set_max_delay 8.51 -ignore_clock_latency -from [get_clocks adc_clk] \
         u_core/fifo_ram*/u_sram/A_MEN u_core/fifo_ram*/u_sram/A_WEN}]
 
 # The mux passes one clock at a time, so a port A read launched on one of its clocks and
-# caught on the other does not exist.
+# caught on the other does not exist. The same holds for the port A output registers, which
+# both clocks reach here: their scan paths into each other and into the next lockup latch are
+# launched and caught by the same clock.
 set_false_path -from [get_clocks clk] -through [get_pins u_core/fifo_ram*/u_sram/A_DOUT*] \
     -to [get_clocks adc_clk]
 set_false_path -from [get_clocks adc_clk] -through [get_pins u_core/fifo_ram*/u_sram/A_DOUT*] \
     -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_pins u_core/fifo_ram*/a_dout*/Q] \
+    -to [get_clocks adc_clk]

@@ -1,35 +1,140 @@
-# clock trees, the clk trunk from the south pad, then setup and hold repair
+# clock trees, the clk trunk from the south pad, then setup and hold repair in every scene
 
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
-clock_tree_synthesis -root_buf $trunk_buffer -buf_list $clock_buffers -sink_clustering_size $cts_cluster_size \
-    -max_skew $cts_max_skew
 
-# The root buffer of clk goes to the middle of the core, so that the pad net runs straight
-# north to it on Metal4, at twice the minimum width and spacing.
-set trunk_net [pad_net u_pad_clk p2c]
-set roots [lsearch -all -inline -not -exact [lmap iterm [$trunk_net getITerms] {$iterm getInst}] [$block findInst u_pad_clk]]
-if {[llength $roots] != 1} {
-    error "the clk pad net should drive one root buffer, not [llength $roots]"
-}
-set root [lindex $roots 0]
+# trunk
+# A buffer in the middle of the core, straight north of the clk pad, roots every tree below
+# it, and is kept out of the tree builder's hands.
 set core [$block getCoreArea]
 set pad_box [[$block findInst u_pad_clk] getBBox]
-set trunk_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
-set trunk_y [expr {([$core yMin] + [$core yMax]) / 2}]
-$root setLocation $trunk_x $trunk_y
-$root setPlacementStatus PLACED
+set trunk_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
+set trunk_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set root [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [[pad_net u_pad_clk p2c] getName]] \
+    -location [list $trunk_x $trunk_y] -buffer_name clock_trunk -net_name clock_root]
 detailed_placement
+set root [$block findInst [get_full_name $root]]
 $root setPlacementStatus FIRM
-create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
-assign_ndr -ndr clock_trunk -net [$trunk_net getName]
-puts [format "clock: trunk %s to %s at (%.2f %.2f)" [$trunk_net getName] [$root getName] \
-    [expr {[lindex [$root getLocation] 0] / double($dbu)}] [expr {[lindex [$root getLocation] 1] / double($dbu)}]]
+set_dont_touch [get_cells [$root getName]]
 
-# Port budgets count from the mean clock arrival, which the constraints read once the tree
-# stands, so they are read again here.
+# trees
+# The tree builder's own rules stay off, because only the trunk is asked to be wide and the
+# Metal4 and Metal5 tracks are scarce between the macros.
+clock_tree_synthesis -root_buf $trunk_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
+
+# The tree builder drives the long run north from a buffer at the pad. Every net from the
+# pad to the trunk buffer gets the trunk's rule, twice the minimum width and spacing, and
+# Metal4 with Metal5 for any jog.
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set net [pad_net u_pad_clk p2c]
+set trunk_nets {}
+while {[llength $trunk_nets] < 8} {
+    lappend trunk_nets $net
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "trunk net [$net getName] has [llength $loads] loads"
+    }
+    set load [lindex $loads 0]
+    if {$load eq $root} {
+        break
+    }
+    set net [[$load findITerm X] getNet]
+}
+# The trunk buffer moves onto the column of the buffer at the pad, so that the run north
+# needs no jog, which the router would otherwise make on Metal4 against its direction.
+if {[llength $trunk_nets] > 1} {
+    set feeder [[[lindex $trunk_nets end] getFirstOutput] getInst]
+    lassign [$root getLocation] root_x root_y
+    $root setPlacementStatus PLACED
+    $root setLocation [lindex [$feeder getLocation] 0] $root_y
+    detailed_placement
+    $root setPlacementStatus FIRM
+    $feeder setPlacementStatus FIRM
+}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
+    set_dont_touch [get_nets [$net getName]]
+}
+lassign [$root getLocation] root_x root_y
+puts [format "clock: trunk from u_pad_clk over %s to %s at (%.2f %.2f)" \
+    [join [lmap net $trunk_nets {$net getName}] {, }] [$root getName] [expr {$root_x / double($dbu)}] \
+    [expr {$root_y / double($dbu)}]]
+
+# constraints again, as the sign-off reads them behind the tree
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc -mode flow $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# shift scenes
+# Shift puts every domain on the clk pad, so the capture paths between the former domains
+# meet on one clock with the skew between their trees. Hold repair sees them only with the
+# shift constraints loaded beside the flow's.
+add_shift_scenes
+
+# falling-edge sinks
+# The lockup latches and the llr_clk flop (behind its inverter) take the falling edge of clk,
+# which the tree's buffers and long leaf wires pass 0.4 to 0.7 ns after the rising one at the
+# slow corner. Each such pin moves up to a buffer-driven net nearer the root. A lockup latch
+# opens on the falling edge and closes on the rising one, so it takes the net where the mean
+# of its two edges comes nearest the registers' rising edge at its old place, and goes with
+# its tie cell to that net's driver. The llr_clk inverter stays at its pad, takes only nets
+# driven near it, and only its falling edge counts. Arrivals are read in the shift mode,
+# where clk alone reaches every pin.
+estimate_parasitics -placement
+set_mode shift
+hold_port_a_select 1
+foreach iterm [falling_edge_sinks] {
+    set sink [$iterm getInst]
+    set movable [string match scan_lockup_* [$sink getName]]
+    set target [clock_pin_latency [get_pins [iterm_name $iterm]] clk shift_slow r]
+    set net [$iterm getNet]
+    set best $net
+    set best_error [edge_error [get_pins [iterm_name $iterm]] $target $movable]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$driver getInst] eq $root
+                || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        set net [$input getNet]
+        set upper [$net getFirstOutput]
+        if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]
+                || (!$movable && [distance [$upper getInst] $sink] > $falling_edge_reach)} {
+            continue
+        }
+        set error [edge_error [get_pins [iterm_name $input]] $target $movable]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    if {$best eq [$iterm getNet]} {
+        continue
+    }
+    puts [format "clock: %s moves from %s to %s" [iterm_name $iterm] [[$iterm getNet] getName] \
+        [$best getName]]
+    $iterm disconnect
+    $iterm connect $best
+    if {$movable} {
+        set location [[[$best getFirstOutput] getInst] getLocation]
+        foreach inst [list $sink [$block findInst [$sink getName]_tie]] {
+            if {$inst ne "NULL"} {
+                $inst setLocation {*}$location
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+}
+hold_port_a_select 0
+set_mode flow
+detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

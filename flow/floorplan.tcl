@@ -139,15 +139,31 @@ dict for {wrapper place} $places {
         [macro_width $inst] [macro_height $inst]]
 }
 
+# The gap between the FIFO column and the FFT pair is the only way north and south for the
+# buses of the west and the MBIST controller above fft_ram0. A soft blockage, from the foot
+# of fft_ram1 to the top of fifo_ram1, keeps the placer from filling it and its north mouth
+# with logic, whose pins would take its Metal2 tracks.
+set fifo1_box [[dict get $macros fifo_ram1] getBBox]
+set fft0_box [[dict get $macros fft_ram0] getBBox]
+set fft1_box [[dict get $macros fft_ram1] getBBox]
+set channel_top [expr {max([$fft0_box yMax], [$fifo1_box yMax])}]
+set channel_box [list [$fifo1_box xMax] [$fft1_box yMin] [$fft0_box xMin] $channel_top]
+set channel [odb::dbBlockage_create $block {*}$channel_box]
+$channel setSoft
+puts [format "channel: soft blockage (%.2f %.2f) to (%.2f %.2f)" \
+    {*}[lmap value $channel_box {expr {$value / double($dbu)}}]]
+
 # rows: none under the macros and their halos, and none in slivers between macros that
 # no power strap reaches
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # keep-out: rows cut back to its west edge, no cells, no wires of any kind
+# The row just below it is cut too, because the keep-out's obstruction trims the rail on its
+# top edge, which would leave the cells there off the supply.
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box yMax] <= round($keepout_y0 * $dbu) || [$row_box xMax] <= round($keepout_x0 * $dbu)} {
+    if {[$row_box yMax] < round($keepout_y0 * $dbu) || [$row_box xMax] <= round($keepout_x0 * $dbu)} {
         continue
     }
     set name [$row getName]

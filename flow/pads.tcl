@@ -75,6 +75,21 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 place_io_terminals */pad
 
+# Each signal port goes onto the Metal5 shape of its bond pad, the top signal layer, so that
+# no signal net reaches above Metal5. The pad's own layers join the two.
+set port_layer [$tech findLayer $signal_layer_top]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $pin $port_layer {*}$box
+        }
+        $pin setPlacementStatus FIRM
+    }
+}
+
 # Supply terminals sit on the bond side of the supply pads, where the board feeds them.
 foreach {net pin pads} {VDD vdd u_pad_vdd_* VSS vss u_pad_vss_* IOVDD iovdd u_pad_iovdd_* IOVSS iovss u_pad_iovss_*} {
     set supply [$block findNet $net]

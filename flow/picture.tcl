@@ -11,8 +11,10 @@ foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Names, wires and the grid are left out: at this scale they hide the cells.
+# Names and the grid are left out: at this scale they hide the cells. Wires are drawn only
+# for a routed layout.
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 save_image -width $::env(PICTURE_WIDTH) -display_option {{Misc/Instances/Names} false} \
-    -display_option {{Misc/Instances/Pin Names} false} -display_option {{Nets/Signal} false} \
-    -display_option {{Nets/Clock} false} -display_option {{Nets/Power} false} \
+    -display_option {{Misc/Instances/Pin Names} false} -display_option [list {Nets/Signal} $wires] \
+    -display_option [list {Nets/Clock} $wires] -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} $::env(PICTURE_PNG)

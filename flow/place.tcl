@@ -1,10 +1,12 @@
 # global placement, scan stitching, repair and legal placement, then the stage's checks
 
-global_placement -timing_driven -density $place_density
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set_route_adjustments
+global_placement -timing_driven -routability_driven -density $place_density
 
 if {$stitch_scan} {
     stitch_scan_chains
-    global_placement -timing_driven -incremental -density $place_density
+    global_placement -timing_driven -routability_driven -incremental -density $place_density
 }
 
 estimate_parasitics -placement

@@ -16,10 +16,13 @@ add_pdn_stripe -grid core_grid -layer Metal5 -width $metal5_strap_width -pitch $
     -offset [expr {$metal5_strap_pitch / 2 - $metal5_strap_width / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
     -offset [expr {$topmetal1_strap_pitch / 2}] -extend_to_core_ring
-# The rails run parallel to the Metal5 straps and join the grid at TopMetal1, or at Metal5
-# where a strap lies on them.
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5}
+# The rails run parallel to the Metal5 straps and join the grid at TopMetal1, and at Metal5
+# where a strap lies on them. Both via stacks are held to a few cuts along the rail. One
+# along the whole overlap with a Metal5 strap would close Metal2 to Metal4 to every vertical
+# route across that row, and the full width of a TopMetal1 strap takes nine vertical tracks
+# in each of its columns.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_cuts
+add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns $rail_via_cuts
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 

@@ -9,6 +9,7 @@ file mkdir $results
 source $flow_dir/settings.tcl
 source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/report.tcl
 
 set failures {}
 switch $stage {
@@ -20,12 +21,23 @@ switch $stage {
     }
     place {
         source $flow_dir/place.tcl
+        set parasitics {estimate_parasitics -placement}
     }
     cts {
         source $flow_dir/clock.tcl
+        set parasitics {estimate_parasitics -placement}
+    }
+    grt {
+        source $flow_dir/global_route.tcl
+        set parasitics {estimate_parasitics -global_routing}
     }
     route {
         source $flow_dir/route.tcl
+        set parasitics {extract_parasitics -for_timing}
+    }
+    eco {
+        source $flow_dir/eco.tcl
+        set parasitics {extract_parasitics -for_timing}
     }
     default {
         error "no stage $stage"
@@ -35,6 +47,14 @@ switch $stage {
 write_db $results/$stage.odb
 write_def $results/$stage.def
 write_verilog $results/$stage.v
+
+# timing in the sign-off modes, and the trees
+if {$stage ne "floorplan"} {
+    report_modes $parasitics $results/timing_modes.txt
+}
+if {$::clock_tree_built} {
+    report_trees $results/clock_trees.txt
+}
 
 # A copy for the equivalence check, which holds scan_en at 0 and takes the scan outputs off
 # the RTL. Their pads are tied low again, as the RTL ties them, and the lockup latches,

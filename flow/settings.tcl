@@ -8,8 +8,9 @@ set track_pitch_y 0.42
 set manufacturing_grid 0.005
 
 # sizing
+# The growth from synthesis with scan to the routed cells is the first routed run's.
 set target_utilization 0.53
-set growth 0.175
+set growth 0.084
 set scan_area_per_flop 15.0
 set utilization_tolerance 0.02
 
@@ -44,6 +45,7 @@ set metal5_strap_pitch 113.4
 set topmetal1_strap_width 6.0
 set topmetal1_strap_pitch 120.0
 set macro_strap_pitch 30.0
+set rail_via_cuts 4
 set keepout_grid_margin 5.0
 
 # placement
@@ -54,11 +56,21 @@ set scan_band_height 30.24
 # clock tree
 set cts_max_skew 0.3
 set cts_cluster_size 8
-set cts_buffer_distance 100.0
 set trunk_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set falling_edge_reach 150.0
+
+# repair
 set setup_margin 0.0
 set hold_margin 0.1
+
+# global route
 set route_adjustment_metal2 0.65
 set route_adjustment_metal3 0.5
 set route_adjustment_upper 0.15
+set route_congestion_iterations 100
+
+# antennas and fill
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -2,3 +2,11 @@ run,design,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 first-placement,full RTL CORR_WINDOW 64,place (check failed),-2.65,-96.89,-0.60,not run,not run,664406,ideal clocks; clk group +0.40; 4 scan_in SCD pins untimed
 first-placement,full RTL CORR_WINDOW 64,cts (manual run),-3.58,-129.02,0.05,not run,not run,689336,clk skew 1.55 ns over the 0.6 ns target; 506 hold buffers
 flow-constraints,full RTL CORR_WINDOW 64 with constraints/flow.sdc,place (check failed),-2.04,-125.91,-0.57,not run,not run,656002,clk group +0.96; 5958 SCE and 4 SCD pins untimed; llr_data budget -0.32
+scan-inputs,full RTL CORR_WINDOW 76 with scan_en and scan_in timed,place,-0.22,-2.16,-0.56,not run,not run,670856,func at the slow corner with ideal clocks; every group within -0.43; check passes
+global-route,full RTL CORR_WINDOW 76 core 1760 um,grt (first route),not noted,not noted,not noted,14838,not run,not noted,rail via stacks under every Metal5 strap close Metal2 to Metal4
+global-route,full RTL CORR_WINDOW 76 core 1760 um density 0.45,grt,not noted,not noted,not noted,16392,not run,not noted,lower density did not help
+global-route,full RTL CORR_WINDOW 76 core 1760 um,grt,not noted,not noted,not noted,315,not run,not noted,rail to Metal5 vias held to four cuts; all left in the FIFO and FFT gap
+clock-tree,full RTL CORR_WINDOW 76 core 1728 um,cts,0.942,0.00,0.100,not run,not run,693189,flow and shift scenes at both corners; falling-edge pins moved up the tree
+global-route,full RTL CORR_WINDOW 76 core 1728 um,grt,0.805,0.00,0.100,0,not run,695356,soft blockage in the gap up to fifo_ram1; TopMetal1 rail vias four cuts
+routed,full RTL CORR_WINDOW 76 core 1760 um,eco (sign-off closing-routed),0.943,0.00,0.125,0,0,700255,sign-off 8 checks pass; clock skew 0.652 ns; utilization 51.07%
+routed,full RTL CORR_WINDOW 76 core 1728 um,eco (sign-off closing-final),0.929,0.00,0.123,0,0,705130,sign-off 8 checks pass; clock skew 0.486 ns; utilization 53.19%; project clock check passes

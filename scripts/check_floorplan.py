@@ -167,7 +167,8 @@ def component_box(component, sizes):
 def trace_chain(design, chain):
     """Scan flops from scan_in[chain] to scan_out[chain], or None where the chain is open.
 
-    Between two flops the chain may pass repair buffers, inverter pairs and a lockup latch."""
+    Between two flops the chain may pass repair buffers, inverter pairs and a lockup latch, and
+    its end passes the AND gate with scan_en before the scan output pad."""
     by_pin = {}
     for net, pins in design["nets"].items():
         for pin in pins:
@@ -198,6 +199,8 @@ def trace_chain(design, chain):
                     frontier.append(by_pin.get((inst, "Y")))
                 elif pin == "D" and master == "sg13g2_dllrq_1" and inst.startswith("scan_lockup"):
                     frontier.append(by_pin.get((inst, "Q")))
+                elif pin == "B" and master.startswith("sg13g2_and2") and inst.startswith("scan_out_gate"):
+                    frontier.append(by_pin.get((inst, "X")))
             frontier = [item for item in frontier if item]
         if reached_end and not targets:
             return flops
