@@ -25,7 +25,7 @@ define run_layout
 	    echo "constraints name objects that do not exist"; exit 1; fi
 endef
 
-# equivalence: gatesyn writes the reference, eqcheck proves the placed netlist against it.
+# equivalence: gatesyn writes the reference, eqcheck proves a netlist against it.
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with
 # its inputs one level down. It takes the pad cells of Liberty for boxes, which would leave
 # scan_en free behind its pad, so both sides read a run-time copy of the kit's pad models,
@@ -33,16 +33,28 @@ endef
 # The synthesis stages that guide the search name the pads too, so their copies get the
 # models appended.
 EQUIV_CLOCKS := clk, adc_clk, spi_sclk
+EQUIV_IGNORED := 'sg13g2_Corner', 'sg13g2_Filler*'
+EQUIV_BUDGET := 600
 
+# The reference holds x where the RTL leaves a value open (the demap queue read at head 3,
+# the default arms of full cases), so the job takes golden_x: dont_care. Under free the netlist
+# has to match every value of such an x, also in states that the reset never reaches, and the
+# search for a relation ran out of its budget there.
+# The three-state and analog pad models are left out, since that setting refuses a z in the
+# golden, and so are the corner and filler pads, which hold no logic and are ignored.
+# The netlist is proved as the layout wrote it, with chains, lockup latches and scan outputs,
+# which the layout gates with scan_en so that they stay low outside shift as the RTL's do.
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
-	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(EQUIV_DIR)/findings.txt \
 	    -o $(EQUIV_DIR)/inputs/reference.v -f $(FILE_LIST) > $(EQUIV_DIR)/reference.log 2>&1 \
 	    || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
 	cp $(1) $(EQUIV_DIR)/inputs/netlist.v
 	sed -e '/^\s*specify/,/^\s*endspecify/d' -e '/^`/d' $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
-	    | awk '/^module/ { cell = $$2 } /inout pad;/ { if (cell == "sg13g2_IOPadIn") sub(/inout/, "input"); \
-	        else if (cell ~ /IOPadOut/) sub(/inout/, "output") } { print }' > $(EQUIV_DIR)/inputs/pad_models.v
+	    | awk '/^module/ { cell = $$2; skip = cell ~ /IOPad(Tri|InOut|Analog)|Corner|Filler/ } \
+	        /inout pad;/ { if (cell == "sg13g2_IOPadIn") sub(/inout/, "input"); \
+	        else if (cell ~ /IOPadOut/) sub(/inout/, "output") } \
+	        !skip { print } /^endmodule/ { skip = 0 }' > $(EQUIV_DIR)/inputs/pad_models.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	for stage in $(EQUIV_DIR)/inputs/stages/*.v; do cat $(EQUIV_DIR)/inputs/pad_models.v >> $$stage; done
 	printf '%s\n' \
@@ -52,8 +64,9 @@ define run_equivalence
 	    "verilog_design1_top: '$(TOP)'" \
 	    "verilog_design2_top: '$(TOP)'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)),'$(lib)'))]" \
+	    "ignored_cells: [$(EQUIV_IGNORED)]" \
 	    "mode: replace" \
-	    "golden_x: free" \
+	    "golden_x: dont_care" \
 	    "coarse_cells: true" \
 	    "clock: [$(EQUIV_CLOCKS)]" \
 	    "control_rule: off" \
@@ -62,7 +75,7 @@ define run_equivalence
 	    "reset_cycles: 4" \
 	    "hints: ['inputs/stages']" \
 	    "threads: $(THREADS)" \
-	    "budget_wall_s: 1800" \
+	    "budget_wall_s: $(EQUIV_BUDGET)" \
 	    "report_json: report.json" \
 	    "log_file: equivalence.log" > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
