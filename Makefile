@@ -164,7 +164,7 @@ check-floorplan-test: $(FLOW_DIR)/place/place.odb
 
 # placed netlist against the RTL
 equivalence: $(FLOW_DIR)/place/place.odb
-	$(call run_equivalence,$(FLOW_DIR)/place/place_equivalence.v)
+	$(call run_equivalence,$(FLOW_DIR)/place/place.v)
 
 # constraints and taps on the placed layout
 early: $(FLOW_DIR)/place/place.odb

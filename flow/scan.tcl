@@ -115,23 +115,58 @@ proc stitch_scan_chains {} {
     if {$count < $::scan_chains} {
         error "only $count scan flops"
     }
+    set order {}
+    foreach entry $flops {
+        lappend order [lindex $entry 3]
+    }
 
-    # four runs whose lengths differ by one at most
+    # A synchronizer's first stage may feed only its second stage, so the chain takes the
+    # second stage right after the first. Both share one clock, so no lockup falls between.
+    foreach inst $order {
+        set name [$inst getName]
+        if {![regexp {stage1[^/]*$} $name]} {
+            continue
+        }
+        set partner [$::block findInst [regsub {stage1([^/]*)$} $name {stage2\1}]]
+        if {$partner eq "NULL"} {
+            error "scan: no second stage for $name"
+        }
+        set order [lsearch -all -inline -not -exact $order $partner]
+        set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $partner]
+    }
+
+    # four runs whose lengths differ by one at most; a run that would end between the two
+    # stages takes the pair one place earlier instead
+    set lengths {}
+    set first 0
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        set length [expr {$count / $::scan_chains + ($chain < $count % $::scan_chains)}]
+        lappend lengths $length
+        incr first $length
+        set last [lindex $order [expr {$first - 1}]]
+        if {$chain < $::scan_chains - 1 && [regexp {stage1[^/]*$} [$last getName]]} {
+            set before [lindex $order [expr {$first - 2}]]
+            set pair [lrange $order [expr {$first - 1}] $first]
+            set order [lreplace $order [expr {$first - 2}] $first {*}$pair $before]
+        }
+    }
+
     set first 0
     set latches 0
     for {set chain 0} {$chain < $::scan_chains} {incr chain} {
-        set length [expr {$count / $::scan_chains + ($chain < $count % $::scan_chains)}]
-        set members {}
-        foreach entry [lrange $flops $first [expr {$first + $length - 1}]] {
-            lappend members [lindex $entry 3]
-        }
+        set length [lindex $lengths $chain]
+        set members [lrange $order $first [expr {$first + $length - 1}]]
         incr first $length
-
-        # A chain must not end on the first stage of a synchronizer, which takes its last bit
-        # from another clock in capture.
-        set last [lindex $members end]
-        if {[regexp {stage1} [$last getName]]} {
-            set members [lreplace $members end-1 end $last [lindex $members end-1]]
+        set index 0
+        foreach flop $members {
+            set name [$flop getName]
+            if {[regexp {stage1[^/]*$} $name]} {
+                set next [lindex $members [expr {$index + 1}]]
+                if {$next eq "" || [$next getName] ne [regsub {stage1([^/]*)$} $name {stage2\1}]} {
+                    error "scan: $name is not followed by its second stage"
+                }
+            }
+            incr index
         }
 
         set previous_net [pad_net u_pad_scan_in_$chain p2c]

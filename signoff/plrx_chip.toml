@@ -2,10 +2,14 @@
 include = "signoff/plrx_chip.limits.toml"
 design = "design.json"
 
+# a trial layout in another folder is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/plrx_chip.v"
-odb = "build/flow/final/plrx_chip.odb"
-gds = "build/flow/final/plrx_chip.gds"
+odb = "$flow/final/plrx_chip.odb"
+gds = "$flow/final/plrx_chip.gds"
 
 # The flow builds on the kit's own technology and cell LEFs, whose generated via rules
 # (viaTop1Array, viaTop2Array) its DEF uses.
@@ -161,3 +165,8 @@ reason = "The scan chains are stitched in the layout after synthesis, and the RT
 workload = "test=workload"
 from_ns = "data_start_ns"
 to_ns = "data_end_ns"
+
+# mutants
+[[mutants.keep]]
+module = "reg_file"
+reason = "Yosys writes the TONE_THRn write (tone_thr[16*threshold_index +: 16]) as a 128-bit part-select that starts below bit 0, and Verilator reads that select as zero, so every threshold write cleared the other thresholds and no run passed with no mutant on. The module runs as written."
