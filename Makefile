@@ -35,6 +35,7 @@ SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
 FLOW_COMMON := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/report.tcl tools/tools.mk
 
 .PHONY: all synth floorplan place cts grt route eco final picture routed-picture check-floorplan check-floorplan-test equivalence early ci \
+        model-test unit-test bench signoff check-floorplan-final netsim-final \
         versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -170,12 +171,45 @@ equivalence: $(FLOW_DIR)/place/place.odb
 early: $(FLOW_DIR)/place/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/place.def
 
-ci: place check-floorplan check-floorplan-test equivalence early
+# the reference model's own tests, and the unit testbenches
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+unit-test:
+	mkdir -p $(BUILD)/units
+	for unit in $(notdir $(wildcard tests/units/*)); do log=$(CURDIR)/$(BUILD)/units/$$unit.log; \
+	    (cd tests/units/$$unit && ./run.sh > $$log 2>&1) || { tail -20 $$log; exit 1; }; \
+	    echo "$$unit: $$(tail -1 $$log)"; done
+
+# the sign-off's function checks on the RTL: the bench, and mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# the whole sign-off on the finished chip, then the project's own checks on it
+signoff: final finish
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) check-floorplan-final check-clock check-em netsim-final
+
+check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final/$(TOP).def --settings flow/settings.tcl \
+	    --numbers $(FLOW_DIR)/floorplan/floorplan_numbers.tcl --require-chains
+
+netsim-final: $(FLOW_DIR)/final/$(TOP).odb
+	$(MAKE) check-scan check-reset-layout check-mbist NETSIM_LAYOUT=$(FLOW_DIR)/final/$(TOP).odb \
+	    NETSIM_NETLIST=$(FLOW_DIR)/final/$(TOP).v
+
+ci: model-test unit-test bench place check-floorplan check-floorplan-test equivalence early \
+    check-scan check-scan-test check-reset check-reset-test check-reset-layout check-mbist check-mbist-test \
+    check-em-test check-clock-test
 
 versions:
 	$(tool_versions)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(CHECK_DIR)
+
+include flow/finish.mk
+include tests/netsim/netsim.mk
+include tests/checks/checks.mk
 
 FORCE:

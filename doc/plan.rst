@@ -489,15 +489,21 @@ ring. Within the EM target below, a 20 um ring may carry 101 mA on TopMetal1 and
 enough.
 
 Inside the core the grid has Metal1 followpins along every row, horizontal straps
-on Metal5 and vertical straps on TopMetal1, with via stacks from Metal1 to Metal5
-where a followpin meets a Metal5 strap. The macros block Metal1 to Metal4 and
+on Metal5 (3 um wide, 113.4 um pitch) and vertical straps on TopMetal1 (6 um wide,
+60 um pitch). The followpins run parallel to the Metal5 straps, so they join the
+grid through via stacks up to every TopMetal1 strap they cross, and to the Metal5
+strap that lies on a rail of its own net (half the Metal5 pitch is an odd number of
+rows). Each rail via stack is held to four cuts, because a stack along the whole
+width of a strap closed Metal2 to Metal4 to vertical routes and overflowed global
+routing. The TopMetal1 pitch is set by the Metal1 followpins' current: at 120 um a
+VSS followpin beside the clk trunk's top buffer carried 129% of its allowed current
+in the first IR run, and 60 um halves the length that each via stack collects
+from. The macros block Metal1 to Metal4 and
 bring ``VDD!``, ``VDDARRAY!`` and ``VSS!`` out as vertical Metal4 stripes, so
 Metal5 straps cross every macro, over both its periphery band along the pin edge
 and its array, and drop onto those stripes through Via4 arrays. ``VDDARRAY!``
 joins ``VDD``. Metal5 also carries the FFT bank buses and the runs to the east
-pads, and the strap pitch must leave most of its tracks to them. The power-grid
-script sets the pitch and width from the first IR run, and they are recorded here
-then.
+pads, and the strap pitch must leave most of its tracks to them.
 
 The keep-out takes no straps. TopMetal1 straps that would cross it end at its
 south edge and are fed from the south ring alone, and Metal5 straps that would
