@@ -1,0 +1,72 @@
+# The chip GDS with seal ring and fill, and the hand-off views, each redone only when the
+# content of its inputs changes
+
+FINAL_DIR := $(FLOW_DIR)/final
+FINISH_DIR := $(FLOW_DIR)/finish
+HANDOFF_DIR := $(BUILD)/handoff
+FINAL_DEF ?= $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+            $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEW_STEPS := abstract slow typical fast
+
+# The pads stand at the die edge, so the seal ring lies outside the die. 50 um puts the
+# ring's inner edge 13.6 um outside the pads, and the ring's box is the chip's area for the
+# density rules.
+SEAL_MARGIN := 50
+
+.PHONY: finish views
+
+# merge, seal ring, fill and density
+$(STAMP_DIR)/finish.hash: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) flow/finish_gds.py scripts/fill.py flow/finish.mk,$(LEFS) $(CELL_GDS) $(SEAL_MARGIN))
+
+$(FINAL_GDS): $(STAMP_DIR)/finish.hash
+	mkdir -p $(FINISH_DIR) $(FINAL_DIR)
+	klayout -b -r flow/finish_gds.py -rd def=$(FINAL_DEF) -rd out=$(FINISH_DIR)/$(TOP)_merged.gds \
+	    -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" > $(FINISH_DIR)/merge.log 2>&1 \
+	    || (grep -v 'No mapping for' $(FINISH_DIR)/merge.log | tail -20; exit 1)
+	grep -v 'No mapping for' $(FINISH_DIR)/merge.log
+	awk '/^DIEAREA/ { printf "-rd width=%.3f -rd height=%.3f -rd offset_x=%.3f -rd offset_y=%.3f\n", \
+	    ($$7 - $$3) / 1000 + 2 * $(SEAL_MARGIN), ($$8 - $$4) / 1000 + 2 * $(SEAL_MARGIN), \
+	    $$3 / 1000 - $(SEAL_MARGIN), $$4 / 1000 - $(SEAL_MARGIN); exit }' $(FINAL_DEF) > $(FINISH_DIR)/seal_size.txt
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	    $$(cat $(FINISH_DIR)/seal_size.txt) -rd output=$(CURDIR)/$(FINISH_DIR)/sealring.gds \
+	    > $(FINISH_DIR)/sealring.log 2>&1 || (tail -20 $(FINISH_DIR)/sealring.log; exit 1)
+	python3 scripts/fill.py --input $(FINISH_DIR)/$(TOP)_merged.gds --seal-ring $(FINISH_DIR)/sealring.gds \
+	    --def $(FINAL_DEF) --lef $(LEFS) --output $(FINISH_DIR)/$(TOP)_filled.gds --threads $(THREADS) \
+	    > $(FINISH_DIR)/fill.log 2>&1 || (tail -20 $(FINISH_DIR)/fill.log; exit 1)
+	cat $(FINISH_DIR)/fill.log
+	rm -rf $(FINISH_DIR)/density
+	python3 $(KLAYOUT_TECH)/tech/drc/run_drc.py --path=$(CURDIR)/$(FINISH_DIR)/$(TOP)_filled.gds --topcell=$(TOP) \
+	    --run_dir=$(CURDIR)/$(FINISH_DIR)/density --density_only --density_thr=$(THREADS) --mp=$(THREADS) \
+	    > $(FINISH_DIR)/density.log 2>&1 || (tail -5 $(FINISH_DIR)/density.log; exit 1)
+	grep -h 'Density %' $(FINISH_DIR)/density/*.log | sed 's/.*: //' | tee $(FINISH_DIR)/density.txt
+	cp $(FINISH_DIR)/$(TOP)_filled.gds $@
+
+finish: $(FINAL_GDS)
+
+# hand-off views, each corner in an OpenROAD session of its own
+$(STAMP_DIR)/views.hash: $(FINAL_DEF) FORCE
+	$(call stamp,$(FINAL_DEF) $(SDC_FILES) flow/views.tcl flow/finish.mk,$(RC_RULES) $(LEFS))
+
+$(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/views.hash
+	if grep -n 'set_driving_cell.*-library' $(SDC_FILES); then \
+	    echo "the SDC names a library for its driving cells, which only the slow corner has"; exit 1; fi
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef \
+	    $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/logs
+	for step in $(VIEW_STEPS); do \
+	    VIEWS_STEP=$$step VIEWS_OUT=$(HANDOFF_DIR) VIEWS_DEF=$(FINAL_DEF) VIEWS_SDC=constraints/func.sdc \
+	    VIEWS_RC_RULES=$(RC_RULES) VIEWS_THREADS=$(THREADS) \
+	    openroad -no_init -exit flow/views.tcl > $(HANDOFF_DIR)/logs/$$step.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/logs/$$step.log; exit 1; }; \
+	done
+	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/
+	cd $(HANDOFF_DIR) && find lef lib spef netlist sdc -type f | sort | xargs sha256sum > manifest.txt.new
+	mv $(HANDOFF_DIR)/manifest.txt.new $@
+	cat $@
+
+views: $(HANDOFF_DIR)/manifest.txt
