@@ -490,15 +490,24 @@ enough.
 
 Inside the core the grid has Metal1 followpins along every row, horizontal straps
 on Metal5 (3 um wide, 113.4 um pitch) and vertical straps on TopMetal1 (6 um wide,
-60 um pitch). The followpins run parallel to the Metal5 straps, so they join the
+120 um pitch). The followpins run parallel to the Metal5 straps, so they join the
 grid through via stacks up to every TopMetal1 strap they cross, and to the Metal5
 strap that lies on a rail of its own net (half the Metal5 pitch is an odd number of
 rows). Each rail via stack is held to four cuts, because a stack along the whole
 width of a strap closed Metal2 to Metal4 to vertical routes and overflowed global
-routing. The TopMetal1 pitch is set by the Metal1 followpins' current: at 120 um a
-VSS followpin beside the clk trunk's top buffer carried 129% of its allowed current
-in the first IR run, and 60 um halves the length that each via stack collects
-from. The macros block Metal1 to Metal4 and
+routing.
+
+The first IR run showed the weakness of this arrangement. A rail under a Metal5
+strap of its own net gets one four-cut via array for the whole row, where the two
+overlap, and the row's current runs along the rail to it. The VSS followpin at
+y = 1,387 um beside the clk trunk's top buffer carries 129% of its allowed current
+there. Three changes were tried and none served: halving the TopMetal1 pitch to
+60 um made it worse (150%, and 2.08% of VSS drop), dropping the Metal1 to Metal5
+connection left the rails under the straps in the east strip unjoined, and setting
+the Metal5 straps half a row off, between two rails, left the rails beside every
+strap without room for their via stacks. The fix is open.
+
+The macros block Metal1 to Metal4 and
 bring ``VDD!``, ``VDDARRAY!`` and ``VSS!`` out as vertical Metal4 stripes, so
 Metal5 straps cross every macro, over both its periphery band along the pin edge
 and its array, and drop onto those stripes through Via4 arrays. ``VDDARRAY!``
@@ -593,6 +602,24 @@ total                                                               883,096
 At 1,725 um the core is 2,975,625 um2, so utilization lands between 52.5% (15%
 growth) and 53.5% (20% growth). The keep-out is 4% of the core and counts in the
 core area although it holds no cells.
+
+The floorplan script redoes this sum from the synthesized netlist. The first
+routed run grew the cells by only 8.4% from synthesis with scan (its record is
+Routed chip, ECO and first sign-off), so the core was corrected once to the
+figures below, which the layout now uses:
+
+=============================== ===================== =================================
+quantity                        value                 from
+=============================== ===================== =================================
+cells from synthesis            554,564 um2           6,095 flops
+after scan and growth           700,252 um2           15 um2 a flop for scan, then 8.4%
+core                            1,728.48 x 1,727.46   (cells + macros) / 0.53, on the
+                                um                    site and row grid
+die                             2,230.72 um           core + 2 x (180 pad + 70 ring)
+keep-out                        346.08 x 347.76 um    a fifth of the core edge, on the
+                                                      site and row grid
+routed utilization              53.19%                sign-off run ``closing-final``
+=============================== ===================== =================================
 
 Each side of the pad ring has 1,865 um between its corner cells. The south side
 needs 1,520 um for its 19 pads, and the 15 east pads need 1,200 um of the 1,450 um

@@ -43,7 +43,7 @@ set rail_width 0.44
 set metal5_strap_width 3.0
 set metal5_strap_pitch 113.4
 set topmetal1_strap_width 6.0
-set topmetal1_strap_pitch 60.0
+set topmetal1_strap_pitch 120.0
 set macro_strap_pitch 30.0
 set rail_via_cuts 4
 set keepout_grid_margin 5.0
