@@ -37,6 +37,8 @@ run          map 1          sums and erasure counts
 ============ ============== ====================================================
 workload     every tone     every tone
 twoframes    every tone     every 16th tone, and every tone with an erasure
+             (every 4th in
+             frame 1)
 others       every 4th tone every 16th tone, and every tone with an erasure
 ============ ============== ====================================================
 
@@ -56,6 +58,14 @@ and ``scan_en`` at 0.
 Running it
 ==========
 
+Before the clocks start, every run but resets pulses ``rst_n`` for 1 ns with
+``test_mode`` at 1, where every reset follows ``rst_n`` directly. The simulator's
+flops take an asynchronous reset only on its falling edge, and the SPI domain's
+reset is low from power-up (chip select is high), so without the pulse its flops
+would keep their power-up values, and the FFT would run from a random state for
+the few cycles before the first reset. That reset then falls as usual, a few
+``clk`` cycles later, once the synchronized resets are high.
+
 ``tb/run.sh`` builds the bench with Verilator (``--binary --timing``, two
 threads) from rtl/files.f, tb/cells.v and the kit's SRAM models in their
 FUNCTIONAL form, runs every run, prints each run's verdict and exits non-zero on
@@ -72,8 +82,8 @@ plusarg          use
 ``+cases=DIR``   the case folder, tests/cases by default
 ================ ================================================================
 
-The twelve runs simulate about 47 ms together, which takes 25 to 40 s on one
-core, depending on the load of the machine.
+The twelve runs simulate about 48 ms together, which takes 25 to 40 s on one
+core, depending on the load of the machine (29 s in the sign-off's bench check).
 
 Runs
 ====
@@ -93,22 +103,32 @@ Runs
    * - backtoback
      - The backtoback case at 26.43 ns per sample, a symbol every 4,000 core
        cycles, with ``FIFO_OVERFLOW`` clear after the frame. The case is then
-       played again and RX_ENABLE is cleared during the second data symbol's
-       FFT. Exactly the bytes of data symbols 1 and 2 must appear, the counters
-       must count one frame and two symbols, and the chain must go idle.
+       played three more times, and RX_ENABLE is cleared during the second data
+       symbol's FFT (1,400 cycles after its last sample), its load (100) and the
+       guard skip after its load (550). Each time exactly the bytes of data
+       symbols 1 and 2 must appear, the counters must count one more frame and
+       two more symbols, and the chain must go idle. RX_ENABLE is then set
+       again for the next cut.
      - the interface, Requests that meet (RX_ENABLE cleared mid-frame)
    * - twoframes
-     - Two frames, the second noisy on tones 200 to 260, with map 1 of every
-       tone compared after each frame and a map 0 write without a commit
-       between them.
-     - DR-7, DR-12, DR-13
+     - Two frames, the second noisy on tones 200 to 260, with map 1 compared
+       after each frame and a map 0 write without a commit between them. Every
+       ``TONE_THR`` is written 0 once the tone pass of data symbol 2 of frame 1
+       has started (3,000 cycles after its last sample) and written back at the
+       same point of data symbol 4. Data symbols 3 and 4 must then carry LLRs of
+       0 (map 1 of 0 gives weight 0), frame 1 must end with map 1 at 0 on every
+       tone, and frame 2 must be as the case says.
+     - DR-7, DR-12, DR-13, DR-21 (thresholds taken at the start of a tone
+       pass)
    * - preamble
      - A lost and a false preamble before the real frame. Only the real frame's
        bytes may appear and ``FRAME_COUNT`` must read 1.
      - DR-27, DR-28
    * - short
-     - ``FRAME_SYMBOLS`` = 1.
-     - the specification, Frame format
+     - ``FRAME_SYMBOLS`` = 1, with ``IMP_LEVEL`` = 0, so that every sample is
+       impulse-flagged, and ``IMP_COUNT`` = 0, which must leave the symbol
+       clean.
+     - the specification, Frame format and Frame control
    * - long
      - ``FRAME_SYMBOLS`` = 255, QPSK, header numbers wrapping, tone 300 erased
        in all 255 symbols.
@@ -130,10 +150,11 @@ Runs
      - DR-1, DR-2, DR-5, DR-19, DR-21, DR-26, the interface, Registers
    * - mbist
      - See below.
-     - DR-4, DR-25
+     - DR-4, DR-24, DR-25
    * - resets
      - See below.
-     - DR-2, DR-17, DR-18 (from 50 ns on), DR-29, the interface, Resets
+     - DR-2, DR-17, DR-18 (from 50 ns on), DR-23, DR-29, the interface,
+       Resets
 
 The spi run does the following, in order:
 
@@ -157,8 +178,8 @@ The spi run does the following, in order:
    or 25 ns after the last edge and the transfer started at 0 to 8 ns after a
    rising ``clk`` edge, each followed by eight ``spi_sclk`` pulses for another
    device and read back.
-#. A write with eight extra clocks (taken), and writes cut after 1, 4, 7 ... 37
-   clocks (ignored).
+#. A write with sixteen extra clocks (taken, and the bit counter holds at 48),
+   and writes cut after 1, 4, 7 ... 37 clocks (ignored).
 #. DR-5: a CTRL write that begins in reset, with ``rst_n`` released before each
    of its 40 rising edges. ``spi_miso`` must stay low through it, CTRL must keep
    its reset value, and the next clean write and read must work.
@@ -183,12 +204,17 @@ The spi run does the following, in order:
 The mbist run plays the short case with MBIST_START written in the search and
 in each chain step (``MBIST_REFUSED``, no ``MBIST_BUSY``), and the frame must
 still decode. MBIST_START is refused again during a restart with RX_ENABLE at
-0. With the chain idle and the ADC streaming, MBIST_START is accepted:
-``MBIST_BUSY`` reads 1, a RESTART with RX_ENABLE written meanwhile is ignored
-(no ``CLEAR_BUSY``), and the run ends with ``MBIST_DONE``, ``MBIST_FAIL`` clear,
-``MBIST_RESULT`` 0, ``NEED_RESTART`` and ``irq``. RX_ENABLE written afterwards
-must not detect the next frame. After a RESTART, map 0 is written again and the
-short case must decode with its state.
+0. Then RX_ENABLE is set, so that the FIFO runs for the search, ``adc_clk`` is
+stopped, and RX_ENABLE is cleared, which leaves the FIFO's stop unacknowledged
+(DR-24). MBIST_START is accepted: ``MBIST_BUSY`` reads 1, and a RESTART with
+RX_ENABLE written meanwhile is ignored (no ``CLEAR_BUSY``). MBIST must still be
+busy 100 us later, longer than a whole march. ``adc_clk`` then runs again with
+the ADC streaming, and ``MBIST_DONE`` must be seen 10,240 to 11,000 cycles
+later: the two passes of 5,120 accesses, the enable guards, the handshake and
+one STATUS poll. The run ends with ``MBIST_FAIL`` clear, ``MBIST_RESULT`` 0,
+``NEED_RESTART`` and ``irq``. RX_ENABLE written afterwards must not detect the
+next frame. After a RESTART, map 0 is written again and the short case must
+decode with its state.
 
 The resets run starts without a reset, with random ``adc_data``, random SPI
 transfers of 1 to 48 clocks and random ``scan_in`` for 2 to 12 us. Then:
@@ -199,7 +225,13 @@ transfers of 1 to 48 clocks and random ``scan_in`` for 2 to 12 us. Then:
    falls). Every one must be taken, and all registers must then read their
    reset values.
 #. DR-17: RX_ENABLE without a MAP_COMMIT write and no map 0, so the frame must
-   carry header bytes only.
+   carry header bytes only. Its symbols are replaced by tone 256 alone (see
+   below), with estimation symbols of a = 157, b = 719 and a data symbol of
+   a = b = 600. Map 1, the sum and the erasure count of tone 256 must be those
+   that the bench computes from the specification's inverse, equalizer and
+   error power (the tone reads p = 21,213, erased, map 1 of 0), and tones 74,
+   255, 257 and 484 must read a sum of 0 and map 1 of 8. This estimate is one
+   whose reciprocal depends on the lowest bits of the divisor.
 #. ``rst_n`` in the next frame's data symbol FFT, after which every register
    reads its reset value and the tone state is clear.
 #. ``rst_n`` at 0 to 6 ``clk`` cycles after the last edge of a ``GUARD``
@@ -211,12 +243,29 @@ transfers of 1 to 48 clocks and random ``scan_in`` for 2 to 12 us. Then:
    ``clk`` cycles of chip select rising, the frame is counted, and the stream
    is restarted so that the next preamble meets the end of the clear pass. That
    frame carries headers only, because the restart cleared map 0 and set
-   ``MAP_COMMIT``. The configuration registers must keep their values.
+   ``MAP_COMMIT``, so its symbols are replaced by tone 256 near full scale
+   (a = b = 2,040 in the estimation symbols, -2,040 in the data symbol). This
+   is the case of DR-23: the first estimate saturates, D is above 2^28, and
+   the data symbol saturates the other way. The configuration registers must
+   keep their values.
 #. RESTART written at 9 phases of ``clk``, each showing ``CLEAR_BUSY``.
 #. A second RESTART landing at each ``clk`` cycle from 4 before to 24 after the
    end of the first one's clear pass, where the first raises the FIFO run
    request again.
 #. Map 0 written again and the short case decoded with its state.
+#. The case played again and ``test_mode`` raised during the data symbol's
+   streaming, while ``clk`` is low. ``llr_div`` is then ``clk``, so the LLR bus
+   must change on rising ``clk`` edges only, and it must change at least once in
+   200 ns. ``rst_n`` then falls with ``test_mode`` still at 1 and must clear every
+   output at once. ``test_mode`` returns to 0 in reset, and every register must
+   read its reset value afterwards.
+
+A symbol of tone 256 alone is written as the samples a, b, -a, -b repeated from
+the first sample of its window, with 32 samples more on each side (16 for the
+data symbol). Every FFT stage then keeps the values exactly, so tone 256 gets
+X = (8a, -8b) and every other tone X = 0, which gives G = 0 there. The
+correlator arms on such a symbol, but C(n) stays positive for more than half a
+window after it ends, so no frame start follows it.
 
 Chain steps
 -----------
@@ -248,11 +297,13 @@ These run in every run from the first reset on. Before it, nothing is judged.
        ``clk`` cycles after ``rst_n`` rises, through restarts and MBIST.
    * - ``llr_data``, ``llr_valid``, ``llr_sos``
      - Change only on a rising ``clk`` edge at which ``llr_clk`` is high, that
-       is half a ``clk`` period before it falls. With ``llr_valid`` low at the
-       host's edge, ``llr_sos`` is 0 and ``llr_data`` is 0.
+       is half a ``clk`` period before it falls, and with ``test_mode`` at 1 on
+       any rising ``clk`` edge. With ``llr_valid`` low at the host's edge,
+       ``llr_sos`` is 0 and ``llr_data`` is 0.
    * - ``spi_miso``
      - 0 whenever ``spi_cs_n`` is high, and changes otherwise only on a rising
-       ``spi_sclk`` edge.
+       ``spi_sclk`` edge. Not judged with ``test_mode`` at 1, where the SPI
+       domain ignores chip select.
    * - ``irq``
      - 0 while ``IRQ_ENABLE`` is clear. It may fall only within 40 ``clk``
        cycles after a CTRL or STATUS write, or in reset. Each STATUS read checks
@@ -276,6 +327,35 @@ byte of the last data symbol. Between the two the chain works only on data
 symbols, because the second estimation symbol's chain ends long before the
 first data window is complete (3,552 of 6,054 cycles).
 
+Coverage and mutants
+====================
+
+The sign-off measures line and branch coverage and mutants over the twelve runs
+(signoff/plrx_chip.toml holds the exclusions with their reasons).
+Four places can't be reached by any input, and they are excluded there with
+their reasons. An exclusion matches a source line, so the reached arm on the
+same line leaves the count with the other one.
+
+============================ ===================================================
+place                        why no input reaches it
+============================ ===================================================
+``demap``, a fill while the  A symbol streams in at most 3,300 cycles, and the
+other buffer is busy         next fill comes one whole chain (at least 3,440
+                             cycles) later.
+``reg_file``, a refused read ``noise_map`` refuses only writes. A read in the
+                             clear pass gets 0x8000 as its data.
+``tone_pass``, the 16-bit    Each part of a split output is at most
+clamp of the split           8 x 2,048 x 652 / 512 = 20,900.
+``tone_twiddle``, indices    The tone counter runs over 74 to 485, and both
+above 256                    halves of a slot fold it into 0 to 256.
+============================ ===================================================
+
+``reg_file`` runs without mutants. Yosys writes its ``TONE_THR`` write
+(``tone_thr[16*threshold_index +: 16]``) as a 128-bit part-select that starts
+below bit 0, and Verilator reads that select as zero, so on the mutants' copy of
+the RTL every threshold write cleared the other thresholds and no case decoded.
+The RTL itself is right, and every run passes on it.
+
 Readings of the specification
 =============================
 
@@ -296,25 +376,33 @@ the following reading.
   outside the host rule (DR-18), so the bench starts no transfer there.
 * A clear pass that has not ended 2,200 cycles after we start waiting for it
   counts as stuck.
+* A symbol whose load has begun when RX_ENABLE falls is in the chain, so it is
+  finished and streamed.
+* The thresholds taken at the start of a tone pass are ``TONE_THR1`` to
+  ``TONE_THR8``. The interface does not say when a write to ``ERASE_THR`` takes
+  effect, so the bench writes it only while no frame runs.
+* With ``test_mode`` at 1 every domain runs on ``clk``, ``llr_div`` included,
+  so the LLR registers load on every rising ``clk`` edge.
 
 Not covered
 ===========
 
 * ``MBIST_FAIL`` and a nonzero ``MBIST_RESULT``, because no faulty macro model
   is used.
-* Shift mode, ``test_mode`` and ``scan_en`` at 1. The scan shift simulation of
-  the netlist covers them.
+* Shift mode and ``scan_en`` at 1. The scan shift simulation of the netlist
+  covers them. ``test_mode`` is raised only for the check at the end of the
+  resets run.
 * A sticky clear in the same cycle as the event that sets it, a write to
   ``SYMBOL_CYCLES`` as a chain time is recorded, and ``MAP_COMMIT`` written in
   the copy's cycle (DR-26). The bench cannot place a write on an internal cycle.
-* Thresholds and ``IMP_COUNT`` written during a frame. Only ``GUARD`` and
-  ``FRAME_SYMBOLS`` are written mid-frame.
-* ``IMP_COUNT`` = 0, other ``SYNC_ENERGY_MIN`` values, ADC data at other points
-  of its 2 to 16 ns window, and SPI clocks slower than 20 MHz.
+* ``IMP_COUNT`` and ``ERASE_THR`` written during a frame. ``GUARD``,
+  ``FRAME_SYMBOLS`` and the ``TONE_THR`` registers are.
+* Other ``SYNC_ENERGY_MIN`` values, ADC data at other points of its 2 to 16 ns
+  window, and SPI clocks slower than 20 MHz.
 * FIFO overflow happens only with the ADC at 12 ns, outside the specified
   sample rate.
 * The race of DR-18 itself, and transfers that break the 50 ns host rule.
-* RESTART and MBIST with ``adc_clk`` stopped (DR-24), a 26 dB channel notch
-  (DR-22), a saturated inverse (DR-23) and sample-clock offset (DR-11).
+* RESTART with ``adc_clk`` stopped (DR-24), a 26 dB channel notch (DR-22) and
+  sample-clock offset (DR-11).
 * The accesses aimed at chain steps are placed from the cycle budget, not from
   the chain's state, which the bench cannot see.

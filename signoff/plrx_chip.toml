@@ -175,3 +175,24 @@ reason = "Yosys writes the TONE_THRn write (tone_thr[16*threshold_index +: 16]) 
 # over 10,000 cells leaves them out too, so the main rules and density are what we judge.
 [decks]
 extra_rules = false
+
+# coverage
+[[coverage.exclude]]
+module = "demap"
+text = ["if (buffer_busy == 2'b00) begin"]
+reason = "A symbol streams in at most 3,300 cycles (1,645 bytes at two cycles each), and the next fill_done comes a whole chain later, at least 3,440 cycles (the load, nine FFT stages and 411 tone slots), so the other buffer is always free by then."
+
+[[coverage.exclude]]
+module = "reg_file"
+text = ["spi_rdata <= host_refused ? 16'h8000 : host_rdata;"]
+reason = "noise_map refuses only writes (host_refused follows the held write bit), and a read's request stays in place until its host_done because requests come at least 2 us apart. A read during the clear pass gets 0x8000 through host_rdata instead."
+
+[[coverage.exclude]]
+module = "tone_pass"
+text = ["split_shifted > 21'sd32767 ? 16'sd32767", ": split_shifted < -21'sd32768 ? -16'sd32768"]
+reason = "A split output is the window's DFT times 8 / 512, so each part is at most 8 x 2,048 x 652 / 512 = 20,900 (652 is the largest sum of |cos| or |sin| over 1,024 samples for tones 74 to 484), and the 16-bit clamp never acts."
+
+[[coverage.exclude]]
+module = "tone_twiddle"
+text = ["default: value = 15'd0;"]
+reason = "The tone counter runs over 74 to 485 only, and the pass folds it into 0 to 256 for both the cosine and the sine, so no index above 256 reaches the table."

@@ -147,6 +147,7 @@ module plrx_tb;
 
     // clocks
     real adc_period = 40.0;
+    bit adc_stopped = 1'b0;
 
     task automatic start_clocks();
         fork
@@ -159,7 +160,10 @@ module plrx_tb;
             begin
                 wait_ns(($urandom % 1000) * 0.04);
                 forever begin
-                    #(adc_period / 2.0) adc_clk = ~adc_clk;
+                    #(adc_period / 2.0);
+                    if (!adc_stopped || adc_clk) begin
+                        adc_clk = ~adc_clk;
+                    end
                 end
             end
         join_none
@@ -476,9 +480,19 @@ module plrx_tb;
         end
     end
 
-    // LLR outputs change on the clk edge before llr_clk falls, or at once when reset
+    // LLR outputs change on the clk edge before llr_clk falls, or at once when reset, and in test
+    // mode on every rising clk edge
+    bit test_window = 1'b0;
+    int test_changes = 0;
+
     always @(llr_data or llr_valid or llr_sos) begin
-        if (checks_on && rst_n) begin
+        if (test_window) begin
+            test_changes++;
+            if (clk !== 1'b1 || $realtime != clk_rise_time) begin
+                fail("LLR bus changed away from a rising clk edge in test mode");
+            end
+        end
+        if (checks_on && rst_n && !test_mode) begin
             if (clk !== 1'b1 || llr_clk !== 1'b1 || $realtime - clk_fall_time < clk_period / 2.0 - 0.002) begin
                 fail($sformatf("LLR bus changed away from its launch edge (llr_clk %b)", llr_clk));
             end
@@ -522,13 +536,13 @@ module plrx_tb;
 
     // spi_miso low while chip select is high, and launched only on rising spi_sclk edges
     always @(posedge clk) begin
-        if (checks_on && spi_cs_n && spi_miso !== 1'b0) begin
+        if (checks_on && !test_mode && spi_cs_n && spi_miso !== 1'b0) begin
             fail("spi_miso high while spi_cs_n is high");
         end
     end
 
     always @(spi_miso) begin
-        if (checks_on && rst_n) begin
+        if (checks_on && rst_n && !test_mode) begin
             if (spi_cs_n) begin
                 if (spi_miso !== 1'b0) begin
                     fail("spi_miso rose while spi_cs_n is high");
@@ -1022,6 +1036,9 @@ module plrx_tb;
     localparam int STEP_TONE = 2900;
     localparam int STEP_STREAM = 4600;
 
+    // the guard of the next symbol, once the load is over, at the backtoback case's sample period
+    localparam int STEP_SKIP = 550;
+
     function automatic int window_end(int frame, int symbol);
         return frame_first_window[frame] + (symbol - 1) * (frame_guard[frame] + 1024) + 1023;
     endfunction
@@ -1052,6 +1069,11 @@ module plrx_tb;
         set_adc_period(case_adc_period);
         bring_up();
         program_registers();
+        if (name == "short") begin
+            // every sample impulse-flagged, with the test switched off
+            reg_write(REG_IMP_LEVEL, 16'd0);
+            reg_write(REG_IMP_COUNT, 16'd0);
+        end
         program_map0();
         enable(1'b1);
         check_ctrl("after enable with MAP_COMMIT");
@@ -1067,7 +1089,14 @@ module plrx_tb;
             join_none
         end
 
-        play_case(1'b1);
+        if (name == "twoframes") begin
+            fork
+                play_case(1'b1);
+                thresholds_mid_frame();
+            join
+        end else begin
+            play_case(1'b1);
+        end
         if (case_action_count == 0) begin
             check_ctrl("MAP_COMMIT cleared by the copy");
         end
@@ -1079,9 +1108,49 @@ module plrx_tb;
         end
     endtask
 
-    // RX_ENABLE cleared during the second data symbol's FFT: that symbol is finished and
-    // streamed, and the rest of the frame is dropped
-    task automatic disable_mid_frame();
+    // Every TONE_THR written 0 after the tone pass of data symbol 2 of frame 1 has started, and
+    // the case's values written back once data symbol 4 has started its own. Data symbols 3 and 4
+    // then get a map 1 of 0 on every tone, so weight 0 and LLRs of 0, and frame 2 is as the case.
+    // Frame 1's map 1 is all zero, so every 4th tone of it is read.
+    localparam int STEP_THRESHOLDS = 3000;
+
+    task automatic thresholds_mid_frame();
+        int header;
+        real target;
+
+        header = 0;
+        for (int index = 0; index < frame_byte_end[1]; index++) begin
+            if (llr_expected[index][8]) begin
+                header++;
+            end else if (header >= 3) begin
+                llr_expected[index] = 9'h000;
+            end
+        end
+        for (int tone = 0; tone < 512; tone++) begin
+            expected_map1[tone] = 4'h0;
+        end
+
+        aim_access(1, 4, STEP_THRESHOLDS, 1'b1, target);
+        for (int address = REG_TONE_THR1; address <= REG_TONE_THR8; address++) begin
+            reg_write(address, 16'h0000);
+        end
+        aim_access(1, 6, STEP_THRESHOLDS, 1'b1, target);
+        for (int index = 0; index < case_reg_count; index++) begin
+            int address;
+            address = int'(case_regs[index][23:16]);
+            if (address >= REG_TONE_THR1 && address <= REG_TONE_THR8) begin
+                reg_write(address, case_regs[index][15:0]);
+            end
+        end
+        map_stride = 4;
+        wait_captured(frame_first_window[2]);
+        map_stride = 1;
+    endtask
+
+    // RX_ENABLE cleared offset cycles after the window of symbol has been captured. That symbol
+    // is already in the chain (its load has begun), so it is finished and streamed, and the rest
+    // of the frame is dropped. The receiver is enabled again afterwards for the next cut.
+    task automatic disable_mid_frame(int symbol, int offset, string step);
         real target;
         int header;
         int kept_bytes;
@@ -1091,31 +1160,34 @@ module plrx_tb;
         for (int index = 0; index < case_bytes; index++) begin
             if (llr_expected[index][8]) begin
                 header++;
-                if (header == 3) begin
+                if (header == symbol - 1) begin
                     kept_bytes = index;
                 end
             end
         end
-        if (case_frames != 1 || frame_symbols[1] < 3) begin
+        if (case_frames != 1 || frame_symbols[1] < symbol - 1) begin
             fail($sformatf("%s has too few data symbols to cut", case_name));
         end
 
         llr_mode = LLR_COMPARE;
         byte_index = 0;
         start_stream(0, case_samples);
-        aim_access(1, 4, STEP_FFT, 1'b1, target);
+        aim_access(1, symbol, offset, 1'b1, target);
         reg_write(REG_CTRL, IRQ_ENABLE);
-        wait (stream_index >= stream_end);
-        wait_ns(20000.0);
+        wait_ns(80000.0);
+        stream_on = 1'b0;
         llr_mode = LLR_QUIET;
         if (byte_index != kept_bytes) begin
-            fail($sformatf("RX_ENABLE cleared in data symbol 2 let %0d bytes out, expected %0d", byte_index, kept_bytes));
+            fail($sformatf("RX_ENABLE cleared in the %s of symbol %0d let %0d bytes out, expected %0d", step,
+                           symbol, byte_index, kept_bytes));
         end
         frames_counted++;
-        symbols_counted += 2;
-        reg_expect(REG_FRAME_COUNT, 16'(frames_counted), "frame cut by RX_ENABLE");
-        reg_expect(REG_SYMBOL_COUNT, 16'(symbols_counted), "frame cut by RX_ENABLE");
-        status_expect(CHAIN_IDLE, CLEAR_BUSY | FIFO_OVERFLOW, "idle after RX_ENABLE was cleared");
+        symbols_counted += symbol - 2;
+        reg_expect(REG_FRAME_COUNT, 16'(frames_counted), $sformatf("frame cut in the %s", step));
+        reg_expect(REG_SYMBOL_COUNT, 16'(symbols_counted), $sformatf("frame cut in the %s", step));
+        status_expect(CHAIN_IDLE, CLEAR_BUSY | FIFO_OVERFLOW | RX_ACTIVE, $sformatf("idle after a cut in the %s", step));
+        enable(1'b0);
+        wait_ns(1000.0);
     endtask
 
     // MBIST_START must be refused while the receiver runs
@@ -1302,9 +1374,9 @@ module plrx_tb;
 
         // SPI framing: clocks after the last byte, and transfers cut by chip select
         reg_write(REG_TONE_THR1, 16'h0000);
-        spi_write(1'b0, 16'(REG_TONE_THR1), 16'h1357, SPI_HALF_NS, 48);
+        spi_write(1'b0, 16'(REG_TONE_THR1), 16'h1357, SPI_HALF_NS, 56);
         reg_model[REG_TONE_THR1] = 16'h1357;
-        reg_expect(REG_TONE_THR1, 16'h1357, "write with eight extra clocks");
+        reg_expect(REG_TONE_THR1, 16'h1357, "write with sixteen extra clocks");
         for (int edges = 1; edges < 40; edges += 3) begin
             spi_write(1'b0, 16'(REG_TONE_THR1), 16'(edges), SPI_HALF_NS, edges);
             reg_expect(REG_TONE_THR1, 16'h1357, $sformatf("write cut after %0d clocks", edges));
@@ -1456,9 +1528,14 @@ module plrx_tb;
         end
     endtask
 
+    localparam int MARCH_MIN_CYCLES = 10240;
+    localparam int MARCH_MAX_CYCLES = 11000;
+
     task automatic run_mbist();
         logic [15:0] value;
         int frames_before;
+        real march_start;
+        int march_cycles;
 
         load_case("short");
         set_adc_period(case_adc_period);
@@ -1482,15 +1559,35 @@ module plrx_tb;
         wait_clear_done("restart before MBIST");
         status_expect(CHAIN_IDLE, RX_ACTIVE | MBIST_BUSY, "idle before MBIST");
 
-        // accepted with the ADC streaming
-        start_stream(0, case_samples);
+        // DR-24: the FIFO left running by a search and adc_clk stopped before RX_ENABLE is cleared,
+        // so the run request cannot be acknowledged. MBIST is accepted and waits for adc_clk.
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
+        wait_ns(1000.0);
+        adc_stopped = 1'b1;
+        wait_ns(2.0 * adc_period);
+        reg_write(REG_CTRL, IRQ_ENABLE);
         reg_write(REG_CTRL, IRQ_ENABLE | MBIST_START);
-        status_expect(MBIST_BUSY, MBIST_REFUSED | MBIST_DONE, "MBIST running");
+        status_expect(MBIST_BUSY, MBIST_REFUSED | MBIST_DONE, "MBIST started with adc_clk stopped");
 
         // RESTART and RX_ENABLE written while MBIST runs are ignored, so the model keeps CTRL
         spi_write(1'b0, 16'(REG_CTRL), IRQ_ENABLE | RX_ENABLE | RESTART);
         status_expect(MBIST_BUSY, CLEAR_BUSY | MBIST_DONE, "RESTART during MBIST");
+        // longer than a whole march, which must not have run
+        wait_ns(100000.0);
+        status_expect(MBIST_BUSY, MBIST_DONE, "MBIST waiting for adc_clk");
+
+        // adc_clk back with the ADC streaming, and the march runs to its end, which takes the two
+        // passes of 5,120 accesses and at most 11,000 cycles with the guards and our STATUS polls
+        start_stream(0, case_samples);
+        adc_stopped = 1'b0;
+        march_start = $realtime;
         wait_status(MBIST_DONE, MBIST_DONE, 40000, "MBIST to finish");
+        march_cycles = int'(($realtime - march_start) / clk_period);
+        note($sformatf("MBIST_DONE seen %0d cycles after adc_clk ran again", march_cycles));
+        if (march_cycles < MARCH_MIN_CYCLES || march_cycles > MARCH_MAX_CYCLES) begin
+            fail($sformatf("MBIST_DONE seen %0d cycles after adc_clk ran again, expected %0d to %0d", march_cycles,
+                           MARCH_MIN_CYCLES, MARCH_MAX_CYCLES));
+        end
         status_expect(MBIST_DONE | NEED_RESTART, MBIST_BUSY | MBIST_FAIL, "MBIST done");
         reg_expect(REG_MBIST_RESULT, 16'h0000, "every macro passes");
         if (irq !== 1'b1) begin
@@ -1500,7 +1597,7 @@ module plrx_tb;
         // RX_ENABLE is ignored until a restart
         frames_before = frames_counted;
         reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
-        start_stream(0, window_end(1, 2));
+        start_stream(0, window_end(1, 1));
         wait (stream_index >= stream_end);
         wait_ns(20000.0);
         status_expect(NEED_RESTART, RX_ACTIVE, "RX_ENABLE after MBIST");
@@ -1529,8 +1626,117 @@ module plrx_tb;
         end
     endtask
 
+    // below IMP_LEVEL, so no sample is impulse-flagged
+    localparam int FULL_SCALE = 2040;
+
+    // Symbol j of frame 1 rewritten as a, b, -a, -b from its window start, which puts tone 256
+    // alone into the window with X = (8a, -8b) exactly, and every other tone at 0. Only the
+    // window and a margin around it are rewritten.
+    task automatic tone_256_symbol(int symbol, int a, int b, int margin);
+        int first;
+        first = window_end(1, symbol) - 1023;
+        for (int index = first - margin; index <= first + 1023 + margin; index++) begin
+            case ((index - first + 64) % 4)
+                0: adc_samples[index] = 12'(a);
+                1: adc_samples[index] = 12'(b);
+                2: adc_samples[index] = 12'(-a);
+                default: adc_samples[index] = 12'(-b);
+            endcase
+        end
+    endtask
+
+    function automatic int clamp(longint value, int bits);
+        longint high;
+        high = (longint'(1) << (bits - 1)) - 1;
+        return int'((value > high) ? high : (value < -high - 1) ? -high - 1 : value);
+    endfunction
+
+    // reference value r[k] of the estimation symbols
+    function automatic int reference(int tone);
+        logic [8:0] state;
+        int value;
+        state = 9'h1FF;
+        for (int k = TONE_FIRST; k <= tone; k++) begin
+            value = state[0] ? -1 : 1;
+            state = {state[0] ^ state[5], state[8:1]};
+        end
+        return value;
+    endfunction
+
+    // Tone 256 state after a frame of tone_256_symbol estimation symbols (a, b) and one data
+    // symbol (data_a, data_b), with 0 bits on the tone, from the specification's inverse,
+    // equalizer and error power.
+    task automatic tone_256_state(int a, int b, int data_a, int data_b, output logic [15:0] fields [1:4]);
+        longint x_real;
+        longint x_imag;
+        longint h_real;
+        longint h_imag;
+        longint power;
+        longint divisor;
+        longint reciprocal;
+        longint g_real;
+        longint g_imag;
+        longint y_real;
+        longint y_imag;
+        longint error_power;
+        int shift;
+        int right;
+        int map;
+        bit erased;
+
+        x_real = 8 * a * reference(256);
+        x_imag = -8 * b * reference(256);
+        h_real = (clamp(x_real, 14) + x_real + 1) >>> 1;
+        h_imag = (clamp(x_imag, 14) + x_imag + 1) >>> 1;
+        power = h_real * h_real + h_imag * h_imag;
+        shift = 0;
+        while (power != 0 && (power << shift) < (longint'(1) << 27)) begin
+            shift++;
+        end
+        g_real = 0;
+        g_imag = 0;
+        if (power != 0) begin
+            divisor = power << shift;
+            reciprocal = (longint'(1) << 43) / divisor;
+            right = 25 - shift;
+            g_real = h_real * reciprocal;
+            g_imag = -h_imag * reciprocal;
+            if (right >= 1) begin
+                g_real = (g_real + (longint'(1) << (right - 1))) >>> right;
+                g_imag = (g_imag + (longint'(1) << (right - 1))) >>> right;
+            end else begin
+                g_real = g_real <<< -right;
+                g_imag = g_imag <<< -right;
+            end
+            g_real = clamp(g_real, 14);
+            g_imag = clamp(g_imag, 14);
+        end
+
+        x_real = 8 * data_a;
+        x_imag = -8 * data_b;
+        y_real = clamp((x_real * g_real - x_imag * g_imag + 128) >>> 8, 12);
+        y_imag = clamp((x_real * g_imag + x_imag * g_real + 128) >>> 8, 12);
+        error_power = (y_real * y_real + y_imag * y_imag) >> 6;
+        if (error_power > 262143) begin
+            error_power = 262143;
+        end
+        erased = error_power >= 4 * longint'(reg_model[REG_ERASE_THR]);
+        map = 0;
+        for (int level = 1; level <= 8; level++) begin
+            if (error_power < longint'(reg_model[REG_TONE_THR1 + level - 1])) begin
+                map = level;
+            end
+        end
+        fields[FIELD_MAP1] = 16'(map);
+        fields[FIELD_SUM_LOW] = 16'(error_power & 'h1FFF);
+        fields[FIELD_SUM_HIGH] = 16'(error_power >> 13);
+        fields[FIELD_COUNT] = erased ? 16'h0101 : 16'h0000;
+    endtask
+
     task automatic run_resets();
         logic [15:0] value;
+        logic [15:0] tone_fields [1:4];
+        int quiet_tones [4] = '{TONE_FIRST, 255, 257, TONE_LAST};
         int boundary;
         real target;
 
@@ -1560,12 +1766,27 @@ module plrx_tb;
         wait_clear_done("after rst_n");
         check_all_registers("reset values after a random start");
 
-        // rst_n sets MAP_COMMIT, so without a map 0 the first frame carries 0 bits on every tone
+        // rst_n sets MAP_COMMIT, so without a map 0 the first frame carries 0 bits on every tone,
+        // and its headers do not depend on the samples. Tone 256 alone, with an estimate whose
+        // reciprocal depends on its lowest divisor bits (157 and 719), is checked against the
+        // specification's arithmetic, and the other tones must measure no error.
         program_registers();
         enable(1'b0);
         expect_headers_only();
+        for (int symbol = 1; symbol <= 2; symbol++) begin
+            tone_256_symbol(symbol, 157, 719, 32);
+        end
+        tone_256_symbol(3, 600, 600, 16);
         wait_ns(1000.0);
         play_case(1'b0);
+        tone_256_state(157, 719, 600, 600, tone_fields);
+        for (int field = FIELD_MAP1; field <= FIELD_COUNT; field++) begin
+            tone_expect(field, 256, tone_fields[field], "tone 256 alone");
+        end
+        foreach (quiet_tones[index]) begin
+            tone_expect(FIELD_MAP1, quiet_tones[index], 16'd8, "tone without signal beside tone 256");
+            tone_expect(FIELD_SUM_LOW, quiet_tones[index], 16'd0, "tone without signal beside tone 256");
+        end
 
         // rst_n in the middle of the next frame
         llr_mode = LLR_COMPARE;
@@ -1662,6 +1883,13 @@ module plrx_tb;
         end
         symbols_counted = int'(value);
         expect_headers_only();
+
+        // In this frame tone 256 comes near full scale: the first estimate saturates, D exceeds
+        // 2^28, and the data symbol saturates the other way.
+        for (int symbol = 1; symbol <= 2; symbol++) begin
+            tone_256_symbol(symbol, FULL_SCALE, FULL_SCALE, 32);
+        end
+        tone_256_symbol(3, -FULL_SCALE, -FULL_SCALE, 16);
         play_case(1'b0, 280);
         check_all_registers_kept("after RESTART mid-frame");
         load_case("short");
@@ -1695,6 +1923,40 @@ module plrx_tb;
         enable(1'b1);
         wait_ns(1000.0);
         play_case(1'b1);
+
+        // test_mode raised while a symbol streams puts llr_div on clk, so the LLR bus changes on
+        // every rising clk edge. It is raised while clk is low, so that the switch itself makes no
+        // edge. rst_n must then clear every output at once, without the synchronizers.
+        llr_mode = LLR_COMPARE;
+        byte_index = 0;
+        start_stream(0, case_samples);
+        aim_access(1, 3, STEP_STREAM, 1'b1, target);
+        wait_until(target);
+        llr_mode = LLR_ANY;
+        spi_mosi = 1'b0;
+        @(negedge clk);
+        wait_ns(1.0);
+        test_mode = 1'b1;
+        test_changes = 0;
+        test_window = 1'b1;
+        wait_ns(200.0);
+        if (test_changes == 0) begin
+            fail("the LLR bus did not change in test mode while a symbol streamed");
+        end
+        test_window = 1'b0;
+        rst_n = 1'b0;
+        llr_mode = LLR_QUIET;
+        #0.01;
+        check_reset_outputs();
+        wait_ns(50.0);
+        test_mode = 1'b0;
+        wait_ns(RESET_MIN_NS);
+        rst_n = 1'b1;
+        model_reset();
+        stream_on = 1'b0;
+        wait_ns(150.0);
+        wait_clear_done("rst_n in test mode");
+        check_all_registers("after rst_n in test mode");
     endtask
 
     // registers kept by RESTART
@@ -1737,8 +1999,22 @@ module plrx_tb;
         endcase
         sum_stride = (test_name == "workload") ? 1 : 16;
 
-        // The first reset comes as a falling edge after a few clk cycles, so that the asynchronous
-        // resets act even on flops whose clock is still stopped.
+        // The simulator's flops take an asynchronous reset only on its falling edge, and a reset
+        // net that is low from power-up (the SPI domain's, with chip select high) never has one.
+        // So before the clocks start we pulse rst_n with test_mode at 1, where every reset follows
+        // rst_n directly, and no unit runs from its power-up state (the FFT bank assertions would
+        // see random accesses). The reset proper falls a few clk cycles later, once the
+        // synchronized resets are high. Only the resets run starts from the power-up state.
+        if (test_name != "resets") begin
+            #0.5;
+            test_mode = 1'b1;
+            #0.5;
+            rst_n = 1'b0;
+            #0.5;
+            test_mode = 1'b0;
+            #0.5;
+            rst_n = 1'b1;
+        end
         start_clocks();
         wait_ns(4.0 * clk_period);
 
@@ -1746,7 +2022,9 @@ module plrx_tb;
             "workload": run_case("workload", 1'b1);
             "backtoback": begin
                 run_case(test_name, 1'b0);
-                disable_mid_frame();
+                disable_mid_frame(4, STEP_FFT, "FFT");
+                disable_mid_frame(4, STEP_LOAD, "load");
+                disable_mid_frame(4, STEP_SKIP, "guard skip");
             end
             "twoframes", "preamble", "short", "long", "guardmax", "impulse", "erasure":
                 run_case(test_name, 1'b0);
