@@ -10,3 +10,4 @@ clock-tree,full RTL CORR_WINDOW 76 core 1728 um,cts,0.942,0.00,0.100,not run,not
 global-route,full RTL CORR_WINDOW 76 core 1728 um,grt,0.805,0.00,0.100,0,not run,695356,soft blockage in the gap up to fifo_ram1; TopMetal1 rail vias four cuts
 routed,full RTL CORR_WINDOW 76 core 1760 um,eco (sign-off closing-routed),0.943,0.00,0.125,0,0,700255,sign-off 8 checks pass; clock skew 0.652 ns; utilization 51.07%
 routed,full RTL CORR_WINDOW 76 core 1728 um,eco (sign-off closing-final),0.929,0.00,0.123,0,0,705130,sign-off 8 checks pass; clock skew 0.486 ns; utilization 53.19%; project clock check passes
+first-signoff,full RTL CORR_WINDOW 76 commit de0a56a layout,whole sign-off,0.905,0.00,0.142,0,0,704850,28 checks pass; ir fails (VSS 1.93%); drc and lvs pass
