@@ -556,6 +556,16 @@ makes a 0.19 um cut about 28 times weaker, so the EM script states the reading i
 applies. That script reads the sign-off run's current files and names each rail's
 worst stripe and via array with their margin against this table.
 
+RTL freeze
+==========
+
+The RTL is frozen at the state that the first whole sign-off run judged: the
+testbench passes on it and on both netlists, coverage and mutants meet their bars,
+and the layout built from it met timing. After the freeze an RTL change needs a
+reason from a report, a review or a failing test. The die and core that 53%
+utilization gave are those of the Floorplan chapter below: a core of 1,728.48 x
+1,727.46 um in a die of 2,230.72 um.
+
 Floorplan
 =========
 
