@@ -181,9 +181,9 @@ unit-test:
 	    (cd tests/units/$$unit && ./run.sh > $$log 2>&1) || { tail -20 $$log; exit 1; }; \
 	    echo "$$unit: $$(tail -1 $$log)"; done
 
-# the sign-off's function checks on the RTL: the bench, and mutants
+# the sign-off's function checks on the RTL: the bench, coverage and mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # the whole sign-off on the finished chip, then the project's own checks on it
 signoff: final finish

@@ -77,7 +77,7 @@ The test command that CI runs is
 
     make ci
 
-It runs the model's tests, the unit testbenches, the sign-off's function checks
+It runs the model's tests, the unit testbenches, the sign-off's function checks (bench, coverage, mutants)
 on the RTL, the layout through placement with its checks, the equivalence proof
 of the placed netlist, the sign-off's early run on the placed layout and the
 project's own netlist checks. `make signoff` builds the chip to GDS, runs the
