@@ -88,26 +88,39 @@ def fill_units(area, width, height, spacing):
     target.fill_region(area.sized(-GRID).transformed(db.ICplxTrans(1.0 / GRID)), unit.cell_index(), footprint,
                        db.Vector(steps(width + spacing), 0), db.Vector(0, steps(height + spacing)), None, remaining,
                        db.Vector(steps(spacing), steps(spacing)), None)
-    corners = []
+    units = db.Region()
+    units.merged_semantics = False
     for instance in target.each_inst():
         for trans in instance.cell_inst.each_trans():
-            corners.append((trans.disp.x * GRID, trans.disp.y * GRID))
-    return corners, remaining.transformed(db.ICplxTrans(float(GRID)))
+            units.insert(footprint.moved(trans.disp))
+
+    # Each polygon of the area gets its own origin, so units on both sides of a narrow
+    # blockage can come closer than the spacing. One unit of each such pair is dropped.
+    dropped = set()
+    crowded = units.space_check(steps(spacing))
+    if not crowded.is_empty():
+        dropped = {(polygon.bbox().left, polygon.bbox().bottom)
+                   for polygon in units.interacting(crowded.second_edges()).each()}
+    corners = [(box.left * GRID, box.bottom * GRID) for box in (polygon.bbox() for polygon in units.each())
+               if (box.left, box.bottom) not in dropped]
+    return corners, remaining.transformed(db.ICplxTrans(float(GRID))), len(dropped)
 
 
 def fill_kind(area, units):
     placed = []
+    dropped = 0
     for width, height, spacing in units:
-        corners, area = fill_units(area, width, height, spacing)
+        corners, area, crowded = fill_units(area, width, height, spacing)
         placed.append(corners)
-    return placed
+        dropped += crowded
+    return placed, dropped
 
 
 def fill_tile(tile):
     x, y = tile
     box = db.Box(micron(x), micron(y), micron(x + TILE), micron(y + TILE))
     inner = db.Region(box) & envelope
-    result = {}
+    result = {"dropped": {}}
     if inner.is_empty():
         return result
 
@@ -123,7 +136,8 @@ def fill_tile(tile):
             keepout += db.Region(top.shapes(index)) & db.Region(reach)
     half = micron(FEOL_SPACING) // 2
     area = (inner & db.Region(box.enlarged(-half, -half))) - keepout.sized(clearance)
-    result["feol"] = fill_kind(area, [(size, size, FEOL_SPACING) for size in FEOL_SIZES])
+    result["feol"], result["dropped"]["Activ+GatPoly"] = fill_kind(
+        area, [(size, size, FEOL_SPACING) for size in FEOL_SIZES])
 
     # metals, clear of drawn metal, TRANS and the obstructions of macros and pads
     for name, number, clearance, trans_clearance, units in METALS:
@@ -135,7 +149,7 @@ def fill_tile(tile):
         blocked = drawn.sized(micron(clearance)) + flat(near, TRANS).sized(micron(trans_clearance))
         half = micron(min(unit[2] for unit in units)) // 2
         area = (inner & db.Region(box.enlarged(-half, -half))) - blocked
-        result[name] = fill_kind(area, units)
+        result[name], result["dropped"][name] = fill_kind(area, units)
     return result
 
 
@@ -246,8 +260,12 @@ def main():
                 for x, y in corners:
                     shapes.insert(db.Box(x, y, x + micron(width), y + micron(height)))
                 counts[name] = counts.get(name, 0) + len(corners)
+    dropped = {}
+    for result in results:
+        for name, count in result["dropped"].items():
+            dropped[name] = dropped.get(name, 0) + count
     for name, count in counts.items():
-        print(f"  {name:14s} {count} units")
+        print(f"  {name:14s} {count} units, {dropped.get(name, 0)} dropped as crowded")
 
     # the northeast keep-out holds fill only
     failed = False
