@@ -69,7 +69,9 @@ Open (rows with figures in `signoff/pending`):
 - The sign-off's mutant build misreads the indexed part-select of the threshold
   registers in `reg_file` (every run failed with no mutant in), so `reg_file` is kept
   out of mutation with that reason. The kit's extra DRC rules were not run.
-- The whole sign-off has not been repeated after the record was written.
+- The whole sign-off has not been repeated after the record was written. The fill
+  change of the finishing record landed after it: DRC passed on the new GDS
+  (`--only drc`), LVS was not rerun on it.
 
 ## Building
 
