@@ -140,3 +140,8 @@ against = "pin"
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 4000
+
+# the outline fixed at RTL freeze: a square die of 2,230.72 um, which 53% utilization gave
+[[goal]]
+figure = "die_area_um2"
+max = 4976200
