@@ -210,6 +210,6 @@ clean:
 
 include flow/finish.mk
 include tests/netsim/netsim.mk
-include tests/checks/checks.mk
+include tests/checks.mk
 
 FORCE:

@@ -8,22 +8,25 @@ delay, skew and the routed ``clk`` trunk. ``scripts/check_em.py`` reads the
 current and voltage files of the sign-off run and checks every stripe, ring
 segment and via array against the derated EM limit, and the static drop of each
 rail. The make targets are ``check-clock`` and ``check-em``, and
-``check-clock-test`` and ``check-em-test`` run the same scripts on the bad inputs
-in ``tests/checks/``.
+``check-clock-test`` and ``check-em-test`` run the same scripts on the inputs in
+``tests/cases/clock/`` and ``tests/cases/em/``.
 
 Clock check
 ===========
 
-The script reads the layout's DEF with the slow corner Liberty and the flow's
-constraints (``constraints/flow.sdc``). It reads the DEF that every stage
-writes, because the installed OpenROAD reads databases up to schema 0.129 and
-the stage databases are 0.139. A routed
-layout is extracted with the kit's OpenRCX rules, and a placed one gets wire
-estimates from the LEF's layer resistance and capacitance. Insertion delay and
-skew come from ``report_clock_latency`` for the rising edge of ``clk``,
-``adc_clk`` and ``spi_sclk``, over every register and macro clock pin that the
-clock reaches, with the constraints' 5% derates removed so that the minimum and
-maximum are the same tree.
+The script reads the layout's DEF with the slow corner Liberty and the
+constraints of each mode (``constraints/func.sdc``, ``shift.sdc`` and
+``mbist.sdc``). It reads the DEF that every stage writes, because the installed
+OpenROAD reads databases up to schema 0.129 and the stage databases are 0.139. A
+routed layout is extracted once with the kit's OpenRCX rules, and a placed one gets
+wire estimates from the LEF's layer resistance and capacitance. Each mode is then
+timed in a session of its own, with the constraints' 5% derates removed so that the
+spread is the trees' own. Every clock of the mode is measured at every register,
+latch and macro clock pin that it reaches, each at the edge that launches its data
+(the fall at a lockup latch's ``GATE_N``, the rise elsewhere) and from the clock
+edge that brings it. A mode that leaves the FIFO port A clock select free is
+measured with the select held at 0 and at 1, so that the clock's data arrival
+through the select is not taken for latency.
 
 The trunk is the chain of nets from ``u_pad_clk/p2c`` through single-load
 buffers up to the first buffer whose output fans out. Each of its nets must carry
@@ -37,8 +40,10 @@ and may be narrower, run the other way or sit on a lower layer.
 Results
 -------
 
-We ran the check on the routed layout of the current netlist in
-``build/flow/final/plrx_chip.def``, and it passes.
+We ran the first version of the check, which read the rising edge at every pin
+with ``constraints/flow.sdc``, on the routed layout then in
+``build/flow/final/plrx_chip.def``, and it passed. The current reading is in the run
+record Clock check: latch edges, modes and trunk.
 
 =========================== ================== ========
 figure                      measured           limit
@@ -100,9 +105,12 @@ latency report, extracted, no derate  2.025 ns  2.265 ns  0.240 ns
 Bad inputs
 ----------
 
-``tests/checks/clock/sample.def`` is a small layout with the three clock pads, a
-trunk buffer, a tree buffer and four flops, which passes. Each other input breaks
-one rule.
+``tests/cases/clock/sample.def`` is a small layout with the three clock pads, a
+trunk buffer, a lockup latch at the root of the ``clk`` tree, a tree buffer and a
+delay cell in front of two flops, and one flop on each other clock. It passes, with
+the latch opening 0.229 ns ahead of the latest flop, while the first version of the
+script failed it at 0.863 ns by reading the latch's closing edge. Each other input
+breaks one rule.
 
 ======================================== ======================================================
 input                                    report line
@@ -116,12 +124,16 @@ input                                    report line
                                          runs against the layer's direction``
 sample with the rule halved              ``trunk wire of clock_pad on Metal4 at 499.88, 180.40
                                          is 0.200 um wide``
-sample with a 0.05 ns skew bound         ``clk skew 0.160 ns is over 0.05 ns``
-a DEF that does not exist                ``cannot run: no file tests/checks/clock/missing.def``
+sample with a 0.05 ns skew bound         ``clk skew 0.229 ns is over 0.05 ns in sample, from
+                                         scan_lockup_0_0/GATE_N at its fall to ff_near/CLK``
+``late_latch.def``, latch behind delays  ``clk skew 0.971 ns is over 0.60 ns in sample, from
+                                         ff_far/CLK to scan_lockup_0_0/GATE_N at its fall``
+a DEF that does not exist                ``cannot run: no file tests/cases/clock/missing.def``
 routed layout with the rule halved       four rule lines and five wires ``is 0.200 um wide``
 ======================================== ======================================================
 
-The halved copies are made by ``tests/checks/clock/halve_trunk.py``.
+The halved copies are made by ``tests/cases/clock/halve_trunk.py``. The first
+version of the script passed ``late_latch.def`` at 0.345 ns.
 
 EM and IR check
 ===============
@@ -171,7 +183,7 @@ directly (``scan_out[0]`` from ``u_noise_map/scaled[1][14]``), while the
 testbench expects them low outside shift, so the power check cannot pass and the
 IR check does not start.
 
-The script was developed on the hand-made inputs in ``tests/checks/em/``, whose
+The script was developed on the hand-made inputs in ``tests/cases/em/``, whose
 header is that of OpenROAD's ``analyze_power_grid``, which the sign-off run calls.
 We also ran that analysis on a routed trial DEF at its default activity, which
 is not the workload, only to test the reading. Every segment of both rails (about
@@ -181,7 +193,7 @@ came out hottest there (227% of the allowed density on VDD) and the drop was
 run exists.
 
 ======================================== ======================================================
-input in ``tests/checks/em/``            report line
+input in ``tests/cases/em/``             report line
 ======================================== ======================================================
 ``good``                                 ``EM and IR check: PASS``
 ``over``, 2.5 mA in a 3 um strap         ``VDD Metal5 stripe 8.50,48.50 to 111.50,51.50 at
@@ -198,8 +210,7 @@ input in ``tests/checks/em/``            report line
 Left out
 ========
 
-The clock check times the flow's constraints, which hold ``test_mode`` at 0 and
-leave the FIFO port A clock mux free, so shift mode is not measured. Its spacing
-looks at other nets' wires and vias, not at cell obstructions, and skips signal
-nets whose pins all lie more than 100 um from the trunk. Where the trunk ends is
-printed and not judged.
+The clock check reads nominal parasitics, while the sign-off's slow corner takes
+the capacitance 12% higher. Its spacing looks at other nets' wires and vias, not at
+cell obstructions, and skips signal nets whose pins all lie more than 100 um from
+the trunk. Where the trunk ends is printed and not judged.

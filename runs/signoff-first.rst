@@ -25,7 +25,7 @@ crossings, slack, clocks, electrical, drc (main rules and density, without the k
 extra rules), lvs, routing, antenna, power and grid. ``record`` failed only because
 the project had no recorded figures yet. They were written afterwards by a run with
 ``--record`` on the same layout (``--only size,placement,slack,power,ir``, in
-``build/lead/so-record``), and runs/signoff.csv is committed from it.
+``build/signoff/record``), and runs/signoff.csv is committed from it.
 
 Figures
 =======
@@ -68,7 +68,7 @@ because the rows under the straps gain nothing from more TopMetal1 straps; dropp
 the Metal1 to Metal5 connection left the rails under the straps in the east strip
 unjoined (PDN-0179); and Metal5 straps half a row off, between two rails, left the
 rails beside every strap without room for their via stacks (PDN-0179 on 34 rows).
-An earlier layout with the same grid (``build/lead/so-main``, before the scan chains
+An earlier layout with the same grid (``build/signoff/before-reorder``, before the scan chains
 were reordered) read 1.465%, so the drop also depends on where the clock tree's
 large buffers land near that row.
 

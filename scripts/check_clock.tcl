@@ -1,4 +1,4 @@
-# Clock insertion delay and skew at the slow corner, and the routed clk trunk
+# Clock insertion delay and skew in each mode at the slow corner, and the routed clk trunk
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_names {
@@ -7,9 +7,8 @@ set macro_names {
     RM_IHPSG13_1P_512x32_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
+set script_file [file normalize [info script]]
 set def_file $::env(CLOCK_DEF)
-set sdc_file $::env(CLOCK_SDC)
-set report_file $::env(CLOCK_REPORT)
 
 # targets of the clock plan, in ns
 set max_insertion 3.5
@@ -19,8 +18,12 @@ set max_skew 0.6
 if {[info exists ::env(CLOCK_MAX_SKEW)]} {
     set max_skew $::env(CLOCK_MAX_SKEW)
 }
-set pad_clocks {clk adc_clk spi_sclk}
 set trunk_directions {Metal4 VERTICAL Metal5 HORIZONTAL}
+
+# The FIFO's port A clock mux is switched by a register, so the timer also sees the clock
+# reach the port A registers as data through the select. A mode whose constraints leave the
+# select free is measured once with each value.
+set register_selects {u_core/u_cap_fifo/u_port_a_clock/u_cell/S}
 
 set lines {}
 set failures {}
@@ -41,9 +44,28 @@ proc distance {a b} {
     return [expr {hypot($dx, $dy)}]
 }
 
-# Shapes of a net's routed wire as {kind layer box}, vias broken into their boxes.
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc read_design {} {
+    read_lef $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $::kit/sg13g2_io/lef/sg13g2_io.lef
+    read_liberty $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $::kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+    foreach macro $::macro_names {
+        read_lef $::kit/sg13g2_sram/lef/$macro.lef
+        read_liberty $::kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    }
+    read_def $::def_file
+}
+
+# Shapes of a net's routed wire as {kind layer box piece}. A via is broken into its boxes,
+# which share one piece number.
 proc wire_shapes {wire} {
     set shapes {}
+    set piece 0
     set iterator [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
@@ -51,6 +73,7 @@ proc wire_shapes {wire} {
     while {[$iterator getNextPath $path]} {
         while {[$iterator getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
+            incr piece
             if {[$shape isVia]} {
                 lassign [$shape getViaXY] x y
                 set via [$shape getTechVia]
@@ -60,43 +83,227 @@ proc wire_shapes {wire} {
                 foreach box [$via getBoxes] {
                     lappend shapes [list via [[$box getTechLayer] getName] \
                         [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] $piece]
                 }
             } else {
                 lappend shapes [list wire [[$shape getTechLayer] getName] \
-                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $piece]
             }
         }
     }
     return $shapes
 }
 
+# Pieces of one net in the order met from its driver's pin, each as {piece parent}. Pieces
+# join where boxes on one layer touch.
+proc order_from_driver {shapes driver_box} {
+    set boxes [dict create]
+    foreach shape $shapes {
+        lassign $shape kind layer_name box piece
+        dict lappend boxes $piece [list $layer_name $box]
+    }
+    set order {}
+    set seen [dict create]
+    foreach piece [dict keys $boxes] {
+        foreach entry [dict get $boxes $piece] {
+            if {![dict exists $seen $piece] && [distance [lindex $entry 1] $driver_box] == 0} {
+                lappend order [list $piece ""]
+                dict set seen $piece 1
+            }
+        }
+    }
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set current [lindex $order $index 0]
+        foreach piece [dict keys $boxes] {
+            if {[dict exists $seen $piece]} {
+                continue
+            }
+            set joined 0
+            foreach near [dict get $boxes $current] {
+                foreach far [dict get $boxes $piece] {
+                    if {[lindex $near 0] eq [lindex $far 0] && [distance [lindex $near 1] [lindex $far 1]] == 0} {
+                        set joined 1
+                    }
+                }
+            }
+            if {$joined} {
+                lappend order [list $piece $current]
+                dict set seen $piece 1
+            }
+        }
+    }
+    return $order
+}
+
+# The edge at a sink's clock pin that launches its data, with 1 for a latch: the fall at a
+# lockup latch's GATE_N, which opens it, and the rise at a flop or macro clock pin.
+proc launch_edge {pin} {
+    foreach edge [get_timing_edges -from $pin] {
+        foreach arc [$edge timing_arcs] {
+            set role [$arc role]
+            if {$role eq "Reg Clk to Q" || $role eq "Latch En to Q"} {
+                return [list [expr {[$arc from_edge] eq "^" ? "rise" : "fall"}] [expr {$role eq "Latch En to Q"}]]
+            }
+        }
+    }
+    return {}
+}
+
+# Late arrival of one edge at a pin, counted from the clock edge that brings it, so that a
+# falling pin edge behind no inversion counts from the clock's fall.
+proc edge_latency {pin clock pin_edge} {
+    sta::redirect_string_begin
+    report_arrival -digits 4 $pin
+    set text [sta::redirect_string_end]
+    set edge_times [lmap time [$clock waveform] {sta::time_sta_ui $time}]
+    if {[llength $edge_times] != 2} {
+        error "no waveform for clock [get_name $clock]"
+    }
+    set latency ""
+    foreach line [split [string trim $text] \n] {
+        if {![regexp {^\((\S+) ([v^])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> name source \
+                rise_min rise_max fall_min fall_max]} {
+            error "cannot read the arrival at [get_full_name $pin]: $line"
+        }
+        set value [expr {$pin_edge eq "rise" ? $rise_max : $fall_max}]
+        if {$name ne [get_name $clock] || $value eq "---"} {
+            continue
+        }
+        set value [expr {$value - [lindex $edge_times [expr {$source eq "v"}]]}]
+        if {$latency eq "" || $value > $latency} {
+            set latency $value
+        }
+    }
+    return $latency
+}
+
+# Latency of every clock at its sinks, written as Tcl lists to the channel. Each sink is read
+# at the edge that launches its data.
+proc measure_trees {setting channel} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set sources [$clock sources]
+        set forwarded [expr {[llength $sources] > 0}]
+        foreach source $sources {
+            if {![get_property $source is_port] || [get_property $source direction] ne "output"} {
+                set forwarded 0
+            }
+        }
+        if {$forwarded} {
+            puts $channel [list forwarded $setting $name [lmap source $sources {get_full_name $source}]]
+            continue
+        }
+        set sinks 0
+        set macros 0
+        set latches 0
+        set earliest {}
+        set latest {}
+        set blind {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[lsearch -exact [lmap reaching [get_property $pin clocks] {get_name $reaching}] $name] < 0} {
+                continue
+            }
+            set pin_name [get_full_name $pin]
+            lassign [launch_edge $pin] edge latch
+            if {$edge eq ""} {
+                error "$pin_name launches nothing on any clock edge"
+            }
+            set latency [edge_latency $pin $clock $edge]
+            if {$latency eq ""} {
+                lappend blind $pin_name
+                continue
+            }
+            incr sinks
+            if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+                incr macros
+            }
+            if {$latch} {
+                incr latches
+                set closing [edge_latency $pin $clock [expr {$edge eq "fall" ? "rise" : "fall"}]]
+                puts $channel [list latch $setting $name $pin_name $edge $latency $closing]
+            }
+            if {$earliest eq "" || $latency < [lindex $earliest 0]} {
+                set earliest [list $latency $pin_name $edge]
+            }
+            if {$latest eq "" || $latency > [lindex $latest 0]} {
+                set latest [list $latency $pin_name $edge]
+            }
+        }
+        if {$blind ne ""} {
+            puts $channel [list blind $setting $name [llength $blind] [lindex $blind 0]]
+        }
+        if {$earliest eq ""} {
+            puts $channel [list empty $setting $name]
+            continue
+        }
+        puts $channel [list tree $setting $name $sinks $macros $latches {*}$earliest {*}$latest]
+    }
+}
+
+# one mode's trees, in a session of its own
+if {[info exists ::env(CLOCK_MODE_SDC)]} {
+    set channel [open $::env(CLOCK_MODE_RESULT) w]
+    if {[catch {
+        read_design
+        read_sdc $::env(CLOCK_MODE_SDC)
+        set_propagated_clock [all_clocks]
+        if {[info exists ::env(CLOCK_SPEF)]} {
+            read_spef $::env(CLOCK_SPEF)
+        } else {
+            set_wire_rc -signal -layer Metal3
+            set_wire_rc -clock -layer Metal4
+            estimate_parasitics -placement
+        }
+        unset_timing_derate
+
+        set free {}
+        foreach select $::register_selects {
+            set pin [get_pins -quiet $select]
+            if {$pin ne "" && [sta::pin_sim_logic_value $pin] eq "X"} {
+                lappend free $pin
+            }
+        }
+        if {$free eq ""} {
+            measure_trees "" $channel
+        }
+        foreach value [expr {$free eq "" ? {} : {0 1}}] {
+            foreach pin $free {
+                set_case_analysis $value $pin
+            }
+            measure_trees "[join [lmap pin $free {get_full_name $pin}] {, }] at $value" $channel
+        }
+        puts $channel done
+    } message]} {
+        puts $channel [list error $message]
+    }
+    close $channel
+    exit
+}
+
+proc sink_name {pin edge} {
+    return [expr {$edge eq "fall" ? "$pin at its fall" : $pin}]
+}
+
+set report_file $::env(CLOCK_REPORT)
+file mkdir [file dirname $report_file]
+
 if {[catch {
-    foreach input [list $def_file $sdc_file] {
+    set sdc_files $::env(CLOCK_SDC)
+    foreach input [list $def_file {*}$sdc_files] {
         if {![file isfile $input]} {
             error "no file $input"
         }
     }
-
-    # design at the slow corner
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-    foreach macro $macro_names {
-        read_lef $kit/sg13g2_sram/lef/$macro.lef
-        read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    if {$sdc_files eq ""} {
+        error "no constraints named in CLOCK_SDC"
     }
-    read_def $def_file
-    read_sdc $sdc_file
-    set_propagated_clock [all_clocks]
 
+    read_design
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set dbu [$tech getDbUnitsPerMicron]
 
-    # parasitics from the routed wires, else from placement
+    # parasitics from the routed wires, else from placement in each mode's session
     set routed 0
     foreach net [$block getNets] {
         if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -105,83 +312,102 @@ if {[catch {
         }
     }
     if {$routed} {
-        # The timer sees extracted parasitics only once they are read back from a SPEF.
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
         set spef [file rootname $report_file].spef
         write_spef $spef
-        read_spef $spef
+        set ::env(CLOCK_SPEF) $spef
         say "parasitics: extracted from the routed wires into $spef"
     } else {
-        set_wire_rc -signal -layer Metal3
-        set_wire_rc -clock -layer Metal4
-        estimate_parasitics -placement
+        unset -nocomplain ::env(CLOCK_SPEF)
         say "parasitics: estimated from placement, since the design is not routed"
     }
 
-    # insertion delay and skew of each pad clock
-    # The latency report follows the clock network alone. A register's clock pin can also
-    # see a data arrival of the clock, through the select of the FIFO's port A clock mux,
-    # which the per-pin arrivals would count. The constraints' derates are removed, so
-    # that the early and late columns are the same tree and their spread is its skew.
-    unset_timing_derate
-    say ""
-    say [format "%-9s %6s %6s %9s %9s %7s  %s" clock sinks macros "min (ns)" "max (ns)" "skew" \
-        "earliest and latest sinks"]
-    foreach clock_name $pad_clocks {
-        set clock [get_clocks -quiet $clock_name]
-        if {$clock eq ""} {
-            fail "the constraints define no clock $clock_name"
+    # insertion delay and skew
+    # Each mode's constraints are read in a session of their own, since the timer cannot drop
+    # a file's constraints once read. The derates are removed, so that the spread is the
+    # trees' own. A latch is read at its opening edge, the fall at GATE_N, and its closing
+    # edge is listed beside it.
+    foreach sdc $sdc_files {
+        set mode [file rootname [file tail $sdc]]
+        set result [file rootname $report_file]-$mode.tcl
+        set log [file rootname $report_file]-$mode.log
+        file delete $result
+        set ::env(CLOCK_MODE_SDC) $sdc
+        set ::env(CLOCK_MODE_RESULT) $result
+        if {[catch {exec [info nameofexecutable] -no_init -threads [thread_count] -exit $script_file >$log 2>@1} message]} {
+            fail "cannot measure the trees of $mode: $message (see $log)"
             continue
         }
-        set sinks 0
-        set macros 0
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            if {[lsearch -exact [lmap reaching [get_property $pin clocks] {get_name $reaching}] $clock_name] < 0} {
-                continue
-            }
-            incr sinks
-            if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
-                incr macros
-            }
-        }
-        sta::redirect_string_begin
-        report_clock_latency -clock $clock -digits 4
-        set text [sta::redirect_string_end]
+        set channel [open $result]
+        set entries [split [string trim [read $channel]] \n]
+        close $channel
 
-        # Sinks behind an inverter see the rising edge as a fall, so both sections of the
-        # rising edge count.
-        set earliest {}
-        set latest {}
-        foreach section [regexp -all -inline {rise -> (?:rise|fall)\n.*?\n\s+[-0-9.]+\s+skew} $text] {
-            if {![regexp {\n\s*([-0-9.]+)\s+network latency (\S+)\n\s+([-0-9.]+) network latency (\S+)\n} \
-                    $section -> network_min min_pin network_max max_pin]
-                || ![regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} $section -> total_min total_max]} {
-                error "cannot read the latency report of $clock_name: $section"
+        set latch_lines {}
+        set finished 0
+        set header ""
+        foreach entry $entries {
+            set kind [lindex $entry 0]
+            set setting [lindex $entry 1]
+            set where [expr {$setting eq "" ? $mode : "$mode with $setting"}]
+            if {$kind in {tree forwarded empty} && $header ne $where} {
+                set header $where
+                say ""
+                say "mode $where ($sdc)"
+                say [format "%-9s %6s %6s %7s %9s %9s %7s  %s" clock sinks macros latches "min (ns)" "max (ns)" "skew" \
+                    "earliest and latest sinks"]
             }
-            if {$earliest eq "" || $total_min < [lindex $earliest 0]} {
-                set earliest [list $total_min $min_pin]
-            }
-            if {$latest eq "" || $total_max > [lindex $latest 0]} {
-                set latest [list $total_max $max_pin]
+            switch -- $kind {
+                tree {
+                    lassign $entry - - clock_name sinks macros latches early early_pin early_edge late late_pin late_edge
+                    set skew [expr {$late - $early}]
+                    say [format "%-9s %6d %6d %7d %9.3f %9.3f %7.3f  %s" $clock_name $sinks $macros $latches $early $late \
+                        $skew [sink_name $early_pin $early_edge]]
+                    say [format "%-59s  %s" "" [sink_name $late_pin $late_edge]]
+                    if {$late > $max_insertion} {
+                        fail [format "%s insertion delay %.3f ns is over %.1f ns in %s (%s)" $clock_name $late \
+                            $max_insertion $where [sink_name $late_pin $late_edge]]
+                    }
+                    if {$skew > $max_skew} {
+                        fail [format "%s skew %.3f ns is over %.2f ns in %s, from %s to %s" $clock_name $skew $max_skew \
+                            $where [sink_name $early_pin $early_edge] [sink_name $late_pin $late_edge]]
+                    }
+                }
+                latch {
+                    lassign $entry - - clock_name pin edge opening closing
+                    lappend latch_lines [format "latch %s on %s in %s opens at %.3f ns (%s) and closes at %.3f ns" \
+                        $pin $clock_name $where $opening $edge $closing]
+                }
+                forwarded {
+                    say [format "%-9s forwarded to %s, no sinks" [lindex $entry 2] [join [lindex $entry 3] {, }]]
+                }
+                empty {
+                    say [format "%-9s no sinks" [lindex $entry 2]]
+                    fail "[lindex $entry 2] reaches no register in $where"
+                }
+                blind {
+                    lassign $entry - - clock_name count first
+                    fail "$count clock pins of $clock_name see no arrival of their launching edge in $where ($first)"
+                }
+                error {
+                    fail "cannot measure the trees of $mode: [lindex $entry 1]"
+                }
+                done {
+                    set finished 1
+                }
+                default {
+                    fail "cannot read the result of $mode: $entry"
+                }
             }
         }
-        if {$earliest eq ""} {
-            fail "$clock_name reaches no register"
-            continue
+        foreach text $latch_lines {
+            say $text
         }
-        set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-        say [format "%-9s %6d %6d %9.3f %9.3f %7.3f  %s" $clock_name $sinks $macros [lindex $earliest 0] \
-            [lindex $latest 0] $skew [lindex $earliest 1]]
-        say [format "%-9s %6s %6s %9s %9s %7s  %s" "" "" "" "" "" "" [lindex $latest 1]]
-        if {[lindex $latest 0] > $max_insertion} {
-            fail [format "%s insertion delay %.3f ns is over %.1f ns (%s)" $clock_name [lindex $latest 0] \
-                $max_insertion [lindex $latest 1]]
-        }
-        if {$skew > $max_skew} {
-            fail [format "%s skew %.3f ns is over %.2f ns" $clock_name $skew $max_skew]
+        if {!$finished} {
+            fail "the measurement of $mode did not finish (see $log)"
         }
     }
+    unset -nocomplain ::env(CLOCK_MODE_SDC) ::env(CLOCK_MODE_RESULT)
     say [format "limits: insertion %.1f ns, skew %.2f ns, from the pad at the slow corner without derates" \
         $max_insertion $max_skew]
 
@@ -196,8 +422,11 @@ if {[catch {
         error "u_pad_clk/p2c drives no net"
     }
     set trunk {}
+    set drivers [dict create]
+    set driver [$pad findITerm p2c]
     while {1} {
         lappend trunk $net
+        dict set drivers [$net getName] $driver
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
@@ -212,6 +441,7 @@ if {[catch {
         foreach iterm [$root getITerms] {
             if {[$iterm isOutputSignal]} {
                 set output [$iterm getNet]
+                set driver $iterm
             }
         }
         if {![string match sg13g2_buf* [[$root getMaster] getName]] || $output eq "NULL"} {
@@ -234,9 +464,8 @@ if {[catch {
     set core [$block getCoreArea]
     lassign [$root getLocation] root_x root_y
     say [format "trunk end: %s at %.2f, %.2f, %.1f um from the core center" [$root getName] \
-        [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] \
-        [expr {hypot($root_x - ([$core xMin] + [$core xMax]) / 2.0, $root_y - ([$core yMin] + [$core yMax]) / 2.0) \
-            / $dbu}]]
+        [microns $root_x] [microns $root_y] \
+        [microns [expr {hypot($root_x - ([$core xMin] + [$core xMax]) / 2.0, $root_y - ([$core yMin] + [$core yMax]) / 2.0)}]]]
 
     # width and spacing: twice the technology LEF's minimum on the trunk layers
     set needs {}
@@ -252,8 +481,8 @@ if {[catch {
         }
         dict set needs $layer_name [list [expr {2 * $min_width}] [expr {2 * $min_spacing}]]
         say [format "%s: minimum width %.3f and spacing %.3f, so the trunk needs %.3f and %.3f" $layer_name \
-            [expr {$min_width / double($dbu)}] [expr {$min_spacing / double($dbu)}] \
-            [expr {2.0 * $min_width / $dbu}] [expr {2.0 * $min_spacing / $dbu}]]
+            [microns $min_width] [microns $min_spacing] [microns [expr {2 * $min_width}]] \
+            [microns [expr {2 * $min_spacing}]]]
     }
     foreach net $trunk {
         set rule [$net getNonDefaultRule]
@@ -269,7 +498,7 @@ if {[catch {
             }
             lassign [dict get $needs $layer_name] width spacing
             say [format "%s rule %s on %s: width %.3f, spacing %.3f" [$net getName] [$rule getName] $layer_name \
-                [expr {[$layer_rule getWidth] / double($dbu)}] [expr {[$layer_rule getSpacing] / double($dbu)}]]
+                [microns [$layer_rule getWidth]] [microns [$layer_rule getSpacing]]]
             if {[$layer_rule getWidth] < $width} {
                 fail "rule [$rule getName] of [$net getName] is narrower than twice the minimum width on $layer_name"
             }
@@ -279,7 +508,7 @@ if {[catch {
         }
     }
 
-    # routed trunk wires
+    # routed trunk wires, net by net from the pad and each in the order met from its driver
     set trunk_wires {}
     set pin_boxes {}
     foreach net $trunk {
@@ -287,9 +516,30 @@ if {[catch {
             fail "trunk net [$net getName] has no routed wires"
             continue
         }
-        foreach shape [wire_shapes [$net getWire]] {
-            if {[lindex $shape 0] eq "wire"} {
-                lappend trunk_wires [list [$net getName] {*}[lrange $shape 1 2]]
+        set shapes [wire_shapes [$net getWire]]
+        set box [[dict get $drivers [$net getName]] getBBox]
+        set order [order_from_driver $shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        set reached [lmap entry $order {lindex $entry 0}]
+        foreach entry $order {
+            lassign $entry piece parent
+            foreach shape $shapes {
+                if {[lindex $shape 0] eq "wire" && [lindex $shape 3] == $piece} {
+                    set from_boxes {}
+                    foreach other $shapes {
+                        if {[lindex $other 3] == $parent} {
+                            lappend from_boxes [lindex $other 2]
+                        }
+                    }
+                    lappend trunk_wires [list [$net getName] {*}[lrange $shape 1 2] $from_boxes]
+                }
+            }
+        }
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "wire" && [lsearch -exact $reached [lindex $shape 3]] < 0} {
+                lassign [lindex $shape 2] x0 y0
+                fail [format "trunk wire of %s on %s at %.2f, %.2f is not joined to its driver" [$net getName] \
+                    [lindex $shape 1] [microns $x0] [microns $y0]]
+                lappend trunk_wires [list [$net getName] {*}[lrange $shape 1 2] {}]
             }
         }
         foreach iterm [$net getITerms] {
@@ -307,8 +557,9 @@ if {[catch {
     set widths {}
     set access_pieces 0
     set region {}
+    set segments {}
     foreach wire $trunk_wires {
-        lassign $wire net_name layer_name box
+        lassign $wire net_name layer_name box from_boxes
         lassign $box x0 y0 x1 y1
         set dx [expr {$x1 - $x0}]
         set dy [expr {$y1 - $y0}]
@@ -320,11 +571,16 @@ if {[catch {
             }
         }
         dict incr lengths $layer_name [expr {max($dx, $dy)}]
-        set at [format "%.2f, %.2f" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+        set at [format "%.2f, %.2f" [microns $x0] [microns $y0]]
+        set note ""
         if {![dict exists $needs $layer_name]} {
             if {!$at_pin} {
                 fail "trunk wire of $net_name on $layer_name at $at lies away from its pins"
+                set note "away from the pins"
+            } else {
+                set note "pin access"
             }
+            lappend segments [list $wire $note]
             continue
         }
         set width [expr {min($dx, $dy)}]
@@ -332,18 +588,21 @@ if {[catch {
         set against [expr {$dx != $dy && ($dy > $dx) != ([dict get $trunk_directions $layer_name] eq "VERTICAL")}]
         if {$at_pin && ($narrow || $against)} {
             incr access_pieces
+            lappend segments [list $wire "pin access"]
             continue
         }
         if {![dict exists $widths $layer_name] || $width < [dict get $widths $layer_name]} {
             dict set widths $layer_name $width
         }
         if {$narrow} {
-            fail [format "trunk wire of %s on %s at %s is %.3f um wide" $net_name $layer_name $at \
-                [expr {$width / double($dbu)}]]
+            fail [format "trunk wire of %s on %s at %s is %.3f um wide" $net_name $layer_name $at [microns $width]]
+            set note "narrow"
         }
         if {$against} {
             fail "trunk wire of $net_name on $layer_name at $at runs against the layer's direction"
+            set note "against the layer"
         }
+        lappend segments [list $wire $note]
         if {$region eq ""} {
             set region $box
         } else {
@@ -355,13 +614,12 @@ if {[catch {
         fail "the trunk has no routed wires"
     }
     foreach layer_name [dict keys $lengths] {
-        set text [format "%s: %.1f um of trunk" $layer_name [expr {[dict get $lengths $layer_name] / double($dbu)}]]
+        set text [format "%s: %.1f um of trunk" $layer_name [microns [dict get $lengths $layer_name]]]
         if {![dict exists $needs $layer_name]} {
             append text ", at its pins"
         }
         if {[dict exists $widths $layer_name]} {
-            append text [format ", narrowest wire away from the pins %.3f um" \
-                [expr {[dict get $widths $layer_name] / double($dbu)}]]
+            append text [format ", narrowest wire away from the pins %.3f um" [microns [dict get $widths $layer_name]]]
         }
         say $text
     }
@@ -422,51 +680,112 @@ if {[catch {
         }
     }
 
-    # measured spacing from each trunk wire on Metal4 and Metal5
-    foreach wire $trunk_wires {
-        lassign $wire net_name layer_name box
-        if {![dict exists $needs $layer_name]} {
-            continue
-        }
-        set needed [lindex [dict get $needs $layer_name] 1]
+    # Measured spacing from each trunk wire on Metal4 and Metal5: the nearest shape of another
+    # net in any direction, and on each side the nearest one that runs alongside.
+    set rows {}
+    foreach segment $segments {
+        lassign $segment wire note
+        lassign $wire net_name layer_name box from_boxes
+        lassign $box x0 y0 x1 y1
+        set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+        set low ""
+        set high ""
         set nearest {}
-        set crowded 0
-        foreach neighbor $neighbors {
-            lassign $neighbor other other_layer other_box
-            if {$other_layer ne $layer_name} {
-                continue
+        if {[dict exists $needs $layer_name] && $note ne "pin access"} {
+            set needed [lindex [dict get $needs $layer_name] 1]
+            set crowded 0
+            foreach neighbor $neighbors {
+                lassign $neighbor other other_layer other_box
+                if {$other_layer ne $layer_name} {
+                    continue
+                }
+                set gap [distance $box $other_box]
+                if {$gap < $needed} {
+                    incr crowded
+                }
+                if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+                    set nearest [list $gap $other $other_box]
+                }
+                lassign $other_box ox0 oy0 ox1 oy1
+                if {$vertical ? ($oy1 <= $y0 || $oy0 >= $y1) : ($ox1 <= $x0 || $ox0 >= $x1)} {
+                    continue
+                }
+                set below [expr {$vertical ? $x0 - $ox1 : $y0 - $oy1}]
+                set above [expr {$vertical ? $ox0 - $x1 : $oy0 - $y1}]
+                if {$below >= 0 && ($low eq "" || $below < $low)} {
+                    set low $below
+                }
+                if {$above >= 0 && ($high eq "" || $above < $high)} {
+                    set high $above
+                }
+                if {$below < 0 && $above < 0} {
+                    set low 0
+                    set high 0
+                }
             }
-            set gap [distance $box $other_box]
-            if {$gap < $needed} {
-                incr crowded
-            }
-            if {$nearest eq "" || $gap < [lindex $nearest 0]} {
-                set nearest [list $gap $other $other_box]
+            if {$nearest ne ""} {
+                lassign $nearest gap other other_box
+                if {![info exists closest($layer_name)] || $gap < [lindex $closest($layer_name) 0]} {
+                    set closest($layer_name) $nearest
+                }
+                if {$crowded} {
+                    set text [format "trunk wire of %s on %s at %.2f, %.2f lies %.3f um from %s at %.2f, %.2f, under %.3f um" \
+                        $net_name $layer_name [microns $x0] [microns $y0] [microns $gap] $other \
+                        [microns [lindex $other_box 0]] [microns [lindex $other_box 1]] [microns $needed]]
+                    if {$crowded > 1} {
+                        append text ", and [expr {$crowded - 1}] more shapes lie that near"
+                    }
+                    fail $text
+                }
+                if {$note eq ""} {
+                    set note [format "nearest %s at %.3f" $other [microns $gap]]
+                }
+            } elseif {$note eq ""} {
+                set note "no other net near"
             }
         }
-        if {$nearest eq ""} {
-            continue
+
+        # centre line, from the end that meets the piece before it
+        if {$vertical} {
+            set ends [list [list [expr {($x0 + $x1) / 2.0}] $y0] [list [expr {($x0 + $x1) / 2.0}] $y1]]
+        } else {
+            set ends [list [list $x0 [expr {($y0 + $y1) / 2.0}]] [list $x1 [expr {($y0 + $y1) / 2.0}]]]
         }
-        lassign $nearest gap other other_box
-        if {![info exists closest($layer_name)] || $gap < [lindex $closest($layer_name) 0]} {
-            set closest($layer_name) $nearest
-        }
-        if {$crowded} {
-            set text [format "trunk wire of %s on %s at %.2f, %.2f lies %.3f um from %s at %.2f, %.2f, under %.3f um" \
-                $net_name $layer_name [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 1] / double($dbu)}] \
-                [expr {$gap / double($dbu)}] $other [expr {[lindex $other_box 0] / double($dbu)}] \
-                [expr {[lindex $other_box 1] / double($dbu)}] [expr {$needed / double($dbu)}]]
-            if {$crowded > 1} {
-                append text ", and [expr {$crowded - 1}] more shapes lie that near"
+        if {$from_boxes ne ""} {
+            set gaps [lmap end $ends {
+                lassign $end x y
+                tcl::mathfunc::min {*}[lmap from $from_boxes {distance [list $x $y $x $y] $from}]
+            }]
+            if {[lindex $gaps 1] < [lindex $gaps 0]} {
+                set ends [lreverse $ends]
             }
-            fail $text
         }
+        lassign $ends start end
+        set sides {}
+        foreach side [list $low $high] {
+            if {$side eq ""} {
+                lappend sides -
+            } else {
+                lappend sides [format %.3f [microns $side]]
+            }
+        }
+        lappend rows [format "%-24s %-7s %-10s %8.2f %8.2f %8.2f %8.2f %8.2f %6.3f %7s %7s  %s" $net_name $layer_name \
+            [expr {$vertical ? "vertical" : "horizontal"}] [microns [lindex $start 0]] [microns [lindex $start 1]] \
+            [microns [lindex $end 0]] [microns [lindex $end 1]] \
+            [microns [expr {max($x1 - $x0, $y1 - $y0)}]] [microns [expr {min($x1 - $x0, $y1 - $y0)}]] {*}$sides $note]
     }
     foreach layer_name [dict keys $needs] {
         if {[info exists closest($layer_name)]} {
             lassign $closest($layer_name) gap other
-            say [format "%s: nearest other shape %.3f um from the trunk (%s)" $layer_name [expr {$gap / double($dbu)}] $other]
+            say [format "%s: nearest other shape %.3f um from the trunk (%s)" $layer_name [microns $gap] $other]
         }
+    }
+    say ""
+    say "trunk wires from the clk pad, in um: drawn centre line, length and width, and the gap to the nearest shape"
+    say "of another net alongside on the west or south side (low) and on the east or north side (high)"
+    say [format "%-24s %-7s %-10s %17s %17s %8s %6s %7s %7s  %s" net layer run from to length width low high note]
+    foreach row $rows {
+        say $row
     }
 } message]} {
     fail "cannot run: $message"
@@ -476,7 +795,6 @@ foreach failure $failures {
     say "FAIL: $failure"
 }
 say "clock check: [expr {[llength $failures] ? {FAIL} : {PASS}}]"
-file mkdir [file dirname $report_file]
 set channel [open $report_file w]
 puts $channel [join $lines "\n"]
 close $channel

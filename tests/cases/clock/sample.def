@@ -15,7 +15,7 @@ NONDEFAULTRULES 1 ;
       + LAYER TopMetal2 WIDTH 2000
     ;
 END NONDEFAULTRULES
-COMPONENTS 9 ;
+COMPONENTS 11 ;
     - u_pad_clk sg13g2_IOPadIn + FIXED ( 460000 0 ) N ;
     - u_pad_adc_clk sg13g2_IOPadIn + FIXED ( 100000 0 ) N ;
     - u_pad_spi_sclk sg13g2_IOPadIn + FIXED ( 800000 0 ) N ;
@@ -25,6 +25,8 @@ COMPONENTS 9 ;
     - ff_far sg13g2_dfrbpq_1 + PLACED ( 520000 1300000 ) N ;
     - ff_adc sg13g2_dfrbpq_1 + PLACED ( 150000 500000 ) N ;
     - ff_spi sg13g2_dfrbpq_1 + PLACED ( 800000 500000 ) N ;
+    - leaf_delay sg13g2_dlygate4sd3_1 + PLACED ( 520000 1210000 ) N ;
+    - scan_lockup_0_0 sg13g2_dllrq_1 + PLACED ( 470000 1030000 ) N ;
 END COMPONENTS
 PINS 3 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;
@@ -42,8 +44,9 @@ NETS 9 ;
       NEW Metal4 ( 505850 1001685 ) Via3_XX
       NEW Metal3 ( 505850 1001685 ) Via2_XX
       NEW Metal2 ( 505850 1001685 ) Via1_XX ;
-    - clock_root ( clock_trunk X ) ( ff_near CLK ) ( tree_buffer A ) + USE CLOCK ;
-    - clock_leaf ( tree_buffer X ) ( ff_far CLK ) + USE CLOCK ;
+    - clock_root ( clock_trunk X ) ( tree_buffer A ) ( scan_lockup_0_0 GATE_N ) + USE CLOCK ;
+    - clock_branch ( tree_buffer X ) ( leaf_delay A ) + USE CLOCK ;
+    - clock_leaf ( leaf_delay X ) ( ff_near CLK ) ( ff_far CLK ) + USE CLOCK ;
     - adc_pad ( u_pad_adc_clk p2c ) ( ff_adc CLK ) + USE CLOCK ;
     - spi_pad ( u_pad_spi_sclk p2c ) ( ff_spi CLK ) + USE CLOCK ;
 END NETS

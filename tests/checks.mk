@@ -1,0 +1,58 @@
+# project checks of the supply grid and the clock trees; their inputs in tests/cases/em and tests/cases/clock
+CHECK_REPORTS := $(BUILD)/checks
+LAYOUT_DEF ?= $(FLOW_DIR)/final/$(TOP).def
+IR_DIR ?= $(BUILD)/signoff/$(TOP)/ir
+EM_SOURCE ?= sign-off run in $(dir $(IR_DIR)), layout $(LAYOUT_DEF)
+# the test grid has straps and a ring, but no followpins and no current in via landings
+EM_TEST_KINDS := --require stripe ring
+EM_LEFS := --tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+           --lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
+CLOCK_CHECK := openroad -no_init -threads $(THREADS) -exit scripts/check_clock.tcl
+CLOCK_SDCS := $(foreach mode,func shift mbist,$(dir $(SDC))$(mode).sdc)
+EM_CASES := tests/cases/em
+CLOCK_CASES := tests/cases/clock
+
+.PHONY: check-em check-em-test check-clock check-clock-test
+
+# supply current and static drop, read from the files of the last sign-off run
+check-em:
+	python3 scripts/check_em.py --ir $(IR_DIR) --def $(LAYOUT_DEF) $(EM_LEFS) --report $(CHECK_REPORTS)/em.txt \
+	    --source "$(EM_SOURCE)"
+
+check-em-test:
+	mkdir -p $(CHECK_REPORTS)
+	python3 scripts/check_em.py --ir $(EM_CASES)/good --def $(EM_CASES)/grid.def $(EM_LEFS) $(EM_TEST_KINDS) \
+	    --report $(CHECK_REPORTS)/em-good.txt > /dev/null
+	for case in over via_over drop broken no_topmetal2 missing; do \
+	    if python3 scripts/check_em.py --ir $(EM_CASES)/$$case --def $(EM_CASES)/grid.def $(EM_LEFS) $(EM_TEST_KINDS) \
+	        --report $(CHECK_REPORTS)/em-$$case.txt > /dev/null; then \
+	        echo "the EM check passed the bad input $$case"; exit 1; fi; \
+	    grep -F -f $(EM_CASES)/$$case/expect.txt $(CHECK_REPORTS)/em-$$case.txt || exit 1; \
+	done
+	if python3 scripts/check_em.py --ir $(EM_CASES)/good --def $(EM_CASES)/grid.def $(EM_LEFS) \
+	    --report $(CHECK_REPORTS)/em-no_followpin.txt > /dev/null; then \
+	    echo "the EM check passed a grid without followpins"; exit 1; fi
+	grep -F "VDD has no followpin in its current file" $(CHECK_REPORTS)/em-no_followpin.txt
+
+# insertion delay and skew in every mode, and the clk trunk, on the routed layout
+check-clock:
+	mkdir -p $(CHECK_REPORTS)
+	CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SDC="$(CLOCK_SDCS)" CLOCK_REPORT=$(CHECK_REPORTS)/clock.txt \
+	    $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock.log 2>&1 || (tail -40 $(CHECK_REPORTS)/clock.log; exit 1)
+	cat $(CHECK_REPORTS)/clock.txt
+
+check-clock-test:
+	mkdir -p $(CHECK_REPORTS)
+	CLOCK_DEF=$(CLOCK_CASES)/sample.def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc \
+	    CLOCK_REPORT=$(CHECK_REPORTS)/clock-sample.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-sample.log 2>&1 \
+	    || (tail -40 $(CHECK_REPORTS)/clock-sample.log; exit 1)
+	python3 $(CLOCK_CASES)/halve_trunk.py $(CLOCK_CASES)/sample.def $(CHECK_REPORTS)/halved.def
+	for case in crowded detour wrong_way halved skew late_latch missing; do \
+	    def=$(CLOCK_CASES)/$$case.def; bound=; \
+	    if [ $$case = halved ]; then def=$(CHECK_REPORTS)/halved.def; fi; \
+	    if [ $$case = skew ]; then def=$(CLOCK_CASES)/sample.def; bound=CLOCK_MAX_SKEW=0.05; fi; \
+	    if env $$bound CLOCK_DEF=$$def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc \
+	        CLOCK_REPORT=$(CHECK_REPORTS)/clock-$$case.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-$$case.log 2>&1; then \
+	        echo "the clock check passed the bad input $$case"; exit 1; fi; \
+	    grep -F -f $(CLOCK_CASES)/$$case.expect $(CHECK_REPORTS)/clock-$$case.txt || exit 1; \
+	done
