@@ -16,6 +16,7 @@ DROP_LIMIT_PCT = 1.6
 SUPPLY_VOLTS = 1.2
 RAILS = ("VDD", "VSS")
 GRID_LAYERS = ("Metal5", "TopMetal1", "TopMetal2")
+KINDS = {"stripe": "strap", "ring": "ring segment", "followpin": "followpin", "via metal": "via landing"}
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 VOLTAGE_COLUMNS = ["Instance", "Voltage"]
@@ -368,6 +369,7 @@ def judge_rail(rail, rows, wires, vias, pins, layers, order):
 
     segments = defaultdict(int)
     worst_metal = {}
+    worst_kind = {}
     unplaced = []
     in_pins = []
     via_current = defaultdict(float)
@@ -418,6 +420,8 @@ def judge_rail(rail, rows, wires, vias, pins, layers, order):
             segments[layer0] += 1
             if layer0 not in worst_metal or entry["use"] > worst_metal[layer0]["use"]:
                 worst_metal[layer0] = entry
+            if entry["kind"] not in worst_kind or entry["use"] > worst_kind[entry["kind"]]["use"]:
+                worst_kind[entry["kind"]] = entry
         else:
             first, second = sorted((order.index(layer0), order.index(layer1)))
             if second - first != 2:
@@ -446,7 +450,7 @@ def judge_rail(rail, rows, wires, vias, pins, layers, order):
                                 "at": (via["x"], via["y"]), "current": current, "size": via["cuts"],
                                 "value": per_cut, "allowed": allowed, "use": per_cut / allowed,
                                 "cut_area": via["cut_area"]}
-    return worst_metal, segments, worst_via, arrays, unplaced, in_pins
+    return worst_metal, worst_kind, segments, worst_via, arrays, unplaced, in_pins
 
 
 def describe(entry, layers):
@@ -466,10 +470,18 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell, macro and pad LEFs for their supply pins")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--source", default="", help="the run and commit that the current files come from")
+    parser.add_argument("--require", nargs="*", default=list(KINDS), choices=list(KINDS),
+                        help="kinds of shape that the grid must have; all of them by default")
     arguments = parser.parse_args()
 
-    lines = [f"Allowed current is {100 * ALLOWED_SHARE:.1f}% of the technology LEF's DCCURRENTDENSITY, in mA per um "
-             "of width for metal and in mA per cut for vias. Margin is the share of the allowed current left.", ""]
+    lines = [f"Made by scripts/check_em.py from the current and voltage files in {arguments.ir}"
+             + (f" ({arguments.source})" if arguments.source else "") + f" and the layout {arguments.def_file}.",
+             "The currents are those of the workload that sign-off simulates. The limits are set at 1.25 times the "
+             "peak workload, with the kit's DC limit derated to 60% and 70% of that allowed, so at the workload "
+             f"{100 * ALLOWED_SHARE:.1f}% of the technology LEF's DCCURRENTDENSITY may flow (0.7 x 0.6 / 1.25), in mA "
+             f"per um of width for metal and in mA per cut for vias, and the static drop may reach {DROP_LIMIT_PCT}% "
+             "(2% / 1.25). Margin is the share of the allowed current left.", ""]
     failures = []
     try:
         layers, order, lef_vias = read_technology(arguments.tech_lef)
@@ -487,7 +499,7 @@ def main():
             rows = read_currents(os.path.join(arguments.ir, f"{rail}.current.csv"))
             if not wires[rail]:
                 raise CannotRun(f"{arguments.def_file} has no supply wiring for {rail}")
-            worst_metal, segments, worst_via, arrays, unplaced, in_pins = judge_rail(
+            worst_metal, worst_kind, segments, worst_via, arrays, unplaced, in_pins = judge_rail(
                 rail, rows, wires[rail], vias[rail], pins[rail], layers, order)
             for layer in GRID_LAYERS:
                 if not segments.get(layer):
@@ -519,6 +531,12 @@ def main():
                 failures.append(f"{rail} drops {drop_pct:.3f}% of the supply, over {DROP_LIMIT_PCT}%")
             summary.append(f"{rail} worst stripe: {describe(stripe, layers)}")
             summary.append(f"{rail} worst via: {describe(via, layers)}")
+            for kind, label in KINDS.items():
+                if kind in worst_kind:
+                    summary.append(f"{rail} worst {label}: {describe(worst_kind[kind], layers)}")
+                elif kind in arguments.require:
+                    raise CannotRun(f"{rail} has no {label} in its current file")
+            summary.append(f"{rail} worst via array: {describe(via, layers)}")
             summary.append(f"{rail} static drop: {1e3 * drop:.2f} mV, {drop_pct:.3f}% of {SUPPLY_VOLTS} V "
                            f"against {DROP_LIMIT_PCT}%, at {instance}")
 
