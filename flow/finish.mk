@@ -11,14 +11,14 @@ KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-VIEW_STEPS := abstract slow typical fast
+VIEW_STEPS := abstract slow typical fast func shift mbist
 
 # The pads stand at the die edge, so the seal ring lies outside the die. 50 um puts the
 # ring's inner edge 13.6 um outside the pads, and the ring's box is the chip's area for the
 # density rules.
 SEAL_MARGIN := 50
 
-.PHONY: finish views
+.PHONY: finish views views-check views-check-test
 
 # merge, seal ring, fill and density
 $(STAMP_DIR)/finish.hash: $(FINAL_DEF) FORCE
@@ -53,20 +53,41 @@ finish: $(FINAL_GDS)
 $(STAMP_DIR)/views.hash: $(FINAL_DEF) FORCE
 	$(call stamp,$(FINAL_DEF) $(SDC_FILES) flow/views.tcl flow/finish.mk,$(RC_RULES) $(LEFS))
 
-$(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/views.hash
+$(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/views.hash $(FINAL_GDS)
 	if grep -n 'set_driving_cell.*-library' $(SDC_FILES); then \
 	    echo "the SDC names a library for its driving cells, which only the slow corner has"; exit 1; fi
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef \
-	    $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/logs
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef \
+	    $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/sdc/source $(HANDOFF_DIR)/logs
 	for step in $(VIEW_STEPS); do \
-	    VIEWS_STEP=$$step VIEWS_OUT=$(HANDOFF_DIR) VIEWS_DEF=$(FINAL_DEF) VIEWS_SDC=constraints/func.sdc \
+	    VIEWS_STEP=$$step VIEWS_OUT=$(HANDOFF_DIR) VIEWS_DEF=$(FINAL_DEF) VIEWS_CONSTRAINTS=$(dir $(SDC)) \
 	    VIEWS_RC_RULES=$(RC_RULES) VIEWS_THREADS=$(THREADS) \
 	    openroad -no_init -exit flow/views.tcl > $(HANDOFF_DIR)/logs/$$step.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/logs/$$step.log; exit 1; }; \
 	done
-	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/
-	cd $(HANDOFF_DIR) && find lef lib spef netlist sdc -type f | sort | xargs sha256sum > manifest.txt.new
+	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/source/
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/gds/$(TOP).gds
+	cd $(HANDOFF_DIR) && find gds lef lib spef netlist sdc -type f | sort | xargs sha256sum > manifest.txt.new
 	mv $(HANDOFF_DIR)/manifest.txt.new $@
 	cat $@
 
 views: $(HANDOFF_DIR)/manifest.txt
+
+# every view read back in OpenROAD and OpenSTA
+VIEWS_CHECK_DIR := $(BUILD)/views-check
+
+views-check: $(HANDOFF_DIR)/manifest.txt
+	scripts/read_views.sh $(HANDOFF_DIR) $(VIEWS_CHECK_DIR) $(THREADS)
+
+# the read-back on broken copies of the views, where it must fail
+# The copies are made of links to the real views, so a case must replace a file and never
+# write into one.
+views-check-test: $(HANDOFF_DIR)/manifest.txt
+	for case in tests/cases/views/*.sh; do \
+	    name=$$(basename $$case .sh); copy=$(VIEWS_CHECK_DIR)-test/$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -rs $(abspath $(HANDOFF_DIR)) $$copy/views || exit 1; \
+	    (cd $$copy/views && sh $(CURDIR)/$$case) || exit 1; \
+	    if scripts/read_views.sh $$copy/views $$copy/check $(THREADS) > $$copy/report.txt; then \
+	        echo "the read-back passed the case $$name"; exit 1; fi; \
+	    grep -E -f tests/cases/views/$$name.expect $$copy/report.txt || { tail $$copy/report.txt; exit 1; }; \
+	done
+	@echo "the read-back fails on every broken copy, as it must"

@@ -5,8 +5,9 @@ Netlist simulations
 We ran the three netlist checks of ``tests/netsim`` on the placed netlist of the
 latest placement (``build/flow/place/place.v``, 37,778 cells with 6,095 scan flops,
 ``CORR_WINDOW`` = 76), on the synthesized netlist (33,170 standard cells) and on the
-RTL. No routed netlist exists yet, so the scan and MBIST results below are for the
-placed design. The targets were run on a copy of the placed netlist, with
+RTL. No routed netlist existed then, so the scan and reset results below are for the
+placed design. MBIST was later run again on the routed netlist (MBIST on the routed
+netlist). The targets were run on a copy of the placed netlist, with
 ``NETSIM_LAYOUT`` and ``NETSIM_NETLIST`` pointed at it, so that make left the flow's
 own build folders alone while other runs used them. An earlier placement (5,951 scan
 flops) gave the same results.
@@ -40,6 +41,7 @@ check-scan          placed netlist                       pass    7.3 s
 check-reset         RTL and synthesized netlist          pass    0.7 s
 check-reset-layout  placed netlist                       fail    0.6 s
 check-mbist         placed netlist                       pass    1.6 s
+check-mbist         routed netlist                       pass    1.8 s
 =================== ==================================== ======= ============
 
 The times are for make, with compilation and the chain trace, on a machine that
@@ -117,6 +119,44 @@ It passes only with ``MBIST_DONE`` set, ``MBIST_RESULT`` 0, ``MBIST_FAIL`` and
 kit's functional models, so the cycle count is the controller's and says nothing
 about the macros' timing.
 
+MBIST on the routed netlist
+---------------------------
+
+We ran MBIST on the final netlist of the routed chip of ``de0a56a`` with the fill of
+``74b2f99`` (``build/flow/final/plrx_chip.v``, 138,482 instances with fill, copied to
+``build/handoff-work/flow/final``), on the working tree of ``74b2f99`` with 3 simulator
+threads::
+
+    NETSIM_THREADS=3 make check-mbist check-mbist-test \
+        NETSIM_LAYOUT=build/handoff-work/flow/final/plrx_chip.odb \
+        NETSIM_NETLIST=build/handoff-work/flow/final/plrx_chip.v \
+        NETSIM_DIR=build/handoff-work/netsim
+
+The bench and the SRAM models are those of the placed run. All eight macros pass, in the
+same number of cycles as on the placed netlist::
+
+    STATUS 0414 after 36 polls, MBIST_RESULT 0000
+    MBIST took 10238 core cycles up to irq
+      fifo_ram0: pass
+      ...
+      state_ram: pass
+      pp_ram0: pass
+      pp_ram1: pass
+    PASS: MBIST on the netlist, all eight macros pass
+
+With ``A_DOUT[16]`` of the kit's 512x64 model stuck at 1, the same netlist fails in
+``state_ram`` alone, and ``check-mbist-test`` passes::
+
+    STATUS 0434 after 36 polls, MBIST_RESULT 0020
+      state_ram: fail
+    STATUS 0434: MBIST_FAIL, MBIST_BUSY or NEED_RESTART is wrong
+    FAIL: MBIST on build/handoff-work/flow/final/plrx_chip.v
+    the MBIST check fails on a stuck bit in state_ram, as it must
+
+The hand-off netlist written by ``make views`` (``netlist/plrx_chip.v``) lists its wires and
+SRAM pin connections in another order. MBIST passes on it too. The routed run has zero
+delay like the others, so the clock tree is simulated as logic without its delays.
+
 Faulty inputs
 =============
 
@@ -146,8 +186,9 @@ would have missed it.
 Not checked
 ===========
 
-* The routed netlist, its clock tree and any delay. Every run has zero delay and no
-  SDF, so hold races in the tree are not covered.
+* Scan shift and the reset check on the routed netlist, which were not run here, and any
+  delay. Every run has zero delay and no SDF, so hold races in the clock tree are not
+  covered.
 * A random start state. The reset check starts from X, and no SPI traffic or
   samples reach the receiver during its window.
 * Capture cycles with ``scan_en`` low in test mode. Only the shift is simulated.

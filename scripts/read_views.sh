@@ -1,0 +1,105 @@
+#!/bin/bash
+# Hand-off views read back in OpenROAD and OpenSTA: read_views.sh VIEWS_DIR OUT_DIR THREADS
+
+views=$(readlink -m "${1:?give the views folder}")
+out=$(readlink -m "${2:?give the output folder}")
+threads=${3:-1}
+cd "$(dirname "$0")/.."
+corners="slow typical fast"
+modes="func shift mbist"
+
+rm -rf "$out"
+mkdir -p "$out"
+
+# every view present
+missing=0
+for view in gds/plrx_chip.gds lef/plrx_chip.lef netlist/plrx_chip.v netlist/plrx_chip.pg.v \
+    $(for corner in $corners; do echo lib/plrx_chip_$corner.lib spef/plrx_chip_$corner.spef; done) \
+    $(for mode in $modes; do echo sdc/plrx_chip_$mode.sdc; done); do
+    if [ ! -s "$views/$view" ]; then
+        echo "FAIL: view $view is missing or empty"
+        missing=1
+    fi
+done
+[ $missing = 0 ] || exit 1
+
+# accepted warnings
+# The kit ships the pad ring's corner and filler cells without Liberty, so they link as
+# black boxes.
+accepted='ORD-2011\] LEF master sg13g2_(Corner|Filler[0-9]+) has no liberty cell|'
+accepted+='Warning 198: .* module sg13g2_(Corner|Filler[0-9]+) not found\. Creating black box'
+
+# one session: STEP [CORNER MODE]
+session() {
+    local name=$1${2:+_$2}${3:+_$3}
+    local tool="sta -no_init -no_splash -threads 1 -exit scripts/read_views.tcl"
+    case $1 in
+        netlist|pg|abstract) tool="openroad -no_init -no_splash -threads 1 -exit scripts/read_views.tcl" ;;
+        gds) tool="klayout -b -r scripts/read_gds.py -rd gds=$views/gds/plrx_chip.gds -rd ports=$out/ports.txt" ;;
+    esac
+    READ_STEP=$1 READ_CORNER=$2 READ_MODE=$3 READ_VIEWS=$views READ_OUT=$out \
+        timeout 1200 $tool > "$out/$name.log" 2>&1
+    local status=$?
+
+    # A reader's warning fails the session too, because it marks a line that was skipped or
+    # an object that was not found.
+    local findings
+    findings=$( (sed '/^-- end of reads/q' "$out/$name.log" | grep -E '^(Error|ERROR|Warning)|\[(ERROR|WARNING)' \
+        | grep -Ev "$accepted"; grep '^FAIL' "$out/$name.log"))
+    if [ $status != 0 ] || [ -n "$findings" ]; then
+        echo "$findings" | head -20 | sed "s|^|$name: |"
+        echo "FAIL: $name, exit status $status, log $out/$name.log"
+        return 1
+    fi
+    grep '^views: ' "$out/$name.log"
+}
+
+# The netlist step writes the port list and the wrapper that the others read.
+session netlist > "$out/netlist.txt"
+status=$?
+cat "$out/netlist.txt"
+[ $status = 0 ] || exit 1
+
+steps=("gds" "pg" "abstract")
+for corner in $corners; do
+    steps+=("model $corner func")
+    for mode in $modes; do
+        steps+=("timing $corner $mode")
+    done
+done
+for mode in $modes; do
+    steps+=("source slow $mode")
+done
+
+# sessions in parallel, each with its report in a file of its own
+running=0
+for index in "${!steps[@]}"; do
+    if [ $running -ge "$threads" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
+    { session ${steps[$index]} > "$out/session_$index.txt" 2>&1; echo $? > "$out/session_$index.status"; } &
+    running=$((running + 1))
+done
+
+wait
+failed=0
+for index in "${!steps[@]}"; do
+    cat "$out/session_$index.txt"
+    [ "$(cat "$out/session_$index.status" 2>/dev/null)" = 0 ] || failed=$((failed + 1))
+done
+
+# The written constraints must time as the mode's source files do.
+for mode in $modes; do
+    written=$(grep -hE "^views: timing slow $mode: (setup|check_setup)" "$out"/timing_slow_$mode.log | cut -d: -f3-)
+    source=$(grep -hE "^views: source slow $mode: (setup|check_setup)" "$out"/source_slow_$mode.log | cut -d: -f3-)
+    if [ -z "$written" ] || [ "$written" != "$source" ]; then
+        echo "FAIL: sdc/plrx_chip_$mode.sdc gives '$written', its source files '$source'"
+        failed=$((failed + 1))
+    fi
+done
+if [ $failed != 0 ]; then
+    echo "FAIL: $failed of the read-back's sessions and comparisons failed"
+    exit 1
+fi
+echo "PASS: every view read back, $((${#steps[@]} + 1)) sessions"

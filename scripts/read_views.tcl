@@ -1,0 +1,400 @@
+# Hand-off views read back as an integrator reads them, one step per session
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set views $::env(READ_VIEWS)
+set out $::env(READ_OUT)
+set step $::env(READ_STEP)
+set macro_names {
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set corners {
+    slow {slow 1p08V_125C 1p08V_3p0V_125C 1p08V_125C}
+    typical {typ 1p20V_25C 1p2V_3p3V_25C 1p20V_25C}
+    fast {fast 1p32V_m40C 1p32V_3p6V_m40C 1p32V_m55C}
+}
+set supplies {IOVDD IOVSS VDD VSS}
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+
+proc result {message} {
+    puts "views: $message"
+}
+
+# The read-back judges the warnings of a log up to this line, where all reading is done.
+proc reads_complete {} {
+    puts "-- end of reads"
+}
+
+proc setup_findings {label file} {
+    check_setup -verbose > $file
+    set channel [open $file]
+    set findings {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Warning: There (?:are|is) (.*)\.$} $line -> finding]} {
+            lappend findings $finding
+        }
+    }
+    close $channel
+    result "$label: check_setup [expr {[llength $findings] ? [join $findings {; }] : {clean}}]"
+}
+
+# ports of the netlist, written by the netlist step as name and direction
+proc netlist_ports {} {
+    global out
+    set file [open $out/ports.txt]
+    set ports [dict create]
+    foreach line [split [string trim [read $file]] \n] {
+        dict set ports [lindex $line 0] [lindex $line 1]
+    }
+    close $file
+    return $ports
+}
+
+proc compare_ports {view found} {
+    set expected [netlist_ports]
+    foreach name [dict keys $expected] {
+        if {![dict exists $found $name]} {
+            fail "$view: port $name of the netlist is missing"
+        } elseif {[dict get $found $name] ne [dict get $expected $name]} {
+            fail "$view: $name is [dict get $found $name], the netlist has [dict get $expected $name]"
+        }
+    }
+    foreach name [dict keys $found] {
+        if {![dict exists $expected $name]} {
+            fail "$view: pin $name is not a port of the netlist"
+        }
+    }
+}
+
+proc read_kit_libs {corner} {
+    global kit corners macro_names
+    lassign [dict get $corners $corner] prefix cells pads memories
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${prefix}_$cells.lib
+    read_liberty $kit/sg13g2_io/lib/sg13g2_io_${prefix}_$pads.lib
+    foreach macro $macro_names {
+        read_liberty $kit/sg13g2_sram/lib/${macro}_${prefix}_$memories.lib
+    }
+}
+
+# netlist in OpenROAD, with the kit's LEF and slow Liberty, and the netlist with supplies
+if {$step in {netlist pg}} {
+    set netlist [dict get {netlist plrx_chip.v pg plrx_chip.pg.v} $step]
+
+    # The kit's Liberty gives the fill cells and the antenna diode no supply pins, so the
+    # netlist with supplies is linked against the LEF alone.
+    if {$step eq "pg"} {
+        suppress_message ORD 2011
+    } else {
+        read_kit_libs slow
+    }
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+    foreach macro $macro_names {
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+    read_verilog $views/netlist/$netlist
+    link_design plrx_chip
+    reads_complete
+
+    set block [ord::get_db_block]
+    set kinds [dict create SRAM 0 pad 0 physical 0 logic 0]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match RM_IHPSG13_* $master]} {
+            dict incr kinds SRAM
+        } elseif {[string match sg13g2_IOPad* $master]} {
+            dict incr kinds pad
+        } elseif {[regexp {^sg13g2_(fill_|antenna|Corner|Filler)} $master]} {
+            dict incr kinds physical
+        } else {
+            dict incr kinds logic
+        }
+    }
+    set counts "[llength [$block getInsts]] instances ([dict get $kinds logic] logic,\
+        [dict get $kinds SRAM] SRAM, [dict get $kinds pad] pads, [dict get $kinds physical] fill,\
+        antenna and pad ring)"
+    result "$netlist: $counts, [llength [$block getNets]] nets, [llength [$block getBTerms]] ports"
+    if {[dict get $kinds SRAM] != 8} {
+        fail "$netlist: [dict get $kinds SRAM] SRAM instances, the chip has 8"
+    }
+
+    # The netlist with supplies must hold the same instances and add the four supply ports.
+    if {$step eq "pg"} {
+        set file [open $out/instances.txt]
+        set plain [string trim [read $file]]
+        close $file
+        if {$counts ne $plain} {
+            fail "$netlist: $counts, plrx_chip.v has $plain"
+        }
+        foreach name $supplies {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                fail "$netlist: no supply port $name"
+            } else {
+                set net [$bterm getNet]
+                result "$netlist: $name [string tolower [$bterm getIoType]],\
+                    [llength [$net getITerms]] pins on its net"
+            }
+        }
+        exit $failures
+    }
+    set file [open $out/instances.txt w]
+    puts $file $counts
+    close $file
+
+    # port list and a board-level wrapper for the abstract and the timing model
+    set ports [dict create]
+    set buses [dict create]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set direction [string tolower [$bterm getIoType]]
+        dict set ports $name $direction
+        if {[regexp {^(.+)\[([0-9]+)\]$} $name -> base bit]} {
+            dict lappend buses $base $bit
+            dict set directions $base $direction
+        } else {
+            dict set buses $name {}
+            dict set directions $name $direction
+        }
+    }
+    set file [open $out/ports.txt w]
+    foreach name [lsort [dict keys $ports]] {
+        puts $file "$name [dict get $ports $name]"
+    }
+    close $file
+
+    set declarations {}
+    set connections {}
+    foreach name [lsort [dict keys $buses]] {
+        set bits [dict get $buses $name]
+        set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+        lappend declarations "    [dict get $directions $name] $range$name;"
+        lappend connections "        .$name\($name\)"
+    }
+    set file [open $out/plrx_board.v w]
+    puts $file "module plrx_board ([join [lsort [dict keys $buses]] {, }]);"
+    puts $file [join $declarations \n]
+    puts $file "    plrx_chip u_chip (\n[join $connections ,\n]\n    );"
+    puts $file "endmodule"
+    close $file
+}
+
+# abstract in OpenROAD, with the kit's technology and cells, the chip's slow Liberty and the
+# wrapper
+if {$step eq "abstract"} {
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $views/lef/plrx_chip.lef
+    read_liberty $views/lib/plrx_chip_slow.lib
+
+    set master [[ord::get_db] findMaster plrx_chip]
+    if {$master eq "NULL"} {
+        fail "abstract: no macro plrx_chip in the LEF"
+        exit 1
+    }
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    result "abstract: plrx_chip [$master getType], $width by $height um,\
+        [llength [$master getMTerms]] pins"
+
+    set pins [dict create]
+    set pin_layers [dict create]
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        set use [$mterm getSigType]
+        if {$name in $supplies} {
+            set shapes [llength [$mterm getMPins]]
+            result "abstract: supply $name $use, [string tolower [$mterm getIoType]], $shapes ports"
+            if {$use ni {POWER GROUND}} {
+                fail "abstract: supply $name has use $use"
+            }
+            continue
+        }
+        dict set pins $name [string tolower [$mterm getIoType]]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                dict incr pin_layers [[$box getTechLayer] getName]
+            }
+        }
+        if {![llength [$mterm getMPins]]} {
+            fail "abstract: pin $name has no shape"
+        }
+    }
+    foreach name $supplies {
+        if {[$master findMTerm $name] eq "NULL"} {
+            fail "abstract: supply $name is missing"
+        }
+    }
+    result "abstract: [dict size $pins] signal pins, shapes on [dict keys $pin_layers]"
+    compare_ports abstract $pins
+
+    set blocked [dict create]
+    foreach box [$master getObstructions] {
+        dict incr blocked [[$box getTechLayer] getName]
+    }
+    result "abstract: obstructions on [llength [dict keys $blocked]] layers ([dict keys $blocked])"
+
+    read_verilog $out/plrx_board.v
+    link_design plrx_board
+    set inst [[ord::get_db_block] findInst u_chip]
+    set open {}
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name ni $supplies && [$iterm getNet] eq "NULL"} {
+            lappend open $name
+        }
+    }
+    reads_complete
+    result "abstract: wrapper linked, u_chip has [llength [$inst getITerms]] pins, [llength $open] open"
+    if {[llength $open]} {
+        fail "abstract: open pins of u_chip in the wrapper: $open"
+    }
+}
+
+# timing model in OpenSTA, placed in the wrapper with the mode's constraints at its pins
+if {$step eq "model"} {
+    set corner $::env(READ_CORNER)
+    set mode $::env(READ_MODE)
+    read_liberty $views/lib/plrx_chip_$corner.lib
+    set cell [get_lib_cells -quiet plrx_chip_$corner/plrx_chip]
+    if {![llength $cell]} {
+        fail "model $corner: no cell plrx_chip in library plrx_chip_$corner"
+        exit 1
+    }
+
+    set pins [dict create]
+    foreach port [get_lib_pins -of_objects $cell] {
+        set name [get_name $port]
+        if {$name ni $supplies && ![$port is_bus]} {
+            dict set pins $name [get_property $port direction]
+        }
+    }
+    compare_ports "model $corner" $pins
+
+    # arcs by role, and the pins that none reaches
+    set roles [dict create]
+    set timed {}
+    foreach arc [lindex [get_timing_edges -of_objects $cell] 0] {
+        dict incr roles [$arc role]
+        lappend timed [get_name [$arc to]]
+    }
+    set untimed {}
+    foreach name [lsort [dict keys $pins]] {
+        if {$name ni $timed} {
+            lappend untimed $name
+        }
+    }
+    set counts {}
+    dict for {role count} $roles {
+        lappend counts "$count $role"
+    }
+    result "model $corner: [llength [lindex [get_timing_edges -of_objects $cell] 0]] arcs\
+        ([join $counts {, }])"
+    result "model $corner: pins without an arc: $untimed"
+
+    # The mode's constraints at the chip's pins only. Commands on the chip's cells and pins,
+    # and on clocks generated inside it, have nothing to bind to in the model.
+    lassign [dict get $corners $corner] prefix cells
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${prefix}_$cells.lib
+    read_verilog $out/plrx_board.v
+    link_design plrx_board
+    set file [open $views/sdc/plrx_chip_$mode.sdc]
+    set internal {}
+    set command ""
+    set kept 0
+    set dropped 0
+    foreach line [split [read $file] \n] {
+        append command $line \n
+        if {[string index $line end] eq "\\" || ![info complete $command]} {
+            continue
+        }
+        if {[regexp {^\s*create_generated_clock .*-name (\S+) .*get_pins} $command -> name]} {
+            lappend internal $name
+        }
+        set inside [regexp {get_pins|get_cells|current_design} $command]
+        foreach name $internal {
+            if {[regexp "(^|\[\\s\{\])${name}(\[\\s\}\]|$)" $command]} {
+                set inside 1
+            }
+        }
+        if {[string trim $command] ne "" && ![string match "#*" [string trim $command]]} {
+            if {$inside} {
+                incr dropped
+            } else {
+                incr kept
+                eval $command
+            }
+        }
+        set command ""
+    }
+    close $file
+    reads_complete
+    result "model $corner $mode: $kept commands at the pins applied, $dropped on the inside left out"
+    setup_findings "model $corner $mode" $out/model_${corner}_$mode.setup.txt
+    report_checks -path_delay min_max -format end -group_path_count 3 > $out/model_${corner}_$mode.checks.txt
+    result "model $corner $mode: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
+        hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+}
+
+# netlist, parasitics and the mode's constraints in OpenSTA, also with the mode's source files
+# to show that the written constraints time the same
+if {$step in {timing source}} {
+    set corner $::env(READ_CORNER)
+    set mode $::env(READ_MODE)
+    set constraints [dict get [list timing sdc/plrx_chip_$mode.sdc source sdc/source/$mode.sdc] $step]
+    read_kit_libs $corner
+    read_verilog $views/netlist/plrx_chip.v
+    link_design plrx_chip
+    read_sdc $views/$constraints
+    # propagated as in the written constraints
+    if {$step eq "source"} {
+        set_propagated_clock [all_clocks]
+    }
+    read_spef $views/spef/plrx_chip_$corner.spef
+    report_parasitic_annotation -report_unannotated > $out/${step}_${corner}_$mode.annotation.txt
+    reads_complete
+
+    # drivers without parasitics, by kind
+    set channel [open $out/${step}_${corner}_$mode.annotation.txt]
+    set report [read $channel]
+    close $channel
+    if {![regexp {Found (\d+) unannotated drivers\.} $report -> unannotated]
+            || ![regexp {Found (\d+) partially unannotated drivers\.} $report -> partial]} {
+        fail "$step $corner $mode: the parasitic annotation report was not understood"
+        set unannotated ?
+        set partial ?
+    }
+    set kinds [dict create port 0 pad 0 cell 0]
+    foreach line [split $report \n] {
+        set driver [string trim $line]
+        if {$driver eq "" || [string match Found* $driver]} {
+            continue
+        }
+        dict incr kinds [expr {[string first / $driver] < 0 ? "port" :\
+            [string match u_pad_*/pad $driver] ? "pad" : "cell"}]
+    }
+    set clocks [llength [get_clocks *]]
+    result "$step $corner $mode: [file tail $constraints], $clocks clock[expr {$clocks == 1 ? "" : "s"}],\
+        drivers without parasitics $unannotated ([dict get $kinds port] input ports, [dict get $kinds pad]\
+        output pads, [dict get $kinds cell] cells), partly without $partial"
+    setup_findings "$step $corner $mode" $out/${step}_${corner}_$mode.setup.txt
+    report_checks -path_delay max -format end -group_path_count 3 > $out/${step}_${corner}_$mode.checks.txt
+    report_checks -path_delay min -format end -group_path_count 3 >> $out/${step}_${corner}_$mode.checks.txt
+    result "$step $corner $mode: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns\
+        TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns, hold WNS\
+        [sta::format_time [sta::worst_slack_cmd min] 3] ns TNS [sta::format_time [sta::total_negative_slack_cmd min] 3] ns"
+}
+
+if {$failures} {
+    puts "views: $step: $failures failures"
+    exit 1
+}

@@ -1,0 +1,2 @@
+# fast corner parasitics missing
+rm spef/plrx_chip_fast.spef
