@@ -1,122 +1,474 @@
-=================================
+================================
 Downpour-PLRX integration notes
-=================================
+================================
 
-Downpour-PLRX is delivered as one flat chip, ``plrx_chip``, in an IHP SG13G2 pad
-ring of 55 pads on a die of about 2,225 um on a side (the first estimate of the
-specification, Floorplan). The board supplies three clocks, a 1.2 V core supply
-and a 3.3 V I/O supply, and the host sets the chip up over SPI after every reset
-before it receives.
+Downpour-PLRX comes to the chip team as one flat die, ``plrx_chip``, in an IHP
+SG13G2 pad ring of 55 pads. The die is 2,230.72 um square, and the kit's seal ring
+50 um outside it makes the chip 2,330.72 um square. The board supplies three
+free-running clocks, a 1.2 V core supply and a 3.3 V pad supply, and the host sets
+the chip up over SPI after every reset before it receives. Registers, the SPI
+protocol and the behaviour at the ports are specified in the interface document
+(Downpour-PLRX interface). This release is not signed off, and the open points are
+listed under `Known limits`_.
 
-Hand-off views
-==============
-
-``make`` builds every view from a clean checkout under ``build/``. None of them
-is committed.
-
-========= ======================================================================
-view      content
-========= ======================================================================
-GDS       the whole chip with seal ring and metal fill, merged with the kit's
-          cell, pad and SRAM layouts
-LEF       an abstract of the die with a pin on each of the 55 pads
-Liberty   a timing model of the chip's ports at the slow, typical and fast
-          corners, extracted from the routed chip
-netlist   the final Verilog netlist, with pad cells and SRAM macros as
-          instances
-SPEF      parasitics of the routed chip at the maximum, nominal and minimum RC
-          corners
-SDC       one file for each mode: func, shift and mbist
-========= ======================================================================
-
-Supplies
-========
-
-======== ===== ========= ============================
-net      pads  nominal   slow and fast corners
-======== ===== ========= ============================
-VDD      5     1.2 V     1.08 V and 1.32 V
-VSS      5     0 V
-IOVDD    2     3.3 V     3.0 V and 3.6 V
-IOVSS    2     0 V
-======== ===== ========= ============================
-
-``VDD`` and ``VSS`` feed the core ring and the grid, and ``IOVDD`` and
-``IOVSS`` only the pad ring. The on-chip static drop is held to 1.6% of ``VDD``
-at the peak workload (the specification, Power plan), so the package and the
-board need a budget of their own on top of it. The chip has no power-on reset,
-and ``rst_n`` must stay low until both supplies and ``clk`` are stable.
-
-All eleven LLR outputs on the east edge can switch on the same edge and share
-the east ``IOVDD`` and ``IOVSS`` pair. The board should keep their loads near
-the 10 pF that the timing assumes and give that pair short connections.
+Sign-off figures in these notes come from the first whole sign-off run,
+``signoff run signoff/plrx_chip.toml -j 5 --out build/signoff/plrx_chip``, on the
+layout of commit ``de0a56a`` with the testbench of commit ``163c02d`` (run record
+First whole sign-off), unless a figure names another source. Power, static drop and
+the timing of SRAM read paths rest on the kit's abstract SRAM views, and those
+figures are marked as estimates.
 
 Pad ring
 ========
 
-The ring is built from the kit's I/O cells, 80 um wide and 180 um tall, with
-corner cells and fillers between the pads. The ADC pads face the front end on the
-west edge and the LLR bus faces the host on the east edge, where every pad sits
-below the northeast keep-out so that no pad wire crosses it. The SPI pads, the
-reset, the core clock and the test pads are on the south edge, with ``clk`` in
-the middle. The north edge carries only two core supply pairs, on its west half.
-The specification (Floorplan) lists the pads of each side, and the pad order
-along each side is the one in the LEF view.
+The ring is built from the kit's I/O cells, each 80 um along the edge and 180 um
+deep, with corner cells and pad fillers in the gaps. Each pad instance is
+``u_pad_`` followed by its port, with bus bits as ``_0``, ``_1`` and so on, and the
+supply pads are named by net and side (``u_pad_vdd_north0``, ``u_pad_iovss_east``).
 
-``test_mode`` and ``scan_en`` must be tied low on the board. ``scan_in`` can be
-tied to either level and ``scan_out`` left open.
+================================ ================== ===== ===========================================
+cell                             pads               drive kit Liberty at the slow corner
+================================ ================== ===== ===========================================
+``sg13g2_IOPadIn``               24 inputs                0.22 pF at the pad, input transition up to
+                                                          3.5 ns
+``sg13g2_IOPadOut16mA``          LLR bus (11),      16 mA load limit 2.10 pF. At 10 pF, 4.3 ns
+                                 ``spi_miso``             rise and 4.0 ns fall delay, 3.5 to 3.7 ns
+                                                          edges
+``sg13g2_IOPadOut4mA``           ``irq``,           4 mA  load limit 0.66 pF. At 10 pF, 8.6 ns delay
+                                 ``scan_out[3:0]``        and 13 to 14 ns edges
+``sg13g2_IOPadVdd``, ``Vss``     5 and 5                  core supply
+``sg13g2_IOPadIOVdd``, ``IOVss`` 2 and 2                  pad ring supply
+================================ ================== ===== ===========================================
 
-Clocks at the pins
+The outputs are push-pull and never float. ``spi_miso`` drives low whenever
+``spi_cs_n`` is high, so it cannot share a MISO line with other SPI devices unless
+the board adds a buffer.
+
+Positions below are pad centers along the edge, in die coordinates with the origin
+at the die's southwest corner. The sides come clockwise from the northwest corner.
+The ADC and LLR bus bits run from south to north on their edges, split around the
+pad supply pair in the middle.
+
+North, from west to east. Both pairs lie on the west half of the edge, clear of the
+keep-out.
+
+========== ========= ====================
+x (um)     pad       cell
+========== ========= ====================
+369        ``VDD``   ``sg13g2_IOPadVdd``
+459        ``VSS``   ``sg13g2_IOPadVss``
+837        ``VDD``   ``sg13g2_IOPadVdd``
+927        ``VSS``   ``sg13g2_IOPadVss``
+========== ========= ====================
+
+East, from north to south, at a pitch of 94 um. The northmost pad ends at
+y = 1,583 um, below the keep-out.
+
+========== ================= ========================
+y (um)     pad               cell
+========== ================= ========================
+1,543      ``llr_sos``       ``sg13g2_IOPadOut16mA``
+1,449      ``llr_valid``     ``sg13g2_IOPadOut16mA``
+1,355      ``llr_data[7]``   ``sg13g2_IOPadOut16mA``
+1,261      ``llr_data[6]``   ``sg13g2_IOPadOut16mA``
+1,167      ``llr_data[5]``   ``sg13g2_IOPadOut16mA``
+1,073      ``llr_data[4]``   ``sg13g2_IOPadOut16mA``
+979        ``IOVSS``         ``sg13g2_IOPadIOVss``
+885        ``llr_clk``       ``sg13g2_IOPadOut16mA``
+791        ``IOVDD``         ``sg13g2_IOPadIOVdd``
+697        ``llr_data[3]``   ``sg13g2_IOPadOut16mA``
+603        ``llr_data[2]``   ``sg13g2_IOPadOut16mA``
+509        ``llr_data[1]``   ``sg13g2_IOPadOut16mA``
+415        ``llr_data[0]``   ``sg13g2_IOPadOut16mA``
+321        ``VDD``           ``sg13g2_IOPadVdd``
+227        ``VSS``           ``sg13g2_IOPadVss``
+========== ================= ========================
+
+South, from east to west, at a pitch of 89 um, with ``clk`` near the middle of the
+edge.
+
+========== ================= ========================
+x (um)     pad               cell
+========== ================= ========================
+2,005      ``scan_out[3]``   ``sg13g2_IOPadOut4mA``
+1,916      ``scan_out[2]``   ``sg13g2_IOPadOut4mA``
+1,827      ``scan_out[1]``   ``sg13g2_IOPadOut4mA``
+1,738      ``scan_out[0]``   ``sg13g2_IOPadOut4mA``
+1,649      ``scan_in[3]``    ``sg13g2_IOPadIn``
+1,560      ``scan_in[2]``    ``sg13g2_IOPadIn``
+1,471      ``scan_in[1]``    ``sg13g2_IOPadIn``
+1,382      ``scan_in[0]``    ``sg13g2_IOPadIn``
+1,293      ``scan_en``       ``sg13g2_IOPadIn``
+1,204      ``test_mode``     ``sg13g2_IOPadIn``
+1,115      ``clk``           ``sg13g2_IOPadIn``
+1,026      ``rst_n``         ``sg13g2_IOPadIn``
+937        ``VSS``           ``sg13g2_IOPadVss``
+848        ``VDD``           ``sg13g2_IOPadVdd``
+759        ``spi_sclk``      ``sg13g2_IOPadIn``
+670        ``spi_cs_n``      ``sg13g2_IOPadIn``
+581        ``spi_mosi``      ``sg13g2_IOPadIn``
+492        ``spi_miso``      ``sg13g2_IOPadOut16mA``
+403        ``irq``           ``sg13g2_IOPadOut4mA``
+========== ================= ========================
+
+West, from south to north, at a pitch of 110 um.
+
+========== ================= ========================
+y (um)     pad               cell
+========== ================= ========================
+235        ``VDD``           ``sg13g2_IOPadVdd``
+345        ``VSS``           ``sg13g2_IOPadVss``
+455        ``adc_data[0]``   ``sg13g2_IOPadIn``
+565        ``adc_data[1]``   ``sg13g2_IOPadIn``
+675        ``adc_data[2]``   ``sg13g2_IOPadIn``
+785        ``adc_data[3]``   ``sg13g2_IOPadIn``
+895        ``adc_data[4]``   ``sg13g2_IOPadIn``
+1,005      ``adc_data[5]``   ``sg13g2_IOPadIn``
+1,115      ``IOVDD``         ``sg13g2_IOPadIOVdd``
+1,225      ``adc_clk``       ``sg13g2_IOPadIn``
+1,335      ``IOVSS``         ``sg13g2_IOPadIOVss``
+1,445      ``adc_data[6]``   ``sg13g2_IOPadIn``
+1,555      ``adc_data[7]``   ``sg13g2_IOPadIn``
+1,665      ``adc_data[8]``   ``sg13g2_IOPadIn``
+1,775      ``adc_data[9]``   ``sg13g2_IOPadIn``
+1,885      ``adc_data[10]``  ``sg13g2_IOPadIn``
+1,995      ``adc_data[11]``  ``sg13g2_IOPadIn``
+========== ================= ========================
+
+The positions are those of the placed pads in the whole run's layout, which
+flow/pads.tcl derives from the die size. ``test_mode`` and ``scan_en`` must be tied
+low on the board. ``scan_in`` may be tied to either level and ``scan_out`` left
+open.
+
+Supplies
+========
+
+========= ===== ======== =================== ==========================================
+net       pads  nominal  slow and fast       feeds
+                         corners
+========= ===== ======== =================== ==========================================
+``VDD``   5     1.2 V    1.08 V and 1.32 V   core ring, grid, cells, SRAMs, the pads'
+                                             core side
+``VSS``   5     0 V                          the same
+``IOVDD`` 2     3.3 V    3.0 V and 3.6 V     the pad ring only
+``IOVSS`` 2     0 V                          the pad ring only
+========= ===== ======== =================== ==========================================
+
+Each ``VDD`` and ``VSS`` pad ties straight into a 20 um core ring, on TopMetal1 along
+the west and east sides and on TopMetal2 along the north and south, in the 70 um
+band between the pads and the core. ``IOVDD`` and ``IOVSS`` run through every I/O
+cell, filler and corner by abutment. The grid itself is described in the
+specification, Power plan.
+
+The chip has no power-on reset, and ``rst_n`` must stay low until both supplies and
+``clk`` are stable. The kit's pad views give no order for bringing up ``VDD`` and
+``IOVDD``, and we have checked none.
+
+Current at the workload
+-----------------------
+
+The workload is the testbench's peak case, 256-QAM on all 411 tones at the shortest
+guard interval, with power counted over its data symbols only, in func at the
+typical corner (1.2 V core, 3.3 V pads, 25 C). The run puts the chip at 42.6 mW,
+but not all of that is drawn at 1.2 V.
+
+========================== ========= ================ ===================================
+part                       power     current          note
+========================== ========= ================ ===================================
+cells and SRAMs (``VDD``)  27.7 mW   23.1 mA at 1.2 V estimate, 4.0 mW of it is the
+                                                      SRAMs' from the kit's Liberty
+pad cells                  14.9 mW                    13.1 mW is switching of the pad
+                                                      nets, 1.8 mW internal
+``IOVDD``                  13.1 mW   4.0 mA at 3.3 V  estimate, the 10 pF loads of the
+                                                      outputs
+total                      42.6 mW                    estimate, the run's power figure
+========================== ========= ================ ===================================
+
+The switching power of an output pad charges its 10 pF from ``IOVDD`` and counts
+at 3.3 V. ``llr_clk`` alone takes 6.4 mW of it, and the eleven LLR outputs on the
+east edge take nearly all of the rest. The kit's Liberty splits the pads' internal
+power between their ``vdd`` and ``iovdd`` pins, and the run does not separate the
+two. Glitch power is left out, because the activity comes from a simulation
+without cell delays.
+
+The run reports no current per supply pad. Shared evenly, each of the five ``VDD``
+pads carries about 4.6 mA at the workload (5.8 mA at 1.25 times it), and each
+``VSS`` pad returns the same. This split is an estimate. The real one depends on
+where the load sits, and current for the northeast quadrant detours round the
+keep-out. The kit's pad views give no current rating for the supply pads to set
+these figures against.
+
+Static drop at the workload is 1.08% on ``VDD`` and 1.93% on ``VSS``, against the
+1.6% that the specification allows (Power plan). Both are estimates, because the
+load includes the SRAM figures. The run leaves out the pads' own current and does
+not analyse ``IOVDD`` and ``IOVSS``. The ``VSS`` miss is open (`Known limits`_).
+The chip is flat and spends the whole budget on the die, and the package and
+board need a drop budget of their own.
+
+All eleven LLR outputs can switch on one ``llr_div`` edge and share the east
+``IOVDD`` and ``IOVSS`` pair. The board should keep their loads near the 10 pF that
+the timing assumes and give that pair short connections.
+
+Clocks
+======
+
+=============== ====== ===================== ====================== =============================
+clock           pin    frequency             uncertainty kept       contents
+                                             (setup, hold)
+=============== ====== ===================== ====================== =============================
+``clk``         in     117.5 MHz (8.51 ns)   0.256 ns, 50 ps        FIFO read side, receive
+                                                                    chain, registers, MBIST
+``adc_clk``     in     25 MHz (40 ns)        1.2 ns, 50 ps          ADC registers, correlator,
+                                                                    FIFO write side
+``spi_sclk``    in     up to 20 MHz (50 ns), 1.5 ns, 50 ps          SPI shifter and command
+                       stopped between                              decode
+                       transfers
+``llr_div``     inside ``clk`` / 2           0.511 ns, 50 ps        LLR output registers
+``llr_clk``     out    58.75 MHz             0.511 ns, 50 ps        forwarded to the host
+=============== ====== ===================== ====================== =============================
+
+``clk``, ``adc_clk`` and ``spi_sclk`` are asynchronous to each other, and every
+signal between them crosses through one of the schemes in the interface document
+(Clock-domain crossings). The receiver needs no frequency relation between them.
+At 117.5 MHz and 25 MS/s a symbol at the shortest guard interval gives the chain
+6,054 core cycles, and the workload used at most 3,472 (``bench_symbol_cycles``).
+
+``adc_clk`` must run close to the transmitter's sample clock, because the receiver
+does not track a sample-clock offset (design review, DR-11). The tolerated offset
+falls to about 1 ppm for 256-QAM over 16 symbols, and the specification tabulates
+it for each loading and frame length (Clock-offset tolerance).
+
+``llr_clk`` comes from a flop on the falling edge of ``clk``. It rises 1.5 ``clk``
+periods after the ``llr_div`` edge that launches a byte, which puts the host's
+sampling edge in the middle of the byte. The constraints take ``clk`` at a 50% duty
+cycle, and a duty-cycle error moves the host's edge against the data by the same
+amount. ``llr_clk`` runs whenever ``clk`` runs and ``rst_n`` is high, through
+restarts and MBIST.
+
+At the slow corner the clocks reach their registers 2.03 ns (``clk``), 1.80 ns
+(``adc_clk``) and 1.39 ns (``spi_sclk``) after their pads on average, and
+``llr_div`` 3.40 ns after the ``clk`` pad. Skew within ``clk`` is 0.440 ns. The
+tree is described in the specification, Clock distribution.
+
+Port budgets and board loads
+============================
+
+The timing assumes the budgets below at the pins. Every input, clocks included, is
+driven like the kit's ``sg13g2_buf_8`` cell and every output drives 10 pF. The
+same figures stand in the constraints and in the sign-off configuration.
+
+============================== ============================================ =================
+pins                           budget at the pins                           against
+============================== ============================================ =================
+``adc_data``                   changing 2 to 16 ns after the edge and       rising
+                               stable for the rest of the period            ``adc_clk``
+``spi_mosi``, ``spi_cs_n``     changing 0 to 20 ns after the edge           falling
+                                                                            ``spi_sclk``
+``spi_miso``                   valid 25 ns before the host's sampling edge, rising
+                               held 0 ns after it                           ``spi_sclk``
+``llr_data``, ``llr_valid``,   7.5 ns of setup and 1 ns of hold at the host rising
+``llr_sos``                                                                 ``llr_clk``
+``irq``, ``scan_out``          at most 20 ns from the register to the pin,  none
+                               since nothing samples them on a clock
+``rst_n``                      asynchronous, minimum length under           none
+                               `Reset and bring-up`_
+============================== ============================================ =================
+
+Every port budget holds at the slow, typical and fast corners. The worst output
+setup slack is +3.51 ns (``llr_sos``, slow) and the worst output hold slack
++2.34 ns (``spi_miso``, fast). The registers at each port sit within 0.10 ns of one
+another (``adc_clk`` 0.096 ns, ``spi_sclk`` 0.008 ns, ``llr_div`` 0.036 ns). No
+port path passes through an SRAM. Inside the core the worst setup slack is
++0.905 ns on a FIFO macro's read data at the slow corner, an estimate since it rests
+on the SRAM's Liberty, and the worst hold slack +0.142 ns at the fast corner.
+
+Two board conditions deserve a look:
+
+* The input driver gives a fast edge at the pad. The input pad's falling delay
+  grows from 0.68 ns at 0.12 ns of input transition to 2.39 ns at 3.5 ns (kit
+  Liberty, slow corner, lightest load). A slow board edge therefore takes up to
+  1.7 ns of a port budget.
+* The 10 pF load lies above the output pads' Liberty load limits (2.10 pF for the
+  16 mA pad and 0.66 pF for the 4 mA pad at the slow corner). Their delay tables
+  reach 15 pF and 10 pF, and the sign-off configuration records that reason for
+  judging the load against the tables. A lighter board load only speeds the edges.
+
+Reset and bring-up
 ==================
 
-The three input clocks are asynchronous to each other.
+========================== ============== ===============================================
+reset                      minimum length what it clears
+========================== ============== ===============================================
+``rst_n`` low              100 ns         every register of every domain, at once. Then
+                                          the clear pass writes ``state_ram``
+``spi_cs_n`` high          50 ns          the SPI bit counter, shifter and ``spi_miso``
+``spi_cs_n`` high after    50 ns          lets the SPI hold flag clear before the first
+``rst_n`` rises                           transfer (design review, DR-18)
+RESTART (CTRL bit 1)       self-timed,    the receive chain, the FIFO and ``state_ram``,
+                           about 520      while registers keep their values
+                           ``clk`` cycles
+                           and the FIFO
+                           stop
+========================== ============== ===============================================
 
-============ ====== ================== ==========================================
-pin          dir    frequency          board timing at the pins
-============ ====== ================== ==========================================
-``clk``      in     117.5 MHz          free-running
-``adc_clk``  in     25 MHz             ``adc_data`` valid 2 to 16 ns after the
-                                       rising edge
-``spi_sclk`` in     up to 20 MHz,      mode 0, input delay of ``spi_mosi`` and
-                    stopped between    ``spi_cs_n`` up to 20 ns, output delay of
-                    transfers          ``spi_miso`` 25 ns
-``llr_clk``  out    58.75 MHz          the host samples on the rising edge and
-                                       gets at least 7.5 ns of setup and 1 ns
-                                       of hold
-============ ====== ================== ==========================================
-
-``llr_clk`` is forwarded from a flop on the falling edge of ``clk``. The LLR
-lines change about a quarter period before ``llr_clk`` falls, in the middle of its
-high phase (the design review, DR-29), which puts the host's rising edge three
-quarters of the way into each byte.
-
-After reset
-===========
+``rst_n`` asserts asynchronously and is released into ``clk`` and ``adc_clk``
+through two-flop synchronizers, and ``clk`` must run for the chip to leave reset.
+100 ns is 11.8 ``clk`` and 2.5 ``adc_clk`` periods, the length at which the
+testbench and the four-state reset simulation run it. A restart and an MBIST
+start wait for the ``adc_clk`` side to acknowledge that the FIFO has stopped, so
+``adc_clk`` must run for either to finish if the FIFO was running (design review,
+DR-24).
 
 The host brings the chip up in this order:
 
-#. Hold ``rst_n`` low for at least 100 ns. ``clk`` must run for the chip to
-   leave reset, and ``adc_clk`` should run too, because restarts and MBIST wait
-   on the capture side's handshake (the design review, DR-24).
-#. Poll ``STATUS`` until ``CLEAR_BUSY`` reads 0, about 530 core cycles or
-   4.5 us. Tone-state reads return 0x8000 until then.
+#. Hold ``rst_n`` low for at least 100 ns with ``clk`` and ``adc_clk`` running.
+#. Keep ``spi_cs_n`` high for at least 50 ns after ``rst_n`` rises.
+#. Poll STATUS until ``CLEAR_BUSY`` reads 0, about 520 core cycles or 4.4 us.
+   STATUS reads 0x0005 until then and 0x0004 after, and tone-state reads return
+   0x8000.
 #. Read ``CHIP_ID`` (0x504C) to check the SPI link.
-#. With ``RX_ENABLE`` still 0, write ``IMP_LEVEL`` and ``SYNC_ENERGY_MIN`` if
-   their reset values do not suit, then ``GUARD``, ``FRAME_SYMBOLS``,
-   ``IMP_COUNT``, ``ERASE_THR`` and ``TONE_THR1`` to ``TONE_THR8``. What a
-   change of these does while frames arrive is not settled yet (DR-21).
-#. Write map 0 of tones 74 to 484 with the loading that the transmitter uses,
-   0 to 8 bits a tone, and set ``MAP_COMMIT``. The loading in use is defined
-   only by a commit, so this must come before the first frame (DR-17).
-#. Set ``RX_ENABLE`` and, if wanted, ``IRQ_ENABLE``. ``MAP_COMMIT`` may go in
-   the same write, because it is taken at the next frame detection.
+#. With ``RX_ENABLE`` still 0, write ``IMP_LEVEL`` and ``SYNC_ENERGY_MIN`` if their
+   reset values do not suit, because they take writes only while the receiver is
+   disabled. Then write ``GUARD``, ``FRAME_SYMBOLS``, ``IMP_COUNT``, ``ERASE_THR``
+   and ``TONE_THR1`` to ``TONE_THR8``.
+#. Write map 0 of tones 74 to 484 with the loading that the transmitter uses, 0 to
+   8 bits a tone. The first frame copies this map, because ``rst_n`` has already
+   set ``MAP_COMMIT``.
+#. Write CTRL with ``RX_ENABLE`` and, if wanted, ``IRQ_ENABLE`` (0x0011).
 
-While receiving, the host clears the sticky ``STATUS`` bits by writing 1 to
-them. On ``FIFO_OVERFLOW`` it writes ``RESTART``. Tone state read while frames
-arrive can mix two frames (DR-20), so with frames back to back the host clears
-``RX_ENABLE`` before it reads a tone map.
+While receiving, ``irq`` rises on ``FRAME_DONE``, ``FIFO_OVERFLOW`` or
+``MBIST_DONE``, and the host clears those sticky bits by writing 1 to them. Note
+that ``FRAME_DONE`` is set when the chain has finished the frame's last symbol,
+before that symbol's bytes have all left on the LLR bus. A consistent tone map is
+read while ``RX_ACTIVE`` is 0. With frames back to back the host therefore clears
+``RX_ENABLE`` before it reads one (design review, DR-20). Reading map 1 of all 411
+tones takes about 1 ms at 20 MHz.
 
-To run MBIST the host clears ``RX_ENABLE``, waits for ``CHAIN_IDLE``, sets
-``MBIST_START`` and waits for ``MBIST_DONE``. After reading ``MBIST_RESULT`` it
-writes ``RESTART`` and commits its map again, because the test overwrote the
-loading in use.
+On ``FIFO_OVERFLOW`` the host restarts the receiver. A restart clears map 0, and the
+host writes CTRL with ``RESTART`` and ``RX_ENABLE`` at 0, waits for ``CLEAR_BUSY``
+to fall, writes map 0 again and then sets ``RX_ENABLE``. The restart sets
+``MAP_COMMIT`` itself. Every CTRL write also writes ``RX_ENABLE`` and
+``IRQ_ENABLE``, and each one must carry the values the host wants to keep.
+
+Test modes
+==========
+
+Scan
+----
+
+Every flip-flop is a scan flop, stitched into four chains from ``scan_in[i]`` to
+``scan_out[i]``. The chains hold 1,524, 1,524, 1,524 and 1,523 flops, with two
+lockup latches each in chains 2 and 3 where they change clock tree. The falling-edge
+``llr_clk`` flop heads chain 0 and adds no rising ``clk`` edge, which makes chain 0
+shift out in 1,523 edges. These figures come from ``make check-scan`` on the final netlist of the same
+layout, which shifted a pattern end to end through every chain. The flow writes no
+chain order file, and the trace that this check leaves in
+``build/netsim/scan/chains.txt`` is the only record of the order. No test patterns
+were generated.
+
+================ ============================================================
+pin              in scan
+================ ============================================================
+``test_mode``    1 through shift and capture. Every domain then runs from the
+                 ``clk`` pad, and ``rst_n`` drives every reset directly
+``scan_en``      1 to shift, 0 to capture
+``clk``          the test clock, 20 MHz (50 ns)
+``rst_n``        held high by the tester through shift and capture
+``scan_in``      changing 5 to 20 ns after the rising ``clk`` edge, like
+                 every other tester input
+``scan_out``     stable from 40 ns after a rising ``clk`` edge to the next one
+================ ============================================================
+
+``adc_clk`` and ``spi_sclk`` drive nothing while ``test_mode`` is 1. Outside shift
+the scan outputs are gated low by ``scan_en``, and the shift mode of the sign-off
+timed both shift and capture at the three corners.
+
+MBIST over SPI
+--------------
+
+MBIST runs March C- at speed on every port of all eight SRAMs. The host starts it
+and reads the result over SPI:
+
+#. Write CTRL with ``RX_ENABLE`` at 0 (0x0010 keeps ``IRQ_ENABLE``).
+#. Wait until STATUS shows ``CHAIN_IDLE`` and the LLR bus has sent its last byte.
+   The start also needs the demapper idle, which STATUS does not show. A start
+   refused with ``MBIST_REFUSED`` is simply written again a little later.
+#. Write CTRL with ``MBIST_START`` (0x0014). ``MBIST_BUSY`` reads 1.
+#. Wait for ``irq`` or ``MBIST_DONE``, about 10,300 core cycles (88 us). ``adc_clk``
+   must run, because MBIST first stops the FIFO through a handshake on it.
+#. Read ``MBIST_RESULT``, which has one fail bit per macro, and ``MBIST_FAIL``.
+   ``NEED_RESTART`` is now 1.
+#. Write STATUS with 0x0010 to clear ``MBIST_DONE``, then restart and write map 0
+   again as after a FIFO overflow, because every macro holds test data.
+
+``make check-mbist`` ran steps 3 to 5 through the pads on the final netlist of the
+same layout, and all eight macros passed with the kit's functional SRAM models.
+
+Keep-out for the trim-fuse bank
+===============================
+
+The northeast corner of the core is kept for the next revision's trim-fuse bank. It
+spans (1,632.48, 1,632.96) to (1,978.56, 1,980.72) um in die coordinates,
+346.08 by 347.76 um, which is a fifth of the core edge on each side. The layout
+obstructs it on Metal1 to TopMetal2. It holds no rows, cells, signal wires or
+straps, only the metal, Activ and GatPoly fill of the finishing step (run record
+Finishing the routed chip, Fill). The core ring passes north of it on TopMetal2 and
+east of it on TopMetal1, and the straps that meet it stop at its edges. How the grid
+feeds the quadrant around it is described in the specification, Power plan, and
+its place in the floorplan in Floorplan. The east pads all lie below it and the north
+pads on the west half of the die, and no pad wire crosses it.
+
+Hand-off views
+==============
+
+``make views`` builds the views of the routed chip into ``build/handoff``, after
+``make final finish``. None of them is committed.
+
+============================== ===============================================================
+file                           content
+============================== ===============================================================
+``gds/plrx_chip.gds``          the chip with seal ring and fill, merged with the kit's cell,
+                               pad and SRAM layouts
+``lef/plrx_chip.lef``          abstract of the die, every layer obstructed, 45 pins at the
+                               pads' bond side (signals on Metal5, supplies on TopMetal2)
+``lib/plrx_chip_CORNER.lib``   timing model of the func mode at the slow, typical and fast
+                               corners
+``spef/plrx_chip_CORNER.spef`` parasitics, the kit's extraction scaled by 1.11, 1.0 and 0.89
+``netlist/plrx_chip.v``        final netlist, and ``plrx_chip.pg.v`` with supplies
+``sdc/plrx_chip_MODE.sdc``     constraints of func, shift and mbist with every object
+                               resolved, and the source files in ``sdc/source``
+``manifest.txt``               SHA-256 of every file above
+============================== ===============================================================
+
+The abstract rounds its obstructions to the whole micron below the die size (0 to
+2,230 um).
+
+Known limits
+============
+
+.. note::
+
+   This section lists what is open in this release. It is brought up to date at
+   every release.
+
+* The chip is not signed off. Static drop on ``VSS`` is 1.93% against 1.6%, and
+  the project's EM check finds the same ``VSS`` Metal1 rail (y = 1,387 um) at 142%
+  of its allowed current. A rail under a Metal5 strap of its own net joins the grid
+  through one via array for the whole row. The fixes tried are in the
+  specification, Power plan.
+* The project's clock check reads 0.689 ns of skew on ``clk`` at a scan lockup
+  latch's ``GATE_N``, which it reads at the rising edge, against 0.6 ns. The
+  sign-off's clocks check passes at 0.440 ns.
+* The ``record`` check failed in the whole run, because the figures were recorded
+  after it.
+* The sign-off's mutant build misreads the indexed part-select of the threshold
+  registers in ``reg_file``, which is therefore kept out of mutation testing.
+* The kit's extra DRC rules were not run on the final GDS.
+* The whole sign-off has not been repeated since. The fill change of the finishing
+  record landed after it, DRC passed on the new GDS (``--only drc``), and LVS was
+  not rerun on it.
+* The GDS has no bond pad openings, because the kit's I/O cells carry no
+  passivation opening and none was added (run record Finishing the routed chip,
+  Open).
+* A tone faded by about 20 dB, at an input of -12 dBFS rms, saturates its inverse
+  channel estimate, and the fix is pending (design review, DR-22).

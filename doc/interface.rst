@@ -1,146 +1,168 @@
-=============================
+=======================
 Downpour-PLRX interface
-=============================
+=======================
 
-The host SoC configures Downpour-PLRX over SPI and takes its LLRs on an 8-bit
-bus, while the meter's front end feeds samples into the ADC port. Everything that
-either side can see at the pads is fixed here, including the outcome wherever two
-requests can meet on one resource.
+The host SoC configures Downpour-PLRX over SPI and takes its LLRs on an 8-bit bus
+with a forwarded clock, while the meter's front end feeds samples into the ADC
+port. Everything that either side can see at the pads is fixed here, including the
+outcome wherever two requests can meet on one resource. The function behind it is
+in the specification (Downpour-PLRX specification), and the pad ring, supplies and
+board conditions are in Downpour-PLRX integration notes.
 
 Ports
 =====
 
-Every signal port goes through one IHP I/O cell. Inputs use ``sg13g2_IOPadIn``.
+Every signal port goes through one IHP I/O cell. The outputs are push-pull.
 
-============== ===== ====== ================= ==================================================
-port           dir   side   pad cell          function
-============== ===== ====== ================= ==================================================
-clk            in    south  IOPadIn           core clock, 117.5 MHz
-rst_n          in    south  IOPadIn           chip reset, active low, asynchronous
-adc_clk        in    west   IOPadIn           sample clock, 25 MHz
-adc_data[11:0] in    west   IOPadIn           sample, two's complement, valid 2 to 16 ns after
-                                              the rising ``adc_clk`` edge
-llr_clk        out   east   IOPadOut16mA      forwarded LLR clock, 58.75 MHz
-llr_data[7:0]  out   east   IOPadOut16mA      LLR byte
-llr_valid      out   east   IOPadOut16mA      byte valid
-llr_sos        out   east   IOPadOut16mA      first byte of a symbol (the header)
-spi_sclk       in    south  IOPadIn           SPI clock, mode 0, up to 20 MHz
-spi_cs_n       in    south  IOPadIn           SPI chip select, active low
-spi_mosi       in    south  IOPadIn           SPI data in
-spi_miso       out   south  IOPadOut16mA      SPI data out, driven low while chip select is high
-irq            out   south  IOPadOut4mA       interrupt, active high
-test_mode      in    south  IOPadIn           0 in normal use
-scan_en        in    south  IOPadIn           scan shift enable, 0 in normal use
-scan_in[3:0]   in    south  IOPadIn           scan chain inputs
-scan_out[3:0]  out   south  IOPadOut4mA       scan chain outputs
-============== ===== ====== ================= ==================================================
+============== ===== ====== ===================== ==============================================
+port           dir   side   pad cell              function
+============== ===== ====== ===================== ==============================================
+clk            in    south  sg13g2_IOPadIn        core clock, 117.5 MHz
+rst_n          in    south  sg13g2_IOPadIn        chip reset, active low, asynchronous
+adc_clk        in    west   sg13g2_IOPadIn        sample clock, 25 MHz
+adc_data[11:0] in    west   sg13g2_IOPadIn        sample, two's complement
+llr_clk        out   east   sg13g2_IOPadOut16mA   forwarded LLR clock, 58.75 MHz
+llr_data[7:0]  out   east   sg13g2_IOPadOut16mA   LLR byte, 0 while ``llr_valid`` is low
+llr_valid      out   east   sg13g2_IOPadOut16mA   byte valid
+llr_sos        out   east   sg13g2_IOPadOut16mA   first byte of a symbol (the header)
+spi_sclk       in    south  sg13g2_IOPadIn        SPI clock, mode 0, up to 20 MHz
+spi_cs_n       in    south  sg13g2_IOPadIn        SPI chip select, active low
+spi_mosi       in    south  sg13g2_IOPadIn        SPI data in
+spi_miso       out   south  sg13g2_IOPadOut16mA   SPI data out, low while chip select is high
+irq            out   south  sg13g2_IOPadOut4mA    interrupt, active high
+test_mode      in    south  sg13g2_IOPadIn        0 in normal use
+scan_en        in    south  sg13g2_IOPadIn        scan shift enable, 0 in normal use
+scan_in[3:0]   in    south  sg13g2_IOPadIn        scan chain inputs, ignored in normal use
+scan_out[3:0]  out   south  sg13g2_IOPadOut4mA    scan chain outputs, low while ``scan_en`` is 0
+============== ===== ====== ===================== ==============================================
 
-Supplies: five ``VDD`` and five ``VSS`` core pads (two pairs on the west half of
-the north edge, one pair on each other edge) and two ``IOVDD`` and two ``IOVSS``
-pads (one pair each on the west and east edges).
+Five ``VDD`` and five ``VSS`` pads supply the core (two pairs on the west half of
+the north edge, one pair on each other edge), and two ``IOVDD`` and two ``IOVSS``
+pads the pad ring (one pair each on the west and east edges).
 
-Board conditions assumed by the timing: inputs are driven with the slew of the
-pad cell's input driver, and each output drives 10 pF.
+The timing holds these budgets at the pins, with every input driven like the kit's
+``sg13g2_buf_8`` cell and 10 pF on every output:
 
-============================ ================================================
-pins                         timing at the pads
-============================ ================================================
-adc_data                     valid 2 ns to 16 ns after the rising ``adc_clk``
-spi_mosi, spi_cs_n           valid 0 ns to 20 ns after the falling
-                             ``spi_sclk`` edge, held to the rising one
-spi_miso                     valid 25 ns before the rising ``spi_sclk`` edge
-                             on which the host samples it
-llr_data, llr_valid, llr_sos 7.5 ns setup and 1 ns hold at the host, against
-                             the rising ``llr_clk``
-============================ ================================================
+============================ ======================================================
+pins                         timing at the pins
+============================ ======================================================
+adc_data                     changes 2 to 16 ns after the rising ``adc_clk`` edge
+spi_mosi, spi_cs_n           change 0 to 20 ns after a falling ``spi_sclk`` edge
+spi_miso                     valid 25 ns before the rising ``spi_sclk`` edge on
+                             which the host samples it, held until that edge
+llr_data, llr_valid, llr_sos 7.5 ns of setup and 1 ns of hold at the host, against
+                             the rising ``llr_clk`` edge
+irq, scan_out                at most 20 ns from their registers, sampled on no
+                             clock
+============================ ======================================================
 
 SPI protocol
 ============
 
-The SPI interface is mode 0 (data sampled on the rising ``spi_sclk`` edge), most
-significant bit first. Every transfer has a fixed length:
+The SPI interface is mode 0 (data sampled on the rising ``spi_sclk`` edge, clock
+low while idle), most significant bit first. Every transfer has a fixed length:
 
 ========= ================================================================
 byte      content
 ========= ================================================================
-0         command: bit 7 = 1 read, 0 write; bit 6 = 1 tone state, 0 register;
-          bits 5:0 zero
-1, 2      address, high byte first
-3, 4      write: data, high byte first
-3         read: dummy byte, ignored
-4, 5      read: data on ``spi_miso``, high byte first
+0         the command. Bit 7 is 1 for a read and 0 for a write, bit 6 is 1
+          for tone state and 0 for a register, and bits 5:0 are ignored
+1, 2      the address, high byte first
+3, 4      the data of a write, high byte first
+3         the dummy byte of a read, ignored
+4, 5      the data of a read on ``spi_miso``, high byte first
 ========= ================================================================
 
-A write is 40 clocks and a read 48. The chip launches each ``spi_miso`` bit on
-the rising edge one period before the host samples it, so bit 15 of the read data
-leaves on rising edge 32 (the last dummy bit) and is sampled at edge 33. The
-dummy byte gives the chip 8 periods (400 ns at 20 MHz) to fetch the data, which
-covers the crossing into ``clk`` and the wait for a ``state_ram`` slot.
+A write is 40 clocks and a read 48. The chip launches each ``spi_miso`` bit on the
+rising edge one period before the host samples it, so bit 15 of the read data leaves
+on rising edge 32 (the last dummy bit) and is sampled at edge 33. ``spi_miso`` is 0
+at every other time, and while chip select is high. The dummy byte gives the chip
+8 periods (400 ns at 20 MHz) to fetch the data, which covers the crossing into
+``clk`` and the wait for a ``state_ram`` slot (about 250 ns at most, design review,
+Budgets rechecked).
 
-A transfer that is shorter than its length is ignored. Clocks after the last
-byte are ignored. Bits 5:0 of the command and bits 15:12 of a tone-state
-address are ignored, as are bits 15:8 of a register address. Chip select must
-stay high for at least 50 ns between transfers, and for 50 ns after ``rst_n``
-rises before the first transfer, so that the SPI hold flag has cleared before
-chip select falls. A write is taken by ``clk`` after its last bit, even if chip select
-rises right after that bit.
+The chip acts on a request at one point of the transfer. A write is issued after
+its 40th bit and a read after its 24th, the last address bit. ``clk`` takes the
+request 2 to 3 cycles later and executes a register access in the cycle after that,
+so a register write takes effect within about 40 ns of its last bit. Hence:
 
-Tone-state addresses are ``{field[2:0], tone[8:0]}``:
+* A write whose chip select rises before its 40th bit is ignored. Chip select may
+  rise half a period after the 40th bit, and the write is still taken.
+* A read whose chip select rises after its 24th bit has still been executed. Reads
+  change nothing, and the only effect is the ``state_ram`` slot that a
+  tone-state read takes.
+* Clocks after the last bit of a transfer are ignored until chip select rises.
+* Bits 5:0 of the command, bits 15:12 of a tone-state address and bits 15:8 of a
+  register address are ignored.
 
-===== ================================= ======
-field content (bits 14:0 of the data)   access
-===== ================================= ======
-0     map 0 (3:0)                       RW
-1     map 1 (3:0)                       RO
-2     error power sum, bits 12:0        RO
-3     error power sum, bits 25:13       RO
-4     erasure count (7:0), flag (8)     RO
-===== ================================= ======
+Chip select must stay high for at least 50 ns between transfers, and for 50 ns after
+``rst_n`` rises before the first transfer, so that the SPI hold flag has cleared
+before chip select falls (`Resets`_). ``spi_sclk`` edges while chip select is high
+are ignored.
 
-Bit 15 of a tone-state read is the not-ready flag. While the clear pass runs, a
-read returns 0x8000 and a write is refused and sets ``TONE_WRITE_REFUSED``.
-Writes to read-only fields and to other field codes are ignored, and field codes
-5 to 7 read 0. A map 0 value above 8 is stored as 8. Map 1 and the sums change
-with every data symbol, so a consistent map is read while ``RX_ACTIVE`` is 0.
-The sum is read in two halves, which can come from different symbols while a
-frame is in progress.
+Tone state
+==========
+
+``state_ram`` holds one word per tone for tones 0 to 511, although only tones 74
+to 484 are received. A tone-state address is ``{field[2:0], tone[8:0]}`` in bits
+11:0:
+
+===== ======================================= ======
+field content, in the read data               access
+===== ======================================= ======
+0     map 0, the host's map (3:0)             RW
+1     map 1, the measured map (3:0)           RO
+2     error power sum, bits 12:0 (12:0)       RO
+3     error power sum, bits 25:13 (12:0)      RO
+4     erasure count (7:0), erasure flag (8)   RO
+5-7   reads 0                                 RO
+===== ======================================= ======
+
+Unused read data bits are 0. Bit 15 is the not-ready flag. While the clear pass or
+a restart runs, a read returns 0x8000, and a write is refused, stores nothing and
+sets ``TONE_WRITE_REFUSED``. Otherwise a write to field 1 to 7 is ignored without a
+flag. A map 0 value above 8 is stored as 8. Map 0 of a tone outside 74 to 484 is
+stored and read back but never used.
+
+Map 1, the sums, the count and the flag change with every data symbol that is not
+impulse-hit, and the first estimation symbol of each frame clears all but the maps.
+The sum is read as two fields, which can come from different symbols while a frame
+is in progress.
 
 Registers
 =========
 
-Registers are 16 bits wide. Unused bits and addresses above 0x14 read 0 and
-ignore writes. Only ``rst_n`` resets them, except that a restart also sets
-``MAP_COMMIT``. Where a write that clears a bit meets the event that sets it in
-the same cycle, the bit is set. ``GUARD``, ``FRAME_SYMBOLS`` and ``MAP_COMMIT``
-are taken when a frame is detected and hold for that frame. ``IMP_COUNT`` is
-taken at the end of each symbol's load, and the thresholds at the start of each
-tone pass.
+Registers are 16 bits wide, and unused bits read 0. Addresses 0x15 to 0xFF read 0
+and ignore writes. Only ``rst_n`` resets the registers, with the exceptions that
+the table gives. Reads have no side effects. Access types are RO (writes ignored),
+RW, WC (any write clears), W1 (a write of 1 acts, reads 0), W1S (a write of 1 sets,
+0 does nothing) and W1C (a write of 1 clears, 0 does nothing).
 
-======= ================ ====== ========= =============================================
+======= ================ ====== ========= ====================================================
 address name             access reset     content
-======= ================ ====== ========= =============================================
+======= ================ ====== ========= ====================================================
 0x00    CHIP_ID          RO     0x504C
-0x01    CTRL             RW     0x0008    0 RX_ENABLE, 1 RESTART (write 1, reads 0),
-                                          2 MBIST_START (write 1, reads 0),
-                                          3 MAP_COMMIT (write 1, reads 1 until copied),
-                                          4 IRQ_ENABLE
-0x02    STATUS           RO/W1C 0x0000    0 CLEAR_BUSY, 1 RX_ACTIVE, 2 CHAIN_IDLE,
-                                          3 MBIST_BUSY, 4 MBIST_DONE*, 5 MBIST_FAIL*,
-                                          6 MBIST_REFUSED*, 7 TONE_WRITE_REFUSED*,
-                                          8 FIFO_OVERFLOW*, 9 FRAME_DONE*,
-                                          10 NEED_RESTART, 11 CONFIG_REFUSED*
-                                          (* sticky, write 1 to clear)
-0x03    MBIST_RESULT     RO     0x0000    one fail bit per macro: 0 fifo_ram0,
-                                          1 fifo_ram1, 2 fft_ram0, 3 fft_ram1, 4 eq_ram,
-                                          5 state_ram, 6 pp_ram0, 7 pp_ram1
-0x04    GUARD            RW     264       guard interval in samples, 10:0; a write
-                                          below 264 stores 264
-0x05    FRAME_SYMBOLS    RW     16        data symbols per frame, 7:0; 0 stores 1
-0x06    IMP_LEVEL        static 2047      impulse level, 11:0
-0x07    IMP_COUNT        RW     8         impulse samples that make a symbol hit, 9:0
-0x08    SYNC_ENERGY_MIN  static 64        least window energy / 1024 for the plateau
-0x09    ERASE_THR        RW     4096      erasure threshold on p / 4
-0x0A    TONE_THR1        RW     2189      map thresholds, 1 bit .. 8 bits
+0x01    CTRL             RW     0x0008    control bits, below
+0x02    STATUS           RO,    0x0005    status bits, below
+                         W1C
+0x03    MBIST_RESULT     RO     0x0000    7:0, one fail bit per macro, from bit 0 up
+                                          ``fifo_ram0``, ``fifo_ram1``, ``fft_ram0``,
+                                          ``fft_ram1``, ``eq_ram``, ``state_ram``,
+                                          ``pp_ram0`` and ``pp_ram1``. Cleared when MBIST
+                                          starts, and it shows the fails found so far
+                                          while MBIST runs
+0x04    GUARD            RW     264       10:0, guard interval in samples. Bits 15:11 are
+                                          ignored, and a value below 264 stores 264
+0x05    FRAME_SYMBOLS    RW     16        7:0, data symbols per frame. 0 stores 1
+0x06    IMP_LEVEL        RW     2047      11:0, impulse level. Writes are refused while
+                                          ``RX_ENABLE`` is 1
+0x07    IMP_COUNT        RW     8         9:0, impulse samples that make a symbol hit.
+                                          0 turns the test off
+0x08    SYNC_ENERGY_MIN  RW     64        15:0, least window energy / 1024 on the plateau.
+                                          Writes are refused while ``RX_ENABLE`` is 1
+0x09    ERASE_THR        RW     4096      15:0, a symbol erases a tone when p >= 4
+                                          ``ERASE_THR``
+0x0A    TONE_THR1        RW     2189      15:0, map thresholds for 1 bit to 8 bits
 0x0B    TONE_THR2        RW     1094
 0x0C    TONE_THR3        RW     436
 0x0D    TONE_THR4        RW     245
@@ -148,142 +170,357 @@ address name             access reset     content
 0x0F    TONE_THR6        RW     62
 0x10    TONE_THR7        RW     31
 0x11    TONE_THR8        RW     15
-0x12    SYMBOL_CYCLES    RO/W   0         longest chain time in core cycles; any write
-                                          clears it
-0x13    FRAME_COUNT      RO     0         frames detected, wraps
-0x14    SYMBOL_COUNT     RO     0         data symbols streamed, wraps
-======= ================ ====== ========= =============================================
+0x12    SYMBOL_CYCLES    WC     0         longest chain time in core cycles since the
+                                          last clear
+0x13    FRAME_COUNT      RO     0         frames detected, wraps at 16 bits
+0x14    SYMBOL_COUNT     RO     0         data symbols streamed to the end, wraps at
+                                          16 bits
+======= ================ ====== ========= ====================================================
 
-Static registers feed the ``adc_clk`` domain without a synchronizer. A write to
-one while ``RX_ENABLE`` is 1 is ignored and sets ``CONFIG_REFUSED``.
+CTRL
+----
+
+Every CTRL write writes all five bits. A write that only starts something must
+still carry the ``RX_ENABLE`` and ``IRQ_ENABLE`` that the host wants to keep.
+
+==== ============= ====== ===== ===============================================================
+bit  name          access reset meaning
+==== ============= ====== ===== ===============================================================
+0    RX_ENABLE     RW     0     receiver on. A 1 is stored only while ``MBIST_BUSY`` is 0 and
+                                ``NEED_RESTART`` is 0 or RESTART is written with it, and a 0
+                                is stored otherwise
+1    RESTART       W1     0     restart the receiver (`Resets`_). Ignored while
+                                ``MBIST_BUSY`` is 1
+2    MBIST_START   W1     0     start MBIST if its conditions hold (`MBIST`_), or else set
+                                ``MBIST_REFUSED``
+3    MAP_COMMIT    W1S    1     copy map 0 into the loading in use at the next copy point.
+                                Reads 1 until the copy is made. ``rst_n`` and every
+                                accepted RESTART set it too
+4    IRQ_ENABLE    RW     0     drive ``irq``
+15:5               RO     0     unused
+==== ============= ====== ===== ===============================================================
+
+The copy point of ``MAP_COMMIT`` is the second estimation symbol of a frame whose
+detection found ``MAP_COMMIT`` set. Its tone pass copies map 0 tone by tone into
+the loading that the slicer and the demapper use, and ``MAP_COMMIT`` is cleared
+when that pass ends. A frame cut before its second estimation symbol leaves
+``MAP_COMMIT`` set. Between copies the loading stays as the last copy left it.
+
+STATUS
+------
+
+STATUS reads 0x0005 from ``rst_n`` until the clear pass ends and 0x0004 after it.
+Live bits ignore writes. A sticky bit is set by its event and cleared by a write of
+1.
+
+===== ================== ====== ===== ============================================================
+bit   name               access reset meaning
+===== ================== ====== ===== ============================================================
+0     CLEAR_BUSY         RO     1     a reset or restart sequence runs, from ``rst_n`` or an
+                                      accepted RESTART until the clear pass has ended
+1     RX_ACTIVE          RO     0     a frame is in progress, from its detection until the chain
+                                      has finished its last symbol, or the chain works. 0 during
+                                      the frame search
+2     CHAIN_IDLE         RO     1     load, FFT and tone pass idle. The demapper may still stream
+3     MBIST_BUSY         RO     0     MBIST runs
+4     MBIST_DONE         W1C    0     MBIST has ended
+5     MBIST_FAIL         W1C    0     MBIST has ended with a bit of ``MBIST_RESULT`` set
+6     MBIST_REFUSED      W1C    0     an ``MBIST_START`` was refused
+7     TONE_WRITE_REFUSED W1C    0     a tone-state write was refused
+8     FIFO_OVERFLOW      W1C    0     a sample word found the FIFO full and was dropped
+9     FRAME_DONE         W1C    0     the chain has finished the last data symbol of a frame.
+                                      Its bytes follow on the LLR bus within about 3,300
+                                      ``clk`` cycles. A frame cut before the load of its last
+                                      symbol never sets it
+10    NEED_RESTART       RO     0     set when MBIST ends, cleared by an accepted RESTART
+11    CONFIG_REFUSED     W1C    0     a write to ``IMP_LEVEL`` or ``SYNC_ENERGY_MIN`` was
+                                      refused
+15:12                    RO     0     unused
+===== ================== ====== ===== ============================================================
+
+When configuration takes effect
+-------------------------------
+
+=================================== ==================================================
+register                            taken
+=================================== ==================================================
+``GUARD``, ``FRAME_SYMBOLS``,       when a frame is detected, and held for that frame
+``MAP_COMMIT``
+``IMP_COUNT``                       at the end of each symbol's load
+``TONE_THR1`` to ``TONE_THR8``      at the start of each tone pass, multiplied by the
+                                    symbol count over the next eight cycles
+``ERASE_THR``                       at each tone's state update
+``IMP_LEVEL``, ``SYNC_ENERGY_MIN``  continuously in ``adc_clk``, without a
+                                    synchronizer, which is why they change only while
+                                    the receiver is disabled
+=================================== ==================================================
+
+Interrupt
+=========
 
 ``irq`` is high while ``IRQ_ENABLE`` is set and any of ``MBIST_DONE``,
-``FRAME_DONE`` or ``FIFO_OVERFLOW`` is set.
+``FRAME_DONE`` or ``FIFO_OVERFLOW`` is set. It follows those bits one ``clk`` cycle
+later and is low in reset.
 
 LLR bus
 =======
 
-``llr_data``, ``llr_valid`` and ``llr_sos`` are launched by the rising edge of
-the internal divided clock ``llr_div``, half a ``clk`` period (4.26 ns) before
-``llr_clk`` falls, and are sampled by the host on the rising edge of ``llr_clk``,
-1.5 ``clk`` periods (12.77 ns) after the launch. That leaves 5.3 ns against the
-host's 7.5 ns setup and 4.3 ns after the launch of the next byte, against its
-1 ns hold, before skew and OCV. ``llr_clk`` runs whenever ``clk`` runs and the
-chip is out of reset (``rst_n`` holds it low, and a restart leaves it running). A byte is transferred in each
-``llr_clk`` period in which ``llr_valid`` is high. ``llr_valid`` is low while the
-demapper is in reset and between symbols.
+``llr_data``, ``llr_valid`` and ``llr_sos`` are launched by the rising edge of the
+internal clock ``llr_div`` (``clk`` divided by two). ``llr_clk`` falls half a ``clk``
+period (4.26 ns) after that edge and rises 1.5 periods (12.77 ns) after it, where
+the host samples. The lines hold for 4.26 ns after the host's edge, until the next
+launch. That leaves 5.27 ns beyond the host's 7.5 ns of setup and 3.26 ns beyond its
+1 ns of hold, before clock-to-output differences, skew and OCV.
+
+A byte is transferred in each ``llr_clk`` period in which ``llr_valid`` is high.
+``llr_data`` and ``llr_sos`` are 0 whenever ``llr_valid`` is low. Each data symbol
+opens with a header byte with ``llr_sos`` high, followed by its LLR bytes as the
+specification gives them (Demapper and LLR stream). At least one period with
+``llr_valid`` low separates two symbols. ``llr_valid`` can also drop inside a
+symbol, for example over a run of tones with 0 bits, and the host takes bytes by
+``llr_valid``, never by counting periods. Estimation symbols send nothing.
+
+``llr_clk`` runs whenever ``clk`` runs and ``rst_n`` is high, and it keeps running
+through restarts and MBIST. In reset it is low, and it starts toggling within 6
+``clk`` cycles after ``rst_n`` rises.
 
 Resets
 ======
 
-======================= ========================================== ================================
-reset                   clears                                     minimum length
-======================= ========================================== ================================
-``rst_n`` low           every register and state machine in        100 ns (2.5 ``adc_clk`` and
-                        every domain, asynchronously; sets the     11.8 ``clk`` periods)
-                        SPI hold flag; starts the clear pass
-                        when released
-RESTART bit             the chain (frame control, FIFO contents,   self-timed: ends when the
-                        FFT, tone pass, demapper, LLR output),     clear pass has finished, about
-                        the capture and correlator side, and       530 ``clk`` cycles plus the
-                        all of ``state_ram``; registers stay       ``adc_clk`` handshake
-``spi_cs_n`` high       the SPI bit counter, shifter and           50 ns
+======================= ============================================ ================================
+reset                   clears                                       minimum length
+======================= ============================================ ================================
+``rst_n`` low           every register and state machine in every    100 ns (11.8 ``clk`` and 2.5
+                        domain, at once. Sets ``MAP_COMMIT`` and     ``adc_clk`` periods)
+                        the SPI hold flag. When released, the
+                        restart sequence below runs
+RESTART                 the receive chain (frame control, FIFO,      self-timed, about 520 ``clk``
+                        FFT, tone pass, noise unit, demapper), the   cycles, and the FIFO stop
+                        capture and correlator side, and all of      handshake when the FIFO was
+                        ``state_ram``. Sets ``MAP_COMMIT`` and       running
+                        clears ``NEED_RESTART``
+``spi_cs_n`` high       the SPI bit counter, shifter and             50 ns
                         ``spi_miso``
-SPI hold flag           the whole SPI domain                       ends 2 to 3 ``clk`` cycles after
-                                                                   ``spi_cs_n`` is seen high
-======================= ========================================== ================================
+SPI hold flag           the whole SPI domain                         set by ``rst_n``, ends in the
+                                                                     ``clk`` cycle after
+                                                                     ``spi_cs_n`` is seen high
+                                                                     through its synchronizer
+======================= ============================================ ================================
 
-``rst_n`` is released into ``clk`` and ``adc_clk`` through two-flop
-synchronizers. The SPI domain is held in reset while ``spi_cs_n`` is high or the
-SPI hold flag is set. ``rst_n`` sets the flag and ``clk`` clears it once it has
-seen ``spi_cs_n`` high through a synchronizer, so a transfer that began during
-reset is ignored whole and the SPI domain always leaves reset at a falling chip
-select. Chip select does not clear the request toggle or the held address and
-data, which only ``rst_n`` clears.
+``rst_n`` is released into ``clk`` and ``adc_clk`` through two-flop synchronizers,
+so each domain leaves reset two of its own edges after ``rst_n`` rises, and ``clk``
+must run for it. The SPI domain is held in reset while ``spi_cs_n`` is high or the
+SPI hold flag is set. ``clk`` clears the flag once it has seen ``spi_cs_n`` high,
+within three cycles of ``rst_n`` rising when chip select is already high. A
+transfer that began during reset is therefore ignored whole, and the SPI domain
+always leaves reset at a falling chip select. Chip select does not clear the
+request toggle or the held address and data, which only ``rst_n`` clears.
+
+A restart keeps every register, the STATUS sticky bits, the counters,
+``MBIST_RESULT``, the LLR output registers and ``llr_clk``. It is a sequence in
+``clk``. Frame control stops the FIFO, waits for the ``adc_clk`` side to
+acknowledge that it has stopped and cleared its correlator, empties the FIFO and
+runs the clear pass, which writes all 64 bits of every ``state_ram`` word to zero
+in 512 cycles. If ``RX_ENABLE`` is set it then starts the FIFO and searches for a
+frame. ``CLEAR_BUSY`` reads 1 throughout. The same sequence runs after ``rst_n``,
+where the FIFO is already stopped. The loading in ``eq_ram`` is not cleared, but the
+``MAP_COMMIT`` that the restart sets replaces it at the first frame.
 
 While the logic behind a port is in reset:
 
-* ``llr_valid`` and ``llr_sos`` are low and ``llr_data`` is zero.
-* ``spi_miso`` is low.
-* ADC samples are dropped.
+* ``llr_valid`` and ``llr_sos`` are low and ``llr_data`` is 0 (``rst_n``, or a
+  restart once the bytes already handed out have left).
+* ``spi_miso`` is low and the SPI port takes no transfer.
+* ADC samples are dropped, both in reset and whenever the FIFO is stopped.
 * A tone-state read returns 0x8000 and a write is refused.
-* ``irq`` is low.
+* ``irq`` is low during ``rst_n``.
 
-The restart and MBIST both wait for an acknowledge from the ``adc_clk`` side, so
-``adc_clk`` must run for either to finish.
+The first access after a reset ends is served normally. The noise unit is ready in
+the cycle after the clear pass writes its last word, one cycle before
+``CLEAR_BUSY`` falls. An access that finds ``CLEAR_BUSY`` at 0 is always served.
 
-The receiver restart is a sequence in ``clk``. Frame control drops the FIFO's
-run request, waits for the ``adc_clk`` side to acknowledge that it has stopped
-and cleared its correlator, empties the FIFO, runs the clear pass and then, if
-``RX_ENABLE`` is set, raises the run request again and searches for a frame.
-``CLEAR_BUSY`` reads 1 throughout. The same sequence runs after ``rst_n``.
-
-Requests that meet
-==================
-
-======================================== ==========================================================
-requests                                 outcome
-======================================== ==========================================================
-SPI tone access and the tone pass        the access takes the next free slot of ``state_ram``; the
-                                         tone pass waits one slot
-SPI tone access and the clear pass       reads return 0x8000, writes are refused
-host write and tone pass write-back to   both take effect: each writes only its own fields through
-one tone                                 the bit mask
-host writes map 0 after MAP_COMMIT and   each tone is copied as it stands at its slot; the order is
-before the copy                          free, so the host must not do this
-MBIST_START while receiving              refused, MBIST_REFUSED set; accepted only with RX_ENABLE
-                                         at 0, the chain and demapper idle and no restart running
-RESTART mid-frame                        the symbol in progress is dropped at once, the demapper
-                                         stops after its current byte, and the sequence above runs
-MAP_COMMIT mid-frame                     takes effect at the next frame's second estimation symbol
-RX_ENABLE cleared mid-frame              the FIFO stops taking samples; the symbol in the chain is
-                                         finished and streamed, the rest of the frame is dropped
-                                         and frame control waits, idle
-RX_ENABLE set after MBIST                ignored until a restart or ``rst_n``; NEED_RESTART reads 1
-RESTART or RX_ENABLE written during      ignored; MBIST runs to its end
-MBIST
-static register write with RX_ENABLE 1   ignored, CONFIG_REFUSED set
-======================================== ==========================================================
+With ``test_mode`` at 1 the synchronizers are bypassed and ``rst_n`` drives every
+reset directly, the SPI domain's too, which then ignores chip select and the hold
+flag.
 
 MBIST
 =====
 
-A write of 1 to ``MBIST_START`` runs March C- on both ports of every macro at the
-core clock: (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), (r0),
-first through port A and then through port B, with all eight macros in
-parallel. The controller stops the FIFO's writes through a request into
-``adc_clk`` and waits for its acknowledge, switches the FIFO macros' port A clock
-to ``clk``, and holds every memory enable low for two cycles before and after
-each BIST enable edge. At the end ``MBIST_DONE`` is set, ``MBIST_FAIL`` and
-``MBIST_RESULT`` give the result, and ``NEED_RESTART`` is set, because every
-macro then holds test data.
+A write of 1 to ``MBIST_START`` is accepted only when all of these hold, and is
+otherwise refused with ``MBIST_REFUSED`` set:
+
+* ``RX_ENABLE`` is 0, and the same write has ``RX_ENABLE`` and RESTART at 0.
+* ``CLEAR_BUSY`` and ``MBIST_BUSY`` are 0.
+* The chain is idle (``CHAIN_IDLE``) and the demapper has nothing buffered or
+  streaming.
+
+MBIST then runs March C- on both ports of every macro at the core clock: (w0),
+up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), (r0). Port A of all eight
+macros goes first, then port B of the four two-port macros. The controller first
+stops the FIFO's writes through a request into ``adc_clk`` and waits for its
+acknowledge, switches the FIFO macros' port A clock to ``clk``, and holds every
+memory enable low for two cycles before and after each BIST enable edge. A run
+takes about 10,300 core cycles (88 us) once the FIFO has stopped.
+
+At the end ``MBIST_DONE`` is set, ``MBIST_FAIL`` is set if any bit of
+``MBIST_RESULT`` is, and ``NEED_RESTART`` is set, because every macro then holds
+test data. ``RX_ENABLE`` can be set again only by a write that also has RESTART, or
+after a RESTART or ``rst_n``.
+
+Requests that meet
+==================
+
+Every case below where two requests can meet on one register, memory or unit has
+the outcome that the RTL gives. "Order free" means that either order can happen
+and both are correct.
+
+SPI port and registers
+----------------------
+
+============================================= ==================================================
+requests                                      outcome
+============================================= ==================================================
+two SPI requests                              They cannot overlap. A request is executed within
+                                              a few ``clk`` cycles, or a tone access within
+                                              about 250 ns, while the next request is at least
+                                              1.25 us away at 20 MHz. Requests take effect in
+                                              bus order, and a read sees every earlier write
+register read and a hardware update in the    the read returns the value before the update
+same cycle
+STATUS write of 1 to a sticky bit and the     the bit stays set. A write of 1 clears the bit
+event that sets it, in the same cycle         whatever happened since the host read it
+write to ``SYMBOL_CYCLES`` and a chain time   the register takes the new chain time
+recorded in the same cycle
+CTRL write with ``MAP_COMMIT`` at 1 in the    ``MAP_COMMIT`` stays set, and the next frame
+cycle in which a copy clears it               copies again
+CTRL write with ``MAP_COMMIT`` at 1 after a   the copy of that frame clears it, so the write
+frame was detected with ``MAP_COMMIT`` set,   is absorbed. The copy takes each tone's map 0 as
+before that frame's copy ends                 it stands at its slot
+CTRL write with ``MAP_COMMIT`` at 0           no effect on ``MAP_COMMIT``
+RESTART and ``MBIST_START`` in one write      the restart runs and MBIST is refused
+``RX_ENABLE`` at 1 and ``MBIST_START`` in one MBIST is refused, and ``RX_ENABLE`` is written as
+write                                         usual
+RESTART while a restart runs                  the sequence starts again from the FIFO stop,
+                                              and ``CLEAR_BUSY`` stays 1
+RESTART taken in the cycle in which MBIST     the restart runs and ``NEED_RESTART`` stays set,
+ends                                          so ``RX_ENABLE`` needs one more RESTART
+RESTART or ``RX_ENABLE`` at 1 while MBIST     ignored, and ``RX_ENABLE`` reads 0. The
+runs                                          ``IRQ_ENABLE`` and ``MAP_COMMIT`` bits of the
+                                              same write are taken
+``MBIST_START`` while MBIST or a restart runs refused, ``MBIST_REFUSED`` set
+``RX_ENABLE`` at 1 with ``NEED_RESTART`` set  ``RX_ENABLE`` stays 0 unless the write also has
+                                              RESTART
+``RX_ENABLE`` at 1 while a restart runs       stored. The search starts when the restart ends
+``IMP_LEVEL`` or ``SYNC_ENERGY_MIN`` written  ignored, ``CONFIG_REFUSED`` set
+with ``RX_ENABLE`` at 1
+``GUARD``, ``FRAME_SYMBOLS`` or               the frame in progress keeps the values taken at
+``MAP_COMMIT`` written mid-frame              its detection
+``IMP_COUNT`` written mid-frame               a symbol whose load ends after the write uses
+                                              the new value
+``TONE_THRj`` written mid-frame               a tone pass that starts after the write uses the
+                                              new value. A write in the eight cycles after a
+                                              pass starts gives that pass a product that
+                                              matches neither value
+``ERASE_THR`` written during a data           tones updated after the write use the new value,
+symbol's tone pass                            those before it the old one
+============================================= ==================================================
+
+``state_ram``
+-------------
+
+The tone pass, the clear pass and the host share the single port of ``state_ram``
+in two-cycle slots. The chain writes bits 34:0 and map 1 and the host writes map 0,
+each through the macro's bit mask, so neither can undo the other's update.
+
+============================================= ==================================================
+requests                                      outcome
+============================================= ==================================================
+SPI tone access during a tone pass            the access takes the next slot that no tone uses.
+                                              The tone pass leaves one tone slot empty for it
+SPI tone access during the clear pass, or     a read returns 0x8000, a write is refused with
+during a restart before it                    ``TONE_WRITE_REFUSED``. An access still waiting
+                                              when a restart starts is answered the same way
+host map 0 write and the tone update of the   both take effect
+same tone
+host map 0 write and the first estimation     both take effect, because the clear keeps both maps
+symbol's clear of the same tone
+host read and the tone update of the same     the read returns the word before or after the
+tone                                          update, order free. The two halves of the sum can
+                                              straddle an update
+host map 0 write and the copy of the same     the copy takes the value that stands when its
+tone in a second estimation symbol            slot reads, order free
+SPI tone access while MBIST runs              the functional port is held off. A read returns
+                                              whatever the macro's output register holds from
+                                              the march, without the not-ready flag, and a
+                                              write is lost without ``TONE_WRITE_REFUSED``
+============================================= ==================================================
+
+Memories and MBIST
+------------------
+
+While ``MBIST_BUSY`` is 1 every functional memory enable on the ``clk`` side is held
+low. The start conditions leave the chain and the demapper idle, and FIFO port A
+stops behind the ``adc_clk`` handshake before its clock moves to ``clk``. A host
+tone access is the only functional request that can still arrive (row above). When
+``rst_n`` falls during MBIST the run stops at once, the BIST enables drop without
+their guard cycles and the macros keep test data. The clear pass then rewrites
+``state_ram``, and the ``MAP_COMMIT`` that ``rst_n`` sets replaces the loading in
+``eq_ram`` at the first frame.
+
+The receiver
+------------
+
+============================================= ==================================================
+requests                                      outcome
+============================================= ==================================================
+``RX_ENABLE`` cleared mid-frame               The FIFO stops at once and is emptied once the
+                                              ``adc_clk`` side has stopped. A symbol whose load
+                                              has begun is loaded, finished and streamed, and so
+                                              is every symbol already in the chain. The rest of
+                                              the frame is dropped, and frame control waits
+                                              idle for ``RX_ENABLE``. ``FRAME_DONE`` is set
+                                              only if the symbol finished was the frame's last
+``RX_ENABLE`` cleared and set again during    the symbol is still finished and the frame
+one symbol's load                             dropped. A new search starts on an empty FIFO
+RESTART mid-frame                             the chain is cleared at once, and the LLR bus
+                                              stops after at most the two bytes already handed
+                                              to its output registers. The cut symbol is short,
+                                              does not count in ``SYMBOL_COUNT``, and the frame
+                                              stays counted in ``FRAME_COUNT``
+a sample word that finds the FIFO full        dropped, ``FIFO_OVERFLOW`` set. The later windows
+                                              of the frame in progress are misplaced, so the
+                                              host restarts the receiver
+============================================= ==================================================
 
 Clock-domain crossings
 ======================
 
-Every signal that crosses between ``clk``, ``adc_clk`` and ``spi_sclk`` uses one
-of these schemes:
+Every signal that crosses between ``clk``, ``adc_clk`` and ``spi_sclk`` uses one of
+these schemes:
 
 ================================== ============================================================
 crossing                           scheme
 ================================== ============================================================
 FIFO pointers                      Gray code through two-flop synchronizers, both ways
-FIFO run request and acknowledge   level through a two-flop synchronizer each way
-FIFO overflow                      toggle in ``adc_clk`` through a two-flop synchronizer
-SPI request                        toggle through a two-flop synchronizer; the command,
+FIFO run request and acknowledge   a level through a two-flop synchronizer each way. The
+                                   request also carries the MBIST stop
+FIFO overflow                      a toggle in ``adc_clk`` through a two-flop synchronizer
+SPI request                        a toggle through a two-flop synchronizer. The command,
                                    address and data are held from the toggle to the next
-                                   request, and taken two cycles after the toggle is seen
-SPI read data                      held in ``clk`` from the request to the next one; the
-                                   dummy byte gives it 400 ns to settle before the shifter
-                                   loads it
+                                   request, and ``clk`` takes them in the cycle in which the
+                                   toggle leaves the synchronizer
+SPI read data                      held in ``clk`` from the end of a read to the next
+                                   read. The dummy byte gives it 400 ns to settle before
+                                   the shifter loads it
 SPI reset                          chip select and the hold flag reset the SPI domain
-                                   asynchronously; the flag is cleared only while chip select
-                                   is high, so the reset ends with the next falling chip select
+                                   asynchronously. The flag falls only while chip select is
+                                   high, so the reset ends with the next falling chip select
+``spi_cs_n`` into ``clk``          a two-flop synchronizer, which ends the hold flag
 ``rst_n``                          asserted asynchronously, released through a two-flop
                                    synchronizer in ``clk`` and ``adc_clk``
-static configuration               ``IMP_LEVEL`` and ``SYNC_ENERGY_MIN`` change only while the
-                                   receiver is disabled, so the ``adc_clk`` side sees them
-                                   stable
-FIFO port A read data              read only in MBIST, when port A runs on ``clk``; static in
-                                   normal operation
+static configuration               ``IMP_LEVEL`` and ``SYNC_ENERGY_MIN`` take writes only
+                                   while ``RX_ENABLE`` is 0, when the capture side is held
+                                   clear
+FIFO port A read data              read only in MBIST, when port A runs on ``clk``, and
+                                   static in normal operation
 ================================== ============================================================
