@@ -21,8 +21,11 @@ set expected_area [expr {($cell_area + $flop_count * $scan_area_per_flop) * (1.0
 set core_raw [expr {sqrt(($expected_area + $macro_area) / $target_utilization)}]
 
 # whole sites across and whole rows up, so the core is square to within a row
+# Since RTL freeze the core is the frozen one, and the sum above is only reported.
 set core_width [expr {round($core_raw / $site_width) * $site_width}]
 set core_height [expr {round($core_raw / $row_height) * $row_height}]
+puts [format "sizing: the netlist alone would give a core of %.2f x %.2f um" $core_width $core_height]
+lassign $frozen_core core_width core_height
 
 # The core's corner sits on the site and row grid, so the margins round up to it.
 set margin [expr {$pad_height + $core_ring_band}]

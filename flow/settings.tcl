@@ -13,6 +13,8 @@ set target_utilization 0.53
 set growth 0.084
 set scan_area_per_flop 15.0
 set utilization_tolerance 0.02
+# the core at RTL freeze, from the first routed run
+set frozen_core {1728.48 1727.46}
 
 # die margins
 set core_ring_band 70.0
@@ -46,6 +48,9 @@ set topmetal1_strap_width 6.0
 set topmetal1_strap_pitch 120.0
 set macro_strap_pitch 30.0
 set rail_via_cuts 4
+set rail_stack_pitch 30.0
+set rail_stack_clearance 2.0
+set frame_strap_width 10.0
 set keepout_grid_margin 5.0
 
 # placement
