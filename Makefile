@@ -18,6 +18,7 @@ FILE_LIST ?= rtl/files.f
 SDC ?= constraints/flow.sdc
 SYNTH_SDC ?= $(SDC)
 SIGNOFF_CONFIG ?= signoff/plrx_chip.toml
+SIGNOFF_FLAGS ?=
 STITCH_SCAN ?= 1
 PICTURE ?= runs/placed.png
 
@@ -187,8 +188,8 @@ bench:
 
 # the whole sign-off on the finished chip, then the project's own checks on it
 signoff: final finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) check-floorplan-final check-clock check-em netsim-final
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) check-floorplan-final check-clock check-em ir-maps netsim-final views views-check
 
 check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final/$(TOP).def --settings flow/settings.tcl \

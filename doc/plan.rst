@@ -497,29 +497,80 @@ rows). Each rail via stack is held to four cuts, because a stack along the whole
 width of a strap closed Metal2 to Metal4 to vertical routes and overflowed global
 routing.
 
-The first IR run showed the weakness of this arrangement. A rail under a Metal5
-strap of its own net gets one four-cut via array for the whole row, where the two
-overlap, and the row's current runs along the rail to it. The VSS followpin at
-y = 1,387 um beside the clk trunk's top buffer carries 129% of its allowed current
-there. Three changes were tried and none served: halving the TopMetal1 pitch to
-60 um made it worse (150%, and 2.08% of VSS drop), dropping the Metal1 to Metal5
-connection left the rails under the straps in the east strip unjoined, and setting
-the Metal5 straps half a row off, between two rails, left the rails beside every
-strap without room for their via stacks. The fix is open.
-
-The macros block Metal1 to Metal4 and
-bring ``VDD!``, ``VDDARRAY!`` and ``VSS!`` out as vertical Metal4 stripes, so
-Metal5 straps cross every macro, over both its periphery band along the pin edge
+The macros block Metal1 to Metal4 and bring ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+out as vertical Metal4 stripes, so Metal5 straps cross every macro, over both its periphery band along the pin edge
 and its array, and drop onto those stripes through Via4 arrays. ``VDDARRAY!``
 joins ``VDD``. Metal5 also carries the FFT bank buses and the runs to the east
 pads, and the strap pitch must leave most of its tracks to them.
 
-The keep-out takes no straps. TopMetal1 straps that would cross it end at its
-south edge and are fed from the south ring alone, and Metal5 straps that would
-cross it end at its west edge and are fed from the west ring alone. Current for
-the northeast quadrant therefore detours around the keep-out, and the straps
-beside it carry the most. We expect the worst drop and the hottest straps near the
-keep-out's southwest corner (1,380, 1,380 in core coordinates).
+Rail stacks under the straps
+----------------------------
+
+The first IR run showed the weakness of that arrangement. The grid joins a rail to a
+Metal5 strap of its own net through one four-cut via array at the middle of their
+overlap, so a whole row's current ran along the 0.44 um rail to that one array. The
+VSS followpin at y = 1,387 um carried 142% of its allowed current and dropped VSS by
+1.93%. Three changes were tried first and failed: TopMetal1 at a 60 um pitch (2.08%,
+150%), no Metal1 to Metal5 connection (the rails under the straps in the east strip
+were left unjoined), and 3 um straps set half a row off, between two rails, which
+left no room for the rails' own via landings.
+
+We now keep each strap over its rail and repeat the four-cut Metal1 to Metal5 stack
+along the whole overlap at a pitch of 30 um, with 2 um of clearance to any other via
+of the row. The strap's edge covers half the rail (0.22 um), which takes one row of
+0.19 um cuts, so each stack is four cuts in a line, 1.42 um long on Metal2 to Metal4.
+The pitch follows from three figures:
+
+* A stack may carry 4 x 0.134 = 0.54 mA at the workload. With a stack every 30 um, a
+  rail collects at most 15 um of its row on either side, a few microamperes even at
+  the densest rows of the first run (0.15 uA per um on average).
+* The rail then carries at most that current, against 0.336 mA/um x 0.44 um =
+  0.148 mA allowed, and drops less than 0.1 mV over 15 um (0.135 ohm a square).
+* A stack closes about three of the 62 vertical Metal2 tracks in each 30 um of the
+  row, and only in two rows of every thirty, so global routing lost 1.5% of its
+  Metal2 capacity and no overflow came of it.
+
+On the layout of this chip the flow places 1,212 such stacks, and no rail depends on
+a single via array any more.
+
+Keep-out frame
+--------------
+
+The keep-out takes no straps. TopMetal1 straps that would cross it end at its south
+edge and Metal5 straps end at its west edge. Without more, the five TopMetal1
+straps east of x = 1,630 um were fed only from the south ring, over about 1.38 mm.
+A frame now runs just outside the keep-out: a pair of TopMetal1 straps (VDD and VSS)
+along its west edge, from the south ring to the north ring, and a pair of TopMetal2
+straps along its south edge, from the west ring side to the east one. Each strap is
+10 um wide, the pair is 5 um apart (the wide-metal spacing of TopMetal2), and the
+nearer strap keeps 10 um from the keep-out. The grid ends TopMetal2 straps at the
+last TopMetal1 strap of their net, so the flow carries the frame on over its net's
+ring and joins it there with a TopVia2 array, or through a pad's own array where one
+is already there. Every cut strap is then fed from both ends. A 10 um TopMetal1 strap
+may carry 50 mA at the workload, twice the whole core current, so the width leaves
+plenty of margin for the northeast quadrant.
+
+Results
+-------
+
+The trial layout of the committed grid (the same netlist as the first whole run)
+was judged by the sign-off's power and IR checks and the project's EM check:
+
+=============================== ==================== =====================
+figure                          before               after
+=============================== ==================== =====================
+static drop, VDD                1.081%               0.381%
+static drop, VSS                1.927%               0.413%
+worst followpin, VDD            74.4% of allowed     39.6%
+worst followpin, VSS            141.9%               63.9%
+worst Metal5 strap              34.8% (VSS)          30.5% (VSS)
+worst ring segment              5.1%                 4.6%
+worst via array                 52.5% (VSS, Via1)    12.8% (VDD, TopVia1)
+=============================== ==================== =====================
+
+The drop target is 1.6%, so both rails keep about three quarters of their budget.
+The run record Power grid has the report lines and the IR maps.
+
 
 IR and EM targets
 -----------------

@@ -12,7 +12,7 @@ CLOCK_SDCS := $(foreach mode,func shift mbist,$(dir $(SDC))$(mode).sdc)
 EM_CASES := tests/cases/em
 CLOCK_CASES := tests/cases/clock
 
-.PHONY: check-em check-em-test check-clock check-clock-test
+.PHONY: check-em check-em-test check-clock check-clock-test ir-maps
 
 # supply current and static drop, read from the files of the last sign-off run
 check-em:
@@ -33,6 +33,17 @@ check-em-test:
 	    --report $(CHECK_REPORTS)/em-no_followpin.txt > /dev/null; then \
 	    echo "the EM check passed a grid without followpins"; exit 1; fi
 	grep -F "VDD has no followpin in its current file" $(CHECK_REPORTS)/em-no_followpin.txt
+
+# static drop of each rail over the die, drawn from the same files
+IR_MAP_DIR ?= $(CHECK_REPORTS)
+DIE_SIDE = $$(awk '$$2 == "die_side" { print $$3 }' $(FLOW_DIR)/floorplan/floorplan_numbers.tcl)
+
+ir-maps:
+	mkdir -p $(IR_MAP_DIR)
+	for rail in VDD VSS; do \
+	    python3 scripts/ir_map.py --voltage $(IR_DIR)/$$rail.voltage.csv --rail $$rail --die $(DIE_SIDE) \
+	        --png $(IR_MAP_DIR)/ir-map-$$rail.png || exit 1; \
+	done
 
 # insertion delay and skew in every mode, and the clk trunk, on the routed layout
 check-clock:
