@@ -203,9 +203,6 @@ module reg_file (
     wire [10:0] guard_value = req_wdata[10:0] < GUARD_MIN ? GUARD_MIN : req_wdata[10:0];
     wire [7:0]  frame_symbols_value = req_wdata[7:0] == 8'd0 ? 8'd1 : req_wdata[7:0];
 
-    wire        threshold_write = reg_addr >= ADDR_TONE_THR1 && reg_addr <= ADDR_TONE_THR8;
-    wire [2:0]  threshold_index = reg_addr[2:0] - ADDR_TONE_THR1[2:0];
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             guard <= GUARD_MIN;
@@ -234,8 +231,29 @@ module reg_file (
             if (reg_addr == ADDR_ERASE_THR) begin
                 erase_thr <= req_wdata;
             end
-            if (threshold_write) begin
-                tone_thr[16*threshold_index +: 16] <= req_wdata;
+            if (reg_addr == ADDR_TONE_THR1) begin
+                tone_thr[15:0] <= req_wdata;
+            end
+            if (reg_addr == ADDR_TONE_THR2) begin
+                tone_thr[31:16] <= req_wdata;
+            end
+            if (reg_addr == ADDR_TONE_THR3) begin
+                tone_thr[47:32] <= req_wdata;
+            end
+            if (reg_addr == ADDR_TONE_THR4) begin
+                tone_thr[63:48] <= req_wdata;
+            end
+            if (reg_addr == ADDR_TONE_THR5) begin
+                tone_thr[79:64] <= req_wdata;
+            end
+            if (reg_addr == ADDR_TONE_THR6) begin
+                tone_thr[95:80] <= req_wdata;
+            end
+            if (reg_addr == ADDR_TONE_THR7) begin
+                tone_thr[111:96] <= req_wdata;
+            end
+            if (reg_addr == ADDR_TONE_THR8) begin
+                tone_thr[127:112] <= req_wdata;
             end
         end
     end

@@ -166,11 +166,6 @@ workload = "test=workload"
 from_ns = "data_start_ns"
 to_ns = "data_end_ns"
 
-# mutants
-[[mutants.keep]]
-module = "reg_file"
-reason = "Yosys writes the TONE_THRn write (tone_thr[16*threshold_index +: 16]) as a 128-bit part-select that starts below bit 0, and Verilator reads that select as zero, so every threshold write cleared the other thresholds and no run passed with no mutant on. The module runs as written."
-
 # The kit's extra rules run on one core and take over an hour on this die. A release of
 # over 10,000 cells leaves them out too, so the main rules and density are what we judge.
 [decks]
