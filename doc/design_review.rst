@@ -269,7 +269,7 @@ or the sign-off step that must show the fault gone. A row is closed only when it
      - low
      - Fixed in the specification: s = 0 and R = floor(2^43 / D) when D is
        at least 2^28, as the model and the RTL do.
-     - no run yet
+     - resets (tone 256 near full scale after a RESTART)
    * - DR-24
      - The front end stops ``adc_clk`` while RX_ENABLE is 1, and the host
        clears RX_ENABLE and writes RESTART. Frame control waits for an
@@ -278,7 +278,7 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        or ``rst_n``. An MBIST start waits the same way on the FIFO stop.
      - low
      - Settled in the interface: RESTART and MBIST need ``adc_clk`` running.
-     - no run yet
+     - mbist (RESTART and MBIST_START with ``adc_clk`` stopped)
    * - DR-25
      - The host writes RESTART while MBIST runs. Nothing says it is refused,
        so the clear pass can drive ``state_ram`` while ``*_BIST_EN`` is high or

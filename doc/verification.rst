@@ -64,14 +64,16 @@ flops take an asynchronous reset only on its falling edge, and the SPI domain's
 reset is low from power-up (chip select is high), so without the pulse its flops
 would keep their power-up values, and the FFT would run from a random state for
 the few cycles before the first reset. That reset then falls as usual, a few
-``clk`` cycles later, once the synchronized resets are high.
+``clk`` cycles later, once the synchronized resets are high. The FFT's bank
+assertions in the RTL are armed once the core has taken its first reset, so they
+judge nothing in the power-up state that the resets run starts from.
 
 ``tb/run.sh`` builds the bench with Verilator (``--binary --timing``, two
 threads) from rtl/files.f, tb/cells.v and the kit's SRAM models in their
 FUNCTIONAL form, runs every run, prints each run's verdict and exits non-zero on
-any failure. Names on its command line pick runs, and the logs land in
-build/tb/logs. tb/cells.v holds our own models of the kit cells that the RTL
-instantiates, for these runs only.
+any failure. Names on its command line pick runs, and the build and the logs
+land in build/tb, or in ``$BENCH_DIR`` where that is set. tb/cells.v holds our
+own models of the kit cells that the RTL instantiates, for these runs only.
 
 ================ ================================================================
 plusarg          use
@@ -82,8 +84,8 @@ plusarg          use
 ``+cases=DIR``   the case folder, tests/cases by default
 ================ ================================================================
 
-The twelve runs simulate about 48 ms together, which takes 25 to 40 s on one
-core, depending on the load of the machine (29 s in the sign-off's bench check).
+The twelve runs simulate about 48 ms together, which takes 23 to 40 s on one
+core, depending on the load of the machine (23 s in the sign-off's bench check).
 
 Runs
 ====
@@ -201,20 +203,27 @@ The spi run does the following, in order:
    up with, so the FIFO overflows. ``FIFO_OVERFLOW`` and ``irq`` must be set,
    and a RESTART brings the chip back.
 
-The mbist run plays the short case with MBIST_START written in the search and
-in each chain step (``MBIST_REFUSED``, no ``MBIST_BUSY``), and the frame must
-still decode. MBIST_START is refused again during a restart with RX_ENABLE at
-0. Then RX_ENABLE is set, so that the FIFO runs for the search, ``adc_clk`` is
-stopped, and RX_ENABLE is cleared, which leaves the FIFO's stop unacknowledged
-(DR-24). MBIST_START is accepted: ``MBIST_BUSY`` reads 1, and a RESTART with
-RX_ENABLE written meanwhile is ignored (no ``CLEAR_BUSY``). MBIST must still be
-busy 100 us later, longer than a whole march. ``adc_clk`` then runs again with
-the ADC streaming, and ``MBIST_DONE`` must be seen 10,240 to 11,000 cycles
-later: the two passes of 5,120 accesses, the enable guards, the handshake and
-one STATUS poll. The run ends with ``MBIST_FAIL`` clear, ``MBIST_RESULT`` 0,
-``NEED_RESTART`` and ``irq``. RX_ENABLE written afterwards must not detect the
-next frame. After a RESTART, map 0 is written again and the short case must
-decode with its state.
+The mbist run plays the short case with MBIST_START written in the search and in
+each chain step (``MBIST_REFUSED``, no ``MBIST_BUSY``), and the frame must still
+decode. With the receiver still searching, ``adc_clk`` is stopped and RESTART is
+written with RX_ENABLE at 0 (DR-24). The restart waits for the FIFO's stop, so
+20 us later ``CLEAR_BUSY`` must still read 1 and a tone read must give 0x8000.
+MBIST_START is refused during that restart. Once ``adc_clk`` runs again the
+clear pass must end as usual. Then RX_ENABLE is set, so that the FIFO runs for
+the search, ``adc_clk`` is stopped, and RX_ENABLE is cleared, which leaves the
+FIFO's stop unacknowledged (DR-24). MBIST_START is accepted: ``MBIST_BUSY``
+reads 1, and a RESTART with RX_ENABLE written meanwhile is ignored (no
+``CLEAR_BUSY``). MBIST must still be busy 100 us later, longer than a whole
+march. ``adc_clk`` then runs again with the ADC streaming, and ``MBIST_DONE``
+must be seen 10,240 to 11,000 cycles later: the two passes of 5,120 accesses,
+the enable guards, the handshake and one STATUS poll. The run ends with
+``MBIST_FAIL`` clear, ``MBIST_RESULT`` 0, ``NEED_RESTART`` and ``irq``.
+RX_ENABLE written afterwards must not detect the next frame. After a RESTART,
+map 0 is written again and the short case must decode with its state. The case
+is then played once more, and RX_ENABLE is cleared 1,400 cycles into the data
+symbol's chain, with MBIST_START written right after. The chain is still busy
+and the demapper idle, so MBIST_START must be refused, and the symbol must still
+be finished and streamed.
 
 The resets run starts without a reset, with random ``adc_data``, random SPI
 transfers of 1 to 48 clocks and random ``scan_in`` for 2 to 12 us. Then:
@@ -330,11 +339,10 @@ first data window is complete (3,552 of 6,054 cycles).
 Coverage and mutants
 ====================
 
-The sign-off measures line and branch coverage and mutants over the twelve runs
-(signoff/plrx_chip.toml holds the exclusions with their reasons).
-Four places can't be reached by any input, and they are excluded there with
-their reasons. An exclusion matches a source line, so the reached arm on the
-same line leaves the count with the other one.
+The sign-off measures line and branch coverage and mutants over the twelve
+runs. Four places can't be reached by any input, and signoff/plrx_chip.toml
+excludes them with their reasons. An exclusion matches a source line, so the
+reached arm on the same line leaves the count with the other one.
 
 ============================ ===================================================
 place                        why no input reaches it
@@ -350,11 +358,32 @@ clamp of the split           8 x 2,048 x 652 / 512 = 20,900.
 above 256                    halves of a slot fold it into 0 to 256.
 ============================ ===================================================
 
-``reg_file`` runs without mutants. Yosys writes its ``TONE_THR`` write
-(``tone_thr[16*threshold_index +: 16]``) as a 128-bit part-select that starts
-below bit 0, and Verilator reads that select as zero, so on the mutants' copy of
-the RTL every threshold write cleared the other thresholds and no case decoded.
-The RTL itself is right, and every run passes on it.
+Every module is mutated. Five mutants of the sign-off's draw survive, and none of
+them changes an output that an input within the interface's rules can reach:
+
+=========================== ===================================================
+mutant                      why no test shows it
+=========================== ===================================================
+``noise_map``,              A tone access pending at ``rst_n`` is answered once
+``host_busy`` not reset     in the first cycles after the reset, which puts
+                            0x8000 into the held read data. The next request
+                            replaces it at least 400 ns before the SPI side
+                            loads it.
+``tone_slicer``, bit 5 of   Bit 5 is set only for an axis of 6 bits, and a
+the span stuck at 0         loading of at most 8 bits gives at most 4.
+``frm_ctrl``, ``tp_hit``    The flop holds by feeding itself back, so the
+inverted                    inverted copy toggles every cycle. Only the tone
+                            pass and the noise unit read it, at ``tp_start``,
+                            a fixed number of cycles after it is set, where it
+                            has its right value.
+``spi_slave``, the held     After a read's address it turns 1 at the next
+``spi_write`` stuck at 1    ``spi_sclk`` edge, 50 ns on at 20 MHz, while
+between requests            ``clk`` has taken it 2 to 3 cycles (at most 26 ns)
+                            after the toggle.
+``frm_ctrl``, ``search_d2`` A search pop in flight at ``rst_n`` leaves it 1 for
+not reset                   one cycle, in the drop state, which does not read
+                            it.
+=========================== ===================================================
 
 Readings of the specification
 =============================
@@ -402,7 +431,6 @@ Not covered
 * FIFO overflow happens only with the ADC at 12 ns, outside the specified
   sample rate.
 * The race of DR-18 itself, and transfers that break the 50 ns host rule.
-* RESTART with ``adc_clk`` stopped (DR-24), a 26 dB channel notch (DR-22) and
-  sample-clock offset (DR-11).
+* A 26 dB channel notch (DR-22) and sample-clock offset (DR-11).
 * The accesses aimed at chain steps are placed from the cycle budget, not from
   the chain's state, which the bench cannot see.

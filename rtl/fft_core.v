@@ -377,14 +377,27 @@ module fft_core (
     assign fft1_b_ren = 1'b0;
     assign fft1_b_bm = 32'hffff_ffff;
 
+    // The bank checks start once the core has taken a reset. A simulator's flops keep their
+    // power-up state until rst_n falls or a clk edge meets it low, and the valid flags can power
+    // up set. Only the checks read the flag, so synthesis drops it.
+    reg bank_checks_on = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_checks_on <= 1'b1;
+        end else begin
+            bank_checks_on <= bank_checks_on;
+        end
+    end
+
     // one access per bank port and cycle, and no read of a row being written
-    bank_port_a_single : assert property (@(posedge clk) disable iff (!rst_n)
+    bank_port_a_single : assert property (@(posedge clk) disable iff (!rst_n || !bank_checks_on)
         !(fetch_valid && read_valid));
-    bank_port_b_single : assert property (@(posedge clk) disable iff (!rst_n)
+    bank_port_b_single : assert property (@(posedge clk) disable iff (!rst_n || !bank_checks_on)
         !(fft_load && write_valid));
-    bank0_no_collision : assert property (@(posedge clk) disable iff (!rst_n)
+    bank0_no_collision : assert property (@(posedge clk) disable iff (!rst_n || !bank_checks_on)
         !(fft0_a_men && fft0_b_men && fft0_a_addr == fft0_b_addr));
-    bank1_no_collision : assert property (@(posedge clk) disable iff (!rst_n)
+    bank1_no_collision : assert property (@(posedge clk) disable iff (!rst_n || !bank_checks_on)
         !(fft1_a_men && fft1_b_men && fft1_a_addr == fft1_b_addr));
 
 endmodule

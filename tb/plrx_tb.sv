@@ -1062,9 +1062,7 @@ module plrx_tb;
     //------------------------------------------------------------------------------------------
     // runs
 
-    task automatic run_case(string name, bit figures);
-        int watch;
-
+    task automatic start_case(string name);
         load_case(name);
         set_adc_period(case_adc_period);
         bring_up();
@@ -1078,7 +1076,12 @@ module plrx_tb;
         enable(1'b1);
         check_ctrl("after enable with MAP_COMMIT");
         wait_ns(1000.0);
+    endtask
 
+    task automatic run_case(string name, bit figures);
+        int watch;
+
+        start_case(name);
         if (figures) begin
             fork
                 begin
@@ -1089,14 +1092,7 @@ module plrx_tb;
             join_none
         end
 
-        if (name == "twoframes") begin
-            fork
-                play_case(1'b1);
-                thresholds_mid_frame();
-            join
-        end else begin
-            play_case(1'b1);
-        end
+        play_case(1'b1);
         if (case_action_count == 0) begin
             check_ctrl("MAP_COMMIT cleared by the copy");
         end
@@ -1106,6 +1102,14 @@ module plrx_tb;
             $display("FIGURE data_start_ns %0.0f", data_start_time);
             $display("FIGURE data_end_ns %0.0f", last_byte_time);
         end
+    endtask
+
+    task automatic run_twoframes();
+        start_case("twoframes");
+        fork
+            play_case(1'b1);
+            thresholds_mid_frame();
+        join
     endtask
 
     // Every TONE_THR written 0 after the tone pass of data symbol 2 of frame 1 has started, and
@@ -1150,7 +1154,9 @@ module plrx_tb;
     // RX_ENABLE cleared offset cycles after the window of symbol has been captured. That symbol
     // is already in the chain (its load has begun), so it is finished and streamed, and the rest
     // of the frame is dropped. The receiver is enabled again afterwards for the next cut.
-    task automatic disable_mid_frame(int symbol, int offset, string step);
+    // With mbist set, MBIST_START follows the clear at once and must be refused, because the chain
+    // is still busy with the symbol.
+    task automatic disable_mid_frame(int symbol, int offset, string step, bit mbist = 1'b0);
         real target;
         int header;
         int kept_bytes;
@@ -1165,7 +1171,7 @@ module plrx_tb;
                 end
             end
         end
-        if (case_frames != 1 || frame_symbols[1] < symbol - 1) begin
+        if (case_frames != 1 || frame_symbols[1] < symbol - 2) begin
             fail($sformatf("%s has too few data symbols to cut", case_name));
         end
 
@@ -1174,6 +1180,9 @@ module plrx_tb;
         start_stream(0, case_samples);
         aim_access(1, symbol, offset, 1'b1, target);
         reg_write(REG_CTRL, IRQ_ENABLE);
+        if (mbist) begin
+            mbist_refused($sformatf("MBIST_START after RX_ENABLE cleared in the %s", step));
+        end
         wait_ns(80000.0);
         stream_on = 1'b0;
         llr_mode = LLR_QUIET;
@@ -1553,9 +1562,17 @@ module plrx_tb;
         join
         compare_state(1);
 
-        // refused with the receiver disabled while a restart runs
+        // DR-24: adc_clk stopped while the receiver searches, then RESTART. The restart waits for
+        // the FIFO's stop, so the clear pass runs only once adc_clk is back. MBIST_START is refused
+        // with the receiver disabled while the restart runs.
+        adc_stopped = 1'b1;
+        wait_ns(2.0 * adc_period);
         reg_write(REG_CTRL, IRQ_ENABLE | RESTART);
         mbist_refused("MBIST_START during a restart");
+        wait_ns(20000.0);
+        status_expect(CLEAR_BUSY, RX_ACTIVE | MBIST_BUSY, "RESTART waiting for adc_clk");
+        tone_expect(FIELD_MAP0, 200, NOT_READY, "read while RESTART waits for adc_clk");
+        adc_stopped = 1'b0;
         wait_clear_done("restart before MBIST");
         status_expect(CHAIN_IDLE, RX_ACTIVE | MBIST_BUSY, "idle before MBIST");
 
@@ -1612,6 +1629,9 @@ module plrx_tb;
         enable(1'b1);
         wait_ns(1000.0);
         play_case(1'b1);
+
+        // the data symbol in its FFT with RX_ENABLE cleared and the demapper idle
+        disable_mid_frame(3, STEP_FFT, "FFT", 1'b1);
     endtask
 
     // random SPI traffic and scan_in before any reset
@@ -2026,7 +2046,8 @@ module plrx_tb;
                 disable_mid_frame(4, STEP_LOAD, "load");
                 disable_mid_frame(4, STEP_SKIP, "guard skip");
             end
-            "twoframes", "preamble", "short", "long", "guardmax", "impulse", "erasure":
+            "twoframes": run_twoframes();
+            "preamble", "short", "long", "guardmax", "impulse", "erasure":
                 run_case(test_name, 1'b0);
             "spi": run_spi();
             "mbist": run_mbist();

@@ -5,8 +5,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 runs="${*:-workload backtoback twoframes preamble short long guardmax impulse erasure spi mbist resets}"
-build=build/tb/sim
-logs=build/tb/logs
+out=${BENCH_DIR:-build/tb}
+build=$out/sim
+logs=$out/logs
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build" "$logs"
 
