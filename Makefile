@@ -35,7 +35,7 @@ RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST))
 SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
 FLOW_COMMON := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/report.tcl tools/tools.mk
 
-.PHONY: all synth floorplan place cts grt route eco final picture routed-picture check-floorplan check-floorplan-test equivalence early ci \
+.PHONY: all synth floorplan place cts grt route eco final picture routed-picture check-floorplan check-floorplan-test equivalence early ci extra-drc \
         model-test unit-test bench signoff check-floorplan-final netsim-final \
         versions clean FORCE
 .DELETE_ON_ERROR:
@@ -190,6 +190,16 @@ bench:
 signoff: final finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) check-floorplan-final check-clock check-em ir-maps netsim-final views views-check
+
+# The kit's extra DRC rules, which the whole run leaves out as a release of this size does.
+# They run on one core for about an hour, from a copy of the configuration that turns them on.
+EXTRA_DRC_DIR := $(BUILD)/signoff/extra-drc
+
+extra-drc: finish
+	mkdir -p $(EXTRA_DRC_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_DIR)/$(TOP).toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/$(TOP).toml
+	signoff run $(EXTRA_DRC_DIR)/$(TOP).toml --only drc -j 2 -D flow=$(FLOW_DIR) --out $(EXTRA_DRC_DIR)/run
 
 check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final/$(TOP).def --settings flow/settings.tcl \
