@@ -12,6 +12,61 @@ report_worst_slack -min
 # touch gets its routes again and the rest keep their wires.
 global_route -start_incremental
 remove_fillers
+
+# cells that drive nothing
+# Leaf buffers of the tree can lose every sink when the scan moves the lockup latches, and a
+# repair can leave a buffer without loads. They serve no function, so they are removed, and
+# so is any driver that only they loaded. The nets that fed them are routed again.
+set removed_cells {}
+set pass_removed 1
+while {$pass_removed} {
+    set pass_removed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set outputs 0
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+                continue
+            }
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isInputSignal]} {
+                        incr loads
+                    }
+                }
+                incr loads [llength [$net getBTerms]]
+            }
+        }
+        if {$outputs == 0 || $loads > 0} {
+            continue
+        }
+        set touched {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend touched $net
+                $iterm disconnect
+            }
+        }
+        lappend removed_cells "[$inst getName] ([$master getName])"
+        odb::dbInst_destroy $inst
+        foreach net $touched {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            } elseif {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        set pass_removed 1
+    }
+}
+puts "cells without loads removed: [llength $removed_cells] [join $removed_cells {, }]"
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
