@@ -451,24 +451,26 @@ Known limits
    This section lists what is open in this release. It is brought up to date at
    every release.
 
-* The chip is not signed off. Static drop on ``VSS`` is 1.93% against 1.6%, and
-  the project's EM check finds the same ``VSS`` Metal1 rail (y = 1,387 um) at 142%
-  of its allowed current. A rail under a Metal5 strap of its own net joins the grid
-  through one via array for the whole row. The fixes tried are in the
-  specification, Power plan.
-* The project's clock check reads 0.689 ns of skew on ``clk`` at a scan lockup
-  latch's ``GATE_N``, which it reads at the rising edge, against 0.6 ns. The
-  sign-off's clocks check passes at 0.440 ns.
-* The ``record`` check failed in the whole run, because the figures were recorded
-  after it.
-* The sign-off's mutant build misreads the indexed part-select of the threshold
-  registers in ``reg_file``, which is therefore kept out of mutation testing.
-* The kit's extra DRC rules were not run on the final GDS.
-* The whole sign-off has not been repeated since. The fill change of the finishing
-  record landed after it, DRC passed on the new GDS (``--only drc``), and LVS was
-  not rerun on it.
+* The kit's SRAM views are abstract, so every figure that rests on them (power,
+  static drop, the SRAMs' timing arcs) is an estimate.
 * The GDS has no bond pad openings, because the kit's I/O cells carry no
   passivation opening and none was added (run record Finishing the routed chip,
   Open).
 * A tone faded by about 20 dB, at an input of -12 dBFS rms, saturates its inverse
   channel estimate, and the fix is pending (design review, DR-22).
+* Reading the RTL for the interface description found behaviour that is allowed but
+  easy to misuse. None of it was changed, since the RTL is frozen:
+
+  - A ``MAP_COMMIT`` set after a committing frame is detected, but before its copy
+    ends, is cleared by that copy, so map 0 writes that land after their tone was
+    copied are not committed.
+  - A ``TONE_THRj`` write in the eight cycles after a tone pass starts gives that
+    pass a threshold product that matches neither value, and ``ERASE_THR`` is not
+    latched per symbol. The host should write thresholds between frames.
+  - During MBIST a tone read returns March data without the not-ready flag, and a
+    map 0 write is lost without ``TONE_WRITE_REFUSED``.
+  - A RESTART in the cycle that MBIST ends leaves ``NEED_RESTART`` set.
+  - ``FRAME_DONE`` and ``irq`` rise when the last symbol's tone pass ends, up to
+    about 3,300 cycles before its last LLR byte leaves.
+  - With ``adc_clk`` stopped while the capture FIFO runs, MBIST does not finish,
+    and only ``rst_n`` recovers.

@@ -2,7 +2,7 @@
 CHECK_REPORTS := $(BUILD)/checks
 LAYOUT_DEF ?= $(FLOW_DIR)/final/$(TOP).def
 IR_DIR ?= $(BUILD)/signoff/$(TOP)/ir
-EM_SOURCE ?= sign-off run in $(dir $(IR_DIR)), layout $(LAYOUT_DEF)
+EM_SOURCE ?= sign-off run in $(dir $(IR_DIR))
 # the test grid has straps and a ring, but no followpins and no current in via landings
 EM_TEST_KINDS := --require stripe ring
 EM_LEFS := --tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
