@@ -131,7 +131,8 @@ or the sign-off step that must show the fault gone. A row is closed only when it
      - None, because the requirements name no tracking unit. The
        specification states the tolerated offset for each constellation and
        frame length, and the testbench channel has no offset.
-     - offset sweep of the reference model (pending)
+     - offset sweep of the reference model (``model/clock_offset.py``, model
+       document, Clock offset)
    * - DR-12
      - Plan as it was: two tone maps with no owner. ``noise_map`` rewrote the
        map that the host reads and writes, and a host write of the active map

@@ -11,3 +11,6 @@ global-route,full RTL CORR_WINDOW 76 core 1728 um,grt,0.805,0.00,0.100,0,not run
 routed,full RTL CORR_WINDOW 76 core 1760 um,eco (sign-off closing-routed),0.943,0.00,0.125,0,0,700255,sign-off 8 checks pass; clock skew 0.652 ns; utilization 51.07%
 routed,full RTL CORR_WINDOW 76 core 1728 um,eco (sign-off closing-final),0.929,0.00,0.123,0,0,705130,sign-off 8 checks pass; clock skew 0.486 ns; utilization 53.19%; project clock check passes
 first-signoff,full RTL CORR_WINDOW 76 commit de0a56a layout,whole sign-off,0.905,0.00,0.142,0,0,704850,28 checks pass; ir fails (VSS 1.93%); drc and lvs pass
+power-grid-trial,full RTL CORR_WINDOW 76 de0a56a netlist with rail stacks and keep-out frame,power and ir (build/pg/b),0.905,0.00,0.135,0,0,,static drop VDD 0.381% VSS 0.413%; worst followpin 63.9% of allowed
+new-grid-whole,full RTL commit 0460081 working tree,whole sign-off (build/signoff/plrx_chip),0.876,0.00,0.140,0,0,708046,28 checks pass; rtl errored on fft_core.v read while it was being edited; drop VDD 0.373% VSS 0.434%
+release-1.0,full RTL commit 2e91616 clean checkout,whole sign-off and --release (make signoff),0.878,0.00,0.140,0,0,707919,SIGNOFF PASS in both; drop VDD 0.373% VSS 0.434%; clock skew 0.578 ns; extra DRC rules pass

@@ -11,67 +11,70 @@ macros and about 32,000 standard cells.
 
 ![Routed layout](runs/routed.png)
 
-The chip is **not signed off**. The status below says what is closed and what is
-open.
+Release 1.0 is **signed off**: `SIGNOFF PASS` on `plrx_chip` in the whole sign-off
+run and in the release run, both on a clean checkout of commit `2e91616` rebuilt by
+`make signoff` (runs, Whole run, release 1.0). Every figure below comes from that
+build unless a row names another run.
 
 ## Targets and results
 
-The figures come from the first whole sign-off run (runs, First whole sign-off) on
-the layout of commit `de0a56a`, with the testbench of commit `163c02d`, unless a
-row names another run.
-
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.51 ns at the slow corner, 5% OCV, 3% uncertainty | setup +0.905 ns, hold +0.142 ns, every mode and corner | whole sign-off |
+| core clock | 8.51 ns at the slow corner, 5% OCV, 3% uncertainty | setup +0.878 ns, hold +0.140 ns, every mode and corner | whole sign-off |
 | chain time per symbol | at most 4,000 core cycles | 3,472 (`bench_symbol_cycles`) | whole sign-off, workload run |
-| cells | about 32,000 | 32,148 logic cells (32,016 at synthesis, `CORR_WINDOW` = 76) | whole sign-off; runs, Sizing |
-| utilization | 53%, square core | 53.18%; core 1,728.48 x 1,727.46 um, die 2,230.72 um | whole sign-off |
-| clock skew | 0.6 ns | 0.440 ns; the project's check reads 0.689 ns at a lockup latch | whole sign-off; `make check-clock` |
-| insertion delay | 3.5 ns from the pad | 3.397 ns | whole sign-off |
-| clock trunk | Metal4 and Metal5 at twice minimum width and spacing | 0.40 um wide, nearest other shape 0.655 um | `make check-clock` |
+| cells | about 32,000 | 32,077 logic cells (`CORR_WINDOW` = 76) | whole sign-off; runs, Sizing |
+| utilization | 53%, square core | 53.28%; core 1,728.48 x 1,727.46 um, die 2,230.72 um | whole sign-off |
+| clock skew | 0.6 ns | 0.578 ns; the project's check reads at most 0.560 ns in every mode | whole sign-off; `make check-clock` |
+| insertion delay | 3.5 ns from the pad | 3.368 ns | whole sign-off |
+| clock trunk | Metal4 and Metal5 at twice minimum width and spacing | 0.400 um wide, 0.420 um spacing, every segment | `make check-clock` |
 | routing | Metal1 to Metal5, no violation | 0 overflow, 0 router violations, 0 antennas | whole sign-off |
-| static IR drop | 1.6% per rail at the workload | VDD 1.08%, **VSS 1.93%** | whole sign-off |
-| EM | 33.6% of the LEF DC limit at the workload | **a VSS Metal1 rail at 142% of it**; worst via 47.5% margin | `make check-em` on the whole run's files |
-| DRC and LVS | no marker | pass (main rules and density) | whole sign-off |
-| power at the workload | | 42.6 mW | whole sign-off |
-| scan | four chains within one flop | 1,524 / 1,524 / 1,524 / 1,523, shift passes end to end | `make check-scan` on the final netlist |
+| static IR drop | 1.6% per rail at the workload | VDD 0.373%, VSS 0.434% (estimate, abstract SRAM views) | whole sign-off |
+| EM | 33.6% of the LEF DC limit at the workload | worst followpin 56.3% margin, worst strap 69.8%, worst via array 87.3% | `make check-em` (runs/em-ir-report.txt) |
+| DRC and LVS | no marker | pass, main rules and density; the kit's extra rules pass too | whole sign-off; `make extra-drc` |
+| power at the workload | | 42.9 mW (estimate, abstract SRAM views) | whole sign-off |
+| scan | four chains within one flop | shift passes end to end on the final netlist | `make check-scan` |
 | reset | no control output unknown after reset | pass, four states, final netlist | `make check-reset-layout` |
-| MBIST | all eight macros pass on the final netlist | pass | `make check-mbist` on the final netlist |
-| testbench | twelve runs | 12 of 12 on RTL and netlists; coverage and mutants pass | whole sign-off |
-| equivalence | placed netlist equal to the RTL | proved (exit 0) | `make equivalence` |
+| MBIST | all eight macros pass on the final netlist | pass; fails with a stuck bit in `state_ram` | `make check-mbist`, `make check-mbist-test` |
+| testbench | twelve runs | 12 of 12 on RTL and both netlists; lines and branches 100%, mutants 27 of 30 | whole sign-off |
+| equivalence | netlist equal to the RTL | proved by the sign-off's equiv check and by `make equivalence` on the placed netlist | whole sign-off |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 19 sessions | `make views views-check` |
 
 ## Status
 
-The RTL is frozen as of commit `163c02d`: after it, an RTL change needs a reason
-from a report, a review or a failing test.
+The RTL is frozen. After the freeze it changed once, for a reason: the sign-off's
+mutant build misread the indexed threshold write in `reg_file`, which was recoded as
+eight constant-slice writes and proved equal to the frozen RTL (tools/equivalence.rst).
 
 Closed:
 
 - Specification, interface, design review (DR-1 to DR-29), reference model and its
   generated test cases, and the clock-offset tolerance of DR-11.
 - Full RTL; the testbench's twelve runs pass on the RTL and on both netlists, with
-  coverage and mutants at the sign-off's bars.
+  coverage at 100% and mutants at 27 of 30, every module mutated.
 - Constraints for the `func`, `shift` and `mbist` modes; every exception has its
   reason.
-- Layout from synthesis to a routed GDS with seal ring and fill; setup, hold, clock
-  tree, routing, antennas, DRC and LVS pass in the whole sign-off run.
+- Layout from synthesis to a routed GDS with seal ring and fill. The power grid joins
+  every followpin under a Metal5 strap every 30 um and frames the keep-out
+  (specification, Power plan; runs, Power grid).
 - The project's own checks: floorplan, scan shift, four-state reset and MBIST on the
-  final netlist, clock tree and trunk, EM report, each shown failing on a bad input.
+  final netlist, clock tree and trunk, EM and IR, each shown failing on a bad input.
+- Hand-off views, read back in OpenROAD, OpenSTA and KLayout (runs, Hand-off views).
+- `signoff/pending` is empty.
 
-Open (rows with figures in `signoff/pending`):
+Open, and known weaknesses:
 
-- Static drop on VSS, 1.93% against 1.6%, and the EM limit on the same Metal1 rail
-  (142%). A rail under a Metal5 strap of its own net joins the grid through one via
-  array for the whole row. The fixes tried are in the specification, Power plan.
-- The project's clock check reads 0.689 ns of skew on clk at a scan lockup latch's
-  `GATE_N`, which it reads at the rising edge; the sign-off's clocks check passes.
-- `record`: the figures were recorded after the whole run, which then lacked them.
-- The sign-off's mutant build misreads the indexed part-select of the threshold
-  registers in `reg_file` (every run failed with no mutant in), so `reg_file` is kept
-  out of mutation with that reason. The kit's extra DRC rules were not run.
-- The whole sign-off has not been repeated after the record was written. The fill
-  change of the finishing record landed after it: DRC passed on the new GDS
-  (`--only drc`), LVS was not rerun on it.
+- Clock skew is 0.578 ns against 0.6 ns in the sign-off, a small margin.
+- The GDS has no bond pad openings, since the kit's I/O cells carry none.
+- DR-22: a tone faded by about 20 dB saturates its inverse channel estimate.
+- Five mutants survive, each listed with its reason in the verification plan.
+- RTL behaviour that the interface description found and the frozen RTL keeps is
+  listed in the integration notes, Known limits.
+- The hand-off Liberty has no arcs for `llr_data`, `llr_valid` and `llr_sos`, which
+  launch on an internal generated clock, and its supply pins are plain inputs
+  (runs, Hand-off views).
+- No own fault cases are listed under `[[fault]]`. The lock check had nothing to
+  compare in the clean checkout and was run separately in this repository, where it
+  passed.
 
 ## Building
 
@@ -83,7 +86,8 @@ It runs the model's tests, the unit testbenches, the sign-off's function checks 
 on the RTL, the layout through placement with its checks, the equivalence proof
 of the placed netlist, the sign-off's early run on the placed layout and the
 project's own netlist checks. `make signoff` builds the chip to GDS, runs the
-whole sign-off and then the project's own checks on the final layout.
+whole sign-off and then the project's own checks and the hand-off views on the final
+layout. `make extra-drc` runs the kit's extra DRC rules (about an hour on one core).
 
 The build writes to `build/`, which should be a link to a folder outside the
 checkout. Every stage is redone only when the content of its inputs changes.
@@ -107,7 +111,7 @@ The project needs:
 | `tests/` | generated cases, unit testbenches, netlist checks and check fixtures |
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | layout scripts by stage |
-| `scripts/` | floorplan, clock and EM checks |
+| `scripts/` | floorplan, clock, EM and IR checks, IR maps, view read-back, fill |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
