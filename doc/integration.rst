@@ -8,7 +8,7 @@ SG13G2 pad ring of 55 pads. The die is 2,230.72 um square, and the kit's seal ri
 free-running clocks, a 1.2 V core supply and a 3.3 V pad supply, and the host sets
 the chip up over SPI after every reset before it receives. Registers, the SPI
 protocol and the behaviour at the ports are specified in the interface document
-(Downpour-PLRX interface). This release is not signed off, and the open points are
+(Downpour-PLRX interface). Release 1.0 is signed off, and its known limits are
 listed under `Known limits`_.
 
 Sign-off figures in these notes come from the first whole sign-off run,
@@ -169,19 +169,19 @@ Current at the workload
 
 The workload is the testbench's peak case, 256-QAM on all 411 tones at the shortest
 guard interval, with power counted over its data symbols only, in func at the
-typical corner (1.2 V core, 3.3 V pads, 25 C). The run puts the chip at 42.6 mW,
+typical corner (1.2 V core, 3.3 V pads, 25 C). The whole sign-off run of release 1.0 puts the chip at 42.9 mW,
 but not all of that is drawn at 1.2 V.
 
 ========================== ========= ================ ===================================
 part                       power     current          note
 ========================== ========= ================ ===================================
-cells and SRAMs (``VDD``)  27.7 mW   23.1 mA at 1.2 V estimate, 4.0 mW of it is the
+cells and SRAMs (``VDD``)  28.0 mW   23.3 mA at 1.2 V estimate, 4.0 mW of it is the
                                                       SRAMs' from the kit's Liberty
 pad cells                  14.9 mW                    13.1 mW is switching of the pad
                                                       nets, 1.8 mW internal
 ``IOVDD``                  13.1 mW   4.0 mA at 3.3 V  estimate, the 10 pF loads of the
                                                       outputs
-total                      42.6 mW                    estimate, the run's power figure
+total                      42.9 mW                    estimate, the run's power figure
 ========================== ========= ================ ===================================
 
 The switching power of an output pad charges its 10 pF from ``IOVDD`` and counts
@@ -192,16 +192,16 @@ two. Glitch power is left out, because the activity comes from a simulation
 without cell delays.
 
 The run reports no current per supply pad. Shared evenly, each of the five ``VDD``
-pads carries about 4.6 mA at the workload (5.8 mA at 1.25 times it), and each
+pads carries about 4.7 mA at the workload (5.8 mA at 1.25 times it), and each
 ``VSS`` pad returns the same. This split is an estimate. The real one depends on
 where the load sits, and current for the northeast quadrant detours round the
 keep-out. The kit's pad views give no current rating for the supply pads to set
 these figures against.
 
-Static drop at the workload is 1.08% on ``VDD`` and 1.93% on ``VSS``, against the
+Static drop at the workload is 0.373% on ``VDD`` and 0.434% on ``VSS``, against the
 1.6% that the specification allows (Power plan). Both are estimates, because the
 load includes the SRAM figures. The run leaves out the pads' own current and does
-not analyse ``IOVDD`` and ``IOVSS``. The ``VSS`` miss is open (`Known limits`_).
+not analyse ``IOVDD`` and ``IOVSS``.
 The chip is flat and spends the whole budget on the die, and the package and
 board need a drop budget of their own.
 
@@ -245,9 +245,9 @@ cycle, and a duty-cycle error moves the host's edge against the data by the same
 amount. ``llr_clk`` runs whenever ``clk`` runs and ``rst_n`` is high, through
 restarts and MBIST.
 
-At the slow corner the clocks reach their registers 2.03 ns (``clk``), 1.80 ns
-(``adc_clk``) and 1.39 ns (``spi_sclk``) after their pads on average, and
-``llr_div`` 3.40 ns after the ``clk`` pad. Skew within ``clk`` is 0.440 ns. The
+At the slow corner the clocks reach their registers 2.03 ns (``clk``), 1.76 ns
+(``adc_clk``) and 1.57 ns (``spi_sclk``) after their pads on average, and
+``llr_div`` 3.37 ns after the ``clk`` pad. Skew is 0.578 ns. The
 tree is described in the specification, Clock distribution.
 
 Port budgets and board loads
