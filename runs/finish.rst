@@ -140,7 +140,7 @@ netlists and one for each corner with that corner's Liberty alone. They take 1.3
 ================================ ==============================================
 file                             content
 ================================ ==============================================
-``lef/plrx_chip.lef``            abstract, 45 pins on TopMetal2, every layer obstructed
+``lef/plrx_chip.lef``            abstract, 45 pins (41 signals on Metal5, 4 supplies on TopMetal2)
 ``lib/plrx_chip_CORNER.lib``     timing model of the func mode, slow, typical, fast
 ``spef/plrx_chip_CORNER.spef``   41,061 nets, 280.1, 252.4 and 224.6 pF in all
 ``netlist/plrx_chip.v``          final netlist, and ``plrx_chip.pg.v`` with supplies
