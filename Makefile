@@ -35,7 +35,7 @@ RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST))
 SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
 FLOW_COMMON := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/report.tcl tools/tools.mk
 
-.PHONY: all synth floorplan place cts grt route eco final picture routed-picture check-floorplan check-floorplan-test equivalence early ci extra-drc \
+.PHONY: all synth floorplan place cts grt route eco final picture routed-picture gds-pictures bond-pad-table check-floorplan check-floorplan-test equivalence early ci extra-drc \
         model-test unit-test bench signoff check-floorplan-final netsim-final \
         versions clean FORCE
 .DELETE_ON_ERROR:
@@ -150,6 +150,27 @@ $(ROUTED_PICTURE): $(FINAL_DIR)/$(TOP).odb flow/picture.tcl
 
 routed-picture: $(ROUTED_PICTURE)
 
+# pictures of the finished GDS with its bond pads: the whole chip and its southwest corner
+CHIP_PICTURE ?= runs/chip.png
+CORNER_PICTURE ?= runs/chip-corner.png
+CORNER_WINDOW := -150 -150 650 500
+
+$(CHIP_PICTURE) $(CORNER_PICTURE) &: $(FINAL_DIR)/$(TOP).gds scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_picture.py -rd gds=$(FINAL_DIR)/$(TOP).gds \
+	    -rd png=$(CHIP_PICTURE) -rd width=900
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_picture.py -rd gds=$(FINAL_DIR)/$(TOP).gds \
+	    -rd png=$(CORNER_PICTURE) -rd width=900 -rd window="$(CORNER_WINDOW)"
+
+gds-pictures: $(CHIP_PICTURE) $(CORNER_PICTURE)
+
+# bond pad table of the integration notes, from the finishing step's list
+BOND_PAD_TABLE ?= doc/bond_pads.rst
+BOND_PAD_SOURCE ?= build of commit $$(git rev-parse --short HEAD)
+
+bond-pad-table: $(FINAL_DIR)/$(TOP).gds scripts/bond_pad_table.py
+	python3 scripts/bond_pad_table.py --pads $(FLOW_DIR)/finish/bond_pads.json --source "$(BOND_PAD_SOURCE)" \
+	    --output $(BOND_PAD_TABLE)
+
 # the floorplan targets on the placed design, and the check itself shown failing on a bad input
 check-floorplan: $(FLOW_DIR)/place/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/place.def --settings flow/settings.tcl \
@@ -189,7 +210,8 @@ bench:
 # the whole sign-off on the finished chip, then the project's own checks on it
 signoff: final finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) check-floorplan-final check-clock check-em ir-maps netsim-final views views-check
+	$(MAKE) check-floorplan-final check-frozen-def check-frozen-def-test bond-pads-test check-clock check-em ir-maps \
+	    netsim-final views views-check
 
 # The kit's extra DRC rules, which the whole run leaves out as a release of this size does.
 # They run on one core for about an hour, from a copy of the configuration that turns them on.
@@ -211,7 +233,7 @@ netsim-final: $(FLOW_DIR)/final/$(TOP).odb
 
 ci: model-test unit-test bench place check-floorplan check-floorplan-test equivalence early \
     check-scan check-scan-test check-reset check-reset-test check-reset-layout check-mbist check-mbist-test \
-    check-em-test check-clock-test
+    check-em-test check-clock-test strict-antenna-test
 
 versions:
 	$(tool_versions)
@@ -222,5 +244,6 @@ clean:
 include flow/finish.mk
 include tests/netsim/netsim.mk
 include tests/checks.mk
+include tests/release.mk
 
 FORCE:

@@ -13,16 +13,18 @@ CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg
 RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_STEPS := abstract slow typical fast func shift mbist
 
-# The pads stand at the die edge, so the seal ring lies outside the die. 50 um puts the
-# ring's inner edge 13.6 um outside the pads, and the ring's box is the chip's area for the
-# density rules.
-SEAL_MARGIN := 50
+# The pads stand at the die edge and their bond pads outside it, so the seal ring lies
+# outside the die. 140 um leaves 30.7 um between the bond pad openings and the ring's
+# inner edge, and the ring's box is the chip's area for the density rules.
+SEAL_MARGIN := 140
+BOND_PAD_SIZE := 70
+BOND_PAD_GAP := 5
 
 .PHONY: finish views views-check views-check-test
 
 # merge, seal ring, fill and density
 $(STAMP_DIR)/finish.hash: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) flow/finish_gds.py scripts/fill.py flow/finish.mk,$(LEFS) $(CELL_GDS) $(SEAL_MARGIN))
+	$(call stamp,$(FINAL_DEF) flow/finish_gds.py scripts/bond_pads.py scripts/fill.py flow/finish.mk,$(LEFS) $(CELL_GDS) $(SEAL_MARGIN) $(BOND_PAD_SIZE) $(BOND_PAD_GAP))
 
 $(FINAL_GDS): $(STAMP_DIR)/finish.hash
 	mkdir -p $(FINISH_DIR) $(FINAL_DIR)
@@ -34,15 +36,21 @@ $(FINAL_GDS): $(STAMP_DIR)/finish.hash
 	    ($$7 - $$3) / 1000 + 2 * $(SEAL_MARGIN), ($$8 - $$4) / 1000 + 2 * $(SEAL_MARGIN), \
 	    $$3 / 1000 - $(SEAL_MARGIN), $$4 / 1000 - $(SEAL_MARGIN); exit }' $(FINAL_DEF) > $(FINISH_DIR)/seal_size.txt
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
-	    $$(cat $(FINISH_DIR)/seal_size.txt) -rd output=$(CURDIR)/$(FINISH_DIR)/sealring.gds \
+	    $$(cat $(FINISH_DIR)/seal_size.txt) -rd output=$(abspath $(FINISH_DIR))/sealring.gds \
 	    > $(FINISH_DIR)/sealring.log 2>&1 || (tail -20 $(FINISH_DIR)/sealring.log; exit 1)
-	python3 scripts/fill.py --input $(FINISH_DIR)/$(TOP)_merged.gds --seal-ring $(FINISH_DIR)/sealring.gds \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r scripts/bond_pads.py \
+	    -rd gds=$(FINISH_DIR)/$(TOP)_merged.gds -rd def=$(FINAL_DEF) -rd lefs="$(LEFS)" \
+	    -rd seal_ring=$(FINISH_DIR)/sealring.gds -rd size=$(BOND_PAD_SIZE) -rd gap=$(BOND_PAD_GAP) \
+	    -rd out=$(FINISH_DIR)/$(TOP)_bonded.gds -rd json_out=$(FINISH_DIR)/bond_pads.json \
+	    > $(FINISH_DIR)/bond_pads.log 2>&1 || (tail -20 $(FINISH_DIR)/bond_pads.log; exit 1)
+	cat $(FINISH_DIR)/bond_pads.log
+	python3 scripts/fill.py --input $(FINISH_DIR)/$(TOP)_bonded.gds --seal-ring $(FINISH_DIR)/sealring.gds \
 	    --def $(FINAL_DEF) --lef $(LEFS) --output $(FINISH_DIR)/$(TOP)_filled.gds --threads $(THREADS) \
 	    > $(FINISH_DIR)/fill.log 2>&1 || (tail -20 $(FINISH_DIR)/fill.log; exit 1)
 	cat $(FINISH_DIR)/fill.log
 	rm -rf $(FINISH_DIR)/density
-	python3 $(KLAYOUT_TECH)/tech/drc/run_drc.py --path=$(CURDIR)/$(FINISH_DIR)/$(TOP)_filled.gds --topcell=$(TOP) \
-	    --run_dir=$(CURDIR)/$(FINISH_DIR)/density --density_only --density_thr=$(THREADS) --mp=$(THREADS) \
+	python3 $(KLAYOUT_TECH)/tech/drc/run_drc.py --path=$(abspath $(FINISH_DIR))/$(TOP)_filled.gds --topcell=$(TOP) \
+	    --run_dir=$(abspath $(FINISH_DIR))/density --density_only --density_thr=$(THREADS) --mp=$(THREADS) \
 	    > $(FINISH_DIR)/density.log 2>&1 || (tail -5 $(FINISH_DIR)/density.log; exit 1)
 	grep -h 'Density %' $(FINISH_DIR)/density/*.log | sed 's/.*: //' | tee $(FINISH_DIR)/density.txt
 	cp $(FINISH_DIR)/$(TOP)_filled.gds $@

@@ -6,6 +6,14 @@ import sys
 
 import klayout.db as db
 
+
+# KLayout ends a script that calls sys.exit with a message with status 0, so a fatal error
+# prints its message and exits with 1.
+def stop(message):
+    print(message, flush=True)
+    sys.exit(1)
+
+
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 tech_dir = os.path.join(kit, "libs.tech", "klayout", "tech")
 lef_files = [os.path.abspath(path) for path in lefs.split()]
@@ -31,7 +39,7 @@ layout = db.Layout()
 layout.read(os.path.abspath(globals()["def"]), options)
 top = layout.cell("plrx_chip")
 if top is None:
-    sys.exit("no cell plrx_chip in the DEF")
+    stop("no cell plrx_chip in the DEF")
 
 # macro sizes from the LEFs, for the outline check
 lef_sizes = {}
