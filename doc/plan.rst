@@ -447,8 +447,9 @@ Scan
 Synthesis replaces every flip-flop with a scan flip-flop and stitches four chains,
 from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by at most one flop.
 The chains are reordered after placement. A lockup latch sits wherever a chain
-passes from one clock tree to another, that is between the ``clk`` tree and the
-trees behind the test clock muxes of ``adc_clk``, ``spi_sclk`` and ``llr_div``.
+passes from one clock tree to another. The 1.0 layout has four of them, one on
+``clk``, two on ``adc_clk`` (one behind the FIFO port A clock mux) and one on
+``spi_sclk``, and none at the ``llr_div`` tree.
 The flops on the falling edge of ``clk`` (the ``llr_clk`` flop) sit at the head of
 a chain. No chain ends on the first stage of a synchronizer. Shift runs at
 20 MHz.
@@ -621,10 +622,12 @@ Floorplan
 =========
 
 The core is square and sized for 53% utilization on the routed design, counting
-standard cells without fill or decap, plus macros, over the whole core. The
-figures below are the first estimate, from the unit estimates of about 31,000
-cells. The flow prints the synthesized cell area, the core is then recomputed from
-it by the same steps, and it is corrected once more after the first routed run.
+standard cells without fill, decap or antenna diodes, plus macros, over the whole
+core. The figures below are the first estimate, from the unit estimates of about
+31,000 cells. The core was then recomputed from the synthesized cell area by the
+same steps and corrected once more after the first routed run. Since the RTL
+freeze it is fixed in the flow's settings, and the floorplan stage only reports
+what the netlist alone would give.
 
 =============================== ===================== =================================
 quantity                        value                 from
@@ -664,56 +667,101 @@ At 1,725 um the core is 2,975,625 um2, so utilization lands between 52.5% (15%
 growth) and 53.5% (20% growth). The keep-out is 4% of the core and counts in the
 core area although it holds no cells.
 
-The floorplan script redoes this sum from the synthesized netlist. The first
-routed run grew the cells by only 8.4% from synthesis with scan (its record is
-Routed chip, ECO and first sign-off), so the core was corrected once to the
-figures below, which the layout now uses:
+The first routed run grew the cells by only 8.4% from synthesis with scan (its
+record is Routed chip, ECO and first sign-off). With that growth the 554,564 um2
+of cells that synthesis gave then set the core, which was frozen with the RTL. The
+release 1.0 netlist has slightly more cell area, and on its own it would give a core
+of 1,729.44 x 1,727.46 um, two sites wider, so the frozen core stays. The layout uses:
 
 =============================== ===================== =================================
 quantity                        value                 from
 =============================== ===================== =================================
-cells from synthesis            554,564 um2           6,095 flops
-after scan and growth           700,252 um2           15 um2 a flop for scan, then 8.4%
-core                            1,728.48 x 1,727.46   (cells + macros) / 0.53, on the
-                                um                    site and row grid
-die                             2,230.72 um           core + 2 x (180 pad + 70 ring)
-keep-out                        346.08 x 347.76 um    a fifth of the core edge, on the
-                                                      site and row grid
-routed utilization              53.19%                sign-off run ``closing-final``
+cells from synthesis            556,085 um2           6,095 flops, floorplan stage of
+                                                      the release 1.0 build
+after scan and growth           701,900 um2           15 um2 a flop for scan, then 8.4%
+core                            1,728.48 x 1,727.46   frozen, (cells + macros) / 0.53 on
+                                um                    the site and row grid
+core origin                     250.08, 253.26 um     180 pad + 70 ring, rounded up to
+                                                      whole sites (0.48 um) and rows
+                                                      (3.78 um)
+die                             2,230.72 um           the core's top edge (1,980.72)
+                                                      + 250
+keep-out                        346.08 x 347.76 um    a fifth of the core edge, rounded
+                                                      up to whole sites and rows, from
+                                                      1,632.48, 1,632.96 (die)
+routed utilization              53.28%                release 1.0 whole sign-off run
 =============================== ===================== =================================
 
-Each side of the pad ring has 1,865 um between its corner cells. The south side
-needs 1,520 um for its 19 pads, and the 15 east pads need 1,200 um of the 1,450 um
-that lie below the keep-out.
+The core's origin is rounded up to the grid and the die is then made square, so the
+core does not sit in the middle of the die. The die edge lies 250.08 um from the core
+on the west, 253.26 um on the south, 252.16 um on the east and 250.00 um on the north.
 
-====== ===== =====================================================================
-side   pads  contents
-====== ===== =====================================================================
-west   17    ``adc_clk``, ``adc_data[11:0]``, one ``VDD`` and ``VSS`` pair, one
-             ``IOVDD`` and ``IOVSS`` pair
-east   15    ``llr_clk``, ``llr_data[7:0]``, ``llr_valid``, ``llr_sos``, one ``VDD``
-             and ``VSS`` pair, one ``IOVDD`` and ``IOVSS`` pair, all below the keep-out
-south  19    SPI and ``irq`` west of the middle, ``clk`` and ``rst_n`` in the
-             middle, the ten test pads east of it, one ``VDD`` and ``VSS`` pair
-north  4     two ``VDD`` and ``VSS`` pairs on the west half
-====== ===== =====================================================================
+Rows fill the core except under each macro and a 10 um halo around it, and a
+sliver narrower than 30 um between macros gets none. The keep-out has a hard
+placement blockage and an obstruction on every routing layer from Metal1 to
+TopMetal2. Its rows are cut back to its west edge, and so is the row just below it,
+because the obstruction trims that row's top rail. It holds no cells, no signal
+wires and no straps, and the GDS puts only fill in it.
 
-Macros keep their Metal2 pins along one edge, so they are placed R0 (pins down)
-or MX (pins up) and never rotated. Channels are 80 um on the pin sides and at
-least 40 um elsewhere. The first placement is:
+Pad ring
+--------
+
+The pad cells are 80 x 180 um and the corner cells 180 um square. They stand on the
+kit's 1 um I/O site, so the north and east ones end at 2,230.00 um, 0.72 um inside
+the die edge. Each side has 1,870 um between its corner cells. The south side needs
+1,520 um for its 19 pads, and the 15 east pads need 1,200 um of the 1,413 um from the
+corner cell up to 40 um below the keep-out. The flow sets them out on whole-micron
+pitches:
+
+====== ===== ============ ================================================================
+side   pads  pitch        order from the south or west end
+====== ===== ============ ================================================================
+west   17    110 um,      ``VDD``, ``VSS``, ``adc_data[0]`` to ``adc_data[5]``, ``IOVDD``,
+             from 195 um  ``adc_clk``, ``IOVSS``, ``adc_data[6]`` to ``adc_data[11]``
+east   15    94 um,       ``VSS``, ``VDD``, ``llr_data[0]`` to ``llr_data[3]``, ``IOVDD``,
+             from 187 um  ``llr_clk``, ``IOVSS``, ``llr_data[4]`` to ``llr_data[7]``,
+                          ``llr_valid``, ``llr_sos``, which ends 50 um below the keep-out
+south  19    89 um,       ``irq``, ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``,
+             from 363 um  ``VDD``, ``VSS``, ``rst_n``, ``clk``, ``test_mode``,
+                          ``scan_en``, ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to
+                          ``scan_out[3]``
+north  4     90 um in     ``VDD`` and ``VSS`` at 329 and 419 um, ``VDD`` and ``VSS`` at
+             each pair    797 and 887 um, all on the west half
+====== ===== ============ ================================================================
+
+Positions are those of a pad cell's lower or left edge along its side, in die
+coordinates. The ``clk`` pad stands at 1,075 um, so its center is 0.36 um west of
+the die's. Each north pair is split by a 10 um filler, because the kit's supply pads
+break its rules where they abut.
+
+Macros
+------
+
+Macros keep their signal pins on Metal2 along their bottom edge, so they are placed
+R0 (pins down) or MX (pins up) and never rotated. A pin-side channel is 80 um rounded
+out to whole rows, which makes it 80.8 to 82.6 um. The gap between the FIFO column
+and the FFT pair is as wide as a pin channel (80.1 um), because the wires from the
+capture channel down to the butterfly can only run north and south between the
+macros. ``fft_ram0`` stands 40.7 um below the keep-out. The layout places the macros
+at these lower left corners, in core coordinates (from 250.08, 253.26 um):
 
 ============= ============ ======== ======================= ==================
 instance      master       orient   lower left (core, um)   pins face
 ============= ============ ======== ======================= ==================
-``fifo_ram0`` 2P_512x32    R0       0, 1,505.2              capture channel
-``fifo_ram1`` 2P_512x32    MX       0, 1,205.5              capture channel
-``fft_ram0``  2P_256x32    R0       765.5, 1,203.0          butterfly channel
-``fft_ram1``  2P_256x32    MX       765.5, 986.1            butterfly channel
-``eq_ram``    1P_512x32    R0       0, 271.3                tone pass channel
+``fifo_ram0`` 2P_512x32    R0       0, 1,504.44             capture channel
+``fifo_ram1`` 2P_512x32    MX       0, 1,202.04             capture channel
+``fft_ram0``  2P_256x32    R0       765.60, 1,202.04        butterfly channel
+``fft_ram1``  2P_256x32    MX       765.60, 982.80          butterfly channel
+``eq_ram``    1P_512x32    R0       0, 272.16               tone pass channel
 ``state_ram`` 1P_512x64    MX       0, 0                    tone pass channel
-``pp_ram1``   1P_512x32    R0       1,308.4, 271.3          demapper channel
-``pp_ram0``   1P_512x32    MX       1,308.4, 0              demapper channel
+``pp_ram1``   1P_512x32    R0       1,311.84, 272.16        demapper channel
+``pp_ram0``   1P_512x32    MX       1,311.84, 0             demapper channel
 ============= ============ ======== ======================= ==================
+
+A soft placement blockage covers the gap between the FIFO column and the FFT pair,
+from the foot of ``fft_ram1`` to the top of ``fifo_ram1``, so that the placer does
+not fill it with logic whose pins would take the Metal2 tracks of the buses through
+it.
 
 ::
 
@@ -730,34 +778,144 @@ instance      master       orient   lower left (core, um)   pins face
    |   tone pass, noise_map       :  reg_file,     demap,     |
    |[ state_ram MX          ]     :  spi_slave    [pp_ram0 MX]|
    +------------------------------:---------------------------+
-       SPI, irq              clk, rst_n                  test
+       irq, SPI               rst_n, clk                 test
 
 Samples enter from the ADC pads on the west into the capture channel between the
 FIFO macros, go east into the FFT banks, which face each other across the
 butterfly, come back to the tone pass between ``eq_ram`` and ``state_ram`` in the
 southwest, and leave through the ping-pong pair in the southeast beside the LLR
-pads. The south edge holds only ``state_ram`` and ``pp_ram0``, which leaves 524 um
-free in its middle for the ``clk`` trunk (the dotted line) and the SPI and test
-signals. ``fft_ram0`` stays 40 um below the keep-out, and the space above it holds
-the twiddle table and the MBIST controller. The macros block Metal1 to Metal4, so
-Metal5 carries the FFT bank buses and the runs to the east pads.
+pads. The south edge holds only ``state_ram`` and ``pp_ram0``, which leaves 527 um
+free in its middle (784.48 to 1,311.84 um in core coordinates) for the ``clk``
+trunk (the dotted line) and the SPI and test signals. The space above ``fft_ram0``
+holds the twiddle table and the MBIST controller. The macros block Metal1 to
+Metal4, so Metal5 carries the FFT bank buses and the runs to the east pads.
+
+Bond pads
+---------
+
+The kit's pad cells carry no bond pads, so we add one outside the die in front of
+each of the 55 pad cells, and the rest of the chip stays as it is. The die stays
+2,230.72 um square, as frozen. On its outer edge every pad cell has a 70 um strip,
+3 um deep, on Metal2 to TopMetal2 (``pad`` on the signal pads and the supply pin
+on the supply pads), 5 um in from each end of the cell. The bond pad is joined to
+that strip.
+
+The bond pad is the kit's bond pad cell, square, 70 um of TopMetal2 with dfpad. Its
+passivation opening is 65.8 um, because TopMetal2 must enclose Passiv by 2.1 um
+(Pas.c). We take 70 um because it matches the strip. At the smallest pitch, 89 um on
+the south edge, that leaves 19 um of metal and 23.2 um between openings (24 um and
+28.2 um at the 94 um of the east edge), against a recommended 8.4 um (Pad.bR). The
+width lies within the recommended 30 um at least (Pad.aR) and the 150 um at most
+(Pad.a1) of the kit's layout rules.
+
+The bond pad stands 5 um outside the pad cell's outer edge, which is the die edge on
+the west and south and 0.72 um inside it on the north and east. A TopMetal2 bridge,
+70 um wide, joins the two from 5 um outside the edge to 3 um inside it, over the
+strip. The gap is set by two recommendations:
+
+* The opening starts 5 + 2.1 = 7.1 um outside the cell edge, and the pad cells' first
+  Activ lies 6 um inside it, which gives 13.1 um against 11.2 um (Pad.d1R).
+* TopMetal2 leaves the dfpad over 5 + 3 = 8 um before it meets the cell, against a
+  recommended exit length of 7 um (Pad.fR_TM2).
+
+No fill is placed within 10 um of a bond pad on any layer, which is the bond pad
+cell's own filler exclusion. The openings lie 7.1 um beyond the pad cells, and the
+bond pad cell is drawn without a metal stack below its TopMetal2, so no device
+(Pad.jR) and no TopVia2 (Pad.kR) lies under an opening.
+
+The seal ring moves out to make room. Its box now lies 140 um outside the die on
+every side instead of 50 um, so the chip measures 2,510.72 um square over the seal
+ring instead of 2,330.72 um. The opening's outer edge lies 72.9 um outside the pad
+cell's edge, which leaves 30.7 um at the least to the seal ring's inner edge (west and
+south edges, measured by the finishing step). The kit's
+layout rules require 7.5 um (Pad.d) and recommend 25 um for wire bonding (Pad.dR).
 
 Clock distribution
 ==================
 
-The ``clk`` pad sits in the middle of the south edge. Its trunk climbs from the
-pad's core-side pin to Metal4 and runs straight north through the free middle of
-the south edge to the root of the tree near the core center, about 930 um, with
-Metal5 for any horizontal run. Trunk wires are 0.40 um wide with 0.42 um to their
-neighbors, twice the kit's minimum width (0.20 um) and spacing (0.21 um) on
-both layers. The trunk is routed before the signals, and a project script checks
-its routed width and layers.
+The ``clk`` pad sits in the middle of the south edge. Its trunk is two nets that
+carry the rule ``clock_trunk``, are held to Metal4 and Metal5 and are kept from
+repair. The first climbs from the pad's core-side pin to Metal4 and runs north for
+75 um to a ``sg13g2_buf_16`` that the tree builder puts in the core's bottom row
+(at 1,108.80, 253.26 um in the 1.0 layout). The second runs on from that buffer,
+straight north through the free middle of the south edge, to the trunk buffer
+``clock_trunk``, a ``sg13g2_buf_16`` placed before the tree is built, which roots
+every tree below the pad. In the 1.0 layout it stands at 1,108.80, 1,115.10 um,
+5.8 um from the core center. Both buffers stand in one column, so the run needs no
+jog against the direction of Metal4, and Metal5 carries only the two short jogs
+between the pins and the tracks (4.3 um and 7.7 um). Trunk wires are 0.40 um wide
+with 0.42 um to their neighbors, twice the kit's minimum width (0.20 um) and spacing
+(0.21 um) on both layers. Within 2 um of its own pins the router may taper the
+trunk to the default width. The trunk is routed with all other nets, and a project
+script checks its routed width and layers.
 
-Below the root the tree is built by the clock tree step with at most 0.6 ns of
-skew and at most 3.5 ns of insertion delay from the pad. ``adc_clk`` feeds a
-small tree on the west side behind its test clock mux, ``spi_sclk`` one near the
-south SPI pads, and ``llr_div`` one that starts at the divider flop beside the
-east pads. The ``llr_clk`` flop is placed at the ``llr_clk`` pad.
+Below the trunk buffer the clock tree step builds one tree from ``sg13g2_buf_2``,
+``_4`` and ``_8`` (``sg13g2_buf_16`` at its roots), with clusters of up to eight
+sinks. It is asked for 0.3 ns of skew, and the 0.6 ns target is judged on the routed
+layout. The 1.0 layout holds 1,359 clock buffers. The other clocks' subtrees hang
+behind their test clock muxes, whose second input is a ``clk`` net, so that in
+shift the ``clk`` pad drives every domain:
+
+============ ====================================================== ===================
+clock        source in the 1.0 layout (um)                          sinks in func
+============ ====================================================== ===================
+``clk``      trunk buffer at 1,108.80, 1,115.10                     4,082 over the
+                                                                    whole core
+``adc_clk``  pad, a ``sg13g2_buf_16`` at the core's west edge       1,963 in the west
+             (250.08, 1,224.72), then its mux at 422.40, 1,134.00   half, north of
+                                                                    ``eq_ram``
+``spi_sclk`` pad, then its mux at 756.48, 457.38                    56 above
+                                                                    ``state_ram``
+``llr_div``  divider flop at 1,831.68, 812.70, then its mux at      10, the LLR output
+             1,954.08, 956.34 at the core's east edge               registers at the
+                                                                    east pads
+============ ====================================================== ===================
+
+The ``adc_clk`` count includes the FIFO's port A clock mux at 875.52, 1,364.58 and
+the 67 sinks behind it, with both FIFO macros' ``A_CLK``. The constraints define
+``llr_div`` on the output of the divider's mux, because a generated clock on the
+divider's Q pin stops the tree builder, and ``llr_clk`` on its port as edges 4, 6
+and 8 of ``clk``, so that it rises on the falling ``clk`` edge 1.5 periods after each
+``llr_div`` rise. The ``llr_clk`` flop is a scan flop behind an inverter. It is
+placed about 130 um inside the core's east edge (1,846.56, 824.04), about 200 um in
+from its pad, and drives the pad directly.
+
+Five clock pins take the falling edge of ``clk``: the ``GATE_N`` pins of the four
+lockup latches (``scan_lockup_2_0``, ``scan_lockup_2_1``, ``scan_lockup_3_2`` and
+``scan_lockup_3_3``, ``sg13g2_dllrq_1``) and the inverter of the ``llr_clk`` flop.
+The tree passes the falling edge 0.4 to 0.7 ns after the rising one at the slow
+corner, so the clock stage moves each of these pins up its tree to a net nearer the
+root that a tree buffer drives. A latch takes the net where the mean of its two edges
+comes nearest the registers' rising edge, and moves with its tie cell to that net's
+driver. The inverter stays at its place and takes only nets driven within 150 um. In
+func the latches sit on ``clk`` (``scan_lockup_2_0``), on ``adc_clk``
+(``scan_lockup_3_2``, and ``scan_lockup_2_1`` behind the port A clock mux) and on
+``spi_sclk`` (``scan_lockup_3_3``). In shift all four are on ``clk``.
+
+The targets are at most 0.6 ns of skew and at most 3.5 ns of insertion delay from the
+pad at the slow corner. The project's clock check judges them in each mode, on the
+routed wires at nominal extraction and without derates, reading every sink at the
+edge that launches its data. It passed on the 1.0 layout:
+
+============================ ======================= ==========================================
+figure                       value                   run
+============================ ======================= ==========================================
+``clk`` skew, worst mode     0.560 ns                ``make check-clock`` on the 1.0 layout
+                                                     (shift, port A select at 1)
+``clk`` insertion delay      1.868 to 2.428 ns       ``make check-clock`` on the 1.0 layout
+``adc_clk`` skew             0.310 ns (func)         ``make check-clock`` on the 1.0 layout
+``spi_sclk`` skew            0.335 ns                ``make check-clock`` on the 1.0 layout
+``llr_div`` insertion delay  3.322 ns                ``make check-clock`` on the 1.0 layout
+trunk                        938.3 um of Metal4,     ``make check-clock`` on the 1.0 layout
+                             12.8 um of Metal5,
+                             0.400 um wide away
+                             from the pins
+clock latency                3.368 ns                release 1.0 whole sign-off run
+clock skew                   0.578 ns                release 1.0 whole sign-off run
+============================ ======================= ==========================================
+
+The ``llr_div`` insertion delay includes the divider flop and its mux. The skew is the
+figure nearest its target, 0.022 ns under it in the sign-off.
 
 Clock-offset tolerance
 ======================
