@@ -11,7 +11,7 @@ KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-VIEW_STEPS := abstract slow typical fast func shift mbist
+VIEW_STEPS := abstract func shift mbist slow typical fast scan_slow scan_typical scan_fast
 
 # The pads stand at the die edge and their bond pads outside it, so the seal ring lies
 # outside the die. 140 um leaves 30.7 um between the bond pad openings and the ring's
@@ -58,20 +58,36 @@ $(FINAL_GDS): $(STAMP_DIR)/finish.hash
 finish: $(FINAL_GDS)
 
 # hand-off views, each corner in an OpenROAD session of its own
+# The mode steps come first, because the timing models are written from their constraints.
+VIEWS_WORK_DIR := $(BUILD)/views-work
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+VIEW_PAD_LIBS := slow:sg13g2_io_slow_1p08V_3p0V_125C typical:sg13g2_io_typ_1p2V_3p3V_25C \
+                 fast:sg13g2_io_fast_1p32V_3p6V_m40C
+BOND_PADS := $(FINISH_DIR)/bond_pads.json
+
 $(STAMP_DIR)/views.hash: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) $(SDC_FILES) flow/views.tcl flow/finish.mk,$(RC_RULES) $(LEFS))
+	$(call stamp,$(FINAL_DEF) $(SDC_FILES) flow/views.tcl scripts/liberty_arcs.py scripts/chip_lef.py flow/finish.mk,$(RC_RULES) $(LEFS))
 
 $(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/views.hash $(FINAL_GDS)
 	if grep -n 'set_driving_cell.*-library' $(SDC_FILES); then \
 	    echo "the SDC names a library for its driving cells, which only the slow corner has"; exit 1; fi
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef \
-	    $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/sdc/source $(HANDOFF_DIR)/logs
+	rm -rf $(HANDOFF_DIR) $(VIEWS_WORK_DIR) && mkdir -p $(HANDOFF_DIR)/gds $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib \
+	    $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/sdc/source $(HANDOFF_DIR)/logs $(VIEWS_WORK_DIR)
 	for step in $(VIEW_STEPS); do \
-	    VIEWS_STEP=$$step VIEWS_OUT=$(HANDOFF_DIR) VIEWS_DEF=$(FINAL_DEF) VIEWS_CONSTRAINTS=$(dir $(SDC)) \
-	    VIEWS_RC_RULES=$(RC_RULES) VIEWS_THREADS=$(THREADS) \
+	    VIEWS_STEP=$$step VIEWS_OUT=$(HANDOFF_DIR) VIEWS_WORK=$(VIEWS_WORK_DIR) VIEWS_DEF=$(FINAL_DEF) \
+	    VIEWS_CONSTRAINTS=$(dir $(SDC)) VIEWS_RC_RULES=$(RC_RULES) VIEWS_THREADS=$(THREADS) \
 	    openroad -no_init -exit flow/views.tcl > $(HANDOFF_DIR)/logs/$$step.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/logs/$$step.log; exit 1; }; \
 	done
+	for entry in $(VIEW_PAD_LIBS); do corner=$${entry%%:*}; \
+	    python3 scripts/liberty_arcs.py --model $(VIEWS_WORK_DIR)/$(TOP)_$${corner}_model.lib \
+	        --arcs $(VIEWS_WORK_DIR)/arcs_func_$$corner.tsv $(VIEWS_WORK_DIR)/arcs_scan_$$corner.tsv \
+	        --pad-liberty $(KIT)/sg13g2_io/lib/$${entry#*:}.lib --bond-pads $(BOND_PADS) \
+	        --corner $$corner --output $(HANDOFF_DIR)/lib/$(TOP)_$$corner.lib || exit 1; \
+	done > $(HANDOFF_DIR)/logs/liberty.log
+	cat $(HANDOFF_DIR)/logs/liberty.log
+	python3 scripts/chip_lef.py --abstract $(VIEWS_WORK_DIR)/$(TOP)_abstract.lef --bond-pads $(BOND_PADS) \
+	    --output $(HANDOFF_DIR)/lef/$(TOP).lef
 	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/source/
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/gds/$(TOP).gds
 	cd $(HANDOFF_DIR) && find gds lef lib spef netlist sdc -type f | sort | xargs sha256sum > manifest.txt.new
@@ -80,11 +96,12 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/views.hash $(FINAL_GDS)
 
 views: $(HANDOFF_DIR)/manifest.txt
 
-# every view read back in OpenROAD and OpenSTA
+# every view read back in OpenROAD and OpenSTA, the timing models against the sign-off's
+# port timing of a whole run (VIEWS_SIGNOFF) and the abstract against the bond pad record
 VIEWS_CHECK_DIR := $(BUILD)/views-check
 
 views-check: $(HANDOFF_DIR)/manifest.txt
-	scripts/read_views.sh $(HANDOFF_DIR) $(VIEWS_CHECK_DIR) $(THREADS)
+	scripts/read_views.sh $(HANDOFF_DIR) $(VIEWS_CHECK_DIR) $(THREADS) $(VIEWS_SIGNOFF) $(BOND_PADS)
 
 # the read-back on broken copies of the views, where it must fail
 # The copies are made of links to the real views, so a case must replace a file and never
@@ -94,7 +111,8 @@ views-check-test: $(HANDOFF_DIR)/manifest.txt
 	    name=$$(basename $$case .sh); copy=$(VIEWS_CHECK_DIR)-test/$$name; \
 	    rm -rf $$copy && mkdir -p $$copy && cp -rs $(abspath $(HANDOFF_DIR)) $$copy/views || exit 1; \
 	    (cd $$copy/views && sh $(CURDIR)/$$case) || exit 1; \
-	    if scripts/read_views.sh $$copy/views $$copy/check $(THREADS) > $$copy/report.txt; then \
+	    if scripts/read_views.sh $$copy/views $$copy/check $(THREADS) $(VIEWS_SIGNOFF) $(BOND_PADS) \
+	            > $$copy/report.txt; then \
 	        echo "the read-back passed the case $$name"; exit 1; fi; \
 	    grep -E -f tests/cases/views/$$name.expect $$copy/report.txt || { tail $$copy/report.txt; exit 1; }; \
 	done

@@ -3,6 +3,7 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set step $::env(VIEWS_STEP)
 set out $::env(VIEWS_OUT)
+set work $::env(VIEWS_WORK)
 set macro_names {
     RM_IHPSG13_2P_512x32_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -20,7 +21,10 @@ set corners {
     fast {fast 1p32V_m40C 1p32V_3p6V_m40C 1p32V_m55C}
 }
 set modes {func shift mbist}
-set corner [expr {$step in $modes ? "slow" : $step}]
+set corner [lindex [split $step _] end]
+if {$step in $modes} {
+    set corner slow
+}
 if {[dict exists $corners $corner]} {
     lassign [dict get $corners $corner] prefix cells pads memories
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${prefix}_$cells.lib
@@ -40,7 +44,8 @@ read_def $::env(VIEWS_DEF)
 
 # abstract and netlist, which no corner changes
 if {$step eq "abstract"} {
-    write_abstract_lef -bloat_occupied_layers $out/lef/plrx_chip.lef
+    # The abstract of the die, which scripts/chip_lef.py moves to the bond pads.
+    write_abstract_lef -bloat_occupied_layers $work/plrx_chip_abstract.lef
     write_verilog $out/netlist/plrx_chip.v
     write_verilog -include_pwr_gnd $out/netlist/plrx_chip.pg.v
     exit
@@ -57,24 +62,215 @@ if {$step in $modes} {
     exit
 }
 
+# The timing model is written from the mode's constraints without their driving cells,
+# because write_timing_model counts the clock pin's driver into every arc and the board
+# adds its own driver again. The port delays and loads of the same file give the arcs'
+# clocks and the board load.
+proc model_constraints {mode} {
+    global out work
+    set source [open $out/sdc/plrx_chip_$mode.sdc]
+    set model [open $work/${mode}_model.sdc w]
+    set port_clocks [dict create]
+    set loads [dict create]
+    foreach line [split [read $source] \n] {
+        if {[string match set_driving_cell* $line]} {
+            continue
+        }
+        puts $model $line
+        if {[regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]$} $line \
+                -> clock port]} {
+            dict set port_clocks $port $clock
+        } elseif {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> load port]} {
+            dict set loads $port $load
+        }
+    }
+    close $source
+    close $model
+    read_sdc $work/${mode}_model.sdc
+    return [list $port_clocks $loads]
+}
+
+# Loads of the kit's output pad tables, which reach 15 pF on the 16 mA pad and 10 pF on
+# the 4 mA pad, with the 10 pF board load among them.
+set pad_loads {
+    sg13g2_IOPadOut16mA {1 3 7 9 10 12 15}
+    sg13g2_IOPadOut4mA {1 2 3 4 7 10}
+}
+
+proc output_pad {port} {
+    set driver [get_pins -of_objects [get_nets $port] -filter "direction == output"]
+    return [get_property [get_cells -of_objects $driver] ref_name]
+}
+
+proc ns {seconds} {
+    return [format %.5f [expr {$seconds * 1e9}]]
+}
+
+# Late arcs of the outputs, one row for each load and edge: DELAY pin related type sense
+# edge load delay slew. An arc from an input clock counts from that clock's edge at the pin.
+# One from the forwarded clock llr_clk counts from the llr_clk edge one period before the
+# host's sampling edge, so that it gives the slack at the pin again.
+proc output_arcs {ports port_clocks loads file} {
+    global pad_loads
+    foreach port $ports {
+        set board [dict get $loads $port]
+        set before [output_arcs_at $port $port_clocks]
+        if {![llength $before]} {
+            error "$port: no timed path reaches the port"
+        }
+        set again {}
+        foreach load [dict get $pad_loads [output_pad $port]] {
+            set_load -pin_load $load [get_ports $port]
+            foreach row [output_arcs_at $port $port_clocks] {
+                puts $file "delay\t[join [linsert $row 5 $load] \t]"
+                if {$load == $board} {
+                    lappend again $row
+                }
+            }
+        }
+        set_load -pin_load $board [get_ports $port]
+
+        # The port's net ends on its pad pin and carries no parasitics, so a load set after
+        # the SPEF is timed at once. The sweep must give the board load's figures again.
+        if {$again ne $before} {
+            error "$port: at the board load the sweep gives {$again}, the first timing {$before}"
+        }
+    }
+}
+
+proc output_arcs_at {port port_clocks} {
+    set rows {}
+    set clock [dict get $port_clocks $port]
+    set object [get_ports $port]
+    foreach edge {rise fall} {
+        set slew [get_property $object slew_max_$edge]
+        if {$clock eq "llr_clk"} {
+            # The path's uncertainty is read from its report, which OpenSTA's path objects
+            # do not give. The report's search ends those objects, so it comes last.
+            foreach end [find_timing_paths -${edge}_to $object -path_delay max] {
+                set window [expr {[[get_clocks $clock] period] - [$end margin] - [$end slack]}]
+                sta::redirect_string_begin
+                report_checks -${edge}_to $object -path_delay max -digits 6
+                set text [sta::redirect_string_end]
+                if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty$} $text -> uncertainty]} {
+                    error "$port: no clock uncertainty in the path to llr_clk"
+                }
+                lappend rows [list $port llr_clk rising_edge {} $edge [ns [expr {$window + $uncertainty * 1e-9}]] $slew]
+                break
+            }
+            continue
+        }
+
+        # from the clock's edges at its pin, through a register
+        # Inputs with a port delay on the same clock also start on its edges, so the worst
+        # path that starts at a register is taken.
+        set waveform [[get_clocks $clock] waveform]
+        foreach launch {rise fall} start $waveform {
+            foreach end [find_timing_paths -${launch}_from [get_clocks $clock] -${edge}_to $object \
+                    -path_delay max -endpoint_path_count 50] {
+                if {[string first / [get_full_name [[[$end path] start_path] pin]]] >= 0} {
+                    set delay [expr {[$end data_arrival_time] - $start}]
+                    lappend rows [list $port $clock [dict get {rise rising fall falling} $launch]_edge {} $edge [ns $delay] $slew]
+                    break
+                }
+            }
+        }
+
+        # through the chip from an input with a port delay
+        foreach input [lsort [dict keys $port_clocks]] {
+            set source [get_ports $input]
+            if {[get_property $source direction] ne "input"} {
+                continue
+            }
+            foreach start_edge {rise fall} {
+                foreach end [find_timing_paths -${start_edge}_from $source -${edge}_to $object -path_delay max] {
+                    set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                    set sense [expr {$start_edge eq $edge ? "positive_unate" : "negative_unate"}]
+                    lappend rows [list $port $input combinational $sense $edge [ns $delay] $slew]
+                }
+            }
+        }
+    }
+    return $rows
+}
+
+# Setup and hold of the inputs against the clock of their port delay: CHECK pin related
+# type - data_edge - value. The data path counts from the pin, and the clock from its own
+# pin, so setup is the data delay less the clock latency plus the register's setup time.
+# A port path shares no clock path, so it has no reconvergence credit.
+proc input_checks {port_clocks file} {
+    dict for {port clock} $port_clocks {
+        set object [get_ports $port]
+        if {[get_property $object direction] ne "input"} {
+            continue
+        }
+        foreach capture {rise fall} {
+            foreach edge {rise fall} {
+                foreach min_max {max min} check {setup hold} {
+                    set ends [find_timing_paths -${edge}_from $object -${capture}_to [get_clocks $clock] \
+                        -path_delay $min_max]
+                    foreach end $ends {
+                        set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                        set value [expr {$check eq "setup" ? $data - [$end target_clk_delay] + [$end margin]
+                            : [$end target_clk_delay] + [$end margin] - $data}]
+                        set type ${check}_[dict get {rise rising fall falling} $capture]
+                        puts $file "check\t$port\t$clock\t$type\t\t$edge\t\t[ns $value]\t"
+                    }
+                }
+            }
+        }
+    }
+}
+
+set corner_spef $out/spef/plrx_chip_$corner.spef
+
+# scan outputs in the shift mode, against clk
+# In func the chains are idle and the scan outputs are held low, so their arcs come from
+# the shift mode's timing. scan_en reaches them through the gate that holds them low.
+if {[string match scan_* $step]} {
+    lassign [model_constraints shift] port_clocks loads
+    read_spef $corner_spef
+    set file [open $work/arcs_scan_$corner.tsv w]
+    set outputs {}
+    foreach port [get_ports scan_out*] {
+        lappend outputs [get_name $port]
+    }
+    output_arcs [lsort $outputs] $port_clocks $loads $file
+    close $file
+    exit
+}
+
 # parasitics
 # The kit gives one calibrated rule set, so the slow and fast corners take its extraction
 # scaled to max and min RC.
 set scale [dict get {slow 1.11 typical 1.0 fast 0.89} $step]
 extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES)
 adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-write_spef $out/spef/plrx_chip_$step.spef
+write_spef $corner_spef
 
 # timing view of the functional mode
-read_sdc [file join $constraints func.sdc]
-set_propagated_clock [all_clocks]
-read_spef $out/spef/plrx_chip_$step.spef
+lassign [model_constraints func] port_clocks loads
+read_spef $corner_spef
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 
+# measured arcs
+# write_timing_model leaves the SDC's derates out of its setup and hold values and applies
+# them to only part of its output arcs, and it cannot name llr_clk, so these arcs are
+# measured on the same timing and replace or add to its own.
+set file [open $work/arcs_func_$corner.tsv w]
+set outputs {}
+foreach port [dict keys $port_clocks] {
+    if {[get_property [get_ports $port] direction] eq "output"} {
+        lappend outputs $port
+    }
+}
+output_arcs [lsort $outputs] $port_clocks $loads $file
+input_checks $port_clocks $file
+close $file
+
 # The forwarded clock is dropped before the model is written. Left in, it makes llr_clk a
-# clock at an output, which the model times against itself with negative delays, and OpenSTA
-# warns on that arc when it reads the model. Without it llr_clk gets its arc from the falling
-# clk edge.
+# clock at an output, which the model times against itself with negative delays. Without it
+# llr_clk gets its arc from the falling clk edge.
 delete_generated_clock [get_clocks llr_clk]
-write_timing_model -library_name plrx_chip_$step $out/lib/plrx_chip_$step.lib
+write_timing_model -library_name plrx_chip_$step $work/plrx_chip_${step}_model.lib

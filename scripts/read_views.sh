@@ -1,9 +1,11 @@
 #!/bin/bash
-# Hand-off views read back in OpenROAD and OpenSTA: read_views.sh VIEWS_DIR OUT_DIR THREADS
+# Hand-off views read back in OpenROAD and OpenSTA: read_views.sh VIEWS_DIR OUT_DIR THREADS SIGNOFF_DIR BOND_PADS
 
 views=$(readlink -m "${1:?give the views folder}")
 out=$(readlink -m "${2:?give the output folder}")
 threads=${3:-1}
+signoff=$(readlink -m "${4:?give the sign-off run folder}")
+bond_pads=$(readlink -m "${5:?give the bond pad record}")
 cd "$(dirname "$0")/.."
 corners="slow typical fast"
 modes="func shift mbist"
@@ -21,13 +23,39 @@ for view in gds/plrx_chip.gds lef/plrx_chip.lef netlist/plrx_chip.v netlist/plrx
         missing=1
     fi
 done
+
+# the sign-off's port timing, which the timing models are compared with
+for mode in func shift; do
+    for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+        if [ ! -s "$signoff/timing/$mode/$corner/sta.tsv" ]; then
+            echo "FAIL: the sign-off's report $signoff/timing/$mode/$corner/sta.tsv is missing or empty"
+            missing=1
+        fi
+    done
+done
 [ $missing = 0 ] || exit 1
+
+# bond pads of the finished GDS as lines for the readers: the chip box, then one line for
+# each pad with its pin, a port's name or a supply net's, and its metal and opening
+if ! python3 -c '
+import json, sys
+record = json.load(open(sys.argv[1]))
+print("chip", *record["chip"])
+for pad in record["pads"]:
+    print("pad", pad["port"] or pad["net"], pad["instance"], *pad["metal"], *pad["opening"])
+' "$bond_pads" > "$out/bond_pads.txt"; then
+    echo "FAIL: the bond pad record $bond_pads could not be read"
+    exit 1
+fi
 
 # accepted warnings
 # The kit ships the pad ring's corner and filler cells without Liberty, so they link as
 # black boxes.
 accepted='ORD-2011\] LEF master sg13g2_(Corner|Filler[0-9]+) has no liberty cell|'
-accepted+='Warning 198: .* module sg13g2_(Corner|Filler[0-9]+) not found\. Creating black box'
+accepted+='Warning 198: .* module sg13g2_(Corner|Filler[0-9]+) not found\. Creating black box|'
+# OpenSTA warns on every timing group whose related pin is an output, and the LLR bus's
+# arcs count from the forwarded clock llr_clk. The model step lets no other such arc pass.
+accepted+='(Warning 1212|\[WARNING STA-1212\]).*plrx_chip_[a-z]+\.lib line [0-9]+, timing group from output port\.'
 
 # one session: STEP [CORNER MODE]
 session() {
@@ -35,9 +63,10 @@ session() {
     local tool="sta -no_init -no_splash -threads 1 -exit scripts/read_views.tcl"
     case $1 in
         netlist|pg|abstract) tool="openroad -no_init -no_splash -threads 1 -exit scripts/read_views.tcl" ;;
-        gds) tool="klayout -b -r scripts/read_gds.py -rd gds=$views/gds/plrx_chip.gds -rd ports=$out/ports.txt" ;;
+        gds) tool="klayout -b -r scripts/read_gds.py -rd gds=$views/gds/plrx_chip.gds -rd ports=$out/ports.txt \
+            -rd bond_pads=$out/bond_pads.txt" ;;
     esac
-    READ_STEP=$1 READ_CORNER=$2 READ_MODE=$3 READ_VIEWS=$views READ_OUT=$out \
+    READ_STEP=$1 READ_CORNER=$2 READ_MODE=$3 READ_VIEWS=$views READ_OUT=$out READ_SIGNOFF=$signoff \
         timeout 1200 $tool > "$out/$name.log" 2>&1
     local status=$?
 
@@ -62,7 +91,7 @@ cat "$out/netlist.txt"
 
 steps=("gds" "pg" "abstract")
 for corner in $corners; do
-    steps+=("model $corner func")
+    steps+=("model $corner func" "model $corner shift")
     for mode in $modes; do
         steps+=("timing $corner $mode")
     done

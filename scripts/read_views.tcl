@@ -4,6 +4,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set views $::env(READ_VIEWS)
 set out $::env(READ_OUT)
 set step $::env(READ_STEP)
+set signoff $::env(READ_SIGNOFF)
 set macro_names {
     RM_IHPSG13_2P_512x32_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -72,6 +73,160 @@ proc compare_ports {view found} {
             fail "$view: pin $name is not a port of the netlist"
         }
     }
+}
+
+# The sign-off's port timing of one mode and corner, from its slack table, in which every
+# endpoint has its worst slack and that path's start, and every register clock pin its clock
+proc signoff_ports {mode corner} {
+    global signoff corners
+    lassign [dict get $corners $corner] prefix cells
+    set path $signoff/timing/$mode/${prefix}_$cells/sta.tsv
+    if {![file exists $path]} {
+        fail "the sign-off's report $path is missing"
+        return {}
+    }
+    set channel [open $path]
+    set rows [split [string trim [read $channel]] \n]
+    close $channel
+    set clocks [dict create]
+    foreach row $rows {
+        set fields [split $row \t]
+        if {[lindex $fields 0] eq "sink"} {
+            dict lappend clocks [file dirname [lindex $fields 2]] [lindex $fields 1]
+        }
+    }
+    set figures [dict create]
+    foreach row $rows {
+        set fields [split $row \t]
+        if {[lindex $fields 0] ne "slack"} {
+            continue
+        }
+        lassign $fields - min_max role - value endpoint startpoint
+        if {[llength $fields] != 7 || ![string is double -strict $value]} {
+            fail "$path: line not understood: $row"
+            continue
+        }
+        set check [dict get {max setup min hold} $min_max]
+        if {$role in {"output setup" "output hold"}} {
+            set keys [list [list $check $endpoint]]
+        } elseif {$role in {setup hold recovery removal} && [string first / $startpoint] < 0} {
+            set keys {}
+            set register [file dirname $endpoint]
+            if {[dict exists $clocks $register]} {
+                foreach clock [dict get $clocks $register] {
+                    lappend keys [list $check $startpoint $clock]
+                }
+            }
+        } else {
+            continue
+        }
+        foreach key $keys {
+            if {![dict exists $figures $key] || $value < [dict get $figures $key]} {
+                dict set figures $key $value
+            }
+        }
+        if {[llength $keys] && [llength [lindex $keys 0]] == 3} {
+            dict lappend figures [list reaches $startpoint] $endpoint
+        }
+    }
+
+    # worst slack at every endpoint that a port reaches, whatever the path's start
+    foreach row $rows {
+        set fields [split $row \t]
+        if {[lindex $fields 0] ne "slack"} {
+            continue
+        }
+        lassign $fields - min_max - - value endpoint
+        set key [list endpoint [dict get {max setup min hold} $min_max] $endpoint]
+        if {![dict exists $figures $key] || $value < [dict get $figures $key]} {
+            dict set figures $key $value
+        }
+    }
+    return $figures
+}
+
+# The model in the wrapper against the sign-off, port by port. Both time the same clocks,
+# port delays, uncertainty and board driver and load, so a difference in slack is the
+# difference of the model's arc from the chip's path.
+# The tolerance covers three known differences of a few tens of ps each on these paths. The
+# sign-off times the cells with the flow platform's copy of the kit's cell Liberty, an older
+# revision whose delays differ by up to 2%. The model is written with an ideal edge at the
+# clock pins, while in the chip the board driver's edge slows the input pads. The views'
+# slow and fast parasitics are the kit's extraction scaled by 1.11 and 0.89, and the
+# sign-off extracts its own.
+set tolerance 0.1
+
+proc compare_signoff {label mode corner port_clocks} {
+    global out tolerance
+    set figures [signoff_ports $mode $corner]
+    set ports [netlist_ports]
+    set file [open $out/model_${corner}_$mode.ports.txt w]
+    set compared 0
+    set worst 0.0
+    set worst_at ""
+    dict for {port clock} $port_clocks {
+        # In shift only the scan outputs' arcs are the mode's own.
+        if {$mode eq "shift" && ![string match scan_out* $port]} {
+            continue
+        }
+        foreach check {setup hold} min_max {max min} {
+            if {[dict get $ports $port] eq "output"} {
+                set key [list $check $port]
+                set ends [find_timing_paths -to [get_ports $port] -path_delay $min_max]
+                # The model carries one late delay for each output arc, so hold at an output
+                # is optimistic by the chip's early-late spread. It is listed and not judged.
+                set judged [expr {$check eq "setup"}]
+            } else {
+                set key [list $check $port $clock]
+                set ends [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $min_max]
+                set judged 1
+            }
+            if {![llength $ends]} {
+                fail "$label: no arc of the model times $check at $port"
+                continue
+            }
+            set slack [expr {[[lindex $ends 0] slack] * 1e9}]
+
+            # The sign-off lists only the worst path of each endpoint. Where every endpoint
+            # of an input has a worse one from inside the chip, the input has no figure.
+            if {![dict exists $figures $key]} {
+                set inside {}
+                if {[dict exists $figures [list reaches $port]]} {
+                    foreach endpoint [lsort -unique [dict get $figures [list reaches $port]]] {
+                        if {[dict exists $figures [list endpoint $check $endpoint]]} {
+                            lappend inside [dict get $figures [list endpoint $check $endpoint]]
+                        }
+                    }
+                }
+                if {![llength $inside] || [llength $inside] != [llength [lsort -unique [dict get $figures \
+                        [list reaches $port]]]]} {
+                    fail "$label: the sign-off reports no $check slack at $port"
+                } else {
+                    puts $file [format "%-14s %-5s model %8.3f ns  sign-off none, its endpoints' worst paths start\
+                        inside, at least %.3f ns  (not judged)" $port $check $slack [tcl::mathfunc::min {*}$inside]]
+                }
+                continue
+            }
+            set reference [dict get $figures $key]
+            set difference [expr {$slack - $reference}]
+            puts $file [format "%-14s %-5s model %8.3f ns  sign-off %8.3f ns  difference %7.3f ns%s" $port $check \
+                $slack $reference $difference [expr {$judged ? "" : "  (not judged)"}]]
+            if {!$judged} {
+                continue
+            }
+            incr compared
+            if {abs($difference) > abs($worst)} {
+                set worst $difference
+                set worst_at "$port $check"
+            }
+            if {abs($difference) > $tolerance} {
+                fail "$label: $port $check slack [format %.3f $slack] ns, the sign-off's [format %.3f $reference] ns"
+            }
+        }
+    }
+    close $file
+    result "$label: $compared port checks against the sign-off, largest difference [format %.3f $worst] ns\
+        ($worst_at), tolerance $tolerance ns"
 }
 
 proc read_kit_libs {corner} {
@@ -203,8 +358,52 @@ if {$step eq "abstract"} {
     }
     set width [ord::dbu_to_microns [$master getWidth]]
     set height [ord::dbu_to_microns [$master getHeight]]
-    result "abstract: plrx_chip [$master getType], $width by $height um,\
+    lassign [$master getOrigin] origin_x origin_y
+    set left [expr {-[ord::dbu_to_microns $origin_x]}]
+    set bottom [expr {-[ord::dbu_to_microns $origin_y]}]
+    result "abstract: plrx_chip [$master getType], $width by $height um from ($left, $bottom),\
         [llength [$master getMTerms]] pins"
+
+    # outline over the seal ring, and every pin on its own bond pads' metal alone
+    set channel [open $out/bond_pads.txt]
+    set pad_boxes [dict create]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {[lindex $line 0] eq "chip"} {
+            set chip [lrange $line 1 4]
+        } else {
+            dict lappend pad_boxes [lindex $line 1] [lmap value [lrange $line 3 6] {ord::microns_to_dbu $value}]
+        }
+    }
+    close $channel
+    set outline [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+    foreach value $outline expected $chip {
+        if {abs($value - $expected) > 0.001} {
+            fail "abstract: outline $outline um, the bond pad record's chip box is $chip"
+            break
+        }
+    }
+    set on_pads 0
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set expected {}
+        if {[dict exists $pad_boxes $name]} {
+            foreach box [dict get $pad_boxes $name] {
+                lappend expected [list TopMetal2 {*}$box]
+            }
+        }
+        if {![llength $expected] || [lsort $boxes] ne [lsort $expected]} {
+            fail "abstract: pin $name has shapes {$boxes}, its bond pads {$expected}"
+        } else {
+            incr on_pads [llength $expected]
+        }
+    }
+    result "abstract: every pin on its bond pads, $on_pads pads on TopMetal2, chip box $chip um"
 
     set pins [dict create]
     set pin_layers [dict create]
@@ -237,11 +436,29 @@ if {$step eq "abstract"} {
     result "abstract: [dict size $pins] signal pins, shapes on [dict keys $pin_layers]"
     compare_ports abstract $pins
 
+    # The bond pads are reached from above, so no obstruction on their layer may cover them.
     set blocked [dict create]
+    set covered 0
     foreach box [$master getObstructions] {
-        dict incr blocked [[$box getTechLayer] getName]
+        set layer [[$box getTechLayer] getName]
+        dict incr blocked $layer
+        if {$layer ne "TopMetal2"} {
+            continue
+        }
+        dict for {name boxes} $pad_boxes {
+            foreach pad $boxes {
+                lassign $pad x0 y0 x1 y1
+                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    incr covered
+                }
+            }
+        }
     }
-    result "abstract: obstructions on [llength [dict keys $blocked]] layers ([dict keys $blocked])"
+    result "abstract: obstructions on [llength [dict keys $blocked]] layers ([dict keys $blocked]),\
+        $covered over a bond pad"
+    if {$covered} {
+        fail "abstract: $covered obstructions on TopMetal2 cover a bond pad"
+    }
 
     read_verilog $out/plrx_board.v
     link_design plrx_board
@@ -264,6 +481,7 @@ if {$step eq "abstract"} {
 if {$step eq "model"} {
     set corner $::env(READ_CORNER)
     set mode $::env(READ_MODE)
+    set label "model $corner $mode"
     read_liberty $views/lib/plrx_chip_$corner.lib
     set cell [get_lib_cells -quiet plrx_chip_$corner/plrx_chip]
     if {![llength $cell]} {
@@ -281,11 +499,19 @@ if {$step eq "model"} {
     compare_ports "model $corner" $pins
 
     # arcs by role, and the pins that none reaches
+    # OpenSTA warns on every timing group whose related pin is an output. Only the LLR bus
+    # may have one, from the forwarded clock.
     set roles [dict create]
     set timed {}
     foreach arc [lindex [get_timing_edges -of_objects $cell] 0] {
         dict incr roles [$arc role]
-        lappend timed [get_name [$arc to]]
+        set to [get_name [$arc to]]
+        lappend timed $to
+        set from [$arc from]
+        if {$from ne "NULL" && [dict get $pins [get_name $from]] eq "output"
+                && ([get_name $from] ne "llr_clk" || ![regexp {^llr_(data\[[0-7]\]|valid|sos)$} $to])} {
+            fail "model $corner: arc from the output [get_name $from] to $to"
+        }
     }
     set untimed {}
     foreach name [lsort [dict keys $pins]] {
@@ -297,18 +523,47 @@ if {$step eq "model"} {
     dict for {role count} $roles {
         lappend counts "$count $role"
     }
-    result "model $corner: [llength [lindex [get_timing_edges -of_objects $cell] 0]] arcs\
-        ([join $counts {, }])"
-    result "model $corner: pins without an arc: $untimed"
+
+    # supplies as pg_pins, and the area of the abstract's outline
+    set channel [open $views/lib/plrx_chip_$corner.lib]
+    set text [read $channel]
+    close $channel
+    foreach name $supplies {
+        set type [expr {[string match *VDD $name] ? "primary_power" : "primary_ground"}]
+        if {![regexp "pg_pin\\(\"?$name\"?\\) \{\\s*pg_type : $type;" $text]} {
+            fail "model $corner: supply $name is no $type pg_pin"
+        }
+    }
+    set channel [open $views/lef/plrx_chip.lef]
+    set lef [read $channel]
+    close $channel
+    if {![regexp -line {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $lef -> width height]} {
+        fail "model $corner: the abstract has no SIZE"
+        set width 0
+        set height 0
+    }
+    set area [get_property $cell area]
+    if {abs($area - $width * $height) > 1.0} {
+        fail "model $corner: area $area um2, the abstract's outline $width by $height um"
+    }
+    if {$mode eq "func"} {
+        result "model $corner: [llength [lindex [get_timing_edges -of_objects $cell] 0]] arcs\
+            ([join $counts {, }])"
+        result "model $corner: pins without an arc: $untimed"
+        result "model $corner: supplies $supplies as pg_pins, area [format %.0f $area] um2"
+    }
 
     # The mode's constraints at the chip's pins only. Commands on the chip's cells and pins,
-    # and on clocks generated inside it, have nothing to bind to in the model.
+    # and on clocks generated inside it, have nothing to bind to in the model. A clock
+    # forwarded at an output is created on the chip's pin, where the model's arcs count
+    # from it, and not on the board's net behind it.
     lassign [dict get $corners $corner] prefix cells
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${prefix}_$cells.lib
     read_verilog $out/plrx_board.v
     link_design plrx_board
     set file [open $views/sdc/plrx_chip_$mode.sdc]
     set internal {}
+    set port_clocks [dict create]
     set command ""
     set kept 0
     set dropped 0
@@ -320,7 +575,18 @@ if {$step eq "model"} {
         if {[regexp {^\s*create_generated_clock .*-name (\S+) .*get_pins} $command -> name]} {
             lappend internal $name
         }
+        if {[regexp {^\s*create_generated_clock .*\[get_ports \{(\S+)\}\]\s*$} $command -> name]
+                && [dict get [netlist_ports] $name] eq "output"} {
+            regsub {\[get_ports \{(\S+)\}\]\s*$} $command {[get_pins {u_chip/\1}]} command
+        }
+        if {[regexp {^\s*set_(?:in|out)put_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]\s*$} \
+                $command -> clock name]} {
+            dict set port_clocks $name $clock
+        }
         set inside [regexp {get_pins|get_cells|current_design} $command]
+        if {[string first "get_pins \{u_chip/" $command] >= 0} {
+            set inside 0
+        }
         foreach name $internal {
             if {[regexp "(^|\[\\s\{\])${name}(\[\\s\}\]|$)" $command]} {
                 set inside 1
@@ -337,12 +603,17 @@ if {$step eq "model"} {
         set command ""
     }
     close $file
+
+    # The measured arcs already carry the chip's derates, so the board's are kept off them.
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_chip]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_chip]
     reads_complete
-    result "model $corner $mode: $kept commands at the pins applied, $dropped on the inside left out"
-    setup_findings "model $corner $mode" $out/model_${corner}_$mode.setup.txt
+    result "$label: $kept commands at the pins applied, $dropped on the inside left out"
+    setup_findings $label $out/model_${corner}_$mode.setup.txt
     report_checks -path_delay min_max -format end -group_path_count 3 > $out/model_${corner}_$mode.checks.txt
-    result "model $corner $mode: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
+    result "$label: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
         hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
+    compare_signoff $label $mode $corner $port_clocks
 }
 
 # netlist, parasitics and the mode's constraints in OpenSTA, also with the mode's source files
