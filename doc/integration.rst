@@ -3,9 +3,10 @@ Downpour-PLRX integration notes
 ================================
 
 Downpour-PLRX comes to the chip team as one flat die, ``plrx_chip``, in an IHP
-SG13G2 pad ring of 55 pads. The die is 2,230.72 um square, and the kit's seal ring
-50 um outside it makes the chip 2,330.72 um square. The board supplies three
-free-running clocks, a 1.2 V core supply and a 3.3 V pad supply, and the host sets
+SG13G2 pad ring of 55 pads. The die is 2,230.72 um square. A bond pad stands outside
+the die in front of every pad cell, and the kit's seal ring, 140 um outside the die,
+encloses them, so the chip measures 2,510.72 um square over the seal ring. The board
+supplies three free-running clocks, a 1.2 V core supply and a 3.3 V pad supply, and the host sets
 the chip up over SPI after every reset before it receives. Registers, the SPI
 protocol and the behaviour at the ports are specified in the interface document
 (Downpour-PLRX interface). Release 1.0 is signed off, and its known limits are
@@ -139,6 +140,20 @@ The positions are those of the placed pads in the whole run's layout, which
 flow/pads.tcl derives from the die size. ``test_mode`` and ``scan_en`` must be tied
 low on the board. ``scan_in`` may be tied to either level and ``scan_out`` left
 open.
+
+Bond pads
+---------
+
+Each bond pad is the kit's bond pad cell, 70 um of TopMetal2 with a passivation
+opening of 65.8 um square. It stands 5 um outside its pad cell's outer edge and is
+joined to the cell's pad strip by TopMetal2. The table gives every opening's center
+in chip coordinates, with the origin at the southwest corner of the seal ring's
+box, where the die's origin lies at (140, 140) um. The pads run counterclockwise from
+the southwest corner, and the pitch is that to the next pad on the same edge. The
+smallest pitch is 89 um on the south edge, which leaves 23.2 um between openings.
+The specification's Floorplan chapter derives the size and offset.
+
+.. include:: bond_pads.rst
 
 Supplies
 ========
@@ -429,10 +444,10 @@ file                           content
 ============================== ===============================================================
 ``gds/plrx_chip.gds``          the chip with seal ring and fill, merged with the kit's cell,
                                pad and SRAM layouts
-``lef/plrx_chip.lef``          abstract of the die, every layer obstructed, 45 pins at the
-                               pads' bond side (signals on Metal5, supplies on TopMetal2)
+``lef/plrx_chip.lef``          abstract of the chip over the seal ring, 45 pins on the 55
+                               bond pads (TopMetal2), the supplies on every pad of their net
 ``lib/plrx_chip_CORNER.lib``   timing model of the func mode at the slow, typical and fast
-                               corners
+                               corners, with the scan outputs' arcs of the shift mode
 ``spef/plrx_chip_CORNER.spef`` parasitics, the kit's extraction scaled by 1.11, 1.0 and 0.89
 ``netlist/plrx_chip.v``        final netlist, and ``plrx_chip.pg.v`` with supplies
 ``sdc/plrx_chip_MODE.sdc``     constraints of func, shift and mbist with every object
@@ -440,8 +455,16 @@ file                           content
 ``manifest.txt``               SHA-256 of every file above
 ============================== ===============================================================
 
-The abstract rounds its obstructions to the whole micron below the die size (0 to
-2,230 um).
+The abstract's origin is the southwest corner of the seal ring's box, and its shapes
+keep the die's coordinates. Every layer is obstructed over the whole chip except the
+bond pads on TopMetal2, which are reached from above.
+
+The LLR outputs are timed against ``llr_clk``, so a board model must create that clock
+as a generated clock on the chip instance's ``llr_clk`` pin (source ``clk``, edges 4, 6
+and 8), not on the board net, or OpenSTA finds no path to the LLR bus. Its arcs assume
+the 10 pF board load on ``llr_clk``. Each output carries its late delay only, so hold at
+the outputs is optimistic in the model (by up to 1.3 ns on the LLR bus at the slow
+corner) and must be taken from the port budgets above.
 
 Known limits
 ============
