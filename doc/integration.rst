@@ -9,15 +9,20 @@ encloses them, so the chip measures 2,510.72 um square over the seal ring. The b
 supplies three free-running clocks, a 1.2 V core supply and a 3.3 V pad supply, and the host sets
 the chip up over SPI after every reset before it receives. Registers, the SPI
 protocol and the behaviour at the ports are specified in the interface document
-(Downpour-PLRX interface). Release 1.0 is signed off, and its known limits are
-listed under `Known limits`_.
+(Downpour-PLRX interface). Release 1.0 is signed off. Release 1.1 is the bonded
+chip, which adds the bond pads and moves the seal ring out around them, and its
+known limits are listed under `Known limits`_.
 
-Sign-off figures in these notes come from the first whole sign-off run,
-``signoff run signoff/plrx_chip.toml -j 5 --out build/signoff/plrx_chip``, on the
-layout of commit ``de0a56a`` with the testbench of commit ``163c02d`` (run record
-First whole sign-off), unless a figure names another source. Power, static drop and
-the timing of SRAM read paths rest on the kit's abstract SRAM views, and those
-figures are marked as estimates.
+Sign-off figures in these notes come from the whole sign-off run of release 1.1,
+in which ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` rebuilt a clean checkout
+of commit ``212eb87`` and judged it (run record Whole run, release 1.1), unless a
+figure names another source. The build's routed DEF is byte for byte that of
+release 1.0, so the layout is release 1.0's. The whole run gave
+``SIGNOFF PASS plrx_chip: 29 passed`` (``record`` not compared, since the run
+wrote the figures), and the project's checks that follow it in ``make signoff``
+all passed. The release run with ``--release`` is a separate run and is not quoted
+here. Power, static drop and the timing of SRAM read paths rest on the kit's
+abstract SRAM views, and those figures are marked as estimates.
 
 Pad ring
 ========
@@ -184,8 +189,8 @@ Current at the workload
 
 The workload is the testbench's peak case, 256-QAM on all 411 tones at the shortest
 guard interval, with power counted over its data symbols only, in func at the
-typical corner (1.2 V core, 3.3 V pads, 25 C). The whole sign-off run of release 1.0 puts the chip at 42.9 mW,
-but not all of that is drawn at 1.2 V.
+typical corner (1.2 V core, 3.3 V pads, 25 C). The whole run of release 1.1 puts the
+chip at 42.9 mW, but not all of that is drawn at 1.2 V.
 
 ========================== ========= ================ ===================================
 part                       power     current          note
@@ -289,13 +294,15 @@ pins                           budget at the pins                           agai
                                `Reset and bring-up`_
 ============================== ============================================ =================
 
-Every port budget holds at the slow, typical and fast corners. The worst output
-setup slack is +3.51 ns (``llr_sos``, slow) and the worst output hold slack
-+2.34 ns (``spi_miso``, fast). The registers at each port sit within 0.10 ns of one
-another (``adc_clk`` 0.096 ns, ``spi_sclk`` 0.008 ns, ``llr_div`` 0.036 ns). No
-port path passes through an SRAM. Inside the core the worst setup slack is
-+0.905 ns on a FIFO macro's read data at the slow corner, an estimate since it rests
-on the SRAM's Liberty, and the worst hold slack +0.142 ns at the fast corner.
+Every port budget holds at the slow, typical and fast corners. In func and mbist
+the worst output setup slack is +3.26 ns (``llr_sos``, slow) and the worst output
+hold slack +2.40 ns (``spi_miso``, fast). The registers at each port reach their
+clock within 0.06 ns of its mean arrival (``adc_clk`` 0.058 ns, ``spi_sclk``
+0.018 ns, ``llr_div`` 0.033 ns, each at the slow corner). No port path passes
+through an SRAM. Inside the core the worst setup slack is +0.878 ns on a FIFO
+macro's read data at the slow corner in mbist (+0.950 ns in func), an estimate
+since it rests on the SRAM's Liberty, and the worst hold slack +0.140 ns at the
+fast corner, into an SRAM's address pin and so an estimate too.
 
 Two board conditions deserve a look:
 
@@ -375,9 +382,9 @@ Every flip-flop is a scan flop, stitched into four chains from ``scan_in[i]`` to
 ``scan_out[i]``. The chains hold 1,524, 1,524, 1,524 and 1,523 flops, with two
 lockup latches each in chains 2 and 3 where they change clock tree. The falling-edge
 ``llr_clk`` flop heads chain 0 and adds no rising ``clk`` edge, which makes chain 0
-shift out in 1,523 edges. These figures come from ``make check-scan`` on the final netlist of the same
-layout, which shifted a pattern end to end through every chain. The flow writes no
-chain order file, and the trace that this check leaves in
+shift out in 1,523 edges. These figures come from ``make check-scan`` on the final
+netlist of the release 1.1 build, which shifted a pattern end to end through every
+chain. The flow writes no chain order file, and the trace that this check leaves in
 ``build/netsim/scan/chains.txt`` is the only record of the order. No test patterns
 were generated.
 
@@ -417,7 +424,8 @@ and reads the result over SPI:
    again as after a FIFO overflow, because every macro holds test data.
 
 ``make check-mbist`` ran steps 3 to 5 through the pads on the final netlist of the
-same layout, and all eight macros passed with the kit's functional SRAM models.
+release 1.1 build. ``irq`` rose 10,238 core cycles after the start, and all eight
+macros passed with the kit's functional SRAM models.
 
 Keep-out for the trim-fuse bank
 ===============================
@@ -459,12 +467,21 @@ The abstract's origin is the southwest corner of the seal ring's box, and its sh
 keep the die's coordinates. Every layer is obstructed over the whole chip except the
 bond pads on TopMetal2, which are reached from above.
 
+``make views-check`` read every view of the release 1.1 build back in OpenROAD,
+OpenSTA and KLayout, and all 22 sessions passed. The abstract reads as 2,510.72 um
+square from (-140, -140) um, with 45 pins on the 55 bond pads and no obstruction
+over a bond pad. Each corner's Liberty has 65 arcs, with only ``scan_en`` and
+``test_mode`` left without one, the four supplies as ``pg_pin`` and an area of
+6,303,715 um2, the chip's over the seal ring. Placed in a board wrapper, each
+model's port setup slacks lie within 0.07 ns of the sign-off's.
+
 The LLR outputs are timed against ``llr_clk``, so a board model must create that clock
 as a generated clock on the chip instance's ``llr_clk`` pin (source ``clk``, edges 4, 6
 and 8), not on the board net, or OpenSTA finds no path to the LLR bus. Its arcs assume
 the 10 pF board load on ``llr_clk``. Each output carries its late delay only, so hold at
 the outputs is optimistic in the model (by up to 1.3 ns on the LLR bus at the slow
-corner) and must be taken from the port budgets above.
+corner, against the sign-off's output hold) and must be taken from the port budgets
+above.
 
 Known limits
 ============
@@ -476,9 +493,13 @@ Known limits
 
 * The kit's SRAM views are abstract, so every figure that rests on them (power,
   static drop, the SRAMs' timing arcs) is an estimate.
-* The GDS has no bond pad openings, because the kit's I/O cells carry no
-  passivation opening and none was added (run record Finishing the routed chip,
-  Open).
+* In the hand-off timing models, the arc from ``spi_cs_n`` to the chip select's
+  synchronizer is timed against ``clk``, and a board wrapper with the func constraints
+  reads -19.7 ns of setup on it at the slow corner. The chip bounds that crossing with
+  a 28.51 ns maximum delay instead, which the model can't carry, so a board model must
+  set the same bound. Hold at the outputs is optimistic in the models (see Hand-off
+  views).
+* The GDS carries its pin labels on the pad cells' strips, not on the bond pads.
 * A tone faded by about 20 dB, at an input of -12 dBFS rms, saturates its inverse
   channel estimate, and the fix is pending (design review, DR-22).
 * Reading the RTL for the interface description found behaviour that is allowed but

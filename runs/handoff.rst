@@ -204,3 +204,73 @@ Not checked
   from the flow's ``final/plrx_chip.v``. We did not prove them equal, but MBIST passes on
   both (Netlist simulations, MBIST on the routed netlist).
 * No view was read in any tool other than OpenROAD, OpenSTA and KLayout.
+
+Release 1.1
+===========
+
+The views of release 1.1 were built and read back by ``make signoff`` on a clean checkout
+of commit ``212eb87``, after the whole sign-off run of that build (run record Whole run,
+release 1.1), with four threads. The layout is that of release 1.0, whose routed DEF the
+build gave byte for byte, and the chip now carries its bond pads inside a seal ring 140 um
+out. The views changed with it. The Liberty times ``llr_data``, ``llr_valid`` and
+``llr_sos`` against ``llr_clk`` and ``scan_out`` against ``clk`` at every corner, gives
+the supplies as ``pg_pin`` and the chip's area over the seal ring, and the LEF is an
+abstract of the whole chip with its pins on the bond pads. The read-back gained the bond
+pads, the supplies of the model and a comparison of each model's port slacks with the
+sign-off's, and now opens 22 sessions. All of them passed, in under two minutes::
+
+    views: plrx_chip.v: 138645 instances (40864 logic, 8 SRAM, 55 pads, 97718 fill, antenna
+        and pad ring), 41345 nets, 41 ports
+    views: gds: top cell plrx_chip, 2510.72 by 2510.72 um with the seal ring, 493 cells
+    views: gds: 55 of 55 bond pads with their TopMetal2 and opening, chip box [-140.0, -140.0,
+        2370.72, 2370.72] um
+    views: abstract: plrx_chip BLOCK, 2510.72 by 2510.72 um from (-140.0, -140.0), 45 pins
+    views: abstract: every pin on its bond pads, 55 pads on TopMetal2
+    views: abstract: obstructions on 7 layers (...), 0 over a bond pad
+    views: model slow: 65 arcs (4 min clock tree path, 4 max clock tree path, 17 Reg Clk to Q,
+        21 setup, 15 hold, 4 combinational)
+    views: model slow: pins without an arc: scan_en test_mode
+    views: model slow: supplies IOVDD IOVSS VDD VSS as pg_pins, area 6303715 um2
+    views: model slow func: worst setup slack -19.710 ns, hold 1.052 ns
+    views: model slow func: 38 port checks against the sign-off, largest difference -0.069 ns
+        (llr_data[2] setup), tolerance 0.1 ns
+    views: model slow shift: 4 port checks against the sign-off, largest difference -0.020 ns
+        (scan_out[0] setup), tolerance 0.1 ns
+    views: timing slow func: ... drivers without parasitics 41 (24 input ports, 17 output
+        pads, 0 cells), partly without 0
+    PASS: every view read back, 22 sessions
+
+The typical and fast models read alike, with the port slacks within 0.062 and 0.054 ns of
+the sign-off's. Hold at the LLR outputs is not judged, because the model carries one late
+delay for each output arc, and it reads 1.30 to 1.33 ns above the sign-off's at the slow
+corner, 0.81 to 0.82 ns at typical and 0.55 to 0.56 ns at fast.
+
+============================== =================================== ===================================
+figure                         first views (``de0a56a``)           release 1.1
+============================== =================================== ===================================
+read-back sessions             19                                  22
+abstract                       2,230.72 um, signal pins on Metal5  2,510.72 um, every pin on TopMetal2
+                                                                   bond pads
+GDS                            2,330.72 um, 484 cells              2,510.72 um, 493 cells, 55 bond
+                                                                   pads
+Liberty arcs (slow)            47                                  65
+pins without an arc            ``llr_data``, ``llr_valid``,        ``scan_en``, ``test_mode``
+                               ``llr_sos``, ``scan_out``,
+                               ``scan_en``, ``test_mode``
+Liberty supplies and area      plain inputs, 3.55 mm2              ``pg_pin``, 6.30 mm2
+model in the wrapper, slow     setup -19.867 ns, hold 1.107 ns     setup -19.710 ns, hold 1.052 ns
+func
+SPEF, slow func                setup 0.815 ns, hold 0.372 ns       setup 0.793 ns, hold 0.326 ns
+SPEF, typical func             setup 2.772 ns, hold 0.224 ns       setup 2.138 ns, hold 0.223 ns
+SPEF, fast func                setup 3.154 ns, hold 0.134 ns       setup 2.803 ns, hold 0.132 ns
+drivers without parasitics     47, 6 of them cells                 41, no cell
+============================== =================================== ===================================
+
+The SPEF figures moved with the layout, from that of the first whole sign-off run to that
+of release 1.0. The six cells without a load went with the ECO of release 1.0. The
+``spi_cs_n`` arc still gives the model's negative setup slack, and ``check_setup`` still
+finds 2019 pins with several clocks and 5 unconstrained endpoints in func and mbist, in
+the written and in the committed constraints alike.
+
+Not run in this build: ``make views-check-test`` (the broken copies), ``report_lib_cell``
+on the new models, and LVS of the views against the GDS.
