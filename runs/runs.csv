@@ -14,3 +14,4 @@ first-signoff,full RTL CORR_WINDOW 76 commit de0a56a layout,whole sign-off,0.905
 power-grid-trial,full RTL CORR_WINDOW 76 de0a56a netlist with rail stacks and keep-out frame,power and ir (build/pg/b),0.905,0.00,0.135,0,0,,static drop VDD 0.381% VSS 0.413%; worst followpin 63.9% of allowed
 new-grid-whole,full RTL commit 0460081 working tree,whole sign-off (build/signoff/plrx_chip),0.876,0.00,0.140,0,0,708046,28 checks pass; rtl errored on fft_core.v read while it was being edited; drop VDD 0.373% VSS 0.434%
 release-1.0,full RTL commit 2e91616 clean checkout,whole sign-off and --release (make signoff),0.878,0.00,0.140,0,0,707919,SIGNOFF PASS in both; drop VDD 0.373% VSS 0.434%; clock skew 0.578 ns; extra DRC rules pass
+release-1.1,full RTL commit 212eb87 clean checkout (release 1.0 core DEF),whole sign-off and --release (make signoff),0.878,0.00,0.140,0,0,707919,SIGNOFF PASS in both; bonded GDS with 55 bond pads; DEF equals release 1.0; strict antenna deck 0 markers; extra DRC rules pass
