@@ -210,7 +210,7 @@ bench:
 # the whole sign-off on the finished chip, then the project's own checks on it
 signoff: final finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) check-floorplan-final check-frozen-def check-frozen-def-test bond-pads-test check-clock check-em ir-maps \
+	$(MAKE) check-floorplan-final check-floorplan-release check-floorplan-release-test bond-pads-test check-clock check-em ir-maps \
 	    netsim-final views views-check
 
 # The kit's extra DRC rules, which the whole run leaves out as a release of this size does.

@@ -1,23 +1,31 @@
-# release checks on the finished chip: the frozen core layout and the kit's strict antenna deck
+# release checks: the released floorplan and the kit's strict antenna deck
 RELEASE_DIR := $(BUILD)/release-checks
-FROZEN_DEF_HASH := signoff/release-1.0.def.sha256
 ANTENNA_DIR := $(BUILD)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_ALLOWANCE := 220
 
-.PHONY: check-frozen-def check-frozen-def-test strict-antenna strict-antenna-test bond-pads-test
+.PHONY: check-floorplan-release check-floorplan-release-test strict-antenna strict-antenna-test bond-pads-test
 
-# The core is frozen at release 1.0, so the routed DEF must be that release's, byte for byte.
-check-frozen-def: $(FINAL_DIR)/$(TOP).odb
-	@echo "$$(cut -d' ' -f1 $(FROZEN_DEF_HASH))  $(FINAL_DEF)" | sha256sum --check --strict \
-	    || { echo "FAIL: $(FINAL_DEF) is not the routed DEF of release 1.0"; exit 1; }
+# The floorplan is release 1.1's: die, rows, tracks, pads, pad fillers, corners and macros with
+# their orientations, pins, keep-out blockages, the power grid and the clk trunk's root buffer.
+RELEASED_FLOORPLAN := signoff/release-1.1-floorplan.json
+FLOORPLAN_DEF := $(FLOW_DIR)/floorplan/floorplan.def
+CTS_DEF := $(FLOW_DIR)/cts/cts.def
 
-check-frozen-def-test: $(FINAL_DIR)/$(TOP).odb
+check-floorplan-release: $(FLOW_DIR)/cts/cts.odb
+	python3 scripts/floorplan_compare.py check $(RELEASED_FLOORPLAN) $(FLOORPLAN_DEF) --cts-def $(CTS_DEF)
+
+# a copy with one macro moved by a site and one pad mirrored must fail
+check-floorplan-release-test: $(FLOW_DIR)/cts/cts.odb
 	mkdir -p $(RELEASE_DIR)
-	sed '0,/^    - /s/^    - /    -  /' $(FINAL_DEF) > $(RELEASE_DIR)/changed.def
-	if $(MAKE) -s check-frozen-def FINAL_DEF=$(RELEASE_DIR)/changed.def > $(RELEASE_DIR)/changed.txt 2>&1; then \
-	    echo "the frozen check passed a changed DEF"; exit 1; fi
-	grep -F 'is not the routed DEF of release 1.0' $(RELEASE_DIR)/changed.txt
+	perl -pe 's/^(\s+- u_core\\\/eq_ram\\\/u_sram \S+ \+ FIXED \( )(\d+)/$$1 . ($$2 + 480)/e' $(FLOORPLAN_DEF) \
+	    | perl -pe 's/^(\s+- u_pad_irq \S+ \+ FIXED \( \d+ \d+ \) )N ;/$${1}FN ;/' > $(RELEASE_DIR)/moved.def
+	if python3 scripts/floorplan_compare.py check $(RELEASED_FLOORPLAN) $(RELEASE_DIR)/moved.def \
+	    --cts-def $(CTS_DEF) > $(RELEASE_DIR)/moved.txt 2>&1; then \
+	    cat $(RELEASE_DIR)/moved.txt; echo "the floorplan compare passed a moved macro and pad"; exit 1; fi
+	grep -F 'u_core/eq_ram/u_sram moved' $(RELEASE_DIR)/moved.txt
+	grep -F 'u_pad_irq moved' $(RELEASE_DIR)/moved.txt
+	@echo "the floorplan compare fails on a moved macro and a mirrored pad, as it must"
 
 # The strict copy of the kit's antenna deck counts a diode only where the metal up to the
 # layer under test joins it, so a long net that reaches its diode through a higher metal is
