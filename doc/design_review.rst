@@ -4,8 +4,10 @@ Downpour-PLRX design review
 
 Every fault below was shown with a concrete case worked through the plan or the
 specification. DR-1 to DR-11 were found in the architecture before design work
-started, DR-12 to DR-16 came with later changes to the specification, and DR-17
-onwards come from a review of the specification as it now stands. A row marked
+started, DR-12 to DR-16 came with later changes to the specification, DR-17 to
+DR-29 come from a review of the specification as it stood at release 1.0, and
+DR-30 to DR-35 from a review of the release 1.2 change against the requirements
+and the plan. A row marked
 *fix pending* has no agreed change yet. The last column names the testbench run
 or the sign-off step that must show the fault gone. A row is closed only when its run passes.
 
@@ -258,9 +260,10 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        puts every tone near \|H\| = 32, while the detector still accepts a
        preamble at an rms of 32 (W = 64).
      - medium
-     - Fix pending. The 28 bits of G in ``eq_ram`` cover \|H\| from 32 up, so a
-       fix needs another split of its bits or a gain per frame.
-     - no run yet (a channel with a 26 dB notch)
+     - Fixed in release 1.2. G is stored in block floating point, two 12-bit
+       mantissas and a 4-bit exponent with a bias of 8, which covers \|H\|
+       from 1 to 28,963 (specification, Tone pass).
+     - erasure (the notch and faded cases), model tests
    * - DR-23
      - A full-scale square wave at 6.25 MHz (tone 256, samples +2,047,
        +2,047, -2,048, -2,048) through both estimation symbols gives X =
@@ -335,6 +338,71 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        LLR output is not on ``chain_clear``), and the launch and sampling
        edges are given as they are.
      - resets, port budgets
+   * - DR-30
+     - H = (255, 16) gives D = 65,281, s = 12 and R = 32,895. H.r x R =
+       8,388,225 has its leading one at bit 22, so the shift is 12 and
+       2,047.91 rounds to 2,048, which a 12-bit signed mantissa holds as
+       -2,048. A transmitted p = 1 then reads Y = (-1,016, -128), and every
+       LLR of the tone goes out at full weight with the wrong sign. About 0.03%
+       of H values between 100 and 500 do this.
+     - high
+     - Fixed. A rounded mantissa of +2,048 is normalized again to 1,024 with
+       e + 1, in the model and the RTL, so a mantissa never wraps.
+     - model sweep, tone unit bench, resets (H = (255, 16))
+   * - DR-31
+     - Frame F1 is detected with MAP_COMMIT = 1 and its second estimation
+       symbol is loaded. While that symbol's FFT and tone pass run, the host
+       clears RX_ENABLE. F1 counts as dropped before its copy ends, so the
+       flag goes back into MAP_COMMIT while the copy of map A completes. The
+       host stages map B without a commit and enables again, and F2 copies B
+       while the transmitter still uses A. One write gave two copies.
+     - high
+     - Fixed. The flag passes to the tone pass when the second estimation
+       symbol's load begins, and only a drop before that load puts it back.
+     - twoframes (RX_ENABLE cleared in each phase of F1)
+   * - DR-32
+     - With the flag cleared at detection, CTRL bit 3 falls about 16,000
+       cycles before the copy ends. A host that polls it and then writes map B
+       lands about 62 writes before the copy reaches tone 74, so F1 runs with B
+       on tones 74 to about 136 and A on the rest.
+     - medium
+     - Fixed. CTRL bit 3 reads 1 while MAP_COMMIT, the frame's flag or the
+       tone pass's copy is pending.
+     - twoframes (map writes from the first 0 of CTRL bit 3)
+   * - DR-33
+     - The front end stops ``adc_clk`` while RX_ENABLE is 1, and the host
+       clears RX_ENABLE. MBIST_START is accepted and would time out with
+       NEED_RESTART set, and the RESTART that follows waits for the same
+       acknowledge (DR-24), so tone reads return 0x8000 until ``adc_clk`` runs
+       or ``rst_n``, and the clear pass would erase map 0 and the statistics,
+       which MBIST never touched.
+     - medium
+     - Fixed. The time-out touches no macro and leaves NEED_RESTART as it was,
+       so the tone state stays readable. The receiver and RESTART still wait
+       for ``adc_clk``.
+     - mbist (``adc_clk`` stopped with the receiver enabled, dropping and
+       disabled)
+   * - DR-34
+     - H = (H1 + X r + 1) >> 1 with H1 at 14 bits and X at 16 bits reaches
+       +-20,480 a component, not +-8,191. DR-23's case H = (12,286, -12,286)
+       gives G = (10.67, 10.67), which needs e = -1 with a bias of 6, and H =
+       (-20,480, -20,480) needs e = -2. A 4-bit e wraps -1 to 15, and the
+       equalizer shift turns negative.
+     - high
+     - Fixed. The bias of 8 is chosen over \|H\| from 1 to 28,963. Only
+       \|H\| = 1 lies beyond the range, where the mantissa is clamped.
+     - model sweep, resets (tone 256 near full scale after a RESTART)
+   * - DR-35
+     - Nine SPI writes take about 18.5 us (2,168 cycles). A threshold update
+       in mid-frame straddles a tone pass start about 36% of the time, and
+       that pass uses a mix of old and new thresholds, even with each register
+       copied whole.
+     - medium
+     - Fixed. The thresholds are written into holding registers, and
+       THR_COMMIT, taken at frame detection as MAP_COMMIT is, moves them into
+       the working registers in one cycle. ``rst_n`` and RESTART set it.
+     - spi (thresholds written across a pass start, without and with
+       THR_COMMIT)
 
 Budgets rechecked
 =================

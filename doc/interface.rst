@@ -142,7 +142,7 @@ RW, WC (any write clears), W1 (a write of 1 acts, reads 0), W1S (a write of 1 se
 address name             access reset     content
 ======= ================ ====== ========= ====================================================
 0x00    CHIP_ID          RO     0x504C
-0x01    CTRL             RW     0x0008    control bits, below
+0x01    CTRL             RW     0x0028    control bits, below
 0x02    STATUS           RO,    0x0005    status bits, below
                          W1C
 0x03    MBIST_RESULT     RO     0x0000    7:0, one fail bit per macro, from bit 0 up
@@ -161,8 +161,10 @@ address name             access reset     content
 0x08    SYNC_ENERGY_MIN  RW     64        15:0, least window energy / 1024 on the plateau.
                                           Writes are refused while ``RX_ENABLE`` is 1
 0x09    ERASE_THR        RW     4096      15:0, a symbol erases a tone when p >= 4
-                                          ``ERASE_THR``
-0x0A    TONE_THR1        RW     2189      15:0, map thresholds for 1 bit to 8 bits
+                                          ``ERASE_THR``. Held until ``THR_COMMIT``
+                                          takes it
+0x0A    TONE_THR1        RW     2189      15:0, map thresholds for 1 bit to 8 bits,
+                                          held until ``THR_COMMIT`` takes them
 0x0B    TONE_THR2        RW     1094
 0x0C    TONE_THR3        RW     436
 0x0D    TONE_THR4        RW     245
@@ -180,7 +182,7 @@ address name             access reset     content
 CTRL
 ----
 
-Every CTRL write writes all five bits. A write that only starts something must
+Every CTRL write writes all six bits. A write that only starts something must
 still carry the ``RX_ENABLE`` and ``IRQ_ENABLE`` that the host wants to keep.
 
 ==== ============= ====== ===== ===============================================================
@@ -193,18 +195,36 @@ bit  name          access reset meaning
                                 ``MBIST_BUSY`` is 1
 2    MBIST_START   W1     0     start MBIST if its conditions hold (`MBIST`_), or else set
                                 ``MBIST_REFUSED``
-3    MAP_COMMIT    W1S    1     copy map 0 into the loading in use at the next copy point.
-                                Reads 1 until the copy is made. ``rst_n`` and every
-                                accepted RESTART set it too
+3    MAP_COMMIT    W1S    1     copy map 0 into the loading in use at the next frame. Reads 1
+                                until that copy has ended. ``rst_n`` and every accepted
+                                RESTART set it too
 4    IRQ_ENABLE    RW     0     drive ``irq``
-15:5               RO     0     unused
+5    THR_COMMIT    W1S    1     take ``TONE_THR1`` to ``TONE_THR8`` and ``ERASE_THR`` as one
+                                set at the next frame detection. Reads 1 until the set has
+                                been taken. ``rst_n`` and every accepted RESTART set it too
+15:6               RO     0     unused
 ==== ============= ====== ===== ===============================================================
 
-The copy point of ``MAP_COMMIT`` is the second estimation symbol of a frame whose
-detection found ``MAP_COMMIT`` set. Its tone pass copies map 0 tone by tone into
-the loading that the slicer and the demapper use, and ``MAP_COMMIT`` is cleared
-when that pass ends. A frame cut before its second estimation symbol leaves
-``MAP_COMMIT`` set. Between copies the loading stays as the last copy left it.
+Frame detection moves ``MAP_COMMIT`` into a flag of the frame and clears it in the
+same cycle. When the load of the frame's second estimation symbol begins, the flag
+passes to that symbol's tone pass, which copies map 0 tone by tone into the loading
+that the slicer and the demapper use. Only a frame dropped before that load puts
+its flag back into ``MAP_COMMIT``. Once the load has begun the copy completes,
+whatever happens to the frame afterwards, unless a restart or ``rst_n`` ends it
+(both set ``MAP_COMMIT`` anyway). CTRL bit 3 reads 1 while ``MAP_COMMIT``, the
+frame's flag or the copy is pending, and 0 once the copy has ended, so a host that
+polls it knows when its map is in use. A ``MAP_COMMIT`` written while a frame holds
+its flag or while a copy runs stays set and commits at the next frame, so every
+write of 1 leads to exactly one copy. Between copies the loading stays as the last
+copy left it.
+
+``THR_COMMIT`` works the same way for the nine thresholds, without a copy pass.
+The host writes ``TONE_THR1`` to ``TONE_THR8`` and ``ERASE_THR`` into holding
+registers, which reads return. Frame detection with ``THR_COMMIT`` set moves all
+nine into the working registers of the noise unit in one cycle and clears
+``THR_COMMIT``, so every tone pass of the frame uses one set. With frames back to
+back the next frame can be detected before ``LLR_DONE`` of the one before, and
+both commits are then taken at that detection.
 
 STATUS
 ------
@@ -232,10 +252,15 @@ bit   name               access reset meaning
                                       Its bytes follow on the LLR bus within about 3,300
                                       ``clk`` cycles. A frame cut before the load of its last
                                       symbol never sets it
-10    NEED_RESTART       RO     0     set when MBIST ends, cleared by an accepted RESTART
+10    NEED_RESTART       RO     0     set when MBIST ends after testing the macros, cleared
+                                      by an accepted RESTART
 11    CONFIG_REFUSED     W1C    0     a write to ``IMP_LEVEL`` or ``SYNC_ENERGY_MIN`` was
                                       refused
-15:12                    RO     0     unused
+12    LLR_DONE           W1C    0     the last LLR byte of a frame's last data symbol has left
+                                      on the LLR bus
+13    MBIST_NO_ADC_CLK   W1C    0     MBIST ended without testing, because ``adc_clk`` did not
+                                      acknowledge the FIFO stop
+15:14                    RO     0     unused
 ===== ================== ====== ===== ============================================================
 
 When configuration takes effect
@@ -246,10 +271,10 @@ register                            taken
 =================================== ==================================================
 ``GUARD``, ``FRAME_SYMBOLS``,       when a frame is detected, and held for that frame
 ``MAP_COMMIT``
+``TONE_THR1`` to ``TONE_THR8``,     when a frame is detected with ``THR_COMMIT`` set,
+``ERASE_THR``                       all nine at once, and held until the next such
+                                    detection
 ``IMP_COUNT``                       at the end of each symbol's load
-``TONE_THR1`` to ``TONE_THR8``      at the start of each tone pass, multiplied by the
-                                    symbol count over the next eight cycles
-``ERASE_THR``                       at each tone's state update
 ``IMP_LEVEL``, ``SYNC_ENERGY_MIN``  continuously in ``adc_clk``, without a
                                     synchronizer, which is why they change only while
                                     the receiver is disabled
@@ -259,7 +284,7 @@ Interrupt
 =========
 
 ``irq`` is high while ``IRQ_ENABLE`` is set and any of ``MBIST_DONE``,
-``FRAME_DONE`` or ``FIFO_OVERFLOW`` is set. It follows those bits one ``clk`` cycle
+``FRAME_DONE``, ``LLR_DONE`` or ``FIFO_OVERFLOW`` is set. It follows those bits one ``clk`` cycle
 later and is low in reset.
 
 LLR bus
@@ -291,14 +316,17 @@ Resets
 reset                   clears                                       minimum length
 ======================= ============================================ ================================
 ``rst_n`` low           every register and state machine in every    100 ns (11.8 ``clk`` and 2.5
-                        domain, at once. Sets ``MAP_COMMIT`` and     ``adc_clk`` periods)
-                        the SPI hold flag. When released, the
+                        domain, at once. Sets ``MAP_COMMIT``,        ``adc_clk`` periods)
+                        ``THR_COMMIT`` and the SPI hold flag. The
+                        working thresholds take their reset values.
+                        When released, the
                         restart sequence below runs
 RESTART                 the receive chain (frame control, FIFO,      self-timed, about 520 ``clk``
                         FFT, tone pass, noise unit, demapper), the   cycles, and the FIFO stop
                         capture and correlator side, and all of      handshake when the FIFO was
                         ``state_ram``. Sets ``MAP_COMMIT`` and       running
-                        clears ``NEED_RESTART``
+                        ``THR_COMMIT``, and clears
+                        ``NEED_RESTART``
 ``spi_cs_n`` high       the SPI bit counter, shifter and             50 ns
                         ``spi_miso``
 SPI hold flag           the whole SPI domain                         set by ``rst_n``, ends in the
@@ -332,7 +360,8 @@ While the logic behind a port is in reset:
   restart once the bytes already handed out have left).
 * ``spi_miso`` is low and the SPI port takes no transfer.
 * ADC samples are dropped, both in reset and whenever the FIFO is stopped.
-* A tone-state read returns 0x8000 and a write is refused.
+* A tone-state read returns 0x8000 and a write is refused, from ``rst_n`` or a
+  restart until the clear pass ends.
 * ``irq`` is low during ``rst_n``.
 
 The first access after a reset ends is served normally. The noise unit is ready in
@@ -417,12 +446,11 @@ with ``RX_ENABLE`` at 1
 ``MAP_COMMIT`` written mid-frame              its detection
 ``IMP_COUNT`` written mid-frame               a symbol whose load ends after the write uses
                                               the new value
-``TONE_THRj`` written mid-frame               a tone pass that starts after the write uses the
-                                              new value. A write in the eight cycles after a
-                                              pass starts gives that pass a product that
-                                              matches neither value
-``ERASE_THR`` written during a data           tones updated after the write use the new value,
-symbol's tone pass                            those before it the old one
+``TONE_THRj`` or ``ERASE_THR`` written      the holding register takes the value, and the frame
+mid-frame                                     in progress keeps the working set it took at its
+                                              detection
+``THR_COMMIT`` written mid-frame              the next frame detection takes the holding
+                                              registers as they stand then
 ============================================= ==================================================
 
 ``state_ram``
@@ -449,10 +477,10 @@ tone                                          update, order free. The two halves
                                               straddle an update
 host map 0 write and the copy of the same     the copy takes the value that stands when its
 tone in a second estimation symbol            slot reads, order free
-SPI tone access while MBIST runs              the functional port is held off. A read returns
-                                              whatever the macro's output register holds from
-                                              the march, without the not-ready flag, and a
-                                              write is lost without ``TONE_WRITE_REFUSED``
+SPI tone access while ``MBIST_BUSY`` or       a read returns 0x8000 and a write is refused with
+``NEED_RESTART`` is set                       ``TONE_WRITE_REFUSED``, since ``state_ram`` holds
+                                              March data from MBIST's start until the restart's
+                                              clear pass ends
 ============================================= ==================================================
 
 Memories and MBIST

@@ -164,31 +164,53 @@ Tone pass
 * First estimation symbol: H1 = X * r[k], stored as sat14 of each component in
   bits 13:0 (real) and 27:14 (imaginary). Bits 31:28 are not written.
 * Second estimation symbol: H = (H1 + X * r[k] + 1) >> 1 per component, with H1
-  read back from ``eq_ram``. The inverse G is then::
+  read back from ``eq_ram``. H reaches +-20,480 a component (H1 is saturated to
+  14 bits and X to 16), so \|H\| runs from 1 to about 28,963. The inverse
+  G = H* 2^18 / \|H\|^2 is stored in block floating point, as two 12-bit signed
+  mantissas Gm and a 4-bit exponent e, with G = Gm * 2^(e - 8)::
 
     D  = H.r^2 + H.i^2
-    if D = 0 then G = 0, else
+    if D = 0 then Gm = 0 and e = 0, else
     s  = the left shift that brings D into [2^27, 2^28)    (s = 0 .. 27)
          or 0 when D >= 2^28 already
     R  = floor(2^43 / (D << s))                            (at most 17 bits)
-    sh = 25 - s
-    G.r = sat14(round_sh( H.r * R)),  G.i = sat14(round_sh(-H.i * R))
+    P.r = H.r * R,  P.i = -H.i * R                         (31 bits)
+    L  = the position of the leading one of max(|P.r|, |P.i|)
+    e  = clamp(s + L - 27, 0, 15)
+    t  = 17 + e - s                                        (5 .. 20)
+    Gm = (P + 2^(t-1)) >> t                                per component
 
-  where round_sh(v) = (v + 2^(sh-1)) >> sh for sh >= 1 and v << -sh otherwise.
-  G replaces H1 in bits 27:0. The loading field (bits 31:28) is rewritten with
-  map 0 of ``state_ram`` if, and only if, ``MAP_COMMIT`` was set when the frame
-  was detected. ``MAP_COMMIT`` is cleared once that copy has been made, so a
-  frame dropped before its second estimation symbol leaves it set. Otherwise the
-  loading field keeps the map that was last committed. ``rst_n`` and every
-  receiver restart set ``MAP_COMMIT``, because the clear pass sets map 0 to zero
-  and the loading field of ``eq_ram`` holds nothing valid until the first copy.
-  The first frame after either therefore runs with the map 0 that the host has
-  written by its detection, and with 0 bits on every tone if it wrote none.
+  When a rounded mantissa reaches +2,048, which 12 bits can't hold, it is
+  normalized again: e rises by one and Gm = (P + 2^t) >> (t + 1). At e = 15 it
+  is clamped to +2,047 instead. A mantissa of -2,048 is exact and stays.
+
+  The bias of 8 is the one that covers the whole range of H. The larger
+  mantissa then lies in [1,024, 2,048] for every H but \|H\| = 1, whose G of
+  2^18 would need e = 16. There the mantissa is 2,047 (H = (1, 0) and (0, -1))
+  or -2,048 (H = (-1, 0) and (0, 1)) at e = 15, an error of 1 in 2,048
+  (-66 dB). At the other end, H = (-20,480, -20,480) gives G = (-6.4, 6.4),
+  held as Gm = (-1,638, 1,638) at e = 0, and a mantissa of at least 1,024
+  errs by at most half a step in 1,024 (-66 dB a component). For example, a
+  tone faded by 20 dB at an input of -12 dBFS rms (\|H\| = 29, DR-22) gets
+  e = 11 and Gm = 1,130, and H = (255, 16) (DR-30) rounds to 2,048 and is held
+  as Gm = (1,024, -64) with e = 8.
+
+  Gm.r goes to bits 11:0, Gm.i to 23:12 and e to 27:24, replacing H1. The
+  loading field (bits 31:28) is rewritten with map 0 of ``state_ram`` when the
+  frame's copy is pending (the interface description, ``MAP_COMMIT``).
+  Otherwise the loading field keeps the map that was last committed. ``rst_n``
+  and every receiver restart set ``MAP_COMMIT``, because the clear pass sets
+  map 0 to zero and the loading field of ``eq_ram`` holds nothing valid until
+  the first copy. The first frame after either therefore runs with the map 0
+  that the host has written by its detection, and with 0 bits on every tone if
+  it wrote none.
 
 **Equalizer** (data symbols)::
 
-    Y.r = sat12((X.r*G.r - X.i*G.i + 2^7) >> 8)
-    Y.i = sat12((X.r*G.i + X.i*G.r + 2^7) >> 8)
+    P.r = X.r*Gm.r - X.i*Gm.i,   P.i = X.r*Gm.i + X.i*Gm.r     (29 bits)
+    sh  = 16 - e                                                (1 .. 16)
+    Y.r = sat12((P.r + 2^(sh-1)) >> sh)
+    Y.i = sat12((P.i + 2^(sh-1)) >> sh)
 
 A transmitted point p appears at Y = 1,024 p, so the reference level +1 reads
 1,024 and 12 bits span +-2.
@@ -242,8 +264,10 @@ the other's update.
   the new map 1 entry is the largest j in 1 .. 8 with S' < ``TONE_THR``\ j * n,
   or 0 when there is none.
 
-The thresholds are multiplied by n once per symbol, so the state update needs
-only the add, eight compares and the encode in its one cycle.
+The thresholds are the working set that frame detection took from the host's
+holding registers when ``THR_COMMIT`` was set, so every tone pass of a frame uses
+the same nine values. They are multiplied by n once per symbol, so the state update
+needs only the add, eight compares and the encode in its one cycle.
 
 The tone's weight for this symbol is its new map 1 entry q, or 0 when the erasure
 flag is set after the update.
@@ -617,6 +641,34 @@ and the layout built from it met timing. After the freeze an RTL change needs a
 reason from a report, a review or a failing test. The die and core that 53%
 utilization gave are those of the Floorplan chapter below: a core of 1,728.48 x
 1,727.46 um in a die of 2,230.72 um.
+
+Release 1.2 unfreezes the RTL for one functional change, with two reasons. The
+design review's DR-22 shows a tone faded by about 20 dB saturating its inverse
+channel estimate, and the integration notes list six behaviours under Known limits
+that a host can trip over. The change is the block floating point estimate in
+``eq_ram``, ``MAP_COMMIT`` taken at frame detection, the thresholds taken as a set
+with ``THR_COMMIT``, tone access refused while the tone state is not valid, a
+RESTART at the end of MBIST that clears ``NEED_RESTART``, the ``LLR_DONE`` status
+bit, and the MBIST stop time-out with ``adc_clk`` stopped. Its design review is
+DR-30 to DR-35. Only these modules may change:
+
+=============== =============================================================
+module          change
+=============== =============================================================
+``tone_pass``   normalization of the inverse, equalizer shift and saturation
+``reg_file``    holding and working thresholds, new CTRL and STATUS bits,
+                tone access refusal, RESTART at the end of MBIST
+``frm_ctrl``    the frame's ``MAP_COMMIT`` flag and the copy pending state,
+                the threshold set taken at detection
+``mbist_ctrl``  the stop time-out
+``demap``,      the frame's last byte for ``LLR_DONE``
+``llr_out``
+``plrx_core``   the signals between these units
+=============== =============================================================
+
+Every other module is proved equal to its release 1.1 RTL (tools/equivalence.rst).
+Ports, clocks, modes, memories, the floorplan and the locked limits stay as
+released. The RTL is frozen again at the end of the change.
 
 Floorplan
 =========
