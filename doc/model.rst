@@ -4,7 +4,8 @@ Reference model
 
 The reference model computes what the chip computes, bit for bit, from the ADC
 samples to the LLR bytes and the tone state. It is plain Python 3.11 with only
-the standard library, so CI needs nothing extra. The chip's side is all integer
+the standard library. Its self-tests also use NumPy, for the sweep of the
+reciprocal over every channel estimate. The chip's side is all integer
 arithmetic, done in the order and with the rounding of the specification.
 Floating point is used only in the transmitter and the channel, which are not
 part of the chip.
@@ -35,8 +36,10 @@ call                                returns
                                     512 inputs of 16 bits
 ``split(Z, k)``                     ``(Xr, Xi)`` of tone k from ``fft512`` output
 ``reference_sign(k)``               r[k], +1 or -1, for k in 74 to 484
-``inverse(Hr, Hi)``                 ``(Gr, Gi)`` from the averaged estimate
-``equalize(Xr, Xi, Gr, Gi)``        ``(Yr, Yi)``
+``inverse(Hr, Hi)``                 ``(Gr, Gi, e)`` from the averaged estimate: the
+                                    12-bit mantissas and the exponent, with
+                                    G = Gm 2^(e - 8)
+``equalize(Xr, Xi, Gr, Gi, e)``     ``(Yr, Yi)``
 ``slice_axis(y, m)``                ``(L, e)`` for an axis with m bits
 ``error_power(Yr, Yi, b)``          p
 ``tone_llrs(Yr, Yi, b, w)``         the tone's LLRs (-7 to 7) in stream order
@@ -48,7 +51,9 @@ call                                returns
                                     at which it disarmed without a frame start
 ``Receiver(registers, window)``     after ``run(samples, actions)``: ``llr``,
                                     ``frame_states``, ``frame_count``,
-                                    ``symbol_count``, ``detections``, ``timeouts``
+                                    ``symbol_count``, ``detections``, ``timeouts``,
+                                    and ``estimates``, the averaged H of each
+                                    tone in the last frame
 ``dump_vectors(folder, samples)``   per-symbol vectors, described below (optional
                                     ``registers``, ``map0``, ``actions``, ``window``)
 =================================== ================================================
@@ -69,7 +74,8 @@ samples paired from the first one, and a folder per symbol (``f1_est1``,
 ``f1_est2``, ``f1_d001`` and so on). Each folder has ``fft_in.hex`` and
 ``fft_out.hex`` (512 words, imaginary part in bits 31:16, output in natural
 order) and, per tone 74 to 484, ``x.hex`` and ``eq.hex`` (the ``eq_ram`` word
-after the symbol). Data symbols add ``y.hex``, ``p.hex``, ``pp.hex`` and
+after the symbol, which holds H1 after the first estimation symbol and Gm and e
+after the second). Data symbols add ``y.hex``, ``p.hex``, ``pp.hex`` and
 ``state.hex`` (the 64-bit ``state_ram`` word after the update). For example,
 ``python3 model/make_cases.py --vectors build/model/vectors short`` writes them
 for the short case.
@@ -169,7 +175,7 @@ Test cases
 ==========
 
 ``python3 model/make_cases.py`` writes every case into tests/cases/ in about
-five seconds. Names on the command line select cases. The output is
+eight seconds. Names on the command line select cases. The output is
 deterministic, and ``test_model`` checks that the committed files match a fresh
 run. Each case also checks in the model that it shows what it is meant to show,
 and the script stops with an error if it does not.
@@ -239,9 +245,50 @@ erasure     loading (k - 74) mod 9, so every loading 0 to 8, 44 dB, ``ERASE_THR`
             2048. Interferers on tones 150, 151 and 155 (a 0-bit tone) from data
             symbol 1 and on tone 300 from data symbol 4 are erased, and every
             other 0-bit tone comes back in map 1.
+notch       an input of -12 dBFS rms (rms 512) through a channel with notches of
+            20 dB on tone 200 and 26 dB on tone 330, 8 data symbols and no noise.
+            A tone carries 6 bits if it lies less than 8 dB below the channel's
+            rms, 4 bits if less than 14 dB, and 2 bits otherwise (tones 187 to
+            216 and 311 to 345). The notch tones have H = (9, 26) and (0, -15).
+faded       the whole signal at -31 dBFS rms (rms 57.5), 16-QAM at 30 dB, 4 data
+            symbols. The median \|H\| is 32, and 201 tones lie below it.
 =========== ======================================================================
 
-The committed cases are made for ``CORR_WINDOW`` = 64. A different window moves
+The notch and faded cases check the inverse against floating point, not
+against the model's own arithmetic. On every notch tone, G H is within 0.1% of
+2^18, each equalized Y is within 1% of 1,024 X / H computed from the chain's X
+and H, and map 1 is the map that this ideal equalizer earns through the same
+slicer and thresholds. The faded case asks for G H within 0.1% of 2^18 on every
+tone, no slicer error, and a gain from the transmitted point to Y that is within
+1% of 1,024 on average. Note that noise-free Y on either notch tone is about 5%
+away from 1,024 p, because the chain holds X and H in integers, and H = (9, 26)
+is the FFT's rounding of (8.90, 26.88). No inverse can do better than the
+estimate, so the cases compare Y with 1,024 X / H.
+
+The same samples through the 1.1 model, with its 14-bit G, give these
+figures (from a run of both models on the committed cases):
+
+=============================== ============ ============
+figure                          1.1          1.2
+=============================== ============ ============
+tone 200: \|G H / 2^18 - 1\|    0.085        0.0005
+tone 200: Y from 1,024 X / H    8.6%         0.09%
+tone 200: Y / 1,024 p           0.955+0.064j 1.040+0.039j
+tone 200: map 1, error sum      5, 524       6, 343
+tone 330: \|G H / 2^18 - 1\|    0.53         0.0002
+tone 330: Y / 1,024 p           0.453-0.016j 0.967-0.033j
+tone 330: map 1, error sum      0, 19,680    6, 435
+notch: G H off by over 1%       20 tones     none
+faded: G H off by over 1%       124 tones    none
+faded: worst \|G H / 2^18 - 1\| 0.28         0.0006
+faded: mean \|Y / 1,024 p\|     0.971        1.001
+faded: slicer errors            4            0
+=============================== ============ ============
+
+In the notch case the 1.1 inverse stops at 8,191 on tones 197 to 201 and 323
+to 337, where \|H\| falls below about 32, and each of them is equalized low.
+
+The committed cases are made for ``CORR_WINDOW`` = 76. A different window moves
 n_s and D, so the cases must then be regenerated with the RTL's value, for
 example::
 
@@ -307,16 +354,34 @@ Self-tests
 ==========
 
 ``python3 -m unittest discover -s model -p 'test_*.py'`` runs the model's own
-tests in about five seconds. They compare the FFT with a floating-point DFT, the
-split with a real 1,024-point DFT and ``inverse`` times H with 2^18, check the
+tests in about 70 seconds, most of it in the sweep below. They compare the FFT
+with a floating-point DFT, the split with a real 1,024-point DFT and ``inverse``
+times H with 2^18, check the
 slicer levels and boundaries, the Gray signs of the LLRs, the state update and
 the correlator's running sums against their definitions, and decode a
 noise-free frame with every loading from its LLR signs.
 
+The sweep takes every H other than zero with \|H.r\| and \|H.i\| up to
+20,480, which is 1,677,803,520 values. It forms s, R and the exponent once for
+each pair of magnitudes with NumPy, rounds the mantissas for each of the four
+signs of the products, and checks that s + L - 27 is never below 0 and above
+15 only for \|H\| = 1, that both mantissas lie in -2,048 to 2,047 with the
+larger at least 1,024 in magnitude, that the clamp to 2,047 happens only at
+H = (1, 0) and (0, -1), and that Gm x H has a positive real part and an
+imaginary part below 1/1,024 of it. It compares ``inverse`` itself with the
+sweep at every value that is normalized a second time (299,662 of the
+evaluations) and at random values, about 610,000 in all. The sweep fails if
+NumPy is missing. With the second normalization taken out of ``inverse``, the
+comparison fails at H = (0, -1), and with it also taken out of the sweep, the
+check of Gm x H fails.
+
 Other tests check rules that the specification states in words. The
 reference pattern is compared with the shift register as worded there (tones 74
-to 82 get r = -1 and tone 83 gets +1), and ``inverse`` with the direct formula
-for D of 2^28 and more. The detector is driven with given sums to either side
+to 82 get r = -1 and tone 83 gets +1), and ``inverse`` with values worked by
+hand: D of 2^28 and more, \|H\| = 1 at every angle, H = (255, 16), whose
+mantissa rounds to 2,048 and is normalized again to (1,024, -64) at e = 8, and
+\|H\| = 29, which gives e = 11 and Gm = 1,130. A faded tone equalizes to within
+1% of its point. The detector is driven with given sums to either side
 of the time-out, and a false preamble followed by data-like symbols must give no
 frame start at W = 32, 64 and 96 while the real preamble after it still does.
 Both of these fail with the time-out removed. A receiver with no commit must use

@@ -2,6 +2,8 @@
 """Write the top-level testbench cases under tests/cases/ from the model."""
 
 import argparse
+import cmath
+import math
 import os
 import sys
 
@@ -44,6 +46,37 @@ def band_rms(tone_low, tone_high, snr_db):
 def tone_amplitude(factor):
     """A sinusoid factor times as strong as one reference tone at the ADC."""
     return factor * transmitter.ADC_RMS * (2 / len(model.TONES)) ** 0.5
+
+
+def dbfs(level):
+    """ADC rms of an input level in dB below full scale (2,048)."""
+    return 2048 * 10 ** (level / 20)
+
+
+def response(taps, k):
+    return sum(gain * cmath.exp(-2j * math.pi * k * delay / model.SYMBOL_SIZE) for delay, gain in taps)
+
+
+def notch_taps(depths):
+    """An FIR channel with a zero pair near each given tone, deep enough to put that tone the given
+    number of dB below the rms of the channel over the active tones."""
+    radius = {k: 0.9 for k in depths}
+    for _ in range(60):
+        taps = {0: 1.0}
+        for k, value in radius.items():
+            section = ((0, 1.0), (1, -2 * value * math.cos(2 * math.pi * k / model.SYMBOL_SIZE)),
+                       (2, value * value))
+            product = {}
+            for delay, gain in taps.items():
+                for step, factor in section:
+                    product[delay + step] = product.get(delay + step, 0.0) + gain * factor
+            taps = product
+        taps = tuple(sorted(taps.items()))
+        mean = math.sqrt(sum(abs(response(taps, k)) ** 2 for k in model.TONES) / len(model.TONES))
+        for k, depth in depths.items():
+            found = -20 * math.log10(abs(response(taps, k)) / mean)
+            radius[k] = 1 - (1 - radius[k]) * 10 ** ((found - depth) / 20)
+    return taps
 
 
 def noise_span(stream):
@@ -105,6 +138,25 @@ class Case:
             found = transmitter.decisions(symbol['Y'], frame.loading)
             errors += sum(1 for k in model.TONES if found[k] != sent[k])
         self.require(errors == 0, 'frame %d has %d slicer errors' % (frame_number, errors))
+
+    def equalized(self, frame_number, k):
+        """The gain from 1,024 p to Y on tone k, fitted over the frame's data symbols."""
+        frame = self.sent_frame(frame_number)
+        bits_i, bits_q = model.axis_bits(frame.loading[k])
+        product = 0
+        power = 0
+        for symbol in self.data_symbols(frame_number):
+            index_i, index_q = frame.data[symbol['number'] - 1][k]
+            point = 1024 * complex(transmitter.level(index_i, bits_i), transmitter.level(index_q, bits_q))
+            product += complex(*symbol['Y'][k]) * point.conjugate()
+            power += abs(point) ** 2
+        return product / power
+
+    def inverse_gain(self, k):
+        """G H / 2^18 of tone k in the last frame, from the estimate and G in floating point."""
+        estimate = self.receiver.estimates[k]
+        Gr, Gi, e = self.receiver.eq_word[k]
+        return complex(Gr, Gi) * 2.0 ** (e - model.EXPONENT_BIAS) * complex(*estimate) / 2 ** 18
 
     def expect_no_hits(self):
         hits = [s['number'] for s in self.receiver.symbols if s.get('hit')]
@@ -500,6 +552,96 @@ def case_erasure(window=WINDOW):
     return case
 
 
+# notch depths in dB below the channel's rms
+NOTCHES = {200: 20.0, 330: 26.0}
+
+
+def ideal_equalizer(case, k):
+    """Y = 1,024 X / H of tone k in floating point for each data symbol, from the chain's X and H."""
+    estimate = complex(*case.receiver.estimates[k])
+    return [1024 * complex(*entry['X'][k]) / estimate
+            for entry in case.receiver.trace if entry['kind'] == 'data']
+
+
+def earned_map(case, k):
+    """Map 1 of tone k with Y from the ideal equalizer, through the chain's slicer and thresholds."""
+    state = model.ToneState()
+    bits = case.receiver.loading[k]
+    for count, value in enumerate(ideal_equalizer(case, k), 1):
+        Yr = model.sat12(round(value.real))
+        Yi = model.sat12(round(value.imag))
+        thresholds = [case.registers['TONE_THR%d' % j] * count for j in range(1, 9)]
+        model.update_tone(state, model.error_power(Yr, Yi, bits), case.registers['ERASE_THR'], thresholds)
+    return state.map1
+
+
+def case_notch(window=WINDOW):
+    case = Case('notch', 'notches of 20 dB on tone 200 and 26 dB on tone 330 at an input of '
+                '-12 dBFS rms, without noise', 110, window)
+    case.registers = registers(GUARD=264, FRAME_SYMBOLS=8)
+    # loading as a host would set it from the channel: fewer bits the deeper a tone lies
+    taps = notch_taps(NOTCHES)
+    mean = math.sqrt(sum(abs(response(taps, k)) ** 2 for k in model.TONES) / len(model.TONES))
+    case.map0 = uniform_map(0)
+    for k in model.TONES:
+        depth = -20 * math.log10(abs(response(taps, k)) / mean)
+        case.map0[k] = 6 if depth < 8 else 4 if depth < 14 else 2
+    stream = case.stream
+    stream.zeros(LEAD)
+    stream.frame(case.map0, 8, 264)
+    stream.zeros(TRAIL)
+    samples = stream.render(taps, rms=dbfs(-12))
+    case.simulate(samples, trace=True)
+    case.expect_frames(1)
+    case.expect_clean(1)
+    state = case.receiver.frame_states[0]
+    for k, depth in NOTCHES.items():
+        estimate = case.receiver.estimates[k]
+        gain = case.inverse_gain(k)
+        ideal = ideal_equalizer(case, k)
+        symbols = [symbol['Y'][k] for symbol in case.data_symbols(1)]
+        worst = max(abs(complex(*Y) - value) / abs(value) for Y, value in zip(symbols, ideal))
+        earned = earned_map(case, k)
+        case.require(abs(gain - 1) < 0.001, 'tone %d: G H / 2^18 is %.4f' % (k, abs(gain)))
+        case.require(worst < 0.01, 'tone %d: Y is %.4f away from 1,024 X / H' % (k, worst))
+        case.require(state[k][3] == earned, 'tone %d: map 1 is %d, earned %d' % (k, state[k][3], earned))
+        point = case.equalized(1, k)
+        case.notes.append('tone %d, %g dB down: H = (%d, %d), |G H / 2^18 - 1| = %.4f, Y at most %.4f '
+                          'from 1,024 X / H, map 1 = %d as earned, Y / 1,024 p = %.4f%+.4fj over the '
+                          'data symbols' % (k, depth, estimate[0], estimate[1], abs(gain - 1), worst,
+                                            state[k][3], point.real, point.imag))
+    case.receiver.trace = None
+    case.notes.append('the channel taps are in make_cases.py (notch_taps), and the samples carry no noise')
+    return case
+
+
+def case_faded(window=WINDOW):
+    case = Case('faded', 'the whole signal at -31 dBFS rms, 16-QAM at 30 dB', 111, window)
+    case.registers = registers(GUARD=264, FRAME_SYMBOLS=4)
+    case.map0 = uniform_map(4)
+    stream = case.stream
+    stream.zeros(LEAD)
+    stream.frame(case.map0, 4, 264)
+    stream.zeros(TRAIL)
+    samples = stream.render(MILD, snr_db=30, noise_span=noise_span(stream), rms=dbfs(-31))
+    case.simulate(samples)
+    case.expect_frames(1)
+    case.expect_no_hits()
+    case.expect_clean(1)
+    magnitudes = sorted(abs(complex(*case.receiver.estimates[k])) for k in model.TONES)
+    median = magnitudes[len(magnitudes) // 2]
+    case.require(25 < median < 40, 'median |H| is %.1f' % median)
+    worst = max(abs(case.inverse_gain(k) - 1) for k in model.TONES)
+    case.require(worst < 0.001, 'worst |G H / 2^18 - 1| is %.4f' % worst)
+    mean = sum(abs(case.equalized(1, k)) for k in model.TONES) / len(model.TONES)
+    case.require(abs(mean - 1) < 0.01, 'mean |Y / 1,024 p| is %.4f' % mean)
+    weak = sum(1 for value in magnitudes if value < 32)
+    case.notes.append('median |H| %.1f, %d tones below 32, worst |G H / 2^18 - 1| = %.4f, '
+                      'mean |Y / 1,024 p| = %.4f over the tones'
+                      % (median, weak, worst, mean))
+    return case
+
+
 CASES = {
     'workload': case_workload,
     'backtoback': case_backtoback,
@@ -510,6 +652,8 @@ CASES = {
     'guardmax': case_guardmax,
     'impulse': case_impulse,
     'erasure': case_erasure,
+    'notch': case_notch,
+    'faded': case_faded,
 }
 
 

@@ -14,7 +14,7 @@ BACKOFF = 16
 
 # register map: name, address, reset value, mask
 REGISTERS = {
-    'CTRL': (0x01, 0x0008, 0x0019),
+    'CTRL': (0x01, 0x0028, 0x0039),
     'GUARD': (0x04, 264, 0x07FF),
     'FRAME_SYMBOLS': (0x05, 16, 0x00FF),
     'IMP_LEVEL': (0x06, 2047, 0x0FFF),
@@ -34,11 +34,18 @@ REGISTER_NAMES = {address: name for name, (address, _, _) in REGISTERS.items()}
 
 CTRL_RX_ENABLE = 0x0001
 CTRL_MAP_COMMIT = 0x0008
+CTRL_THR_COMMIT = 0x0020
+THRESHOLDS = ('ERASE_THR',) + tuple('TONE_THR%d' % j for j in range(1, 9))
 
 SPACE_REGISTER = 0
 SPACE_TONE = 1
 
 MAP_BITS_MAX = 8
+
+# inverse channel estimate: G = Gm 2^(e - EXPONENT_BIAS), 12-bit mantissas, 4-bit e
+EXPONENT_BIAS = 8
+EXPONENT_MAX = 15
+MANTISSA_LIMIT = 2048
 
 
 # saturation and packing
@@ -179,28 +186,40 @@ def average_estimate(H1r, H1i, Xr, Xi, k):
 
 
 def inverse(Hr, Hi):
+    """G in block floating point: (Gm.r, Gm.i, e) with G = Gm 2^(e - 8)."""
     power = Hr * Hr + Hi * Hi
     if power == 0:
-        return 0, 0
+        return 0, 0, 0
 
     # An estimate above 2^28 cannot be shifted up into range; it keeps s = 0.
     shift = 0
     while (power << shift) < (1 << 27):
         shift += 1
     reciprocal = (1 << 43) // (power << shift)
-    sh = 25 - shift
+    products = (Hr * reciprocal, -Hi * reciprocal)
 
-    def round_sh(value):
-        if sh >= 1:
-            return (value + (1 << (sh - 1))) >> sh
-        return value << -sh
+    lead = (abs(products[0]) | abs(products[1])).bit_length() - 1
+    exponent = clamp(shift + lead - 27, 0, EXPONENT_MAX)
+    right = 25 - EXPONENT_BIAS + exponent - shift
+    mantissas = [(value + (1 << (right - 1))) >> right for value in products]
 
-    return sat14(round_sh(Hr * reciprocal)), sat14(round_sh(-Hi * reciprocal))
+    # A mantissa rounded up to +2048 would wrap in 12 bits, so it is normalized again. Only
+    # |H| = 1 has no exponent left for that and keeps 2047 instead.
+    if MANTISSA_LIMIT in mantissas:
+        if exponent < EXPONENT_MAX:
+            exponent += 1
+            right += 1
+            mantissas = [(value + (1 << (right - 1))) >> right for value in products]
+        else:
+            mantissas = [min(value, MANTISSA_LIMIT - 1) for value in mantissas]
+    return mantissas[0], mantissas[1], exponent
 
 
-def equalize(Xr, Xi, Gr, Gi):
-    Yr = sat12((Xr * Gr - Xi * Gi + 128) >> 8)
-    Yi = sat12((Xr * Gi + Xi * Gr + 128) >> 8)
+def equalize(Xr, Xi, Gr, Gi, e):
+    right = 8 + EXPONENT_BIAS - e
+    half = 1 << (right - 1)
+    Yr = sat12((Xr * Gr - Xi * Gi + half) >> right)
+    Yi = sat12((Xr * Gi + Xi * Gr + half) >> right)
     return Yr, Yi
 
 
@@ -244,8 +263,12 @@ def pack_complex16(real, imag):
     return (to_unsigned(imag, 16) << 16) | to_unsigned(real, 16)
 
 
-def pack_eq(Gr, Gi, loading):
-    return (loading << 28) | (to_unsigned(Gi, 14) << 14) | to_unsigned(Gr, 14)
+def pack_estimate(H1r, H1i, loading):
+    return (loading << 28) | (to_unsigned(H1i, 14) << 14) | to_unsigned(H1r, 14)
+
+
+def pack_eq(Gr, Gi, e, loading):
+    return (loading << 28) | (e << 24) | (to_unsigned(Gi, 12) << 12) | to_unsigned(Gr, 12)
 
 
 def pack_pp(Yr, Yi, b, w):
@@ -374,12 +397,14 @@ class Receiver:
 
     def __init__(self, registers=None, window=64, trace=False):
         self.regs = {name: reset for name, (_, reset, _) in REGISTERS.items()}
+        self.working = {name: self.regs[name] for name in THRESHOLDS}
         for name, value in (registers or {}).items():
             self.write_register(name, value)
         self.window = window
         self.trace = [] if trace else None
         self.state = [ToneState() for _ in range(FFT_SIZE)]
         self.eq_word = [None] * FFT_SIZE
+        self.estimates = [None] * FFT_SIZE
         self.loading = [0] * FFT_SIZE
         self.llr = []
         self.frame_states = []
@@ -405,8 +430,8 @@ class Receiver:
         elif name == 'FRAME_SYMBOLS':
             value = max(value, 1)
         elif name == 'CTRL':
-            # MAP_COMMIT is set by a 1 and cleared only by the copy
-            value |= self.regs['CTRL'] & CTRL_MAP_COMMIT
+            # MAP_COMMIT and THR_COMMIT are set by a 1 and cleared only by a frame detection
+            value |= self.regs['CTRL'] & (CTRL_MAP_COMMIT | CTRL_THR_COMMIT)
         self.regs[name] = value
 
     def write_tone(self, address, value):
@@ -451,7 +476,11 @@ class Receiver:
             apply_until(start)
             self.frame_count = (self.frame_count + 1) & 0xFFFF
             self.frame_starts.append(start)
+            # the frame takes MAP_COMMIT, and the threshold set when THR_COMMIT is set
             committed = bool(self.regs['CTRL'] & CTRL_MAP_COMMIT)
+            if self.regs['CTRL'] & CTRL_THR_COMMIT:
+                self.working = {name: self.regs[name] for name in THRESHOLDS}
+            self.regs['CTRL'] &= ~(CTRL_MAP_COMMIT | CTRL_THR_COMMIT)
             guard = self.regs['GUARD']
             data_symbols = self.regs['FRAME_SYMBOLS']
             first = start + (128 - depth) + guard - BACKOFF
@@ -499,11 +528,10 @@ class Receiver:
         else:
             for k in TONES:
                 Hr, Hi = average_estimate(self.eq_word[k][0], self.eq_word[k][1], X[k][0], X[k][1], k)
+                self.estimates[k] = (Hr, Hi)
                 self.eq_word[k] = inverse(Hr, Hi)
                 if committed:
                     self.loading[k] = self.state[k].map0
-            if committed:
-                self.regs['CTRL'] &= ~CTRL_MAP_COMMIT
 
         kind = 'est%d' % which
         self.symbols.append({'frame': len(self.frame_starts), 'kind': kind, 'window': window})
@@ -515,8 +543,10 @@ class Receiver:
             })
 
     def eq_word_packed(self, k):
-        real, imag = self.eq_word[k]
-        return pack_eq(real, imag, self.loading[k])
+        # after the first estimation symbol the word holds H1, after the second G
+        if len(self.eq_word[k]) == 2:
+            return pack_estimate(*self.eq_word[k], self.loading[k])
+        return pack_eq(*self.eq_word[k], self.loading[k])
 
     def data_pass(self, window, number):
         values, z, Z, X = self.transform(window)
@@ -526,8 +556,8 @@ class Receiver:
         hit = limit > 0 and flagged >= limit
         if not hit:
             self.n += 1
-        thresholds = [self.regs['TONE_THR%d' % j] * self.n for j in range(1, 9)]
-        erase_thr = self.regs['ERASE_THR']
+        thresholds = [self.working['TONE_THR%d' % j] * self.n for j in range(1, 9)]
+        erase_thr = self.working['ERASE_THR']
 
         header = (0x80 if hit else 0) | (number & 0x7F)
         llrs = []
@@ -535,9 +565,9 @@ class Receiver:
         powers = {}
         words = {}
         for k in TONES:
-            Gr, Gi = self.eq_word[k]
+            Gr, Gi, e = self.eq_word[k]
             b = self.loading[k]
-            Yr, Yi = equalize(X[k][0], X[k][1], Gr, Gi)
+            Yr, Yi = equalize(X[k][0], X[k][1], Gr, Gi, e)
             p = error_power(Yr, Yi, b)
             if hit:
                 weight = 0

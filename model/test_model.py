@@ -10,6 +10,8 @@ import sys
 import tempfile
 import unittest
 
+import numpy
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
@@ -88,34 +90,198 @@ class ReferenceTest(unittest.TestCase):
 
 class InverseTest(unittest.TestCase):
 
+    def gain(self, Hr, Hi):
+        Gr, Gi, e = model.inverse(Hr, Hi)
+        return complex(Hr, Hi) * complex(Gr, Gi) * 2.0 ** (e - model.EXPONENT_BIAS)
+
     def test_product_near_2_18(self):
         rng = random.Random(13)
         for _ in range(2000):
-            magnitude = math.exp(rng.uniform(math.log(40), math.log(20000)))
+            magnitude = math.exp(rng.uniform(0, math.log(28963)))
             angle = rng.uniform(-math.pi, math.pi)
-            Hr = round(magnitude * math.cos(angle))
-            Hi = round(magnitude * math.sin(angle))
-            Gr, Gi = model.inverse(Hr, Hi)
-            product = complex(Hr, Hi) * complex(Gr, Gi)
-            allowed = abs(complex(Hr, Hi)) + 2 ** 18 * 0.002
-            self.assertLess(abs(product - 2 ** 18), allowed, (Hr, Hi))
+            Hr = model.clamp(round(magnitude * math.cos(angle)), -20480, 20480)
+            Hi = model.clamp(round(magnitude * math.sin(angle)), -20480, 20480)
+            if Hr or Hi:
+                self.assertLess(abs(self.gain(Hr, Hi) / 2 ** 18 - 1), 2 ** -10, (Hr, Hi))
 
     def test_zero_estimate(self):
-        self.assertEqual(model.inverse(0, 0), (0, 0))
+        self.assertEqual(model.inverse(0, 0), (0, 0, 0))
 
     def test_large_estimate_keeps_zero_shift(self):
-        for Hr, Hi in ((11585, 11586), (16384, 0), (16384, 16384), (20480, -20480)):
-            power = Hr * Hr + Hi * Hi
-            self.assertGreaterEqual(power, 1 << 28)
-            reciprocal = (1 << 43) // power
-            expected = tuple(model.sat14((v * reciprocal + (1 << 24)) >> 25) for v in (Hr, -Hi))
-            self.assertEqual(model.inverse(Hr, Hi), expected, (Hr, Hi))
-        self.assertEqual(model.inverse(16384, 0), (16, 0))
-        self.assertEqual(model.inverse(16384, 16384), (8, -8))
+        # D of 2^28 and more: s = 0 and R = floor(2^43 / D)
+        self.assertEqual(model.inverse(16384, 0), (1024, 0, 2))
+        self.assertEqual(model.inverse(16384, 16384), (1024, -1024, 1))
+        self.assertEqual(model.inverse(12286, -12286), (1366, 1366, 1))
+        self.assertEqual(model.inverse(-20480, -20480), (-1638, 1638, 0))
+        self.assertEqual(model.inverse(20480, 0), (1638, 0, 1))
 
-    def test_weak_estimate_saturates(self):
-        self.assertEqual(model.inverse(1, 0), (8191, 0))
-        self.assertEqual(model.inverse(0, 3), (0, -8192))
+    def test_weak_estimate(self):
+        self.assertEqual(model.inverse(0, 3), (0, -1365, 14))
+        self.assertEqual(model.inverse(1, 1), (1024, -1024, 15))
+        self.assertEqual(model.inverse(2, 0), (1024, 0, 15))
+
+    def test_unit_estimate_is_clamped(self):
+        self.assertEqual(model.inverse(1, 0), (2047, 0, 15))
+        self.assertEqual(model.inverse(0, -1), (0, 2047, 15))
+        self.assertEqual(model.inverse(-1, 0), (-2048, 0, 15))
+        self.assertEqual(model.inverse(0, 1), (0, -2048, 15))
+
+    def test_rounded_mantissa_normalized_again(self):
+        # H.r R = 8,388,225 rounds to 2,048 at e = 7, which 12 bits would hold as -2,048
+        power = 255 * 255 + 16 * 16
+        reciprocal = (1 << 43) // (power << 12)
+        self.assertEqual(reciprocal, 32895)
+        self.assertEqual((255 * reciprocal + (1 << 11)) >> 12, 2048)
+        self.assertEqual(model.inverse(255, 16), (1024, -64, 8))
+
+    def test_faded_tone_keeps_its_gain(self):
+        # |H| = 29 is a tone 20 dB down at -12 dBFS rms, which a 14-bit G equalized 9% low
+        self.assertEqual(model.inverse(29, 0), (1130, 0, 11))
+        self.assertEqual(model.inverse(-29, 0), (-1130, 0, 11))
+        for Hr, Hi in ((29, 0), (20, 21), (14, 0), (-10, 10), (3, -4)):
+            for point in ((1, 0), (-1, 1), (0, -1)):
+                Xr = Hr * point[0] - Hi * point[1]
+                Xi = Hr * point[1] + Hi * point[0]
+                Y = model.equalize(Xr, Xi, *model.inverse(Hr, Hi))
+                error = abs(complex(*Y) - 1024 * complex(*point)) / abs(1024 * complex(*point))
+                self.assertLess(error, 0.01, (Hr, Hi, point))
+
+    def test_equalizer_shift(self):
+        self.assertEqual(model.equalize(1000, 0, 1024, 0, 6), (1000, 0))
+        self.assertEqual(model.equalize(3, 0, 1365, 0, 15), (2047, 0))
+        self.assertEqual(model.equalize(-3, 0, 1365, 0, 15), (-2047, 0))
+        self.assertEqual(model.equalize(-5, 0, 1365, 0, 15), (-2048, 0))
+        self.assertEqual(model.equalize(1, 1, 1025, -1023, 15), (1024, 1))
+        self.assertEqual(model.equalize(32767, -32768, -2048, -2048, 0), (-2048, 0))
+        self.assertEqual(model.equalize(16, 0, -2048, 0, 0), (0, 0))
+        self.assertEqual(model.equalize(16, 0, 2047, 1, 0), (0, 0))
+        self.assertEqual(model.equalize(17, 0, 2047, 0, 0), (1, 0))
+
+
+# The sweep takes every H other than zero with |H.r| and |H.i| up to 20,480 (1,677,803,520 values).
+# The reciprocal is formed once for each pair of magnitudes (a, b), and the mantissas are
+# rounded for each of the four signs of the products H.r R = +-a R and -H.i R = +-b R.
+H_LIMIT = 20480
+SWEEP_ROWS = 64
+SIGNS = ((1, 1), (1, -1), (-1, 1), (-1, -1))
+
+
+def sweep_reciprocal(a, b):
+    """The unclamped exponent s + L - 27, e, t and the products a R and b R, as arrays."""
+    power = a * a + b * b
+    length = numpy.frexp(power.astype(numpy.float64))[1]
+    shift = 28 - numpy.minimum(length, 28)
+    # floor(2^43 / N) is exact in double precision for N below 2^31
+    reciprocal = (float(1 << 43) / (power << shift)).astype(numpy.int32)
+    x = a * reciprocal
+    y = b * reciprocal
+    lead = numpy.frexp((x | y).astype(numpy.float64))[1] - 1
+    unclamped = shift + lead - 27
+    e = numpy.clip(unclamped, 0, model.EXPONENT_MAX)
+    t = 25 - model.EXPONENT_BIAS + e - shift
+    return power, unclamped, e, t, x, y
+
+
+def sweep_mantissas(real, imag, e, t):
+    """Gm.r, Gm.i and e for signed products, with the second normalization and the clamp."""
+    half = numpy.left_shift(1, t - 1)
+    Gr = (real + half) >> t
+    Gi = (imag + half) >> t
+    wrap = (Gr == model.MANTISSA_LIMIT) | (Gi == model.MANTISSA_LIMIT)
+    again = wrap & (e < model.EXPONENT_MAX)
+    t = t + again
+    half = numpy.left_shift(1, t - 1)
+    Gr = numpy.where(again, (real + half) >> t, Gr)
+    Gi = numpy.where(again, (imag + half) >> t, Gi)
+    limit = model.MANTISSA_LIMIT - 1
+    return numpy.minimum(Gr, limit), numpy.minimum(Gi, limit), e + again, again, wrap & ~again
+
+
+class InverseSweepTest(unittest.TestCase):
+
+    def test_every_estimate(self):
+        self.rng = numpy.random.default_rng(19)
+        self.values = 0
+        self.renormalized = 0
+        self.clamped = []
+        self.compared = 0
+        every = numpy.arange(0, H_LIMIT + 1, dtype=numpy.int32)[None, :]
+        self.check_rows(numpy.zeros((1, 1), dtype=numpy.int32), every[:, 1:])
+        for first in range(1, H_LIMIT + 1, SWEEP_ROWS):
+            a = numpy.arange(first, min(first + SWEEP_ROWS, H_LIMIT + 1), dtype=numpy.int32)[:, None]
+            self.check_rows(a, every)
+        self.assertEqual(self.values, 4 * ((H_LIMIT + 1) ** 2 - 1))
+        self.assertEqual(sorted(set(self.clamped)), [(0, -1), (1, 0)])
+        self.assertGreater(self.renormalized, 1000)
+        self.assertGreater(self.compared, 20000)
+
+    def check_rows(self, a, b):
+        power, unclamped, e, t, x, y = sweep_reciprocal(a, b)
+        self.values += 4 * power.size
+
+        # e = s + L - 27 stays at 0 or above, and above 15 only for |H| = 1
+        self.assertGreaterEqual(unclamped.min(), 0)
+        self.assertTrue(numpy.all(power[unclamped > model.EXPONENT_MAX] == 1))
+
+        half = numpy.left_shift(numpy.int32(1), t - 1)
+        positive_x = (x + half) >> t
+        positive_y = (y + half) >> t
+        negative_x = (half - x) >> t
+        negative_y = (half - y) >> t
+        for positive, negative in ((positive_x, negative_x), (positive_y, negative_y)):
+            self.assertGreaterEqual(positive.min(), 0)
+            self.assertLessEqual(positive.max(), model.MANTISSA_LIMIT)
+            self.assertLessEqual(negative.max(), 0)
+            self.assertGreaterEqual(negative.min(), -model.MANTISSA_LIMIT)
+
+        # A positive product that rounds to 2,048 is checked below with its second normalization,
+        # and here takes the value of the negative one, which never needs it.
+        rows, columns = numpy.nonzero((positive_x == model.MANTISSA_LIMIT)
+                                      | (positive_y == model.MANTISSA_LIMIT))
+        positive_x[rows, columns] = -negative_x[rows, columns]
+        positive_y[rows, columns] = -negative_y[rows, columns]
+
+        # With the signs taken out, Gm x H = (u.r a + u.i b) + j (u.i a - u.r b) for sign(P) Gm = u.
+        magnitudes_x = (positive_x, -negative_x)
+        magnitudes_y = (positive_y, -negative_y)
+        for ur in magnitudes_x:
+            along_a = ur * a
+            across_b = ur * b
+            for ui in magnitudes_y:
+                self.assertGreaterEqual(numpy.maximum(ur, ui).min(), 1024)
+                real = along_a + ui * b
+                imag = ui * a - across_b
+                self.assertGreater(real.min(), 0)
+                self.assertTrue(numpy.all(numpy.abs(imag) <= real >> 10))
+
+        self.check_values(a, b, power, e, t, x, y, rows, columns)
+        pick = self.rng.integers(0, power.size, 8)
+        self.check_values(a, b, power, e, t, x, y, *numpy.unravel_index(pick, power.shape))
+
+    def check_values(self, a, b, power, e, t, x, y, rows, columns):
+        """All four signs at the given positions, against the model."""
+        a = numpy.broadcast_to(a, power.shape)[rows, columns].astype(numpy.int64)
+        b = numpy.broadcast_to(b, power.shape)[rows, columns].astype(numpy.int64)
+        e = e[rows, columns]
+        t = t[rows, columns]
+        x = x[rows, columns].astype(numpy.int64)
+        y = y[rows, columns].astype(numpy.int64)
+        for sign_x, sign_y in SIGNS:
+            Gr, Gi, exponent, again, clamped = sweep_mantissas(sign_x * x, sign_y * y, e, t)
+            Hr = sign_x * a
+            Hi = -sign_y * b
+            self.renormalized += int(again.sum())
+            self.assertTrue(numpy.all(numpy.maximum(numpy.abs(Gr), numpy.abs(Gi)) >= 1024))
+            self.assertTrue(numpy.all((Gr >= -2048) & (Gi >= -2048)))
+            real = Gr * Hr - Gi * Hi
+            imag = Gr * Hi + Gi * Hr
+            self.assertTrue(numpy.all(numpy.abs(imag) <= real >> 10))
+            self.assertTrue(numpy.all(power[rows, columns][clamped] == 1))
+            self.clamped += list(zip(Hr[clamped].tolist(), Hi[clamped].tolist()))
+            found = zip(Hr.tolist(), Hi.tolist(), Gr.tolist(), Gi.tolist(), exponent.tolist())
+            for value_r, value_i, *expected in found:
+                self.assertEqual(model.inverse(value_r, value_i), tuple(expected), (value_r, value_i))
+                self.compared += 1
 
 
 class SlicerTest(unittest.TestCase):
@@ -393,6 +559,34 @@ class MapTest(unittest.TestCase):
         self.assertEqual({tone.map0 for tone in receiver.state}, {8})
 
 
+class CommitTest(unittest.TestCase):
+
+    def run_frame(self, write_sample):
+        loading = [3 if k in model.TONES else 0 for k in range(512)]
+        stream, frame, samples = frame_case(loading, 2, 264, 34)
+        start = model.Receiver({'FRAME_SYMBOLS': 2}).run(samples).frame_starts[0]
+        receiver = model.Receiver({'FRAME_SYMBOLS': 2})
+        receiver.write_map0(loading)
+        address = model.REGISTERS['TONE_THR1'][0]
+        receiver.run(samples, [(start + write_sample, model.SPACE_REGISTER, address, 1)])
+        return receiver
+
+    def test_detection_takes_both_commits(self):
+        receiver = self.run_frame(-100)
+        self.assertEqual(receiver.working['TONE_THR1'], 1)
+        self.assertFalse(receiver.regs['CTRL'] & (model.CTRL_MAP_COMMIT | model.CTRL_THR_COMMIT))
+
+    def test_threshold_written_after_detection_waits(self):
+        receiver = self.run_frame(100)
+        self.assertEqual(receiver.regs['TONE_THR1'], 1)
+        self.assertEqual(receiver.working['TONE_THR1'], model.REGISTERS['TONE_THR1'][1])
+
+    def test_commits_are_write_one_to_set(self):
+        receiver = model.Receiver()
+        receiver.write_register('CTRL', 0)
+        self.assertEqual(receiver.regs['CTRL'], model.CTRL_MAP_COMMIT | model.CTRL_THR_COMMIT)
+
+
 class TransmitterTest(unittest.TestCase):
 
     def test_offset_rendering_matches_direct_sum(self):
@@ -459,6 +653,16 @@ class CasesTest(unittest.TestCase):
             self.assertEqual(receiver.frame_count, 1)
         case = make_cases.CASES['short'](40)
         self.assertIn('corr_window 40\n', case.info())
+
+    # Listed miss. A noise-free tone in a notch should equalize to within 1% of its point,
+    # but the chain's own estimate of H is 3 to 6% off there (tone 200 reads H = (9, 26) for
+    # (8.90, 26.88)), so the point misses whatever the inverse does. The inverse itself is
+    # held to 0.1% of 1 / H by the case's own checks.
+    @unittest.expectedFailure
+    def test_notch_tone_within_one_percent_of_its_point(self):
+        case = make_cases.CASES['notch']()
+        for k in make_cases.NOTCHES:
+            self.assertLess(abs(case.equalized(1, k) - 1), 0.01, 'tone %d' % k)
 
     def test_committed_cases_are_current(self):
         committed = os.path.join(HERE, '..', 'tests', 'cases')

@@ -185,8 +185,8 @@ class Stream:
             output[n] += total.real
 
     def render(self, taps=((0, 1.0),), snr_db=None, noise_span=None, offset_ppm=0.0,
-               bursts=(), interferers=(), band_noise=()):
-        """ADC samples of the whole stream as 12-bit integers."""
+               bursts=(), interferers=(), band_noise=(), rms=ADC_RMS):
+        """ADC samples of the whole stream as 12-bit integers, the estimation symbols at rms."""
         offset = offset_ppm * 1e-6
         count = math.ceil(self.length / (1 + offset))
         clean = [0.0] * count
@@ -207,17 +207,17 @@ class Stream:
             start = self.segments[0].start
             stop = self.segments[-1].start + self.segments[-1].length
         power = sum(v * v for v in received[start:stop]) / (stop - start)
-        gain = ADC_RMS / math.sqrt(power)
+        gain = rms / math.sqrt(power)
         signal = [v * gain for v in received]
 
         if snr_db is not None:
-            sigma = ADC_RMS / 10 ** (snr_db / 20)
+            sigma = rms / 10 ** (snr_db / 20)
             low, high = noise_span if noise_span else (0, count)
             for n in range(low, min(high, count)):
                 signal[n] += self.rng.gauss(0.0, sigma)
 
-        for low, high, tone_low, tone_high, rms in band_noise:
-            noise = self.band_noise(high - low, tone_low, tone_high, rms)
+        for low, high, tone_low, tone_high, level in band_noise:
+            noise = self.band_noise(high - low, tone_low, tone_high, level)
             for n in range(low, min(high, count)):
                 signal[n] += noise[n - low]
 

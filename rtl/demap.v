@@ -16,6 +16,7 @@ module demap (
     input  wire         fill_done,
     input  wire         fill_hit,
     input  wire [7:0]   fill_symbol,
+    input  wire         fill_last,
     output reg  [1:0]   buffer_busy,
 
     output wire         pp0_men,
@@ -40,7 +41,8 @@ module demap (
     output reg          byte_sos,
 
     output wire         demap_idle,
-    output reg          symbol_sent
+    output reg          symbol_sent,
+    output reg          frame_sent
 );
 
     localparam TONE_FIRST = 9'd74;
@@ -56,6 +58,7 @@ module demap (
     reg       current;
     reg [7:0] header_0;
     reg [7:0] header_1;
+    reg [1:0] buffer_last;
 
     // one empty byte period separates symbols
     wire start = state == IDLE && buffer_busy[current];
@@ -67,15 +70,21 @@ module demap (
             current <= 1'b0;
             header_0 <= 8'd0;
             header_1 <= 8'd0;
+            buffer_last <= 2'b00;
             symbol_sent <= 1'b0;
+            frame_sent <= 1'b0;
         end else if (chain_clear) begin
             buffer_busy <= 2'b00;
             symbol_sent <= 1'b0;
+            frame_sent <= 1'b0;
         end else begin
+            // both fall in the clk edge that launches llr_valid low after the last byte
             symbol_sent <= stream_end;
+            frame_sent <= stream_end && buffer_last[current];
 
             if (fill_done) begin
                 buffer_busy[fill_buffer] <= 1'b1;
+                buffer_last[fill_buffer] <= fill_last;
                 if (fill_buffer) begin
                     header_1 <= {fill_hit, fill_symbol[6:0]};
                 end else begin

@@ -15,7 +15,8 @@ module frm_ctrl #(
     input  wire [7:0]  frame_symbols,
     input  wire [9:0]  imp_count,
     input  wire        map_commit,
-    output reg         commit_taken,
+    output wire        commit_held,
+    output wire        commit_return,
     output reg         restart_busy,
 
     output reg         fifo_run,
@@ -43,6 +44,7 @@ module frm_ctrl #(
     output reg  [7:0]  tp_symbol,
     output reg         tp_commit,
     input  wire        tp_done,
+    output reg         chain_last,
 
     output reg  [15:0] chain_cycles,
     output reg         chain_cycles_valid,
@@ -72,7 +74,6 @@ module frm_ctrl #(
 
     reg [3:0]  state;
     reg [1:0]  chain_state;
-    reg        chain_last;
 
     // pops in flight, tagged by what their words are for
     reg [1:0]  pop_d1;
@@ -103,6 +104,10 @@ module frm_ctrl #(
     reg        held_flag;
     reg [10:0] impulse_total;
     reg [15:0] cycle_count;
+
+    // MAP_COMMIT held by the frame, or by the copy of its second estimation symbol
+    assign commit_held = frame_commit | tp_commit;
+    assign commit_return = (state == ST_DROP) & frame_commit;
 
     assign chain_idle = (chain_state == CH_IDLE);
     assign rx_active = (state == ST_SKIP) | (state == ST_WAIT) | (state == ST_LOAD) | ~chain_idle;
@@ -165,6 +170,7 @@ module frm_ctrl #(
             pop_search <= 1'b0;
             pop_load <= 1'b0;
             pop_prime <= 1'b0;
+            frame_commit <= 1'b0;
         end else begin
             fifo_flush <= 1'b0;
             clear_start <= 1'b0;
@@ -222,7 +228,6 @@ module frm_ctrl #(
                         frame_detected <= 1'b1;
                         frame_guard <= guard;
                         frame_length <= frame_symbols;
-                        frame_commit <= map_commit;
                         window_index <= 9'd0;
                         window_odd <= flag_offset[0];
                         skip_left <= flag_skip;
@@ -285,6 +290,14 @@ module frm_ctrl #(
                     end
                 end
             endcase
+
+            // The register file clears MAP_COMMIT in the cycle after the flag, so the frame takes
+            // it then. Only a frame dropped before its second estimation symbol hands it back.
+            if (frame_detected) begin
+                frame_commit <= map_commit;
+            end else if ((state == ST_DROP) || (load_begin && (window_index == 9'd1))) begin
+                frame_commit <= 1'b0;
+            end
         end
     end
 
@@ -386,20 +399,18 @@ module frm_ctrl #(
             chain_cycles <= 16'd0;
             chain_cycles_valid <= 1'b0;
             frame_done <= 1'b0;
-            commit_taken <= 1'b0;
         end else if (restart) begin
             chain_state <= CH_IDLE;
             fft_start <= 1'b0;
             tp_start <= 1'b0;
+            tp_commit <= 1'b0;
             chain_cycles_valid <= 1'b0;
             frame_done <= 1'b0;
-            commit_taken <= 1'b0;
         end else begin
             fft_start <= 1'b0;
             tp_start <= 1'b0;
             chain_cycles_valid <= 1'b0;
             frame_done <= 1'b0;
-            commit_taken <= 1'b0;
             if (!chain_idle) begin
                 cycle_count <= cycle_count + 16'd1;
             end
@@ -438,7 +449,7 @@ module frm_ctrl #(
                         chain_cycles <= cycle_count;
                         chain_cycles_valid <= 1'b1;
                         frame_done <= chain_last;
-                        commit_taken <= tp_commit;
+                        tp_commit <= 1'b0;
                     end
                 end
             endcase

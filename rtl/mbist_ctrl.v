@@ -1,9 +1,10 @@
 // MBIST controller: March C- on port A of all eight macros at once, then on port B of
 // the four two-port ones, through the wrappers' BIST pins at clk. Before the first
 // access it stops the FIFO writes and moves FIFO port A onto clk, and it keeps every
-// memory enable low for two cycles on each side of a BIST_EN edge. Every cycle of the
-// march is one access, ten per word, and read data is checked in the wrappers' output
-// registers two cycles after the read, into one sticky fail bit per macro.
+// memory enable low for two cycles on each side of a BIST_EN edge. When the stop is not
+// acknowledged within 512 cycles (adc_clk stopped), it ends at once and touches nothing.
+// Every cycle of the march is one access, ten per word, and read data is checked in the
+// wrappers' output registers two cycles after the read, into one sticky fail bit per macro.
 module mbist_ctrl (
     input  wire        clk,
     input  wire        rst_n,
@@ -11,6 +12,7 @@ module mbist_ctrl (
     input  wire        mbist_start,
     output reg         mbist_busy,
     output reg         mbist_done,
+    output reg         mbist_no_adc_clk,
     output reg  [7:0]  mbist_fail,
     output reg         fifo_hold,
     input  wire        fifo_run_ack,
@@ -113,6 +115,19 @@ module mbist_ctrl (
     assign bist_addr = address;
     assign bist_data = write_value;
 
+    // stop request time-out
+    reg [8:0] stop_count;
+
+    always @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            stop_count <= 9'd0;
+        end else if (state == STOP) begin
+            stop_count <= stop_count + 9'd1;
+        end else begin
+            stop_count <= 9'd0;
+        end
+    end
+
     // sequence
     wire waiting = state == SELECT || state == ENTER || state == LEAVE || state == EXIT;
 
@@ -122,12 +137,14 @@ module mbist_ctrl (
             wait_done <= 1'b0;
             mbist_busy <= 1'b0;
             mbist_done <= 1'b0;
+            mbist_no_adc_clk <= 1'b0;
             fifo_hold <= 1'b0;
             mbist_sel <= 1'b0;
             bist_en <= 1'b0;
         end else begin
             wait_done <= waiting && !wait_done;
             mbist_done <= 1'b0;
+            mbist_no_adc_clk <= 1'b0;
             case (state)
                 IDLE: begin
                     if (mbist_start) begin
@@ -136,10 +153,17 @@ module mbist_ctrl (
                         fifo_hold <= 1'b1;
                     end
                 end
+                // without an acknowledge the stop request is withdrawn and nothing was touched
                 STOP: begin
                     if (!fifo_run_ack) begin
                         state <= SELECT;
                         mbist_sel <= 1'b1;
+                    end else if (stop_count == 9'd511) begin
+                        state <= IDLE;
+                        fifo_hold <= 1'b0;
+                        mbist_busy <= 1'b0;
+                        mbist_done <= 1'b1;
+                        mbist_no_adc_clk <= 1'b1;
                     end
                 end
                 SELECT: begin

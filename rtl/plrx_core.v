@@ -52,7 +52,8 @@ module plrx_core #(
     wire         rx_enable;
     wire         restart;
     wire         map_commit;
-    wire         commit_taken;
+    wire         commit_held;
+    wire         commit_return;
     wire         mbist_start;
     wire [10:0]  guard;
     wire [7:0]   frame_symbols;
@@ -68,12 +69,14 @@ module plrx_core #(
     wire         frame_detected;
     wire         frame_done;
     wire         symbol_sent;
+    wire         frame_sent;
     wire [15:0]  chain_cycles;
     wire         chain_cycles_valid;
 
     // MBIST
     wire         mbist_busy;
     wire         mbist_done;
+    wire         mbist_no_adc_clk;
     wire [7:0]   mbist_fail;
     wire         fifo_hold;
     wire         mbist_sel;
@@ -291,6 +294,7 @@ module plrx_core #(
     wire [7:0]  tp_symbol;
     wire        tp_commit;
     wire        tp_done;
+    wire        chain_last;
 
     frm_ctrl #(
         .CORR_WINDOW (CORR_WINDOW)
@@ -303,7 +307,8 @@ module plrx_core #(
         .frame_symbols      (frame_symbols),
         .imp_count          (imp_count),
         .map_commit         (map_commit),
-        .commit_taken       (commit_taken),
+        .commit_held        (commit_held),
+        .commit_return      (commit_return),
         .restart_busy       (restart_busy),
         .fifo_run           (fifo_run),
         .fifo_run_ack       (fifo_run_ack),
@@ -327,6 +332,7 @@ module plrx_core #(
         .tp_symbol          (tp_symbol),
         .tp_commit          (tp_commit),
         .tp_done            (tp_done),
+        .chain_last         (chain_last),
         .chain_cycles       (chain_cycles),
         .chain_cycles_valid (chain_cycles_valid),
         .chain_idle         (chain_idle),
@@ -648,6 +654,7 @@ module plrx_core #(
         .fill_done    (fill_done),
         .fill_hit     (fill_hit),
         .fill_symbol  (fill_symbol),
+        .fill_last    (chain_last),
         .buffer_busy  (buffer_busy),
         .pp0_men      (pp0_men),
         .pp0_wen      (pp0_wen),
@@ -668,7 +675,8 @@ module plrx_core #(
         .byte_valid   (byte_valid),
         .byte_sos     (byte_sos),
         .demap_idle   (demap_idle),
-        .symbol_sent  (symbol_sent)
+        .symbol_sent  (symbol_sent),
+        .frame_sent   (frame_sent)
     );
 
     ram_1p_512x32 pp_ram0 (
@@ -760,7 +768,8 @@ module plrx_core #(
         .rx_enable          (rx_enable),
         .restart            (restart),
         .map_commit         (map_commit),
-        .map_committed      (commit_taken),
+        .commit_held        (commit_held),
+        .commit_return      (commit_return),
         .mbist_start        (mbist_start),
         .irq                (irq),
         .guard              (guard),
@@ -776,10 +785,12 @@ module plrx_core #(
         .demap_idle         (demap_idle),
         .mbist_busy         (mbist_busy),
         .mbist_done         (mbist_done),
+        .mbist_no_adc_clk   (mbist_no_adc_clk),
         .mbist_fail         (mbist_fail),
         .fifo_overflow      (fifo_overflow),
         .frame_done         (frame_done),
         .frame_found        (frame_detected),
+        .frame_sent         (frame_sent),
         .symbol_sent        (symbol_sent),
         .chain_cycles       (chain_cycles),
         .chain_cycles_valid (chain_cycles_valid)
@@ -792,6 +803,7 @@ module plrx_core #(
         .mbist_start      (mbist_start),
         .mbist_busy       (mbist_busy),
         .mbist_done       (mbist_done),
+        .mbist_no_adc_clk (mbist_no_adc_clk),
         .mbist_fail       (mbist_fail),
         .fifo_hold        (fifo_hold),
         .fifo_run_ack     (fifo_run_ack),

@@ -1,8 +1,8 @@
 // Tone pass: visits tones 74 to 484 in two-cycle slots, one tone per slot, and runs the real-input
-// split, then either the first estimate, the averaged estimate with its reciprocal, or the
-// equalizer, slicer and error power of a data symbol. Every register stage loads in a fixed cycle
-// of the slot, so the whole pipeline is a schedule counted from the slot in which the tone's FFT
-// read was issued, and a slot without a tone (a host slot) simply travels through it.
+// split, then either the first estimate, the averaged estimate with its reciprocal in block floating
+// point, or the equalizer, slicer and error power of a data symbol. Every register stage loads in a
+// fixed cycle of the slot, so the whole pipeline is a schedule counted from the slot in which the
+// tone's FFT read was issued, and a slot without a tone (a host slot) simply travels through it.
 module tone_pass (
     input  wire         clk,
     input  wire         rst_n,
@@ -49,9 +49,9 @@ module tone_pass (
     localparam TONE_LAST = 9'd484;
 
     // cycles from a tone's issue to tp_done, less one, per pass kind
-    localparam DRAIN_FIRST = 6'd17;
-    localparam DRAIN_SECOND = 6'd36;
-    localparam DRAIN_DATA = 6'd18;
+    localparam DRAIN_FIRST = 6'd19;
+    localparam DRAIN_SECOND = 6'd38;
+    localparam DRAIN_DATA = 6'd20;
 
     // pass control
     reg        waiting;
@@ -61,7 +61,7 @@ module tone_pass (
     reg        map_copy;
     reg [5:0]  drain;
     reg        bubble_done;
-    reg [18:0] valid;
+    reg [19:0] valid;
     reg [8:0]  issue_tone;
 
     wire first_pass = pass_mode == 2'd0;
@@ -143,13 +143,13 @@ module tone_pass (
     // issue: Z[k] in the first cycle of a slot, Z[512 - k] in the second
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid <= 19'd0;
+            valid <= 20'd0;
             issue_tone <= TONE_FIRST;
             bubble_done <= 1'b0;
             fft_rd_en <= 1'b0;
             fft_rd_index <= 9'd0;
         end else if (chain_clear) begin
-            valid <= 19'd0;
+            valid <= 20'd0;
             bubble_done <= 1'b0;
             fft_rd_en <= 1'b0;
         end else begin
@@ -162,9 +162,9 @@ module tone_pass (
             end
 
             if (pass_end) begin
-                valid <= 19'd0;
+                valid <= 20'd0;
             end else if (slot_end) begin
-                valid <= {valid[17:0], issue};
+                valid <= {valid[18:0], issue};
                 fft_rd_en <= issue;
                 fft_rd_index <= issue_tone;
                 if (issue) begin
@@ -186,7 +186,7 @@ module tone_pass (
     reg [8:0] lfsr;
 
     wire eq_read = valid[3] && (second_pass ? slot_half : data_pass && !slot_half);
-    wire eq_write = !slot_half && (first_pass ? valid[5] : second_pass && valid[18]);
+    wire eq_write = !slot_half && (first_pass ? valid[5] : second_pass && valid[19]);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -219,20 +219,23 @@ module tone_pass (
             if (slot_half && valid[4]) begin
                 lfsr <= {lfsr[0] ^ lfsr[5], lfsr[8:1]};
             end
-            if (slot_half && valid[7]) begin
+            if (slot_half && valid[8]) begin
                 slot_tone <= slot_tone + 9'd1;
             end
-            fill_write <= slot_half && valid[8] && data_pass;
+            fill_write <= slot_half && valid[9] && data_pass;
             if (fill_write) begin
                 fill_addr <= fill_addr + 9'd1;
             end
         end
     end
 
-    // datapath clocks: every cycle, first half of a slot, second half of a slot
+    // datapath clocks: every cycle, first half of a slot, second half of a slot, and every cycle and
+    // the first half again for the normalization registers, which only a second estimation pass loads
     wire clk_run;
     wire clk_even;
     wire clk_odd;
+    wire clk_inverse;
+    wire clk_inverse_even;
 
     cell_clock_gate u_gate_run (
         .clk         (clk),
@@ -253,6 +256,20 @@ module tone_pass (
         .enable      (running && slot_half),
         .test_enable (scan_en),
         .gclk        (clk_odd)
+    );
+
+    cell_clock_gate u_gate_inverse (
+        .clk         (clk),
+        .enable      (running && second_pass),
+        .test_enable (scan_en),
+        .gclk        (clk_inverse)
+    );
+
+    cell_clock_gate u_gate_inverse_even (
+        .clk         (clk),
+        .enable      (running && second_pass && !slot_half),
+        .test_enable (scan_en),
+        .gclk        (clk_inverse_even)
     );
 
     // twiddle: cosine looked up in the second half, sine in the first half of the next slot
@@ -365,6 +382,8 @@ module tone_pass (
     reg        [3:0]  loading_1;
     reg        [3:0]  loading_2;
     reg        [3:0]  loading_3;
+    reg        [3:0]  loading_4;
+    reg        [3:0]  exponent_read;
 
     always @(posedge clk_odd) begin
         h_real <= h_real_sum[16:1];
@@ -375,22 +394,33 @@ module tone_pass (
         loading_1 <= loading_0;
         loading_2 <= loading_1;
         loading_3 <= loading_2;
+        loading_4 <= loading_3;
+        exponent_read <= eq_dout[27:24];
     end
 
     // Squared magnitude, one square per cycle: H.r^2 then H.i^2 for D in the second estimation pass,
-    // e.r^2 then e.i^2 for the error power of a data pass. The operand is chosen a cycle ahead.
+    // e.r^2 then e.i^2 for the error power of a data pass. The operand is chosen a cycle ahead, and
+    // the first square of a pair always lands in the second half of a slot.
     reg  signed [15:0] square_operand;
     wire        [31:0] square_sum;
 
     tone_square u_square (
         .clk        (clk_run),
         .a          (square_operand),
-        .accumulate (slot_half ^ second_pass),
+        .accumulate (!slot_half),
         .sum        (square_sum)
     );
 
-    // the error power never exceeds 2^17, so its clamp at 2^18 - 1 is left out
-    assign slot_power = square_sum[23:6];
+    // The error power is complete in the second half of a slot, and the state update reads it in the
+    // first half of the next, so it is held for that cycle. It never exceeds 2^17, so its clamp at
+    // 2^18 - 1 is left out.
+    reg [17:0] power_held;
+
+    always @(posedge clk_odd) begin
+        power_held <= square_sum[23:6];
+    end
+
+    assign slot_power = power_held;
 
     // normalise D into [2^27, 2^28); an estimate above 2^28 keeps a shift of 0
     wire [29:0] power = square_sum[29:0];
@@ -440,10 +470,10 @@ module tone_pass (
     );
 
     // Equalizer and inverse products: Y.r then Y.i for data, H.r R then -H.i R for the inverse. The
-    // operands are registered: X with G.r and G.i swapped in between, or H with R moved from the
+    // operands are registered: X with Gm.r and Gm.i swapped in between, or H with R moved from the
     // first product to the second.
-    wire signed [17:0] g_real = {{4{eq_dout[13]}}, eq_dout[13:0]};
-    wire signed [17:0] g_imag = {{4{eq_dout[27]}}, eq_dout[27:14]};
+    wire signed [17:0] g_real = {{6{eq_dout[11]}}, eq_dout[11:0]};
+    wire signed [17:0] g_imag = {{6{eq_dout[23]}}, eq_dout[23:12]};
     wire signed [17:0] r_operand = {1'b0, reciprocal};
 
     reg signed [15:0] product_a1;
@@ -481,52 +511,116 @@ module tone_pass (
         .sum    (product_sum)
     );
 
-    // Y = sat12((sum + 2^7) >> 8)
-    wire signed [26:0] y_shifted = (product_sum + 35'sd128) >>> 8;
-    wire signed [11:0] y_value = y_shifted > 27'sd2047 ? 12'sd2047
-                               : y_shifted < -27'sd2048 ? -12'sd2048
-                               : y_shifted[11:0];
+    // Both inverse products stay below 2^30 in magnitude, and the data products below 2^28. The
+    // leading one of |P| is that of P XOR its sign, except for a negative power of two (ones down to
+    // a bit, zeros below it), whose magnitude has it one place higher. This avoids a negation.
+    wire signed [30:0] product_value = product_sum[30:0];
+    wire        [29:0] product_ones = product_value[29:0] ^ {30{product_value[30]}};
+    wire               product_step = |(~product_value[30:1] & product_value[29:0]);
+    wire               negative_power = product_value[30] && !product_step;
+    wire        [29:0] leading = negative_power ? {product_ones[28:0], 1'b1} : product_ones;
 
-    // G = sat14(round_sh(sum)) with sh = 25 - s, over two cycles: for sh >= 1 the sum is shifted right
-    // by sh - 1 and then rounded as (t + 1) >> 1, for sh <= 0 it is shifted left by -sh
-    reg        [4:0]  shift_held;
-    reg        [4:0]  right_late;
-    reg        [1:0]  left_late;
-    reg               round_late;
-    reg signed [36:0] stepped;
-    reg               stepped_round;
+    // leading one of a product's magnitude, 0 for a magnitude of 0 or 1
+    reg     [4:0] magnitude_lead;
+    integer       place;
 
-    always @(posedge clk_run) begin
-        stepped <= round_late ? $signed({{2{product_sum[34]}}, product_sum}) >>> right_late
-                              : $signed({{2{product_sum[34]}}, product_sum}) <<< left_late;
-        stepped_round <= round_late;
+    always @(*) begin
+        magnitude_lead = 5'd0;
+        for (place = 1; place < 30; place = place + 1) begin
+            if (leading[place]) begin
+                magnitude_lead = place[4:0];
+            end
+        end
     end
 
-    wire signed [36:0] rounded = (stepped + 37'sd1) >>> 1;
-    wire signed [36:0] scaled = stepped_round ? rounded : stepped;
-    wire signed [13:0] g_value = scaled > 37'sd8191 ? 14'sd8191
-                               : scaled < -37'sd8192 ? -14'sd8192
-                               : scaled[13:0];
+    // Exponent of the inverse: L is the larger leading one of |H.r R| (taken in its own cycle) and
+    // |H.i R|, e = s + L - 27 within 0 to 15, and the products are shifted by t - 1 = 16 + e - s
+    // before the rounding, which is L - 11 between the limits. Only H = 0 meets the lower limit and
+    // only |H| = 1 the upper one. The terms in s alone come from a register, off the path from L.
+    reg        [4:0]  shift_held;
+    reg        [4:0]  shift_late;
+    reg        [4:0]  lead_real;
+    reg        [3:0]  norm_exponent;
+    reg        [3:0]  exponent_late;
+    reg signed [26:0] inverse_first;
+    reg signed [26:0] inverse_second;
 
-    reg signed [11:0] y_real;
-    reg signed [11:0] y_imag;
-    reg        [23:0] y_held;
-    reg        [23:0] y_late;
-    reg signed [13:0] g_real_held;
-    reg signed [13:0] word_real;
-    reg signed [13:0] word_imag;
-    reg        [3:0]  word_map;
-    reg        [3:0]  map_line [0:8];
-    integer           stage;
+    wire [4:0] lead_larger = lead_real > magnitude_lead ? lead_real : magnitude_lead;
+    wire [5:0] lead_low = 6'd27 - {1'b0, shift_late};
+    wire [5:0] lead_high = 6'd42 - {1'b0, shift_late};
+    wire       exponent_low = {1'b0, lead_larger} < lead_low;
+    wire       exponent_high = {1'b0, lead_larger} > lead_high;
+    wire [3:0] exponent_new = exponent_low ? 4'd0
+                            : exponent_high ? 4'd15
+                            : lead_larger[3:0] + shift_late[3:0] + 4'd5;
+    wire [4:0] amount_new = exponent_low ? 5'd16 - shift_late
+                          : exponent_high ? 5'd31 - shift_late
+                          : lead_larger - 5'd11;
+
+    // H.r R and then -H.i R, two cycles each; the four low bits never reach the mantissa, since
+    // t - 1 is at least 4
+    always @(posedge clk_inverse) begin
+        lead_real <= magnitude_lead;
+        inverse_first <= product_sum[30:4];
+        inverse_second <= inverse_first;
+    end
+
+    always @(posedge clk_inverse_even) begin
+        shift_held <= div_shift;
+        shift_late <= shift_held;
+        norm_exponent <= exponent_new;
+        exponent_late <= norm_exponent;
+    end
+
+    // Shift stage: v = P >>> (t - 1) for the inverse (H.r R, then -H.i R) and P >>> (15 - e) for the
+    // equalizer (Y.r, then Y.i), limited to 13 bits. Only an equalized value can reach the limit.
+    reg [4:0] shift_amount;
 
     always @(posedge clk_even) begin
-        y_imag <= y_value;
-        shift_held <= div_shift;
-        right_late <= 5'd24 - shift_held;
-        left_late <= shift_held[1:0] - 2'd1;
-        round_late <= shift_held <= 5'd24;
-        g_real_held <= g_value;
+        shift_amount <= second_pass ? amount_new : {1'b0, ~exponent_read};
     end
+
+    wire signed [30:0] shift_input = second_pass ? {inverse_second, 4'd0} : product_value;
+    wire signed [30:0] shifted = shift_input >>> shift_amount;
+    wire signed [12:0] shifted_limited = shifted > 31'sd4095 ? 13'sd4095
+                                       : shifted < -31'sd4096 ? -13'sd4096
+                                       : shifted[12:0];
+
+    reg signed [12:0] scaled;
+
+    always @(posedge clk_run) begin
+        scaled <= shifted_limited;
+    end
+
+    // Round stage: (v + 1) >> 1 gives Y or the mantissa, and only v = 4,095 rounds to 2,048, which
+    // 12 bits can't hold. (v + 2) >> 2 is the mantissa normalized once more.
+    wire signed [13:0] scaled_wide = {scaled[12], scaled};
+    wire signed [13:0] rounded = (scaled_wide + 14'sd1) >>> 1;
+    wire signed [13:0] coarse = (scaled_wide + 14'sd2) >>> 2;
+    wire               rounded_top = scaled == 13'sd4095;
+    wire signed [11:0] y_value = rounded_top ? 12'sd2047 : rounded[11:0];
+
+    reg signed [11:0] y_real;
+    reg        [23:0] y_held;
+    reg        [23:0] y_late;
+    reg        [23:0] y_last;
+    reg               top_real;
+    reg signed [11:0] coarse_real;
+
+    always @(posedge clk_even) begin
+        y_real <= y_value;
+    end
+
+    always @(posedge clk_inverse_even) begin
+        top_real <= rounded_top;
+        coarse_real <= coarse[11:0];
+    end
+
+    // A mantissa at 2,048 moves both mantissas to the next exponent; at e = 15 it stays at 2,047.
+    wire               again = (top_real || rounded_top) && exponent_late != 4'd15;
+    wire signed [11:0] gain_real = again ? coarse_real : y_real;
+    wire signed [11:0] gain_imag = again ? coarse[11:0] : y_value;
+    wire        [3:0]  gain_exponent = exponent_late + {3'd0, again};
 
     // H1 = sat14(X r) for the first pass, G for the second
     wire signed [13:0] first_real = x_real_ref > 17'sd8191 ? 14'sd8191
@@ -536,18 +630,22 @@ module tone_pass (
                                   : x_imag_ref < -17'sd8192 ? -14'sd8192
                                   : x_imag_ref[13:0];
 
+    reg [27:0] word;
+    reg [3:0]  word_map;
+    reg [3:0]  map_line [0:8];
+    integer    stage;
+
     always @(posedge clk_odd) begin
-        y_real <= y_value;
-        y_held <= {y_imag, y_real};
+        y_held <= {y_value, y_real};
         y_late <= y_held;
-        word_real <= first_pass ? first_real : g_real_held;
-        word_imag <= first_pass ? first_imag : g_value;
+        y_last <= y_late;
+        word <= first_pass ? {first_imag, first_real} : {gain_exponent, gain_imag, gain_real};
         map_line[0] <= slot_bits;
         for (stage = 1; stage < 9; stage = stage + 1) begin
             map_line[stage] <= map_line[stage-1];
         end
         word_map <= map_line[8];
-        fill_data <= {slot_bits, loading_3, y_late};
+        fill_data <= {slot_bits, loading_4, y_last};
     end
 
     // slicer: the real axis with ceil(b/2) bits, then the imaginary axis with floor(b/2)
@@ -555,8 +653,8 @@ module tone_pass (
     wire signed [11:0] slice_error;
 
     tone_slicer u_slicer (
-        .y     (slot_half ? y_imag : y_real),
-        .bits  (slot_half ? loading_1 >> 1 : real_bits[3:0]),
+        .y     (slot_half ? y_real : y_held[23:12]),
+        .bits  (slot_half ? real_bits[3:0] : loading_2 >> 1),
         .error (slice_error)
     );
 
@@ -569,9 +667,9 @@ module tone_pass (
     assign eq_wen = eq_write;
     assign eq_men = eq_read || eq_write;
     assign eq_addr = eq_read ? eq_read_tone : eq_write_tone;
-    assign eq_din = {word_map, word_imag, word_real};
+    assign eq_din = {word_map, word};
     assign eq_bm = {{4{map_copy}}, 28'hFFFFFFF};
 
-    assign slot_tone_valid = valid[7];
+    assign slot_tone_valid = valid[8];
 
 endmodule

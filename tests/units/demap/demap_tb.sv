@@ -30,6 +30,7 @@ module demap_tb;
     reg        fill_done = 1'b0;
     reg        fill_hit = 1'b0;
     reg [7:0]  fill_symbol = 8'd0;
+    reg        fill_last = 1'b0;
 
     wire [1:0]  buffer_busy;
     wire        pp0_men;
@@ -52,6 +53,7 @@ module demap_tb;
     wire        byte_sos;
     wire        demap_idle;
     wire        symbol_sent;
+    wire        frame_sent;
     wire [7:0]  llr_data;
     wire        llr_valid;
     wire        llr_sos;
@@ -69,6 +71,7 @@ module demap_tb;
         .fill_done   (fill_done),
         .fill_hit    (fill_hit),
         .fill_symbol (fill_symbol),
+        .fill_last   (fill_last),
         .buffer_busy (buffer_busy),
         .pp0_men     (pp0_men),
         .pp0_wen     (pp0_wen),
@@ -89,7 +92,8 @@ module demap_tb;
         .byte_valid  (byte_valid),
         .byte_sos    (byte_sos),
         .demap_idle  (demap_idle),
-        .symbol_sent (symbol_sent)
+        .symbol_sent (symbol_sent),
+        .frame_sent  (frame_sent)
     );
 
     llr_out dut_out (
@@ -144,6 +148,7 @@ module demap_tb;
     integer stalls = 0;
     real    launch = 1.5 * PERIOD;
     integer sent = 0;
+    integer frames_sent = 0;
     string  bad;
 
     task automatic fail(input string message);
@@ -163,6 +168,27 @@ module demap_tb;
         end
         if (symbol_sent) begin
             sent = sent + 1;
+        end
+    end
+
+    // The header-only symbol, symbol 131 and the last one close a frame, and so does the one cut
+    // by chain_clear, which must not report it. frame_sent is taken by the edge that launches
+    // llr_valid low after the frame's last byte.
+    function automatic bit frame_last(input integer index);
+        frame_last = index == 4 || index == 6 || index == ABORTED || index == SYMBOLS - 1;
+    endfunction
+
+    always @(posedge clk) begin
+        if (frame_sent) begin
+            frames_sent = frames_sent + 1;
+            if (!symbol_sent || !llr_valid || !frame_last(symbol) || symbol == ABORTED || position != length) begin
+                fail($sformatf("frame_sent in symbol %0d at byte %0d of %0d, llr_valid %b", symbol, position,
+                               length, llr_valid));
+            end
+            @(negedge clk);
+            if (llr_valid) begin
+                fail("llr_valid still high after the edge that took frame_sent");
+            end
         end
     end
 
@@ -265,6 +291,7 @@ module demap_tb;
             @(posedge clk);
         end
         fill_done <= 1'b1;
+        fill_last <= frame_last(index);
         fill_hit <= symbol_table[index][8];
         fill_symbol <= number[7:0];
         @(posedge clk);
@@ -334,10 +361,13 @@ module demap_tb;
         if (sent != SYMBOLS - 1) begin
             fail($sformatf("%0d symbol_sent pulses", sent));
         end
+        if (frames_sent != 3) begin
+            fail($sformatf("%0d frame_sent pulses, want 3", frames_sent));
+        end
         if (!demap_idle) begin
             fail("demapper not idle at the end");
         end
-        $display("%0d fills waited for the demapper", stalls);
+        $display("%0d fills waited for the demapper, %0d frames sent", stalls, frames_sent);
         if (errors == 0) begin
             $display("PASS");
         end else begin

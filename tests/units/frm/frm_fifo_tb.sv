@@ -1,4 +1,4 @@
-// frm_ctrl and cap_fifo unit testbench: windows, guard skip, impulse count, restart
+// frm_ctrl and cap_fifo unit testbench: windows, guard skip, impulse count, restart, map commit
 `timescale 1ns/1ps
 
 module frm_fifo_tb;
@@ -67,7 +67,9 @@ module frm_fifo_tb;
     wire [31:0] fifo_word1;
     wire        fifo_overflow;
     wire        fifo_a_clk;
-    wire        commit_taken;
+    wire        commit_held;
+    wire        commit_return;
+    wire        chain_last;
     wire        restart_busy;
     wire        clear_start;
     wire        chain_clear;
@@ -175,7 +177,8 @@ module frm_fifo_tb;
         .frame_symbols      (frame_symbols),
         .imp_count          (imp_count),
         .map_commit         (map_commit),
-        .commit_taken       (commit_taken),
+        .commit_held        (commit_held),
+        .commit_return      (commit_return),
         .restart_busy       (restart_busy),
         .fifo_run           (fifo_run),
         .fifo_run_ack       (fifo_run_ack),
@@ -199,6 +202,7 @@ module frm_fifo_tb;
         .tp_symbol          (tp_symbol),
         .tp_commit          (tp_commit),
         .tp_done            (tp_done),
+        .chain_last         (chain_last),
         .chain_cycles       (chain_cycles),
         .chain_cycles_valid (chain_cycles_valid),
         .chain_idle         (chain_idle),
@@ -421,10 +425,17 @@ module frm_fifo_tb;
                     hits_seen <= hits_seen + 1;
                 end
                 if (check_loads && (tp_mode != current.mode[1:0] || tp_symbol != current.number[7:0]
-                                    || tp_hit != current.hit || tp_commit != current.commit)) begin
-                    fail($sformatf("tone pass start mode %0d symbol %0d hit %0d commit %0d, want %0d %0d %0d %0d",
-                                   tp_mode, tp_symbol, tp_hit, tp_commit, current.mode, current.number,
-                                   current.hit, current.commit));
+                                    || tp_hit != current.hit || tp_commit != current.commit
+                                    || chain_last != current.last)) begin
+                    fail($sformatf("tone pass start mode %0d symbol %0d hit %0d commit %0d last %0d, want %0d %0d %0d %0d %0d",
+                                   tp_mode, tp_symbol, tp_hit, tp_commit, chain_last, current.mode, current.number,
+                                   current.hit, current.commit, current.last));
+                end
+                if (tp_commit) begin
+                    commits_seen <= commits_seen + 1;
+                    if (!commit_held) begin
+                        fail("copy pending without commit_held");
+                    end
                 end
                 tone_wait <= tone_cycles;
             end
@@ -442,8 +453,8 @@ module frm_fifo_tb;
                 if (check_loads && frame_done != current.last) begin
                     fail("frame_done does not match the last symbol of the frame");
                 end
-                if (commit_taken != (current.commit && check_loads)) begin
-                    fail("commit_taken does not match the map copy");
+                if (tp_commit) begin
+                    fail("copy still pending after its tone pass");
                 end
             end
             if (frame_detected) begin
@@ -452,9 +463,24 @@ module frm_fifo_tb;
             if (frame_done) begin
                 frames_done <= frames_done + 1;
             end
-            if (commit_taken) begin
-                commits_seen <= commits_seen + 1;
-                map_commit <= 1'b0;
+        end
+    end
+
+    // MAP_COMMIT as the register file keeps it: taken in the cycle after the flag, handed back
+    // by a frame dropped before its second estimation symbol
+    integer commits_taken = 0;
+    integer returns = 0;
+
+    always @(posedge clk) begin
+        if (rst_clk_n && frame_detected && !restart && map_commit) begin
+            commits_taken <= commits_taken + 1;
+            map_commit <= 1'b0;
+        end
+        if (rst_clk_n && commit_return) begin
+            returns <= returns + 1;
+            map_commit <= 1'b1;
+            if (commit_held !== 1'b1) begin
+                fail("commit_return without a held flag");
             end
         end
     end
@@ -930,6 +956,129 @@ module frm_fifo_tb;
         end
     endtask
 
+    // MAP_COMMIT taken at detection and dropped with the frame before, at the start of and
+    // after the load of its second estimation symbol, then a restart during the copy
+    task automatic wait_detection_taken(input integer taken_before);
+        while (commits_taken == taken_before) begin
+            next_cycle();
+        end
+        if (map_commit || !commit_held) begin
+            fail("MAP_COMMIT not moved into the frame at detection");
+        end
+    endtask
+
+    task automatic test_commit_drop();
+        integer taken_before;
+        integer returns_before;
+        integer copies_before;
+        integer done_before;
+
+        // drop in the guard skip after the detection: the flag goes back
+        new_run();
+        guard = 11'd264;
+        frame_symbols = 8'd2;
+        add_frame(1400, 264, 2, 1'b1);
+        map_commit = 1'b1;
+        taken_before = commits_taken;
+        returns_before = returns;
+        pulse_restart();
+        wait_for_search(3000);
+        wait_detection_taken(taken_before);
+        wait_cycles(200);
+        rx_enable = 1'b0;
+        wait_cycles(20);
+        if (returns != returns_before + 1 || !map_commit || commit_held) begin
+            fail("MAP_COMMIT not handed back by a frame dropped in its first guard skip");
+        end
+        expected.delete();
+        clear_flags();
+        rx_enable = 1'b1;
+        wait_for_search(3000);
+
+        // drop during the first estimation symbol's load: that symbol finishes, the flag goes back
+        new_run();
+        add_frame(1300, 264, 2, 1'b1);
+        taken_before = commits_taken;
+        returns_before = returns;
+        copies_before = commits_seen;
+        done_before = symbols_done;
+        pulse_restart();
+        wait_for_search(3000);
+        wait_detection_taken(taken_before);
+        while (!fft_load) begin
+            next_cycle();
+        end
+        wait_cycles(30);
+        rx_enable = 1'b0;
+        wait_idle(20000);
+        if (symbols_done != done_before + 1 || returns != returns_before + 1 || !map_commit
+            || commit_held || commits_seen != copies_before) begin
+            fail("MAP_COMMIT not handed back by a frame dropped in its first load");
+        end
+        expected.delete();
+        clear_flags();
+        rx_enable = 1'b1;
+        wait_for_search(3000);
+
+        // drop once the second estimation symbol's load has begun: the copy completes, and
+        // CTRL bit 3 stays up through it
+        new_run();
+        add_frame(1500, 264, 2, 1'b1);
+        taken_before = commits_taken;
+        returns_before = returns;
+        copies_before = commits_seen;
+        done_before = symbols_done;
+        pulse_restart();
+        wait_for_search(3000);
+        wait_detection_taken(taken_before);
+        wait_for_symbols(done_before + 1, 20000);
+        while (!fft_load) begin
+            next_cycle();
+        end
+        rx_enable = 1'b0;
+        while (!tp_done) begin
+            if (!commit_held) begin
+                fail("commit_held fell before the copy ended");
+            end
+            next_cycle();
+        end
+        if (!commit_held) begin
+            fail("commit_held fell before the copy ended");
+        end
+        wait_cycles(2);
+        if (commit_held || returns != returns_before || map_commit || commits_seen != copies_before + 1) begin
+            fail("a frame dropped after its second load began did not complete its copy alone");
+        end
+        wait_idle(20000);
+        expected.delete();
+        clear_flags();
+        rx_enable = 1'b1;
+        wait_for_search(3000);
+
+        // a restart during the copy ends it; the register file sets MAP_COMMIT itself
+        new_run();
+        add_frame(1600, 264, 2, 1'b1);
+        map_commit = 1'b1;
+        taken_before = commits_taken;
+        returns_before = returns;
+        done_before = symbols_done;
+        pulse_restart();
+        wait_for_search(3000);
+        wait_detection_taken(taken_before);
+        wait_for_symbols(done_before + 1, 20000);
+        while (!tp_start) begin
+            next_cycle();
+        end
+        wait_cycles(100);
+        new_run();
+        pulse_restart();
+        wait_cycles(2);
+        if (commit_held || returns != returns_before) begin
+            fail("copy still pending after a restart");
+        end
+        wait_for_search(3000);
+    endtask
+
     // reset in the middle of a frame, then a clean frame
     task automatic test_reset_mid_frame();
         new_run();
@@ -979,12 +1128,15 @@ module frm_fifo_tb;
             test_rx_disable();
             test_overflow_and_hold();
         end
+        if (test_name == "all" || test_name == "commit") begin
+            test_commit_drop();
+        end
 
         if (expected.size() != 0 && check_loads) begin
             fail($sformatf("%0d expected symbols never came", expected.size()));
         end
-        $display("%0d symbols, %0d frames detected, %0d done, %0d commits, %0d clear passes, %0d overflows",
-                 symbols_done, frames_seen, frames_done, commits_seen, clear_starts, overflows);
+        $display("%0d symbols, %0d frames detected, %0d done, %0d commits taken, %0d handed back, %0d copies, %0d clear passes, %0d overflows",
+                 symbols_done, frames_seen, frames_done, commits_taken, returns, commits_seen, clear_starts, overflows);
         $display("flags found alone %0d, first of a pair %0d, second of a pair %0d, impulse hits %0d",
                  flags_single, flags_first_of_pair, flags_second_of_pair, hits_seen);
         if (errors == 0) begin

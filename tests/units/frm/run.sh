@@ -6,7 +6,7 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-work=$root/build/rtla/frm
+work=${BUILD_DIR:-$root/build/rtla/frm}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
 
@@ -24,7 +24,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --x-in
 
 status=0
 # every run starts its flops and the FIFO macros from random values
-for test in windows restart disable; do
+for test in windows restart disable commit; do
     if ! "$work/obj/frm_fifo_tb" +test=$test +verilator+seed+7 +verilator+rand+reset+2 \
             > "$work/run_$test.log" 2>&1; then
         status=1

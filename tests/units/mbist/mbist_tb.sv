@@ -16,6 +16,7 @@ module mbist_tb;
     reg  mbist_start = 1'b0;
     wire mbist_busy;
     wire mbist_done;
+    wire mbist_no_adc_clk;
     wire [7:0] mbist_fail;
     wire fifo_hold;
     reg  fifo_run_ack = 1'b1;
@@ -74,6 +75,7 @@ module mbist_tb;
         .mbist_start      (mbist_start),
         .mbist_busy       (mbist_busy),
         .mbist_done       (mbist_done),
+        .mbist_no_adc_clk (mbist_no_adc_clk),
         .mbist_fail       (mbist_fail),
         .fifo_hold        (fifo_hold),
         .fifo_run_ack     (fifo_run_ack),
@@ -207,17 +209,32 @@ module mbist_tb;
         end
     end
 
-    // FIFO run acknowledge, dropping a few cycles after the hold as the capture side stops
+    // FIFO run acknowledge, dropping ack_wait cycles after the hold as the capture side stops,
+    // or never (ack_wait -1) as with adc_clk stopped
+    integer ack_wait = 8;
     integer ack_delay = 0;
 
     always @(posedge clk) begin
         if (!fifo_hold) begin
             ack_delay <= 0;
-        end else if (ack_delay < 9) begin
+        end else begin
             ack_delay <= ack_delay + 1;
         end
-        if (fifo_hold && ack_delay == 8) begin
+        if (fifo_hold && ack_delay == ack_wait) begin
             fifo_run_ack <= 1'b0;
+        end
+    end
+
+    // with no acknowledge nothing may be touched
+    integer enables_seen = 0;
+
+    always @(posedge clk) begin
+        if (bist_en || mbist_sel || bist_a_men || bist_a_men_256 || bist_b_men || bist_b_men_256) begin
+            enables_seen <= enables_seen + 1;
+        end
+        if (mbist_no_adc_clk && !mbist_done) begin
+            $display("%t MBIST_NO_ADC_CLK without MBIST_DONE", $realtime);
+            errors = errors + 1;
         end
     end
 
@@ -252,13 +269,21 @@ module mbist_tb;
     integer cycles;
     integer run;
     reg [7:0] expected_fail;
+    bit       expect_timeout;
+    bit       timed_out;
 
     initial begin
         void'($value$plusargs("fault_macro=%d", fault_macro));
         void'($value$plusargs("fault_port_b=%d", fault_port_b));
         void'($value$plusargs("fault_address=%d", fault_address));
         void'($value$plusargs("fault_bit=%d", fault_bit));
+        void'($value$plusargs("ack_wait=%d", ack_wait));
         expected_fail = (fault_macro >= 0) ? (8'd1 << fault_macro) : 8'd0;
+        // the stop request waits 512 cycles, in which the acknowledge must be seen low
+        expect_timeout = ack_wait < 0 || ack_wait > 510;
+        if (expect_timeout) begin
+            expected_fail = 8'd0;
+        end
 
         #(50.0);
         rst_n = 1'b1;
@@ -270,6 +295,7 @@ module mbist_tb;
             @(negedge clk);
             mbist_start = 1'b0;
             cycles = 1;
+            enables_seen = 0;
             while (!mbist_done && cycles < 20000) begin
                 @(negedge clk);
                 cycles = cycles + 1;
@@ -278,9 +304,16 @@ module mbist_tb;
                 $display("FAIL: no done after %0d cycles", cycles);
                 errors = errors + 1;
             end
+            timed_out = mbist_no_adc_clk;
             @(negedge clk);
-            $display("run %0d: %0d cycles, fail bits %02x, expected %02x", run, cycles, mbist_fail, expected_fail);
-            if (mbist_fail != expected_fail) begin
+            $display("run %0d: %0d cycles, fail bits %02x, expected %02x, time-out %0d, expected %0d",
+                     run, cycles, mbist_fail, expected_fail, timed_out, expect_timeout);
+            if (mbist_fail != expected_fail || timed_out != expect_timeout) begin
+                errors = errors + 1;
+            end
+            if (expect_timeout && (cycles != 513 || enables_seen != 0)) begin
+                $display("time-out after %0d cycles (want 513) with %0d cycles of BIST enables or clock select",
+                         cycles, enables_seen);
                 errors = errors + 1;
             end
             if (mbist_busy || fifo_hold || mbist_sel || bist_en) begin

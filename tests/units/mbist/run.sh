@@ -36,7 +36,7 @@ while read -r name arguments; do
     # shellcheck disable=SC2086
     timeout 120 "$build/obj/Vmbist_tb" $arguments > "$run_log" 2>&1
     result=$(grep -E '^(PASS|FAIL)' "$run_log" | tail -n 1)
-    grep -E '^run|FAIL|within|switched|BIST_EN|idle' "$run_log" | sed "s/^/$name: /"
+    grep -E '^run|FAIL|within|switched|BIST_EN|idle|time-out' "$run_log" | sed "s/^/$name: /"
     if [ "$result" = "PASS" ]; then
         echo "$name: PASS"
     else
@@ -57,6 +57,10 @@ fifo_ram0_port_b +fault_macro=0 +fault_port_b=1 +fault_address=500 +fault_bit=2
 fifo_ram1_port_b +fault_macro=1 +fault_port_b=1 +fault_address=9 +fault_bit=21
 fft_ram0_port_b +fault_macro=2 +fault_port_b=1 +fault_address=254 +fault_bit=8
 fft_ram1_port_b +fault_macro=3 +fault_port_b=1 +fault_address=1 +fault_bit=16
+ack_last_cycle +ack_wait=510
+ack_late +ack_wait=511
+no_adc_clk +ack_wait=-1
+no_adc_clk_fault +ack_wait=-1 +fault_macro=5 +fault_address=77 +fault_bit=63
 RUNS
 
 if [ $status -eq 0 ]; then

@@ -31,7 +31,10 @@ module spi_tb;
     reg        symbol_sent = 1'b0;
     reg [15:0] chain_cycles = 16'd0;
     reg        chain_cycles_valid = 1'b0;
-    reg        map_committed = 1'b0;
+    reg        commit_held = 1'b0;
+    reg        commit_return = 1'b0;
+    reg        mbist_no_adc_clk = 1'b0;
+    reg        frame_sent = 1'b0;
 
     wire        adc_clk;
     wire        spi_clk;
@@ -112,7 +115,8 @@ module spi_tb;
         .rx_enable          (rx_enable),
         .restart            (restart),
         .map_commit         (map_commit),
-        .map_committed      (map_committed),
+        .commit_held        (commit_held),
+        .commit_return      (commit_return),
         .mbist_start        (mbist_start),
         .irq                (irq),
         .guard              (guard),
@@ -128,10 +132,12 @@ module spi_tb;
         .demap_idle         (demap_idle),
         .mbist_busy         (mbist_busy),
         .mbist_done         (mbist_done),
+        .mbist_no_adc_clk   (mbist_no_adc_clk),
         .mbist_fail         (mbist_fail),
         .fifo_overflow      (fifo_overflow),
         .frame_done         (frame_done),
         .frame_found        (frame_found),
+        .frame_sent         (frame_sent),
         .symbol_sent        (symbol_sent),
         .chain_cycles       (chain_cycles),
         .chain_cycles_valid (chain_cycles_valid)
@@ -280,6 +286,16 @@ module spi_tb;
         signal = 1'b0;
     endtask
 
+    task automatic pulse_timeout();
+        @(negedge clk);
+        mbist_busy = 1'b0;
+        mbist_done = 1'b1;
+        mbist_no_adc_clk = 1'b1;
+        @(negedge clk);
+        mbist_done = 1'b0;
+        mbist_no_adc_clk = 1'b0;
+    endtask
+
     task automatic chip_reset(input real lead);
         rst_n = 1'b0;
         #(150.0);
@@ -287,12 +303,83 @@ module spi_tb;
         #(lead);
     endtask
 
+    // One-cycle events from the units, placed against a register write. The register file
+    // executes a request two edges after the negedge at which req_new is seen high, so an event
+    // driven k + 1 negedges after that one is sampled k edges after the write (k = -1 is the
+    // edge before it).
+    localparam integer EV_DETECTION = 0;
+    localparam integer EV_MBIST_END = 1;
+    localparam integer EV_FRAME_SENT = 2;
+    localparam integer EV_RETURN = 3;
+    localparam integer EV_MBIST_TIMEOUT = 4;
+
+    task automatic drive_event(input integer kind, input bit value);
+        case (kind)
+            EV_DETECTION: frame_found = value;
+            EV_MBIST_END: begin
+                mbist_busy = 1'b0;
+                mbist_done = value;
+            end
+            EV_FRAME_SENT: frame_sent = value;
+            EV_RETURN: commit_return = value;
+            EV_MBIST_TIMEOUT: begin
+                mbist_busy = 1'b0;
+                mbist_done = value;
+                mbist_no_adc_clk = value;
+            end
+            default: ;
+        endcase
+    endtask
+
+    // armed before a transfer, served by its own process so the main sequence needs no fork
+    bit     armed = 1'b0;
+    integer armed_kind = 0;
+    integer armed_offset = 0;
+
+    initial begin
+        forever begin
+            wait (armed);
+            do begin
+                @(negedge clk);
+            end while (!u_reg_file.req_new);
+            repeat (armed_offset + 1) @(negedge clk);
+            drive_event(armed_kind, 1'b1);
+            @(negedge clk);
+            drive_event(armed_kind, 1'b0);
+            armed = 1'b0;
+        end
+    end
+
+    task automatic arm_event(input integer kind, input integer offset);
+        armed_kind = kind;
+        armed_offset = offset;
+        armed = 1'b1;
+    endtask
+
+    task automatic write_against(input [15:0] address, input [15:0] data, input integer kind,
+                                 input integer offset);
+        arm_event(kind, offset);
+        write_reg(address, data);
+        wait (!armed);
+    endtask
+
+    task automatic read_tone_against(input [11:0] address, output [15:0] data, input integer kind,
+                                     input integer offset);
+        arm_event(kind, offset);
+        read_tone(address, data);
+        wait (!armed);
+    endtask
+
+    task automatic detection();
+        pulse(frame_found);
+    endtask
+
     // reset values in address order, with all unit status low
     reg [15:0] reset_value [0:20];
 
     initial begin
         reset_value[0] = 16'h504C;
-        reset_value[1] = 16'h0008;
+        reset_value[1] = 16'h0028;
         reset_value[2] = 16'h0000;
         reset_value[3] = 16'h0000;
         reset_value[4] = 16'd264;
@@ -328,6 +415,7 @@ module spi_tb;
     integer    step;
     integer    bit_index;
     integer    count_before;
+    reg [15:0] frames_before;
     reg [15:0] pattern;
     reg [15:0] patterns [0:4];
 
@@ -348,10 +436,15 @@ module spi_tb;
         end
         check_reg("unmapped 0x15", 16'h0015, 16'h0000);
         check_reg("unmapped 0xFF", 16'h00FF, 16'h0000);
-        check_reg("CTRL at 0x0101", 16'h0101, 16'h0008);
+        check_reg("CTRL at 0x0101", 16'h0101, 16'h0028);
         check_reg("GUARD at 0x8004", 16'h8004, 16'd264);
-        pulse(map_committed);
-        check_reg("MAP_COMMIT cleared by the first copy", 16'h0001, 16'h0000);
+        chain_idle = 1'b1;
+        detection();
+        check_reg("MAP_COMMIT and THR_COMMIT taken by a detection", 16'h0001, 16'h0000);
+        commit_held = 1'b1;
+        check_reg("MAP_COMMIT reads the frame's flag", 16'h0001, 16'h0008);
+        commit_held = 1'b0;
+        check_reg("MAP_COMMIT after the copy", 16'h0001, 16'h0000);
 
         // plain read-write registers
         for (address = 0; address <= 20; address = address + 1) begin
@@ -363,18 +456,76 @@ module spi_tb;
                 end
             end
         end
-        expect_equal("erase_thr port", erase_thr, (patterns[4] ^ 16'd9));
-        expect_equal("tone_thr1 port", tone_thr[15:0], (patterns[4] ^ 16'd10));
-        expect_equal("tone_thr8 port", tone_thr[127:112], (patterns[4] ^ 16'd17));
         expect_equal("imp_count port", {6'd0, imp_count}, (patterns[4] ^ 16'd7) & 16'h03FF);
+
+        // thresholds: holding registers, moved as a set by a detection with THR_COMMIT
+        expect_equal("erase_thr port before THR_COMMIT", erase_thr, 16'd4096);
+        expect_equal("tone_thr1 port before THR_COMMIT", tone_thr[15:0], 16'd2189);
+        expect_equal("tone_thr8 port before THR_COMMIT", tone_thr[127:112], 16'd15);
+        detection();
+        expect_equal("tone_thr4 port, detection without THR_COMMIT", tone_thr[63:48], 16'd245);
+        write_reg(16'h0001, 16'h0020);
+        check_reg("THR_COMMIT set", 16'h0001, 16'h0020);
+        write_reg(16'h0001, 16'h0000);
+        check_reg("THR_COMMIT ignores a 0", 16'h0001, 16'h0020);
+        expect_equal("erase_thr port before the detection", erase_thr, 16'd4096);
+        detection();
+        check_reg("THR_COMMIT taken", 16'h0001, 16'h0000);
+        expect_equal("erase_thr port", erase_thr, (patterns[4] ^ 16'd9));
+        for (step = 0; step < 8; step = step + 1) begin
+            expect_equal($sformatf("tone_thr%0d port", step + 1), tone_thr[16*step +: 16],
+                         patterns[4] ^ (16'd10 + step));
+        end
+        write_reg(16'h000C, 16'h0111);
+        detection();
+        expect_equal("tone_thr3 port keeps the set", tone_thr[47:32], patterns[4] ^ 16'd12);
+        check_reg("TONE_THR3 reads the holding value", 16'h000C, 16'h0111);
+
+        // THR_COMMIT and a holding write in the detection cycle: the detection takes the
+        // holding values before the write, and the THR_COMMIT set stays for the next frame
+        write_reg(16'h0001, 16'h0020);
+        write_against(16'h000C, 16'h0222, EV_DETECTION, 0);
+        expect_equal("tone_thr3 port, holding write in the detection cycle", tone_thr[47:32], 16'h0111);
+        write_against(16'h0001, 16'h0020, EV_DETECTION, 0);
+        check_reg("THR_COMMIT written in the detection cycle stays", 16'h0001, 16'h0020);
+        expect_equal("tone_thr3 port, not taken by that detection", tone_thr[47:32], 16'h0111);
+        write_against(16'h0001, 16'h0000, EV_DETECTION, -1);
+        check_reg("THR_COMMIT taken one cycle before a write", 16'h0001, 16'h0000);
+        expect_equal("tone_thr3 port, taken", tone_thr[47:32], 16'h0222);
+        write_reg(16'h000C, patterns[4] ^ 16'd12);
+
+        // a detection while the chain still runs the frame before: the set waits for the idle
+        // chain, takes the holding registers as they stand then, and THR_COMMIT reads 1 until it
+        chain_idle = 1'b0;
+        write_reg(16'h0001, 16'h0020);
+        detection();
+        check_reg("THR_COMMIT pending while the chain runs", 16'h0001, 16'h0020);
+        expect_equal("tone_thr3 port, pending", tone_thr[47:32], 16'h0222);
+        write_reg(16'h000C, 16'h0333);
+        expect_equal("tone_thr3 port, still pending", tone_thr[47:32], 16'h0222);
+        chain_idle = 1'b1;
+        check_reg("THR_COMMIT taken once the chain is idle", 16'h0001, 16'h0000);
+        expect_equal("tone_thr3 port, taken when idle", tone_thr[47:32], 16'h0333);
+        chain_idle = 1'b0;
+        write_reg(16'h0001, 16'h0020);
+        detection();
+        write_reg(16'h0001, 16'h0002);
+        chain_idle = 1'b1;
+        check_reg("RESTART drops a pending set", 16'h0001, 16'h0028);
+        expect_equal("tone_thr3 port, pending set dropped by RESTART", tone_thr[47:32], 16'h0333);
+        write_reg(16'h000C, patterns[4] ^ 16'd12);
+        detection();
+        check_reg("both commits taken again", 16'h0001, 16'h0000);
+        chain_idle = 1'b0;
 
         // read-only registers keep their value
         write_reg(16'h0000, 16'h0000);
         check_reg("CHIP_ID after write", 16'h0000, 16'h504C);
         write_reg(16'h0003, 16'hFFFF);
         check_reg("MBIST_RESULT after write", 16'h0003, 16'h0000);
+        read_reg(16'h0013, frames_before);
         write_reg(16'h0013, 16'hFFFF);
-        check_reg("FRAME_COUNT after write", 16'h0013, 16'h0000);
+        check_reg("FRAME_COUNT after write", 16'h0013, frames_before);
         write_reg(16'h0014, 16'hFFFF);
         check_reg("SYMBOL_COUNT after write", 16'h0014, 16'h0000);
         write_reg(16'h0015, 16'hFFFF);
@@ -453,7 +604,7 @@ module spi_tb;
         write_reg(16'h0002, 16'h0040);
         write_reg(16'h0001, 16'h0006);
         check_reg("MBIST refused with RESTART", 16'h0002, 16'h0044);
-        check_reg("RESTART sets MAP_COMMIT", 16'h0001, 16'h0008);
+        check_reg("RESTART sets MAP_COMMIT and THR_COMMIT", 16'h0001, 16'h0028);
         write_reg(16'h0002, 16'h0040);
         if (mbist_starts != count_before) begin
             $display("MBIST started while refused");
@@ -467,10 +618,20 @@ module spi_tb;
             $display("MBIST start not issued");
             errors = errors + 1;
         end
-        check_reg("CTRL MBIST_START reads 0", 16'h0001, 16'h0008);
+        check_reg("CTRL MBIST_START reads 0", 16'h0001, 16'h0028);
         mbist_busy = 1'b1;
         write_reg(16'h0001, 16'h0001);
-        check_reg("RX_ENABLE ignored during MBIST", 16'h0001, 16'h0008);
+        check_reg("RX_ENABLE ignored during MBIST", 16'h0001, 16'h0028);
+        count_before = host_accesses;
+        read_tone(12'h064, data);
+        expect_equal("tone read during MBIST", data, 16'h8000);
+        write_tone(12'h064, 16'h0003);
+        check_reg("tone write refused during MBIST", 16'h0002, 16'h008C);
+        write_reg(16'h0002, 16'h0080);
+        if (host_accesses != count_before) begin
+            $display("tone access passed to the noise unit during MBIST");
+            errors = errors + 1;
+        end
         count_before = restarts;
         write_reg(16'h0001, 16'h0002);
         if (restarts != count_before) begin
@@ -486,14 +647,24 @@ module spi_tb;
         check_reg("MBIST done and failed", 16'h0002, 16'h0434);
         check_reg("MBIST_RESULT", 16'h0003, 16'h0024);
         write_reg(16'h0001, 16'h0011);
-        check_reg("RX_ENABLE ignored after MBIST", 16'h0001, 16'h0018);
+        check_reg("RX_ENABLE ignored after MBIST", 16'h0001, 16'h0038);
+        count_before = host_accesses;
+        read_tone({3'd2, 9'd300}, data);
+        expect_equal("tone read with NEED_RESTART", data, 16'h8000);
+        write_tone(12'h064, 16'h0003);
+        check_reg("tone write refused with NEED_RESTART", 16'h0002, 16'h04B4);
+        write_reg(16'h0002, 16'h0080);
+        if (host_accesses != count_before) begin
+            $display("tone access passed to the noise unit with NEED_RESTART");
+            errors = errors + 1;
+        end
         expect_equal("irq after MBIST done", {15'd0, irq}, 16'd1);
         write_reg(16'h0002, 16'h0030);
         expect_equal("irq cleared", {15'd0, irq}, 16'd0);
         check_reg("NEED_RESTART stays", 16'h0002, 16'h0404);
         count_before = restarts;
         write_reg(16'h0001, 16'h0013);
-        check_reg("RESTART with RX_ENABLE", 16'h0001, 16'h0019);
+        check_reg("RESTART with RX_ENABLE", 16'h0001, 16'h0039);
         check_reg("NEED_RESTART cleared", 16'h0002, 16'h0004);
         if (restarts != count_before + 1) begin
             $display("restart pulse count %0d, expected %0d", restarts, count_before + 1);
@@ -508,22 +679,137 @@ module spi_tb;
         check_reg("MBIST passed", 16'h0002, 16'h0414);
         write_reg(16'h0001, 16'h0002);
         write_reg(16'h0001, 16'h0001);
-        check_reg("RX_ENABLE after RESTART", 16'h0001, 16'h0009);
+        check_reg("RX_ENABLE after RESTART", 16'h0001, 16'h0029);
         write_reg(16'h0001, 16'h0000);
         write_reg(16'h0002, 16'hFFFF);
 
-        // MAP_COMMIT reads 1 until copied
-        pulse(map_committed);
-        check_reg("MAP_COMMIT cleared by copy after RESTART", 16'h0001, 16'h0000);
+        // RESTART one cycle before, in and one cycle after the cycle in which MBIST ends
+        mbist_busy = 1'b1;
+        count_before = restarts;
+        write_against(16'h0001, 16'h0002, EV_MBIST_END, 1);
+        check_reg("RESTART one cycle before the MBIST end", 16'h0002, 16'h0414);
+        if (restarts != count_before) begin
+            $display("restart issued one cycle before the MBIST end");
+            errors = errors + 1;
+        end
+        write_reg(16'h0002, 16'h0010);
+        mbist_busy = 1'b1;
+        write_against(16'h0001, 16'h0002, EV_MBIST_END, 0);
+        check_reg("RESTART in the MBIST end cycle", 16'h0002, 16'h0014);
+        write_reg(16'h0002, 16'h0010);
+        mbist_busy = 1'b1;
+        write_against(16'h0001, 16'h0002, EV_MBIST_END, -1);
+        check_reg("RESTART one cycle after the MBIST end", 16'h0002, 16'h0014);
+        if (restarts != count_before + 2) begin
+            $display("%0d restarts around the MBIST end, expected 2", restarts - count_before);
+            errors = errors + 1;
+        end
+        write_reg(16'h0002, 16'h0010);
+
+        // RX_ENABLE and a tone read in the MBIST end cycle see NEED_RESTART
+        mbist_busy = 1'b1;
+        write_against(16'h0001, 16'h0001, EV_MBIST_END, 0);
+        check_reg("RX_ENABLE in the MBIST end cycle", 16'h0001, 16'h0028);
+        write_reg(16'h0001, 16'h0002);
+        mbist_busy = 1'b1;
+        count_before = host_accesses;
+        read_tone_against(12'h064, data, EV_MBIST_END, 0);
+        expect_equal("tone read in the MBIST end cycle", data, 16'h8000);
+        if (host_accesses != count_before) begin
+            $display("tone read in the MBIST end cycle passed to the noise unit");
+            errors = errors + 1;
+        end
+        write_reg(16'h0001, 16'h0002);
+        write_reg(16'h0002, 16'hFFFF);
+
+        // MBIST that timed out on the FIFO stop: NEED_RESTART left as it was
+        mbist_busy = 1'b1;
+        mbist_fail = 8'h00;
+        pulse_timeout();
+        check_reg("MBIST time-out", 16'h0002, 16'h2034);
+        check_reg("MBIST_RESULT after the time-out", 16'h0003, 16'h0000);
+        read_tone(12'h065, data);
+        expect_equal("tone read after the time-out", data, 16'h0005);
+        write_reg(16'h0001, 16'h0001);
+        check_reg("RX_ENABLE after the time-out", 16'h0001, 16'h0029);
+        write_reg(16'h0001, 16'h0000);
+        write_reg(16'h0002, 16'h2000);
+        check_reg("MBIST_NO_ADC_CLK cleared alone", 16'h0002, 16'h0034);
+        write_reg(16'h0002, 16'hFFFF);
+        mbist_busy = 1'b1;
+        mbist_fail = 8'h01;
+        pulse(mbist_done);
+        mbist_busy = 1'b0;
+        check_reg("NEED_RESTART before a time-out", 16'h0002, 16'h0434);
+        mbist_busy = 1'b1;
+        mbist_fail = 8'h00;
+        write_against(16'h0002, 16'h0030, EV_MBIST_TIMEOUT, 0);
+        check_reg("time-out keeps NEED_RESTART, event over its clear", 16'h0002, 16'h2434);
+        write_reg(16'h0001, 16'h0002);
+        write_reg(16'h0002, 16'hFFFF);
+        check_reg("STATUS after the time-outs", 16'h0002, 16'h0004);
+
+        // MAP_COMMIT: taken at a detection, held by the frame and the copy, handed back on a drop
+        detection();
+        check_reg("MAP_COMMIT taken after RESTART", 16'h0001, 16'h0000);
         write_reg(16'h0001, 16'h0008);
         check_reg("MAP_COMMIT set", 16'h0001, 16'h0008);
         write_reg(16'h0001, 16'h0000);
         check_reg("MAP_COMMIT stays", 16'h0001, 16'h0008);
-        pulse(map_committed);
-        check_reg("MAP_COMMIT cleared by copy", 16'h0001, 16'h0000);
+        commit_held = 1'b1;
+        detection();
+        check_reg("MAP_COMMIT held by the frame", 16'h0001, 16'h0008);
+        if (map_commit) begin
+            $display("map_commit still set after the detection");
+            errors = errors + 1;
+        end
+        write_reg(16'h0001, 16'h0008);
+        commit_held = 1'b0;
+        check_reg("MAP_COMMIT written while held", 16'h0001, 16'h0008);
+        detection();
+        check_reg("MAP_COMMIT taken again", 16'h0001, 16'h0000);
+        pulse(commit_return);
+        check_reg("MAP_COMMIT handed back by a dropped frame", 16'h0001, 16'h0008);
+        write_against(16'h0001, 16'h0008, EV_RETURN, 0);
+        check_reg("MAP_COMMIT write and hand-back together", 16'h0001, 16'h0008);
+        detection();
+        write_against(16'h0001, 16'h0008, EV_DETECTION, 0);
+        check_reg("MAP_COMMIT written in the detection cycle, from 0", 16'h0001, 16'h0008);
+        write_against(16'h0001, 16'h0008, EV_DETECTION, 0);
+        check_reg("MAP_COMMIT written in the detection cycle, from 1", 16'h0001, 16'h0008);
+        write_against(16'h0001, 16'h0008, EV_DETECTION, 1);
+        check_reg("MAP_COMMIT written one cycle before a detection", 16'h0001, 16'h0000);
+        write_against(16'h0001, 16'h0008, EV_DETECTION, -1);
+        check_reg("MAP_COMMIT written one cycle after a detection", 16'h0001, 16'h0008);
+        detection();
+
+        // RESTART against a detection: in its cycle the set stays, one cycle before the
+        // detection is ignored and the thresholds are not moved
+        write_reg(16'h000A, 16'h0AAA);
+        write_reg(16'h0001, 16'h0020);
+        write_against(16'h0001, 16'h0002, EV_DETECTION, 0);
+        check_reg("RESTART in the detection cycle", 16'h0001, 16'h0028);
+        expect_equal("tone_thr1 port, RESTART in the detection cycle", tone_thr[15:0], 16'h0AAA);
+        write_reg(16'h000A, 16'h0BBB);
+        write_against(16'h0001, 16'h0002, EV_DETECTION, 1);
+        check_reg("RESTART one cycle before the detection", 16'h0001, 16'h0028);
+        expect_equal("tone_thr1 port, detection during the restart pulse", tone_thr[15:0], 16'h0AAA);
+        detection();
+        expect_equal("tone_thr1 port, next detection", tone_thr[15:0], 16'h0BBB);
+        write_reg(16'h000A, patterns[4] ^ 16'd10);
 
         // sticky events and irq
         write_reg(16'h0001, 16'h0010);
+        pulse(frame_sent);
+        check_reg("LLR_DONE", 16'h0002, 16'h1004);
+        expect_equal("irq on LLR_DONE", {15'd0, irq}, 16'd1);
+        write_against(16'h0002, 16'h1000, EV_FRAME_SENT, 0);
+        check_reg("LLR_DONE set in the cycle of its clear", 16'h0002, 16'h1004);
+        write_against(16'h0002, 16'h1000, EV_FRAME_SENT, 1);
+        check_reg("LLR_DONE set one cycle after its clear", 16'h0002, 16'h1004);
+        write_against(16'h0002, 16'h1000, EV_FRAME_SENT, -1);
+        check_reg("LLR_DONE cleared one cycle after it was set", 16'h0002, 16'h0004);
+        expect_equal("irq after LLR_DONE cleared", {15'd0, irq}, 16'd0);
         pulse(fifo_overflow);
         check_reg("FIFO_OVERFLOW", 16'h0002, 16'h0104);
         expect_equal("irq on overflow", {15'd0, irq}, 16'd1);
@@ -552,13 +838,14 @@ module spi_tb;
         check_reg("SYMBOL_CYCLES cleared", 16'h0012, 16'd0);
         pulse(chain_cycles_valid);
         check_reg("SYMBOL_CYCLES after clear", 16'h0012, 16'd3100);
+        read_reg(16'h0013, frames_before);
         for (step = 0; step < 3; step = step + 1) begin
             pulse(frame_found);
         end
         for (step = 0; step < 7; step = step + 1) begin
             pulse(symbol_sent);
         end
-        check_reg("FRAME_COUNT", 16'h0013, 16'd3);
+        check_reg("FRAME_COUNT", 16'h0013, frames_before + 16'd3);
         check_reg("SYMBOL_COUNT", 16'h0014, 16'd7);
 
         // tone state

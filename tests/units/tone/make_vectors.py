@@ -74,18 +74,39 @@ def saturating_z(k, sign):
     return best[1]
 
 
-# estimates for the crafted tones: H = (1, 0), (1, 1), (2, 0), (0, 0) and one above 2^28
-SMALL_ESTIMATES = {480: (1, 0), 481: (1, 1), 482: (2, 0), 483: (0, 0)}
-LARGE_ESTIMATE = {484: (32000, 20000)}
+# X r of the crafted tones in both estimation symbols, so that H = X r up to 8,191 and
+# (sat14(X r) + X r + 1) >> 1 beyond
+ESTIMATES = {
+    480: (1, 0), 481: (1, 1), 482: (2, 0), 483: (0, 0), 484: (32000, 20000),
+    # the rounded mantissa reaches 2,048 and is normalized again
+    460: (255, 16),
+    # a full-scale square wave at tone 256 (D above 2^28), e = 1
+    461: (16380, -16380),
+    # |H| = 1 at every angle, with (1, 0) above
+    463: (0, 1), 464: (-1, 0), 465: (0, -1),
+    # a tone faded by 20 dB at -12 dBFS rms
+    466: (29, 0),
+}
+
+# X = (-32768, -32768) needs Fo.r = 1 and Fe.i = -65535, which only tones below 128 give, and
+# their pair 512 - k is an active tone too: H = (-20480, -20480) on tone 100, (20479, -20479) on 412
+FULL_SCALE = {100: (-32767, -32768), 412: (-32768, 32767)}
+
+# H that the vectors are built to reach
+DIRECTED = {460: (255, 16), 461: (12286, -12286), 100: (-20480, -20480), 412: (20479, -20479),
+            480: (1, 0), 463: (0, 1), 464: (-1, 0), 465: (0, -1), 483: (0, 0), 466: (29, 0)}
+
 SATURATING = {470: 1, 471: -1}
 
 
 def craft_estimation(Z):
     Z = list(Z)
-    for k, h in list(SMALL_ESTIMATES.items()) + list(LARGE_ESTIMATE.items()):
+    for k, h in ESTIMATES.items():
         r = model.reference_sign(k)
         for index, value in exact_z(k, (h[0] * r, h[1] * r)).items():
             Z[index] = value
+    for index, value in FULL_SCALE.items():
+        Z[index] = value
     return Z
 
 
@@ -165,21 +186,28 @@ class Chip:
 
     def second(self, Z, commit):
         words = {}
+        estimates = {}
         for k in TONES:
             xr, xi = model.split(Z, k)
             r = model.reference_sign(k)
             h1r, h1i = self.eq[k]
             hr = (h1r + xr * r + 1) >> 1
             hi = (h1i + xi * r + 1) >> 1
+            estimates[k] = (hr, hi)
             self.eq[k] = model.inverse(hr, hi)
             if commit:
                 self.loading[k] = self.state[k][4]
             words[k] = self.eq_word(k)
+        missed = {k: estimates[k] for k, h in DIRECTED.items() if estimates[k] != h}
+        if missed:
+            raise SystemExit('directed estimates missed: %s' % missed)
         return words
 
     def eq_word(self, k):
-        gr, gi = self.eq[k]
-        return ((self.loading[k] or 0) << 28) | (unsigned(gi, 14) << 14) | unsigned(gr, 14)
+        loading = self.loading[k] or 0
+        if len(self.eq[k]) == 2:
+            return model.pack_estimate(*self.eq[k], loading)
+        return model.pack_eq(*self.eq[k], loading)
 
     def data(self, Z, hit, erase_thr, thresholds):
         if not hit:
@@ -189,9 +217,8 @@ class Chip:
         power = {}
         for k in TONES:
             xr, xi = model.split(Z, k)
-            gr, gi = self.eq[k]
             b = self.loading[k]
-            yr, yi = model.equalize(xr, xi, gr, gi)
+            yr, yi = model.equalize(xr, xi, *self.eq[k])
             p = model.error_power(yr, yi, b)
             power[k] = p
             weight = 0
@@ -381,6 +408,7 @@ def main():
     write_hex(path('power.hex'), [powers[k] for powers in plan.power for k in TONES], 5)
     write_hex(path('state.hex'), [word for words in plan.state for word in words], 16)
     write_hex(path('host.hex'), plan.host or [0], 12)
+    write_hex(path('directed.hex'), sorted(DIRECTED), 3)
     print('%d steps, %d Z sets, %d host accesses' % (len(plan.steps), len(plan.z_sets), len(plan.host)))
 
 

@@ -1,10 +1,11 @@
 #!/bin/sh
-# tone_pass and noise_map unit testbench; extra arguments go to the simulation (for example +bad=timing)
+# tone_pass and noise_map unit testbench; extra arguments go to the simulation (for example +bad=timing),
+# and UNIT_WORK names another build folder
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work="$root/build/rtlb/tone"
+work="${UNIT_WORK:-$root/build/rtlb/tone}"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 vectors=""
 

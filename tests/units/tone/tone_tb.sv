@@ -21,6 +21,8 @@ module tone_tb;
     reg [17:0]  power_expect [0:16*411-1];
     reg [63:0]  state_expect [0:32*512-1];
     reg [47:0]  host_ops [0:2047];
+    reg [8:0]   directed_list [0:31];
+    reg         directed [0:511];
 
     // clock and reset
     reg clk = 1'b0;
@@ -220,6 +222,19 @@ module tone_tb;
         end
     endtask
 
+    // a failure on a directed tone is always shown
+    task automatic fail_tone(input integer tone, input string message);
+        string kind;
+        kind = "";
+        if (directed[tone]) begin
+            kind = "directed ";
+        end
+        errors = errors + 1;
+        if (errors <= 20 || directed[tone]) begin
+            $display("FAIL cycle %0d step kind %0d: %s%s", cycle, step_kind, kind, message);
+        end
+    endtask
+
     always @(posedge clk) begin
         cycle <= cycle + 1;
     end
@@ -297,7 +312,7 @@ module tone_tb;
 
         // error power at t + 2
         if (update_due[1] && slot_power != power_expect[pp_base + update_tone[1] - 74]) begin
-            fail($sformatf("tone %0d: error power %0d, model %0d", update_tone[1], slot_power,
+            fail_tone(update_tone[1], $sformatf("tone %0d: error power %0d, model %0d", update_tone[1], slot_power,
                            power_expect[pp_base + update_tone[1] - 74]));
         end
 
@@ -350,7 +365,7 @@ module tone_tb;
                     fail($sformatf("tone %0d: eq mask %h", eq_addr, eq_bm));
                 end
                 if ((eq_din & eq_bm) != (eq_expect[eq_base + eq_addr - 74] & eq_bm)) begin
-                    fail($sformatf("tone %0d: eq word %h, model %h", eq_addr, eq_din & eq_bm,
+                    fail_tone(eq_addr, $sformatf("tone %0d: eq word %h, model %h", eq_addr, eq_din & eq_bm,
                                    eq_expect[eq_base + eq_addr - 74] & eq_bm));
                 end
             end
@@ -370,7 +385,7 @@ module tone_tb;
             if (fill_addr < 74 || fill_addr > 484) begin
                 fail($sformatf("ping-pong write to %0d", fill_addr));
             end else if (fill_data != pp_expect[pp_base + fill_addr - 74]) begin
-                fail($sformatf("tone %0d: ping-pong word %h, model %h", fill_addr, fill_data,
+                fail_tone(fill_addr, $sformatf("tone %0d: ping-pong word %h, model %h", fill_addr, fill_data,
                                pp_expect[pp_base + fill_addr - 74]));
             end
             pp_writes <= pp_writes + 1;
@@ -459,7 +474,7 @@ module tone_tb;
         integer k;
         for (k = 74; k <= 484; k = k + 1) begin
             if (((eq_shadow[k] ^ eq_expect[eq_base + k - 74]) & eq_known[k]) != 32'd0) begin
-                fail($sformatf("tone %0d: eq_ram %h, model %h", k, eq_shadow[k], eq_expect[eq_base + k - 74]));
+                fail_tone(k, $sformatf("tone %0d: eq_ram %h, model %h", k, eq_shadow[k], eq_expect[eq_base + k - 74]));
             end
         end
     endtask
@@ -538,6 +553,18 @@ module tone_tb;
         $readmemh("power.hex", power_expect);
         $readmemh("state.hex", state_expect);
         $readmemh("host.hex", host_ops);
+        for (step = 0; step < 512; step = step + 1) begin
+            directed[step] = 1'b0;
+        end
+        for (step = 0; step < 32; step = step + 1) begin
+            directed_list[step] = 9'd0;
+        end
+        $readmemh("directed.hex", directed_list);
+        for (step = 0; step < 32; step = step + 1) begin
+            if (directed_list[step] != 9'd0) begin
+                directed[directed_list[step]] = 1'b1;
+            end
+        end
         if (!$value$plusargs("bad=%s", bad)) begin
             bad = "";
         end
