@@ -85,3 +85,20 @@ proc report_trees {file} {
     close $channel
     set_mode flow
 }
+
+# worst setup endpoints of one unit in the func mode at the slow corner
+proc report_unit_paths {unit file} {
+    set_mode func
+    set ends [get_pins -hierarchical -filter "direction == input" $unit/*/D]
+    report_checks -scenes func_slow -path_delay max -to $ends -group_path_count 20 -format end > $file
+    report_checks -scenes func_slow -path_delay max -to $ends -group_path_count 3 -fields {fanout cap slew} >> $file
+    puts [format "timing: %s worst setup %.3f ns over %d endpoints" $unit [worst_unit_slack $ends] [llength $ends]]
+}
+
+proc worst_unit_slack {ends} {
+    set worst 1e30
+    foreach path [find_timing_paths -scenes func_slow -path_delay max -to $ends -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}

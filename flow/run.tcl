@@ -52,6 +52,9 @@ write_verilog $results/$stage.v
 if {$stage ne "floorplan"} {
     report_modes $parasitics $results/timing_modes.txt
 }
+if {$stage eq "place"} {
+    report_unit_paths u_core/u_tone_pass $results/tone_pass_paths.txt
+}
 if {$::clock_tree_built} {
     report_trees $results/clock_trees.txt
 }
