@@ -18,9 +18,11 @@ module mbist_tb;
     localparam int MBIST_REFUSED = 6;
     localparam int CLEAR_BUSY = 0;
     localparam int NEED_RESTART = 10;
+    localparam int MBIST_NO_ADC_CLK = 13;
 
     logic clk = 1'b0;
     logic adc_clk = 1'b0;
+    logic adc_running = 1'b1;
     logic rst_n = 1'b0;
     logic spi_sclk = 1'b0;
     logic spi_cs_n = 1'b1;
@@ -55,7 +57,7 @@ module mbist_tb;
     );
 
     always #(CLK_PERIOD / 2) clk = !clk;
-    always #(ADC_PERIOD / 2) adc_clk = !adc_clk;
+    always #(ADC_PERIOD / 2) adc_clk = adc_running && !adc_clk;
 
     // SPI mode 0: the chip samples spi_mosi on the rising edge, and the host samples
     // spi_miso just before it
@@ -131,6 +133,36 @@ module mbist_tb;
             end
         end while (status[CLEAR_BUSY]);
 
+        // With adc_clk stopped the FIFO stop is never acknowledged, so MBIST must give up
+        // after 512 cycles, test nothing and say so.
+        adc_running = 1'b0;
+        #(10 * ADC_PERIOD);
+        register_write(CTRL, 16'h0014);
+        polls = 0;
+        do begin
+            register_read(STATUS, status);
+            polls++;
+            if ($isunknown(status) || polls > 20) begin
+                $fatal(1, "FAIL: no MBIST time-out with adc_clk stopped, STATUS %h", status);
+            end
+        end while (!status[MBIST_DONE]);
+        register_read(MBIST_RESULT, result);
+        $display("adc_clk stopped: STATUS %h after %0d polls, MBIST_RESULT %h", status, polls, result);
+        if (!status[MBIST_FAIL] || !status[MBIST_NO_ADC_CLK] || status[NEED_RESTART] || status[MBIST_BUSY]
+                || result !== 16'h0000) begin
+            $display("adc_clk stopped: MBIST_FAIL and MBIST_NO_ADC_CLK must be set, NEED_RESTART and MBIST_BUSY clear");
+            failures++;
+        end
+
+        adc_running = 1'b1;
+        #(10 * ADC_PERIOD);
+        register_write(STATUS, 16'h0000 | (1 << MBIST_DONE) | (1 << MBIST_FAIL) | (1 << MBIST_NO_ADC_CLK));
+        register_read(STATUS, status);
+        if (status[MBIST_DONE] || status[MBIST_FAIL] || status[MBIST_NO_ADC_CLK]) begin
+            $display("STATUS %h: the time-out's bits did not clear", status);
+            failures++;
+        end
+
         register_write(CTRL, 16'h0014);
         start_time = $realtime;
 
@@ -174,7 +206,7 @@ module mbist_tb;
         if (failures != 0) begin
             $error("FAIL: MBIST on the netlist");
         end else begin
-            $display("PASS: MBIST on the netlist, all eight macros pass");
+            $display("PASS: MBIST on the netlist, the time-out with adc_clk stopped, then all eight macros pass");
         end
         $finish;
     end
