@@ -352,16 +352,19 @@ The host brings the chip up in this order:
 #. With ``RX_ENABLE`` still 0, write ``IMP_LEVEL`` and ``SYNC_ENERGY_MIN`` if their
    reset values do not suit, because they take writes only while the receiver is
    disabled. Then write ``GUARD``, ``FRAME_SYMBOLS``, ``IMP_COUNT``, ``ERASE_THR``
-   and ``TONE_THR1`` to ``TONE_THR8``.
+   and ``TONE_THR1`` to ``TONE_THR8``. The first frame takes the thresholds as one
+   set, because ``rst_n`` has set ``THR_COMMIT``.
 #. Write map 0 of tones 74 to 484 with the loading that the transmitter uses, 0 to
    8 bits a tone. The first frame copies this map, because ``rst_n`` has already
    set ``MAP_COMMIT``.
 #. Write CTRL with ``RX_ENABLE`` and, if wanted, ``IRQ_ENABLE`` (0x0011).
 
-While receiving, ``irq`` rises on ``FRAME_DONE``, ``FIFO_OVERFLOW`` or
-``MBIST_DONE``, and the host clears those sticky bits by writing 1 to them. Note
-that ``FRAME_DONE`` is set when the chain has finished the frame's last symbol,
-before that symbol's bytes have all left on the LLR bus. A consistent tone map is
+While receiving, ``irq`` rises on ``FRAME_DONE``, ``LLR_DONE``, ``FIFO_OVERFLOW``
+or ``MBIST_DONE``, and the host clears those sticky bits by writing 1 to them.
+``FRAME_DONE`` is set when the chain has finished the frame's last symbol, so the
+frame's tone statistics and maps are final, and ``LLR_DONE`` follows when that
+symbol's last byte has left on the LLR bus. A frame cut by a restart or by ``rst_n``
+sets neither. A consistent tone map is
 read while ``RX_ACTIVE`` is 0. With frames back to back the host therefore clears
 ``RX_ENABLE`` before it reads one (design review, DR-20). Reading map 1 of all 411
 tones takes about 1 ms at 20 MHz.
@@ -369,8 +372,16 @@ tones takes about 1 ms at 20 MHz.
 On ``FIFO_OVERFLOW`` the host restarts the receiver. A restart clears map 0, and the
 host writes CTRL with ``RESTART`` and ``RX_ENABLE`` at 0, waits for ``CLEAR_BUSY``
 to fall, writes map 0 again and then sets ``RX_ENABLE``. The restart sets
-``MAP_COMMIT`` itself. Every CTRL write also writes ``RX_ENABLE`` and
-``IRQ_ENABLE``, and each one must carry the values the host wants to keep.
+``MAP_COMMIT`` and ``THR_COMMIT`` itself. Every CTRL write also writes
+``RX_ENABLE`` and ``IRQ_ENABLE``, and each one must carry the values the host wants
+to keep.
+
+A new map or a new threshold set can be staged while the receiver runs. The host
+writes map 0 or the thresholds, then ``MAP_COMMIT`` or ``THR_COMMIT`` (CTRL bits 3
+and 5), and the next frame detected takes them whole. CTRL bit 3 reads 1 until that
+frame's copy of map 0 has ended, so map 0 is free for the next change once it reads
+0. CTRL bit 5 reads 1 until the set has been taken. Each write of 1 gives exactly one
+copy (interface description, CTRL).
 
 Test modes
 ==========
@@ -416,10 +427,15 @@ and reads the result over SPI:
    The start also needs the demapper idle, which STATUS does not show. A start
    refused with ``MBIST_REFUSED`` is simply written again a little later.
 #. Write CTRL with ``MBIST_START`` (0x0014). ``MBIST_BUSY`` reads 1.
-#. Wait for ``irq`` or ``MBIST_DONE``, about 10,300 core cycles (88 us). ``adc_clk``
-   must run, because MBIST first stops the FIFO through a handshake on it.
+#. Wait for ``irq`` or ``MBIST_DONE``, about 10,300 core cycles (88 us). MBIST
+   first stops the FIFO through a handshake on ``adc_clk``. If that handshake is not
+   answered within 512 core cycles, as when ``adc_clk`` has stopped, MBIST ends
+   there without testing anything and sets ``MBIST_FAIL`` and ``MBIST_NO_ADC_CLK``
+   with ``MBIST_RESULT`` at 0. The tone state is untouched and ``NEED_RESTART``
+   stays as it was, and the host repeats the start once ``adc_clk`` runs.
 #. Read ``MBIST_RESULT``, which has one fail bit per macro, and ``MBIST_FAIL``.
-   ``NEED_RESTART`` is now 1.
+   ``NEED_RESTART`` is now 1, and tone-state accesses are refused until the
+   restart's clear pass has ended.
 #. Write STATUS with 0x0010 to clear ``MBIST_DONE``, then restart and write map 0
    again as after a FIFO overflow, because every macro holds test data.
 
@@ -500,21 +516,17 @@ Known limits
   set the same bound. Hold at the outputs is optimistic in the models (see Hand-off
   views).
 * The GDS carries its pin labels on the pad cells' strips, not on the bond pads.
-* A tone faded by about 20 dB, at an input of -12 dBFS rms, saturates its inverse
-  channel estimate, and the fix is pending (design review, DR-22).
-* Reading the RTL for the interface description found behaviour that is allowed but
-  easy to misuse. None of it was changed, since the RTL is frozen:
-
-  - A ``MAP_COMMIT`` set after a committing frame is detected, but before its copy
-    ends, is cleared by that copy, so map 0 writes that land after their tone was
-    copied are not committed.
-  - A ``TONE_THRj`` write in the eight cycles after a tone pass starts gives that
-    pass a threshold product that matches neither value, and ``ERASE_THR`` is not
-    latched per symbol. The host should write thresholds between frames.
-  - During MBIST a tone read returns March data without the not-ready flag, and a
-    map 0 write is lost without ``TONE_WRITE_REFUSED``.
-  - A RESTART in the cycle that MBIST ends leaves ``NEED_RESTART`` set.
-  - ``FRAME_DONE`` and ``irq`` rise when the last symbol's tone pass ends, up to
-    about 3,300 cycles before its last LLR byte leaves.
-  - With ``adc_clk`` stopped while the capture FIFO runs, MBIST does not finish,
-    and only ``rst_n`` recovers.
+* A noise-free tone in a deep notch equalizes to within 0.1% of the chain's own
+  estimate of its channel, but that estimate is itself 3 to 6% off the true channel
+  at 20 and 26 dB down at an input of -12 dBFS rms, because the FFT's output there is
+  only tens of steps. The point is therefore off by that much (the reference model's
+  notch case, listed as a miss in its tests), and such a tone earns the map that its
+  estimate allows.
+* With ``adc_clk`` stopped while the capture FIFO runs, the receiver and RESTART
+  still wait for it (design review, DR-24), and only MBIST gives up, after 512 core
+  cycles. An ``adc_clk`` slower than about 0.7 MHz also trips that time-out.
+* A STATUS read in the cycle in which MBIST ends sees ``MBIST_BUSY`` and
+  ``MBIST_DONE`` both at 0. The host polls until ``MBIST_DONE`` reads 1.
+* With frames back to back, a threshold set whose frame is detected while the chain
+  still runs the frame before is taken when the chain goes idle, and a holding
+  register written in that time joins the set.

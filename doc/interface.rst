@@ -118,9 +118,13 @@ field content, in the read data               access
 5-7   reads 0                                 RO
 ===== ======================================= ======
 
-Unused read data bits are 0. Bit 15 is the not-ready flag. While the clear pass or
-a restart runs, a read returns 0x8000, and a write is refused, stores nothing and
-sets ``TONE_WRITE_REFUSED``. Otherwise a write to field 1 to 7 is ignored without a
+Unused read data bits are 0. Bit 15 is the not-ready flag. While ``CLEAR_BUSY``,
+``MBIST_BUSY`` or ``NEED_RESTART`` is 1, and in the cycle in which MBIST ends, a read
+returns 0x8000, and a write is refused, stores nothing and sets
+``TONE_WRITE_REFUSED``. The register file answers such an access itself, so it never
+reaches ``state_ram``, which holds March data from MBIST's start until the clear pass
+of the next restart has ended. After an MBIST that timed out the tone state is served
+as before it. Otherwise a write to field 1 to 7 is ignored without a
 flag. A map 0 value above 8 is stored as 8. Map 0 of a tone outside 74 to 484 is
 stored and read back but never used.
 
@@ -182,8 +186,9 @@ address name             access reset     content
 CTRL
 ----
 
-Every CTRL write writes all six bits. A write that only starts something must
-still carry the ``RX_ENABLE`` and ``IRQ_ENABLE`` that the host wants to keep.
+Every CTRL write writes ``RX_ENABLE`` and ``IRQ_ENABLE``. A write that only starts
+something must still carry the ``RX_ENABLE`` and ``IRQ_ENABLE`` that the host wants to
+keep. The other bits act only when written 1.
 
 ==== ============= ====== ===== ===============================================================
 bit  name          access reset meaning
@@ -195,36 +200,50 @@ bit  name          access reset meaning
                                 ``MBIST_BUSY`` is 1
 2    MBIST_START   W1     0     start MBIST if its conditions hold (`MBIST`_), or else set
                                 ``MBIST_REFUSED``
-3    MAP_COMMIT    W1S    1     copy map 0 into the loading in use at the next frame. Reads 1
-                                until that copy has ended. ``rst_n`` and every accepted
-                                RESTART set it too
+3    MAP_COMMIT    W1S    1     copy map 0 into the loading at the next frame. Reads 1 from
+                                the write until that copy has ended. ``rst_n`` and every
+                                accepted RESTART set it too
 4    IRQ_ENABLE    RW     0     drive ``irq``
-5    THR_COMMIT    W1S    1     take ``TONE_THR1`` to ``TONE_THR8`` and ``ERASE_THR`` as one
+5    THR_COMMIT    W1S    1     move the nine threshold holding registers into the working
                                 set at the next frame detection. Reads 1 until the set has
                                 been taken. ``rst_n`` and every accepted RESTART set it too
 15:6               RO     0     unused
 ==== ============= ====== ===== ===============================================================
 
-Frame detection moves ``MAP_COMMIT`` into a flag of the frame and clears it in the
-same cycle. When the load of the frame's second estimation symbol begins, the flag
-passes to that symbol's tone pass, which copies map 0 tone by tone into the loading
-that the slicer and the demapper use. Only a frame dropped before that load puts
-its flag back into ``MAP_COMMIT``. Once the load has begun the copy completes,
-whatever happens to the frame afterwards, unless a restart or ``rst_n`` ends it
-(both set ``MAP_COMMIT`` anyway). CTRL bit 3 reads 1 while ``MAP_COMMIT``, the
-frame's flag or the copy is pending, and 0 once the copy has ended, so a host that
-polls it knows when its map is in use. A ``MAP_COMMIT`` written while a frame holds
-its flag or while a copy runs stays set and commits at the next frame, so every
-write of 1 leads to exactly one copy. Between copies the loading stays as the last
-copy left it.
+A frame is detected at one ``clk`` edge, the one at which ``FRAME_COUNT`` counts it.
+At that edge ``MAP_COMMIT`` moves into a flag of the frame and is cleared, and
+``THR_COMMIT``, when set, moves ``ERASE_THR`` and ``TONE_THR1`` to ``TONE_THR8`` into
+the working registers in one step and is cleared. A register write takes effect at one
+``clk`` edge too, and a write that takes effect at the detection edge is ordered after
+the detection.
 
-``THR_COMMIT`` works the same way for the nine thresholds, without a copy pass.
-The host writes ``TONE_THR1`` to ``TONE_THR8`` and ``ERASE_THR`` into holding
-registers, which reads return. Frame detection with ``THR_COMMIT`` set moves all
-nine into the working registers of the noise unit in one cycle and clears
-``THR_COMMIT``, so every tone pass of the frame uses one set. With frames back to
-back the next frame can be detected before ``LLR_DONE`` of the one before, and
-both commits are then taken at that detection.
+When the load of the frame's second estimation symbol begins, the frame's flag becomes
+a pending copy, and that symbol's tone pass copies map 0 tone by tone into the loading
+that the slicer and the demapper use. The copy ends with that tone pass. CTRL bit 3
+reads 1 while ``MAP_COMMIT``, the frame's flag or the pending copy is set, so a host
+that polls it for 0 knows that the frame is using its map and that map 0 is free for
+the next one. Between copies the loading stays as the last copy left it.
+
+Every write of 1 to ``MAP_COMMIT`` leads to exactly one copy. Writes repeated before a
+detection are one request. A write while a frame holds the flag or while its copy runs
+sets ``MAP_COMMIT`` again, and the next frame copies once more. Only a frame that is
+dropped before the load of its second estimation symbol begins hands its flag back to
+``MAP_COMMIT``, in the cycle in which frame control stops, so CTRL bit 3 stays 1 and
+the next frame copies. Once that load has begun the copy completes, even if
+``RX_ENABLE`` is cleared, and only a restart or ``rst_n`` ends it (both set
+``MAP_COMMIT``).
+
+Every tone pass of a frame uses the working thresholds, and the products with the
+symbol count are formed from them at the start of each pass. Reads of ``ERASE_THR``
+and ``TONE_THRj`` return the holding registers. With frames back to back, a frame can
+be detected while the chain still runs the last symbol of the frame before. The set is
+then taken in the first cycle in which the chain is idle (``CHAIN_IDLE``), which comes
+before the new frame's first data symbol, and ``THR_COMMIT`` reads 1 until then, so no
+tone pass sees two sets. A holding register written in that time is part of the set. A
+dropped frame does not hand ``THR_COMMIT`` back, because the set stays in the working
+registers for the next frame. The next frame can also be detected before ``LLR_DONE``
+of the one before, and it takes ``MAP_COMMIT`` and ``THR_COMMIT`` at its own
+detection.
 
 STATUS
 ------
@@ -244,22 +263,24 @@ bit   name               access reset meaning
 2     CHAIN_IDLE         RO     1     load, FFT and tone pass idle. The demapper may still stream
 3     MBIST_BUSY         RO     0     MBIST runs
 4     MBIST_DONE         W1C    0     MBIST has ended
-5     MBIST_FAIL         W1C    0     MBIST has ended with a bit of ``MBIST_RESULT`` set
+5     MBIST_FAIL         W1C    0     MBIST has ended with a bit of ``MBIST_RESULT`` set, or
+                                      without running (``MBIST_NO_ADC_CLK``)
 6     MBIST_REFUSED      W1C    0     an ``MBIST_START`` was refused
 7     TONE_WRITE_REFUSED W1C    0     a tone-state write was refused
 8     FIFO_OVERFLOW      W1C    0     a sample word found the FIFO full and was dropped
-9     FRAME_DONE         W1C    0     the chain has finished the last data symbol of a frame.
-                                      Its bytes follow on the LLR bus within about 3,300
-                                      ``clk`` cycles. A frame cut before the load of its last
-                                      symbol never sets it
-10    NEED_RESTART       RO     0     set when MBIST ends after testing the macros, cleared
-                                      by an accepted RESTART
+9     FRAME_DONE         W1C    0     the chain has finished the last data symbol of a frame, so
+                                      its statistics and maps are final. Its bytes follow on the
+                                      LLR bus within about 3,300 ``clk`` cycles, and
+                                      ``LLR_DONE`` marks their end. A frame cut before the load
+                                      of its last symbol never sets it
+10    NEED_RESTART       RO     0     set when an MBIST that ran ends, cleared by an accepted
+                                      RESTART. A time-out leaves it as it was
 11    CONFIG_REFUSED     W1C    0     a write to ``IMP_LEVEL`` or ``SYNC_ENERGY_MIN`` was
                                       refused
-12    LLR_DONE           W1C    0     the last LLR byte of a frame's last data symbol has left
-                                      on the LLR bus
-13    MBIST_NO_ADC_CLK   W1C    0     MBIST ended without testing, because ``adc_clk`` did not
-                                      acknowledge the FIFO stop
+12    LLR_DONE           W1C    0     the last LLR byte of a frame's last data symbol has left on
+                                      the LLR bus (`LLR bus`_)
+13    MBIST_NO_ADC_CLK   W1C    0     MBIST ended without running, because the FIFO stop was not
+                                      acknowledged within 512 ``clk`` cycles (`MBIST`_)
 15:14                    RO     0     unused
 ===== ================== ====== ===== ============================================================
 
@@ -269,11 +290,14 @@ When configuration takes effect
 =================================== ==================================================
 register                            taken
 =================================== ==================================================
-``GUARD``, ``FRAME_SYMBOLS``,       when a frame is detected, and held for that frame
-``MAP_COMMIT``
-``TONE_THR1`` to ``TONE_THR8``,     when a frame is detected with ``THR_COMMIT`` set,
-``ERASE_THR``                       all nine at once, and held until the next such
-                                    detection
+``GUARD``, ``FRAME_SYMBOLS``        when a frame is detected, and held for that frame
+``MAP_COMMIT``                      into the frame's flag when a frame is detected, and
+                                    copied in the frame's second estimation symbol
+``ERASE_THR``, ``TONE_THR1`` to     into the working registers when a frame is detected
+``TONE_THR8``                       with ``THR_COMMIT`` set (or, with the chain still
+                                    busy, once it is idle), and used by every tone pass
+                                    of that frame and of the frames after it until the
+                                    next set is taken
 ``IMP_COUNT``                       at the end of each symbol's load
 ``IMP_LEVEL``, ``SYNC_ENERGY_MIN``  continuously in ``adc_clk``, without a
                                     synchronizer, which is why they change only while
@@ -305,6 +329,15 @@ specification gives them (Demapper and LLR stream). At least one period with
 symbol, for example over a run of tones with 0 bits, and the host takes bytes by
 ``llr_valid``, never by counting periods. Estimation symbols send nothing.
 
+``LLR_DONE`` is set at the ``clk`` edge whose ``llr_div`` edge launches the first
+period with ``llr_valid`` low after the last byte of a frame's last data symbol. That
+is one ``llr_clk`` period after the last byte was launched, and half a ``clk`` period
+(4.26 ns) after the host's ``llr_clk`` edge that sampled it. ``SYMBOL_COUNT`` counts
+that symbol at the same edge, and ``irq`` follows one cycle later. A frame dropped by
+``RX_ENABLE`` whose finished symbol was its last sets ``FRAME_DONE`` and, once the
+bytes have left, ``LLR_DONE``. A frame ended by a restart or by ``rst_n`` sets
+neither (`The receiver`_ gives the exact cycle).
+
 ``llr_clk`` runs whenever ``clk`` runs and ``rst_n`` is high, and it keeps running
 through restarts and MBIST. In reset it is low, and it starts toggling within 6
 ``clk`` cycles after ``rst_n`` rises.
@@ -319,14 +352,17 @@ reset                   clears                                       minimum len
                         domain, at once. Sets ``MAP_COMMIT``,        ``adc_clk`` periods)
                         ``THR_COMMIT`` and the SPI hold flag. The
                         working thresholds take their reset values.
-                        When released, the
-                        restart sequence below runs
+                        When released, the restart sequence below
+                        runs
 RESTART                 the receive chain (frame control, FIFO,      self-timed, about 520 ``clk``
                         FFT, tone pass, noise unit, demapper), the   cycles, and the FIFO stop
                         capture and correlator side, and all of      handshake when the FIFO was
-                        ``state_ram``. Sets ``MAP_COMMIT`` and       running
-                        ``THR_COMMIT``, and clears
-                        ``NEED_RESTART``
+                        ``state_ram``. Drops the frame's             running, which waits for
+                        ``MAP_COMMIT`` flag, a pending copy and a    ``adc_clk``
+                        pending threshold set, sets ``MAP_COMMIT``
+                        and ``THR_COMMIT`` and clears
+                        ``NEED_RESTART``. The working thresholds
+                        are kept
 ``spi_cs_n`` high       the SPI bit counter, shifter and             50 ns
                         ``spi_miso``
 SPI hold flag           the whole SPI domain                         set by ``rst_n``, ends in the
@@ -391,10 +427,32 @@ acknowledge, switches the FIFO macros' port A clock to ``clk``, and holds every
 memory enable low for two cycles before and after each BIST enable edge. A run
 takes about 10,300 core cycles (88 us) once the FIFO has stopped.
 
-At the end ``MBIST_DONE`` is set, ``MBIST_FAIL`` is set if any bit of
-``MBIST_RESULT`` is, and ``NEED_RESTART`` is set, because every macro then holds
-test data. ``RX_ENABLE`` can be set again only by a write that also has RESTART, or
-after a RESTART or ``rst_n``.
+MBIST ends at edge M, the ``clk`` edge at which ``MBIST_DONE`` is set.
+``MBIST_BUSY`` falls one edge earlier, so M is the first edge at which a request sees
+``MBIST_BUSY`` at 0. At M ``MBIST_FAIL`` is set if any bit of ``MBIST_RESULT`` is, and
+``NEED_RESTART`` is set, because every macro then holds test data. A RESTART accepted
+at M or later clears it, and ``RX_ENABLE`` can be set again only by a write that also
+has RESTART, or after a RESTART or ``rst_n``.
+
+The stop request waits at most 512 ``clk`` cycles (4.36 us, about 109 ``adc_clk``
+periods) for the acknowledge. When ``MBIST_START`` takes effect at edge S,
+``MBIST_BUSY`` is 1 from edge S + 1, and an acknowledge seen by edge S + 513 starts
+the march. Otherwise, as when ``adc_clk`` has stopped with the FIFO running, MBIST
+ends without touching any macro or moving the FIFO clock mux. It withdraws its stop
+request, ``MBIST_BUSY`` falls at edge S + 513, and at edge S + 514 ``MBIST_DONE``,
+``MBIST_FAIL`` and ``MBIST_NO_ADC_CLK`` are set, with ``MBIST_RESULT`` at 0 and
+``NEED_RESTART`` as it was. The tone state stays readable, and an MBIST that did not
+run is never reported as a pass.
+
+The stop request only masks the FIFO run request of frame control, so withdrawing it
+changes nothing on the ``adc_clk`` side while frame control has stopped the FIFO. When
+``adc_clk`` runs again, the write side sees the run request low within three of its
+edges and drops the acknowledge, and frame control, which has waited for that in its
+drop or in a restart, flushes the FIFO and goes on. The receiver and RESTART therefore
+still wait for ``adc_clk`` whenever the acknowledge was high when it stopped, and
+``CLEAR_BUSY`` stays 1 until then (DR-24). An ``MBIST_START`` after that runs
+normally. When the FIFO had already stopped before ``adc_clk`` did, the acknowledge is
+low and MBIST runs without ``adc_clk``.
 
 Requests that meet
 ==================
@@ -417,25 +475,62 @@ two SPI requests                              They cannot overlap. A request is 
 register read and a hardware update in the    the read returns the value before the update
 same cycle
 STATUS write of 1 to a sticky bit and the     the bit stays set. A write of 1 clears the bit
-event that sets it, in the same cycle         whatever happened since the host read it
+event that sets it, in the same cycle         whatever happened since the host read it. This
+                                              holds for ``LLR_DONE`` and ``MBIST_NO_ADC_CLK``
+                                              too
 write to ``SYMBOL_CYCLES`` and a chain time   the register takes the new chain time
 recorded in the same cycle
-CTRL write with ``MAP_COMMIT`` at 1 in the    ``MAP_COMMIT`` stays set, and the next frame
-cycle in which a copy clears it               copies again
-CTRL write with ``MAP_COMMIT`` at 1 after a   the copy of that frame clears it, so the write
-frame was detected with ``MAP_COMMIT`` set,   is absorbed. The copy takes each tone's map 0 as
-before that frame's copy ends                 it stands at its slot
-CTRL write with ``MAP_COMMIT`` at 0           no effect on ``MAP_COMMIT``
+``MAP_COMMIT`` written 1 one cycle before a   the frame detected takes it
+detection
+``MAP_COMMIT`` written 1 in the detection     the frame takes ``MAP_COMMIT`` as it stood before
+cycle                                         the write, and ``MAP_COMMIT`` stays set, so the
+                                              next frame copies (again)
+``MAP_COMMIT`` written 1 later, while the     ``MAP_COMMIT`` is set again and the next frame
+frame holds the flag or while its copy runs   copies once more. The running copy takes each
+                                              tone's map 0 as it stands at its slot
+``MAP_COMMIT`` written 1 in the cycle in      ``MAP_COMMIT`` is 1 afterwards, and the next
+which a dropped frame hands its flag back     frame copies once for both
+CTRL write with ``MAP_COMMIT`` or             no effect on that bit
+``THR_COMMIT`` at 0
+``THR_COMMIT`` written 1 in the detection     if it was set before the write, the set is taken
+cycle                                         at the detection and ``THR_COMMIT`` stays set, so
+                                              the next frame takes the holding registers again
+``THR_COMMIT`` written 1 while a set waits    absorbed into that set, which takes the holding
+for the idle chain                            registers as they stand when it is taken
+``TONE_THRj`` or ``ERASE_THR`` written in     the working registers take the value held before
+the detection cycle                           the write, and the new value waits in the holding
+                                              register for the next set. One cycle earlier it
+                                              is taken at the detection
 RESTART and ``MBIST_START`` in one write      the restart runs and MBIST is refused
 ``RX_ENABLE`` at 1 and ``MBIST_START`` in one MBIST is refused, and ``RX_ENABLE`` is written as
 write                                         usual
 RESTART while a restart runs                  the sequence starts again from the FIFO stop,
                                               and ``CLEAR_BUSY`` stays 1
-RESTART taken in the cycle in which MBIST     the restart runs and ``NEED_RESTART`` stays set,
-ends                                          so ``RX_ENABLE`` needs one more RESTART
+RESTART taken one cycle before MBIST ends     ignored, because ``MBIST_BUSY`` is still 1. MBIST
+                                              ends with ``NEED_RESTART`` set
+RESTART taken in the cycle in which MBIST     accepted. The restart runs and ``NEED_RESTART``
+ends                                          reads 0 after it, because the restart wins
+RESTART taken one cycle after MBIST ends      accepted. ``NEED_RESTART``, set as MBIST ended, is
+                                              cleared
+``RX_ENABLE`` at 1 without RESTART in the     stored as 0, because ``NEED_RESTART`` counts as
+cycle in which an MBIST that ran ends         set from that cycle
+``MBIST_START`` in the cycle in which MBIST   accepted if the other conditions hold, and a new
+ends                                          MBIST starts
+RESTART two cycles or more before a           frame control is stopped before the flag, so the
+detection                                     frame is neither detected nor counted
+RESTART one cycle before a detection          the frame is counted in ``FRAME_COUNT``, but
+                                              nothing is taken. ``MAP_COMMIT``, ``THR_COMMIT``
+                                              and the working thresholds stay as the restart
+                                              leaves them
+RESTART in the detection cycle                the frame is counted, its detection takes
+                                              ``MAP_COMMIT`` and the thresholds, and the restart
+                                              drops the frame and its flag a cycle later.
+                                              ``MAP_COMMIT`` and ``THR_COMMIT`` read 1 after it
+RESTART while a frame holds the flag or its   the frame and the copy end, and ``MAP_COMMIT`` is
+copy runs                                     set. The next frame copies all of map 0
 RESTART or ``RX_ENABLE`` at 1 while MBIST     ignored, and ``RX_ENABLE`` reads 0. The
-runs                                          ``IRQ_ENABLE`` and ``MAP_COMMIT`` bits of the
-                                              same write are taken
+runs                                          ``IRQ_ENABLE``, ``MAP_COMMIT`` and
+                                              ``THR_COMMIT`` bits of the same write are taken
 ``MBIST_START`` while MBIST or a restart runs refused, ``MBIST_REFUSED`` set
 ``RX_ENABLE`` at 1 with ``NEED_RESTART`` set  ``RX_ENABLE`` stays 0 unless the write also has
                                               RESTART
@@ -446,7 +541,7 @@ with ``RX_ENABLE`` at 1
 ``MAP_COMMIT`` written mid-frame              its detection
 ``IMP_COUNT`` written mid-frame               a symbol whose load ends after the write uses
                                               the new value
-``TONE_THRj`` or ``ERASE_THR`` written      the holding register takes the value, and the frame
+``TONE_THRj`` or ``ERASE_THR`` written        the holding register takes the value, and the frame
 mid-frame                                     in progress keeps the working set it took at its
                                               detection
 ``THR_COMMIT`` written mid-frame              the next frame detection takes the holding
@@ -518,6 +613,28 @@ RESTART mid-frame                             the chain is cleared at once, and 
 a sample word that finds the FIFO full        dropped, ``FIFO_OVERFLOW`` set. The later windows
                                               of the frame in progress are misplaced, so the
                                               host restarts the receiver
+``RX_ENABLE`` cleared between a detection     the frame is dropped, and its ``MAP_COMMIT`` flag
+and the start of the load of the second       returns to ``MAP_COMMIT`` in the cycle in which
+estimation symbol                             frame control stops. CTRL bit 3 stays 1, and the
+                                              next frame copies. The taken thresholds stay in
+                                              the working registers
+``RX_ENABLE`` cleared in the cycle in which   a load that begins in that cycle or earlier is
+the second estimation symbol's load would     finished, with its copy. A load that would begin
+begin                                         later does not, and the flag returns
+``RX_ENABLE`` cleared after that load began   the symbol is finished with its copy, and CTRL
+                                              bit 3 falls when its tone pass ends. Nothing is
+                                              handed back
+RESTART against the cycle L that would set    a restart three cycles or more before L clears the
+``LLR_DONE``                                  demapper before it reports the symbol, so neither
+                                              ``LLR_DONE`` nor ``SYMBOL_COUNT`` counts it, even
+                                              though the last byte may already have been
+                                              launched two cycles before L. A later restart
+                                              lets both be set at L
+a frame detected while the frame before       order free. ``FRAME_DONE`` and ``LLR_DONE`` of
+still streams                                 the earlier frame come as usual, and the later
+                                              frame takes ``MAP_COMMIT`` and ``THR_COMMIT`` at
+                                              its own detection (a threshold set waits for the
+                                              idle chain, `CTRL`_)
 ============================================= ==================================================
 
 Clock-domain crossings

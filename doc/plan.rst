@@ -308,10 +308,10 @@ step     cycles how
 ======== ====== ===========================================================
 load     256    two FIFO words per cycle into both FFT banks
 FFT      2,394  nine stages of 256 butterflies, at most 10 cycles of drain each
-tone     842    411 tones at two cycles each, plus the pipeline fill
+tone     844    411 tones at two cycles each, plus the pipeline fill
 host     10     at most five SPI accesses to ``state_ram`` per tone pass
 control  50
-total    3,552  11% under the budget
+total    3,554  11% under the budget
 ======== ====== ===========================================================
 
 A tone's state update takes four cycles from the ``state_ram`` read to its
@@ -320,7 +320,18 @@ cycle t + 1, the accumulate, compares and encode are registered at the end of
 cycle t + 2, and the write is issued in cycle t + 3. Reads go in even cycles and
 writes in odd ones, so the pipeline never meets itself on the single port. The
 slicer and error power are computed before the state read, from the loading that
-``eq_ram`` holds beside the inverse estimate.
+``eq_ram`` holds beside the inverse estimate. The state read comes in the ninth slot
+after the tone's issue, 16 cycles after its FFT read.
+
+The block floating point inverse adds stages to the tone pass. In a second
+estimation symbol the leading one, the exponent, a shared shifter, the rounding and
+the second normalization take five cycles after the inverse products, and the word
+is written 38 cycles after the tone's FFT read instead of 36. In a data symbol the
+equalizer's shift and saturation are one stage after the multiply, and the state read
+moves one slot later. The tone rate stays at two cycles and the four-cycle state
+update is unchanged, so each pass is two cycles longer (first 843, second 864 and data
+845 cycles in the tone unit testbench). A synthesis of ``tone_pass`` alone grew by 59
+cells (15,573 to 15,632) and 72 flip-flops, well under the 300 cells planned.
 
 A pending host access takes the next tone slot: the tone pass skips one tone
 issue at its front, and the empty slot reaches ``state_ram`` a fixed number of
@@ -407,6 +418,7 @@ mbist_sel                   mbist_ctrl,     FIFO port A clock on ``clk``
 tp_start, tp_mode[1:0],     frm_ctrl,       start a tone pass: mode 0 first estimation,
 tp_hit, tp_symbol[7:0],     tone_pass       1 second estimation, 2 data; the hit flag, the
 tp_commit                                   data symbol number, and the map copy for mode 1
+                                            (the frame's copy pending)
 tp_done                     tone_pass       pulse after the last write of the pass
 fft_rd_en,                  tone_pass,      read of Z[k] in natural order
 fft_rd_index[8:0]           fft_core
@@ -418,6 +430,14 @@ chain_clear                 frm_ctrl        synchronous clear of fft_core, tone_
                                             noise_map, demap and llr_out during a restart
 demap_idle                  demap           nothing buffered or streaming
 symbol_sent                 demap           pulse per streamed symbol
+frame_sent                  demap,          pulse with ``symbol_sent`` when the symbol was
+                            reg_file        its frame's last (``LLR_DONE``)
+chain_last                  frm_ctrl,       the symbol in the chain is its frame's last
+                            demap
+commit_held                 frm_ctrl,       the frame's ``MAP_COMMIT`` flag or its copy is
+                            reg_file        pending (CTRL bit 3)
+commit_return               frm_ctrl,       pulse: a frame dropped before its second
+                            reg_file        estimation load hands its flag back
 chain_cycles[15:0],         frm_ctrl,       the last symbol's chain time
 chain_cycles_valid          reg_file
 host_req, host_write,       reg_file,       one tone-state access
@@ -425,7 +445,7 @@ host_addr[11:0],            noise_map
 host_wdata[15:0]
 host_done, host_refused,    noise_map       its completion, two pulses on one cycle, with the
 host_rdata[15:0]                            read data
-erase_thr[15:0],            reg_file        thresholds, TONE_THR1 in bits 15:0
+erase_thr[15:0],            reg_file        working thresholds, TONE_THR1 in bits 15:0
 tone_thr[127:0]
 spi_req_toggle, spi_write,  spi_slave,      the held request, in ``spi_sclk``
 spi_space, spi_addr[15:0],  reg_file
@@ -435,6 +455,7 @@ spi_rdata[15:0]             reg_file,       the read data, held from the request
 mbist_start                 reg_file        pulse: start accepted
 mbist_busy, mbist_done,     mbist_ctrl      status, done pulse and fail bits
 mbist_fail[7:0]
+mbist_no_adc_clk            mbist_ctrl      pulse with ``mbist_done`` after the stop time-out
 =========================== =============== ==================================================
 
 Clock gates are ``cell_clock_gate`` instances with the test enable on
