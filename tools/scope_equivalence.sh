@@ -176,7 +176,10 @@ prove() {
         echo "golden_x: $golden_x"
         echo "coarse_cells: true"
         echo "clock: [$clocks]"
-        case "$clocks" in *,*) echo "control_rule: off" ;; esac
+        # A clock mux inside (llr_out's divided clock) also gives the golden several clocks.
+        if [ "${clocks#*,}" != "$clocks" ] || grep -q '/cell_clock_mux\.v$' "$dir/inputs/$golden/files.txt"; then
+            echo "control_rule: off"
+        fi
         if [ -n "$resets" ]; then
             echo "reset: {$resets}"
             echo "reset_cycles: 4"

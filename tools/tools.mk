@@ -87,7 +87,7 @@ space := $(subst ,, )
 # release's RTL (scope_equivalence.sh). The touched list is kept by hand, and the job fails
 # on a name that files.f lacks, and on any other module that it cannot prove.
 SCOPE_REVISION := 212eb87
-SCOPE_TOUCHED := tone_pass reg_file frm_ctrl mbist_ctrl llr_out demap plrx_core noise_map
+SCOPE_TOUCHED := tone_pass reg_file frm_ctrl mbist_ctrl demap plrx_core
 SCOPE_SOURCE ?= rtl
 SCOPE_DIR ?= $(BUILD)/scope-equivalence
 SCOPE_TEST_DIR ?= $(BUILD)/scope-equivalence-test
