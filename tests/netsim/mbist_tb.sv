@@ -133,10 +133,14 @@ module mbist_tb;
             end
         end while (status[CLEAR_BUSY]);
 
-        // With adc_clk stopped the FIFO stop is never acknowledged, so MBIST must give up
-        // after 512 cycles, test nothing and say so.
+        // The receiver runs the FIFO, then adc_clk stops and the receiver is disabled. The
+        // FIFO stop is never acknowledged, so MBIST must give up after 512 cycles, test
+        // nothing and say so.
+        register_write(CTRL, 16'h0001);
+        #(20 * ADC_PERIOD);
         adc_running = 1'b0;
         #(10 * ADC_PERIOD);
+        register_write(CTRL, 16'h0010);
         register_write(CTRL, 16'h0014);
         polls = 0;
         do begin
@@ -154,8 +158,9 @@ module mbist_tb;
             failures++;
         end
 
+        // adc_clk again: the receiver's stop completes and the FIFO is emptied
         adc_running = 1'b1;
-        #(10 * ADC_PERIOD);
+        #(100 * ADC_PERIOD);
         register_write(STATUS, 16'h0000 | (1 << MBIST_DONE) | (1 << MBIST_FAIL) | (1 << MBIST_NO_ADC_CLK));
         register_read(STATUS, status);
         if (status[MBIST_DONE] || status[MBIST_FAIL] || status[MBIST_NO_ADC_CLK]) begin
