@@ -69,6 +69,7 @@ module plrx_tb;
     localparam logic [15:0] MBIST_START = 16'h0004;
     localparam logic [15:0] MAP_COMMIT = 16'h0008;
     localparam logic [15:0] IRQ_ENABLE = 16'h0010;
+    localparam logic [15:0] THR_COMMIT = 16'h0020;
 
     // STATUS bits
     localparam logic [15:0] CLEAR_BUSY = 16'h0001;
@@ -83,8 +84,11 @@ module plrx_tb;
     localparam logic [15:0] FRAME_DONE = 16'h0200;
     localparam logic [15:0] NEED_RESTART = 16'h0400;
     localparam logic [15:0] CONFIG_REFUSED = 16'h0800;
-    localparam logic [15:0] STICKY = 16'h0BF0;
-    localparam logic [15:0] IRQ_SOURCES = 16'h0310;
+    localparam logic [15:0] LLR_DONE = 16'h1000;
+    localparam logic [15:0] MBIST_NO_ADC_CLK = 16'h2000;
+    localparam logic [15:0] STICKY = 16'h3BF0;
+    localparam logic [15:0] IRQ_SOURCES = 16'h1310;
+    localparam logic [15:0] STATUS_UNUSED = 16'hC000;
 
     // tone-state fields
     localparam int FIELD_MAP0 = 0;
@@ -221,6 +225,7 @@ module plrx_tb;
     string case_name = "";
     int case_samples = 0;
     int case_bytes = 0;
+    int case_file_bytes = 0;
     int case_frames = 0;
     int case_streamed = 0;
     int case_action_count = 0;
@@ -229,6 +234,7 @@ module plrx_tb;
     logic [15:0] case_enable = 16'h0;
     int frame_symbols [1:MAX_FRAMES];
     int frame_guard [1:MAX_FRAMES];
+    int frame_start [1:MAX_FRAMES];
     int frame_first_window [1:MAX_FRAMES];
     int frame_last_window [1:MAX_FRAMES];
     int frame_kept [1:MAX_FRAMES];
@@ -307,6 +313,7 @@ module plrx_tb;
                 items = $sscanf(line, "frame %d start_sample %d first_window %d last_window %d state_final_after %d state_kept_until %s",
                                 number, values[0], values[1], values[2], values[3], kept);
                 if (items == 6 && number >= 1 && number <= MAX_FRAMES) begin
+                    frame_start[number] = values[0];
                     frame_first_window[number] = values[1];
                     frame_last_window[number] = values[2];
                     frame_kept[number] = (kept == "end") ? -1 : kept.atoi();
@@ -360,6 +367,7 @@ module plrx_tb;
         $readmemh(case_file("regs.hex"), case_regs);
         $readmemh(case_file("map0.hex"), case_map0);
         $readmemh(case_file("llr.hex"), llr_expected, 0, case_bytes - 1);
+        case_file_bytes = case_bytes;
         if (case_action_count > 0) begin
             $readmemh(case_file("actions.hex"), case_actions, 0, case_action_count - 1);
         end
@@ -573,43 +581,73 @@ module plrx_tb;
     real spi_high_ns = CS_HIGH_MIN_NS;
     real cs_to_edge_ns = SPI_HALF_NS;
 
+    int          spi_request_length;
+    logic [47:0] spi_request_out;
+    logic [47:0] spi_request_in;
+    real         spi_request_tail;
+    int          spi_request_edges;
+    bit          spi_busy;
+    event        spi_go;
+    event        spi_done;
+
     // Sends edges rising spi_sclk edges of the first length bits, MSB first. The host samples
     // spi_miso just before each rising edge. The first edge comes cs_to_edge_ns after chip select
     // falls, and chip select rises cs_tail after the last edge.
     task automatic spi_shift(input int length, input logic [47:0] out_bits, output logic [47:0] in_bits,
                              input real cs_tail, input int edges);
-        in_bits = '0;
-        spi_mosi = (length > 0) ? out_bits[length - 1] : 1'b0;
-        spi_cs_n = 1'b0;
-        for (int i = 0; i < edges; i++) begin
-            spi_mosi = (i < length) ? out_bits[length - 1 - i] : 1'($urandom);
-            #((i == 0) ? cs_to_edge_ns : SPI_HALF_NS);
-            if (i < length) begin
-                in_bits[length - 1 - i] = spi_miso;
+        while (spi_busy) begin
+            @(spi_done);
+        end
+        spi_busy = 1'b1;
+        spi_request_length = length;
+        spi_request_out = out_bits;
+        spi_request_tail = cs_tail;
+        spi_request_edges = edges;
+        -> spi_go;
+        @(spi_done);
+        in_bits = spi_request_in;
+    endtask
+
+    // One process drives every transfer. Verilator inlines each call of a task with delays, and
+    // with the transfer written out at every call the bench took over half an hour to compile.
+    initial begin : spi_driver
+        forever begin
+            @(spi_go);
+            spi_request_in = '0;
+            spi_mosi = (spi_request_length > 0) ? spi_request_out[spi_request_length - 1] : 1'b0;
+            spi_cs_n = 1'b0;
+            for (int i = 0; i < spi_request_edges; i++) begin
+                spi_mosi = (i < spi_request_length) ? spi_request_out[spi_request_length - 1 - i] : 1'($urandom);
+                #((i == 0) ? cs_to_edge_ns : SPI_HALF_NS);
+                if (i < spi_request_length) begin
+                    spi_request_in[spi_request_length - 1 - i] = spi_miso;
+                end
+                sclk_rise_time = $realtime;
+                spi_sclk = 1'b1;
+                if (i < spi_request_edges - 1) begin
+                    #(SPI_HALF_NS);
+                    spi_sclk = 1'b0;
+                end
             end
-            sclk_rise_time = $realtime;
-            spi_sclk = 1'b1;
-            if (i < edges - 1) begin
+            if (spi_request_tail < SPI_HALF_NS) begin
+                wait_ns(spi_request_tail);
+                spi_cs_n = 1'b1;
+                cs_rise_time = $realtime;
+                wait_ns(SPI_HALF_NS - spi_request_tail);
+                spi_sclk = 1'b0;
+            end else begin
                 #(SPI_HALF_NS);
                 spi_sclk = 1'b0;
+                wait_ns(spi_request_tail - SPI_HALF_NS);
+                spi_cs_n = 1'b1;
+                cs_rise_time = $realtime;
             end
+            spi_mosi = 1'($urandom);
+            #(spi_high_ns);
+            spi_busy = 1'b0;
+            -> spi_done;
         end
-        if (cs_tail < SPI_HALF_NS) begin
-            wait_ns(cs_tail);
-            spi_cs_n = 1'b1;
-            cs_rise_time = $realtime;
-            wait_ns(SPI_HALF_NS - cs_tail);
-            spi_sclk = 1'b0;
-        end else begin
-            #(SPI_HALF_NS);
-            spi_sclk = 1'b0;
-            wait_ns(cs_tail - SPI_HALF_NS);
-            spi_cs_n = 1'b1;
-            cs_rise_time = $realtime;
-        end
-        spi_mosi = 1'($urandom);
-        #(spi_high_ns);
-    endtask
+    end
 
     // spi_sclk pulses for another device on the bus, with our chip select high
     task automatic other_device(int edges);
@@ -644,7 +682,6 @@ module plrx_tb;
     // register model
     logic [15:0] reg_model [0:REG_LAST];
     bit rx_enable = 1'b0;
-    bit commit_pending = 1'b0;
     int frames_counted = 0;
     int symbols_counted = 0;
     int symbol_cycles_max = 0;
@@ -689,30 +726,81 @@ module plrx_tb;
         return address == REG_IMP_LEVEL || address == REG_SYNC_ENERGY_MIN;
     endfunction
 
+    // CTRL bit 3 reads MAP_COMMIT or the request that a detected frame holds until its copy has
+    // ended. The working thresholds are the holding registers as the last detection with
+    // THR_COMMIT found them.
+    bit map_commit = 1'b1;
+    bit commit_held = 1'b0;
+    bit thr_commit = 1'b1;
+    logic [15:0] working [REG_ERASE_THR:REG_TONE_THR8];
+
+    // map 0 as the host has written it since the last rst_n or restart, refused writes aside
+    logic [3:0] map0_written [0:511];
+
     function automatic void model_reset();
         for (int address = 0; address <= REG_LAST; address++) begin
             reg_model[address] = reset_value(address);
         end
+        for (int address = REG_ERASE_THR; address <= REG_TONE_THR8; address++) begin
+            working[address] = reset_value(address);
+        end
         rx_enable = 1'b0;
         irq_enable = 1'b0;
-        commit_pending = 1'b1;
+        map_commit = 1'b1;
+        commit_held = 1'b0;
+        thr_commit = 1'b1;
+        map0_written = '{default: 4'h0};
         frames_counted = 0;
         symbols_counted = 0;
     endfunction
 
+    function automatic void model_detection();
+        frames_counted++;
+        commit_held = map_commit;
+        map_commit = 1'b0;
+        if (thr_commit) begin
+            for (int address = REG_ERASE_THR; address <= REG_TONE_THR8; address++) begin
+                working[address] = reg_model[address];
+            end
+            thr_commit = 1'b0;
+        end
+    endfunction
+
+    // a frame dropped before the load of its second estimation symbol hands its request back
+    function automatic void model_drop_before_copy();
+        map_commit |= commit_held;
+        commit_held = 1'b0;
+    endfunction
+
+    function automatic void model_copy_end();
+        commit_held = 1'b0;
+    endfunction
+
+    // the CTRL bits that a host keeps in a write that starts something
+    function automatic logic [15:0] ctrl_kept();
+        return (rx_enable ? RX_ENABLE : 16'h0) | (irq_enable ? IRQ_ENABLE : 16'h0);
+    endfunction
+
     function automatic logic [15:0] ctrl_expected();
-        return (rx_enable ? RX_ENABLE : 16'h0) | (commit_pending ? MAP_COMMIT : 16'h0) | (irq_enable ? IRQ_ENABLE : 16'h0);
+        return ctrl_kept() | ((map_commit || commit_held) ? MAP_COMMIT : 16'h0) | (thr_commit ? THR_COMMIT : 16'h0);
     endfunction
 
     // register write as the model sees it; static registers refuse it while the receiver is enabled,
-    // and a restart sets MAP_COMMIT like rst_n
+    // and a restart sets both commits like rst_n and ends a copy
     function automatic void model_write(int address, logic [15:0] data);
         logic [15:0] value;
         if (address == REG_CTRL) begin
             rx_enable = data[0];
             irq_enable = data[4];
+            if (data[1]) begin
+                commit_held = 1'b0;
+                map0_written = '{default: 4'h0};
+            end
             if (data[1] || data[3]) begin
-                commit_pending = 1'b1;
+                map_commit = 1'b1;
+            end
+            if (data[1] || data[5]) begin
+                thr_commit = 1'b1;
             end
             return;
         end
@@ -812,7 +900,7 @@ module plrx_tb;
         logic [15:0] value;
         for (int address = 0; address <= REG_LAST; address++) begin
             if (address == REG_STATUS) begin
-                status_expect(CHAIN_IDLE, CLEAR_BUSY | RX_ACTIVE | MBIST_BUSY | STICKY | NEED_RESTART, what);
+                status_expect(CHAIN_IDLE, CLEAR_BUSY | RX_ACTIVE | MBIST_BUSY | STICKY | NEED_RESTART | STATUS_UNUSED, what);
             end else if (address == REG_CTRL) begin
                 check_ctrl(what);
             end else if (address == REG_FRAME_COUNT) begin
@@ -837,6 +925,9 @@ module plrx_tb;
 
     task automatic tone_write(int field, int tone, logic [15:0] data, real cs_tail = SPI_HALF_NS);
         spi_write(1'b1, tone_address(field, tone), data, cs_tail);
+        if (field == FIELD_MAP0) begin
+            map0_written[tone] = (data[3:0] > 4'd8) ? 4'd8 : data[3:0];
+        end
     endtask
 
     task automatic tone_read(int field, int tone, output logic [15:0] data);
@@ -864,23 +955,27 @@ module plrx_tb;
     endtask
 
     // Map 1 of every map_stride-th tone, the sums and counts of every sum_stride-th tone and of every
-    // erased one, and all fields of the tones at the edges of the active band.
+    // erased one, and all fields of the tones at the edges of the active band and of two tones that
+    // a case is about.
     int map_stride = 1;
     int sum_stride = 8;
+    bit read_erased = 1'b1;
+    int tone_of_interest [2] = '{0, 0};
 
     task automatic compare_state(int frame);
         for (int tone = 0; tone < 512; tone++) begin
             bit edge_tone;
             bit active;
             edge_tone = tone == 0 || tone == TONE_FIRST - 1 || tone == TONE_FIRST || tone == TONE_LAST
-                        || tone == TONE_LAST + 1 || tone == 511;
+                        || tone == TONE_LAST + 1 || tone == 511 || tone == tone_of_interest[0]
+                        || tone == tone_of_interest[1];
             active = tone >= TONE_FIRST && tone <= TONE_LAST;
             if (edge_tone || (active && (tone - TONE_FIRST) % map_stride == 0)) begin
                 tone_expect(FIELD_MAP1, tone, state_field(frame, FIELD_MAP1, tone),
                             $sformatf("%s map 1 after frame %0d", case_name, frame));
             end
             if (edge_tone || (active && ((tone - TONE_FIRST) % sum_stride == 0
-                                         || expected_count[(frame - 1) * 512 + tone] != 0))) begin
+                                         || (read_erased && expected_count[(frame - 1) * 512 + tone] != 0)))) begin
                 for (int field = FIELD_SUM_LOW; field <= FIELD_COUNT; field++) begin
                     tone_expect(field, tone, state_field(frame, field, tone),
                                 $sformatf("%s state after frame %0d", case_name, frame));
@@ -902,6 +997,23 @@ module plrx_tb;
         end
     endtask
 
+    // ERASE_THR and TONE_THR1 to TONE_THR8, in address order, into the holding registers
+    task automatic write_thresholds(int values [9]);
+        for (int index = 0; index < 9; index++) begin
+            reg_write(REG_ERASE_THR + index, 16'(values[index]));
+        end
+    endtask
+
+    task automatic write_case_thresholds();
+        for (int index = 0; index < case_reg_count; index++) begin
+            int address;
+            address = int'(case_regs[index][23:16]);
+            if (address >= REG_ERASE_THR && address <= REG_TONE_THR8) begin
+                reg_write(address, case_regs[index][15:0]);
+            end
+        end
+    endtask
+
     task automatic enable(bit commit);
         reg_write(REG_CTRL, (case_enable & ~MAP_COMMIT) | IRQ_ENABLE | (commit ? MAP_COMMIT : 16'h0));
     endtask
@@ -916,7 +1028,7 @@ module plrx_tb;
                 reg_write(int'(action[31:16]), action[15:0]);
             end
         end else begin
-            spi_write(1'b1, action[31:16], action[15:0]);
+            tone_write(int'(action[27:25]), int'(action[24:16]), action[15:0]);
         end
     endtask
 
@@ -925,11 +1037,18 @@ module plrx_tb;
         @(posedge adc_clk);
     endtask
 
-    // per-frame checks once its last byte has left
+    // Per-frame checks once its last byte has left. A test that has cleared FRAME_DONE itself sets
+    // frame_done_taken, and one that needs both done bits left set sets frame_done_kept.
+    bit frame_done_taken = 1'b0;
+    bit frame_done_kept = 1'b0;
+
     task automatic frame_status(int frame);
         logic [15:0] value;
+        logic [15:0] done;
         wait_ns(2000.0);
-        status_expect(FRAME_DONE, FIFO_OVERFLOW | MBIST_BUSY | CLEAR_BUSY,
+        done = frame_done_taken ? LLR_DONE : FRAME_DONE | LLR_DONE;
+        frame_done_taken = 1'b0;
+        status_expect(done, FIFO_OVERFLOW | MBIST_BUSY | CLEAR_BUSY,
                       $sformatf("%s frame %0d done", case_name, frame));
         reg_expect(REG_FRAME_COUNT, 16'(frames_counted), "FRAME_COUNT");
         reg_expect(REG_SYMBOL_COUNT, 16'(symbols_counted), "SYMBOL_COUNT");
@@ -940,72 +1059,102 @@ module plrx_tb;
         if (int'(value) > symbol_cycles_max) begin
             symbol_cycles_max = int'(value);
         end
-        clear_sticky(FRAME_DONE);
+        if (!frame_done_kept) begin
+            clear_sticky(FRAME_DONE | LLR_DONE);
+        end
     endtask
 
-    // Plays the loaded case from sample first and compares its bytes and, when asked, its state.
+    // Plays the loaded case from sample first, up to sample last if that is given, and compares its
+    // bytes and, when asked, its state.
     // Between frames the ADC pins hold zeros while we read the state, which the correlator and
     // the frame search see as more of the gap that is there already.
-    task automatic play_case(bit with_state, int first = 0);
+    bit   play_with_state;
+    int   play_first;
+    event play_go;
+    event play_done;
+
+    task automatic play_case(bit with_state, int first = 0, int last = 0);
+        // The stream starts here, in the caller, because a branch forked beside the case
+        // waits on it at once.
+        start_stream(first, (last > 0) ? last : case_samples);
+        play_with_state = with_state;
+        play_first = first;
+        -> play_go;
+        @(play_done);
+    endtask
+
+    // the case player runs as a process of its own, for the same reason as the SPI driver
+    initial begin : case_player
         int next_action;
         real deadline;
         int last_sample;
 
-        byte_index = frame_byte_end[0];
-        llr_mode = LLR_COMPARE;
-        next_action = 0;
-        while (next_action < case_action_count && int'(case_actions[next_action][63:40]) < first) begin
-            next_action++;
-        end
-        start_stream(first, case_samples);
-
-        for (int frame = 1; frame <= case_frames; frame++) begin
-            deadline = 0.0;
-            last_sample = frame_last_window[frame] + 1023;
-            while (byte_index < frame_byte_end[frame]) begin
-                if (next_action < case_action_count && stream_index > int'(case_actions[next_action][63:40])) begin
-                    perform_action(next_action);
-                    next_action++;
-                end else begin
-                    #(200.0);
-                end
-                if (deadline == 0.0 && (stream_index > last_sample + 1 || stream_index >= stream_end)) begin
-                    deadline = $realtime + 25000.0 * clk_period;
-                end
-                if (deadline != 0.0 && $realtime > deadline) begin
-                    fail($sformatf("%s frame %0d: %0d of its bytes up to %0d arrived", case_name, frame,
-                                   byte_index, frame_byte_end[frame]));
-                end
+        forever begin
+            @(play_go);
+            byte_index = frame_byte_end[0];
+            llr_mode = LLR_COMPARE;
+            next_action = 0;
+            while (next_action < case_action_count && int'(case_actions[next_action][63:40]) < play_first) begin
+                next_action++;
             end
 
-            frames_counted++;
-            symbols_counted += frame_symbols[frame];
-            commit_pending = 1'b0;
-            if (frame < case_frames) begin
-                stream_pause = 1'b1;
-                if (frame_kept[frame] >= 0 && stream_index >= frame_kept[frame]) begin
-                    fail($sformatf("%s frame %0d: its state was overwritten before the bench could pause", case_name, frame));
+            for (int frame = 1; frame <= case_frames; frame++) begin
+                bit detected;
+                deadline = 0.0;
+                detected = 1'b0;
+                last_sample = frame_last_window[frame] + 1023;
+                while (byte_index < frame_byte_end[frame]) begin
+                    if (!detected && stream_index > frame_first_window[frame]) begin
+                        model_detection();
+                        detected = 1'b1;
+                    end
+                    if (next_action < case_action_count && stream_index > int'(case_actions[next_action][63:40])) begin
+                        perform_action(next_action);
+                        next_action++;
+                    end else begin
+                        #(200.0);
+                    end
+                    if (deadline == 0.0 && (stream_index > last_sample + 1 || stream_index >= stream_end)) begin
+                        deadline = $realtime + 25000.0 * clk_period;
+                    end
+                    if (deadline != 0.0 && $realtime > deadline) begin
+                        fail($sformatf("%s frame %0d: %0d of its bytes up to %0d arrived", case_name, frame,
+                                       byte_index, frame_byte_end[frame]));
+                    end
                 end
-            end
-            frame_status(frame);
-            if (with_state) begin
-                compare_state(frame);
-            end
-            stream_pause = 1'b0;
-        end
 
-        while (next_action < case_action_count) begin
-            wait (stream_index > int'(case_actions[next_action][63:40]) || stream_index >= stream_end);
-            perform_action(next_action);
-            next_action++;
+                if (!detected) begin
+                    model_detection();
+                end
+                model_copy_end();
+                symbols_counted += frame_symbols[frame];
+                if (frame < case_frames) begin
+                    stream_pause = 1'b1;
+                    if (frame_kept[frame] >= 0 && stream_index >= frame_kept[frame]) begin
+                        fail($sformatf("%s frame %0d: its state was overwritten before the bench could pause", case_name, frame));
+                    end
+                end
+                frame_status(frame);
+                if (play_with_state) begin
+                    compare_state(frame);
+                end
+                stream_pause = 1'b0;
+            end
+
+            while (next_action < case_action_count) begin
+                wait (stream_index > int'(case_actions[next_action][63:40]) || stream_index >= stream_end);
+                perform_action(next_action);
+                next_action++;
+            end
+            wait (stream_index >= stream_end);
+            wait_ns(20000.0);
+            if (byte_index != case_bytes) begin
+                fail($sformatf("%s: %0d of %0d bytes", case_name, byte_index, case_bytes));
+            end
+            llr_mode = LLR_QUIET;
+            -> play_done;
         end
-        wait (stream_index >= stream_end);
-        wait_ns(20000.0);
-        if (byte_index != case_bytes) begin
-            fail($sformatf("%s: %0d of %0d bytes", case_name, byte_index, case_bytes));
-        end
-        llr_mode = LLR_QUIET;
-    endtask
+    end
 
     // reset
     task automatic apply_reset(real low = RESET_MIN_NS);
@@ -1104,51 +1253,320 @@ module plrx_tb;
         end
     endtask
 
+    // Another case after the one played, without a reset. With the receiver disabled we write its
+    // registers and the map 0 tones that differ, then enable it with both commits.
+    task automatic play_next_case(string name);
+        reg_write(REG_CTRL, IRQ_ENABLE);
+        wait_ns(2000.0);
+        load_case(name);
+        set_adc_period(case_adc_period);
+        program_registers();
+        for (int tone = TONE_FIRST; tone <= TONE_LAST; tone++) begin
+            if (case_map0[tone] != map0_written[tone]) begin
+                tone_write(FIELD_MAP0, tone, {12'h0, case_map0[tone]});
+            end
+        end
+        reg_write(REG_CTRL, case_enable | IRQ_ENABLE | MAP_COMMIT | THR_COMMIT);
+        wait_ns(1000.0);
+        play_case(1'b1);
+        if (case_action_count == 0) begin
+            check_ctrl($sformatf("%s: both commits taken", name));
+        end
+    endtask
+
     task automatic run_twoframes();
         start_case("twoframes");
         fork
             play_case(1'b1);
-            thresholds_mid_frame();
+            thresholds_as_a_set();
         join
+        // the notch case reads map 1 of every 4th tone, and the two notched tones in full
+        read_erased = 1'b1;
+        map_stride = 4;
+        tone_of_interest = '{200, 330};
+        play_next_case("notch");
     endtask
 
-    // Every TONE_THR written 0 after the tone pass of data symbol 2 of frame 1 has started, and
-    // the case's values written back once data symbol 4 has started its own. Data symbols 3 and 4
-    // then get a map 1 of 0 on every tone, so weight 0 and LLRs of 0, and frame 2 is as the case.
-    // Frame 1's map 1 is all zero, so every 4th tone of it is read.
-    localparam int STEP_THRESHOLDS = 3000;
-
-    task automatic thresholds_mid_frame();
-        int header;
+    // DR-35: the nine thresholds written so that the writes straddle the tone pass start of data
+    // symbol 2 of frame 1, without THR_COMMIT, must leave frame 1 as the case says. THR_COMMIT is
+    // then written, and nine more writes straddle the pass start of data symbol 4. Frame 1 still
+    // keeps the set it took at its detection, and frame 2 takes the second set whole. That set
+    // is all zeros, so frame 2 erases every tone in every symbol (count 4), has map 1 at 0
+    // everywhere and sends LLRs of 0, while its sums are as the case says. The first set, all
+    // ones, would have given map 1 of 8 and no erasures.
+    task automatic thresholds_as_a_set();
         real target;
 
-        header = 0;
-        for (int index = 0; index < frame_byte_end[1]; index++) begin
-            if (llr_expected[index][8]) begin
-                header++;
-            end else if (header >= 3) begin
+        for (int index = frame_byte_end[1]; index < frame_byte_end[2]; index++) begin
+            if (!llr_expected[index][8]) begin
                 llr_expected[index] = 9'h000;
             end
         end
-        for (int tone = 0; tone < 512; tone++) begin
-            expected_map1[tone] = 4'h0;
+        for (int tone = TONE_FIRST; tone <= TONE_LAST; tone++) begin
+            expected_map1[512 + tone] = 4'h0;
+            expected_count[512 + tone] = 9'h100 | 9'(frame_symbols[2]);
         end
+        read_erased = 1'b0;
 
-        aim_access(1, 4, STEP_THRESHOLDS, 1'b1, target);
-        for (int address = REG_TONE_THR1; address <= REG_TONE_THR8; address++) begin
-            reg_write(address, 16'h0000);
-        end
-        aim_access(1, 6, STEP_THRESHOLDS, 1'b1, target);
-        for (int index = 0; index < case_reg_count; index++) begin
-            int address;
-            address = int'(case_regs[index][23:16]);
-            if (address >= REG_TONE_THR1 && address <= REG_TONE_THR8) begin
-                reg_write(address, case_regs[index][15:0]);
+        aim_access(1, 4, STEP_FFT, 1'b1, target);
+        model_copy_end();
+        write_thresholds('{'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF, 'hFFFF});
+        check_ctrl("thresholds written in frame 1 without THR_COMMIT");
+        aim_access(1, 6, STEP_FFT, 1'b1, target);
+        reg_write(REG_CTRL, ctrl_kept() | THR_COMMIT);
+        write_thresholds('{0, 0, 0, 0, 0, 0, 0, 0, 0});
+        check_ctrl("THR_COMMIT written in frame 1");
+    endtask
+
+    // The frame's LLR_DONE is timed by irq. FRAME_DONE, set once the chain has finished the
+    // last data symbol, is cleared while that symbol's bytes stream, so irq falls, and it must rise
+    // again with LLR_DONE no earlier than llr_valid falls after the last byte, and at most four
+    // cycles later.
+    real valid_fall_time = 0.0;
+
+    always @(negedge llr_valid) begin
+        valid_fall_time = $realtime;
+    end
+
+    localparam int LLR_DONE_CYCLES = 4;
+
+    task automatic llr_done_timing();
+        logic [15:0] value;
+        int cycles;
+
+        wait_captured(window_end(case_frames, 2 + frame_symbols[case_frames]));
+        forever begin
+            read_status(value);
+            if ((value & FRAME_DONE) != 16'h0) begin
+                break;
+            end
+            if (byte_index >= frame_byte_end[case_frames]) begin
+                fail("the frame's last byte left before FRAME_DONE was read");
             end
         end
-        map_stride = 4;
-        wait_captured(frame_first_window[2]);
-        map_stride = 1;
+        if ((value & LLR_DONE) != 16'h0) begin
+            fail($sformatf("STATUS %04x shows LLR_DONE while the last symbol streams", value));
+        end
+        reg_write(REG_STATUS, FRAME_DONE);
+        status_expect(16'h0, FRAME_DONE | LLR_DONE, "FRAME_DONE cleared while the last symbol streams");
+        if (byte_index >= frame_byte_end[case_frames] || irq !== 1'b0) begin
+            fail("the bench could not clear FRAME_DONE before the frame's last byte");
+        end
+        frame_done_taken = 1'b1;
+
+        wait (byte_index >= frame_byte_end[case_frames]);
+        wait_irq(last_byte_time, 40, "LLR_DONE", cycles);
+        cycles = int'((irq_rise_time - valid_fall_time) / clk_period);
+        if (valid_fall_time < last_byte_time || irq_rise_time < valid_fall_time || cycles > LLR_DONE_CYCLES) begin
+            fail($sformatf("irq rose %0.1f ns after llr_valid fell behind the last byte (at most %0d cycles)",
+                           irq_rise_time - valid_fall_time, LLR_DONE_CYCLES));
+        end
+        note($sformatf("LLR_DONE on irq %0d cycles after llr_valid fell behind the last byte", cycles));
+    endtask
+
+    // Map 0 staged as the case's, with tones gap_first to gap_last at 0 bits
+    int gap_first = 0;
+    int gap_last = -1;
+
+    task automatic stage_gap(int first, int last);
+        for (int tone = TONE_FIRST; tone <= TONE_LAST; tone++) begin
+            bit was_gap;
+            bit in_gap;
+            was_gap = tone >= gap_first && tone <= gap_last;
+            in_gap = tone >= first && tone <= last;
+            if (was_gap != in_gap) begin
+                tone_write(FIELD_MAP0, tone, in_gap ? 16'h0000 : {12'h0, case_map0[tone]});
+            end
+        end
+        gap_first = first;
+        gap_last = last;
+    endtask
+
+    // The case's bytes for a loading with tones first to last at 0 bits: their LLRs leave the
+    // stream and the others move up, two to a byte, low nibble first.
+    task automatic expect_gap(int first, int last);
+        logic [3:0] nibbles [0:4095];
+        int source;
+        int target;
+        int frame;
+        int symbol;
+        int count;
+        int kept;
+        int position;
+
+        $readmemh(case_file("llr.hex"), llr_expected, 0, case_file_bytes - 1);
+        count = 0;
+        for (int tone = TONE_FIRST; tone <= TONE_LAST; tone++) begin
+            count += int'(case_map0[tone]);
+        end
+        source = 0;
+        target = 0;
+        for (frame = 1; frame <= case_frames; frame++) begin
+            for (symbol = 1; symbol <= frame_symbols[frame]; symbol++) begin
+                if (!llr_expected[source][8]) begin
+                    fail($sformatf("%s: no header at byte %0d", case_name, source));
+                end
+                llr_expected[target] = llr_expected[source];
+                source++;
+                target++;
+                for (int index = 0; index < (count + 1) / 2; index++) begin
+                    nibbles[2 * index] = llr_expected[source + index][3:0];
+                    nibbles[2 * index + 1] = llr_expected[source + index][7:4];
+                end
+                source += (count + 1) / 2;
+                kept = 0;
+                position = 0;
+                for (int tone = TONE_FIRST; tone <= TONE_LAST; tone++) begin
+                    for (int bit_index = 0; bit_index < int'(case_map0[tone]); bit_index++) begin
+                        if (tone < first || tone > last) begin
+                            nibbles[kept] = nibbles[position];
+                            kept++;
+                        end
+                        position++;
+                    end
+                end
+                for (int index = 0; index < (kept + 1) / 2; index++) begin
+                    llr_expected[target] = {1'b0, (2 * index + 1 < kept) ? nibbles[2 * index + 1] : 4'h0, nibbles[2 * index]};
+                    target++;
+                end
+            end
+            frame_byte_end[frame] = target;
+        end
+        if (source != case_file_bytes) begin
+            fail($sformatf("%s: llr.hex has %0d bytes, the map 0 accounts for %0d", case_name, case_file_bytes, source));
+        end
+        case_bytes = target;
+    endtask
+
+    // Frame 1 of the case played until a CTRL write of data clears RX_ENABLE, offset cycles after
+    // the window of symbol, or for symbol 0 in the preamble, before the detection. No byte may
+    // appear, and the chain must go idle.
+    task automatic cut_frame(int symbol, int offset, logic [15:0] data, string phase);
+        real target;
+
+        llr_mode = LLR_QUIET;
+        start_stream(0, case_samples);
+        if (symbol == 0) begin
+            wait_captured(frame_start[1] - 300);
+        end else begin
+            aim_access(1, symbol, offset, 1'b1, target);
+            model_detection();
+            if (symbol < 2) begin
+                model_drop_before_copy();
+            end else begin
+                model_copy_end();
+            end
+        end
+        reg_write(REG_CTRL, data);
+        wait_ns(25000.0);
+        stream_on = 1'b0;
+        reg_expect(REG_FRAME_COUNT, 16'(frames_counted), $sformatf("frame cut in the %s", phase));
+        status_expect(CHAIN_IDLE, CLEAR_BUSY | RX_ACTIVE | FIFO_OVERFLOW | FRAME_DONE | LLR_DONE,
+                      $sformatf("frame cut in the %s", phase));
+        check_ctrl($sformatf("frame cut in the %s", phase));
+    endtask
+
+    // DR-32: CTRL bit 3 polled from before the detection, and the next map staged at its first 0.
+    // That must come after the frame's copy, which is after its second estimation symbol's window
+    // has been captured, so the frame runs with one map.
+    task automatic stage_at_commit_end(int first, int last);
+        logic [15:0] value;
+        forever begin
+            reg_read(REG_CTRL, value);
+            if (!value[3]) begin
+                break;
+            end
+            if (byte_index >= frame_byte_end[1]) begin
+                fail("CTRL bit 3 still reads 1 after the frame's last byte");
+            end
+        end
+        if (driven_index <= window_end(1, 2)) begin
+            fail($sformatf("CTRL bit 3 fell with sample %0d, before the copy's symbol ends at %0d", driven_index,
+                           window_end(1, 2)));
+        end
+        stage_gap(first, last);
+    endtask
+
+    // A second MAP_COMMIT written while the frame holds the first, in its first estimation symbol
+    task automatic commit_while_held();
+        real target;
+        aim_access(1, 1, STEP_FFT, 1'b1, target);
+        reg_write(REG_CTRL, ctrl_kept() | MAP_COMMIT);
+    endtask
+
+    // DR-31, DR-32 and every write of 1 to MAP_COMMIT giving one copy. Each map is the case's with
+    // two tones at 0 bits, so the bytes show which one a frame uses, and how many copies there
+    // were. RX_ENABLE is cleared in frame F1 before its detection, in its first estimation symbol
+    // (before the load of the second), and during the copy, with and without a new MAP_COMMIT in
+    // the same write. F2 is then enabled without a commit, with another map staged.
+    task automatic map_commit_phases();
+        int stream_end_sample;
+
+        stream_end_sample = window_end(1, 2 + frame_symbols[1]) + 1600;
+
+        // before the detection: the request stays, and F2 copies the map staged after the cut
+        stage_gap(74, 75);
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE | MAP_COMMIT);
+        cut_frame(0, 0, IRQ_ENABLE, "preamble");
+        stage_gap(76, 77);
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
+        expect_gap(76, 77);
+        play_case(1'b0, 0, stream_end_sample);
+        check_ctrl("copy after a cut before the detection");
+
+        // after the detection, before the load of the copy's symbol: F1 hands its request back,
+        // and F2 copies the map staged after the cut
+        stage_gap(74, 75);
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE | MAP_COMMIT);
+        cut_frame(1, STEP_FFT, IRQ_ENABLE, "first estimation symbol");
+        stage_gap(78, 79);
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
+        expect_gap(78, 79);
+        play_case(1'b0, 0, stream_end_sample);
+        check_ctrl("copy after a cut in the first estimation symbol");
+
+        // during the copy: it completes, and F2 keeps its map
+        stage_gap(74, 75);
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE | MAP_COMMIT);
+        cut_frame(2, STEP_TONE, IRQ_ENABLE, "copy");
+        stage_gap(76, 77);
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
+        expect_gap(74, 75);
+        play_case(1'b0, 0, stream_end_sample);
+        check_ctrl("no copy after a cut in the copy");
+
+        // during the copy, with MAP_COMMIT written again: F1 copies, and F2 copies once more
+        stage_gap(78, 79);
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE | MAP_COMMIT);
+        cut_frame(2, STEP_TONE, IRQ_ENABLE | MAP_COMMIT, "copy, with MAP_COMMIT written again");
+        stage_gap(76, 77);
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
+        expect_gap(76, 77);
+
+        // and in F2, MAP_COMMIT written while the frame holds its request, so F3 copies again. The
+        // host polls CTRL bit 3 through F3 and stages its next map at the first 0.
+        fork
+            play_case(1'b0, 0, stream_end_sample);
+            commit_while_held();
+        join
+        check_ctrl("MAP_COMMIT written while a frame held its own");
+        stage_gap(74, 75);
+        expect_gap(74, 75);
+        fork
+            play_case(1'b0, 0, stream_end_sample);
+            stage_at_commit_end(78, 79);
+        join
+        check_ctrl("copy of the request written during the frame before");
+    endtask
+
+    task automatic run_short();
+        start_case("short");
+        fork
+            play_case(1'b1);
+            llr_done_timing();
+        join
+        check_ctrl("MAP_COMMIT cleared by the copy");
+        map_commit_phases();
     endtask
 
     // RX_ENABLE cleared offset cycles after the window of symbol has been captured. That symbol
@@ -1179,6 +1597,8 @@ module plrx_tb;
         byte_index = 0;
         start_stream(0, case_samples);
         aim_access(1, symbol, offset, 1'b1, target);
+        model_detection();
+        model_copy_end();
         reg_write(REG_CTRL, IRQ_ENABLE);
         if (mbist) begin
             mbist_refused($sformatf("MBIST_START after RX_ENABLE cleared in the %s", step));
@@ -1190,18 +1610,25 @@ module plrx_tb;
             fail($sformatf("RX_ENABLE cleared in the %s of symbol %0d let %0d bytes out, expected %0d", step,
                            symbol, byte_index, kept_bytes));
         end
-        frames_counted++;
         symbols_counted += symbol - 2;
         reg_expect(REG_FRAME_COUNT, 16'(frames_counted), $sformatf("frame cut in the %s", step));
         reg_expect(REG_SYMBOL_COUNT, 16'(symbols_counted), $sformatf("frame cut in the %s", step));
         status_expect(CHAIN_IDLE, CLEAR_BUSY | FIFO_OVERFLOW | RX_ACTIVE, $sformatf("idle after a cut in the %s", step));
+
+        // the frame counts as done, and its LLRs as sent, only when the symbol finished was its last
+        if (symbol == 2 + frame_symbols[1]) begin
+            status_expect(FRAME_DONE | LLR_DONE, 16'h0, $sformatf("last symbol finished after a cut in the %s", step));
+            clear_sticky(FRAME_DONE | LLR_DONE);
+        end else begin
+            status_expect(16'h0, FRAME_DONE | LLR_DONE, $sformatf("frame cut in the %s", step));
+        end
         enable(1'b0);
         wait_ns(1000.0);
     endtask
 
     // MBIST_START must be refused while the receiver runs
     task automatic mbist_refused(string what);
-        reg_write(REG_CTRL, ctrl_expected() | MBIST_START);
+        reg_write(REG_CTRL, ctrl_kept() | MBIST_START);
         status_expect(MBIST_REFUSED, MBIST_BUSY | MBIST_DONE, what);
         clear_sticky(MBIST_REFUSED);
     endtask
@@ -1461,7 +1888,7 @@ module plrx_tb;
         end
         clear_sticky(FIFO_OVERFLOW | FRAME_DONE);
         set_adc_period(case_adc_period);
-        reg_write(REG_CTRL, ctrl_expected() | RESTART);
+        reg_write(REG_CTRL, ctrl_kept() | RESTART);
         wait_ns(RESTART_STOP_CYCLES * clk_period);
         llr_mode = LLR_QUIET;
         wait_clear_done("RESTART after the overflow");
@@ -1510,7 +1937,7 @@ module plrx_tb;
         data = 16'($urandom_range(8, 1));
         @(posedge clk);
         wait_ns(1.0);
-        reg_write(REG_CTRL, ctrl_expected() | RESTART);
+        reg_write(REG_CTRL, ctrl_kept() | RESTART);
         restart_time = cs_rise_time;
         advance = is_write ? (40 * 2 * SPI_HALF_NS) : (24 * 2 * SPI_HALF_NS - SPI_HALF_NS);
         if ($realtime > restart_time + offset * clk_period - advance) begin
@@ -1537,14 +1964,145 @@ module plrx_tb;
         end
     endtask
 
+    // irq rises one cycle after its source, so its edges time the chip's events to the cycle
+    real irq_rise_time = 0.0;
+
+    always @(posedge irq) begin
+        irq_rise_time = $realtime;
+    end
+
+    // Waits for irq to be high and returns the clk cycles from since to its last rising edge.
+    task automatic wait_irq(real since, int limit_cycles, string what, output int cycles);
+        real limit;
+        limit = $realtime + limit_cycles * clk_period;
+        while (irq !== 1'b1 && $realtime < limit) begin
+            @(posedge clk);
+        end
+        if (irq !== 1'b1) begin
+            fail($sformatf("irq still low %0d cycles later (%s)", limit_cycles, what));
+        end
+        cycles = int'((irq_rise_time - since) / clk_period);
+    endtask
+
+    // MBIST_START written on a fixed clk phase, with start at the rise of its chip select
+    task automatic start_mbist(output real start);
+        @(posedge clk);
+        wait_ns(1.0);
+        reg_write(REG_CTRL, ctrl_kept() | MBIST_START);
+        start = cs_rise_time;
+    endtask
+
     localparam int MARCH_MIN_CYCLES = 10240;
     localparam int MARCH_MAX_CYCLES = 11000;
+
+    // The stop request waits 512 cycles for adc_clk. The slack covers the request's crossing into
+    // clk and the registers between the time-out and irq.
+    localparam int STOP_TIMEOUT_CYCLES = 512;
+    localparam int STOP_TIMEOUT_SLACK = 12;
+
+    // DR-33: adc_clk stopped while the receiver runs, or in the handshake that stops it, so the
+    // FIFO's stop is never acknowledged. MBIST must end on its own after 512 cycles, touch no
+    // macro and leave NEED_RESTART and the tone state as they were. adc_clk then runs again.
+    task automatic mbist_without_adc_clk(bit dropping, bit keep_flags = 1'b0);
+        string state;
+        real start;
+        int cycles;
+        int tone;
+        logic [15:0] kept;
+
+        state = dropping ? "stopped while RX_ENABLE is cleared" : "stopped while enabled";
+        tone = $urandom_range(TONE_LAST, TONE_FIRST);
+        kept = 16'($urandom_range(8, 1));
+        tone_write(FIELD_MAP0, tone, kept);
+
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
+        wait_ns(2000.0);
+        if (dropping) begin
+            // 70 ns after the last bit the run request has fallen in clk, but adc_clk has had at
+            // most one edge since, so the acknowledge is still on its way back
+            fork
+                begin
+                    wait_ns(cs_to_edge_ns + 39 * 2 * SPI_HALF_NS + 70.0);
+                    adc_stopped = 1'b1;
+                end
+            join_none
+            reg_write(REG_CTRL, IRQ_ENABLE);
+        end else begin
+            adc_stopped = 1'b1;
+            wait_ns(2.0 * adc_period);
+            reg_write(REG_CTRL, IRQ_ENABLE);
+        end
+        wait_ns(1000.0);
+
+        start_mbist(start);
+        status_expect(MBIST_BUSY, MBIST_REFUSED | MBIST_DONE, $sformatf("MBIST started, adc_clk %s", state));
+        wait_irq(start, 2000, $sformatf("MBIST time-out, adc_clk %s", state), cycles);
+        note($sformatf("MBIST with adc_clk %s ended %0d cycles after its start", state, cycles));
+        if (cycles < STOP_TIMEOUT_CYCLES || cycles > STOP_TIMEOUT_CYCLES + STOP_TIMEOUT_SLACK) begin
+            fail($sformatf("MBIST with adc_clk %s ended %0d cycles after its start, expected %0d to %0d", state,
+                           cycles, STOP_TIMEOUT_CYCLES, STOP_TIMEOUT_CYCLES + STOP_TIMEOUT_SLACK));
+        end
+        status_expect(MBIST_DONE | MBIST_FAIL | MBIST_NO_ADC_CLK, MBIST_BUSY | NEED_RESTART | CLEAR_BUSY | RX_ACTIVE,
+                      $sformatf("MBIST time-out, adc_clk %s", state));
+        reg_expect(REG_MBIST_RESULT, 16'h0000, "MBIST that tested nothing");
+
+        // no macro was touched, so the tone state is still there and takes writes
+        tone_expect(FIELD_MAP0, tone, kept, $sformatf("tone state after the time-out, adc_clk %s", state));
+        tone_write(FIELD_MAP0, tone, 16'h0000);
+        tone_expect(FIELD_MAP0, tone, 16'h0000, $sformatf("tone write after the time-out, adc_clk %s", state));
+        status_expect(16'h0, TONE_WRITE_REFUSED, "tone write after the time-out");
+        if (!keep_flags) begin
+            clear_sticky(MBIST_DONE | MBIST_FAIL | MBIST_NO_ADC_CLK);
+        end
+
+        // adc_clk back, and the drop that waited for it ends
+        adc_stopped = 1'b0;
+        wait_ns(2000.0);
+        status_expect(CHAIN_IDLE, CLEAR_BUSY | RX_ACTIVE | MBIST_BUSY | (keep_flags ? 16'h0 : STICKY),
+                      $sformatf("adc_clk back after it %s", state));
+    endtask
+
+    // A RESTART whose chip select rises offset cycles after that of MBIST_START, near the end of
+    // the march. The restart is either ignored, because MBIST still runs, or taken, in which case
+    // it must also clear the NEED_RESTART that the march sets.
+    task automatic restart_at_mbist_end(int offset, output bit taken);
+        real start;
+        logic [15:0] value;
+
+        start_mbist(start);
+        wait_until(start + offset * clk_period - (cs_to_edge_ns + 39 * 2 * SPI_HALF_NS + SPI_HALF_NS));
+        spi_write(1'b0, 16'(REG_CTRL), IRQ_ENABLE | RESTART);
+        read_status(value);
+        taken = (value & CLEAR_BUSY) != 16'h0;
+        note($sformatf("RESTART %0d cycles after MBIST_START: STATUS %04x", offset, value));
+        if ((value & (MBIST_DONE | MBIST_BUSY)) != MBIST_DONE) begin
+            fail($sformatf("RESTART %0d cycles after MBIST_START: STATUS %04x, MBIST should have ended", offset, value));
+        end
+        if (taken && (value & NEED_RESTART) != 16'h0) begin
+            fail($sformatf("RESTART %0d cycles after MBIST_START ran, but NEED_RESTART is still set (STATUS %04x)",
+                           offset, value));
+        end
+        if (!taken && (value & NEED_RESTART) == 16'h0) begin
+            fail($sformatf("RESTART %0d cycles after MBIST_START was ignored, but NEED_RESTART is clear (STATUS %04x)",
+                           offset, value));
+        end
+        if (taken) begin
+            model_write(REG_CTRL, IRQ_ENABLE | RESTART);
+            wait_clear_done("RESTART at the end of MBIST");
+        end
+        clear_sticky(MBIST_DONE);
+    endtask
 
     task automatic run_mbist();
         logic [15:0] value;
         int frames_before;
         real march_start;
         int march_cycles;
+        int tone;
+        int offset;
+        int boundary;
+        bit taken;
+        bit seen [int];
 
         load_case("short");
         set_adc_period(case_adc_period);
@@ -1576,50 +2134,84 @@ module plrx_tb;
         wait_clear_done("restart before MBIST");
         status_expect(CHAIN_IDLE, RX_ACTIVE | MBIST_BUSY, "idle before MBIST");
 
-        // DR-24: the FIFO left running by a search and adc_clk stopped before RX_ENABLE is cleared,
-        // so the run request cannot be acknowledged. MBIST is accepted and waits for adc_clk.
-        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
-        wait_ns(1000.0);
+        // DR-33: the time-out, with adc_clk stopped while the receiver runs and while it drops.
+        // A restart keeps the sticky bits of the second.
+        mbist_without_adc_clk(1'b0);
+        mbist_without_adc_clk(1'b1, 1'b1);
+        reg_write(REG_CTRL, IRQ_ENABLE | RESTART);
+        wait_clear_done("RESTART after an MBIST time-out");
+        status_expect(MBIST_DONE | MBIST_FAIL | MBIST_NO_ADC_CLK, NEED_RESTART, "RESTART after an MBIST time-out");
+        clear_sticky(MBIST_DONE | MBIST_FAIL | MBIST_NO_ADC_CLK);
+
+        // DR-33 with the receiver disabled: the FIFO has stopped, so MBIST runs without adc_clk.
+        // The march takes the two passes of 5,120 accesses and at most 11,000 cycles with the
+        // enable guards. While it runs, RESTART and RX_ENABLE are ignored and the tone state
+        // answers as not ready.
         adc_stopped = 1'b1;
         wait_ns(2.0 * adc_period);
-        reg_write(REG_CTRL, IRQ_ENABLE);
-        reg_write(REG_CTRL, IRQ_ENABLE | MBIST_START);
-        status_expect(MBIST_BUSY, MBIST_REFUSED | MBIST_DONE, "MBIST started with adc_clk stopped");
-
-        // RESTART and RX_ENABLE written while MBIST runs are ignored, so the model keeps CTRL
+        start_mbist(march_start);
+        status_expect(MBIST_BUSY, MBIST_REFUSED | MBIST_DONE, "MBIST started with adc_clk stopped and the receiver disabled");
+        tone = $urandom_range(TONE_LAST, TONE_FIRST);
+        tone_expect(FIELD_MAP0, tone, NOT_READY, "tone read while MBIST runs");
+        tone_write(FIELD_MAP0, tone, 16'h0003);
+        status_expect(MBIST_BUSY | TONE_WRITE_REFUSED, MBIST_DONE, "tone write while MBIST runs");
+        clear_sticky(TONE_WRITE_REFUSED);
         spi_write(1'b0, 16'(REG_CTRL), IRQ_ENABLE | RX_ENABLE | RESTART);
         status_expect(MBIST_BUSY, CLEAR_BUSY | MBIST_DONE, "RESTART during MBIST");
-        // longer than a whole march, which must not have run
-        wait_ns(100000.0);
-        status_expect(MBIST_BUSY, MBIST_DONE, "MBIST waiting for adc_clk");
-
-        // adc_clk back with the ADC streaming, and the march runs to its end, which takes the two
-        // passes of 5,120 accesses and at most 11,000 cycles with the guards and our STATUS polls
-        start_stream(0, case_samples);
-        adc_stopped = 1'b0;
-        march_start = $realtime;
-        wait_status(MBIST_DONE, MBIST_DONE, 40000, "MBIST to finish");
-        march_cycles = int'(($realtime - march_start) / clk_period);
-        note($sformatf("MBIST_DONE seen %0d cycles after adc_clk ran again", march_cycles));
+        wait_irq(march_start, MARCH_MAX_CYCLES + 2000, "MBIST to finish", march_cycles);
+        note($sformatf("MBIST_DONE %0d cycles after MBIST_START", march_cycles));
         if (march_cycles < MARCH_MIN_CYCLES || march_cycles > MARCH_MAX_CYCLES) begin
-            fail($sformatf("MBIST_DONE seen %0d cycles after adc_clk ran again, expected %0d to %0d", march_cycles,
+            fail($sformatf("MBIST ended %0d cycles after its start, expected %0d to %0d", march_cycles,
                            MARCH_MIN_CYCLES, MARCH_MAX_CYCLES));
         end
-        status_expect(MBIST_DONE | NEED_RESTART, MBIST_BUSY | MBIST_FAIL, "MBIST done");
+        status_expect(MBIST_DONE | NEED_RESTART, MBIST_BUSY | MBIST_FAIL | MBIST_NO_ADC_CLK | RX_ACTIVE, "MBIST done");
         reg_expect(REG_MBIST_RESULT, 16'h0000, "every macro passes");
-        if (irq !== 1'b1) begin
-            fail("MBIST_DONE with IRQ_ENABLE set but irq low");
-        end
+        check_ctrl("RX_ENABLE written during MBIST");
+
+        // the macros hold March data until a restart
+        tone_expect(FIELD_MAP0, tone, NOT_READY, "tone read with NEED_RESTART set");
+        tone_write(FIELD_MAP0, tone, 16'h0003);
+        status_expect(NEED_RESTART | TONE_WRITE_REFUSED, 16'h0, "tone write with NEED_RESTART set");
+        clear_sticky(TONE_WRITE_REFUSED);
 
         // RX_ENABLE is ignored until a restart
+        adc_stopped = 1'b0;
         frames_before = frames_counted;
-        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE);
+        spi_write(1'b0, 16'(REG_CTRL), IRQ_ENABLE | RX_ENABLE);
+        check_ctrl("RX_ENABLE with NEED_RESTART set");
         start_stream(0, window_end(1, 1));
         wait (stream_index >= stream_end);
         wait_ns(20000.0);
         status_expect(NEED_RESTART, RX_ACTIVE, "RX_ENABLE after MBIST");
         reg_expect(REG_FRAME_COUNT, 16'(frames_before), "no frame detected before the restart");
         clear_sticky(MBIST_DONE);
+
+        // RESTART stepped over the end of MBIST, which the last march gives within a few cycles.
+        // The first offset whose restart is taken is the cycle in which MBIST ends, as the host
+        // sees it, and the ones before and after it must be probed as well.
+        boundary = march_cycles - 2;
+        restart_at_mbist_end(boundary, taken);
+        seen[boundary] = taken;
+        offset = boundary;
+        for (int step = 0; step < 8 && seen[offset] == taken; step++) begin
+            bit outcome;
+            offset = taken ? offset - 1 : offset + 1;
+            restart_at_mbist_end(offset, outcome);
+            seen[offset] = outcome;
+        end
+        boundary = taken ? offset + 1 : offset;
+        if (!seen.exists(boundary - 1) || !seen[boundary] || seen[boundary - 1]) begin
+            fail("the RESTART sweep did not find the end of MBIST");
+        end
+        if (!seen.exists(boundary + 1)) begin
+            restart_at_mbist_end(boundary + 1, taken);
+            seen[boundary + 1] = taken;
+        end
+        if (!seen[boundary + 1]) begin
+            fail($sformatf("RESTART %0d cycles after MBIST_START was ignored after one %0d cycles after was taken",
+                           boundary + 1, boundary));
+        end
+        note($sformatf("MBIST ends for a RESTART %0d cycles after MBIST_START", boundary));
 
         // RESTART, map 0 again, and a clean frame
         reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE | RESTART);
@@ -1683,74 +2275,158 @@ module plrx_tb;
         return value;
     endfunction
 
-    // Tone 256 state after a frame of tone_256_symbol estimation symbols (a, b) and one data
-    // symbol (data_a, data_b), with 0 bits on the tone, from the specification's inverse,
-    // equalizer and error power.
-    task automatic tone_256_state(int a, int b, int data_a, int data_b, output logic [15:0] fields [1:4]);
-        longint x_real;
-        longint x_imag;
+    // Tone 256 after a frame of tone_256_symbol estimation symbols (first_a, first_b) and
+    // (second_a, second_b) and one data symbol (data_a, data_b), with bits on the tone, from the
+    // specification's estimate, block floating point inverse, equalizer, slicer, error power,
+    // working thresholds and LLRs. An estimate with D of 0 leaves G at 0.
+    int tone_exponent = 0;
+    bit tone_renormalized = 1'b0;
+    int tone_y [2];
+    logic [7:0] tone_llr_bytes [4];
+
+    task automatic tone_256_state(int first_a, int first_b, int second_a, int second_b, int data_a, int data_b,
+                                  int bits, bit holding, output logic [15:0] fields [1:4]);
         longint h_real;
         longint h_imag;
         longint power;
-        longint divisor;
         longint reciprocal;
-        longint g_real;
-        longint g_imag;
-        longint y_real;
-        longint y_imag;
+        longint product [2];
+        longint mantissa [2];
+        longint x_real;
+        longint x_imag;
+        longint sum;
         longint error_power;
         int shift;
+        int lead;
+        int exponent;
         int right;
+        int axis_bits [2];
+        int level;
+        int index;
+        int weight;
         int map;
+        int llr [8];
+        int count;
         bit erased;
 
-        x_real = 8 * a * reference(256);
-        x_imag = -8 * b * reference(256);
-        h_real = (clamp(x_real, 14) + x_real + 1) >>> 1;
-        h_imag = (clamp(x_imag, 14) + x_imag + 1) >>> 1;
-        power = h_real * h_real + h_imag * h_imag;
-        shift = 0;
-        while (power != 0 && (power << shift) < (longint'(1) << 27)) begin
-            shift++;
-        end
-        g_real = 0;
-        g_imag = 0;
-        if (power != 0) begin
-            divisor = power << shift;
-            reciprocal = (longint'(1) << 43) / divisor;
-            right = 25 - shift;
-            g_real = h_real * reciprocal;
-            g_imag = -h_imag * reciprocal;
-            if (right >= 1) begin
-                g_real = (g_real + (longint'(1) << (right - 1))) >>> right;
-                g_imag = (g_imag + (longint'(1) << (right - 1))) >>> right;
-            end else begin
-                g_real = g_real <<< -right;
-                g_imag = g_imag <<< -right;
-            end
-            g_real = clamp(g_real, 14);
-            g_imag = clamp(g_imag, 14);
-        end
+        // H = (H1 + X r + 1) >> 1 with H1 = sat14(X r) of the first symbol
+        h_real = (clamp(8 * first_a * reference(256), 14) + 8 * second_a * reference(256) + 1) >>> 1;
+        h_imag = (clamp(-8 * first_b * reference(256), 14) - 8 * second_b * reference(256) + 1) >>> 1;
 
+        // G = Gm 2^(e - 8), one more normalization when a mantissa rounds up to +2048
+        power = h_real * h_real + h_imag * h_imag;
+        mantissa = '{0, 0};
+        exponent = 0;
+        tone_renormalized = 1'b0;
+        if (power != 0) begin
+            shift = 0;
+            while ((power << shift) < (longint'(1) << 27)) begin
+                shift++;
+            end
+            reciprocal = (longint'(1) << 43) / (power << shift);
+            product[0] = h_real * reciprocal;
+            product[1] = -h_imag * reciprocal;
+            lead = 0;
+            for (int position = 0; position < 40; position++) begin
+                if (((product[0] < 0 ? -product[0] : product[0]) | (product[1] < 0 ? -product[1] : product[1]))
+                        >> position != 0) begin
+                    lead = position;
+                end
+            end
+            exponent = shift + lead - 27;
+            exponent = exponent < 0 ? 0 : exponent > 15 ? 15 : exponent;
+            right = 17 + exponent - shift;
+            for (int part = 0; part < 2; part++) begin
+                mantissa[part] = (product[part] + (longint'(1) << (right - 1))) >>> right;
+            end
+            if (mantissa[0] == 2048 || mantissa[1] == 2048) begin
+                tone_renormalized = 1'b1;
+                if (exponent < 15) begin
+                    exponent++;
+                    for (int part = 0; part < 2; part++) begin
+                        mantissa[part] = (product[part] + (longint'(1) << right)) >>> (right + 1);
+                    end
+                end else begin
+                    for (int part = 0; part < 2; part++) begin
+                        mantissa[part] = mantissa[part] == 2048 ? 2047 : mantissa[part];
+                    end
+                end
+            end
+        end
+        tone_exponent = exponent;
+
+        // Y = sat12((X Gm + 2^(sh - 1)) >> sh), sh = 16 - e
         x_real = 8 * data_a;
         x_imag = -8 * data_b;
-        y_real = clamp((x_real * g_real - x_imag * g_imag + 128) >>> 8, 12);
-        y_imag = clamp((x_real * g_imag + x_imag * g_real + 128) >>> 8, 12);
-        error_power = (y_real * y_real + y_imag * y_imag) >> 6;
+        right = 16 - exponent;
+        tone_y[0] = clamp((x_real * mantissa[0] - x_imag * mantissa[1] + (longint'(1) << (right - 1))) >>> right, 12);
+        tone_y[1] = clamp((x_real * mantissa[1] + x_imag * mantissa[0] + (longint'(1) << (right - 1))) >>> right, 12);
+
+        // slicer and error power, the real axis with ceil(b/2) bits
+        axis_bits = '{(bits + 1) / 2, bits / 2};
+        sum = 0;
+        for (int part = 0; part < 2; part++) begin
+            level = 0;
+            if (axis_bits[part] > 0) begin
+                index = (tone_y[part] + 1024) >>> (11 - axis_bits[part]);
+                index = index < 0 ? 0 : index > (1 << axis_bits[part]) - 1 ? (1 << axis_bits[part]) - 1 : index;
+                level = (2 * index + 1 - (1 << axis_bits[part])) <<< (10 - axis_bits[part]);
+            end
+            sum += longint'(tone_y[part] - level) * (tone_y[part] - level);
+        end
+        error_power = sum >> 6;
         if (error_power > 262143) begin
             error_power = 262143;
         end
-        erased = error_power >= 4 * longint'(reg_model[REG_ERASE_THR]);
+
+        // The first data symbol scales the thresholds by 1. A frame that has yet to take them is
+        // computed with holding set.
+        erased = error_power >= 4 * longint'(holding ? reg_model[REG_ERASE_THR] : working[REG_ERASE_THR]);
         map = 0;
-        for (int level = 1; level <= 8; level++) begin
-            if (error_power < longint'(reg_model[REG_TONE_THR1 + level - 1])) begin
-                map = level;
+        for (int level_bits = 1; level_bits <= 8; level_bits++) begin
+            if (error_power < longint'(holding ? reg_model[REG_TONE_THR1 + level_bits - 1]
+                                               : working[REG_TONE_THR1 + level_bits - 1])) begin
+                map = level_bits;
             end
         end
+        weight = erased ? 0 : map;
+
+        // LLRs, each axis from its sign bit down, packed two to a byte
+        count = 0;
+        for (int part = 0; part < 2; part++) begin
+            int value;
+            value = tone_y[part];
+            for (int j = 0; j < axis_bits[part]; j++) begin
+                if (j > 0) begin
+                    value = (1 << (10 - j)) - (value < 0 ? -value : value);
+                end
+                llr[count] = clamp((value * weight + 64) >>> 7, 4);
+                llr[count] = llr[count] < -7 ? -7 : llr[count];
+                count++;
+            end
+        end
+        tone_llr_bytes = '{8'h00, 8'h00, 8'h00, 8'h00};
+        for (int j = 0; j < count; j++) begin
+            tone_llr_bytes[j / 2][(j % 2) * 4 +: 4] = 4'(llr[j]);
+        end
+
         fields[FIELD_MAP1] = 16'(map);
         fields[FIELD_SUM_LOW] = 16'(error_power & 'h1FFF);
         fields[FIELD_SUM_HIGH] = 16'(error_power >> 13);
         fields[FIELD_COUNT] = erased ? 16'h0101 : 16'h0000;
+    endtask
+
+    // a frame of one data symbol with bits on tone 256 alone, from tone_256_state
+    task automatic expect_tone_256_bytes(int bits);
+        if (case_frames != 1 || frame_symbols[1] != 1) begin
+            fail($sformatf("%s is not a frame of one data symbol", case_name));
+        end
+        llr_expected[0] = 9'h101;
+        for (int index = 0; index < (bits + 1) / 2; index++) begin
+            llr_expected[1 + index] = {1'b0, tone_llr_bytes[index]};
+        end
+        case_bytes = 1 + (bits + 1) / 2;
+        frame_byte_end[1] = case_bytes;
     endtask
 
     task automatic run_resets();
@@ -1782,15 +2458,22 @@ module plrx_tb;
             cs_to_edge_ns = SPI_HALF_NS;
             reg_expect(REG_ERASE_THR, 16'(4096 + offset),
                        $sformatf("first write, chip select falling %0d cycles after 50 ns", offset));
+            check_ctrl("first CTRL read after rst_n");
         end
         wait_clear_done("after rst_n");
         check_all_registers("reset values after a random start");
 
-        // rst_n sets MAP_COMMIT, so without a map 0 the first frame carries 0 bits on every tone,
-        // and its headers do not depend on the samples. Tone 256 alone, with an estimate whose
+        // An MBIST time-out first, whose flags stay set until the rst_n below.
+        mbist_without_adc_clk(1'b0, 1'b1);
+
+        // rst_n sets MAP_COMMIT and THR_COMMIT, so the first frame copies map 0, which is 0 on every
+        // tone, and carries header bytes only, and it takes the thresholds that stand at its
+        // detection. Ours put the error power of tone 256 (about 21,800) at 5 bits and leave it
+        // unerased, where the reset values would erase it. Tone 256 alone, with an estimate whose
         // reciprocal depends on its lowest divisor bits (157 and 719), is checked against the
         // specification's arithmetic, and the other tones must measure no error.
         program_registers();
+        write_thresholds('{8192, 40000, 35000, 30000, 25000, 22000, 20000, 10000, 5000});
         enable(1'b0);
         expect_headers_only();
         for (int symbol = 1; symbol <= 2; symbol++) begin
@@ -1798,8 +2481,10 @@ module plrx_tb;
         end
         tone_256_symbol(3, 600, 600, 16);
         wait_ns(1000.0);
+        frame_done_kept = 1'b1;
         play_case(1'b0);
-        tone_256_state(157, 719, 600, 600, tone_fields);
+        frame_done_kept = 1'b0;
+        tone_256_state(157, 719, 157, 719, 600, 600, 0, 1'b0, tone_fields);
         for (int field = FIELD_MAP1; field <= FIELD_COUNT; field++) begin
             tone_expect(field, 256, tone_fields[field], "tone 256 alone");
         end
@@ -1808,11 +2493,14 @@ module plrx_tb;
             tone_expect(FIELD_SUM_LOW, quiet_tones[index], 16'd0, "tone without signal beside tone 256");
         end
 
-        // rst_n in the middle of the next frame
+        // Every bit that rst_n clears is now set: MBIST_NO_ADC_CLK and MBIST_DONE from the time-out,
+        // FRAME_DONE and LLR_DONE from that frame, and both commits written again and taken by the
+        // next frame, which rst_n hits while its copy runs.
+        reg_write(REG_CTRL, IRQ_ENABLE | RX_ENABLE | MAP_COMMIT | THR_COMMIT);
         llr_mode = LLR_COMPARE;
         byte_index = 0;
         start_stream(0, case_samples);
-        aim_access(1, 3, STEP_FFT, 1'b1, target);
+        aim_access(1, 2, STEP_TONE, 1'b1, target);
         wait_until(target);
         reset_and_wait();
         stream_on = 1'b0;
@@ -1881,20 +2569,25 @@ module plrx_tb;
         play_case(1'b1);
 
         // RESTART mid-frame, then a frame whose preamble meets the end of the clear pass; the
-        // restart clears map 0 and sets MAP_COMMIT, so that frame carries headers only
+        // restart clears map 0 and sets MAP_COMMIT, so that frame carries headers only. It also
+        // sets THR_COMMIT, so that frame takes the thresholds written before the restart without a
+        // commit. The cut frame never sets LLR_DONE.
+        write_thresholds('{8192, 60000, 50000, 45000, 40000, 35000, 30000, 20000, 10000});
         llr_mode = LLR_COMPARE;
         byte_index = 0;
         start_stream(0, case_samples);
         aim_access(1, 3, STEP_STREAM, 1'b1, target);
-        reg_write(REG_CTRL, ctrl_expected() | RESTART);
+        model_detection();
+        model_copy_end();
+        reg_write(REG_CTRL, ctrl_kept() | RESTART);
         start_stream(280, case_samples);
         wait_ns(RESTART_STOP_CYCLES * clk_period - CS_HIGH_MIN_NS);
         llr_mode = LLR_QUIET;
         if (byte_index == 0 || byte_index >= frame_byte_end[1]) begin
             fail($sformatf("RESTART was meant to cut the frame, but %0d bytes had left", byte_index));
         end
-        status_expect(CLEAR_BUSY, 16'h0, "right after RESTART mid-frame");
-        frames_counted++;
+        status_expect(CLEAR_BUSY, LLR_DONE, "right after RESTART mid-frame");
+        check_ctrl("right after RESTART mid-frame");
         reg_expect(REG_FRAME_COUNT, 16'(frames_counted), "the cut frame was counted");
         reg_read(REG_SYMBOL_COUNT, value);
         if (value != 16'(symbols_counted) && value != 16'(symbols_counted + 1)) begin
@@ -1904,13 +2597,51 @@ module plrx_tb;
         symbols_counted = int'(value);
         expect_headers_only();
 
-        // In this frame tone 256 comes near full scale: the first estimate saturates, D exceeds
-        // 2^28, and the data symbol saturates the other way.
+        // DR-23 and DR-34: in this frame tone 256 comes near full scale. The first estimate
+        // saturates, D exceeds 2^28, the inverse takes e = 1, and the data symbol saturates the
+        // other way.
         for (int symbol = 1; symbol <= 2; symbol++) begin
             tone_256_symbol(symbol, FULL_SCALE, FULL_SCALE, 32);
         end
         tone_256_symbol(3, -FULL_SCALE, -FULL_SCALE, 16);
+        fork
+            begin
+                wait_ns(30000.0);
+                status_expect(16'h0, LLR_DONE, "30 us after RESTART cut a symbol");
+            end
+        join_none
         play_case(1'b0, 280);
+        tone_256_state(FULL_SCALE, FULL_SCALE, FULL_SCALE, FULL_SCALE, -FULL_SCALE, -FULL_SCALE, 0, 1'b0, tone_fields);
+        if (tone_exponent != 1) begin
+            fail($sformatf("the bench's inverse of tone 256 near full scale has e = %0d, expected 1", tone_exponent));
+        end
+        for (int field = FIELD_MAP1; field <= FIELD_COUNT; field++) begin
+            tone_expect(field, 256, tone_fields[field], "tone 256 near full scale after RESTART");
+        end
+        tone_expect(FIELD_MAP1, 300, 16'd8, "tone without signal beside tone 256");
+
+        // DR-30: an estimate of (480, 124), four times as large as the review's (255, 16), which
+        // takes the same path: 2^43 / (D << s) = R, the real mantissa rounds to 2,048 and is
+        // normalized again to 1,024 with e = 7. Tone 256 carries 2 bits, and the data symbol puts it
+        // at about (768, -728), so its error power, its map and the sign and size of both LLRs are
+        // checked. A wrapped mantissa would turn the point over.
+        load_case("short");
+        write_case_thresholds();
+        tone_write(FIELD_MAP0, 256, 16'd2);
+        reg_write(REG_CTRL, ctrl_kept() | MAP_COMMIT | THR_COMMIT);
+        tone_256_symbol(1, 60, -16, 32);
+        tone_256_symbol(2, 60, -15, 32);
+        tone_256_symbol(3, 56, 31, 16);
+        tone_256_state(60, -16, 60, -15, 56, 31, 2, 1'b1, tone_fields);
+        if (!tone_renormalized || tone_exponent != 7 || tone_y[0] <= 0 || tone_y[1] >= 0) begin
+            fail($sformatf("the bench's tone 256 for DR-30 has e = %0d and Y = (%0d, %0d)", tone_exponent,
+                           tone_y[0], tone_y[1]));
+        end
+        expect_tone_256_bytes(2);
+        play_case(1'b0);
+        for (int field = FIELD_MAP1; field <= FIELD_COUNT; field++) begin
+            tone_expect(field, 256, tone_fields[field], "tone 256 with H = (480, 124)");
+        end
         check_all_registers_kept("after RESTART mid-frame");
         load_case("short");
 
@@ -1918,8 +2649,9 @@ module plrx_tb;
         for (int phase = 0; phase < 9; phase++) begin
             @(posedge clk);
             wait_ns(phase);
-            reg_write(REG_CTRL, ctrl_expected() | RESTART, (phase % 2 != 0) ? 1.0 : SPI_HALF_NS);
+            reg_write(REG_CTRL, ctrl_kept() | RESTART, (phase % 2 != 0) ? 1.0 : SPI_HALF_NS);
             status_expect(CLEAR_BUSY, 16'h0, $sformatf("RESTART with chip select at phase %0d ns", phase));
+            check_ctrl("first CTRL read after RESTART");
             wait_clear_done("RESTART at a phase");
         end
 
@@ -1929,10 +2661,10 @@ module plrx_tb;
             real restart_time;
             @(posedge clk);
             wait_ns(1.0);
-            reg_write(REG_CTRL, ctrl_expected() | RESTART);
+            reg_write(REG_CTRL, ctrl_kept() | RESTART);
             restart_time = cs_rise_time;
             wait_until(restart_time + offset * clk_period - 40 * 2 * SPI_HALF_NS);
-            reg_write(REG_CTRL, ctrl_expected() | RESTART);
+            reg_write(REG_CTRL, ctrl_kept() | RESTART);
             status_expect(CLEAR_BUSY, 16'h0, $sformatf("second RESTART %0d cycles after the first", offset));
             wait_clear_done("second RESTART");
         end
@@ -1976,6 +2708,9 @@ module plrx_tb;
         stream_on = 1'b0;
         wait_ns(150.0);
         wait_clear_done("rst_n in test mode");
+
+        // by now the symbol's bytes would have ended, which must not set LLR_DONE
+        wait_ns(25000.0);
         check_all_registers("after rst_n in test mode");
     endtask
 
@@ -2003,7 +2738,7 @@ module plrx_tb;
 
         case (test_name)
             "long": watchdog_ns = 14.0e6;
-            "resets", "spi", "mbist": watchdog_ns = 10.0e6;
+            "resets", "spi", "mbist", "short", "twoframes": watchdog_ns = 10.0e6;
             default: watchdog_ns = 6.0e6;
         endcase
         fork
@@ -2047,8 +2782,13 @@ module plrx_tb;
                 disable_mid_frame(4, STEP_SKIP, "guard skip");
             end
             "twoframes": run_twoframes();
-            "preamble", "short", "long", "guardmax", "impulse", "erasure":
+            "preamble", "long", "guardmax", "erasure":
                 run_case(test_name, 1'b0);
+            "impulse": begin
+                run_case(test_name, 1'b0);
+                play_next_case("faded");
+            end
+            "short": run_short();
             "spi": run_spi();
             "mbist": run_mbist();
             "resets": run_resets();
