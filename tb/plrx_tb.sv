@@ -586,7 +586,7 @@ module plrx_tb;
     logic [47:0] spi_request_in;
     real         spi_request_tail;
     int          spi_request_edges;
-    bit          spi_busy;
+    bit          spi_busy = 1'b0;
     event        spi_go;
     event        spi_done;
 
