@@ -263,7 +263,7 @@ or the sign-off step that must show the fault gone. A row is closed only when it
      - Fixed in release 1.2. G is stored in block floating point, two 12-bit
        mantissas and a 4-bit exponent with a bias of 8, which covers \|H\|
        from 1 to 28,963 (specification, Tone pass).
-     - erasure (the notch and faded cases), model tests
+     - twoframes (the notch case), impulse (the faded case), model tests
    * - DR-23
      - A full-scale square wave at 6.25 MHz (tone 256, samples +2,047,
        +2,047, -2,048, -2,048) through both estimation symbols gives X =
@@ -359,7 +359,7 @@ or the sign-off step that must show the fault gone. A row is closed only when it
      - high
      - Fixed. The flag passes to the tone pass when the second estimation
        symbol's load begins, and only a drop before that load puts it back.
-     - twoframes (RX_ENABLE cleared in each phase of F1)
+     - short (RX_ENABLE cleared in each phase of F1)
    * - DR-32
      - With the flag cleared at detection, CTRL bit 3 falls about 16,000
        cycles before the copy ends. A host that polls it and then writes map B
@@ -368,7 +368,7 @@ or the sign-off step that must show the fault gone. A row is closed only when it
      - medium
      - Fixed. CTRL bit 3 reads 1 while MAP_COMMIT, the frame's flag or the
        tone pass's copy is pending.
-     - twoframes (map writes from the first 0 of CTRL bit 3)
+     - short (map writes from the first 0 of CTRL bit 3)
    * - DR-33
      - The front end stops ``adc_clk`` while RX_ENABLE is 1, and the host
        clears RX_ENABLE. MBIST_START is accepted and would time out with
@@ -401,7 +401,7 @@ or the sign-off step that must show the fault gone. A row is closed only when it
      - Fixed. The thresholds are written into holding registers, and
        THR_COMMIT, taken at frame detection as MAP_COMMIT is, moves them into
        the working registers in one cycle. ``rst_n`` and RESTART set it.
-     - spi (thresholds written across a pass start, without and with
+     - twoframes (thresholds written across a pass start, without and with
        THR_COMMIT)
 
 Budgets rechecked

@@ -31,3 +31,24 @@ from the constraints, gave 34,402 cells (33,265 without buffers) at a window of 
 The window also sets the frame detector's margin against a false preamble (the
 design review, DR-27): the model took 26 of 200 random false preambles at 32 and
 none at 64, so the larger window helps there too.
+
+Release 1.2
+===========
+
+The release 1.2 change adds the block floating point inverse, the threshold set and
+the control changes, and we counted the cells again at its first synthesis, of the
+RTL of commit ``a4d2613`` with ``make synth`` at 4 threads:
+
+========== ================ ================= =========================
+window     standard cells   without buffers   note
+========== ================ ================= =========================
+76         33,914           32,662            release 1.2 RTL
+76         33,107           32,016            release 1.1 RTL, above
+========== ================ ================= =========================
+
+The count without buffers lies 2.1% above 32,000, inside the 3% within which the
+window stays, so ``CORR_WINDOW`` stays at 76. The change cost 646 cells, against an estimate
+of about 1,000 made for it. A synthesis of ``tone_pass`` alone grew by 59 cells. The
+rest was not counted module by module. The register file's 144 working threshold
+flip-flops, each with a load multiplexer since the library has no enable flip-flop,
+should be most of it.
