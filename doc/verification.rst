@@ -24,9 +24,9 @@ line of ``llr.hex``, and fail on a wrong byte, a byte beyond the list, or a
 frame whose bytes have not all arrived 25,000 ``clk`` cycles after its last
 window.
 
-When a frame's last byte is out we read STATUS (``FRAME_DONE`` set,
-``FIFO_OVERFLOW`` clear), ``FRAME_COUNT``, ``SYMBOL_COUNT`` and
-``SYMBOL_CYCLES`` (above 0 and at most 4,000), clear ``FRAME_DONE`` and read
+When a frame's last byte is out we read STATUS (``FRAME_DONE`` and ``LLR_DONE``
+set, ``FIFO_OVERFLOW`` clear), ``FRAME_COUNT``, ``SYMBOL_COUNT`` and
+``SYMBOL_CYCLES`` (above 0 and at most 4,000), clear both done bits and read
 back the tone state. The ADC pins hold zeros while we read between two frames,
 which the correlator and the frame search take as more of the gap that the case
 already has there. Reading every field of every tone takes about 4 ms at
@@ -37,23 +37,27 @@ run          map 1          sums and erasure counts
 ============ ============== ====================================================
 workload     every tone     every tone
 twoframes    every tone     every 16th tone, and every tone with an erasure
-             (every 4th in
-             frame 1)
+             (every 4th in  (except frame 2, where every tone is erased)
+             the notch
+             case)
 others       every 4th tone every 16th tone, and every tone with an erasure
 ============ ============== ====================================================
 
-Tones 0, 73, 74, 484, 485 and 511 are read in full in every run. The LLR bytes
-depend on map 1 through the weights, so a wrong entry on an unread tone still
-shows in the bytes unless the tone is erased.
+Tones 0, 73, 74, 484, 485 and 511 are read in full in every run, and so are the
+notched tones 200 and 330 in the notch case. The LLR bytes depend on map 1
+through the weights, so a wrong entry on an unread tone still shows in the bytes
+unless the tone is erased.
 
 The host side runs SPI mode 0 at 20 MHz with chip select high for exactly the
 50 ns minimum between transfers. The bits that the chip ignores (command bits
 5:0, tone address bits 15:12, register address bits 15:8, the dummy byte and
 MOSI during read data) are sent random. A small register model follows every
-write, including the floor on ``GUARD``, ``FRAME_SYMBOLS`` of 0, the masks, the
-refused static writes and the ``MAP_COMMIT`` that ``rst_n`` and every restart
-set. ``scan_in`` changes at random every 97 ns in every run, with ``test_mode``
-and ``scan_en`` at 0.
+write, including the floor on ``GUARD``, ``FRAME_SYMBOLS`` of 0, the masks and
+the refused static writes. It also keeps ``MAP_COMMIT`` and ``THR_COMMIT``,
+which ``rst_n`` and every restart set, the request that a detected frame holds
+until its copy has ended, and the working thresholds that a detection with
+``THR_COMMIT`` takes from the holding registers. ``scan_in`` changes at random
+every 97 ns in every run, with ``test_mode`` and ``scan_en`` at 0.
 
 Running it
 ==========
@@ -84,8 +88,37 @@ plusarg          use
 ``+cases=DIR``   the case folder, tests/cases by default
 ================ ================================================================
 
-The twelve runs simulate about 48 ms together, which takes 23 to 40 s on one
-core, depending on the load of the machine (23 s in the sign-off's bench check).
+The SPI transfers and the case player each run as one process, to which the tasks
+hand their requests. Verilator writes out a task with delays at every call, and
+with the transfers written out at every call the bench took over half an hour to
+build.
+
+The twelve runs simulate about 54 ms together, against 47 ms for the release 1.1
+bench. The table gives each run's seconds on one core for the release 1.1 bench on
+the release 1.1 RTL and for this bench on the release 1.2 RTL, both built as the
+sign-off builds them (``-O1``), each the median of three runs taken in turn on a
+shared machine whose load varied. Simulated times are as the simulator rounds them.
+The sign-off's own bench check gave 78 s in all on the release 1.2 RTL, while a
+full sign-off ran beside it, and 43 s in the release 1.1 sign-off run.
+
+========== ============ ============ ============ ============
+run        release 1.1  release 1.2  release 1.1  release 1.2
+           seconds      seconds      ms           ms
+========== ============ ============ ============ ============
+workload   5.8          6.9          6            6
+backtoback 2.8          3.1          2            3
+twoframes  4.9          7.7          4            6
+preamble   2.7          3.6          2            2
+short      3.0          5.0          2            4
+long       14.4         14.8         10           10
+guardmax   3.1          3.6          3            3
+impulse    3.1          3.5          2            3
+erasure    2.6          2.8          2            2
+spi        5.7          5.1          4            4
+mbist      4.3          6.3          4            4
+resets     9.1          9.4          6            7
+total      61.4         71.6         47           54
+========== ============ ============ ============ ============
 
 Runs
 ====
@@ -109,28 +142,24 @@ Runs
        symbol's FFT (1,400 cycles after its last sample), its load (100) and the
        guard skip after its load (550). Each time exactly the bytes of data
        symbols 1 and 2 must appear, the counters must count one more frame and
-       two more symbols, and the chain must go idle. RX_ENABLE is then set
-       again for the next cut.
+       two more symbols, the chain must go idle, and neither ``FRAME_DONE`` nor
+       ``LLR_DONE`` may be set. RX_ENABLE is then set again for the next cut.
      - the interface, Requests that meet (RX_ENABLE cleared mid-frame)
    * - twoframes
      - Two frames, the second noisy on tones 200 to 260, with map 1 compared
-       after each frame and a map 0 write without a commit between them. Every
-       ``TONE_THR`` is written 0 once the tone pass of data symbol 2 of frame 1
-       has started (3,000 cycles after its last sample) and written back at the
-       same point of data symbol 4. Data symbols 3 and 4 must then carry LLRs of
-       0 (map 1 of 0 gives weight 0), frame 1 must end with map 1 at 0 on every
-       tone, and frame 2 must be as the case says.
-     - DR-7, DR-12, DR-13, DR-21 (thresholds taken at the start of a tone
-       pass)
+       after each frame and a map 0 write without a commit between them. The
+       thresholds are written as a set during frame 1 (below), and then the
+       notch case is played.
+     - DR-7, DR-12, DR-13, DR-22, DR-35
    * - preamble
      - A lost and a false preamble before the real frame. Only the real frame's
        bytes may appear and ``FRAME_COUNT`` must read 1.
      - DR-27, DR-28
    * - short
-     - ``FRAME_SYMBOLS`` = 1, with ``IMP_LEVEL`` = 0, so that every sample is
-       impulse-flagged, and ``IMP_COUNT`` = 0, which must leave the symbol
-       clean.
-     - the specification, Frame format and Frame control
+     - The short case, ``FRAME_SYMBOLS`` = 1, with ``LLR_DONE`` timed on
+       ``irq``, then the ``MAP_COMMIT`` cases (below) on nine more plays of
+       it.
+     - the specification, Frame format, DR-31, DR-32
    * - long
      - ``FRAME_SYMBOLS`` = 255, QPSK, header numbers wrapping, tone 300 erased
        in all 255 symbols.
@@ -141,8 +170,9 @@ Runs
      - DR-16, DR-19
    * - impulse
      - Hit symbols with header bit 7 and zero LLRs, and sums and maps that only
-       clean symbols change.
-     - DR-15
+       clean symbols change. Then the faded case, the whole signal at -31 dBFS
+       rms, 16-QAM on every tone, most tones at \|H\| below 32.
+     - DR-15, DR-22
    * - erasure
      - Every loading from 0 to 8, erased tones, and 0-bit tones measured at
        full power.
@@ -152,23 +182,75 @@ Runs
      - DR-1, DR-2, DR-5, DR-19, DR-21, DR-26, the interface, Registers
    * - mbist
      - See below.
-     - DR-4, DR-24, DR-25
+     - DR-4, DR-24, DR-25, DR-33
    * - resets
      - See below.
-     - DR-2, DR-17, DR-18 (from 50 ns on), DR-23, DR-29, the interface,
-       Resets
+     - DR-2, DR-17, DR-18 (from 50 ns on), DR-23, DR-29, DR-30, DR-34, the
+       interface, Resets
+
+A case played after another in the same run (notch, faded) follows without a
+reset. We clear RX_ENABLE, write the case's registers and the map 0 entries that
+differ from what the host has written so far, and enable the receiver with both
+commits, so that the frame takes the new map and thresholds.
+
+The short case in the short run has ``IMP_LEVEL`` = 0, so that every sample is
+impulse-flagged, and ``IMP_COUNT`` = 0, which must leave the symbol clean.
+While its data symbol streams we poll STATUS until ``FRAME_DONE`` shows, which
+must come before the last byte and without ``LLR_DONE``, and clear it, so that
+``irq`` falls. ``irq`` must rise again one ``clk`` cycle after ``llr_valid`` falls
+behind the frame's last byte, and STATUS must then show ``LLR_DONE``.
+
+The ``MAP_COMMIT`` cases use maps that differ from the case's map 0 only in two
+tones at 0 bits (74 and 75, 76 and 77, or 78 and 79). Those tones leave the LLR
+stream, so the bytes of a frame show which map it ran with, and with it how many
+copies were made. The bench builds each map's bytes from the case's by taking out
+the two tones' LLR nibbles. Frame F1 is committed with map A and cut by a write
+that clears RX_ENABLE, then map B is staged without a commit and F2 is played:
+
+=========================================== ============== ============ ==========
+RX_ENABLE cleared in F1                     CTRL bit 3     F2 runs with copies
+                                            after the cut
+=========================================== ============== ============ ==========
+in the preamble, before the detection       1              B            one, in F2
+in the first estimation symbol's FFT        1              B            one, in F2
+(after the detection, before the second
+estimation symbol's load)
+in the copy (2,900 cycles after the second  0              A            one, in F1
+estimation symbol's last sample)
+in the copy, with ``MAP_COMMIT`` written    1              B            one in F1,
+again in the same write                                                 one in F2
+=========================================== ============== ============ ==========
+
+In the F2 of the last row ``MAP_COMMIT`` is written once more while the frame
+holds its own request (in its first estimation symbol's FFT), so CTRL bit 3 must
+still read 1 after F2, and F3 must copy the map staged after F2. Through F3 the
+host polls CTRL bit 3 from before the detection and writes its next map at the
+first 0 (DR-32). That 0 must come after the second estimation symbol's window has
+been captured, and F3 must still run with one map.
+
+In the twoframes run the nine thresholds (``ERASE_THR`` and ``TONE_THR1`` to
+``TONE_THR8``) are written as 0xFFFF from 1,400 cycles after the last sample of
+data symbol 2 of frame 1, so that the nine writes (18.5 us) straddle the start of
+its tone pass, without ``THR_COMMIT``. ``THR_COMMIT`` is then written at the same
+point of data symbol 4, followed by nine writes of 0 that straddle its pass
+start. Frame 1 must be exactly as the case says, because it keeps the set taken
+at its detection. Frame 2 takes the second set whole: every tone erased in each
+of its four symbols (count 4, flag 1), map 1 at 0 everywhere and LLRs of 0, with
+the sums as the case says. CTRL bit 5 must read 0 in frame 1 until the commit,
+then 1 until frame 2 is detected.
 
 The spi run does the following, in order:
 
 #. A tone write and a tone read during the clear pass after ``rst_n`` (refused
    with ``TONE_WRITE_REFUSED``, and 0x8000).
-#. Every register at its reset value. STATUS must show ``CHAIN_IDLE`` and
-   nothing else once the clear pass is over.
+#. Every register at its reset value (CTRL 0x0028). STATUS must show
+   ``CHAIN_IDLE`` and nothing else once the clear pass is over.
 #. Each configuration register written with 0xFFFF, 0x0000, 0x5A5A, 0xA5A5 and
-   its reset value and read back, and ``GUARD`` at 263 and 265. Read-only
-   registers and addresses 0x15, 0x1F, 0x80 and 0xFF ignore writes and read 0.
-   Unused CTRL bits read 0, a write of 0 leaves a pending ``MAP_COMMIT`` set,
-   and STATUS ignores writes of 1 to its live bits.
+   its reset value and read back (the thresholds read their holding registers),
+   and ``GUARD`` at 263 and 265. Read-only registers and addresses 0x15, 0x1F,
+   0x80 and 0xFF ignore writes and read 0. CTRL bits 15:6 read 0, a write of 0
+   leaves a pending ``MAP_COMMIT`` set, and STATUS ignores writes of 1 to its
+   live bits.
 #. Static registers written with RX_ENABLE at 1 (ignored, ``CONFIG_REFUSED``),
    MBIST_START with RX_ENABLE at 1 (``MBIST_REFUSED``), and RESTART (reads 0,
    ``CLEAR_BUSY`` right after). Every sticky bit that a run sets is cleared by
@@ -209,21 +291,43 @@ decode. With the receiver still searching, ``adc_clk`` is stopped and RESTART is
 written with RX_ENABLE at 0 (DR-24). The restart waits for the FIFO's stop, so
 20 us later ``CLEAR_BUSY`` must still read 1 and a tone read must give 0x8000.
 MBIST_START is refused during that restart. Once ``adc_clk`` runs again the
-clear pass must end as usual. Then RX_ENABLE is set, so that the FIFO runs for
-the search, ``adc_clk`` is stopped, and RX_ENABLE is cleared, which leaves the
-FIFO's stop unacknowledged (DR-24). MBIST_START is accepted: ``MBIST_BUSY``
-reads 1, and a RESTART with RX_ENABLE written meanwhile is ignored (no
-``CLEAR_BUSY``). MBIST must still be busy 100 us later, longer than a whole
-march. ``adc_clk`` then runs again with the ADC streaming, and ``MBIST_DONE``
-must be seen 10,240 to 11,000 cycles later: the two passes of 5,120 accesses,
-the enable guards, the handshake and one STATUS poll. The run ends with
-``MBIST_FAIL`` clear, ``MBIST_RESULT`` 0, ``NEED_RESTART`` and ``irq``.
-RX_ENABLE written afterwards must not detect the next frame. After a RESTART,
-map 0 is written again and the short case must decode with its state. The case
-is then played once more, and RX_ENABLE is cleared 1,400 cycles into the data
-symbol's chain, with MBIST_START written right after. The chain is still busy
-and the demapper idle, so MBIST_START must be refused, and the symbol must still
-be finished and streamed.
+clear pass must end as usual. Then, for DR-33:
+
+#. RX_ENABLE set, so that the FIFO runs for the search, ``adc_clk`` stopped and
+   RX_ENABLE cleared, which leaves the FIFO's stop unacknowledged. MBIST_START
+   is accepted (``MBIST_BUSY``), and ``irq`` must rise 512 to 524 cycles after
+   its chip select. STATUS must show ``MBIST_DONE``, ``MBIST_FAIL`` and
+   ``MBIST_NO_ADC_CLK``, with ``NEED_RESTART`` and ``CLEAR_BUSY`` clear, and
+   ``MBIST_RESULT`` must read 0. A map 0 entry written before MBIST must read
+   back, and a new write must be taken without ``TONE_WRITE_REFUSED``. Once
+   ``adc_clk`` runs again the receiver must go idle.
+#. The same, with ``adc_clk`` stopped 70 ns after the last bit of the write
+   that clears RX_ENABLE, so that the run request has fallen in ``clk`` but the
+   acknowledge has not come back. A RESTART after it must keep the three
+   sticky bits.
+#. The receiver disabled and ``adc_clk`` stopped. The FIFO has stopped before,
+   so MBIST runs in full, and ``irq`` must rise 10,240 to 11,000 cycles after
+   the chip select of MBIST_START. While it runs a tone read must give 0x8000,
+   a tone write must set ``TONE_WRITE_REFUSED``, and a write of RESTART and
+   RX_ENABLE is ignored (no ``CLEAR_BUSY``, RX_ENABLE reads 0). It must end with
+   ``MBIST_DONE`` and ``NEED_RESTART``, ``MBIST_FAIL`` and ``MBIST_NO_ADC_CLK``
+   clear and ``MBIST_RESULT`` 0, after which tone reads give 0x8000 and tone
+   writes are refused.
+
+``adc_clk`` then runs again. RX_ENABLE written without RESTART must read 0 and
+must not detect the next frame. A RESTART is then stepped over the end of MBIST
+with one full MBIST for each step. MBIST_START goes out on a fixed ``clk``
+phase, and the RESTART write's chip select rises a whole number of cycles after
+its own, starting from the march's length less two. Each RESTART must either be
+ignored (no ``CLEAR_BUSY``, ``NEED_RESTART`` set) or be taken and clear
+``NEED_RESTART``. The sweep moves a cycle at a time until the outcome changes,
+and the cycles before, at and after the first taken offset must give ignored,
+taken and taken. After a RESTART, map 0 is written again and the short case must
+decode with its state. The case is then played once more, and RX_ENABLE is
+cleared 1,400 cycles into the data symbol's chain, with MBIST_START written right
+after. The chain is still busy and the demapper idle, so MBIST_START must be
+refused, and the symbol must still be finished and streamed, with ``FRAME_DONE``
+and ``LLR_DONE`` set, since it was the frame's last.
 
 The resets run starts without a reset, with random ``adc_data``, random SPI
 transfers of 1 to 48 clocks and random ``scan_in`` for 2 to 12 us. Then:
@@ -231,33 +335,48 @@ transfers of 1 to 48 clocks and random ``scan_in`` for 2 to 12 us. Then:
 #. ``rst_n`` low for 100 ns, and the first write with chip select falling 50 ns
    after ``rst_n`` rises, then one to seven ``clk`` cycles later (one reset
    each, with the first ``spi_sclk`` edge 5 ns or 25 ns after chip select
-   falls). Every one must be taken, and all registers must then read their
-   reset values.
+   falls), each followed by a CTRL read. Every write must be taken, CTRL must
+   read 0x0028, and all registers must then read their reset values.
+#. An MBIST time-out as in the mbist run, whose sticky bits stay set.
 #. DR-17: RX_ENABLE without a MAP_COMMIT write and no map 0, so the frame must
-   carry header bytes only. Its symbols are replaced by tone 256 alone (see
-   below), with estimation symbols of a = 157, b = 719 and a data symbol of
-   a = b = 600. Map 1, the sum and the erasure count of tone 256 must be those
-   that the bench computes from the specification's inverse, equalizer and
-   error power (the tone reads p = 21,213, erased, map 1 of 0), and tones 74,
-   255, 257 and 484 must read a sum of 0 and map 1 of 8. This estimate is one
-   whose reciprocal depends on the lowest bits of the divisor.
-#. ``rst_n`` in the next frame's data symbol FFT, after which every register
-   reads its reset value and the tone state is clear.
+   carry header bytes only. Thresholds written before it, without
+   ``THR_COMMIT``, must be taken, because ``rst_n`` set it. Its symbols are
+   replaced by tone 256 alone (see below), with estimation symbols of a = 157,
+   b = 719 and a data symbol of a = b = 600. Map 1, the sum and the erasure
+   count of tone 256 must be those that the bench computes from the
+   specification (p = 21,798, not erased, map 1 of 5), and tones 74, 255, 257
+   and 484 must read a sum of 0 and map 1 of 8. This estimate is one whose
+   reciprocal depends on the lowest bits of the divisor. ``FRAME_DONE`` and
+   ``LLR_DONE`` stay set.
+#. Both commits written again, and ``rst_n`` during the next frame's copy (2,900
+   cycles after its second estimation symbol's last sample). Every register
+   must then read its reset value, STATUS 0x0004, and the tone state must be
+   clear.
 #. ``rst_n`` at 0 to 6 ``clk`` cycles after the last edge of a ``GUARD``
    write, and at 0 to 24 cycles after chip select rises on the RX_ENABLE write
    that raises the FIFO run request and on the RESTART write that drops it.
    After each the registers must be at reset and a write must work.
 #. A full frame with its state after all these resets.
-#. RESTART during the data symbol's streaming. Bytes must stop within 16
-   ``clk`` cycles of chip select rising, the frame is counted, and the stream
-   is restarted so that the next preamble meets the end of the clear pass. That
-   frame carries headers only, because the restart cleared map 0 and set
-   ``MAP_COMMIT``, so its symbols are replaced by tone 256 near full scale
-   (a = b = 2,040 in the estimation symbols, -2,040 in the data symbol). This
-   is the case of DR-23: the first estimate saturates, D is above 2^28, and
-   the data symbol saturates the other way. The configuration registers must
-   keep their values.
-#. RESTART written at 9 phases of ``clk``, each showing ``CLEAR_BUSY``.
+#. New thresholds written without a commit, and RESTART during the data
+   symbol's streaming. Bytes must stop within 16 ``clk`` cycles of chip select
+   rising, the frame is counted, ``LLR_DONE`` must be clear right after and
+   30 us later, and the stream is restarted so that the next preamble meets the
+   end of the clear pass. That frame carries headers only, because the restart
+   cleared map 0 and set ``MAP_COMMIT``, and it takes the new thresholds,
+   because the restart set ``THR_COMMIT``. Its symbols are replaced by tone 256
+   near full scale (a = b = 2,040 in the estimation symbols, -2,040 in the data
+   symbol). This is the case of DR-23 and DR-34: the first estimate saturates,
+   D is above 2^28, the inverse takes e = 1, and the data symbol saturates the
+   other way. Tone 256 must read p = 29,070 with map 1 of 6.
+#. DR-30: map 0 of tone 256 written as 2 with both commits, and a frame of tone
+   256 alone with estimation symbols (60, -16) and (60, -15) and a data symbol
+   of (56, 31). That gives H = (480, 124), whose real mantissa rounds to 2,048
+   and is normalized again to 1,024 with e = 7, and Y = (768, -728). The frame
+   must send its header and one byte with the LLRs 6 and -6, and tone 256 must
+   read p = 1,753 and map 1 of 1. The configuration registers must keep their
+   values.
+#. RESTART written at 9 phases of ``clk``, each showing ``CLEAR_BUSY`` and CTRL
+   with both commits set on the first read after it.
 #. A second RESTART landing at each ``clk`` cycle from 4 before to 24 after the
    end of the first one's clear pass, where the first raises the FIFO run
    request again.
@@ -266,15 +385,107 @@ transfers of 1 to 48 clocks and random ``scan_in`` for 2 to 12 us. Then:
    streaming, while ``clk`` is low. ``llr_div`` is then ``clk``, so the LLR bus
    must change on rising ``clk`` edges only, and it must change at least once in
    200 ns. ``rst_n`` then falls with ``test_mode`` still at 1 and must clear every
-   output at once. ``test_mode`` returns to 0 in reset, and every register must
-   read its reset value afterwards.
+   output at once. ``test_mode`` returns to 0 in reset, and 25 us later, when the
+   symbol's bytes would have ended, every register must read its reset value,
+   ``LLR_DONE`` included.
 
 A symbol of tone 256 alone is written as the samples a, b, -a, -b repeated from
 the first sample of its window, with 32 samples more on each side (16 for the
 data symbol). Every FFT stage then keeps the values exactly, so tone 256 gets
 X = (8a, -8b) and every other tone X = 0, which gives G = 0 there. The
 correlator arms on such a symbol, but C(n) stays positive for more than half a
-window after it ends, so no frame start follows it.
+window after it ends, so no frame start follows it. Since X is a multiple of 8,
+H = (H1 + X r + 1) >> 1 is a multiple of 4 in each part, so the review's H =
+(255, 16) itself can't be made this way. H = (1,020, 64) has the same R and the
+same mantissas, but release 1.1 gives it the same G, so DR-30 uses (480, 124),
+where the two releases differ.
+
+Release 1.2 tests
+=================
+
+Each test of the release 1.2 change fails on the release 1.1 RTL. We ran a copy
+of the bench that prints every failure and goes on, on the release 1.1 RTL and
+cases with the notch and faded cases added, so that every test shows its own
+first failing line. Where a failure hides a later test, further runs of that
+copy left the failing part out: the MBIST time-outs in the mbist and resets
+runs, after which release 1.1 stays in MBIST, and the cut with ``MAP_COMMIT`` in
+the short run. The lines below are the first failure of each test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 36 40
+
+   * - change
+     - run
+     - test
+     - first failing line on release 1.1
+   * - block floating point inverse (DR-22)
+     - twoframes, impulse
+     - notch and faded cases, bytes and state
+     - ``notch: LLR byte 575 is 055, expected 077``, and ``faded: LLR byte 71
+       is 07a, expected 079``
+   * - DR-30
+     - resets
+     - tone 256 with H = (480, 124)
+     - ``tone 256 field 2 reads 06d2, expected 06d9 (tone 256 with H = (480,
+       124))``
+   * - DR-34 (and DR-17 in the new format)
+     - resets
+     - tone 256 near full scale after a RESTART
+     - ``tone 256 field 1 reads 0005, expected 0006 (tone 256 near full scale
+       after RESTART)``, and for DR-17 ``tone 256 field 2 reads 12dd, expected
+       1526 (tone 256 alone)``
+   * - ``MAP_COMMIT`` (DR-31)
+     - short
+     - RX_ENABLE cleared in the copy with ``MAP_COMMIT`` written again
+     - ``register 01 reads 0010, expected 0018 (frame cut in the copy, with
+       MAP_COMMIT written again)``
+   * - ``MAP_COMMIT`` (DR-32)
+     - short
+     - ``MAP_COMMIT`` written while a frame holds its own, then CTRL bit 3
+       polled through the next frame
+     - ``register 01 reads 0011, expected 0019 (MAP_COMMIT written while a
+       frame held its own)``, then ``CTRL bit 3 fell with sample 60, before the
+       copy's symbol ends at 3725``
+   * - thresholds as a set (DR-35)
+     - twoframes
+     - nine writes across a pass start, without and with ``THR_COMMIT``
+     - ``twoframes: LLR byte 3703 is 000, expected 099``
+   * - tone access while the state is not valid
+     - mbist
+     - tone read and write during MBIST and with ``NEED_RESTART``
+     - ``tone 221 field 0 reads 0000, expected 8000 (tone read while MBIST
+       runs)``
+   * - RESTART at the end of MBIST
+     - mbist
+     - RESTART stepped over the end of MBIST
+     - ``RESTART 10251 cycles after MBIST_START ran, but NEED_RESTART is still
+       set (STATUS 0415)``
+   * - ``LLR_DONE``
+     - short, and every case run
+     - ``irq`` after the last byte, STATUS after each frame
+     - ``irq still low 40 cycles later (LLR_DONE)``, and ``STATUS reads 0204,
+       needs 1200 set and 0109 clear`` after every frame
+   * - MBIST with ``adc_clk`` stopped (DR-33)
+     - mbist, resets
+     - MBIST with ``adc_clk`` stopped while enabled, while dropping and while
+       disabled
+     - ``irq still low 2000 cycles later (MBIST time-out, adc_clk stopped
+       while enabled)``
+   * - CTRL and the resets
+     - spi, resets, every case run
+     - reset values, the first CTRL read after ``rst_n``, both commits after
+       RESTART
+     - ``register 01 reads 0008, expected 0028 (first CTRL read after
+       rst_n)``
+
+Release 1.1 passes some parts of these tests. It cleared ``MAP_COMMIT`` only at
+the end of the copy, so it gives the outcomes of the three cuts in the table of
+the short run that carry no new ``MAP_COMMIT``, which DR-31 found wrong only in
+the change as first planned. It also passes the checks that ``LLR_DONE`` stays
+clear after a cut frame, since it has no such bit. Release 1.1 held G in 14 bits,
+which never wrap, so its DR-30 failure is a value of p off by rounding, not a
+point turned over.
 
 Chain steps
 -----------
@@ -340,7 +551,7 @@ Coverage and mutants
 ====================
 
 The sign-off measures line and branch coverage and mutants over the twelve
-runs. Four places can't be reached by any input, and signoff/plrx_chip.toml
+runs. Five places can't be reached by any input, and signoff/plrx_chip.toml
 excludes them with their reasons. An exclusion matches a source line, so the
 reached arm on the same line leaves the count with the other one.
 
@@ -350,16 +561,28 @@ place                        why no input reaches it
 ``demap``, a fill while the  A symbol streams in at most 3,300 cycles, and the
 other buffer is busy         next fill comes one whole chain (at least 3,440
                              cycles) later.
-``reg_file``, a refused read ``noise_map`` refuses only writes. A read in the
-                             clear pass gets 0x8000 as its data.
+``reg_file``, a refused read ``noise_map`` refuses only writes. A read while
+                             the tone state is not valid gets 0x8000 from the
+                             register file itself.
+``noise_map``, an access     The register file answers every access while the
+outstanding when the tone    tone state is not valid, and an access it passes on
+state stops being ready      ends within about 250 ns, long before the next SPI
+                             request could start a restart (since release 1.2).
 ``tone_pass``, the 16-bit    Each part of a split output is at most
 clamp of the split           8 x 2,048 x 652 / 512 = 20,900.
 ``tone_twiddle``, indices    The tone counter runs over 74 to 485, and both
 above 256                    halves of a slot fold it into 0 to 256.
 ============================ ===================================================
 
-Every module is mutated. Five mutants of the sign-off's draw survive, and none of
-them changes an output that an input within the interface's rules can reach:
+On the release 1.2 RTL, before the ``noise_map`` exclusion was added, the
+sign-off's coverage check (``--only design,bench,coverage``) gave 99.6% of lines
+(1,745 of 1,752) and 99.7% of branches (1,015 of 1,018). The lines and branches
+missed were that one place in ``noise_map``, which release 1.1 reached through a
+tone access in the clear pass and which the register file now answers itself.
+
+Every module is mutated. In the release 1.1 run five mutants of the sign-off's
+draw survived, and none of them changes an output that an input within the
+interface's rules can reach. The mutants of the release 1.2 RTL are in the release's run record.
 
 =========================== ===================================================
 mutant                      why no test shows it
@@ -407,9 +630,13 @@ the following reading.
   counts as stuck.
 * A symbol whose load has begun when RX_ENABLE falls is in the chain, so it is
   finished and streamed.
-* The thresholds taken at the start of a tone pass are ``TONE_THR1`` to
-  ``TONE_THR8``. The interface does not say when a write to ``ERASE_THR`` takes
-  effect, so the bench writes it only while no frame runs.
+* An MBIST time-out shows on ``irq`` 512 to 524 cycles after the chip select of
+  its MBIST_START rises. The interface gives the edges from the one at which the
+  write takes effect, which the bench can't see, so the window allows for the
+  request's crossing into ``clk``.
+* The bench can't see edge M, at which MBIST ends. It counts from chip select to
+  chip select and takes the first offset at which a RESTART is taken as M, so
+  that the offsets before and after it stand for M - 1 and M + 1.
 * With ``test_mode`` at 1 every domain runs on ``clk``, ``llr_div`` included,
   so the LLR registers load on every rising ``clk`` edge.
 
@@ -422,15 +649,29 @@ Not covered
   covers them. ``test_mode`` is raised only for the check at the end of the
   resets run.
 * A sticky clear in the same cycle as the event that sets it, a write to
-  ``SYMBOL_CYCLES`` as a chain time is recorded, and ``MAP_COMMIT`` written in
-  the copy's cycle (DR-26). The bench cannot place a write on an internal cycle.
-* ``IMP_COUNT`` and ``ERASE_THR`` written during a frame. ``GUARD``,
-  ``FRAME_SYMBOLS`` and the ``TONE_THR`` registers are.
+  ``SYMBOL_CYCLES`` as a chain time is recorded, and ``MAP_COMMIT`` or
+  ``THR_COMMIT`` written in the cycle of a detection, of the load that passes
+  the frame's request to the copy, or of the copy's end (DR-26). The bench
+  cannot place a write on an internal cycle. The cuts of the ``MAP_COMMIT``
+  cases lie hundreds of cycles away from those edges.
+* ``IMP_COUNT`` written during a frame. ``GUARD``, ``FRAME_SYMBOLS`` and the
+  nine thresholds are.
+* Frames back to back, where a frame is detected before ``LLR_DONE`` of the one
+  before. Every case has a gap between its frames.
+* The working thresholds' reset values. The first frame after ``rst_n`` always
+  takes the holding registers, because ``rst_n`` sets ``THR_COMMIT``, so no
+  input shows them.
+* An MBIST time-out with ``NEED_RESTART`` already set. The time-out needs the
+  FIFO running, which RX_ENABLE allows only once ``NEED_RESTART`` is clear.
+* A tone access in the cycles around the end of MBIST, and ``rst_n`` during
+  MBIST.
+* The review's H = (255, 16) itself, which a symbol of tone 256 alone can't
+  give (Runs). The model's sweep covers the whole H range.
 * Other ``SYNC_ENERGY_MIN`` values, ADC data at other points of its 2 to 16 ns
   window, and SPI clocks slower than 20 MHz.
 * FIFO overflow happens only with the ADC at 12 ns, outside the specified
   sample rate.
 * The race of DR-18 itself, and transfers that break the 50 ns host rule.
-* A 26 dB channel notch (DR-22) and sample-clock offset (DR-11).
+* Sample-clock offset (DR-11).
 * The accesses aimed at chain steps are placed from the cycle budget, not from
   the chain's state, which the bench cannot see.

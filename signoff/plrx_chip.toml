@@ -180,7 +180,12 @@ reason = "A symbol streams in at most 3,300 cycles (1,645 bytes at two cycles ea
 [[coverage.exclude]]
 module = "reg_file"
 text = ["spi_rdata <= host_refused ? 16'h8000 : host_rdata;"]
-reason = "noise_map refuses only writes (host_refused follows the held write bit), and a read's request stays in place until its host_done because requests come at least 2 us apart. A read during the clear pass gets 0x8000 through host_rdata instead."
+reason = "noise_map refuses only writes (host_refused follows the held write bit), and a read's request stays in place until its host_done because requests come at least 2 us apart. A read while the tone state is not valid gets 0x8000 from the register file itself."
+
+[[coverage.exclude]]
+module = "noise_map"
+text = ["end else if (host_busy && (not_ready || clear_start)) begin", "if (!held_write) begin"]
+reason = "The register file answers every tone access itself while CLEAR_BUSY, MBIST_BUSY or NEED_RESTART is set, so no access reaches the noise unit during a clear pass. A restart's clear_start can't meet an access in flight either, because an access ends within about 250 ns and SPI requests come at least 1.25 us apart."
 
 [[coverage.exclude]]
 module = "tone_pass"

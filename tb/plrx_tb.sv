@@ -1319,16 +1319,14 @@ module plrx_tb;
     endtask
 
     // The frame's LLR_DONE is timed by irq. FRAME_DONE, set once the chain has finished the
-    // last data symbol, is cleared while that symbol's bytes stream, so irq falls, and it must rise
-    // again with LLR_DONE no earlier than llr_valid falls after the last byte, and at most four
-    // cycles later.
+    // last data symbol, is cleared while that symbol's bytes stream, so irq falls. LLR_DONE is set
+    // at the clk edge that launches llr_valid low after the last byte, so irq must rise again one
+    // cycle after llr_valid falls.
     real valid_fall_time = 0.0;
 
     always @(negedge llr_valid) begin
         valid_fall_time = $realtime;
     end
-
-    localparam int LLR_DONE_CYCLES = 4;
 
     task automatic llr_done_timing();
         logic [15:0] value;
@@ -1356,12 +1354,11 @@ module plrx_tb;
 
         wait (byte_index >= frame_byte_end[case_frames]);
         wait_irq(last_byte_time, 40, "LLR_DONE", cycles);
-        cycles = int'((irq_rise_time - valid_fall_time) / clk_period);
-        if (valid_fall_time < last_byte_time || irq_rise_time < valid_fall_time || cycles > LLR_DONE_CYCLES) begin
-            fail($sformatf("irq rose %0.1f ns after llr_valid fell behind the last byte (at most %0d cycles)",
-                           irq_rise_time - valid_fall_time, LLR_DONE_CYCLES));
+        if (valid_fall_time < last_byte_time || irq_rise_time - valid_fall_time < 0.5 * clk_period
+                || irq_rise_time - valid_fall_time > 1.5 * clk_period) begin
+            fail($sformatf("irq rose %0.1f ns after llr_valid fell behind the last byte, expected one cycle",
+                           irq_rise_time - valid_fall_time));
         end
-        note($sformatf("LLR_DONE on irq %0d cycles after llr_valid fell behind the last byte", cycles));
     endtask
 
     // Map 0 staged as the case's, with tones gap_first to gap_last at 0 bits
