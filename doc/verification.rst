@@ -580,13 +580,33 @@ sign-off's coverage check (``--only design,bench,coverage``) gave 99.6% of lines
 missed were that one place in ``noise_map``, which release 1.1 reached through a
 tone access in the clear pass and which the register file now answers itself.
 
-Every module is mutated. In the release 1.1 run five mutants of the sign-off's
-draw survived, and none of them changes an output that an input within the
-interface's rules can reach. The mutants of the release 1.2 RTL are in the release's run record.
+The whole run of release 1.2 (runs, Whole run, release 1.2) drew 30 mutants over all
+modules and 20 more in control logic. It caught 25 of the 30 (83.3%, against the bar
+of 85%) and 18 of the 20 (90%), so the mutants check failed. Two of the 30 were
+proved equivalent and 17 set aside by the sign-off's rule and redrawn. Seven
+survived:
 
 =========================== ===================================================
-mutant                      why no test shows it
+mutant                      why no test showed it
 =========================== ===================================================
+``tone_pass``, ``scaled``   The rounding stage's test for v = 4,095 then also
+bit 8 stuck at 1 in the     fires at v = 3,839, which a data symbol reaches
+test for 4,095              when Y comes to exactly 1,920. No case had such a
+                            Y on a tone whose sums are read. A test was added
+                            after the run (resets run, tone 256 with Y.r =
+                            1,920, below) and catches it.
+``tone_pass``,              ``lead_high`` is the limit above which e is held
+``lead_high`` bit 3 stuck   at 15, 42 - s. Only \|H\| = 1 passes it (the
+at 1                        model's sweep over every H), and there s = 27, so
+                            the limit is 15, whose bit 3 is already 1. No
+                            input reaches a change, but the sign-off's proof,
+                            which knows nothing of the divider, did not settle
+                            it.
+``tone_divider``, stage 6's The quotient moves by at most a few units in its
+moved divisor bit 9 stuck   low bits, and the 12-bit mantissa's rounding
+at 0                        absorbs that unless the product lies on a rounding
+                            boundary. No case has such an estimate. No better
+                            test was written in this release.
 ``noise_map``,              A tone access pending at ``rst_n`` is answered once
 ``host_busy`` not reset     in the first cycles after the reset, which puts
                             0x8000 into the held read data. The next request
@@ -594,11 +614,6 @@ mutant                      why no test shows it
                             loads it.
 ``tone_slicer``, bit 5 of   Bit 5 is set only for an axis of 6 bits, and a
 the span stuck at 0         loading of at most 8 bits gives at most 4.
-``frm_ctrl``, ``tp_hit``    The flop holds by feeding itself back, so the
-inverted                    inverted copy toggles every cycle. Only the tone
-                            pass and the noise unit read it, at ``tp_start``,
-                            a fixed number of cycles after it is set, where it
-                            has its right value.
 ``spi_slave``, the held     After a read's address it turns 1 at the next
 ``spi_write`` stuck at 1    ``spi_sclk`` edge, 50 ns on at 20 MHz, while
 between requests            ``clk`` has taken it 2 to 3 cycles (at most 26 ns)
@@ -607,6 +622,15 @@ between requests            ``clk`` has taken it 2 to 3 cycles (at most 26 ns)
 not reset                   one cycle, in the drop state, which does not read
                             it.
 =========================== ===================================================
+
+The new blocks were also mutated by hand in the unit testbenches, each change caught:
+the second normalization taken out of ``tone_pass`` (tone unit bench, directed tone
+for DR-30), and in ``reg_file`` and ``frm_ctrl`` the old ``NEED_RESTART`` priority,
+no tone refusal, no guard of the restart, a time-out taken as a march, and the flag
+not passed at the load (spi and frm unit benches). The draw of the whole run put six
+mutants on lines that the change added or altered: four in ``tone_pass`` (two caught,
+the two survivors above) and two in ``reg_file`` (both caught). The new logic of
+``frm_ctrl``, ``mbist_ctrl`` and ``demap`` was mutated only by hand.
 
 Readings of the specification
 =============================

@@ -2639,6 +2639,23 @@ module plrx_tb;
         for (int field = FIELD_MAP1; field <= FIELD_COUNT; field++) begin
             tone_expect(field, 256, tone_fields[field], "tone 256 with H = (480, 124)");
         end
+
+        // The same estimate with a data symbol whose real part comes to v = 3,839 before the
+        // rounding, so Y.r = 1,920, just below the v = 4,095 that the rounding stage holds at 2,047.
+        // The loading and the thresholds stay as the frame before left them.
+        load_case("short");
+        tone_256_symbol(1, 60, -16, 32);
+        tone_256_symbol(2, 60, -15, 32);
+        tone_256_symbol(3, 113, -27, 16);
+        tone_256_state(60, -16, 60, -15, 113, -27, 2, 1'b0, tone_fields);
+        if (tone_y[0] != 1920) begin
+            fail($sformatf("the bench's tone 256 for Y.r = 1,920 has Y = (%0d, %0d)", tone_y[0], tone_y[1]));
+        end
+        expect_tone_256_bytes(2);
+        play_case(1'b0);
+        for (int field = FIELD_MAP1; field <= FIELD_COUNT; field++) begin
+            tone_expect(field, 256, tone_fields[field], "tone 256 with Y.r = 1,920");
+        end
         check_all_registers_kept("after RESTART mid-frame");
         load_case("short");
 
