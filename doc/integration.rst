@@ -9,19 +9,18 @@ encloses them, so the chip measures 2,510.72 um square over the seal ring. The b
 supplies three free-running clocks, a 1.2 V core supply and a 3.3 V pad supply, and the host sets
 the chip up over SPI after every reset before it receives. Registers, the SPI
 protocol and the behaviour at the ports are specified in the interface document
-(Downpour-PLRX interface). Release 1.0 is signed off. Release 1.1 is the bonded
-chip, which adds the bond pads and moves the seal ring out around them, and its
+(Downpour-PLRX interface). Releases 1.0 and 1.1 are signed off. Release 1.2 changes
+the function (block floating point channel estimate, map and thresholds taken as sets,
+``LLR_DONE``, the MBIST time-out) on release 1.1's floorplan and bond pads, and its
 known limits are listed under `Known limits`_.
 
-Sign-off figures in these notes come from the whole sign-off run of release 1.1,
+Sign-off figures in these notes come from the whole sign-off run of release 1.2,
 in which ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` rebuilt a clean checkout
-of commit ``212eb87`` and judged it (run record Whole run, release 1.1), unless a
-figure names another source. The build's routed DEF is byte for byte that of
-release 1.0, so the layout is release 1.0's. The whole run gave
-``SIGNOFF PASS plrx_chip: 29 passed`` (``record`` not compared, since the run
-wrote the figures), and the project's checks that follow it in ``make signoff``
-all passed. The release run with ``--release`` is a separate run and is not quoted
-here. Power, static drop and the timing of SRAM read paths rest on the kit's
+of commit ``d1436f7`` and judged it (run record Whole run, release 1.2), unless a
+figure names another source. That run passed 28 checks and failed one, mutants, which
+judges the testbench and not the chip, so release 1.2 is not yet signed off. The
+project's checks that follow it ran on the same build afterwards, and all passed but
+the views' shift comparison (see Hand-off views). Power, static drop and the timing of SRAM read paths rest on the kit's
 abstract SRAM views, and those figures are marked as estimates.
 
 Pad ring
@@ -189,19 +188,19 @@ Current at the workload
 
 The workload is the testbench's peak case, 256-QAM on all 411 tones at the shortest
 guard interval, with power counted over its data symbols only, in func at the
-typical corner (1.2 V core, 3.3 V pads, 25 C). The whole run of release 1.1 puts the
-chip at 42.9 mW, but not all of that is drawn at 1.2 V.
+typical corner (1.2 V core, 3.3 V pads, 25 C). The whole run of release 1.2 puts the
+chip at 44.0 mW, but not all of that is drawn at 1.2 V.
 
 ========================== ========= ================ ===================================
 part                       power     current          note
 ========================== ========= ================ ===================================
-cells and SRAMs (``VDD``)  28.0 mW   23.3 mA at 1.2 V estimate, 4.0 mW of it is the
+cells and SRAMs (``VDD``)  29.1 mW   24.2 mA at 1.2 V estimate, 4.0 mW of it is the
                                                       SRAMs' from the kit's Liberty
 pad cells                  14.9 mW                    13.1 mW is switching of the pad
                                                       nets, 1.8 mW internal
 ``IOVDD``                  13.1 mW   4.0 mA at 3.3 V  estimate, the 10 pF loads of the
                                                       outputs
-total                      42.9 mW                    estimate, the run's power figure
+total                      44.0 mW                    estimate, the run's power figure
 ========================== ========= ================ ===================================
 
 The switching power of an output pad charges its 10 pF from ``IOVDD`` and counts
@@ -212,13 +211,13 @@ two. Glitch power is left out, because the activity comes from a simulation
 without cell delays.
 
 The run reports no current per supply pad. Shared evenly, each of the five ``VDD``
-pads carries about 4.7 mA at the workload (5.8 mA at 1.25 times it), and each
+pads carries about 4.8 mA at the workload (6.0 mA at 1.25 times it), and each
 ``VSS`` pad returns the same. This split is an estimate. The real one depends on
 where the load sits, and current for the northeast quadrant detours round the
 keep-out. The kit's pad views give no current rating for the supply pads to set
 these figures against.
 
-Static drop at the workload is 0.373% on ``VDD`` and 0.434% on ``VSS``, against the
+Static drop at the workload is 0.399% on ``VDD`` and 0.435% on ``VSS``, against the
 1.6% that the specification allows (Power plan). Both are estimates, because the
 load includes the SRAM figures. The run leaves out the pads' own current and does
 not analyse ``IOVDD`` and ``IOVSS``.
@@ -390,11 +389,11 @@ Scan
 ----
 
 Every flip-flop is a scan flop, stitched into four chains from ``scan_in[i]`` to
-``scan_out[i]``. The chains hold 1,524, 1,524, 1,524 and 1,523 flops, with two
+``scan_out[i]``. The chains hold 1,582, 1,582, 1,582 and 1,581 flops, with two
 lockup latches each in chains 2 and 3 where they change clock tree. The falling-edge
 ``llr_clk`` flop heads chain 0 and adds no rising ``clk`` edge, which makes chain 0
-shift out in 1,523 edges. These figures come from ``make check-scan`` on the final
-netlist of the release 1.1 build, which shifted a pattern end to end through every
+shift out in 1,581 edges. These figures come from ``make check-scan`` on the final
+netlist of the release 1.2 build, which shifted a pattern end to end through every
 chain. The flow writes no chain order file, and the trace that this check leaves in
 ``build/netsim/scan/chains.txt`` is the only record of the order. No test patterns
 were generated.
@@ -440,7 +439,8 @@ and reads the result over SPI:
    again as after a FIFO overflow, because every macro holds test data.
 
 ``make check-mbist`` ran steps 3 to 5 through the pads on the final netlist of the
-release 1.1 build. ``irq`` rose 10,238 core cycles after the start, and all eight
+release 1.2 build, after a start with ``adc_clk`` stopped that timed out with
+``MBIST_NO_ADC_CLK``. ``irq`` rose 10,238 core cycles after the start, and all eight
 macros passed with the kit's functional SRAM models.
 
 Keep-out for the trim-fuse bank
@@ -483,13 +483,17 @@ The abstract's origin is the southwest corner of the seal ring's box, and its sh
 keep the die's coordinates. Every layer is obstructed over the whole chip except the
 bond pads on TopMetal2, which are reached from above.
 
-``make views-check`` read every view of the release 1.1 build back in OpenROAD,
-OpenSTA and KLayout, and all 22 sessions passed. The abstract reads as 2,510.72 um
+``make views-check`` read every view of the release 1.2 build back in OpenROAD,
+OpenSTA and KLayout in 22 sessions, and three failed, the shift comparison at each
+corner (below). The abstract reads as 2,510.72 um
 square from (-140, -140) um, with 45 pins on the 55 bond pads and no obstruction
 over a bond pad. Each corner's Liberty has 65 arcs, with only ``scan_en`` and
 ``test_mode`` left without one, the four supplies as ``pg_pin`` and an area of
 6,303,715 um2, the chip's over the seal ring. Placed in a board wrapper, each
-model's port setup slacks lie within 0.07 ns of the sign-off's.
+model's port setup slacks in func lie within 0.073 ns of the sign-off's. In shift the
+setup slacks of ``scan_out[1]`` and ``scan_out[3]`` read 0.12 to 0.146 ns below the
+sign-off's at every corner, beyond the check's tolerance of 0.1 ns, so the models are
+pessimistic there by that much. The cause was not found in this release.
 
 The LLR outputs are timed against ``llr_clk``, so a board model must create that clock
 as a generated clock on the chip instance's ``llr_clk`` pin (source ``clk``, edges 4, 6
@@ -516,6 +520,9 @@ Known limits
   set the same bound. Hold at the outputs is optimistic in the models (see Hand-off
   views).
 * The GDS carries its pin labels on the pad cells' strips, not on the bond pads.
+* In shift, the hand-off models put ``scan_out[1]`` and ``scan_out[3]`` up to 0.146 ns
+  later than the sign-off does, so a board model that uses them is pessimistic there
+  (see Hand-off views).
 * A noise-free tone in a deep notch equalizes to within 0.1% of the chain's own
   estimate of its channel, but that estimate is itself 3 to 6% off the true channel
   at 20 and 26 dB down at an input of -12 dBFS rms, because the FFT's output there is

@@ -594,7 +594,7 @@ bit 8 stuck at 1 in the     fires at v = 3,839, which a data symbol reaches
 test for 4,095              when Y comes to exactly 1,920. No case had such a
                             Y on a tone whose sums are read. A test was added
                             after the run (resets run, tone 256 with Y.r =
-                            1,920, below) and catches it.
+                            1,920) and catches it.
 ``tone_pass``,              ``lead_high`` is the limit above which e is held
 ``lead_high`` bit 3 stuck   at 15, 42 - s. Only \|H\| = 1 passes it (the
 at 1                        model's sweep over every H), and there s = 27, so
@@ -622,6 +622,11 @@ between requests            ``clk`` has taken it 2 to 3 cycles (at most 26 ns)
 not reset                   one cycle, in the drop state, which does not read
                             it.
 =========================== ===================================================
+
+A function-only run of the sign-off on the bench with that test (commit ``cb6f61a``,
+``--only lock,design,bench,coverage,mutants``) caught 26 of 30 and 18 of 20, which
+passes, with the other six survivors above, and reached 100% of lines and branches
+with the ``noise_map`` exclusion.
 
 The new blocks were also mutated by hand in the unit testbenches, each change caught:
 the second normalization taken out of ``tone_pass`` (tone unit bench, directed tone

@@ -11,84 +11,107 @@ macros and about 32,000 standard cells.
 
 ![The bonded chip](runs/chip.png)
 
-Release 1.1 is **signed off**. It is the bonded chip: the core's layout is release
-1.0's, byte for byte in its routed DEF, with a bond pad in front of each of the 55 pad
-cells and the seal ring moved out to enclose them. The die is 2,230.72 um square and
-the chip measures 2,510.72 um square over the seal ring. A clean checkout of commit
-`212eb87`, rebuilt by `make signoff` beside the locked limits, gives `SIGNOFF PASS` on
-`plrx_chip` in the whole sign-off run (29 passed, the lock compared too) and in the
-release run (`--release`, 30 passed) (runs, Whole run, release 1.1). Every figure below comes from that build unless a row
-names another run. Release 1.0 stays buildable from commit `2e91616`.
+Release 1.2 is the functional change on the released floorplan. The inverse channel
+estimate is stored in block floating point, so a tone faded by 20 dB or more keeps its
+gain (design review, DR-22), the map and the thresholds are taken at frame detection as
+whole sets, tone accesses are refused while the tone state is not valid, `LLR_DONE`
+marks a frame's last LLR byte, and MBIST gives up when `adc_clk` has stopped. The
+layout was rebuilt from synthesis on release 1.1's floorplan, die, pads, bond pads,
+macros, power grid, keep-out and `clk` trunk. A clean checkout of commit `d1436f7`,
+rebuilt by `make signoff` beside the locked limits, passed 28 of the whole sign-off run's checks, the lock compared too, and failed one, mutants, which caught 25 of 30 against a bar of 85%. Release 1.2 is therefore **not signed off** yet (runs, Whole run,
+release 1.2). Every figure below comes from that build unless a row names another run.
+Release 1.1 stays buildable from commit `212eb87`, and release 1.0 from `2e91616`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.51 ns at the slow corner, 5% OCV, 3% uncertainty | setup +0.878 ns, hold +0.140 ns, every mode and corner | whole sign-off |
-| chain time per symbol | at most 4,000 core cycles | 3,472 (`bench_symbol_cycles`) | whole sign-off, workload run |
-| cells | about 32,000 | 32,077 logic cells (`CORR_WINDOW` = 76) | whole sign-off; runs, Sizing |
-| utilization | 53%, square core | 53.28%; core 1,728.48 x 1,727.46 um, die 2,230.72 um, chip 2,510.72 um over the seal ring | whole sign-off; `make finish` |
-| clock skew | 0.6 ns | 0.578 ns; the project's check reads at most 0.560 ns in every mode | whole sign-off; `make check-clock` |
-| insertion delay | 3.5 ns from the pad | 3.368 ns | whole sign-off |
+| core clock | 8.51 ns at the slow corner, 5% OCV, 3% uncertainty | setup +0.829 ns, hold +0.136 ns, every mode and corner | whole sign-off |
+| chain time per symbol | at most 4,000 core cycles | 3,474 (`bench_symbol_cycles`) | whole sign-off, workload run |
+| cells | about 32,000 | 32,660 logic cells (`CORR_WINDOW` = 76) | whole sign-off; runs, Sizing |
+| utilization | 53%, square core | 53.90%; core 1,728.48 x 1,727.46 um, die 2,230.72 um, chip 2,510.72 um over the seal ring | whole sign-off; `make finish` |
+| clock skew | 0.6 ns | 0.500 ns; the project's check reads at most 0.490 ns in every mode | whole sign-off; `make check-clock` |
+| insertion delay | 3.5 ns from the pad | 3.198 ns | whole sign-off |
 | clock trunk | Metal4 and Metal5 at twice minimum width and spacing | 0.400 um wide, 0.420 um spacing, every segment | `make check-clock` |
-| routing | Metal1 to Metal5, no violation | 0 overflow, 0 router violations, 0 antennas; the strict antenna deck finds no marker in 31 rules | whole sign-off; `make strict-antenna` |
-| static IR drop | 1.6% per rail at the workload | VDD 0.373%, VSS 0.434% (estimate, abstract SRAM views) | whole sign-off |
-| EM | 33.6% of the LEF DC limit at the workload | worst followpin 56.3% margin, worst strap 69.8%, worst via array 87.3% | `make check-em` (runs/em-ir-report.txt) |
-| DRC and LVS | no marker | pass, main rules and density, on the bonded GDS; the kit's extra rules, with the Pad and Passiv rules, pass too | whole sign-off; `make extra-drc` |
+| floorplan | release 1.1's | die, rows, pads, macros and orientations, pins, keep-out, power grid and trunk buffer as released | `make check-floorplan-release` |
+| routing | Metal1 to Metal5, no violation | 0 overflow, 0 router violations, 0 antennas; the strict antenna deck finds no marker in 31 rules | whole sign-off; `make strict-antenna` (working build, same DEF) |
+| static IR drop | 1.6% per rail at the workload | VDD 0.399%, VSS 0.435% (estimate, abstract SRAM views) | whole sign-off |
+| EM | 33.6% of the LEF DC limit at the workload | worst followpin 53.5% margin, worst strap 67.9%, worst via array 86.7% | `make check-em` (runs/em-ir-report.txt) |
+| DRC and LVS | no marker | pass, main rules and density, on the bonded GDS; the kit's extra rules, with the Pad and Passiv rules, pass too (3 of 3 items, 8,082 s) | whole sign-off; `make extra-drc` (working build, same DEF) |
 | bond pads | one on each of the 55 pads | 55 of 70 um with 65.8 um openings, smallest pitch 89 um, 30.7 um from the seal ring | `make finish`; integration notes, Bond pads |
-| power at the workload | | 42.9 mW (estimate, abstract SRAM views) | whole sign-off |
-| scan | four chains within one flop | shift passes end to end on the final netlist | `make check-scan` |
+| power at the workload | | 44.0 mW (estimate, abstract SRAM views) | whole sign-off |
+| scan | four chains within one flop | shift passes end to end on the final netlist; chains of 1,582, 1,582, 1,582 and 1,581 flops | `make check-scan` |
 | reset | no control output unknown after reset | pass, four states, final netlist | `make check-reset-layout` |
-| MBIST | all eight macros pass on the final netlist | pass; fails with a stuck bit in `state_ram` | `make check-mbist`, `make check-mbist-test` |
-| testbench | twelve runs | 12 of 12 on RTL and both netlists; lines and branches 100%, mutants 27 of 30 | whole sign-off |
-| equivalence | netlist equal to the RTL | proved by the sign-off's equiv check and by `make equivalence` on the placed netlist | whole sign-off |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, 22 sessions; every clocked port's arc within 0.1 ns of the sign-off's port timing at each corner | `make views views-check` |
+| MBIST | all eight macros pass on the final netlist | pass, after a time-out with `adc_clk` stopped that sets `MBIST_NO_ADC_CLK`; fails with a stuck bit in `state_ram` | `make check-mbist`, `make check-mbist-test` |
+| testbench | twelve runs | 12 of 12 on RTL and both netlists; lines and branches 99.6% and 99.7% in the whole run, 100% with the exclusion added after it; mutants 25 of 30 and 18 of 20 in the whole run (fail), 26 of 30 and 18 of 20 with the test added after it (pass, `--only` run of `cb6f61a`) | whole sign-off |
+| equivalence | netlist equal to the RTL | proved by the sign-off's equiv check and by `make equivalence` on the placed netlist; the 23 modules outside the change proved equal to release 1.1 | whole sign-off; `make scope-equivalence` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; every clocked port of func within 0.1 ns of the sign-off's port timing at each corner, but `scan_out[1]` and `scan_out[3]` in shift read up to 0.146 ns pessimistic, so `make views-check` fails | `make views views-check` |
 
 ## Status
 
-The RTL is frozen. After the freeze it changed once, for a reason: the sign-off's
-mutant build misread the indexed threshold write in `reg_file`, which was recoded as
-eight constant-slice writes and proved equal to the frozen RTL (tools/equivalence.rst).
+The RTL was unfrozen for the release 1.2 change, with DR-22 and the integration notes'
+Known limits as the reason, and frozen again at commit `a4d2613` (specification, RTL
+freeze). Only `tone_pass`, `reg_file`, `frm_ctrl`, `mbist_ctrl`, `demap` and
+`plrx_core` changed.
 
 Closed:
 
-- Specification, interface, design review (DR-1 to DR-29), reference model and its
-  generated test cases, and the clock-offset tolerance of DR-11.
-- Full RTL; the testbench's twelve runs pass on the RTL and on both netlists, with
-  coverage at 100% and mutants at 27 of 30, every module mutated.
+- Specification, interface, design review (DR-1 to DR-35), reference model and its
+  generated test cases, and the clock-offset tolerance of DR-11. DR-22 is fixed by the
+  block floating point estimate.
+- Full RTL; the testbench's twelve runs pass on the RTL and on both netlists. Each of
+  the seven changes and DR-30 to DR-35 has a test that fails on the release 1.1 RTL
+  (verification plan).
 - Constraints for the `func`, `shift` and `mbist` modes; every exception has its
   reason.
-- Layout from synthesis to a routed GDS with bond pads, seal ring and fill. The power
-  grid joins every followpin under a Metal5 strap every 30 um and frames the keep-out
-  (specification, Power plan; runs, Power grid). The bond pads are the kit's bond pad
-  cell, placed by the finishing step from the DEF's pads (specification, Floorplan,
-  Bond pads).
-- The project's own checks: floorplan, scan shift, four-state reset and MBIST on the
-  final netlist, clock tree and trunk, EM and IR, the frozen core DEF and the bond pads'
-  seal ring clearance, each shown failing on a bad input.
+- Layout from synthesis to a routed GDS with bond pads, seal ring and fill, on release
+  1.1's floorplan. The power grid joins every followpin under a Metal5 strap every 30
+  um and frames the keep-out (specification, Power plan). The bond pads are the kit's
+  bond pad cell, placed by the finishing step from the DEF's pads (specification,
+  Floorplan, Bond pads).
+- The project's own checks: floorplan, the released floorplan, scan shift, four-state
+  reset and MBIST on the final netlist, clock tree and trunk, EM and IR and the bond
+  pads' seal ring clearance, each shown failing on a bad input. The scope proof of the
+  modules outside the change, shown failing on a planted change.
 - The kit's antenna deck in its strict form (`make strict-antenna`), no marker.
-- Hand-off views, read back in OpenROAD, OpenSTA and KLayout. The Liberty carries the
-  LLR bus against `llr_clk` and `scan_out` against `clk` at every corner, with pg_pins
-  and the chip's area, and the LEF is the chip over the seal ring with its bond pads as
-  pins (runs, Hand-off views).
+- Hand-off views, read back in OpenROAD, OpenSTA and KLayout, with the LLR bus against
+  `llr_clk` and `scan_out` against `clk` at every corner. Their func arcs lie within
+  0.073 ns of the sign-off's port timing.
 - `signoff/pending` is empty.
 
 Open, and known weaknesses:
 
-- Clock skew is 0.578 ns against 0.6 ns in the sign-off, a small margin.
-- DR-22: a tone faded by about 20 dB saturates its inverse channel estimate.
-- Five mutants survive, each listed with its reason in the verification plan.
-- RTL behaviour that the interface description found and the frozen RTL keeps is
-  listed in the integration notes, Known limits.
-- The hand-off Liberty gives each output its late delay only, so hold at the outputs is
-  optimistic in the model (up to 1.3 ns on the LLR bus at the slow corner). The arcs of
-  `irq`, `rst_n`, `scan_in` and `spi_cs_n` against `clk` stay as the timing model wrote
-  them and are not compared, since the sign-off has no port figure for them. The views
-  were not checked for LVS against the GDS, and the GDS keeps its pin labels on the pad
-  strips, not on the bond pads.
+- The whole sign-off run failed on mutants: 25 of 30 caught, against 85%. Of the seven
+  survivors, the one in the tone pass's rounding stage is caught by a test added after
+  the run (`signoff run --only lock,design,bench,coverage,mutants` on commit `cb6f61a`: mutants 26 of 30 and 18 of 20, pass, and coverage pass with the exclusion), one in the exponent's upper limit is unreachable, and one in
+  the divider's low bits has no better test yet (verification plan, Coverage and
+  mutants). The whole run and the release run (`--release`) have to be repeated on the
+  final commit, and neither was run again in this release's time.
+- `make views-check` fails in shift: the models' `scan_out[1]` and `scan_out[3]`
+  setup slacks read 0.12 to 0.146 ns below the sign-off's at every corner, against a
+  tolerance of 0.1 ns. The models are pessimistic there, and the cause was not found in
+  this release (release 1.1 read 0.020 ns).
+- Coverage: the whole run reached 99.6% of lines and 99.7% of branches. The three
+  points it missed, in `noise_map`, can't be reached since the register file answers
+  tone accesses itself, and their exclusion was added after the run.
+- The new logic of `frm_ctrl`, `mbist_ctrl` and `demap` drew no mutant in the
+  sign-off's draw and was mutated by hand in the unit testbenches only.
+- A noise-free tone in a 20 or 26 dB notch equalizes to within 0.1% of the chain's own
+  estimate, but 3 to 6% from its point, because that estimate is coarse there. The
+  model's test of the 1% figure is kept as an expected failure (integration notes,
+  Known limits).
+- Clock skew is 0.500 ns against 0.6 ns. The hand-off Liberty gives each output its
+  late delay only, so hold at the outputs is optimistic in the model (up to 1.3 ns on
+  the LLR bus at the slow corner). The arcs of `irq`, `rst_n`, `scan_in` and
+  `spi_cs_n` against `clk` stay as the timing model wrote them and are not compared.
+  The views were not checked for LVS against the GDS, and the GDS keeps its pin labels
+  on the pad strips, not on the bond pads. Metal2 density has the smallest margin of
+  the density rules. These are left for the next release.
 - The sign-off times cells with the flow platform's copy of the kit's cell Liberty,
-  whose tables differ from the kit's own that the flow and the views use (30 ps on one
-  LLR path at the typical corner).
+  whose tables differ from the kit's own that the flow and the views use.
+- The kit's extra DRC rules and the strict antenna deck ran on the working build of the
+  same commit, whose routed DEF is byte for byte the clean build's, not on the clean
+  build's GDS itself.
 - No own fault cases are listed under `[[fault]]`.
 
 ## Building
@@ -99,8 +122,9 @@ The test command that CI runs is
 
 It runs the model's tests, the unit testbenches, the sign-off's function checks (bench, coverage, mutants)
 on the RTL, the layout through placement with its checks, the equivalence proof
-of the placed netlist, the sign-off's early run on the placed layout and the
-project's own netlist checks. `make signoff` builds the chip to GDS, runs the
+of the placed netlist, the sign-off's early run on the placed layout, the
+project's own netlist checks, and the proof that the modules outside the release 1.2
+change equal their release 1.1 RTL. `make signoff` builds the chip to GDS, runs the
 whole sign-off and then the project's own checks and the hand-off views on the final
 layout. `make extra-drc` runs the kit's extra DRC rules (about two hours on one core
 for the bonded chip), and `make strict-antenna` the strict copy of the kit's antenna
