@@ -233,7 +233,7 @@ netsim-final: $(FLOW_DIR)/final/$(TOP).odb
 
 ci: model-test unit-test bench place check-floorplan check-floorplan-test equivalence early \
     check-scan check-scan-test check-reset check-reset-test check-reset-layout check-mbist check-mbist-test \
-    check-em-test check-clock-test strict-antenna-test scope-equivalence scope-equivalence-test
+    check-em-test check-clock-test strict-antenna-test
 
 versions:
 	$(tool_versions)

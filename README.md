@@ -123,8 +123,9 @@ The test command that CI runs is
 It runs the model's tests, the unit testbenches, the sign-off's function checks (bench, coverage, mutants)
 on the RTL, the layout through placement with its checks, the equivalence proof
 of the placed netlist, the sign-off's early run on the placed layout, the
-project's own netlist checks, and the proof that the modules outside the release 1.2
-change equal their release 1.1 RTL. `make signoff` builds the chip to GDS, runs the
+project's own netlist checks. `make scope-equivalence` proves the modules outside the
+release 1.2 change equal to their release 1.1 RTL, and needs the repository's history
+back to commit `212eb87`, so CI leaves it out. `make signoff` builds the chip to GDS, runs the
 whole sign-off and then the project's own checks and the hand-off views on the final
 layout. `make extra-drc` runs the kit's extra DRC rules (about two hours on one core
 for the bonded chip), and `make strict-antenna` the strict copy of the kit's antenna
