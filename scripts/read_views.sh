@@ -89,20 +89,28 @@ status=$?
 cat "$out/netlist.txt"
 [ $status = 0 ] || exit 1
 
-steps=("gds" "pg" "abstract")
+# The model sessions come second, because they read the timing sessions' port slacks.
+first=("gds" "pg" "abstract")
+second=()
 for corner in $corners; do
-    steps+=("model $corner func" "model $corner shift")
+    first+=("revision $corner func" "revision $corner shift")
+    second+=("model $corner func" "model $corner shift")
     for mode in $modes; do
-        steps+=("timing $corner $mode")
+        first+=("timing $corner $mode")
     done
 done
 for mode in $modes; do
-    steps+=("source slow $mode")
+    first+=("source slow $mode")
 done
+steps=("${first[@]}" "${second[@]}")
 
 # sessions in parallel, each with its report in a file of its own
 running=0
 for index in "${!steps[@]}"; do
+    if [ "$index" = "${#first[@]}" ]; then
+        wait
+        running=0
+    fi
     if [ $running -ge "$threads" ]; then
         wait -n
         running=$((running - 1))

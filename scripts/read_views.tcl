@@ -145,27 +145,26 @@ proc signoff_ports {mode corner} {
     return $figures
 }
 
-# The model in the wrapper against the sign-off, port by port. Both time the same clocks,
-# port delays, uncertainty and board driver and load, so a difference in slack is the
-# difference of the model's arc from the chip's path.
-# The tolerance covers three known differences of a few tens of ps each on these paths. The
-# sign-off times the cells with the flow platform's copy of the kit's cell Liberty, an older
-# revision whose delays differ by up to 2%. The model is written with an ideal edge at the
-# clock pins, while in the chip the board driver's edge slows the input pads. The views'
-# slow and fast parasitics are the kit's extraction scaled by 1.11 and 0.89, and the
-# sign-off extracts its own.
-set tolerance 0.1
+# clocks of the port delays in a mode's constraints
+proc sdc_port_clocks {path} {
+    set port_clocks [dict create]
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_(?:in|out)put_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]\s*$} \
+                $line -> clock port]} {
+            dict set port_clocks $port $clock
+        }
+    }
+    close $channel
+    return $port_clocks
+}
 
-proc compare_signoff {label mode corner port_clocks} {
-    global out tolerance
-    set figures [signoff_ports $mode $corner]
+# Worst setup and hold slack at every port of the mode, as {check port} at an output and
+# {check port clock} at an input. In shift only the scan outputs' arcs are the mode's own.
+proc port_slacks {label mode port_clocks} {
     set ports [netlist_ports]
-    set file [open $out/model_${corner}_$mode.ports.txt w]
-    set compared 0
-    set worst 0.0
-    set worst_at ""
+    set slacks [dict create]
     dict for {port clock} $port_clocks {
-        # In shift only the scan outputs' arcs are the mode's own.
         if {$mode eq "shift" && ![string match scan_out* $port]} {
             continue
         }
@@ -173,66 +172,103 @@ proc compare_signoff {label mode corner port_clocks} {
             if {[dict get $ports $port] eq "output"} {
                 set key [list $check $port]
                 set ends [find_timing_paths -to [get_ports $port] -path_delay $min_max]
-                # The model carries one late delay for each output arc, so hold at an output
-                # is optimistic by the chip's early-late spread. It is listed and not judged.
-                set judged [expr {$check eq "setup"}]
             } else {
                 set key [list $check $port $clock]
                 set ends [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay $min_max]
-                set judged 1
             }
             if {![llength $ends]} {
-                fail "$label: no arc of the model times $check at $port"
+                fail "$label: no path times $check at $port"
                 continue
             }
-            set slack [expr {[[lindex $ends 0] slack] * 1e9}]
-
-            # The sign-off lists only the worst path of each endpoint. Where every endpoint
-            # of an input has a worse one from inside the chip, the input has no figure.
-            if {![dict exists $figures $key]} {
-                set inside {}
-                if {[dict exists $figures [list reaches $port]]} {
-                    foreach endpoint [lsort -unique [dict get $figures [list reaches $port]]] {
-                        if {[dict exists $figures [list endpoint $check $endpoint]]} {
-                            lappend inside [dict get $figures [list endpoint $check $endpoint]]
-                        }
-                    }
-                }
-                if {![llength $inside] || [llength $inside] != [llength [lsort -unique [dict get $figures \
-                        [list reaches $port]]]]} {
-                    fail "$label: the sign-off reports no $check slack at $port"
-                } else {
-                    puts $file [format "%-14s %-5s model %8.3f ns  sign-off none, its endpoints' worst paths start\
-                        inside, at least %.3f ns  (not judged)" $port $check $slack [tcl::mathfunc::min {*}$inside]]
-                }
-                continue
-            }
-            set reference [dict get $figures $key]
-            set difference [expr {$slack - $reference}]
-            puts $file [format "%-14s %-5s model %8.3f ns  sign-off %8.3f ns  difference %7.3f ns%s" $port $check \
-                $slack $reference $difference [expr {$judged ? "" : "  (not judged)"}]]
-            if {!$judged} {
-                continue
-            }
-            incr compared
-            if {abs($difference) > abs($worst)} {
-                set worst $difference
-                set worst_at "$port $check"
-            }
-            if {abs($difference) > $tolerance} {
-                fail "$label: $port $check slack [format %.3f $slack] ns, the sign-off's [format %.3f $reference] ns"
-            }
+            dict set slacks $key [expr {[[lindex $ends 0] slack] * 1e9}]
         }
     }
-    close $file
-    result "$label: $compared port checks against the sign-off, largest difference [format %.3f $worst] ns\
+    return $slacks
+}
+
+proc write_port_slacks {path slacks} {
+    set channel [open $path w]
+    dict for {key slack} $slacks {
+        puts $channel "[join $key \t]\t[format %.4f $slack]"
+    }
+    close $channel
+}
+
+proc read_port_slacks {label path} {
+    if {![file exists $path]} {
+        fail "$label: $path is missing"
+        return {}
+    }
+    set slacks [dict create]
+    set channel [open $path]
+    foreach line [split [string trim [read $channel]] \n] {
+        set fields [split $line \t]
+        set slack [lindex $fields end]
+        if {[llength $fields] ni {3 4} || ![string is double -strict $slack]} {
+            fail "$label: $path: line not understood: $line"
+            continue
+        }
+        dict set slacks [lrange $fields 0 end-1] $slack
+    }
+    close $channel
+    return $slacks
+}
+
+# Port slacks of this session against a reference, port by port, within the tolerance
+# With the sign-off as the reference, an input whose endpoints all have a worse path from
+# inside the chip has no figure there, and is listed against the worst of those paths.
+proc compare_port_slacks {label slacks reference name tolerance file judge_output_hold} {
+    set compared 0
+    set worst 0.0
+    set worst_at ""
+    dict for {key slack} $slacks {
+        lassign $key check port
+        set judged [expr {$judge_output_hold || [llength $key] == 3 || $check eq "setup"}]
+        if {![dict exists $reference $key]} {
+            set inside {}
+            set reaches [list reaches $port]
+            if {[dict exists $reference $reaches]} {
+                foreach endpoint [lsort -unique [dict get $reference $reaches]] {
+                    if {[dict exists $reference [list endpoint $check $endpoint]]} {
+                        lappend inside [dict get $reference [list endpoint $check $endpoint]]
+                    }
+                }
+            }
+            if {![llength $inside] || [llength $inside] != [llength [lsort -unique [dict get $reference $reaches]]]} {
+                fail "$label: $name gives no $check slack at $port"
+            } else {
+                puts $file [format "%-14s %-5s %8.3f ns  %s none, its endpoints' worst paths start inside,\
+                    at least %.3f ns  (not judged)" $port $check $slack $name [tcl::mathfunc::min {*}$inside]]
+            }
+            continue
+        }
+        set other [dict get $reference $key]
+        set difference [expr {$slack - $other}]
+        puts $file [format "%-14s %-5s %8.3f ns  %s %8.3f ns  difference %7.3f ns%s" $port $check \
+            $slack $name $other $difference [expr {$judged ? "" : "  (not judged)"}]]
+        if {!$judged} {
+            continue
+        }
+        incr compared
+        if {abs($difference) > abs($worst)} {
+            set worst $difference
+            set worst_at "$port $check"
+        }
+        if {abs($difference) > $tolerance} {
+            fail "$label: $port $check slack [format %.3f $slack] ns, $name [format %.3f $other] ns"
+        }
+    }
+    result "$label: $compared port checks against $name, largest difference [format %.3f $worst] ns\
         ($worst_at), tolerance $tolerance ns"
 }
 
-proc read_kit_libs {corner} {
+proc read_kit_libs {corner {cell_libs ""}} {
     global kit corners macro_names
     lassign [dict get $corners $corner] prefix cells pads memories
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${prefix}_$cells.lib
+    if {$cell_libs eq ""} {
+        set cell_libs $kit/sg13g2_stdcell/lib
+    }
+    read_liberty $cell_libs/sg13g2_stdcell_${prefix}_$cells.lib
     read_liberty $kit/sg13g2_io/lib/sg13g2_io_${prefix}_$pads.lib
     foreach macro $macro_names {
         read_liberty $kit/sg13g2_sram/lib/${macro}_${prefix}_$memories.lib
@@ -613,16 +649,35 @@ if {$step eq "model"} {
     report_checks -path_delay min_max -format end -group_path_count 3 > $out/model_${corner}_$mode.checks.txt
     result "$label: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
         hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
-    compare_signoff $label $mode $corner $port_clocks
+
+    # The model against the flat timing of the netlist and parasitics that the timing step
+    # wrote. The tolerance covers the one known difference, a few tens of ps: the model is
+    # written with an ideal edge at the clock pins, while the board driver's edge slows the
+    # input pads.
+    set flat [read_port_slacks $label $out/timing_${corner}_$mode.ports.tsv]
+    set file [open $out/model_${corner}_$mode.ports.txt w]
+    compare_port_slacks $label [port_slacks $label $mode $port_clocks] $flat "the netlist" 0.1 $file 0
+    close $file
 }
 
 # netlist, parasitics and the mode's constraints in OpenSTA, also with the mode's source files
 # to show that the written constraints time the same
-if {$step in {timing source}} {
+# The views time the cells with the kit's Liberty, and the sign-off with the flow platform's
+# copy, an older revision. On the slow corner's small cells the two differ by up to 3.5%,
+# 0.17 ns on the 15 ns path from scan_en to scan_out[1]. The revision step therefore times
+# the views with the sign-off's copy and compares that with the sign-off, where only the
+# extraction differs. The views' slow and fast parasitics are the kit's extraction scaled
+# by 1.11 and 0.89, and the sign-off extracts its own.
+if {$step in {timing source revision}} {
     set corner $::env(READ_CORNER)
     set mode $::env(READ_MODE)
-    set constraints [dict get [list timing sdc/plrx_chip_$mode.sdc source sdc/source/$mode.sdc] $step]
-    read_kit_libs $corner
+    set constraints [dict get [list timing sdc/plrx_chip_$mode.sdc source sdc/source/$mode.sdc \
+        revision sdc/plrx_chip_$mode.sdc] $step]
+    if {$step eq "revision"} {
+        read_kit_libs $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+    } else {
+        read_kit_libs $corner
+    }
     read_verilog $views/netlist/plrx_chip.v
     link_design plrx_chip
     read_sdc $views/$constraints
@@ -663,6 +718,20 @@ if {$step in {timing source}} {
     result "$step $corner $mode: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns\
         TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns, hold WNS\
         [sta::format_time [sta::worst_slack_cmd min] 3] ns TNS [sta::format_time [sta::total_negative_slack_cmd min] 3] ns"
+
+    # port slacks for the model step, and at the sign-off's revision against the sign-off
+    set label "$step $corner $mode"
+    if {$mode in {func shift} && $step ne "source"} {
+        set slacks [port_slacks $label $mode [sdc_port_clocks $views/$constraints]]
+    }
+    if {$mode in {func shift} && $step eq "timing"} {
+        write_port_slacks $out/timing_${corner}_$mode.ports.tsv $slacks
+    }
+    if {$mode in {func shift} && $step eq "revision"} {
+        set file [open $out/revision_${corner}_$mode.ports.txt w]
+        compare_port_slacks $label $slacks [signoff_ports $mode $corner] "the sign-off" 0.1 $file 1
+        close $file
+    }
 }
 
 if {$failures} {
