@@ -602,11 +602,12 @@ at 1                        model's sweep over every H), and there s = 27, so
                             input reaches a change, but the sign-off's proof,
                             which knows nothing of the divider, did not settle
                             it.
-``tone_divider``, stage 6's The quotient moves by at most a few units in its
-moved divisor bit 9 stuck   low bits, and the 12-bit mantissa's rounding
-at 0                        absorbs that unless the product lies on a rounding
-                            boundary. No case has such an estimate. No better
-                            test was written in this release.
+``tone_divider``, stage 6's The quotient moves by one in its low bits, and
+moved divisor bit 9 stuck   the 12-bit mantissa's rounding absorbs that unless
+at 0                        the product lies on a rounding boundary. No case
+                            had such an estimate. A test was added after the
+                            run (resets run, tone 256 with H = (1,756, -3,132))
+                            and catches it.
 ``noise_map``,              A tone access pending at ``rst_n`` is answered once
 ``host_busy`` not reset     in the first cycles after the reset, which puts
                             0x8000 into the held read data. The next request
@@ -627,6 +628,21 @@ A function-only run of the sign-off on the bench with that test (commit ``cb6f61
 ``--only lock,design,bench,coverage,mutants``) caught 26 of 30 and 18 of 20, which
 passes, with the other six survivors above, and reached 100% of lines and branches
 with the ``noise_map`` exclusion.
+
+The divider's survivor needed an estimate whose reciprocal lies just below an integer.
+A search over every estimate that the bench's tone 256 symbols can give (H = 4 (m, n)
+with \|m\|, \|n\| up to 3,064, 37.6 million points) against a bit-level copy of the
+divider with the stuck bit found 1,440 that move the quotient (always by +1). Only the
+sign and swap variants of H = (1,756, -3,132) and of twice that change Gm or e there,
+because 2^43 / (D << s) = 42,639.99996 and H.r R lies 796 below a rounding step of
+Gm.r. The resets run now loads that estimate on tone 256 with a data symbol of (400,
+600), which gives Y = (1,640, 127) and an error power of 22,197, against (1,641, 126)
+and 22,244 with the mutant. The map and the LLR bytes are the same for both, so only
+the error power field shows it. The function checks of the tree with this test
+(``--only lock,design,bench,coverage,mutants -j 4``, 29 minutes) caught 27 of 30 and
+18 of 20, with lines and branches at 100%. Their survivors are the five in the table
+above apart from the rounding stage and the divider. That bench's runs took 53 s in
+all, over the 40 s that the sign-off advises for its repeated runs.
 
 The new blocks were also mutated by hand in the unit testbenches, each change caught:
 the second normalization taken out of ``tone_pass`` (tone unit bench, directed tone

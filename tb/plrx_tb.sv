@@ -2656,6 +2656,24 @@ module plrx_tb;
         for (int field = FIELD_MAP1; field <= FIELD_COUNT; field++) begin
             tone_expect(field, 256, tone_fields[field], "tone 256 with Y.r = 1,920");
         end
+
+        // H = (1,756, -3,132) has 2^43 / (D << s) = 42,639.99996, and H.r R lies 796 below a
+        // rounding step of Gm.r, so a reciprocal one too high would give Gm.r = 1,143 for 1,142. The
+        // data symbol carries that step into Y = (1,640, 127) and the error power.
+        load_case("short");
+        tone_256_symbol(1, 220, 392, 32);
+        tone_256_symbol(2, 219, 391, 32);
+        tone_256_symbol(3, 400, 600, 16);
+        tone_256_state(220, 392, 219, 391, 400, 600, 2, 1'b0, tone_fields);
+        if (tone_exponent != 3 || tone_y[0] != 1640 || tone_y[1] != 127) begin
+            fail($sformatf("the bench's tone 256 for R = 42,639 has e = %0d and Y = (%0d, %0d)", tone_exponent,
+                           tone_y[0], tone_y[1]));
+        end
+        expect_tone_256_bytes(2);
+        play_case(1'b0);
+        for (int field = FIELD_MAP1; field <= FIELD_COUNT; field++) begin
+            tone_expect(field, 256, tone_fields[field], "tone 256 with R = 42,639");
+        end
         check_all_registers_kept("after RESTART mid-frame");
         load_case("short");
 
