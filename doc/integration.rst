@@ -9,18 +9,16 @@ encloses them, so the chip measures 2,510.72 um square over the seal ring. The b
 supplies three free-running clocks, a 1.2 V core supply and a 3.3 V pad supply, and the host sets
 the chip up over SPI after every reset before it receives. Registers, the SPI
 protocol and the behaviour at the ports are specified in the interface document
-(Downpour-PLRX interface). Releases 1.0 and 1.1 are signed off. Release 1.2 changes
+(Downpour-PLRX interface). Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 changes
 the function (block floating point channel estimate, map and thresholds taken as sets,
 ``LLR_DONE``, the MBIST time-out) on release 1.1's floorplan and bond pads, and its
 known limits are listed under `Known limits`_.
 
 Sign-off figures in these notes come from the whole sign-off run of release 1.2,
 in which ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` rebuilt a clean checkout
-of commit ``d1436f7`` and judged it (run record Whole run, release 1.2), unless a
-figure names another source. That run passed 28 checks and failed one, mutants, which
-judges the testbench and not the chip, so release 1.2 is not yet signed off. The
-project's checks that follow it ran on the same build afterwards, and all passed but
-the views' shift comparison (see Hand-off views). Power, static drop and the timing of SRAM read paths rest on the kit's
+of commit ``9529f9a`` and judged it, and from the release run on the same build at
+commit ``86a892b`` (run record Whole run, release 1.2), unless a figure names another
+source. Both gave SIGNOFF PASS, so release 1.2 is signed off. Power, static drop and the timing of SRAM read paths rest on the kit's
 abstract SRAM views, and those figures are marked as estimates.
 
 Pad ring
@@ -484,16 +482,17 @@ keep the die's coordinates. Every layer is obstructed over the whole chip except
 bond pads on TopMetal2, which are reached from above.
 
 ``make views-check`` read every view of the release 1.2 build back in OpenROAD,
-OpenSTA and KLayout in 22 sessions, and three failed, the shift comparison at each
-corner (below). The abstract reads as 2,510.72 um
-square from (-140, -140) um, with 45 pins on the 55 bond pads and no obstruction
-over a bond pad. Each corner's Liberty has 65 arcs, with only ``scan_en`` and
-``test_mode`` left without one, the four supplies as ``pg_pin`` and an area of
-6,303,715 um2, the chip's over the seal ring. Placed in a board wrapper, each
-model's port setup slacks in func lie within 0.073 ns of the sign-off's. In shift the
-setup slacks of ``scan_out[1]`` and ``scan_out[3]`` read 0.12 to 0.146 ns below the
-sign-off's at every corner, beyond the check's tolerance of 0.1 ns, so the models are
-pessimistic there by that much. The cause was not found in this release.
+OpenSTA and KLayout in 28 sessions, and all passed (commit ``86a892b``). The abstract
+reads as 2,510.72 um square from (-140, -140) um, with 45 pins on the 55 bond pads and
+no obstruction over a bond pad. Each corner's Liberty has 65 arcs, with only
+``scan_en`` and ``test_mode`` left without one, the four supplies as ``pg_pin`` and an
+area of 6,303,715 um2, the chip's over the seal ring. Placed in a board wrapper, each
+model's port slacks lie within 0.065 ns of the flat timing of the netlist and
+parasitics views. That flat timing, with the cell Liberty revision that the sign-off
+uses, lies within 0.018 ns of the sign-off's port timing. The views use the kit's own
+cell Liberty, which is slower by up to 3.5% on small cells at the slow corner, so the
+models read up to 0.17 ns less setup slack than the sign-off on the long ``scan_en``
+path to ``scan_out``.
 
 The LLR outputs are timed against ``llr_clk``, so a board model must create that clock
 as a generated clock on the chip instance's ``llr_clk`` pin (source ``clk``, edges 4, 6

@@ -580,7 +580,7 @@ sign-off's coverage check (``--only design,bench,coverage``) gave 99.6% of lines
 missed were that one place in ``noise_map``, which release 1.1 reached through a
 tone access in the clear pass and which the register file now answers itself.
 
-The whole run of release 1.2 (runs, Whole run, release 1.2) drew 30 mutants over all
+The first whole run of release 1.2, on commit ``d1436f7``, drew 30 mutants over all
 modules and 20 more in control logic. It caught 25 of the 30 (83.3%, against the bar
 of 85%) and 18 of the 20 (90%), so the mutants check failed. Two of the 30 were
 proved equivalent and 17 set aside by the sign-off's rule and redrawn. Seven
@@ -641,7 +641,10 @@ and 22,244 with the mutant. The map and the LLR bytes are the same for both, so 
 the error power field shows it. The function checks of the tree with this test
 (``--only lock,design,bench,coverage,mutants -j 4``, 29 minutes) caught 27 of 30 and
 18 of 20, with lines and branches at 100%. Their survivors are the five in the table
-above apart from the rounding stage and the divider. That bench's runs took 53 s in
+above apart from the rounding stage and the divider. The signed-off whole run (commit ``9529f9a``, before
+the divider's test) caught 26 of 30 and 18 of 20, and the release run on commit
+``86a892b`` caught 27 of 30 and 18 of 20 with the same five survivors (runs, Whole
+run, release 1.2). That bench's runs took 53 s in
 all, over the 40 s that the sign-off advises for its repeated runs.
 
 The new blocks were also mutated by hand in the unit testbenches, each change caught:

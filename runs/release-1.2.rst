@@ -11,42 +11,42 @@ is not valid, a RESTART at the end of MBIST clears ``NEED_RESTART``, the new
 ``adc_clk`` has stopped (DR-33). The layout was rebuilt from synthesis on release
 1.1's floorplan.
 
-Release 1.2 was built from a clean checkout of commit ``d1436f7`` into an empty build
+Release 1.2 was built from a clean checkout of commit ``9529f9a`` into an empty build
 folder, beside the locked limits, on this machine at four threads:
 
 * ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` rebuilt the chip from synthesis to
   the bonded, filled GDS, ran the whole sign-off with ``--record``, and then the
-  project's own checks and the hand-off views. It took 86 minutes, and stopped after the sign-off, which failed, so the project's own checks and the hand-off views were run on the same build afterwards with ``make -k`` (12 minutes).
-* ``signoff run signoff/plrx_chip.toml --release`` was not run, because the whole run did not pass and its repeat could not be finished in this release's time.
-* ``make extra-drc`` and ``make strict-antenna`` ran on the working build of the same
-  commit's layout, whose routed DEF is byte for byte the clean build's (SHA-256
-  ``40003d6f...``). The GDS files differ only in their date stamps.
+  project's own checks and the hand-off views. It took 109 minutes, with other runs
+  sharing the machine. The recorded figures equal the committed ones.
+* The checkout was then moved on to commit ``86a892b``, which changes only the views'
+  read-back, its test cases, one testbench test and the verification plan. No stage of
+  the layout was redone, since none of its inputs changed. On that build,
+  ``signoff run signoff/plrx_chip.toml --release -j 6 --out build/signoff/release``
+  ran (48 minutes), then ``make views-check`` and ``make views-check-test``.
+* ``make extra-drc`` and ``make strict-antenna`` ran on the same build's GDS.
+
+The routed DEF is byte for byte that of the earlier clean build of ``d1436f7``
+(SHA-256 ``40003d6f...``).
 
 Verdicts
 ========
 
 ::
 
-    make signoff:   SIGNOFF FAIL plrx_chip (not signed off): 28 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults, record
-    mutants:        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
-                    control logic 18 of 20 (90%)
-    extra rules:    PASS  drc  3 of 3 items passed, 8082 s  (make extra-drc, working build, same DEF)
-    strict antenna: rules in the report: 31, markers: 0       (make strict-antenna, working build, same DEF)
+    make signoff:   SIGNOFF PASS plrx_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    --release:      SIGNOFF PASS plrx_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    extra rules:    PASS  drc  3 of 3 items passed, 8210 s  (make extra-drc, density included)
+    strict antenna: rules in the report: 31, markers: 0
 
-After the whole run a test was added for the rounding-stage survivor and the coverage
-exclusion for ``noise_map``. A clean checkout of ``cb6f61a`` then ran the function checks
-alone (``signoff run signoff/plrx_chip.toml --only lock,design,bench,coverage,mutants
--j 8``, 17 minutes)::
+Both runs compared the lock (2 of 2 items). ``record`` passed in the release run (18
+of 18 figures). Mutants caught 26 of 30 and 18 of 20 in the whole run, on the bench
+of ``9529f9a``, and 27 of 30 and 18 of 20 in the release run, on the bench of
+``86a892b`` with the divider's test. Coverage reached 100% of lines and branches in
+both. The survivors are listed with their reasons in the verification plan.
 
-    PASS  bench        17 of 17 items passed, 429 s
-    PASS  coverage     10 of 10 items passed, 711 s
-    PASS  mutants      2 of 2 items passed, 1031 s
-    SIGNOFF PARTIAL plrx_chip (not signed off): 5 passed
-
-Its mutants caught 26 of 30 and 18 of 20. The survivor in the rounding stage's test for
-4,095 is caught by the new test (tone 256 with Y.r = 1,920 in the resets run), and the
-other six survivors are the whole run's, with their reasons in the verification plan.
-This is not a whole run, so the release is not signed off by it.
+The first whole run of release 1.2, on a clean checkout of ``d1436f7``, failed on
+mutants alone (25 of 30). The tests for the rounding-stage and divider survivors were
+added after it.
 
 The project's own checks that ``make signoff`` runs after the sign-off::
 
@@ -59,22 +59,37 @@ The project's own checks that ``make signoff`` runs after the sign-off::
     PASS: scan shift through 4 chains
     PASS: every output known from 1 ns into a 100 ns reset through 20.0 us after it
     PASS: MBIST on the netlist, the time-out with adc_clk stopped, then all eight macros pass
-    FAIL: model_slow_shift, exit status 1, log .../views-check/model_slow_shift.log
-    FAIL: model_typical_shift, exit status 1, log .../views-check/model_typical_shift.log
-    FAIL: model_fast_shift, exit status 1, log .../views-check/model_fast_shift.log
-    FAIL: 3 of the read-back's sessions and comparisons failed
 
-The bond pad line is the seal ring test on its bad input, where it must fail. The
-three model lines are a real failure of ``make views-check``: in shift, the models'
-``scan_out[1]`` and ``scan_out[3]`` setup slacks read 0.12 to 0.146 ns below the
-sign-off's port timing at every corner, against a tolerance of 0.1 ns::
+The bond pad line is the seal ring test on its bad input, where it must fail. In that
+run ``make views-check`` still had the read-back of ``9529f9a`` and failed in shift, with
+``scan_out[1]`` and ``scan_out[3]`` 0.12 to 0.146 ns below the sign-off's setup slack.
 
-    FAIL: model slow shift: scan_out[1] setup slack 3.342 ns, the sign-off's 3.473 ns
-    views: model typical shift: 4 port checks against the sign-off, largest difference -0.146 ns (scan_out[1] setup), tolerance 0.1 ns
+Hand-off views
+==============
 
-The models are pessimistic there, and the func arcs lie within 0.073 ns. Release 1.1's
-shift arcs were within 0.020 ns on its layout, and the cause of the new difference was
-not found in this release.
+The cause of the shift difference was the cell Liberty. The views are timed with the
+kit's Liberty, and the sign-off with the flow platform's copy, an older revision. On
+the 15 ns path from ``scan_en`` through the gate of ``scan_out[1]`` and its pad, flat
+timing of the routed chip at the slow corner gave these setup slacks::
+
+    Liberty      parasitics    scan_out[1] fall
+    kit          views         3.318 ns
+    kit          sign-off      3.300 ns
+    platform     views         3.491 ns
+    platform     sign-off      3.473 ns   (the sign-off's figure)
+
+The read-back now judges the models against the flat timing of the views' own
+netlist and parasitics, and the views against the sign-off with the sign-off's
+Liberty revision, each within 0.1 ns. On commit ``86a892b``, on the clean build::
+
+    views: revision slow shift: 8 port checks against the sign-off, largest difference 0.018 ns (scan_out[1] setup), tolerance 0.1 ns
+    views: model slow func: 39 port checks against the netlist, largest difference 0.065 ns (adc_data[10] setup), tolerance 0.1 ns
+    views: model slow shift: 4 port checks against the netlist, largest difference 0.047 ns (scan_out[3] setup), tolerance 0.1 ns
+    PASS: every view read back, 28 sessions
+    the read-back fails on every broken copy, as it must
+
+A new case doubles the slow parasitics' capacitance, and the comparison with the
+sign-off fails on it.
 
 The change and its tests
 ========================
@@ -163,8 +178,9 @@ Before and after
 ================================ ========================= =========================
 figure                           release 1.1               release 1.2
 ================================ ========================= =========================
-RTL                              ``212eb87``               ``d1436f7``
-whole sign-off                   PASS, 29 passed           FAIL, 28 passed, mutants
+RTL                              ``212eb87``               ``9529f9a``, ``86a892b``
+whole sign-off                   PASS, 29 passed           PASS, 29 passed
+release run                      PASS, 30 passed           PASS, 30 passed
 logic cells (size check)         32,077                    32,660
 synthesized cells                33,281                    33,955
 utilization                      53.28%                    53.90%
@@ -176,22 +192,21 @@ static drop VDD / VSS            0.373% / 0.434%           0.399% / 0.435%
 power at the workload            42.9 mW                   44.0 mW
 worst EM margin                  56.3% (followpin)         53.5% (VSS followpin)
 density Metal2                   37.98%                    38.01%
-mutants, all / control           27 of 30 / pass           25 of 30 / 18 of 20
-coverage, lines / branches       100% / 100%               99.6% / 99.7% (100% with
-                                                           the exclusion added after)
+mutants, all / control           27 of 30 / pass           27 of 30 / 18 of 20
+coverage, lines / branches       100% / 100%               100% / 100%
 scan chains                      1,524 x 3, 1,523          1,582 x 3, 1,581
 MBIST on the final netlist       10,238 cycles             time-out, then 10,238
-kit's extra DRC rules            pass (7,222 s)            pass (8,082 s, same DEF)
-strict antenna deck              no marker                 no marker (same DEF)
-views-check                      pass                      fails on scan_out in shift
+kit's extra DRC rules            pass (7,222 s)            pass (8,210 s)
+strict antenna deck              no marker                 no marker
+views-check                      pass                      pass
 ================================ ========================= =========================
 
 The DRC (main rules and density) and LVS passed in the whole run on the bonded GDS, with
 0 router violations and 0 antennas. Metal2 density, 38.01% against 35%, keeps the
 smallest margin.
 
-Not run or open: the release run (``--release``); a whole run that passes, which needs
-the mutants check to pass on the final bench; a better test for the divider's low-bit
-survivor; the cause of the shift ``scan_out`` difference in ``make views-check``; LVS of
-the hand-off views against the GDS; the hand-off models' hold at the outputs; pin
-labels on the bond pads; fault cases of the project's own under ``[[fault]]``.
+Open: LVS of the hand-off views against the GDS; the hand-off models' hold at the
+outputs; pin labels on the bond pads; clock skew margin and Metal2 density margin; fault
+cases of the project's own under ``[[fault]]``. These are left for the next release.
+The testbench's runs take about a minute together, over the 40 s that the sign-off
+advises.

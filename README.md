@@ -17,9 +17,13 @@ gain (design review, DR-22), the map and the thresholds are taken at frame detec
 whole sets, tone accesses are refused while the tone state is not valid, `LLR_DONE`
 marks a frame's last LLR byte, and MBIST gives up when `adc_clk` has stopped. The
 layout was rebuilt from synthesis on release 1.1's floorplan, die, pads, bond pads,
-macros, power grid, keep-out and `clk` trunk. A clean checkout of commit `d1436f7`,
-rebuilt by `make signoff` beside the locked limits, passed 28 of the whole sign-off run's checks, the lock compared too, and failed one, mutants, which caught 25 of 30 against a bar of 85%. Release 1.2 is therefore **not signed off** yet (runs, Whole run,
-release 1.2). Every figure below comes from that build unless a row names another run.
+macros, power grid, keep-out and `clk` trunk. A clean checkout of commit `9529f9a`, rebuilt by `make signoff` beside the locked
+limits, gave SIGNOFF PASS in the whole sign-off run (29 passed, lock compared). On the
+same build, moved on to commit `86a892b` (read-back of the views, one testbench test,
+verification plan), `signoff run --release` gave SIGNOFF PASS (30 passed), and the
+kit's extra DRC rules and the strict antenna deck passed. Release 1.2 is signed off
+(runs, Whole run, release 1.2). Every figure below comes from that build unless a row
+names another run.
 Release 1.1 stays buildable from commit `212eb87`, and release 1.0 from `2e91616`.
 
 ## Targets and results
@@ -34,18 +38,18 @@ Release 1.1 stays buildable from commit `212eb87`, and release 1.0 from `2e91616
 | insertion delay | 3.5 ns from the pad | 3.198 ns | whole sign-off |
 | clock trunk | Metal4 and Metal5 at twice minimum width and spacing | 0.400 um wide, 0.420 um spacing, every segment | `make check-clock` |
 | floorplan | release 1.1's | die, rows, pads, macros and orientations, pins, keep-out, power grid and trunk buffer as released | `make check-floorplan-release` |
-| routing | Metal1 to Metal5, no violation | 0 overflow, 0 router violations, 0 antennas; the strict antenna deck finds no marker in 31 rules | whole sign-off; `make strict-antenna` (working build, same DEF) |
+| routing | Metal1 to Metal5, no violation | 0 overflow, 0 router violations, 0 antennas; the strict antenna deck finds no marker in 31 rules | whole sign-off; `make strict-antenna` |
 | static IR drop | 1.6% per rail at the workload | VDD 0.399%, VSS 0.435% (estimate, abstract SRAM views) | whole sign-off |
 | EM | 33.6% of the LEF DC limit at the workload | worst followpin 53.5% margin, worst strap 67.9%, worst via array 86.7% | `make check-em` (runs/em-ir-report.txt) |
-| DRC and LVS | no marker | pass, main rules and density, on the bonded GDS; the kit's extra rules, with the Pad and Passiv rules, pass too (3 of 3 items, 8,082 s) | whole sign-off; `make extra-drc` (working build, same DEF) |
+| DRC and LVS | no marker | pass, main rules and density, on the bonded GDS; the kit's extra rules, with the Pad and Passiv rules, pass too (3 of 3 items, 8,210 s) | whole sign-off; `make extra-drc` |
 | bond pads | one on each of the 55 pads | 55 of 70 um with 65.8 um openings, smallest pitch 89 um, 30.7 um from the seal ring | `make finish`; integration notes, Bond pads |
 | power at the workload | | 44.0 mW (estimate, abstract SRAM views) | whole sign-off |
 | scan | four chains within one flop | shift passes end to end on the final netlist; chains of 1,582, 1,582, 1,582 and 1,581 flops | `make check-scan` |
 | reset | no control output unknown after reset | pass, four states, final netlist | `make check-reset-layout` |
 | MBIST | all eight macros pass on the final netlist | pass, after a time-out with `adc_clk` stopped that sets `MBIST_NO_ADC_CLK`; fails with a stuck bit in `state_ram` | `make check-mbist`, `make check-mbist-test` |
-| testbench | twelve runs | 12 of 12 on RTL and both netlists; lines and branches 99.6% and 99.7% in the whole run, 100% with the exclusion added after it; mutants 25 of 30 and 18 of 20 in the whole run (fail), 26 of 30 and 18 of 20 with the test added after it (pass, `--only` run of `cb6f61a`) | whole sign-off |
+| testbench | twelve runs | 12 of 12 on RTL and both netlists; lines and branches 100%; mutants 26 of 30 and 18 of 20 in the whole run, 27 of 30 and 18 of 20 in the release run with the divider's test | whole sign-off; release run |
 | equivalence | netlist equal to the RTL | proved by the sign-off's equiv check and by `make equivalence` on the placed netlist; the 23 modules outside the change proved equal to release 1.1 | whole sign-off; `make scope-equivalence` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; every clocked port of func within 0.1 ns of the sign-off's port timing at each corner, but `scan_out[1]` and `scan_out[3]` in shift read up to 0.146 ns pessimistic, so `make views-check` fails | `make views views-check` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back; the models within 0.065 ns of the views' flat timing, and the views within 0.018 ns of the sign-off at its Liberty revision, every port and corner | `make views views-check` (commit `86a892b`) |
 
 ## Status
 
@@ -75,25 +79,17 @@ Closed:
   modules outside the change, shown failing on a planted change.
 - The kit's antenna deck in its strict form (`make strict-antenna`), no marker.
 - Hand-off views, read back in OpenROAD, OpenSTA and KLayout, with the LLR bus against
-  `llr_clk` and `scan_out` against `clk` at every corner. Their func arcs lie within
-  0.073 ns of the sign-off's port timing.
+  `llr_clk` and `scan_out` against `clk` at every corner.
+- The whole sign-off run and the release run, SIGNOFF PASS.
 - `signoff/pending` is empty.
 
 Open, and known weaknesses:
 
-- The whole sign-off run failed on mutants: 25 of 30 caught, against 85%. Of the seven
-  survivors, the one in the tone pass's rounding stage is caught by a test added after
-  the run (`signoff run --only lock,design,bench,coverage,mutants` on commit `cb6f61a`: mutants 26 of 30 and 18 of 20, pass, and coverage pass with the exclusion), one in the exponent's upper limit is unreachable, and one in
-  the divider's low bits has no better test yet (verification plan, Coverage and
-  mutants). The whole run and the release run (`--release`) have to be repeated on the
-  final commit, and neither was run again in this release's time.
-- `make views-check` fails in shift: the models' `scan_out[1]` and `scan_out[3]`
-  setup slacks read 0.12 to 0.146 ns below the sign-off's at every corner, against a
-  tolerance of 0.1 ns. The models are pessimistic there, and the cause was not found in
-  this release (release 1.1 read 0.020 ns).
-- Coverage: the whole run reached 99.6% of lines and 99.7% of branches. The three
-  points it missed, in `noise_map`, can't be reached since the register file answers
-  tone accesses itself, and their exclusion was added after the run.
+- Mutant survivors: five, in the whole run and the release run alike, each with its
+  reason in the verification plan (verification plan, Coverage and mutants). One, the
+  exponent's upper limit, is unreachable.
+- The whole run ran on commit `9529f9a` and the release run on `86a892b`. The chip's
+  inputs are the same in both; the release run judged the later testbench.
 - The new logic of `frm_ctrl`, `mbist_ctrl` and `demap` drew no mutant in the
   sign-off's draw and was mutated by hand in the unit testbenches only.
 - A noise-free tone in a 20 or 26 dB notch equalizes to within 0.1% of the chain's own
@@ -108,10 +104,10 @@ Open, and known weaknesses:
   on the pad strips, not on the bond pads. Metal2 density has the smallest margin of
   the density rules. These are left for the next release.
 - The sign-off times cells with the flow platform's copy of the kit's cell Liberty,
-  whose tables differ from the kit's own that the flow and the views use.
-- The kit's extra DRC rules and the strict antenna deck ran on the working build of the
-  same commit, whose routed DEF is byte for byte the clean build's, not on the clean
-  build's GDS itself.
+  an older revision whose delays differ from the kit's own, which the flow and the views
+  use, by up to 3.5% on the slow corner's small cells.
+- The testbench's runs take about a minute together, over the 40 s that the sign-off
+  advises for its repeated runs.
 - No own fault cases are listed under `[[fault]]`.
 
 ## Building
