@@ -19,7 +19,7 @@ LAYOUT_UNMATCHED := '\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)'
 define run_layout
 	mkdir -p $(FLOW_DIR)/$(1)
 	FLOW_STAGE=$(1) FLOW_RESULTS=$(FLOW_DIR)/$(1) FLOW_INPUT_DB=$(2) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v \
-	FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_STITCH_SCAN=$(STITCH_SCAN) \
+	FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) FLOW_STITCH_SCAN=$(STITCH_SCAN) FLOW_HOOKS=tools/layout_hooks.tcl \
 	laypnr -exit flow/run.tcl > $(FLOW_DIR)/$(1)/$(1).log 2>&1 || (tail -30 $(FLOW_DIR)/$(1)/$(1).log; exit 1)
 	if grep -E $(LAYOUT_UNMATCHED) $(FLOW_DIR)/$(1)/$(1).log; then \
 	    echo "constraints name objects that do not exist"; exit 1; fi
@@ -44,12 +44,14 @@ EQUIV_BUDGET := 600
 # golden, and so are the corner and filler pads, which hold no logic and are ignored.
 # The netlist is proved as the layout wrote it, with chains, lockup latches and scan outputs,
 # which the layout gates with scan_en so that they stay low outside shift as the RTL's do.
+# The spare cells drive nothing and hold a register that the RTL lacks, so they are left out
+# and counted first.
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --findings $(EQUIV_DIR)/findings.txt \
 	    -o $(EQUIV_DIR)/inputs/reference.v -f $(FILE_LIST) > $(EQUIV_DIR)/reference.log 2>&1 \
 	    || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
-	cp $(1) $(EQUIV_DIR)/inputs/netlist.v
+	python3 scripts/strip_spares.py $(1) --output $(EQUIV_DIR)/inputs/netlist.v
 	sed -e '/^\s*specify/,/^\s*endspecify/d' -e '/^`/d' $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
 	    | awk '/^module/ { cell = $$2; skip = cell ~ /IOPad(Tri|InOut|Analog)|Corner|Filler/ } \
 	        /inout pad;/ { if (cell == "sg13g2_IOPadIn") sub(/inout/, "input"); \
