@@ -33,9 +33,9 @@ LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13
 
 RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(FILE_LIST))
 SDC_FILES = $(wildcard $(dir $(SDC))*.sdc)
-FLOW_COMMON := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/report.tcl tools/tools.mk
+FLOW_COMMON := flow/run.tcl flow/settings.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/recover.tcl flow/report.tcl tools/tools.mk tools/layout_hooks.tcl
 
-.PHONY: all synth floorplan place cts grt route eco final picture routed-picture gds-pictures bond-pad-table check-floorplan check-floorplan-test equivalence early ci extra-drc \
+.PHONY: all synth floorplan place cts grt route eco final picture routed-picture gds-pictures bond-pad-table spare-table check-floorplan check-floorplan-test check-untimed-test equivalence early ci extra-drc \
         model-test unit-test bench signoff check-floorplan-final netsim-final \
         versions clean FORCE
 .DELETE_ON_ERROR:
@@ -171,6 +171,13 @@ bond-pad-table: $(FINAL_DIR)/$(TOP).gds scripts/bond_pad_table.py
 	python3 scripts/bond_pad_table.py --pads $(FLOW_DIR)/finish/bond_pads.json --source "$(BOND_PAD_SOURCE)" \
 	    --output $(BOND_PAD_TABLE)
 
+# spare cell table of the specification, from the routed DEF
+SPARE_TABLE ?= doc/spare_cells.rst
+SPARE_SOURCE ?= build of commit $$(git rev-parse --short HEAD)
+
+spare-table: $(FINAL_DIR)/$(TOP).odb scripts/spare_table.py
+	python3 scripts/spare_table.py --def $(FINAL_DIR)/$(TOP).def --source "$(SPARE_SOURCE)" --output $(SPARE_TABLE)
+
 # the floorplan targets on the placed design, and the check itself shown failing on a bad input
 check-floorplan: $(FLOW_DIR)/place/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/place.def --settings flow/settings.tcl \
@@ -184,6 +191,12 @@ check-floorplan-test: $(FLOW_DIR)/place/place.odb
 	    --numbers $(FLOW_DIR)/floorplan/floorplan_numbers.tcl > $(CHECK_DIR)/rotated.txt; then \
 	    echo "the check passed a macro turned R90"; exit 1; fi
 	grep -q 'R90' $(CHECK_DIR)/rotated.txt && echo "the check fails on a macro turned R90, as it must"
+
+# the placement's setup check on a copy with one unclocked flop outside the spares, where it must fail
+check-untimed-test: $(FLOW_DIR)/place/place.odb
+	$(call run_layout,untimed_test,$(FLOW_DIR)/place/place.odb)
+	grep -F 'untimed: extra_unclocked_flop/CLK' $(FLOW_DIR)/untimed_test/untimed_test.log
+	grep -F 'as it must' $(FLOW_DIR)/untimed_test/untimed_test.log
 
 # placed netlist against the RTL
 equivalence: $(FLOW_DIR)/place/place.odb
@@ -231,7 +244,7 @@ netsim-final: $(FLOW_DIR)/final/$(TOP).odb
 	$(MAKE) check-scan check-reset-layout check-mbist NETSIM_LAYOUT=$(FLOW_DIR)/final/$(TOP).odb \
 	    NETSIM_NETLIST=$(FLOW_DIR)/final/$(TOP).v
 
-ci: model-test unit-test bench place check-floorplan check-floorplan-test equivalence early \
+ci: model-test unit-test bench place check-floorplan check-floorplan-test check-untimed-test equivalence early \
     check-scan check-scan-test check-reset check-reset-test check-reset-layout check-mbist check-mbist-test \
     check-em-test check-clock-test strict-antenna-test
 

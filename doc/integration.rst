@@ -455,6 +455,38 @@ feeds the quadrant around it is described in the specification, Power plan, and
 its place in the floorplan in Floorplan. The east pads all lie below it and the north
 pads on the west half of the die, and no pad wire crosses it.
 
+Metal-only ECOs
+===============
+
+From release 1.3 the layout holds 33 spare groups, one in each square of about
+250 um of the standard-cell area (the specification, Spare cells, lists the cells,
+their places and their tied pins). A fix after tapeout can use them without new
+base layers. The ECO follows the project's rule for ECOs: the frozen release's RTL
+and scripts stay as they are, so that make rebuilds its routed database, and the
+ECO is a script on that database with any RTL or test change as a patch in
+``eco/``. It has its own sign-off configuration with the same limits and a
+``[frozen]`` table that holds the base layers (Activ to Cont) and every cell's
+place.
+
+The ECO reaches a spare like this:
+
+1. Pick the nearest group whose cells fit the fix. The cells keep their names, so
+   ``spare_12_nand2_0`` is the first NAND of group 12.
+2. Move each input that the fix needs from its tie net to the new driver. The tie
+   cells stay in place, because the other spare inputs still hang on them.
+3. Connect the output to its loads. Nothing else in the group changes.
+4. For the spare flop, move ``CLK`` from ``spare_NN_tielo_0_net`` to the leaf net of
+   a clock buffer that has fewer than eight sinks. ``make check-clock`` lists the
+   nearest such leaf for every spare flop (all within 250 um in release 1.3), and
+   ``D`` and ``RESET_B`` move like any input.
+5. Route the changed nets on Metal1 and above with diode insertion off, because a
+   new diode is a base-layer change. A net that breaks the antenna rule gets a jumper
+   to a higher metal near the gate, or one of the group's two unconnected diodes
+   (``spare_NN_diode_0`` and ``_1``), joined in metal.
+
+The spare gates, ties and their nets are dont-touch, so repair leaves them alone.
+An ECO that uses one takes that off for the cells it connects.
+
 Hand-off views
 ==============
 

@@ -990,6 +990,54 @@ clock skew                   0.578 ns                release 1.0 whole sign-off 
 The ``llr_div`` insertion delay includes the divider flop and its mux. The skew is the
 figure nearest its target, 0.022 ns under it in the sign-off.
 
+Spare cells
+===========
+
+Release 1.3 leaves spare gates in the base layers, so that a bug found after
+tapeout can be mended by a metal-only ECO. The core is cut into 7 by 7 squares of
+246.9 x 246.8 um, and every square whose area is at least 35% standard-cell rows
+holds one group, placed at the row site nearest the square's centre. The rows
+leave out the macros with their 10 um halos, the keep-out and the slivers between
+macros, so 33 of the 49 squares hold a group. A group has these cells, all at drive 1:
+
+==================== ===== =======================================================
+cell                 count role
+==================== ===== =======================================================
+``sg13g2_nand2_1``   2     spare gate
+``sg13g2_nor2_1``    2     spare gate
+``sg13g2_inv_1``     2     spare gate
+``sg13g2_mux2_1``    1     spare gate
+``sg13g2_xor2_1``    1     spare gate
+``sg13g2_a21oi_1``   1     spare gate
+``sg13g2_dfrbp_1``   1     spare flop with reset, not in scan
+``sg13g2_tiehi``     1     holds the inputs that want a 1
+``sg13g2_tielo``     2     hold the inputs that want a 0
+``sg13g2_antennanp`` 2     unconnected diodes for the ECO's antenna repair
+==================== ===== =======================================================
+
+One tie cell of each level would not do, because the 21 tied inputs of a group are
+more than two tie cells may drive under the fanout limit of 8, so a group has a
+second ``sg13g2_tielo``. Every input is tied to a level that holds its output still,
+the flop's clock and data low and its reset inactive, and no output is connected.
+A group is 15 cells and 167 um2, so the 33 groups add 495 cells and 5,509 um2.
+
+The cells are named ``spare_<group>_<cell>`` (``spare_07_mux2``, ``spare_07_tielo_1``)
+and their tie nets ``spare_<group>_<tie>_net``. They are inserted after global
+placement and legalized with the rest. The gates, ties and nets are dont-touch from
+then on, and the flop once the clock tree is built, because the tree builder stops on
+a dont-touch register. Every step that would trip on them finds them by name and
+counts them. The placement stage's setup check drops exactly one pin a group, the
+flop's tied clock, which it lists as an unclocked register. The ECO stage's removal
+of cells that drive nothing keeps them. The scan stitcher leaves the spare flops out
+of the chains, and the equivalence jobs remove the spares from the netlist first.
+
+A spare flop is clocked only by an ECO, from a leaf buffer of the tree with fewer
+than eight sinks. The project's clock check reports the nearest such leaf for every
+spare flop, and each lies within 250 um. The tie pins and places of the routed
+layout are:
+
+.. include:: spare_cells.rst
+
 Clock-offset tolerance
 ======================
 

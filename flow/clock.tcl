@@ -21,6 +21,7 @@ set_dont_touch [get_cells [$root getName]]
 # Metal4 and Metal5 tracks are scarce between the macros.
 clock_tree_synthesis -root_buf $trunk_buffer -buf_list $clock_buffers \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
+keep_spares 1
 
 # The tree builder drives the long run north from a buffer at the pad. Every net from the
 # pad to the trunk buffer gets the trunk's rule, twice the minimum width and spacing, and
@@ -138,9 +139,22 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
+
+# area recovery
+# Timing buffers on paths with over 1 ns of setup slack are removed where their driver can
+# take the load, and cells on such paths go to drive 1, then repair mends what they broke.
+report_recovery before
+set names [unneeded_buffers $recover_setup_slack $recover_hold_slack $max_fanout $recover_span]
+remove_named_buffers $names $results/removed_buffers.txt
+downsize_cells $recover_setup_slack $recover_loads $results/downsized_cells.txt
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
+report_recovery after
 
 estimate_parasitics -placement
 report_clock_skew

@@ -16,14 +16,19 @@ remove_fillers
 # cells that drive nothing
 # Leaf buffers of the tree can lose every sink when the scan moves the lockup latches, and a
 # repair can leave a buffer without loads. They serve no function, so they are removed, and
-# so is any driver that only they loaded. The nets that fed them are routed again.
+# so is any driver that only they loaded. The nets that fed them are routed again. Spare
+# cells drive nothing by design and are kept.
 set removed_cells {}
+set spares_before [llength [spare_instances]]
 set pass_removed 1
 while {$pass_removed} {
     set pass_removed 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isCore] || [$master getType] ne "CORE"} {
+            continue
+        }
+        if {[string match spare_* [$inst getName]]} {
             continue
         }
         set outputs 0
@@ -67,9 +72,17 @@ while {$pass_removed} {
     }
 }
 puts "cells without loads removed: [llength $removed_cells] [join $removed_cells {, }]"
+puts "spare cells kept: [llength [spare_instances]] of $spares_before"
+
+# area recovery on the extracted wires, as after the tree
+report_recovery before
+set names [unneeded_buffers $recover_setup_slack $recover_hold_slack $max_fanout $recover_span]
+remove_named_buffers $names $results/removed_buffers.txt
+downsize_cells $recover_setup_slack $recover_loads $results/downsized_cells.txt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
+report_recovery after
 detailed_placement
 filler_placement $fill_cells
 global_connect

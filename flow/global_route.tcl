@@ -44,7 +44,7 @@ report_worst_slack -min
 # repair on the global routes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 global_route -start_incremental

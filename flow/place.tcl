@@ -4,9 +4,17 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_route_adjustments
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Spares stand fixed while the chains are stitched and the cells placed again, then are
+# legalized with the rest.
+set spare_groups [insert_spares]
+keep_spares 0
+
 if {$stitch_scan} {
     stitch_scan_chains
     global_placement -timing_driven -routability_driven -incremental -density $place_density
+}
+foreach inst [spare_instances] {
+    $inst setPlacementStatus PLACED
 }
 
 estimate_parasitics -placement
@@ -22,29 +30,8 @@ report_tns
 report_worst_slack -min
 
 # The stage fails on any of these, once its DEF is written for a look.
-set failures {}
-
-# An output port that carries a generated clock (llr_clk) is a clock source, not an endpoint.
-set clock_sources {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_sources [get_full_name $source]
-    }
-}
-check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops -verbose > $results/check_setup.txt
-set channel [open $results/check_setup.txt]
-set untimed {}
-foreach line [split [read $channel] \n] {
-    set name [string trim $line]
-    if {[string match "  *" $line] && [lsearch -exact $clock_sources $name] < 0} {
-        lappend untimed $name
-    }
-}
-close $channel
-if {[llength $untimed]} {
-    puts "untimed: [join $untimed {, }]"
-    lappend failures "[llength $untimed] endpoints or pins untimed (check_setup.txt)"
-}
+set failures [check_untimed $results/check_setup.txt $spare_groups]
+count_spares
 
 if {[catch {check_placement -verbose -report_file_name $results/check_placement.txt} message]} {
     lappend failures "illegal placement: $message"

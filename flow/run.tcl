@@ -9,6 +9,8 @@ file mkdir $results
 source $flow_dir/settings.tcl
 source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
+source $flow_dir/recover.tcl
 source $flow_dir/report.tcl
 
 set failures {}
@@ -38,6 +40,10 @@ switch $stage {
     eco {
         source $flow_dir/eco.tcl
         set parasitics {extract_parasitics -for_timing}
+    }
+    untimed_test {
+        source $flow_dir/untimed_test.tcl
+        set parasitics {estimate_parasitics -placement}
     }
     default {
         error "no stage $stage"

@@ -97,7 +97,14 @@ proc stitch_scan_chains {} {
     # each clock tree together, so that lockup latches are few, each tree in a serpentine
     # over horizontal bands.
     set flops {}
+    set spares 0
     foreach inst [$::block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+                incr spares
+            }
+            continue
+        }
         if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
             set box [$inst getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -108,6 +115,7 @@ proc stitch_scan_chains {} {
             lappend flops [list "[expr {1 - $inverted}] $root" $band $key $inst]
         }
     }
+    puts "scan: $spares spare flops left out of the chains"
     set flops [lsort -integer -index 2 $flops]
     set flops [lsort -integer -index 1 $flops]
     set flops [lsort -index 0 $flops]

@@ -66,8 +66,17 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set falling_edge_reach 150.0
 
 # repair
+# Hold repair aims 20 ps over the 0.1 ns that sign-off must keep, and pads no end that
+# already meets that.
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin 0.12
+
+# area recovery
+set recover_setup_slack 1.0
+set recover_hold_slack 0.3
+set recover_span 150.0
+set recover_loads 4
+set max_fanout 8
 
 # global route
 set route_adjustment_metal2 0.65

@@ -49,6 +49,15 @@ set_extraction_rules_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrc
 # pads are instantiated by hand, never used for repair
 set_dont_use sg13g2_IOPad*
 
+# Hold repair. A hook of the layout tool may take its place, so that ends that already meet
+# the margin get no padding.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
 # Global-route capacity is cut most on Metal2, whose crowding slows detailed routing most.
 # The placer reads the same cuts, so it leaves room for the routes.
 proc set_route_adjustments {} {

@@ -791,6 +791,93 @@ if {[catch {
     fail "cannot run: $message"
 }
 
+# Spare flops join a clock only in a metal-only ECO, at a leaf buffer of clk with fewer sinks
+# than the fanout limit, so every spare flop needs such a leaf within reach.
+set spare_reach [expr {[info exists ::env(CLOCK_SPARE_REACH)] ? $::env(CLOCK_SPARE_REACH) : 250.0}]
+set planned_spares [expr {[info exists ::env(CLOCK_SPARES)] ? $::env(CLOCK_SPARES) : 0}]
+set max_sinks 8
+# the clock that a leaf buffer carries: clk behind the trunk buffer, else the first cell
+# above it that is no buffer, or the pad
+proc leaf_root {inst} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[$inst getName] eq "clock_trunk"} {
+            return clk
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+            return [$inst getName]
+        }
+        set inst [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+    }
+    return [$inst getName]
+}
+
+proc box_of {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {[catch {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set sinks 0
+        set clocked 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr sinks
+            if {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+                set clocked 1
+            }
+        }
+        if {$clocked && $sinks < $max_sinks} {
+            lappend leaves [list $inst $sinks]
+        }
+    }
+    set spares 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        if {![string match spare_*_dfrbp [$inst getName]]} {
+            continue
+        }
+        incr spares
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf buffer sinks
+            set gap [microns [distance [box_of $inst] [box_of $buffer]]]
+            if {$best eq "" || $gap < [lindex $best 0]} {
+                set best [list $gap [$buffer getName] $sinks]
+            }
+        }
+        if {$best eq "" || [lindex $best 0] > $spare_reach} {
+            fail [format "%s has no clock leaf with fewer than %d sinks within %.1f um" [$inst getName] \
+                $max_sinks $spare_reach]
+            continue
+        }
+        lassign $best gap buffer sinks
+        set farthest [expr {max($farthest, $gap)}]
+        say [format "spare %s: leaf %s with %d sinks at %.1f um, behind %s" [$inst getName] $buffer $sinks $gap \
+            [leaf_root [$block findInst $buffer]]]
+    }
+    say [format "spares: %d spare flops, %d clock leaves with room, farthest nearest leaf %.1f um (reach %.1f um)" \
+        $spares [llength $leaves] $farthest $spare_reach]
+    if {$spares != $planned_spares} {
+        fail "$spares spare flops found, not the $planned_spares planned"
+    }
+} message]} {
+    fail "cannot check the spare flops: $message"
+}
+
 foreach failure $failures {
     say "FAIL: $failure"
 }

@@ -11,6 +11,8 @@ CLOCK_CHECK := openroad -no_init -threads $(THREADS) -exit scripts/check_clock.t
 CLOCK_SDCS := $(foreach mode,func shift mbist,$(dir $(SDC))$(mode).sdc)
 EM_CASES := tests/cases/em
 CLOCK_CASES := tests/cases/clock
+# spare groups of the layout, one flop each
+SPARE_GROUPS := 33
 
 .PHONY: check-em check-em-test check-clock check-clock-test ir-maps
 
@@ -48,7 +50,7 @@ ir-maps:
 # insertion delay and skew in every mode, and the clk trunk, on the routed layout
 check-clock:
 	mkdir -p $(CHECK_REPORTS)
-	CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SDC="$(CLOCK_SDCS)" CLOCK_REPORT=$(CHECK_REPORTS)/clock.txt \
+	CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SDC="$(CLOCK_SDCS)" CLOCK_REPORT=$(CHECK_REPORTS)/clock.txt CLOCK_SPARES=$(SPARE_GROUPS) \
 	    $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock.log 2>&1 || (tail -40 $(CHECK_REPORTS)/clock.log; exit 1)
 	cat $(CHECK_REPORTS)/clock.txt
 
@@ -58,11 +60,11 @@ check-clock-test:
 	    CLOCK_REPORT=$(CHECK_REPORTS)/clock-sample.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-sample.log 2>&1 \
 	    || (tail -40 $(CHECK_REPORTS)/clock-sample.log; exit 1)
 	python3 $(CLOCK_CASES)/halve_trunk.py $(CLOCK_CASES)/sample.def $(CHECK_REPORTS)/halved.def
-	for case in crowded detour wrong_way halved skew late_latch missing; do \
+	for case in crowded detour wrong_way halved skew late_latch missing spare_far; do \
 	    def=$(CLOCK_CASES)/$$case.def; bound=; \
 	    if [ $$case = halved ]; then def=$(CHECK_REPORTS)/halved.def; fi; \
 	    if [ $$case = skew ]; then def=$(CLOCK_CASES)/sample.def; bound=CLOCK_MAX_SKEW=0.05; fi; \
-	    if env $$bound CLOCK_DEF=$$def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc \
+	    if env $$bound CLOCK_DEF=$$def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_SPARES=$$(cat $$def 2>/dev/null | grep -c ' spare_[0-9]*_dfrbp ') \
 	        CLOCK_REPORT=$(CHECK_REPORTS)/clock-$$case.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-$$case.log 2>&1; then \
 	        echo "the clock check passed the bad input $$case"; exit 1; fi; \
 	    grep -F -f $(CLOCK_CASES)/$$case.expect $(CHECK_REPORTS)/clock-$$case.txt || exit 1; \
