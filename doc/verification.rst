@@ -120,6 +120,38 @@ resets     9.1          9.4          6            7
 total      61.4         71.6         47           54
 ========== ============ ============ ============ ============
 
+Most of that time went to the simulator's scheduling rather than to the chip. Each
+``wait`` on an expression became a trigger of its own at every call (about thirty
+for the stream, one per written-out ``wait_captured``), and Verilator evaluates every
+trigger in every delta cycle of the run. The waits on the ADC stream and on the LLR
+bytes now go through one event each, fired only while a process waits on it, and
+monitors of the same signal share one process. The stimulus and the checks are
+unchanged, and every run prints the same lines as before, down to the clock and
+reset totals that the sign-off's probes print at the end.
+
+The sign-off's bench check (``--only lock,design,bench -j 3``) on the release 1.2
+RTL was run before and after the change, within an hour on the same shared machine,
+with a load average of 8 to 12 on its 15 cores:
+
+====================================== ========== ==========
+bench check                            before     after
+====================================== ========== ==========
+runs in all, seconds                   66         45
+simulated time, ms                     54         54
+erasure run instructions (callgrind)   8.7e9      4.6e9
+====================================== ========== ==========
+
+The function checks of the changed bench that followed (``--only
+lock,design,bench,coverage,mutants -j 3``) reached 100% of lines (1,745) and
+branches (1,015) and caught 27 of 30 and 18 of 20 mutants, with the same five
+survivors as in release 1.2. Their bench check, which ran beside the coverage
+build, gave 59 s.
+
+The runs still take more than the 40 s that the sign-off advises on that machine.
+The simulated time is left as it was, and more than half of it is SPI transfers at
+the specified 20 MHz, mostly map 0 writes and the tone-state reads that the checks
+need.
+
 Runs
 ====
 

@@ -184,6 +184,12 @@ module plrx_tb;
     int driven_index = -1;
     real drive_time = 0.0;
 
+    // A wait on an expression costs the simulator a trigger of its own at every call, checked in
+    // every delta cycle, so every wait on the stream goes through this event. It is fired only
+    // while someone waits, because an event fired for nobody still costs a delta cycle.
+    event stream_moved;
+    int stream_waiters = 0;
+
     always @(posedge adc_clk) begin
         #(ADC_DRIVE_NS);
         if (stream_on && !stream_pause && stream_index < stream_end) begin
@@ -191,6 +197,9 @@ module plrx_tb;
             driven_index = stream_index;
             drive_time = $realtime;
             stream_index = stream_index + 1;
+            if (stream_waiters > 0) begin
+                -> stream_moved;
+            end
         end else if (adc_random) begin
             adc_data <= 12'($urandom);
         end else begin
@@ -205,6 +214,15 @@ module plrx_tb;
         driven_index = first - 1;
         drive_time = $realtime;
         stream_on = 1'b1;
+        if (stream_waiters > 0) begin
+            -> stream_moved;
+        end
+    endtask
+
+    task automatic wait_stream_moved();
+        stream_waiters++;
+        @(stream_moved);
+        stream_waiters--;
     endtask
 
     // capture time of sample index, valid while the stream runs without a pause
@@ -213,7 +231,15 @@ module plrx_tb;
     endfunction
 
     task automatic wait_captured(int index);
-        wait (driven_index > index || stream_index >= stream_end);
+        while (driven_index <= index && stream_index < stream_end) begin
+            wait_stream_moved();
+        end
+    endtask
+
+    task automatic wait_stream_end();
+        while (stream_index < stream_end) begin
+            wait_stream_moved();
+        end
     endtask
 
     // case files
@@ -427,9 +453,23 @@ module plrx_tb;
     llr_mode_t llr_mode = LLR_QUIET;
     int byte_index = 0;
     real last_byte_time = 0.0;
+    event byte_taken;
+    int byte_waiters = 0;
 
-    always @(posedge llr_clk) begin
-        if (checks_on && rst_n) begin
+    // edge times
+    real clk_rise_time = 0.0;
+    real clk_fall_time = 0.0;
+    real rst_rise_time = 0.0;
+    real sclk_rise_time = 0.0;
+    real cs_rise_time = 0.0;
+    logic llr_clk_at_rise = 1'b0;
+
+    // llr_clk changes only on a falling clk edge, and the host takes a byte on its rising edge
+    always @(llr_clk) begin
+        if (checks_on && rst_n && (clk !== 1'b0 || $realtime - clk_rise_time < clk_period / 2.0 - 0.002)) begin
+            fail("llr_clk changed away from a falling clk edge");
+        end
+        if (llr_clk === 1'b1 && checks_on && rst_n) begin
             if (!llr_valid) begin
                 if (llr_sos !== 1'b0 || llr_data !== 8'h00) begin
                     fail($sformatf("llr_sos %b and llr_data %02x while llr_valid is low", llr_sos, llr_data));
@@ -447,25 +487,28 @@ module plrx_tb;
                                        byte_index, {llr_sos, llr_data}, llr_expected[byte_index]));
                     end
                     byte_index++;
+                    if (byte_waiters > 0) begin
+                        -> byte_taken;
+                    end
                 end
             end
         end
     end
 
-    // edge times
-    real clk_rise_time = 0.0;
-    real clk_fall_time = 0.0;
-    real rst_rise_time = 0.0;
-    real sclk_rise_time = 0.0;
-    real cs_rise_time = 0.0;
-    logic llr_clk_at_rise = 1'b0;
-
+    // The reset check shares the edge processes, because each process on its own edge costs the
+    // simulator a trigger.
     always @(posedge clk) begin
         clk_rise_time = $realtime;
+        if (checks_on && !rst_n) begin
+            check_reset_outputs();
+        end
     end
 
     always @(negedge clk) begin
         clk_fall_time = $realtime;
+        if (checks_on && !rst_n) begin
+            check_reset_outputs();
+        end
     end
 
     always @(posedge rst_n) begin
@@ -482,18 +525,18 @@ module plrx_tb;
         llr_clk_at_rise = llr_clk;
     end
 
-    always @(llr_clk) begin
-        if (checks_on && rst_n && (clk !== 1'b0 || $realtime - clk_rise_time < clk_period / 2.0 - 0.002)) begin
-            fail("llr_clk changed away from a falling clk edge");
-        end
-    end
-
     // LLR outputs change on the clk edge before llr_clk falls, or at once when reset, and in test
     // mode on every rising clk edge
     bit test_window = 1'b0;
     int test_changes = 0;
+    real valid_fall_time = 0.0;
+    logic valid_before = 1'b0;
 
     always @(llr_data or llr_valid or llr_sos) begin
+        if (valid_before === 1'b1 && llr_valid === 1'b0) begin
+            valid_fall_time = $realtime;
+        end
+        valid_before = llr_valid;
         if (test_window) begin
             test_changes++;
             if (clk !== 1'b1 || $realtime != clk_rise_time) begin
@@ -522,12 +565,6 @@ module plrx_tb;
             fail("irq high in reset");
         end
     endtask
-
-    always @(posedge clk or negedge clk) begin
-        if (checks_on && !rst_n) begin
-            check_reset_outputs();
-        end
-    end
 
     // scan_in toggles at random and must change nothing
     always begin
@@ -571,8 +608,13 @@ module plrx_tb;
         end
     end
 
-    always @(negedge irq) begin
-        if (checks_on && rst_n && $realtime > irq_settle_until) begin
+    // irq rises one cycle after its source, so its edges time the chip's events to the cycle
+    real irq_rise_time = 0.0;
+
+    always @(irq) begin
+        if (irq === 1'b1) begin
+            irq_rise_time = $realtime;
+        end else if (checks_on && rst_n && $realtime > irq_settle_until) begin
             fail("irq fell with no clear, reset or IRQ_ENABLE write");
         end
     end
@@ -1142,11 +1184,13 @@ module plrx_tb;
             end
 
             while (next_action < case_action_count) begin
-                wait (stream_index > int'(case_actions[next_action][63:40]) || stream_index >= stream_end);
+                while (stream_index <= int'(case_actions[next_action][63:40]) && stream_index < stream_end) begin
+                    wait_stream_moved();
+                end
                 perform_action(next_action);
                 next_action++;
             end
-            wait (stream_index >= stream_end);
+            wait_stream_end();
             wait_ns(20000.0);
             if (byte_index != case_bytes) begin
                 fail($sformatf("%s: %0d of %0d bytes", case_name, byte_index, case_bytes));
@@ -1322,12 +1366,6 @@ module plrx_tb;
     // last data symbol, is cleared while that symbol's bytes stream, so irq falls. LLR_DONE is set
     // at the clk edge that launches llr_valid low after the last byte, so irq must rise again one
     // cycle after llr_valid falls.
-    real valid_fall_time = 0.0;
-
-    always @(negedge llr_valid) begin
-        valid_fall_time = $realtime;
-    end
-
     task automatic llr_done_timing();
         logic [15:0] value;
         int cycles;
@@ -1352,7 +1390,11 @@ module plrx_tb;
         end
         frame_done_taken = 1'b1;
 
-        wait (byte_index >= frame_byte_end[case_frames]);
+        byte_waiters++;
+        while (byte_index < frame_byte_end[case_frames]) begin
+            @(byte_taken);
+        end
+        byte_waiters--;
         wait_irq(last_byte_time, 40, "LLR_DONE", cycles);
         if (valid_fall_time < last_byte_time || irq_rise_time - valid_fall_time < 0.5 * clk_period
                 || irq_rise_time - valid_fall_time > 1.5 * clk_period) begin
@@ -1877,7 +1919,7 @@ module plrx_tb;
         llr_mode = LLR_ANY;
         set_adc_period(12.0);
         start_stream(0, case_samples);
-        wait (stream_index >= stream_end);
+        wait_stream_end();
         wait_ns(200000.0);
         status_expect(FIFO_OVERFLOW, 16'h0, "samples every 12 ns");
         if (irq !== 1'b1) begin
@@ -1960,13 +2002,6 @@ module plrx_tb;
             wait_clear_done("after a probe read");
         end
     endtask
-
-    // irq rises one cycle after its source, so its edges time the chip's events to the cycle
-    real irq_rise_time = 0.0;
-
-    always @(posedge irq) begin
-        irq_rise_time = $realtime;
-    end
 
     // Waits for irq to be high and returns the clk cycles from since to its last rising edge.
     task automatic wait_irq(real since, int limit_cycles, string what, output int cycles);
@@ -2177,7 +2212,7 @@ module plrx_tb;
         spi_write(1'b0, 16'(REG_CTRL), IRQ_ENABLE | RX_ENABLE);
         check_ctrl("RX_ENABLE with NEED_RESTART set");
         start_stream(0, window_end(1, 1));
-        wait (stream_index >= stream_end);
+        wait_stream_end();
         wait_ns(20000.0);
         status_expect(NEED_RESTART, RX_ACTIVE, "RX_ENABLE after MBIST");
         reg_expect(REG_FRAME_COUNT, 16'(frames_before), "no frame detected before the restart");
