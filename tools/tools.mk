@@ -116,6 +116,31 @@ scope-equivalence-test:
 	grep -qx 'not proved: cap_adc' $(SCOPE_TEST_DIR)/job.txt
 	@echo "the scope proof fails on cap_adc with an inverted bit, as it must"
 
+# The netlist that the views write against the hand-off netlist, which is the sign-off's,
+# and the same job on a copy with the A1 and B1 inputs of one a21oi swapped, where it must fail
+VIEWS_EQUIV_DIR ?= $(BUILD)/views-equivalence
+VIEWS_EQUIV_BUDGET := 300
+VIEWS_EQUIV_JOB = LIBERTY="$(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))" \
+    PAD_MODELS=$(KIT)/sg13g2_io/verilog/sg13g2_io.v THREADS=$(THREADS) EQUIV_BUDGET=$(VIEWS_EQUIV_BUDGET) \
+    tools/netlist_equivalence.sh
+
+.PHONY: views-equivalence views-equivalence-test
+
+views-equivalence: handoff-netlist
+	$(VIEWS_EQUIV_JOB) $(VIEWS_EQUIV_DIR) $(HANDOFF_DIR)/netlist/$(TOP).v $(VIEWS_WORK_DIR)/$(TOP).v
+
+views-equivalence-test: handoff-netlist
+	rm -rf $(VIEWS_EQUIV_DIR)-test && mkdir -p $(VIEWS_EQUIV_DIR)-test
+	perl -0pe 's{( sg13g2_a21oi_1 [^;]*;)}{$$1 =~ s/\.A1\(([^)]*)\)(.*)\.B1\(([^)]*)\)/.A1($$3)$$2.B1($$1)/sr}e' \
+	    $(VIEWS_WORK_DIR)/$(TOP).v > $(VIEWS_EQUIV_DIR)-test/swapped.v
+	diff $(VIEWS_WORK_DIR)/$(TOP).v $(VIEWS_EQUIV_DIR)-test/swapped.v | grep -c '^>' | grep -qx 2
+	if $(VIEWS_EQUIV_JOB) $(VIEWS_EQUIV_DIR)-test/job $(HANDOFF_DIR)/netlist/$(TOP).v $(VIEWS_EQUIV_DIR)-test/swapped.v \
+	    > $(VIEWS_EQUIV_DIR)-test/job.txt; then \
+	    cat $(VIEWS_EQUIV_DIR)-test/job.txt; echo "the netlist proof passed a gate with swapped inputs"; exit 1; fi
+	cat $(VIEWS_EQUIV_DIR)-test/job.txt
+	grep -q '^Verdict: NOT-EQUIVALENT (exit 1)' $(VIEWS_EQUIV_DIR)-test/job.txt
+	@echo "the netlist proof fails on a gate with swapped inputs, as it must"
+
 # Clear the default goal, because this file is read ahead of the Makefile's first target.
 .DEFAULT_GOAL :=
 
