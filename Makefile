@@ -221,10 +221,11 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # the whole sign-off on the finished chip, then the project's own checks on it
-signoff: final finish
+signoff: final finish views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) handoff-netlist
 	$(MAKE) check-floorplan-final check-floorplan-release check-floorplan-release-test bond-pads-test check-clock check-em ir-maps \
-	    netsim-final views views-check
+	    netsim-final views-check views-equivalence
 
 # The kit's extra DRC rules, which the whole run leaves out as a release of this size does.
 # They run on one core for about an hour, from a copy of the configuration that turns them on.
@@ -240,9 +241,10 @@ check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final/$(TOP).def --settings flow/settings.tcl \
 	    --numbers $(FLOW_DIR)/floorplan/floorplan_numbers.tcl --require-chains
 
-netsim-final: $(FLOW_DIR)/final/$(TOP).odb
+# the netlist simulations on the hand-off netlist, which the sign-off run wrote
+netsim-final: handoff-netlist
 	$(MAKE) check-scan check-reset-layout check-mbist NETSIM_LAYOUT=$(FLOW_DIR)/final/$(TOP).odb \
-	    NETSIM_NETLIST=$(FLOW_DIR)/final/$(TOP).v
+	    NETSIM_NETLIST=$(HANDOFF_DIR)/netlist/$(TOP).v
 
 ci: model-test unit-test bench place check-floorplan check-floorplan-test check-untimed-test equivalence early \
     check-scan check-scan-test check-reset check-reset-test check-reset-layout check-mbist check-mbist-test \

@@ -20,7 +20,7 @@ SEAL_MARGIN := 140
 BOND_PAD_SIZE := 70
 BOND_PAD_GAP := 5
 
-.PHONY: finish views views-check views-check-test
+.PHONY: finish views handoff-netlist views-commit views-check views-check-test
 
 # merge, seal ring, fill and density
 $(STAMP_DIR)/finish.hash: $(FINAL_DEF) FORCE
@@ -68,6 +68,12 @@ BOND_PADS := $(FINISH_DIR)/bond_pads.json
 $(STAMP_DIR)/views.hash: $(FINAL_DEF) FORCE
 	$(call stamp,$(FINAL_DEF) $(SDC_FILES) flow/views.tcl scripts/liberty_arcs.py scripts/chip_lef.py flow/finish.mk,$(RC_RULES) $(LEFS))
 
+define write_manifest
+	cd $(HANDOFF_DIR) && find gds lef lib spef netlist sdc -type f | sort | xargs sha256sum > manifest.txt.new
+	mv $(HANDOFF_DIR)/manifest.txt.new $(HANDOFF_DIR)/manifest.txt
+	cat $(HANDOFF_DIR)/manifest.txt
+endef
+
 $(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/views.hash $(FINAL_GDS)
 	if grep -n 'set_driving_cell.*-library' $(SDC_FILES); then \
 	    echo "the SDC names a library for its driving cells, which only the slow corner has"; exit 1; fi
@@ -79,6 +85,7 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/views.hash $(FINAL_GDS)
 	    openroad -no_init -exit flow/views.tcl > $(HANDOFF_DIR)/logs/$$step.log 2>&1 \
 	        || { tail -20 $(HANDOFF_DIR)/logs/$$step.log; exit 1; }; \
 	done
+	mv $(HANDOFF_DIR)/netlist/$(TOP).v $(HANDOFF_DIR)/netlist/$(TOP).pg.v $(VIEWS_WORK_DIR)/
 	for entry in $(VIEW_PAD_LIBS); do corner=$${entry%%:*}; \
 	    python3 scripts/liberty_arcs.py --model $(VIEWS_WORK_DIR)/$(TOP)_$${corner}_model.lib \
 	        --arcs $(VIEWS_WORK_DIR)/arcs_func_$$corner.tsv $(VIEWS_WORK_DIR)/arcs_scan_$$corner.tsv \
@@ -88,26 +95,66 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMP_DIR)/views.hash $(FINAL_GDS)
 	cat $(HANDOFF_DIR)/logs/liberty.log
 	python3 scripts/chip_lef.py --abstract $(VIEWS_WORK_DIR)/$(TOP)_abstract.lef --bond-pads $(BOND_PADS) \
 	    --output $(HANDOFF_DIR)/lef/$(TOP).lef
+	for mode in func shift mbist; do \
+	    sed -i "1i # plrx_chip constraints of the $$mode mode, written by flow/views.tcl (make views)" \
+	        $(HANDOFF_DIR)/sdc/$(TOP)_$$mode.sdc || exit 1; \
+	done
+	for entry in $(VIEW_PAD_LIBS); do \
+	    sed -i "1i /* plrx_chip at the $${entry%%:*} corner, written by flow/views.tcl and scripts/liberty_arcs.py (make views) */" \
+	        $(HANDOFF_DIR)/lib/$(TOP)_$${entry%%:*}.lib || exit 1; \
+	done
 	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/source/
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/gds/$(TOP).gds
-	cd $(HANDOFF_DIR) && find gds lef lib spef netlist sdc -type f | sort | xargs sha256sum > manifest.txt.new
-	mv $(HANDOFF_DIR)/manifest.txt.new $@
-	cat $@
+	$(write_manifest)
 
 views: $(HANDOFF_DIR)/manifest.txt
+
+# hand-off netlist
+# The netlist that the views write is kept in the work folder, and the hand-off takes the one
+# that the sign-off run wrote, copied after the run. Its GDS must be the one that run judged.
+SIGNOFF_RUN_DIR ?= $(VIEWS_SIGNOFF)
+SIGNOFF_GDS_SUM = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], "none"))' \
+    $(SIGNOFF_RUN_DIR)/report.json $(FINAL_GDS)
+
+handoff-netlist: $(HANDOFF_DIR)/manifest.txt
+	test -s $(SIGNOFF_RUN_DIR)/report.json || { echo "no sign-off report in $(SIGNOFF_RUN_DIR)"; exit 1; }
+	judged=$$($(SIGNOFF_GDS_SUM)) && handed=$$(sha256sum < $(HANDOFF_DIR)/gds/$(TOP).gds | cut -d' ' -f1) \
+	    && echo "GDS judged by the sign-off $$judged, handed off $$handed" && [ "$$judged" = "$$handed" ] \
+	    || { echo "the hand-off GDS is not the one that the sign-off run in $(SIGNOFF_RUN_DIR) judged"; exit 1; }
+	for suffix in v pg.v; do \
+	    test -s $(SIGNOFF_RUN_DIR)/layout/final.$$suffix || { echo "no netlist $(SIGNOFF_RUN_DIR)/layout/final.$$suffix"; exit 1; }; \
+	    cp $(SIGNOFF_RUN_DIR)/layout/final.$$suffix $(HANDOFF_DIR)/netlist/$(TOP).$$suffix || exit 1; \
+	done
+	$(write_manifest)
+
+# committed small views, each with its generator in a header line
+# They are copied from the hand-off views, which the sign-off compares them with, so the
+# headers are written there and carry no date, host or commit.
+VIEWS_COMMIT_DIR := views
+COMMITTED_VIEWS := lef/$(TOP).lef $(foreach corner,slow typical fast,lib/$(TOP)_$(corner).lib) \
+                   $(foreach mode,func shift mbist,sdc/$(TOP)_$(mode).sdc)
+
+views-commit: $(HANDOFF_DIR)/manifest.txt
+	for view in $(COMMITTED_VIEWS); do \
+	    test -s $(HANDOFF_DIR)/$$view || { echo "no view $(HANDOFF_DIR)/$$view"; exit 1; }; \
+	    mkdir -p $(VIEWS_COMMIT_DIR)/$$(dirname $$view) && cp $(HANDOFF_DIR)/$$view $(VIEWS_COMMIT_DIR)/$$view || exit 1; \
+	done
+	cd $(VIEWS_COMMIT_DIR) && sha256sum $(COMMITTED_VIEWS)
 
 # every view read back in OpenROAD and OpenSTA, the timing models against the sign-off's
 # port timing of a whole run (VIEWS_SIGNOFF) and the abstract against the bond pad record
 VIEWS_CHECK_DIR := $(BUILD)/views-check
 
-views-check: $(HANDOFF_DIR)/manifest.txt
+views-check: handoff-netlist
 	scripts/read_views.sh $(HANDOFF_DIR) $(VIEWS_CHECK_DIR) $(THREADS) $(VIEWS_SIGNOFF) $(BOND_PADS)
 
 # the read-back on broken copies of the views, where it must fail
 # The copies are made of links to the real views, so a case must replace a file and never
 # write into one.
-views-check-test: $(HANDOFF_DIR)/manifest.txt
-	for case in tests/cases/views/*.sh; do \
+VIEWS_CASES ?= $(wildcard tests/cases/views/*.sh)
+
+views-check-test: handoff-netlist
+	for case in $(VIEWS_CASES); do \
 	    name=$$(basename $$case .sh); copy=$(VIEWS_CHECK_DIR)-test/$$name; \
 	    rm -rf $$copy && mkdir -p $$copy && cp -rs $(abspath $(HANDOFF_DIR)) $$copy/views || exit 1; \
 	    (cd $$copy/views && sh $(CURDIR)/$$case) || exit 1; \

@@ -25,6 +25,8 @@ EDGE_TOLERANCE = 1.0
 STRIP_LENGTH = 70.0
 STRIP_DEPTH = 3.0
 TOP_METAL2 = (134, 0)
+TOP_METAL2_PIN = (134, 2)
+TOP_METAL2_TEXT = (134, 25)
 PASSIV = (9, 0)
 EDGE_SEAL = (39, 0)
 
@@ -103,8 +105,26 @@ opening_box = bond_pad.bbox_per_layer(layout.layer(*PASSIV))
 metal_box = bond_pad.bbox_per_layer(layout.layer(*TOP_METAL2))
 if metal_box.width() != micron(SIZE) or opening_box.empty():
     stop(f"FAIL: the bond pad cell gave metal {metal_box} and opening {opening_box}")
-bridges = top.shapes(layout.layer(*TOP_METAL2))
+top_metal = top.shapes(layout.layer(*TOP_METAL2))
 keepouts = [top.shapes(layout.layer(*spec)) for spec in NOFILL_METALS]
+
+# The DEF gives each port a pin shape and label on the pad cell's strip, Metal5 for a
+# signal and TopMetal2 for a supply. They move to the bond pad, where the package bonds and
+# the abstract places the pin, so the strip's are taken out of the top cell.
+strip_labels = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype not in (2, 25):
+        continue
+    shapes = top.shapes(index)
+    for shape in list(shapes.each()):
+        if shape.is_text():
+            strip_labels += 1
+        shapes.erase(shape)
+if strip_labels != len(ports):
+    fail(f"{strip_labels} pin labels in the merged GDS for {len(ports)} DEF port shapes")
+pin_shapes = top.shapes(layout.layer(*TOP_METAL2_PIN))
+labels = top.shapes(layout.layer(*TOP_METAL2_TEXT))
 
 # one bond pad facing each pad cell's outer edge
 records = []
@@ -139,7 +159,7 @@ for name, master, outline in sorted(pads):
         continue
     port, net, use, _ = matched[0]
     bridge = span(micron(GAP), -micron(STRIP_DEPTH), micron(STRIP_LENGTH / 2))
-    bridges.insert(bridge)
+    top_metal.insert(bridge)
 
     # bond pad, centred on the strip
     middle = span(micron(GAP), micron(GAP + SIZE), micron(SIZE / 2)).center()
@@ -148,6 +168,13 @@ for name, master, outline in sorted(pads):
     for layer in keepouts:
         layer.insert(metal.enlarged(micron(NOFILL_MARGIN), micron(NOFILL_MARGIN)))
     opening = opening_box.moved(db.Vector(middle.x, middle.y))
+
+    # pin and label on the bond pad, the label where the kit's LVS reads a TopMetal2 pin
+    # The metal is drawn in the top cell too, under the label, because the bond pad's own
+    # metal lies in its cell and a label attaches to the metal of the cell that holds it.
+    top_metal.insert(metal)
+    pin_shapes.insert(metal)
+    labels.insert(db.Text(port if use == "SIGNAL" else net, db.Trans(db.Vector(middle.x, middle.y))))
     records.append({"instance": name, "master": master, "pin": "pad", "net": net,
                     "port": port if use == "SIGNAL" else None, "side": side,
                     "metal": [value / 1000 for value in (metal.left, metal.bottom, metal.right, metal.top)],

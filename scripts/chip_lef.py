@@ -80,7 +80,8 @@ def main():
         if not shapes[pin] or (not supply and len(shapes[pin]) != 1):
             sys.exit(f"FAIL: {use.lower()} pin {pin} has {len(shapes[pin])} bond pads")
 
-    lines = re.match(r"(.*?)^MACRO ", text, re.M | re.S).group(1).rstrip("\n").split("\n")
+    lines = ["# plrx_chip abstract over the seal ring, written by flow/views.tcl and scripts/chip_lef.py (make views)"]
+    lines += re.match(r"(.*?)^MACRO ", text, re.M | re.S).group(1).rstrip("\n").split("\n")
     lines += ["", f"MACRO {name}", "  CLASS BLOCK ;",
               f"  ORIGIN {number(-chip[0])} {number(-chip[1])} ;",
               f"  FOREIGN {name} 0 0 ;",

@@ -65,6 +65,8 @@ session() {
         netlist|pg|abstract) tool="openroad -no_init -no_splash -threads 1 -exit scripts/read_views.tcl" ;;
         gds) tool="klayout -b -r scripts/read_gds.py -rd gds=$views/gds/plrx_chip.gds -rd ports=$out/ports.txt \
             -rd bond_pads=$out/bond_pads.txt" ;;
+        lef) tool="klayout -b -r scripts/read_lef_gds.py -rd lef=$views/lef/plrx_chip.lef -rd gds=$views/gds/plrx_chip.gds \
+            -rd map=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map" ;;
     esac
     READ_STEP=$1 READ_CORNER=$2 READ_MODE=$3 READ_VIEWS=$views READ_OUT=$out READ_SIGNOFF=$signoff \
         timeout 1200 $tool > "$out/$name.log" 2>&1
@@ -90,7 +92,7 @@ cat "$out/netlist.txt"
 [ $status = 0 ] || exit 1
 
 # The model sessions come second, because they read the timing sessions' port slacks.
-first=("gds" "pg" "abstract")
+first=("gds" "lef" "pg" "abstract")
 second=()
 for corner in $corners; do
     first+=("revision $corner func" "revision $corner shift")
