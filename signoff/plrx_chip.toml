@@ -209,3 +209,38 @@ reason = "A split output is the window's DFT times 8 / 512, so each part is at m
 module = "tone_twiddle"
 text = ["default: value = 15'd0;"]
 reason = "The tone counter runs over 74 to 485 only, and the pass folds it into 0 to 256 for both the cosine and the sine, so no index above 256 reaches the table."
+
+# faults of this design
+# Each is planted in a copy of the project. The build scripts replace the files that they
+# damage, since the copy's build folder can share its files with the real one. The scan test
+# is given the routed netlist on the make line, so that make remakes nothing in the copy.
+[[fault]]
+name = "sync_stage_removed"
+patch = "tests/faults/sync_stage_removed.patch"
+build = "make synth THREADS=1 && openroad -no_init -exit tests/faults/link_synthesis.tcl"
+fails = "crossings"
+
+[[fault]]
+name = "fft_bank_collision"
+patch = "tests/faults/fft_bank_collision.patch"
+command = "tests/units/fft/run.sh"
+says = "bins differ"
+
+[[fault]]
+name = "march_element_skipped"
+patch = "tests/faults/march_element_skipped.patch"
+command = "tests/units/mbist/run.sh"
+says = "clean: FAIL"
+
+[[fault]]
+name = "llr_hold_cut"
+patch = "tests/faults/llr_hold_cut.patch"
+fails = "constrained"
+needs = ["build/flow/final/plrx_chip.odb"]
+
+[[fault]]
+name = "scan_link_cut"
+build = "python3 tests/faults/cut_scan_link.py"
+command = "make check-scan NETSIM_LAYOUT=build/flow/final/plrx_chip.v NETSIM_NETLIST=build/flow/final/plrx_chip.v"
+says = "the chain ends"
+needs = ["build/flow/final/plrx_chip.v"]
