@@ -11,7 +11,8 @@ KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-VIEW_STEPS := abstract func shift mbist slow typical fast scan_slow scan_typical scan_fast
+VIEW_STEPS := abstract func shift mbist slow typical fast model_slow model_typical model_fast scan_slow scan_typical \
+              scan_fast
 
 # The pads stand at the die edge and their bond pads outside it, so the seal ring lies
 # outside the die. 140 um leaves 30.7 um between the bond pad openings and the ring's

@@ -83,31 +83,37 @@ def pins_of(cell):
     return found
 
 
-# measured arcs
+# measured arcs, the late and early delays of each output arc apart
 def read_arcs(paths):
     delays = defaultdict(lambda: defaultdict(dict))
     checks = defaultdict(dict)
     for path in paths:
         for number, line in enumerate(open(path), 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 9 or fields[0] not in ("delay", "check"):
+            if len(fields) != 9 or fields[0] not in ("delay", "early", "check"):
                 sys.exit(f"FAIL: {path} line {number} not understood: {line.strip()}")
             kind, pin, related, timing_type, sense, edge, load, value, slew = fields
-            if kind == "delay":
-                key = (pin, related, timing_type)
-                table = delays[key][edge]
-                if float(load) in table and table[float(load)][2] != sense:
-                    # both edges of the input reach this edge of the output
-                    previous = table[float(load)]
-                    table[float(load)] = (max(previous[0], float(value)), max(previous[1], float(slew)), "non_unate")
-                else:
-                    table[float(load)] = (float(value), float(slew), sense)
-            else:
+            if kind == "check":
                 checks[(pin, related, timing_type)][edge] = float(value)
+                continue
+            pick = max if kind == "delay" else min
+            table = delays[(pin, related, timing_type, kind)][edge]
+            if float(load) in table and table[float(load)][2] != sense:
+                # both edges of the input reach this edge of the output
+                previous = table[float(load)]
+                table[float(load)] = (pick(previous[0], float(value)), pick(previous[1], float(slew)), "non_unate")
+            else:
+                table[float(load)] = (float(value), float(slew), sense)
+    for pin, related, timing_type, kind in list(delays):
+        other = "early" if kind == "delay" else "delay"
+        if (pin, related, timing_type, other) not in delays:
+            sys.exit(f"FAIL: the {timing_type} arc from {related} to {pin} has no {other} delays")
     return delays, checks
 
 
-def delay_group(related, timing_type, tables, templates):
+# OpenSTA keeps only the first of two timing groups with the same related pin, type and
+# condition, so the early group carries an always-true SDF condition of its own.
+def delay_group(related, timing_type, tables, templates, early):
     group = Group("timing()")
     group.items.append(f'related_pin : "{related}";')
     senses = {point[2] for table in tables.values() for point in table.values()}
@@ -115,6 +121,8 @@ def delay_group(related, timing_type, tables, templates):
         sense = senses.pop() if len(senses) == 1 else "non_unate"
         group.items.append(f"timing_sense : {sense};")
     group.items.append(f"timing_type : {timing_type};")
+    if early:
+        group.items.append("sdf_cond : \"1'b1\";")
     for edge in ("rise", "fall"):
         if edge not in tables:
             continue
@@ -186,23 +194,60 @@ def main():
             pin.items.insert(1, f'related_power_pin : "{SIGNAL_SUPPLIES[0]}";')
             pin.items.insert(2, f'related_ground_pin : "{SIGNAL_SUPPLIES[1]}";')
 
+    # Every input is the pad pin of an input pad, so it takes that pin's capacitance with its
+    # early and late ranges, which the board's driver then sees as in the flat timing.
+    match = re.search(r'cell\s*\(\s*"?sg13g2_IOPadIn"?\s*\)\s*\{.*?pin\s*\(\s*"?pad"?\s*\)\s*\{(.*?)\}',
+                      open(args.pad_liberty).read(), re.S)
+    loads = [line.strip() for line in match.group(1).split("\n")
+             if re.match(r"\s*(rise_|fall_)?capacitance", line)] if match else []
+    if len([line for line in loads if "_range" in line]) != 2:
+        sys.exit(f"FAIL: no capacitance ranges of the input pad's pad pin in {args.pad_liberty}")
+    for name, pin in pins.items():
+        if name not in supplies and pin.attribute("direction") == "input":
+            position = next(index for index, item in enumerate(pin.items) if isinstance(item, str)
+                            and item.startswith("capacitance"))
+            pin.items[position:position + 1] = loads
+
     # measured arcs replace the model's own of the same pin, related pin and type
+    # Each output arc is written twice, with the late and with the early delays, because a
+    # timer takes the late figure from the largest arc between two pins and the early one
+    # from the smallest.
     delays, checks = read_arcs(args.arcs)
     templates = {}
+    original = {name: pin.groups("timing") for name, pin in pins.items()}
     replaced = added = 0
-    for (pin_name, related, timing_type), content in list(delays.items()) + list(checks.items()):
+    measured = [(key[:3], key[3], content) for key, content in sorted(delays.items(), key=lambda entry:
+                (entry[0][:3], entry[0][3] != "delay"))] + [(key, "check", content) for key, content in checks.items()]
+    for (pin_name, related, timing_type), kind, content in measured:
         if pin_name not in pins:
             sys.exit(f"FAIL: measured pin {pin_name} is not in {args.model}")
         pin = pins[pin_name]
-        old = [group for group in pin.groups("timing") if group.attribute("related_pin") == related
+        old = [group for group in original[pin_name] if group.attribute("related_pin") == related
                and group.attribute("timing_type") == timing_type]
+        replaced += len([group for group in old if group in pin.items])
         pin.items = [item for item in pin.items if item not in old]
-        replaced += len(old)
         added += 1
-        if (pin_name, related, timing_type) in delays:
-            pin.items.append(delay_group(related, timing_type, content, templates))
-        else:
+        if kind == "check":
             pin.items.append(check_group(related, timing_type, content))
+        else:
+            pin.items.append(delay_group(related, timing_type, content, templates, kind == "early"))
+
+    # Every output arc must have its early twin, and every setup check its hold, so that
+    # hold at the board is never optimistic. rst_n has no hold, because it asserts
+    # asynchronously and every mode cuts its hold. test_mode has no arc at all, because
+    # every mode holds it constant.
+    for name, pin in pins.items():
+        groups = [(group.attribute("related_pin"), group.attribute("timing_type")) for group in pin.groups("timing")]
+        if pin.attribute("direction") == "output":
+            for arc in set(groups):
+                if groups.count(arc) != 2:
+                    sys.exit(f"FAIL: {name} has {groups.count(arc)} {arc[1]} arcs from {arc[0]}, a late and an "
+                             "early one expected")
+        elif name != "rst_n":
+            for related, timing_type in groups:
+                if timing_type.startswith("setup_") and not any(other == related and kind.startswith("hold_")
+                                                                  for other, kind in groups):
+                    sys.exit(f"FAIL: {name} has a setup check against {related} and no hold")
 
     anchor = max(index for index, item in enumerate(library.items) if isinstance(item, Group)
                  and item.kind() == "lu_table_template")
@@ -213,13 +258,13 @@ def main():
         library.items.insert(anchor + 1, template)
     for index, item in enumerate(library.items):
         if isinstance(item, str) and item.startswith("comment"):
-            library.items[index] = (f'comment : "plrx_chip at the {args.corner} corner, func mode, scan outputs '
-                                    f'from shift; written by flow/views.tcl and scripts/liberty_arcs.py";')
+            library.items[index] = (f'comment : "plrx_chip at the {args.corner} corner, func mode, scan pins, irq '
+                                    f'and llr_clk from shift; written by flow/views.tcl and scripts/liberty_arcs.py";')
 
     with open(args.output, "w") as handle:
         write(root, handle)
     print(f"{args.output}: area {area:.1f} um2 of the chip box, supplies {' '.join(sorted(supplies))}, "
-          f"{added} measured arcs, {replaced} of the model's replaced")
+          f"{added} measured arcs, late and early apart, {replaced} of the model's replaced")
 
 
 if __name__ == "__main__":

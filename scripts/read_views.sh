@@ -1,10 +1,12 @@
 #!/bin/bash
 # Hand-off views read back in OpenROAD and OpenSTA: read_views.sh VIEWS_DIR OUT_DIR THREADS SIGNOFF_DIR BOND_PADS
+# SIGNOFF_DIR "none" leaves out the comparison with a sign-off run's port timing, and says so.
 
 views=$(readlink -m "${1:?give the views folder}")
 out=$(readlink -m "${2:?give the output folder}")
 threads=${3:-1}
-signoff=$(readlink -m "${4:?give the sign-off run folder}")
+signoff=${4:?give the sign-off run folder, or none}
+[ "$signoff" = none ] || signoff=$(readlink -m "$signoff")
 bond_pads=$(readlink -m "${5:?give the bond pad record}")
 cd "$(dirname "$0")/.."
 corners="slow typical fast"
@@ -25,7 +27,10 @@ for view in gds/plrx_chip.gds lef/plrx_chip.lef netlist/plrx_chip.v netlist/plrx
 done
 
 # the sign-off's port timing, which the timing models are compared with
-for mode in func shift; do
+if [ "$signoff" = none ]; then
+    echo "note: no sign-off run given, so the views are not compared with its port timing"
+fi
+for mode in $([ "$signoff" = none ] || echo func shift); do
     for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
         if [ ! -s "$signoff/timing/$mode/$corner/sta.tsv" ]; then
             echo "FAIL: the sign-off's report $signoff/timing/$mode/$corner/sta.tsv is missing or empty"
@@ -95,7 +100,7 @@ cat "$out/netlist.txt"
 first=("gds" "lef" "pg" "abstract")
 second=()
 for corner in $corners; do
-    first+=("revision $corner func" "revision $corner shift")
+    first+=("revision $corner func" "revision $corner shift" "revision $corner mbist")
     second+=("model $corner func" "model $corner shift")
     for mode in $modes; do
         first+=("timing $corner $mode")
@@ -137,8 +142,38 @@ for mode in $modes; do
         failed=$((failed + 1))
     fi
 done
+
+# worst slack of every mode and corner at both revisions of the cell Liberty, the kit's in
+# the timing step and the sign-off's in the revision step
+table=$out/slack_revisions.txt
+{
+    echo "# worst slack in ns of the views' netlist and parasitics, written by scripts/read_views.sh"
+    echo "# kit: the PDK's cell Liberty; sign-off: the flow platform's copy, which the sign-off reads"
+    printf '%-6s %-8s %10s %14s %10s %14s\n' mode corner "setup kit" "setup sign-off" "hold kit" "hold sign-off"
+} > "$table"
+for mode in $modes; do
+    for corner in $corners; do
+        figures=()
+        for step in timing revision; do
+            line=$(grep -h "^views: $step $corner $mode: setup WNS" "$out/${step}_${corner}_$mode.log" 2>/dev/null)
+            figures+=("$(echo "$line" | sed -n 's/.*: setup WNS \(-\{0,1\}[0-9]\{1,3\}\.[0-9]\{3\}\) ns TNS .*/\1/p')")
+            figures+=("$(echo "$line" | sed -n 's/.*, hold WNS \(-\{0,1\}[0-9]\{1,3\}\.[0-9]\{3\}\) ns TNS .*/\1/p')")
+        done
+        for figure in "${figures[@]}"; do
+            if [ -z "$figure" ]; then
+                echo "FAIL: no worst slack figure for $mode at the $corner corner in the timing or revision step"
+                failed=$((failed + 1))
+                continue 2
+            fi
+        done
+        printf '%-6s %-8s %10s %14s %10s %14s\n' $mode $corner "${figures[0]}" "${figures[2]}" "${figures[1]}" \
+            "${figures[3]}" >> "$table"
+    done
+done
+cat "$table"
+
 if [ $failed != 0 ]; then
     echo "FAIL: $failed of the read-back's sessions and comparisons failed"
     exit 1
 fi
-echo "PASS: every view read back, $((${#steps[@]} + 1)) sessions"
+echo "PASS: every view read back, $((${#steps[@]} + 1)) sessions$([ "$signoff" = none ] && echo ", not compared with a sign-off run")"

@@ -159,17 +159,64 @@ proc sdc_port_clocks {path} {
     return $port_clocks
 }
 
-# Worst setup and hold slack at every port of the mode, as {check port} at an output and
-# {check port clock} at an input. In shift only the scan outputs' arcs are the mode's own.
-proc port_slacks {label mode port_clocks} {
-    set ports [netlist_ports]
+# Ports that the model comparison leaves out in each mode, with the reason. Every other
+# port of the netlist is compared, setup and hold, so each port is compared in one mode at
+# least or left out in both.
+set left_out {
+    func {
+        {clk adc_clk spi_sclk} "clock input, the reference of the port checks"
+        llr_clk "forwarded clock, the reference of the LLR bus, compared in shift"
+        {test_mode scan_en} "held constant in the mode"
+        rst_n "asynchronous, only bounded by a maximum delay, with its hold cut in every mode"
+        scan_in* "only bounded while the chains are idle, compared in shift"
+        {irq scan_out*} "only bounded from their registers, compared in shift"
+    }
+    shift {
+        clk "clock input, the reference of the port checks"
+        test_mode "held constant in the mode"
+        rst_n "asynchronous, only bounded by a maximum delay, with its hold cut in every mode"
+        {adc_clk spi_sclk} "clock input of func, drives nothing in shift"
+        {adc_data* spi_mosi spi_cs_n llr_data* llr_valid llr_sos spi_miso} "the model carries its func arcs,\
+            compared in func"
+    }
+}
+
+# ports of the netlist that the mode compares, and a list of the others with their reasons
+proc compared_ports {mode} {
+    global left_out
+    set compared {}
+    set reasons [dict create]
+    foreach port [lsort [dict keys [netlist_ports]]] {
+        set reason ""
+        foreach {patterns text} [dict get $left_out $mode] {
+            foreach pattern $patterns {
+                if {[string match $pattern $port]} {
+                    set reason $text
+                }
+            }
+        }
+        if {$reason eq ""} {
+            lappend compared $port
+        } else {
+            dict lappend reasons $reason $port
+        }
+    }
+    return [list $compared $reasons]
+}
+
+# Worst setup and hold slack at each of the ports, as {check port} at an output and
+# {check port clock} at an input, against the clock of the port's delay
+proc port_slacks {label ports port_clocks} {
+    set directions [netlist_ports]
     set slacks [dict create]
-    dict for {port clock} $port_clocks {
-        if {$mode eq "shift" && ![string match scan_out* $port]} {
+    foreach port $ports {
+        if {![dict exists $port_clocks $port]} {
+            fail "$label: $port has no port delay in the mode"
             continue
         }
+        set clock [dict get $port_clocks $port]
         foreach check {setup hold} min_max {max min} {
-            if {[dict get $ports $port] eq "output"} {
+            if {[dict get $directions $port] eq "output"} {
                 set key [list $check $port]
                 set ends [find_timing_paths -to [get_ports $port] -path_delay $min_max]
             } else {
@@ -217,13 +264,12 @@ proc read_port_slacks {label path} {
 # Port slacks of this session against a reference, port by port, within the tolerance
 # With the sign-off as the reference, an input whose endpoints all have a worse path from
 # inside the chip has no figure there, and is listed against the worst of those paths.
-proc compare_port_slacks {label slacks reference name tolerance file judge_output_hold} {
+proc compare_port_slacks {label slacks reference name tolerance file} {
     set compared 0
-    set worst 0.0
-    set worst_at ""
+    set worst [dict create setup 0.0 hold 0.0]
+    set worst_at [dict create setup "" hold ""]
     dict for {key slack} $slacks {
         lassign $key check port
-        set judged [expr {$judge_output_hold || [llength $key] == 3 || $check eq "setup"}]
         if {![dict exists $reference $key]} {
             set inside {}
             set reaches [list reaches $port]
@@ -244,22 +290,20 @@ proc compare_port_slacks {label slacks reference name tolerance file judge_outpu
         }
         set other [dict get $reference $key]
         set difference [expr {$slack - $other}]
-        puts $file [format "%-14s %-5s %8.3f ns  %s %8.3f ns  difference %7.3f ns%s" $port $check \
-            $slack $name $other $difference [expr {$judged ? "" : "  (not judged)"}]]
-        if {!$judged} {
-            continue
-        }
+        puts $file [format "%-14s %-5s %8.3f ns  %s %8.3f ns  difference %7.3f ns" $port $check \
+            $slack $name $other $difference]
         incr compared
-        if {abs($difference) > abs($worst)} {
-            set worst $difference
-            set worst_at "$port $check"
+        if {abs($difference) > abs([dict get $worst $check])} {
+            dict set worst $check $difference
+            dict set worst_at $check $port
         }
         if {abs($difference) > $tolerance} {
             fail "$label: $port $check slack [format %.3f $slack] ns, $name [format %.3f $other] ns"
         }
     }
-    result "$label: $compared port checks against $name, largest difference [format %.3f $worst] ns\
-        ($worst_at), tolerance $tolerance ns"
+    result "$label: $compared port checks against $name, largest difference in setup\
+        [format %.3f [dict get $worst setup]] ns ([dict get $worst_at setup]), in hold\
+        [format %.3f [dict get $worst hold]] ns ([dict get $worst_at hold]), tolerance $tolerance ns"
 }
 
 proc read_kit_libs {corner {cell_libs ""}} {
@@ -651,13 +695,36 @@ if {$step eq "model"} {
         hold [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 
     # The model against the flat timing of the netlist and parasitics that the timing step
-    # wrote. The tolerance covers the one known difference, a few tens of ps: the model is
-    # written with an ideal edge at the clock pins, while the board driver's edge slows the
-    # input pads.
+    # wrote. The tolerance covers the input checks, which read a few tens of ps pessimistic
+    # in the model, because the board's driving cells, counted into the checks and added by
+    # the board again, do not cancel exactly.
     set flat [read_port_slacks $label $out/timing_${corner}_$mode.ports.tsv]
+    lassign [compared_ports $mode] ports reasons
+    set slacks [port_slacks $label $ports $port_clocks]
     set file [open $out/model_${corner}_$mode.ports.txt w]
-    compare_port_slacks $label [port_slacks $label $mode $port_clocks] $flat "the netlist" 0.1 $file 0
+    compare_port_slacks $label $slacks $flat "the netlist" 0.1 $file
+
+    # Every figure of the netlist must be in the model too, and the model's hold slack must
+    # never be larger than the netlist's, beyond the rounding of the written figures.
+    set later 0
+    dict for {key other} $flat {
+        lassign $key check port
+        if {![dict exists $slacks $key]} {
+            fail "$label: the model gives no $check slack at $port, the netlist [format %.3f $other] ns"
+        } elseif {$check eq "hold" && [dict get $slacks $key] > $other + 0.0001} {
+            fail "$label: $port hold slack [format %.4f [dict get $slacks $key]] ns, later than the\
+                netlist's [format %.4f $other] ns"
+            incr later
+        }
+    }
+    dict for {reason names} $reasons {
+        puts $file "left out: [join $names {, }] ($reason)"
+    }
     close $file
+    result "$label: [llength $ports] ports compared, $later with a model hold later than the netlist's"
+    dict for {reason names} $reasons {
+        result "$label: left out [join $names {, }] ($reason)"
+    }
 }
 
 # netlist, parasitics and the mode's constraints in OpenSTA, also with the mode's source files
@@ -720,16 +787,24 @@ if {$step in {timing source revision}} {
         [sta::format_time [sta::worst_slack_cmd min] 3] ns TNS [sta::format_time [sta::total_negative_slack_cmd min] 3] ns"
 
     # port slacks for the model step, and at the sign-off's revision against the sign-off
+    # The sign-off's slack table gives the ports with a port delay, and in shift only the
+    # scan outputs are compared with it.
     set label "$step $corner $mode"
-    if {$mode in {func shift} && $step ne "source"} {
-        set slacks [port_slacks $label $mode [sdc_port_clocks $views/$constraints]]
-    }
+    set port_clocks [sdc_port_clocks $views/$constraints]
     if {$mode in {func shift} && $step eq "timing"} {
+        set slacks [port_slacks $label [lindex [compared_ports $mode] 0] $port_clocks]
         write_port_slacks $out/timing_${corner}_$mode.ports.tsv $slacks
     }
-    if {$mode in {func shift} && $step eq "revision"} {
+    if {$mode in {func shift} && $step eq "revision" && $signoff eq "none"} {
+        result "$label: not compared with a sign-off run"
+    } elseif {$mode in {func shift} && $step eq "revision"} {
+        set ports [dict keys $port_clocks]
+        if {$mode eq "shift"} {
+            set ports [lsearch -all -inline -glob $ports scan_out*]
+        }
         set file [open $out/revision_${corner}_$mode.ports.txt w]
-        compare_port_slacks $label $slacks [signoff_ports $mode $corner] "the sign-off" 0.1 $file 1
+        compare_port_slacks $label [port_slacks $label $ports $port_clocks] [signoff_ports $mode $corner] \
+            "the sign-off" 0.1 $file
         close $file
     }
 }
