@@ -7,7 +7,8 @@ specification. DR-1 to DR-11 were found in the architecture before design work
 started, DR-12 to DR-16 came with later changes to the specification, DR-17 to
 DR-29 come from a review of the specification as it stood at release 1.0, and
 DR-30 to DR-35 from a review of the release 1.2 change against the requirements
-and the plan. A row marked
+and the plan, and DR-36 to DR-39 from a review of the release 1.3 plan for spare
+cells, area recovery and the hand-off views. A row marked
 *fix pending* has no agreed change yet. The last column names the testbench run
 or the sign-off step that must show the fault gone. A row is closed only when its run passes.
 
@@ -403,6 +404,47 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        the working registers in one cycle. ``rst_n`` and RESTART set it.
      - twoframes (thresholds written across a pass start, without and with
        THR_COMMIT)
+   * - DR-36
+     - The placement stage fails on every pin that its setup check lists. The
+       33 spare ``sg13g2_dfrbp_1``, whose clocks are tied low, are listed as
+       unclocked registers, so ``make place`` and every landing's CI fail.
+     - high
+     - Fixed. The check drops the spare flops' clock pins by name, with a
+       written reason, and fails unless exactly one pin a group was dropped.
+       The flops' data and reset pins, behind no clock, are not listed.
+     - ``make place`` on the layout with spares, and ``make
+       check-untimed-test`` (one unclocked flop outside the spares fails it)
+   * - DR-37
+     - An ECO that joins a spare input to a driver up to about 177 um away may
+       need antenna repair. A new diode changes the base layers, which a
+       metal-only ECO must leave frozen, and a jumper is not always enough.
+     - medium
+     - Fixed. Each group holds two unconnected ``sg13g2_antennanp`` diodes,
+       named and kept like the other spares. The ECO routes with diode
+       insertion off and mends an antenna with a jumper or those diodes.
+     - the spare table of the specification (two diodes in every group), and
+       the ECO of the next functional change
+   * - DR-38
+     - The hand-off netlist was a separate write of the views, which no
+       sign-off check read, so its checksum matched nothing that the sign-off
+       judged.
+     - medium
+     - Fixed. The hand-off netlist is the sign-off run's own final netlist,
+       copied from its run folder after the run, beside the checksum of the
+       GDS that the run judged. The MBIST, scan and reset simulations run on
+       it, and the views' own netlist is proved equal to it.
+     - ``make handoff-netlist`` and ``make views-equivalence`` in the release
+       1.3 whole run (manifest and run record)
+   * - DR-39
+     - The area recovery removes buffers at placement and again after routing.
+       The remove command with an empty or unmatched argument removes every
+       buffer, the clock tree too, and the routed chip then has no tree.
+     - high
+     - Fixed. A removal names each buffer, checks that each is found and on no
+       clock net, refuses an empty list, and counts the clock buffers before
+       and after.
+     - the recovery lines of the tree and ECO stages' logs in the release 1.3
+       run record, and the clock check on the 1.3 layout
 
 Budgets rechecked
 =================
