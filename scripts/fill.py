@@ -24,10 +24,15 @@ FEOL_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (26, 0), (28, 0
 # after the squares the lower metals take 1 um strips along their routing direction.
 # Metal1 and Metal2 squares are packed closer than those above, since the pads and macros
 # block them over much of the die, while Metal3 to Metal5 end a few points under their 60%
-# maximum.
+# maximum. Metal2 ends closest to its 35% minimum, so narrower strips and small squares take
+# the gaps between its vertical wires, 0.45 um apart, just over the deck's 0.42 um. Its
+# squares keep 0.9 um, because at 0.45 um the open keep-out and pad fillers reach 82% and
+# 75%, and an 800 um window over the northeast corner reaches 77%, over the 75% maximum,
+# once it slides off the 400 um steps that the deck checks.
 METALS = [
     ("Metal1", 8, 0.5, 1.0, [(5.0, 5.0, 1.2), (2.0, 2.0, 0.6), (5.0, 1.0, 0.6)]),
-    ("Metal2", 10, 0.5, 1.0, [(5.0, 5.0, 1.2), (2.0, 2.0, 0.6), (1.0, 5.0, 0.6)]),
+    ("Metal2", 10, 0.5, 1.0, [(5.0, 5.0, 0.9), (2.0, 5.0, 0.45), (1.0, 5.0, 0.45), (2.0, 2.0, 0.45),
+                              (1.0, 2.0, 0.45), (1.0, 1.0, 0.45)]),
     ("Metal3", 30, 0.5, 1.0, [(5.0, 5.0, 2.0), (2.0, 2.0, 0.6), (5.0, 1.0, 0.6)]),
     ("Metal4", 50, 0.5, 1.0, [(5.0, 5.0, 2.0), (2.0, 2.0, 0.6), (1.0, 5.0, 0.6)]),
     ("Metal5", 67, 0.5, 1.0, [(5.0, 5.0, 2.0), (2.0, 2.0, 0.6), (5.0, 1.0, 0.6)]),
