@@ -244,3 +244,12 @@ build = "python3 tests/faults/cut_scan_link.py"
 command = "make check-scan NETSIM_LAYOUT=build/flow/final/plrx_chip.v NETSIM_NETLIST=build/flow/final/plrx_chip.v"
 says = "the chain ends"
 needs = ["build/flow/final/plrx_chip.v"]
+
+# The read-back is given no sign-off run here, since the faults check runs while the whole
+# run's folder is being written, so it judges the models against the views' own flat timing.
+[[fault]]
+name = "liberty_arc_missing"
+build = "sh tests/faults/drop_hold_arc.sh"
+command = "sh tests/faults/read_views_alone.sh"
+says = "no path times hold at adc_data[5]"
+needs = ["build/handoff/gds/plrx_chip.gds", "build/views-work/plrx_chip.v", "build/views-work/plrx_chip.pg.v", "build/handoff/spef/plrx_chip_slow.spef", "build/handoff/spef/plrx_chip_typical.spef", "build/handoff/spef/plrx_chip_fast.spef", "build/handoff/lef/plrx_chip.lef"]
