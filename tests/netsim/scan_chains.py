@@ -177,7 +177,11 @@ def main():
     chains = [trace_chain(instances, loads, drivers, chain, problems) for chain in range(CHAINS)]
 
     scan_flops = {name for name, (cell, _) in instances.items() if is_scan_flop(cell)}
-    plain_flops = [name for name, (cell, _) in instances.items() if cell_kind(cell) in ("dfrbpq", "dfrbp")]
+    # Spare flops stay out of the chains by design, and are counted apart.
+    spare_flops = [name for name, (cell, _) in instances.items()
+                   if cell_kind(cell) in ("dfrbpq", "dfrbp") and re.match(r"spare_\d+_", name)]
+    plain_flops = [name for name, (cell, _) in instances.items()
+                   if cell_kind(cell) in ("dfrbpq", "dfrbp") and name not in spare_flops]
     on_chains = {member["name"] for chain in chains if chain for member in chain["members"]}
     off_chains = sorted(scan_flops - on_chains)
     if off_chains:
@@ -185,7 +189,7 @@ def main():
     if plain_flops:
         problems.append(f"{len(plain_flops)} flops have no scan input, first {plain_flops[0]}")
 
-    print(f"{len(instances)} cells, {len(scan_flops)} scan flops")
+    print(f"{len(instances)} cells, {len(scan_flops)} scan flops, {len(spare_flops)} spare flops left out")
     print("chain  flops  lockup  falling  cycles  inverted")
     for index, chain in enumerate(chains):
         if chain is None:
