@@ -9,17 +9,18 @@ encloses them, so the chip measures 2,510.72 um square over the seal ring. The b
 supplies three free-running clocks, a 1.2 V core supply and a 3.3 V pad supply, and the host sets
 the chip up over SPI after every reset before it receives. Registers, the SPI
 protocol and the behaviour at the ports are specified in the interface document
-(Downpour-PLRX interface). Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 changes
-the function (block floating point channel estimate, map and thresholds taken as sets,
-``LLR_DONE``, the MBIST time-out) on release 1.1's floorplan and bond pads, and its
-known limits are listed under `Known limits`_.
+(Downpour-PLRX interface). Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2
+changed the function (block floating point channel estimate, map and thresholds taken
+as sets, ``LLR_DONE``, the MBIST time-out) on release 1.1's floorplan and bond pads.
+Release 1.3 keeps that function and floorplan, adds spare cells for metal-only ECOs,
+recovers area, and completes the hand-off views. Its known limits are listed under
+`Known limits`_.
 
-Sign-off figures in these notes come from the whole sign-off run of release 1.2,
+Sign-off figures in these notes come from the whole sign-off run of release 1.3,
 in which ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` rebuilt a clean checkout
-of commit ``9529f9a`` and judged it, and from the release run on the same build at
-commit ``86a892b`` (run record Whole run, release 1.2), unless a figure names another
-source. Both gave SIGNOFF PASS, so release 1.2 is signed off. Power, static drop and the timing of SRAM read paths rest on the kit's
-abstract SRAM views, and those figures are marked as estimates.
+of commit ``139e69a`` and judged it (run record Whole run, release 1.3), unless a
+figure names another source. Power, static drop and the timing of SRAM read paths
+rest on the kit's abstract SRAM views, and those figures are marked as estimates.
 
 Pad ring
 ========
@@ -186,8 +187,8 @@ Current at the workload
 
 The workload is the testbench's peak case, 256-QAM on all 411 tones at the shortest
 guard interval, with power counted over its data symbols only, in func at the
-typical corner (1.2 V core, 3.3 V pads, 25 C). The whole run of release 1.2 puts the
-chip at 44.0 mW, but not all of that is drawn at 1.2 V.
+typical corner (1.2 V core, 3.3 V pads, 25 C). The whole run of release 1.3 puts the
+chip at 43.7 mW, but not all of that is drawn at 1.2 V.
 
 ========================== ========= ================ ===================================
 part                       power     current          note
@@ -390,9 +391,9 @@ Every flip-flop is a scan flop, stitched into four chains from ``scan_in[i]`` to
 ``scan_out[i]``. The chains hold 1,582, 1,582, 1,582 and 1,581 flops, with two
 lockup latches each in chains 2 and 3 where they change clock tree. The falling-edge
 ``llr_clk`` flop heads chain 0 and adds no rising ``clk`` edge, which makes chain 0
-shift out in 1,581 edges. These figures come from ``make check-scan`` on the final
-netlist of the release 1.2 build, which shifted a pattern end to end through every
-chain. The flow writes no chain order file, and the trace that this check leaves in
+shift out in 1,581 edges. These figures come from ``make check-scan`` on the hand-off
+netlist of the release 1.3 build, which shifted a pattern end to end through every
+chain. The 33 spare flops are in no chain. The flow writes no chain order file, and the trace that this check leaves in
 ``build/netsim/scan/chains.txt`` is the only record of the order. No test patterns
 were generated.
 
@@ -436,8 +437,8 @@ and reads the result over SPI:
 #. Write STATUS with 0x0010 to clear ``MBIST_DONE``, then restart and write map 0
    again as after a FIFO overflow, because every macro holds test data.
 
-``make check-mbist`` ran steps 3 to 5 through the pads on the final netlist of the
-release 1.2 build, after a start with ``adc_clk`` stopped that timed out with
+``make check-mbist`` ran steps 3 to 5 through the pads on the hand-off netlist of the
+release 1.3 build, after a start with ``adc_clk`` stopped that timed out with
 ``MBIST_NO_ADC_CLK``. ``irq`` rose 10,238 core cycles after the start, and all eight
 macros passed with the kit's functional SRAM models.
 
@@ -491,19 +492,25 @@ Hand-off views
 ==============
 
 ``make views`` builds the views of the routed chip into ``build/handoff``, after
-``make final finish``. None of them is committed.
+``make final finish``. ``make signoff`` builds them before the sign-off run and then
+copies in the netlist that the run wrote. The LEF, the three Liberty files and the
+SDC of each mode are also committed under ``views/``, each with a first line that
+names its generator, and the sign-off's ``rebuilt`` check compares them with the ones
+just built.
 
 ============================== ===============================================================
 file                           content
 ============================== ===============================================================
-``gds/plrx_chip.gds``          the chip with seal ring and fill, merged with the kit's cell,
-                               pad and SRAM layouts
+``gds/plrx_chip.gds``          the sign-off's GDS: the chip with seal ring and fill, merged
+                               with the kit's cell, pad and SRAM layouts, each pin's label
+                               on its bond pad (TopMetal2 text)
 ``lef/plrx_chip.lef``          abstract of the chip over the seal ring, 45 pins on the 55
                                bond pads (TopMetal2), the supplies on every pad of their net
-``lib/plrx_chip_CORNER.lib``   timing model of the func mode at the slow, typical and fast
-                               corners, with the scan outputs' arcs of the shift mode
+``lib/plrx_chip_CORNER.lib``   timing model at the slow, typical and fast corners, with
+                               early and late arcs at every port
 ``spef/plrx_chip_CORNER.spef`` parasitics, the kit's extraction scaled by 1.11, 1.0 and 0.89
-``netlist/plrx_chip.v``        final netlist, and ``plrx_chip.pg.v`` with supplies
+``netlist/plrx_chip.v``        the final netlist that the sign-off run wrote, and
+                               ``plrx_chip.pg.v`` with supplies
 ``sdc/plrx_chip_MODE.sdc``     constraints of func, shift and mbist with every object
                                resolved, and the source files in ``sdc/source``
 ``manifest.txt``               SHA-256 of every file above
@@ -513,26 +520,53 @@ The abstract's origin is the southwest corner of the seal ring's box, and its sh
 keep the die's coordinates. Every layer is obstructed over the whole chip except the
 bond pads on TopMetal2, which are reached from above.
 
-``make views-check`` read every view of the release 1.2 build back in OpenROAD,
-OpenSTA and KLayout in 28 sessions, and all passed (commit ``86a892b``). The abstract
-reads as 2,510.72 um square from (-140, -140) um, with 45 pins on the 55 bond pads and
-no obstruction over a bond pad. Each corner's Liberty has 65 arcs, with only
-``scan_en`` and ``test_mode`` left without one, the four supplies as ``pg_pin`` and an
-area of 6,303,715 um2, the chip's over the seal ring. Placed in a board wrapper, each
-model's port slacks lie within 0.065 ns of the flat timing of the netlist and
-parasitics views. That flat timing, with the cell Liberty revision that the sign-off
-uses, lies within 0.018 ns of the sign-off's port timing. The views use the kit's own
-cell Liberty, which is slower by up to 3.5% on small cells at the slow corner, so the
-models read up to 0.17 ns less setup slack than the sign-off on the long ``scan_en``
-path to ``scan_out``.
+``make handoff-netlist`` takes the netlist from the sign-off's run folder and fails
+unless the hand-off GDS has the checksum of the GDS that the run judged. The MBIST,
+scan and reset simulations then run on that copy. The views' own netlist is kept in
+``build/views-work`` and proved equal to it, register by register, by ``make
+views-equivalence``.
+
+Each corner's Liberty has 82 measured arcs. An output has its maximum delay and, in a
+second group of the same kind, its minimum delay. An input has its setup and its hold
+against its clock. ``test_mode``, held constant in every mode, has no arc, and
+``scan_en`` has its arcs from shift only, since func holds it at 0. The arcs were
+measured with the board's driving cells in place. ``rst_n`` is bounded only by a
+maximum delay with its hold cut, so it has no hold arc.
+
+``make views-check`` read every view of the release 1.3 development build back in
+OpenROAD, OpenSTA and KLayout in 32 sessions, and all passed. The LEF's outline
+equals the GDS top cell's, (-140, -140) to (2,370.72, 2,370.72) um, and each of the 55
+GDS labels lies inside the LEF pin of its name. Placed in a board wrapper, each
+model's setup and hold slack lies within 0.047 ns of the flat timing of the netlist
+and parasitics at every port and corner, and no model hold figure is later than flat
+timing's. The inputs read up to 0.047 ns pessimistic (``spi_cs_n`` hold at the slow
+corner) and the outputs agree to the picosecond. That flat timing, with the cell
+Liberty revision that the sign-off uses, lies within 0.019 ns of the sign-off's port
+timing.
+
+The views use the kit's own cell Liberty, and the sign-off the flow platform's copy,
+an older revision. Worst slack of the views' netlist and parasitics at both revisions
+(``build/views-check/slack_revisions.txt``):
+
+====== ======== =========== ================= ========== ================
+mode   corner   setup, kit  setup, sign-off's  hold, kit  hold, sign-off's
+====== ======== =========== ================= ========== ================
+func   slow     0.631       0.855             0.240      0.274
+func   typical  2.098       2.122             0.176      0.197
+func   fast     2.784       2.803             0.104      0.113
+shift  slow     3.688       3.702             0.240      0.274
+shift  typical  3.611       3.621             0.176      0.197
+shift  fast     3.578       3.588             0.104      0.113
+mbist  slow     0.631       0.855             0.240      0.274
+mbist  typical  2.098       2.122             0.176      0.197
+mbist  fast     2.784       2.803             0.104      0.113
+====== ======== =========== ================= ========== ================
 
 The LLR outputs are timed against ``llr_clk``, so a board model must create that clock
 as a generated clock on the chip instance's ``llr_clk`` pin (source ``clk``, edges 4, 6
 and 8), not on the board net, or OpenSTA finds no path to the LLR bus. Its arcs assume
-the 10 pF board load on ``llr_clk``. Each output carries its late delay only, so hold at
-the outputs is optimistic in the model (by up to 1.3 ns on the LLR bus at the slow
-corner, against the sign-off's output hold) and must be taken from the port budgets
-above.
+the 10 pF board load on ``llr_clk``. The early output arcs carry ``sdf_cond`` so that
+OpenSTA keeps both groups, and the models were read in OpenSTA only.
 
 Known limits
 ============
@@ -546,14 +580,13 @@ Known limits
   static drop, the SRAMs' timing arcs) is an estimate.
 * In the hand-off timing models, the arc from ``spi_cs_n`` to the chip select's
   synchronizer is timed against ``clk``, and a board wrapper with the func constraints
-  reads -19.7 ns of setup on it at the slow corner. The chip bounds that crossing with
+  reads -20.2 ns of setup on it at the slow corner. The chip bounds that crossing with
   a 28.51 ns maximum delay instead, which the model can't carry, so a board model must
-  set the same bound. Hold at the outputs is optimistic in the models (see Hand-off
-  views).
-* The GDS carries its pin labels on the pad cells' strips, not on the bond pads.
-* In shift, the hand-off models put ``scan_out[1]`` and ``scan_out[3]`` up to 0.146 ns
-  later than the sign-off does, so a board model that uses them is pessimistic there
-  (see Hand-off views).
+  set the same bound.
+* The hand-off views time the cells with the kit's Liberty, which is slower than the
+  sign-off's copy by up to 3.5% on small cells at the slow corner. At the kit's
+  revision the worst func setup slack is 0.631 ns and the worst hold slack 0.104 ns,
+  against the sign-off's 0.855 and 0.113 ns (see Hand-off views).
 * A noise-free tone in a deep notch equalizes to within 0.1% of the chain's own
   estimate of its channel, but that estimate is itself 3 to 6% off the true channel
   at 20 and 26 dB down at an input of -12 dBFS rms, because the FFT's output there is

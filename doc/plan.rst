@@ -1031,6 +1031,15 @@ flop's tied clock, which it lists as an unclocked register. The ECO stage's remo
 of cells that drive nothing keeps them. The scan stitcher leaves the spare flops out
 of the chains, and the equivalence jobs remove the spares from the netlist first.
 
+The spares are paid for by area recovery in the tree and ECO stages. Timing buffers
+that placement and repair left on paths with over 1 ns of setup slack are removed
+where the driver can take their loads, cells on such paths go to drive 1, and repair
+then mends what that broke. Hold repair pads only the ends that miss its margin of
+0.12 ns, where release 1.2 also padded ends that met it narrowly (1,290 buffers after
+routing for 26 ends that missed). The release 1.3 layout has 720,221 um2 of cells,
+6,085 um2 less than release 1.2 with the spares included, so utilization is 53.70%
+with the spares and 53.51% without, against release 1.2's 53.90%.
+
 A spare flop is clocked only by an ECO, from a leaf buffer of the tree with fewer
 than eight sinks. The project's clock check reports the nearest such leaf for every
 spare flop, and each lies within 250 um. The tie pins and places of the routed
