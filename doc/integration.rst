@@ -193,13 +193,13 @@ chip at 43.7 mW, but not all of that is drawn at 1.2 V.
 ========================== ========= ================ ===================================
 part                       power     current          note
 ========================== ========= ================ ===================================
-cells and SRAMs (``VDD``)  29.1 mW   24.2 mA at 1.2 V estimate, 4.0 mW of it is the
+cells and SRAMs (``VDD``)  28.8 mW   24.0 mA at 1.2 V estimate, 4.0 mW of it is the
                                                       SRAMs' from the kit's Liberty
 pad cells                  14.9 mW                    13.1 mW is switching of the pad
                                                       nets, 1.8 mW internal
 ``IOVDD``                  13.1 mW   4.0 mA at 3.3 V  estimate, the 10 pF loads of the
                                                       outputs
-total                      44.0 mW                    estimate, the run's power figure
+total                      43.7 mW                    estimate, the run's power figure
 ========================== ========= ================ ===================================
 
 The switching power of an output pad charges its 10 pF from ``IOVDD`` and counts
@@ -216,7 +216,7 @@ where the load sits, and current for the northeast quadrant detours round the
 keep-out. The kit's pad views give no current rating for the supply pads to set
 these figures against.
 
-Static drop at the workload is 0.399% on ``VDD`` and 0.435% on ``VSS``, against the
+Static drop at the workload is 0.371% on ``VDD`` and 0.419% on ``VSS``, against the
 1.6% that the specification allows (Power plan). Both are estimates, because the
 load includes the SRAM figures. The run leaves out the pads' own current and does
 not analyse ``IOVDD`` and ``IOVSS``.
@@ -533,7 +533,7 @@ against its clock. ``test_mode``, held constant in every mode, has no arc, and
 measured with the board's driving cells in place. ``rst_n`` is bounded only by a
 maximum delay with its hold cut, so it has no hold arc.
 
-``make views-check`` read every view of the release 1.3 development build back in
+``make views-check`` read every view of the release 1.3 build back in
 OpenROAD, OpenSTA and KLayout in 32 sessions, and all passed. The LEF's outline
 equals the GDS top cell's, (-140, -140) to (2,370.72, 2,370.72) um, and each of the 55
 GDS labels lies inside the LEF pin of its name. Placed in a board wrapper, each

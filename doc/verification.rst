@@ -148,6 +148,7 @@ survivors as in release 1.2. Their bench check, which ran beside the coverage
 build, gave 59 s.
 
 The runs still take more than the 40 s that the sign-off advises on that machine.
+The release 1.3 whole run's bench check read 50 s, and its release run 49 s.
 The simulated time is left as it was, and more than half of it is SPI transfers at
 the specified 20 MHz, mostly map 0 writes and the tone-state reads that the checks
 need.

@@ -17,3 +17,4 @@ release-1.0,full RTL commit 2e91616 clean checkout,whole sign-off and --release 
 release-1.1,full RTL commit 212eb87 clean checkout (release 1.0 core DEF),whole sign-off and --release (make signoff),0.878,0.00,0.140,0,0,707919,SIGNOFF PASS in both; bonded GDS with 55 bond pads; DEF equals release 1.0; strict antenna deck 0 markers; extra DRC rules pass
 release-1.2,full RTL commit d1436f7 clean checkout (release 1.1 floorplan),whole sign-off (make signoff),0.829,0.00,0.136,0,0,726306,SIGNOFF FAIL on mutants alone (25 of 30); floorplan equals release 1.1; drop VDD 0.399% VSS 0.435%; clock skew 0.500 ns; extra DRC rules and strict antenna pass on the same DEF; views-check fails on scan_out in shift
 release-1.2,full RTL commit 9529f9a clean checkout (release 1.1 floorplan); release run at 86a892b on the same build,whole sign-off and --release (make signoff),0.829,0.00,0.136,0,0,726306,SIGNOFF PASS in both; mutants 26 and 27 of 30; drop VDD 0.399% VSS 0.435%; clock skew 0.500 ns; extra DRC rules and strict antenna pass; views-check passes
+release-1.3,full RTL commit 139e69a clean checkout (release 1.1 floorplan; RTL and synthesis of release 1.2),whole sign-off and --release (make signoff),0.853,0.00,0.112,0,0,720221,SIGNOFF PASS in both; 33 spare groups (495 cells); utilization 53.70% with spares 53.51% without; faults 6 of 6; rebuilt 7 of 7; drop VDD 0.371% VSS 0.419%; clock skew 0.363 ns; Metal2 41.26%; extra DRC rules and strict antenna pass on the same layout
