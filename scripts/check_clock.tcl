@@ -792,7 +792,8 @@ if {[catch {
 }
 
 # Spare flops join a clock only in a metal-only ECO, at a leaf buffer of clk with fewer sinks
-# than the fanout limit, so every spare flop needs such a leaf within reach.
+# than the fanout limit, so every unused spare flop needs such a leaf within reach. A spare flop
+# that an ECO has wired in is timed with the trees above and not counted here.
 set spare_reach [expr {[info exists ::env(CLOCK_SPARE_REACH)] ? $::env(CLOCK_SPARE_REACH) : 250.0}]
 set planned_spares [expr {[info exists ::env(CLOCK_SPARES)] ? $::env(CLOCK_SPARES) : 0}]
 set max_sinks 8
@@ -813,6 +814,45 @@ proc leaf_root {inst} {
         }
     }
     return [$inst getName]
+}
+
+proc tie_net {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# what takes a spare cell into the logic, or nothing while its inputs sit on tie nets and its
+# outputs drive nothing
+proc spare_use {inst} {
+    set notes {}
+    set driving 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                lappend notes "$pin open"
+            } elseif {![tie_net $net]} {
+                lappend notes "$pin on [$net getName]"
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                lappend notes "$pin drives [$net getName]"
+                set driving 1
+            }
+        }
+    }
+    if {$notes ne "" && !$driving} {
+        lappend notes "drives nothing"
+    }
+    return [join $notes ", "]
 }
 
 proc box_of {inst} {
@@ -845,9 +885,16 @@ if {[catch {
         }
     }
     set spares 0
+    set used 0
     set farthest 0.0
     foreach inst [$block getInsts] {
-        if {![string match spare_*_dfrbp [$inst getName]]} {
+        if {![regexp {^spare_[0-9]+_} [$inst getName]] || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+            continue
+        }
+        set use [spare_use $inst]
+        if {$use ne ""} {
+            incr used
+            say "spare flop [$inst getName] is used: $use"
             continue
         }
         incr spares
@@ -869,10 +916,10 @@ if {[catch {
         say [format "spare %s: leaf %s with %d sinks at %.1f um, behind %s" [$inst getName] $buffer $sinks $gap \
             [leaf_root [$block findInst $buffer]]]
     }
-    say [format "spares: %d spare flops, %d clock leaves with room, farthest nearest leaf %.1f um (reach %.1f um)" \
-        $spares [llength $leaves] $farthest $spare_reach]
+    say [format "spares: %d unused spare flops, %d used, %d clock leaves with room, farthest nearest leaf %.1f um\
+        (reach %.1f um)" $spares $used [llength $leaves] $farthest $spare_reach]
     if {$spares != $planned_spares} {
-        fail "$spares spare flops found, not the $planned_spares planned"
+        fail "$spares unused spare flops found, not the $planned_spares planned"
     }
 } message]} {
     fail "cannot check the spare flops: $message"

@@ -11,10 +11,14 @@ CLOCK_CHECK := openroad -no_init -threads $(THREADS) -exit scripts/check_clock.t
 CLOCK_SDCS := $(foreach mode,func shift mbist,$(dir $(SDC))$(mode).sdc)
 EM_CASES := tests/cases/em
 CLOCK_CASES := tests/cases/clock
+SPARE_CASES := tests/cases/spares
 # spare groups of the layout, one flop each
 SPARE_GROUPS := 33
+# Unused spare flops that the clock check expects. An ECO that wires a spare flop into the
+# logic passes one less for each.
+CLOCK_SPARES ?= $(SPARE_GROUPS)
 
-.PHONY: check-em check-em-test check-clock check-clock-test ir-maps
+.PHONY: check-em check-em-test check-clock check-clock-test check-spares-test ir-maps
 
 # supply current and static drop, read from the files of the last sign-off run
 check-em:
@@ -50,7 +54,7 @@ ir-maps:
 # insertion delay and skew in every mode, and the clk trunk, on the routed layout
 check-clock:
 	mkdir -p $(CHECK_REPORTS)
-	CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SDC="$(CLOCK_SDCS)" CLOCK_REPORT=$(CHECK_REPORTS)/clock.txt CLOCK_SPARES=$(SPARE_GROUPS) \
+	CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SDC="$(CLOCK_SDCS)" CLOCK_REPORT=$(CHECK_REPORTS)/clock.txt CLOCK_SPARES=$(CLOCK_SPARES) \
 	    $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock.log 2>&1 || (tail -40 $(CHECK_REPORTS)/clock.log; exit 1)
 	cat $(CHECK_REPORTS)/clock.txt
 
@@ -60,12 +64,38 @@ check-clock-test:
 	    CLOCK_REPORT=$(CHECK_REPORTS)/clock-sample.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-sample.log 2>&1 \
 	    || (tail -40 $(CHECK_REPORTS)/clock-sample.log; exit 1)
 	python3 $(CLOCK_CASES)/halve_trunk.py $(CLOCK_CASES)/sample.def $(CHECK_REPORTS)/halved.def
-	for case in crowded detour wrong_way halved skew late_latch missing spare_far; do \
+	for case in crowded detour wrong_way halved skew late_latch missing spare_far spare_used; do \
 	    def=$(CLOCK_CASES)/$$case.def; bound=; \
 	    if [ $$case = halved ]; then def=$(CHECK_REPORTS)/halved.def; fi; \
 	    if [ $$case = skew ]; then def=$(CLOCK_CASES)/sample.def; bound=CLOCK_MAX_SKEW=0.05; fi; \
-	    if env $$bound CLOCK_DEF=$$def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_SPARES=$$(cat $$def 2>/dev/null | grep -c ' spare_[0-9]*_dfrbp ') \
+	    if env $$bound CLOCK_DEF=$$def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_SPARES=$$(cat $$def 2>/dev/null | grep -c '^ *- spare_[0-9]*_dfrbp ') \
 	        CLOCK_REPORT=$(CHECK_REPORTS)/clock-$$case.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-$$case.log 2>&1; then \
 	        echo "the clock check passed the bad input $$case"; exit 1; fi; \
 	    grep -F -f $(CLOCK_CASES)/$$case.expect $(CHECK_REPORTS)/clock-$$case.txt || exit 1; \
 	done
+	grep -F 'spare flop spare_00_dfrbp is used: D on spare_data, drives nothing' $(CHECK_REPORTS)/clock-spare_used.txt
+
+# The spare count of the equivalence job, the spare table and the scan trace, on a case in which
+# an ECO took cells of group 01 (one input of a gate and the flop's data, a diode, and with them
+# two tie cells), and on a copy whose group 01 lost a cell, where the count must fail.
+check-spares-test:
+	mkdir -p $(CHECK_REPORTS)/spares
+	python3 scripts/strip_spares.py $(SPARE_CASES)/eco.v --output $(CHECK_REPORTS)/spares/stripped.v \
+	    > $(CHECK_REPORTS)/spares/strip.txt
+	diff $(SPARE_CASES)/strip.expect $(CHECK_REPORTS)/spares/strip.txt
+	python3 scripts/spare_table.py --def $(SPARE_CASES)/eco.def --source "the spare test case" \
+	    --output $(CHECK_REPORTS)/spares/table.rst > /dev/null
+	diff $(SPARE_CASES)/table.expect $(CHECK_REPORTS)/spares/table.rst
+	if python3 tests/netsim/scan_chains.py $(SPARE_CASES)/eco.v > $(CHECK_REPORTS)/spares/scan.txt; then \
+	    echo "the scan trace passed a case without chains"; exit 1; fi
+	grep -F 'error: 1 flops have no scan input, first spare_01_dfrbp' $(CHECK_REPORTS)/spares/scan.txt
+	sed '/ spare_01_inv_1 /d' $(SPARE_CASES)/eco.v > $(CHECK_REPORTS)/spares/lost.v
+	if python3 scripts/strip_spares.py $(CHECK_REPORTS)/spares/lost.v --output $(CHECK_REPORTS)/spares/lost-stripped.v \
+	    > $(CHECK_REPORTS)/spares/lost.txt 2>&1; then echo "the spare count passed a group that lost a cell"; exit 1; fi
+	grep -F 'FAIL: spare groups without 15 cells, unused and used together: 01 has 14' $(CHECK_REPORTS)/spares/lost.txt
+	sed -e '/^ *- spare_01_inv_1 /d' -e 's/ ( spare_01_inv_1 A )//' $(SPARE_CASES)/eco.def > $(CHECK_REPORTS)/spares/lost.def
+	if python3 scripts/spare_table.py --def $(CHECK_REPORTS)/spares/lost.def --source "the spare test case" \
+	    --output $(CHECK_REPORTS)/spares/lost.rst > $(CHECK_REPORTS)/spares/lost-table.txt 2>&1; then \
+	    echo "the spare table passed a group that lost a cell"; exit 1; fi
+	grep -F 'FAIL: spare groups without 15 cells, unused and used together: 01 has 14' $(CHECK_REPORTS)/spares/lost-table.txt
+	@echo "the spare count names the used cells and fails on a group that lost a cell, as it must"

@@ -2,8 +2,12 @@
 """Scan chains of a gate-level netlist, traced from scan_in[i] to scan_out[i]."""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import spares as spare_cells  # noqa: E402
 
 CHAINS = 4
 
@@ -177,9 +181,13 @@ def main():
     chains = [trace_chain(instances, loads, drivers, chain, problems) for chain in range(CHAINS)]
 
     scan_flops = {name for name, (cell, _) in instances.items() if is_scan_flop(cell)}
-    # Spare flops stay out of the chains by design, and are counted apart.
-    spare_flops = [name for name, (cell, _) in instances.items()
-                   if cell_kind(cell) in ("dfrbpq", "dfrbp") and re.match(r"spare_\d+_", name)]
+    # Unused spare flops stay out of the chains by design, and are counted apart. A spare flop
+    # that an ECO wired into the logic is a flop like any other.
+    try:
+        spares = spare_cells.sort_spares(*spare_cells.read_verilog(arguments.netlist))
+    except ValueError as error:
+        sys.exit(f"error: {error}")
+    spare_flops = [name for name, spare in spares.items() if spare_cells.is_flop(spare.master) and not spare.used]
     plain_flops = [name for name, (cell, _) in instances.items()
                    if cell_kind(cell) in ("dfrbpq", "dfrbp") and name not in spare_flops]
     on_chains = {member["name"] for chain in chains if chain for member in chain["members"]}
@@ -190,6 +198,7 @@ def main():
         problems.append(f"{len(plain_flops)} flops have no scan input, first {plain_flops[0]}")
 
     print(f"{len(instances)} cells, {len(scan_flops)} scan flops, {len(spare_flops)} spare flops left out")
+    print("\n".join(spare_cells.summary(spares, arguments.netlist)))
     print("chain  flops  lockup  falling  cycles  inverted")
     for index, chain in enumerate(chains):
         if chain is None:

@@ -15,7 +15,7 @@ NONDEFAULTRULES 1 ;
       + LAYER TopMetal2 WIDTH 2000
     ;
 END NONDEFAULTRULES
-COMPONENTS 12 ;
+COMPONENTS 14 ;
     - u_pad_clk sg13g2_IOPadIn + FIXED ( 460000 0 ) N ;
     - u_pad_adc_clk sg13g2_IOPadIn + FIXED ( 100000 0 ) N ;
     - u_pad_spi_sclk sg13g2_IOPadIn + FIXED ( 800000 0 ) N ;
@@ -28,13 +28,15 @@ COMPONENTS 12 ;
     - leaf_delay sg13g2_dlygate4sd3_1 + PLACED ( 520000 1210000 ) N ;
     - scan_lockup_0_0 sg13g2_dllrq_1 + PLACED ( 470000 1030000 ) N ;
     - spare_00_dfrbp sg13g2_dfrbp_1 + PLACED ( 900000 100000 ) N ;
+    - spare_00_tiehi sg13g2_tiehi + PLACED ( 905760 100000 ) N ;
+    - spare_00_tielo_0 sg13g2_tielo + PLACED ( 907680 100000 ) N ;
 END COMPONENTS
 PINS 3 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;
     - adc_clk + NET adc_clk + DIRECTION INPUT + USE SIGNAL ;
     - spi_sclk + NET spi_sclk + DIRECTION INPUT + USE SIGNAL ;
 END PINS
-NETS 9 ;
+NETS 11 ;
     - clk ( PIN clk ) ( u_pad_clk pad ) + USE CLOCK ;
     - adc_clk ( PIN adc_clk ) ( u_pad_adc_clk pad ) + USE CLOCK ;
     - spi_sclk ( PIN spi_sclk ) ( u_pad_spi_sclk pad ) + USE CLOCK ;
@@ -50,6 +52,8 @@ NETS 9 ;
     - clock_leaf ( leaf_delay X ) ( ff_near CLK ) ( ff_far CLK ) + USE CLOCK ;
     - adc_pad ( u_pad_adc_clk p2c ) ( ff_adc CLK ) + USE CLOCK ;
     - spi_pad ( u_pad_spi_sclk p2c ) ( ff_spi CLK ) + USE CLOCK ;
+    - spare_00_tiehi_net ( spare_00_tiehi L_HI ) ( spare_00_dfrbp RESET_B ) + USE SIGNAL ;
+    - spare_00_tielo_0_net ( spare_00_tielo_0 L_LO ) ( spare_00_dfrbp D ) ( spare_00_dfrbp CLK ) + USE SIGNAL ;
 END NETS
 SPECIALNETS 1 ;
     - VDD + USE POWER
