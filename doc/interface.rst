@@ -118,15 +118,17 @@ field content, in the read data               access
 5-7   reads 0                                 RO
 ===== ======================================= ======
 
-Unused read data bits are 0. Bit 15 is the not-ready flag. While ``CLEAR_BUSY``,
-``MBIST_BUSY`` or ``NEED_RESTART`` is 1, and in the cycle in which MBIST ends, a read
-returns 0x8000, and a write is refused, stores nothing and sets
-``TONE_WRITE_REFUSED``. The register file answers such an access itself, so it never
-reaches ``state_ram``, which holds March data from MBIST's start until the clear pass
-of the next restart has ended. After an MBIST that timed out the tone state is served
-as before it. Otherwise a write to field 1 to 7 is ignored without a
-flag. A map 0 value above 8 is stored as 8. Map 0 of a tone outside 74 to 484 is
-stored and read back but never used.
+Unused read data bits are 0. Bit 15 is the not-ready flag. While ``CLEAR_BUSY`` or
+``NEED_RESTART`` is 1, and while MBIST runs (`MBIST`_ gives the edges), a read returns
+0x8000, and a write is refused, stores nothing and sets ``TONE_WRITE_REFUSED``. The
+register file answers such an access itself, so it never reaches ``state_ram``, which
+holds March data from MBIST's start until the clear pass of the next restart has
+ended. An access that takes effect at edge M, where MBIST ends, is answered the same
+way after a run that touched the macros (a read returns 0x8000), because
+``NEED_RESTART`` counts as set from that edge. After an MBIST that timed out nothing
+was touched, so the access at M and every later one is served as before the start.
+Otherwise a write to field 1 to 7 is ignored without a flag. A map 0 value above 8 is
+stored as 8. Map 0 of a tone outside 74 to 484 is stored and read back but never used.
 
 Map 1, the sums, the count and the flag change with every data symbol that is not
 impulse-hit, and the first estimation symbol of each frame clears all but the maps.
@@ -193,11 +195,11 @@ keep. The other bits act only when written 1.
 ==== ============= ====== ===== ===============================================================
 bit  name          access reset meaning
 ==== ============= ====== ===== ===============================================================
-0    RX_ENABLE     RW     0     receiver on. A 1 is stored only while ``MBIST_BUSY`` is 0 and
-                                ``NEED_RESTART`` is 0 or RESTART is written with it, and a 0
-                                is stored otherwise
-1    RESTART       W1     0     restart the receiver (`Resets`_). Ignored while
-                                ``MBIST_BUSY`` is 1
+0    RX_ENABLE     RW     0     receiver on. A 1 is stored only while MBIST does not run
+                                (`MBIST`_) and ``NEED_RESTART`` is 0 or RESTART is written
+                                with it, and a 0 is stored otherwise
+1    RESTART       W1     0     restart the receiver (`Resets`_). Ignored while MBIST runs
+                                (`MBIST`_)
 2    MBIST_START   W1     0     start MBIST if its conditions hold (`MBIST`_), or else set
                                 ``MBIST_REFUSED``
 3    MAP_COMMIT    W1S    1     copy map 0 into the loading at the next frame. Reads 1 from
@@ -261,7 +263,8 @@ bit   name               access reset meaning
                                       has finished its last symbol, or the chain works. 0 during
                                       the frame search
 2     CHAIN_IDLE         RO     1     load, FFT and tone pass idle. The demapper may still stream
-3     MBIST_BUSY         RO     0     MBIST runs
+3     MBIST_BUSY         RO     0     MBIST runs. In release 1.4 a read at M, the edge at which
+                                      MBIST ends, still shows it (`MBIST`_)
 4     MBIST_DONE         W1C    0     MBIST has ended
 5     MBIST_FAIL         W1C    0     MBIST has ended with a bit of ``MBIST_RESULT`` set, or
                                       without running (``MBIST_NO_ADC_CLK``)
@@ -415,7 +418,7 @@ A write of 1 to ``MBIST_START`` is accepted only when all of these hold, and is
 otherwise refused with ``MBIST_REFUSED`` set:
 
 * ``RX_ENABLE`` is 0, and the same write has ``RX_ENABLE`` and RESTART at 0.
-* ``CLEAR_BUSY`` and ``MBIST_BUSY`` are 0.
+* ``CLEAR_BUSY`` is 0 and no MBIST runs.
 * The chain is idle (``CHAIN_IDLE``) and the demapper has nothing buffered or
   streaming.
 
@@ -427,22 +430,44 @@ acknowledge, switches the FIFO macros' port A clock to ``clk``, and holds every
 memory enable low for two cycles before and after each BIST enable edge. A run
 takes about 10,300 core cycles (88 us) once the FIFO has stopped.
 
-MBIST ends at edge M, the ``clk`` edge at which ``MBIST_DONE`` is set.
-``MBIST_BUSY`` falls one edge earlier, so M is the first edge at which a request sees
-``MBIST_BUSY`` at 0. At M ``MBIST_FAIL`` is set if any bit of ``MBIST_RESULT`` is, and
-``NEED_RESTART`` is set, because every macro then holds test data. A RESTART accepted
-at M or later clears it, and ``RX_ENABLE`` can be set again only by a write that also
-has RESTART, or after a RESTART or ``rst_n``.
+``MBIST_START`` takes effect at edge S, and MBIST ends at edge M, the ``clk`` edge at
+which ``MBIST_DONE`` is set. MBIST runs from edge S + 1 up to edge M - 1. A request
+takes effect at one ``clk`` edge and sees the state that the edge before it left, so a
+RESTART, an ``RX_ENABLE`` of 1 or an ``MBIST_START`` that takes effect at an edge from
+S + 2 to M - 1 finds MBIST running, and one at M or later finds it ended. These
+conditions are given by edge because ``MBIST_BUSY`` only reports and decides nothing.
+At M ``MBIST_FAIL`` is set if any bit of ``MBIST_RESULT`` is, and ``NEED_RESTART`` is
+set, because every macro then holds test data. A RESTART accepted at M or later
+clears it, and ``RX_ENABLE`` can be set again only by a write that also has RESTART,
+or after a RESTART or ``rst_n``.
 
 The stop request waits at most 512 ``clk`` cycles (4.36 us, about 109 ``adc_clk``
-periods) for the acknowledge. When ``MBIST_START`` takes effect at edge S,
-``MBIST_BUSY`` is 1 from edge S + 1, and an acknowledge seen by edge S + 513 starts
-the march. Otherwise, as when ``adc_clk`` has stopped with the FIFO running, MBIST
-ends without touching any macro or moving the FIFO clock mux. It withdraws its stop
-request, ``MBIST_BUSY`` falls at edge S + 513, and at edge S + 514 ``MBIST_DONE``,
+periods) for the acknowledge, and an acknowledge seen by edge S + 513 starts the
+march. Otherwise, as when ``adc_clk`` has stopped with the FIFO running, MBIST ends
+without touching any macro or moving the FIFO clock mux. It withdraws its stop
+request and stops running at edge S + 513, and at M = S + 514 ``MBIST_DONE``,
 ``MBIST_FAIL`` and ``MBIST_NO_ADC_CLK`` are set, with ``MBIST_RESULT`` at 0 and
 ``NEED_RESTART`` as it was. The tone state stays readable, and an MBIST that did not
 run is never reported as a pass.
+
+In release 1.4, the chip built from the release 1.3 base with its metal-only ECO,
+STATUS bit 3 reads the controller's busy signal or its one-cycle done pulse
+(``mbist_busy | mbist_done``), so ``MBIST_BUSY`` covers edge M as well. With
+``MBIST_DONE`` cleared before the start, a STATUS read that is executed at an edge
+from S + 2 on shows:
+
+=================== ========== ========== =============================================
+read at edge        MBIST_BUSY MBIST_DONE ``MBIST_FAIL``, ``MBIST_NO_ADC_CLK``
+=================== ========== ========== =============================================
+S + 2 to M          1          0          as before the start
+M + 1 or later      0          1          the final values of this MBIST
+=================== ========== ========== =============================================
+
+No read after a start therefore sees ``MBIST_BUSY`` and ``MBIST_DONE`` both at 0, and
+the first read that sees ``MBIST_BUSY`` at 0 also sees the result. At a time-out's end
+the read at S + 514 shows ``MBIST_BUSY`` and the read at S + 515 the three flags. The
+release 1.3 chip reports the busy signal alone, so there a read at M sees both bits at
+0, and the host polls until ``MBIST_DONE`` reads 1.
 
 The stop request only masks the FIFO run request of frame control, so withdrawing it
 changes nothing on the ``adc_clk`` side while frame control has stopped the FIFO. When
@@ -506,16 +531,16 @@ RESTART and ``MBIST_START`` in one write      the restart runs and MBIST is refu
 write                                         usual
 RESTART while a restart runs                  the sequence starts again from the FIFO stop,
                                               and ``CLEAR_BUSY`` stays 1
-RESTART taken one cycle before MBIST ends     ignored, because ``MBIST_BUSY`` is still 1. MBIST
-                                              ends with ``NEED_RESTART`` set
-RESTART taken in the cycle in which MBIST     accepted. The restart runs and ``NEED_RESTART``
-ends                                          reads 0 after it, because the restart wins
-RESTART taken one cycle after MBIST ends      accepted. ``NEED_RESTART``, set as MBIST ended, is
+RESTART taken at M - 1, one cycle before      ignored, because MBIST still runs for it. A run
+MBIST ends                                    then ends with ``NEED_RESTART`` set
+RESTART taken at M, in the cycle in which     accepted. The restart runs and ``NEED_RESTART``
+MBIST ends                                    reads 0 after it, because the restart wins
+RESTART taken at M + 1                        accepted. ``NEED_RESTART``, set as MBIST ended, is
                                               cleared
 ``RX_ENABLE`` at 1 without RESTART in the     stored as 0, because ``NEED_RESTART`` counts as
 cycle in which an MBIST that ran ends         set from that cycle
-``MBIST_START`` in the cycle in which MBIST   accepted if the other conditions hold, and a new
-ends                                          MBIST starts
+``MBIST_START`` taken at M, in the cycle in   accepted if the other conditions hold, and a new
+which MBIST ends                              MBIST starts
 RESTART two cycles or more before a           frame control is stopped before the flag, so the
 detection                                     frame is neither detected nor counted
 RESTART one cycle before a detection          the frame is counted in ``FRAME_COUNT``, but
@@ -572,7 +597,7 @@ tone                                          update, order free. The two halves
                                               straddle an update
 host map 0 write and the copy of the same     the copy takes the value that stands when its
 tone in a second estimation symbol            slot reads, order free
-SPI tone access while ``MBIST_BUSY`` or       a read returns 0x8000 and a write is refused with
+SPI tone access while MBIST runs or           a read returns 0x8000 and a write is refused with
 ``NEED_RESTART`` is set                       ``TONE_WRITE_REFUSED``, since ``state_ram`` holds
                                               March data from MBIST's start until the restart's
                                               clear pass ends
@@ -581,14 +606,14 @@ SPI tone access while ``MBIST_BUSY`` or       a read returns 0x8000 and a write 
 Memories and MBIST
 ------------------
 
-While ``MBIST_BUSY`` is 1 every functional memory enable on the ``clk`` side is held
-low. The start conditions leave the chain and the demapper idle, and FIFO port A
-stops behind the ``adc_clk`` handshake before its clock moves to ``clk``. A host
-tone access is the only functional request that can still arrive (row above). When
-``rst_n`` falls during MBIST the run stops at once, the BIST enables drop without
-their guard cycles and the macros keep test data. The clear pass then rewrites
-``state_ram``, and the ``MAP_COMMIT`` that ``rst_n`` sets replaces the loading in
-``eq_ram`` at the first frame.
+While MBIST runs every functional memory enable on the ``clk`` side is held low. The
+start conditions leave the chain and the demapper idle, and FIFO port A stops behind
+the ``adc_clk`` handshake before its clock moves to ``clk``. A host tone access is the
+only functional request that can still arrive (row above). When ``rst_n`` falls
+during MBIST the run stops at once, the BIST enables drop without their guard cycles
+and the macros keep test data. The clear pass then rewrites ``state_ram``, and the
+``MAP_COMMIT`` that ``rst_n`` sets replaces the loading in ``eq_ram`` at the first
+frame.
 
 The receiver
 ------------
