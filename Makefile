@@ -216,26 +216,26 @@ unit-test:
 	    (cd tests/units/$$unit && ./run.sh > $$log 2>&1) || { tail -20 $$log; exit 1; }; \
 	    echo "$$unit: $$(tail -1 $$log)"; done
 
-# the sign-off's function checks on the RTL: the bench, coverage and mutants
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+# the sign-off's function checks on the RTL that ships, the patched copy of the ECO
+bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
-# the whole sign-off on the finished chip, then the project's own checks on it
-signoff: final finish views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) handoff-netlist
-	$(MAKE) check-floorplan-final check-floorplan-release check-floorplan-release-test bond-pads-test check-clock check-em ir-maps \
-	    netsim-final views-check views-equivalence
+# The chip is the release 1.3 base with the first metal-only ECO. The base is rebuilt and
+# checked against its digests, the ECO is laid on it, and the whole sign-off and the
+# project's own checks run on the ECO'd chip. make signoff-base signs off the base alone.
+signoff: eco-views
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF_DIR)
+	$(MAKE) eco-checks
 
 # The kit's extra DRC rules, which the whole run leaves out as a release of this size does.
 # They run on one core for about an hour, from a copy of the configuration that turns them on.
 EXTRA_DRC_DIR := $(BUILD)/signoff/extra-drc
 
-extra-drc: finish
+extra-drc: eco-finish
 	mkdir -p $(EXTRA_DRC_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_DIR)/$(TOP).toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_CONFIG) > $(EXTRA_DRC_DIR)/$(TOP).toml
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/$(TOP).toml
-	signoff run $(EXTRA_DRC_DIR)/$(TOP).toml --only drc -j 2 -D flow=$(FLOW_DIR) --out $(EXTRA_DRC_DIR)/run
+	signoff run $(EXTRA_DRC_DIR)/$(TOP).toml --only drc -j 2 -D flow=$(ECO_FLOW_DIR) --out $(EXTRA_DRC_DIR)/run
 
 check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final/$(TOP).def --settings flow/settings.tcl \
@@ -248,7 +248,7 @@ netsim-final: handoff-netlist
 
 ci: model-test unit-test bench place check-floorplan check-floorplan-test check-untimed-test equivalence early \
     check-scan check-scan-test check-reset check-reset-test check-reset-layout check-mbist check-mbist-test \
-    check-em-test check-clock-test strict-antenna-test
+    check-em-test check-clock-test strict-antenna-test check-spares-test eco-status-test eco-status-test-base
 
 versions:
 	$(tool_versions)
@@ -260,5 +260,6 @@ include flow/finish.mk
 include tests/netsim/netsim.mk
 include tests/checks.mk
 include tests/release.mk
+include eco/eco.mk
 
 FORCE:

@@ -7,8 +7,9 @@ specification. DR-1 to DR-11 were found in the architecture before design work
 started, DR-12 to DR-16 came with later changes to the specification, DR-17 to
 DR-29 come from a review of the specification as it stood at release 1.0, and
 DR-30 to DR-35 from a review of the release 1.2 change against the requirements
-and the plan, and DR-36 to DR-39 from a review of the release 1.3 plan for spare
-cells, area recovery and the hand-off views. A row marked
+and the plan, DR-36 to DR-39 from a review of the release 1.3 plan for spare
+cells, area recovery and the hand-off views, and DR-40 to DR-44 from a review of the
+release 1.4 plan for the metal-only ECO. A row marked
 *fix pending* has no agreed change yet. The last column names the testbench run
 or the sign-off step that must show the fault gone. A row is closed only when its run passes.
 
@@ -445,6 +446,72 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        and after.
      - the recovery lines of the tree and ECO stages' logs in the release 1.3
        run record, and the clock check on the 1.3 layout
+   * - DR-40
+     - The ECO adds a pin on ``mbist_done`` and moves one off the busy net.
+       Both run from the MBIST controller to the register file, busy also to
+       every memory enable, over the FFT banks on Metal4 and Metal5. Routed
+       again on Metal1 to Metal3, such a net loses its Via3 and Metal4
+       segments, so the frozen layers change, and it detours about 1.8 mm.
+     - high
+     - Fixed. A touched net keeps its wiring. Only the branch that served the
+       moved pin is cut, back to where it joins the rest, and new stubs on
+       Metal1 to Metal3 join the new pins to existing shapes of the nets near
+       the register file. Every other net is held as fixed shapes while the
+       stubs are routed, and the join fails if a held shape moved.
+     - ``[frozen]`` with the layers from Via3 up and the per-layer GDS compare
+       in the release 1.4 whole run
+   * - DR-41
+     - ``spi_rdata[3]``'s D depends on busy through the STATUS value and
+       through ``tone_valid``, which selects the 0x8000 reply for all sixteen
+       bits and feeds ``host_req``. A cut rule of "the first pin that serves
+       only the read path" can take that select. An OR there changes the tone
+       reply, leaves STATUS bit 3 as it was, and fails equivalence.
+     - high
+     - Fixed. The cut is the one pin on the busy net or its inverse whose
+       logic reaches ``spi_rdata[3]``'s D and no other register. The patched
+       cone is proved against the patched RTL's synthesis before routing, and
+       the proof fails with the OR placed on the shared select.
+     - the ECO stage's cone proof and ``make eco-cone-test``, and the
+       sign-off's ``equiv`` and ``rtl`` with the fault
+       ``eco_or_on_reply_select``
+   * - DR-42
+     - The interface stated the acceptance of ``RX_ENABLE``, RESTART and
+       ``MBIST_START`` through ``MBIST_BUSY``. After the ECO a STATUS read at
+       M shows BUSY 1 while a RESTART at M is accepted. The plan also said a
+       tone-state access at M returns 0x8000, but after a time-out nothing was
+       touched and the RTL serves it.
+     - medium
+     - Fixed. The interface states acceptance by edge (busy from S + 1 to
+       M - 1), with the STATUS bit only reporting, and gives the tone reply at
+       M for each end: 0x8000 after a run, served after a time-out.
+     - the STATUS unit test at M for both ends, and the top-level
+       testbench's STATUS sweep
+   * - DR-43
+     - Only an eight-digit prefix of the 1.3 DEF hash was kept, and the fill
+       and seal ring are made in the GDS, whose file hash holds header dates.
+       A machine whose fill differs would rebuild another base while the DEF
+       check and a 1.3-against-1.4 compare still pass.
+     - high
+     - Fixed. The full DEF SHA-256 and a date-free digest of every GDS layer
+       of the 1.3 sign-off GDS are committed. The ECO stage stops unless the
+       rebuilt base matches them, and the ECO's GDS may differ from them on
+       the planned masks only.
+     - the ECO stage's base check, ``make eco-layers-check``, and ``make
+       eco-layers-check-test`` (a box on Metal4 or Activ fails it)
+   * - DR-44
+     - The placement's setup check, the scan stitcher and the dead-cell removal
+       sit in layout scripts that every stage hashes, so changing them to
+       count spares by connectivity would rebuild the base with other scripts.
+       Under the plan's rule the tie cells and the unconnected diodes would
+       count as used, 165 of 495 cells.
+     - medium
+     - Fixed. The base build and its scripts stay. Only the scripts that read a
+       layout (the equivalence job's stripping, the clock check, the spare
+       table and the scan trace) decide by connectivity, and a tie cell that
+       drives only unused spare inputs, or a diode on no net, counts as
+       unused.
+     - the spare counts on the base (495) and on the ECO'd chip in the release
+       1.4 run record, and ``make check-spares-test``
 
 Budgets rechecked
 =================

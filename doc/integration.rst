@@ -430,7 +430,9 @@ and reads the result over SPI:
    answered within 512 core cycles, as when ``adc_clk`` has stopped, MBIST ends
    there without testing anything and sets ``MBIST_FAIL`` and ``MBIST_NO_ADC_CLK``
    with ``MBIST_RESULT`` at 0. The tone state is untouched and ``NEED_RESTART``
-   stays as it was, and the host repeats the start once ``adc_clk`` runs.
+   stays as it was, and the host repeats the start once ``adc_clk`` runs. In
+   release 1.4 the host can also poll until ``MBIST_BUSY`` reads 0, because the
+   first read that sees it at 0 also sees ``MBIST_DONE`` and the result.
 #. Read ``MBIST_RESULT``, which has one fail bit per macro, and ``MBIST_FAIL``.
    ``NEED_RESTART`` is now 1, and tone-state accesses are refused until the
    restart's clear pass has ended.
@@ -596,8 +598,6 @@ Known limits
 * With ``adc_clk`` stopped while the capture FIFO runs, the receiver and RESTART
   still wait for it (design review, DR-24), and only MBIST gives up, after 512 core
   cycles. An ``adc_clk`` slower than about 0.7 MHz also trips that time-out.
-* A STATUS read in the cycle in which MBIST ends sees ``MBIST_BUSY`` and
-  ``MBIST_DONE`` both at 0. The host polls until ``MBIST_DONE`` reads 1.
 * With frames back to back, a threshold set whose frame is detected while the chain
   still runs the frame before is taken when the chain goes idle, and a holding
   register written in that time joins the set.

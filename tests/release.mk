@@ -4,7 +4,7 @@ ANTENNA_DIR := $(BUILD)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_ALLOWANCE := 220
 
-.PHONY: check-floorplan-release check-floorplan-release-test strict-antenna strict-antenna-test bond-pads-test
+.PHONY: check-floorplan-release check-floorplan-release-test strict-antenna-layout strict-antenna-test bond-pads-test
 
 # The floorplan is release 1.1's: die, rows, tracks, pads, pad fillers, corners and macros with
 # their orientations, pins, keep-out blockages, the power grid and the clk trunk's root buffer.
@@ -40,7 +40,7 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	    || { echo "FAIL: the strict antenna deck was not made from $<"; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-strict-antenna: $(ANTENNA_DIR)/strict.drc finish
+strict-antenna-layout: $(ANTENNA_DIR)/strict.drc finish
 	rm -f $(ANTENNA_DIR)/antenna.lyrdb
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(FINAL_GDS)) -rd topcell=$(TOP) \
 	    -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 \

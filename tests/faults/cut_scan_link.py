@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import faults  # noqa: E402
 import scan_chains  # noqa: E402
 
-netlist = "build/flow/final/plrx_chip.v"
+netlist = os.environ.get("FAULT_NETLIST", "build/flow/final/plrx_chip.v")
 
 # a quarter along the chain, away from the cut in chain 2 that check-scan-test makes
 instances, loads, drivers = scan_chains.read_netlist(netlist)

@@ -3,7 +3,7 @@
 # Run from the project's root. The view is replaced, never written in place, because the
 # build folder of a copy can share its files with the real one.
 set -e
-lib=build/handoff/lib/plrx_chip_fast.lib
+lib=${FAULT_HANDOFF:-build/handoff}/lib/plrx_chip_fast.lib
 
 awk '/pin\("adc_data\[5\]"\)/ { pin = 1 }
      pin && /timing\(\) \{/ { block = ""; depth = 0; inside = 1 }

@@ -3,7 +3,10 @@
 # The faults check runs before the sign-off's netlist is copied into the views, so the
 # read-back takes the views' own netlist, which is proved equal to it.
 set -e
+handoff=${FAULT_HANDOFF:-build/handoff}
+work=${FAULT_VIEWS_WORK:-build/views-work}
+flow=${FAULT_FLOW:-build/flow}
 for file in plrx_chip.v plrx_chip.pg.v; do
-    [ -s build/handoff/netlist/$file ] || cp build/views-work/$file build/handoff/netlist/$file
+    [ -s $handoff/netlist/$file ] || cp $work/$file $handoff/netlist/$file
 done
-scripts/read_views.sh build/handoff build/views-check-fault 3 none build/flow/finish/bond_pads.json
+scripts/read_views.sh $handoff build/views-check-fault 3 none $flow/finish/bond_pads.json
