@@ -132,6 +132,9 @@ $(FINAL_DIR)/$(TOP).odb: $(STAMP_DIR)/final.hash
 
 final: $(FINAL_DIR)/$(TOP).odb
 
+# the DEF and netlist come with the database
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb ;
+
 # picture of the placed layout
 $(PICTURE): $(FLOW_DIR)/place/place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/place/place.def PICTURE_PNG=$@ PICTURE_WIDTH=660 QT_QPA_PLATFORM=offscreen \
