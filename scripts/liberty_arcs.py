@@ -249,6 +249,16 @@ def main():
                                                                   for other, kind in groups):
                     sys.exit(f"FAIL: {name} has a setup check against {related} and no hold")
 
+    # A pin's timing groups go in a fixed order, by related pin and then type, because the
+    # timer writes a model's arcs in an order that changes from run to run. Late and early
+    # twins keep their own order.
+    for pin in pins.values():
+        positions = [index for index, item in enumerate(pin.items) if isinstance(item, Group) and item.kind() == "timing"]
+        ordered = sorted((pin.items[index] for index in positions),
+                         key=lambda group: (group.attribute("related_pin") or "", group.attribute("timing_type") or ""))
+        for index, group in zip(positions, ordered):
+            pin.items[index] = group
+
     anchor = max(index for index, item in enumerate(library.items) if isinstance(item, Group)
                  and item.kind() == "lu_table_template")
     for loads, name in sorted(templates.items(), key=lambda entry: entry[1], reverse=True):
