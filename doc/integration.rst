@@ -461,34 +461,62 @@ pads on the west half of the die, and no pad wire crosses it.
 Metal-only ECOs
 ===============
 
-From release 1.3 the layout holds 33 spare groups, one in each square of about
-250 um of the standard-cell area (the specification, Spare cells, lists the cells,
-their places and their tied pins). A fix after tapeout can use them without new
-base layers. The ECO follows the project's rule for ECOs: the frozen release's RTL
-and scripts stay as they are, so that make rebuilds its routed database, and the
-ECO is a script on that database with any RTL or test change as a patch in
-``eco/``. It has its own sign-off configuration with the same limits and a
-``[frozen]`` table that holds the base layers (Activ to Cont) and every cell's
-place.
+The release 1.3 layout holds 33 spare groups, one in each square of about 250 um of
+the standard-cell area (the specification, Spare cells, lists the cells, their places
+and their tied pins). A fix after tapeout uses them without new base layers. The
+frozen release's RTL and scripts stay as they are, so that make rebuilds its routed
+database, and the ECO is a script on that database with any RTL or test change as a
+patch in ``eco/``. It has its own sign-off configuration with the same limits and a
+``[frozen]`` table.
 
-The ECO reaches a spare like this:
+Release 1.4 is the first such ECO (the specification, Metal-only ECO). It makes STATUS
+bit 3 read ``mbist_busy | mbist_done`` with one ``nor2`` and one ``inv`` of group 17,
+and changes Metal1 to Metal3 with Via1 and Via2 only. ``make signoff`` goes through
+these steps, and each stops the build when it fails:
 
-1. Pick the nearest group whose cells fit the fix. The cells keep their names, so
-   ``spare_12_nand2_0`` is the first NAND of group 12.
-2. Move each input that the fix needs from its tie net to the new driver. The tie
-   cells stay in place, because the other spare inputs still hang on them.
-3. Connect the output to its loads. Nothing else in the group changes.
-4. For the spare flop, move ``CLK`` from ``spare_NN_tielo_0_net`` to the leaf net of
-   a clock buffer that has fewer than eight sinks. ``make check-clock`` lists the
-   nearest such leaf for every spare flop (all within 250 um in release 1.3), and
-   ``D`` and ``RESET_B`` move like any input.
-5. Route the changed nets on Metal1 and above with diode insertion off, because a
-   new diode is a base-layer change. A net that breaks the antenna rule gets a jumper
-   to a higher metal near the gate, or one of the group's two unconnected diodes
-   (``spare_NN_diode_0`` and ``_1``), joined in metal.
+1. Rebuild the release 1.3 base and compare it with ``eco/base``: the DEF's SHA-256
+   and a digest of each of the 65 GDS layers. A machine whose tools give another base
+   stops here.
+2. Apply ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy under ``build/eco`` and
+   synthesize it with the release's own script. The sign-off's ``files.synth`` is that
+   netlist.
+3. Trace the cut pin on the routed netlist (``eco/status_busy.tcl``), pick the spare
+   gates of the nearest group whose tie wiring can be cut as plain branches, and write
+   the reconnections (``eco/splice.py prepare``).
+4. Prove the cone of ``spi_rdata[3]``'s D in the reconnected netlist equal to the same
+   cone of the patched synthesis.
+5. Route only the new connections, on Metal1 to Metal3, with every other net held as
+   fixed shapes (``eco/route.tcl``), and join the new wiring to the base DEF
+   (``eco/splice.py join``). The join fails if a held shape moved or a new shape lies
+   on another layer, and the router's rule and antenna checks must find nothing on
+   the result.
+6. Finish the GDS as for the base, and compare its layers with ``eco/base``: only the
+   planned masks may differ.
+7. Sign off ``signoff/plrx_chip_eco1.toml``, whose goals hold every cell in place and
+   allow five rerouted nets, then run the project's own checks on the ECO'd chip.
 
-The spare gates, ties and their nets are dont-touch, so repair leaves them alone.
-An ECO that uses one takes that off for the cells it connects.
+The next ECO goes the same way, with its own patches, limits file and configuration
+(``plrx_chip_eco2``), and starts from the release 1.4 database as its base. Its
+digests are written once from the release 1.4 sign-off build (``make
+eco-base-digests``). Some points that this one met:
+
+* A spare input can be the way by which the tie net reaches its other pins, so that
+  taking the gate would cut the tie net in two. The script passes such a gate over
+  and takes the next nearest. In group 17, ``nor2_1`` and ``inv_0`` were passed over.
+* A net with wire on Metal4 or Metal5 can't be given to the router whole, because it
+  lays the net anew on the allowed layers or joins it through Via3. Its new pin gets a
+  stub net of its own that ends on the net's nearest Metal2 or Metal3 shape.
+* For a spare flop, move ``CLK`` from ``spare_NN_tielo_0_net`` to the leaf net of a
+  clock buffer that has fewer than eight sinks. ``make check-clock`` lists the nearest
+  such leaf for every spare flop (all within 250 um), and ``D`` and ``RESET_B`` move
+  like any input.
+* Diode insertion stays off, because a new diode is a base-layer change. A net that
+  breaks the antenna rule gets a jumper, or one of the group's two unconnected diodes
+  (``spare_NN_diode_0`` and ``_1``) joined in metal. The release 1.4 wiring needed
+  neither.
+* The scripts that read a layout count spares by connectivity, so a used cell is
+  timed, proved and simulated like other logic, and the spare table shows what is
+  left (493 of 495 after release 1.4).
 
 Hand-off views
 ==============

@@ -1029,7 +1029,10 @@ a dont-touch register. Every step that would trip on them finds them by name and
 counts them. The placement stage's setup check drops exactly one pin a group, the
 flop's tied clock, which it lists as an unclocked register. The ECO stage's removal
 of cells that drive nothing keeps them. The scan stitcher leaves the spare flops out
-of the chains, and the equivalence jobs remove the spares from the netlist first.
+of the chains. These layout steps find the spares by name, while the scripts that read
+a finished layout (the equivalence jobs, which remove unused spares from the netlist
+first, the clock check, the spare table and the scan trace) decide by connectivity, as
+`Metal-only ECO (release 1.4)`_ describes.
 
 The spares are paid for by area recovery in the tree and ECO stages. Timing buffers
 that placement and repair left on paths with over 1 ns of setup slack are removed
@@ -1046,6 +1049,112 @@ spare flop, and each lies within 250 um. The tie pins and places of the routed
 layout are:
 
 .. include:: spare_cells.rst
+
+Metal-only ECO (release 1.4)
+============================
+
+Release 1.4 is the release 1.3 chip with one functional change made in metal. Release
+1.3 is the tapeout base, so its base layers (everything below Metal1, the cells and their
+places, the base-layer fill) count as fabricated. The RTL, the synthesis script and
+``flow/`` stay as they were, so that make rebuilds the 1.3 database. The change lives in
+``eco/``: ``rtl.patch`` and ``tb.patch``, which make applies to a copy under
+``build/eco``, and the scripts that lay it on the rebuilt database.
+
+The change
+----------
+
+In the 1.3 RTL ``mbist_busy`` falls at edge M - 1, while the one-cycle ``mbist_done``
+pulse is high, and ``mbist_done_flag`` is set at edge M. A STATUS read captured at M
+therefore finds ``MBIST_BUSY`` and ``MBIST_DONE`` both at 0. After the ECO, STATUS bit 3
+reads ``mbist_busy | mbist_done``, so the read at M sees BUSY 1 and DONE 0, and the
+first read that sees BUSY 0 (at M + 1 or later) also sees ``MBIST_DONE``,
+``MBIST_FAIL`` and ``MBIST_NO_ADC_CLK`` at their final values. The same holds at the
+time-out end (S + 513, S + 514). The register file's internal busy, which decides the
+acceptance of RESTART, ``MBIST_START`` and ``RX_ENABLE``, the tone-state replies, the
+memory enables and ``irq``, is not touched. The interface states those conditions by
+edge.
+
+Where it lands
+--------------
+
+``spi_rdata[3]``'s D pin depends on busy along two paths: the STATUS value under
+address 0x02, and ``tone_valid``, which selects the 0x8000 reply for all sixteen bits
+and also feeds ``host_req``. ``eco/status_busy.tcl`` follows the busy register's output
+through buffers and inverters, keeps the polarity of each net, and for every other pin
+on those nets collects the registers that its logic reaches. The cut is the one pin
+whose logic reaches ``spi_rdata[3]``'s D and nothing else. In the 1.3 netlist that is
+``_49051_`` A1, an ``a22oi`` whose A2 is a decode of the request address alone, on ``net1948``,
+which carries busy true. The shared select (``_48950_`` B, inverted busy) reaches 18
+registers and is never a candidate.
+
+A pin that takes busy true needs the OR as a ``nor2`` and an ``inv``. The gates come
+from the spare group nearest the cut pin, group 17, whose nearest cell is 135 um away.
+Its nearest ``nor2`` (``nor2_1``) and ``inv`` (``inv_0``) were passed over, because the
+group's tie net enters the other pins of the group through their input pins, so their
+tie wiring could not be cut without rerouting the tie net. The script tries the pairs
+in order of distance and takes the first that the tie net can give up as plain
+branches:
+
+=================== ===== ========================= =========================
+instance            pin   from                      to
+=================== ===== ========================= =========================
+``spare_17_nor2_0`` A     ``spare_17_tielo_0_net``  ``net1948`` (busy)
+``spare_17_nor2_0`` B     ``spare_17_tielo_0_net``  ``mbist_done``
+``spare_17_nor2_0`` Y     unconnected               ``eco1_status_busy_n``
+``spare_17_inv_1``  A     ``spare_17_tielo_0_net``  ``eco1_status_busy_n``
+``spare_17_inv_1``  Y     unconnected               ``eco1_status_busy``
+``_49051_``         A1    ``net1948``               ``eco1_status_busy``
+=================== ===== ========================= =========================
+
+Before anything is routed, the cone of ``spi_rdata[3]``'s D in the reconnected netlist
+is proved equal to the same cone of the patched RTL's synthesis, with the registers'
+outputs as the cone's inputs (``scripts/cone.py``). The same proof fails with the OR
+on the shared select (``make eco-cone-test``).
+
+Wiring
+------
+
+The ECO changes Metal1 to Metal3 with Via1 and Via2 only. ``mbist_done`` and busy run
+across the die on Metal4 and Metal5, so a touched net is never routed again. The branch
+that served a moved pin is cut back to the point where it joins wiring that the
+remaining pins need, and a straight wire that ran on past that point is shortened to
+it (``eco/splice.py prepare``). Every other net is then made special, its wires fixed
+shapes, and the router routes on Metal1 to Metal3 only the two new nets, the branch
+from busy's existing wiring to the ``nor2``, and a stub from the ``nor2`` to
+``mbist_done``. That stub ends on a pin drawn over ``mbist_done``'s Metal3 shape nearest
+the cut pin, where the net arrives at the register file, because a router that routes
+the whole net would lay it anew or join it through Via3. ``eco/splice.py join`` adds
+the new wiring to the base DEF and fails if a held shape of a touched net moved or
+if new wiring lies on another layer. The router's rule check and antenna check must
+then find nothing on the joined layout. Diode insertion is off, and no antenna needed
+mending.
+
+The touched nets are the two source nets, the group's one tie net that lost pins, and
+the two new nets, five in all. ``_49051_`` A1's old net is busy itself, so it adds none.
+The finishing step runs again on the joined DEF, and fill comes out the same on every
+layer that the ECO leaves alone.
+
+The base check
+--------------
+
+The 1.3 base is fixed by ``eco/base``: the full SHA-256 of its routed DEF, and a
+SHA-256 of each GDS layer of its sign-off GDS, computed from the shapes and
+placements of every cell that holds the layer, free of header dates and cell order
+(``scripts/gds_layers.py``). The ECO stage first rebuilds the base and stops unless
+the DEF and all 65 layers match. The ECO's GDS may then differ from the digests on
+Metal1, Via1, Metal2, Via2 and Metal3 only, fill included (``make eco-layers-check``),
+and the compare fails on a copy with a box added on Metal4 or Activ.
+
+Spares after the ECO
+--------------------
+
+The scripts that read a layout decide by connectivity which spares are left. A spare
+gate or flop is unused when all its inputs are on tie nets and its outputs drive
+nothing, a tie cell when it drives only inputs of unused spares, and a diode when it is
+on no net. The base counts 495 unused cells. The ECO'd chip counts 493, with
+``spare_17_nor2_0`` and ``spare_17_inv_1`` timed, proved and simulated as logic, and the
+spare table in `Spare cells`_ lists what is left in each group.
+
 
 Clock-offset tolerance
 ======================

@@ -433,6 +433,52 @@ H = (H1 + X r + 1) >> 1 is a multiple of 4 in each part, so the review's H =
 same mantissas, but release 1.1 gives it the same G, so DR-30 uses (480, 124),
 where the two releases differ.
 
+Release 1.4 tests
+=================
+
+Release 1.4 changes only what STATUS bit 3 reports (the specification, Metal-only
+ECO). Its testbench change is ``eco/tb.patch``, which make applies to a copy of
+``tb/plrx_tb.sv``, and the sign-off's bench, coverage and mutants run on that
+patched copy.
+
+* In every run, a STATUS read after an accepted ``MBIST_START`` that shows
+  ``MBIST_BUSY`` and ``MBIST_DONE`` both at 0 fails the bench.
+* The mbist run, with ``adc_clk`` stopped, starts MBIST once for each read edge
+  from S + 512 to S + 516 of the time-out, and expects ``MBIST_BUSY`` alone up to
+  S + 514 and ``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_NO_ADC_CLK`` from
+  S + 515.
+* It reads STATUS once at M of a full run, with M found as above.
+
+The unit test ``eco/status`` (``make eco-status-test``) drives ``reg_file`` and
+``mbist_ctrl`` with a memory stand-in and reads STATUS at every edge from M - 2
+to M + 2, after a run and after a time-out. At M - 1 and M it also checks that
+RESTART and ``MBIST_START`` are refused and then accepted, and the tone-state
+reply (0x8000 at M after a run, served at M after a time-out). On the release
+1.3 RTL it fails on both ends (``make eco-status-test-base``)::
+
+    FAIL time-out end, STATUS at M: BUSY 0 DONE 0 FAIL 0 NO_ADC_CLK 0 NEED_RESTART 0 (0004), expected 000c
+    FAIL run end, STATUS at M: BUSY 0 DONE 0 FAIL 0 NO_ADC_CLK 0 NEED_RESTART 0 (0004), expected 000c
+
+The patched top-level testbench fails on the release 1.3 RTL at the S + 514 read
+(``BENCH FAIL STATUS 0004 after MBIST_START shows neither MBIST_BUSY nor
+MBIST_DONE``). The memory stand-in of the unit test gives a clean pass only, so
+``MBIST_FAIL`` stays uncovered there as in the bench.
+
+The ECO's own checks, each seen failing on a bad input:
+
+==================================== ===================================================
+check                                bad input on which it fails
+==================================== ===================================================
+cone proof of ``spi_rdata[3]``'s D   the OR on the shared reply select
+                                     (``make eco-cone-test``), also a sign-off fault
+base check against ``eco/base``      a DEF with one more line and a box on Metal4
+                                     (``make eco-base-check-test``)
+layer compare of the ECO's GDS       a box on Metal4, a box on Activ
+                                     (``make eco-layers-check-test``)
+spare count by connectivity          a group with a half-used gate and flop, and a
+                                     group that lost a cell (``make check-spares-test``)
+==================================== ===================================================
+
 Release 1.2 tests
 =================
 
@@ -718,6 +764,8 @@ the following reading.
 * The bench can't see edge M, at which MBIST ends. It counts from chip select to
   chip select and takes the first offset at which a RESTART is taken as M, so
   that the offsets before and after it stand for M - 1 and M + 1.
+  The release 1.4 STATUS read at M of a full run uses that same M, and the
+  time-out sweep places its reads by the known S + 514.
 * With ``test_mode`` at 1 every domain runs on ``clk``, ``llr_div`` included,
   so the LLR registers load on every rising ``clk`` edge.
 

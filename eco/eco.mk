@@ -131,3 +131,19 @@ strict-antenna: eco-finish
 .PHONY: eco-views-commit
 eco-views-commit: eco-views
 	$(ECO_MAKE) views-commit
+
+# the specification's spare table, from the ECO's routed DEF
+.PHONY: eco-spare-table
+eco-spare-table: eco-final
+	$(ECO_MAKE) spare-table
+
+# setup and hold through the ECO's cells, on the hand-off parasitics
+ECO_PATH_PINS := spare_17_inv_1/Y spare_17_nor2_0/A spare_17_nor2_0/B
+.PHONY: eco-paths
+eco-paths: eco-views
+	for corner in slow fast; do \
+	    PATHS_CORNER=$$corner PATHS_ODB=$(ECO_FINAL_DIR)/$(TOP).odb PATHS_SPEF=$(ECO_DIR)/handoff/spef/$(TOP)_$$corner.spef \
+	    PATHS_SDC=$(dir $(SDC))func.sdc PATHS_THROUGH="$(ECO_PATH_PINS)" openroad -no_init -exit scripts/eco_paths.tcl \
+	        > $(ECO_DIR)/paths_$$corner.txt 2>&1 || { tail -20 $(ECO_DIR)/paths_$$corner.txt; exit 1; }; \
+	    grep -E '^===|slack \(' $(ECO_DIR)/paths_$$corner.txt; \
+	done
