@@ -147,3 +147,13 @@ eco-paths: eco-views
 	        > $(ECO_DIR)/paths_$$corner.txt 2>&1 || { tail -20 $(ECO_DIR)/paths_$$corner.txt; exit 1; }; \
 	    grep -E '^===|slack \(' $(ECO_DIR)/paths_$$corner.txt; \
 	done
+
+# pictures: the whole chip, its corner, and a close-up of the ECO's wiring against the base
+ECO_PICTURE ?= runs/eco-area.png
+ECO_WINDOW := 850 975 925 1125
+
+.PHONY: eco-pictures
+eco-pictures: eco-finish
+	$(ECO_MAKE) gds-pictures
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py -rd base=$(FINAL_GDS) \
+	    -rd eco=$(ECO_FINAL_DIR)/$(TOP).gds -rd png=$(ECO_PICTURE) -rd width=480 -rd window="$(ECO_WINDOW)"
