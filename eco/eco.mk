@@ -157,3 +157,12 @@ eco-pictures: eco-finish
 	$(ECO_MAKE) gds-pictures
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/eco_picture.py -rd base=$(FINAL_GDS) \
 	    -rd eco=$(ECO_FINAL_DIR)/$(TOP).gds -rd png=$(ECO_PICTURE) -rd width=480 -rd window="$(ECO_WINDOW)"
+
+# the project's own equivalence job on the ECO's final netlist against the patched RTL,
+# with unused spares stripped by connectivity and the used ones kept as logic
+.PHONY: equivalence-final eco-equivalence
+equivalence-final:
+	$(call run_equivalence,$(FLOW_DIR)/final/$(TOP).v)
+
+eco-equivalence: eco-final
+	$(ECO_MAKE) equivalence-final
