@@ -93,7 +93,12 @@ ECO_FAULT_DIR := $(ECO_DIR)/fault-shared-select
 eco-cone-test: eco-synth $(FINAL_GDS)
 	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
 	$(call eco_patch,$(ECO_FAULT_DIR),ECO_FAULT=shared_select)
-	if ( $(call eco_cone_proof,$(ECO_FAULT_DIR)/patched.v,$(ECO_FAULT_DIR)) ) > $(ECO_FAULT_DIR)/proof.txt 2>&1; then \
+	python3 scripts/cone.py $(ECO_FAULT_DIR)/patched.v --top $(TOP) --pin '$(ECO_READ_PIN)' --liberty $(SLOW_LIBS) \
+	    --module status_cone --output $(ECO_FAULT_DIR)/cone_layout.v
+	python3 scripts/cone.py $(ECO_SYNTH) --top $(TOP) --pin '$(ECO_READ_PIN)' --liberty $(SLOW_LIBS) --module status_cone \
+	    --output $(ECO_FAULT_DIR)/cone_synthesis.v
+	if $(CONE_PROOF) $(ECO_FAULT_DIR)/cone-proof $(ECO_FAULT_DIR)/cone_synthesis.v $(ECO_FAULT_DIR)/cone_layout.v \
+	        > $(ECO_FAULT_DIR)/proof.txt 2>&1; then \
 	    cat $(ECO_FAULT_DIR)/proof.txt; echo "the cone proof passed an OR on the shared reply select"; exit 1; fi
 	grep -F 'Verdict: NOT-EQUIVALENT' $(ECO_FAULT_DIR)/proof.txt
 	@echo "the cone proof fails on an OR placed on the shared reply select, as it must"
