@@ -21,7 +21,8 @@ ECO_SCRIPTS := eco/status_busy.tcl eco/splice.py eco/netlist.tcl eco/route.tcl e
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # The second make reads the ECO's layout and never remakes it, nor the base stages that its
-# folder links to.
+# folder links to. A make that it starts in turn does not inherit the -o list, so none is
+# started there: netsim-final's simulations are called directly.
 ECO_MAKE = $(MAKE) BUILD=$(ECO_DIR) FLOW_DIR=$(ECO_FLOW_DIR) FILE_LIST=$(ECO_DIR)/rtl/files.f \
     SIGNOFF_CONFIG=$(ECO_CONFIG) VIEWS_SIGNOFF=$(ECO_SIGNOFF_DIR) IR_DIR=$(ECO_SIGNOFF_DIR)/ir \
     $(foreach file,$(ECO_FINAL_DIR)/$(TOP).odb $(foreach stage,$(ECO_STAGES),$(ECO_FLOW_DIR)/$(stage)/$(stage).odb) \
@@ -118,7 +119,9 @@ eco-checks:
 	    check-spares-test
 	$(ECO_MAKE) handoff-netlist
 	$(ECO_MAKE) check-floorplan-final check-floorplan-release check-floorplan-release-test bond-pads-test check-clock \
-	    check-em ir-maps netsim-final views-check views-equivalence
+	    check-em ir-maps views-check views-equivalence
+	$(ECO_MAKE) check-scan check-reset-layout check-mbist NETSIM_LAYOUT=$(ECO_FINAL_DIR)/$(TOP).odb \
+	    NETSIM_NETLIST=$(ECO_DIR)/handoff/netlist/$(TOP).v
 
 # the release 1.3 sign-off of the base, as it was signed off
 signoff-base: final finish views
