@@ -9,18 +9,20 @@ encloses them, so the chip measures 2,510.72 um square over the seal ring. The b
 supplies three free-running clocks, a 1.2 V core supply and a 3.3 V pad supply, and the host sets
 the chip up over SPI after every reset before it receives. Registers, the SPI
 protocol and the behaviour at the ports are specified in the interface document
-(Downpour-PLRX interface). Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2
+(Downpour-PLRX interface). Releases 1.0, 1.1, 1.2 and 1.3 are signed off. Release 1.2
 changed the function (block floating point channel estimate, map and thresholds taken
 as sets, ``LLR_DONE``, the MBIST time-out) on release 1.1's floorplan and bond pads.
 Release 1.3 keeps that function and floorplan, adds spare cells for metal-only ECOs,
-recovers area, and completes the hand-off views. Its known limits are listed under
+recovers area, and completes the hand-off views. It is the tapeout base. Release 1.4
+is that base with one metal-only ECO, after which STATUS reports ``MBIST_BUSY`` through
+the cycle in which MBIST ends (`Metal-only ECOs`_). Its known limits are listed under
 `Known limits`_.
 
-Sign-off figures in these notes come from the whole sign-off run of release 1.3,
-in which ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` rebuilt a clean checkout
-of commit ``139e69a`` and judged it (run record Whole run, release 1.3), unless a
-figure names another source. Power, static drop and the timing of SRAM read paths
-rest on the kit's abstract SRAM views, and those figures are marked as estimates.
+Sign-off figures in these notes come from the whole sign-off run of release 1.4, in
+which ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` rebuilt a clean checkout of
+commit ``a408e07`` and judged the ECO'd chip (run record Whole run, release 1.4),
+unless a figure names another source. Power, static drop and the timing of SRAM read paths rest on the kit's
+abstract SRAM views, and those figures are marked as estimates.
 
 Pad ring
 ========
@@ -392,8 +394,9 @@ Every flip-flop is a scan flop, stitched into four chains from ``scan_in[i]`` to
 lockup latches each in chains 2 and 3 where they change clock tree. The falling-edge
 ``llr_clk`` flop heads chain 0 and adds no rising ``clk`` edge, which makes chain 0
 shift out in 1,581 edges. These figures come from ``make check-scan`` on the hand-off
-netlist of the release 1.3 build, which shifted a pattern end to end through every
-chain. The 33 spare flops are in no chain. The flow writes no chain order file, and the trace that this check leaves in
+netlist of the release 1.4 build, which shifted a pattern end to end through every
+chain. The 33 spare flops are in no chain, and the two spare gates that the ECO used
+are logic like any other. The flow writes no chain order file, and the trace that this check leaves in
 ``build/netsim/scan/chains.txt`` is the only record of the order. No test patterns
 were generated.
 
@@ -440,7 +443,7 @@ and reads the result over SPI:
    again as after a FIFO overflow, because every macro holds test data.
 
 ``make check-mbist`` ran steps 3 to 5 through the pads on the hand-off netlist of the
-release 1.3 build, after a start with ``adc_clk`` stopped that timed out with
+release 1.4 build, after a start with ``adc_clk`` stopped that timed out with
 ``MBIST_NO_ADC_CLK``. ``irq`` rose 10,238 core cycles after the start, and all eight
 macros passed with the kit's functional SRAM models.
 
