@@ -75,10 +75,10 @@ back from the ECO stage's output (SHA-256 ``0a741710...``, as before) and its da
 exported again, and commit ``283ca38`` calls the simulations directly. The base's stage
 folders of this build were overwritten and were not rebuilt.
 
-``make views-check`` and ``make views-equivalence`` on the ECO's views were started
-again on the restored build and had not ended when this record was written, so their
-result on release 1.4 is not recorded. The views themselves passed the sign-off's
-``rebuilt`` compare with the committed ones.
+``make views-check`` and ``make views-equivalence`` then ran again on the restored build::
+
+    PASS: every view read back, 32 sessions
+    PASS: build/eco/views-work/plrx_chip.v is equivalent to build/eco/handoff/netlist/plrx_chip.v
 
 
 

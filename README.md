@@ -143,7 +143,7 @@ Open, and known weaknesses:
   link to the base stages, replacing the ECO's final DEF and database for some minutes
   (fixed in `283ca38`). The sign-off runs had ended before, the simulations used the
   sign-off's own netlist, and the ECO's DEF was put back from its stage output with the
-  same SHA-256. The views' read-back (`make views-check`) and the views' netlist proof (`make views-equivalence`) were started again on the restored build and their result is not recorded; the committed views pass the sign-off's `rebuilt` compare.
+  same SHA-256. The views' read-back (`make views-check`, 32 sessions) and the views' netlist proof (`make views-equivalence`) then passed on the restored build.
 - The kit's extra DRC rules and the strict antenna deck ran on the development build of
   the same ECO, whose GDS layers have the same digests as the whole run's, not on the
   whole run's own GDS file.
