@@ -16,6 +16,29 @@ CHECK_DIR := $(BUILD)/check
 
 FILE_LIST ?= rtl/files.f
 SDC ?= constraints/flow.sdc
+
+# speed grade
+# The constraints take the core clock's period and the setup uncertainties from the
+# environment. These are the figures that each sign-off configuration's modes set, and
+# every stage's stamp holds them. GRADE=130 builds the 130 MHz grade.
+GRADE ?= 117.5
+ifeq ($(GRADE),117.5)
+CLK_PERIOD_NS := 8.51
+CLK_SETUP_UNCERTAINTY_NS := 0.256
+LLR_SETUP_UNCERTAINTY_NS := 0.511
+else ifeq ($(GRADE),130)
+CLK_PERIOD_NS := 7.69
+CLK_SETUP_UNCERTAINTY_NS := 0.231
+LLR_SETUP_UNCERTAINTY_NS := 0.461
+else
+$(error GRADE is 117.5 or 130, not $(GRADE))
+endif
+ADC_CLK_SETUP_UNCERTAINTY_NS := 1.2
+SPI_SCLK_SETUP_UNCERTAINTY_NS := 1.5
+GRADE_FIGURES := CLK_PERIOD_NS CLK_SETUP_UNCERTAINTY_NS ADC_CLK_SETUP_UNCERTAINTY_NS \
+    SPI_SCLK_SETUP_UNCERTAINTY_NS LLR_SETUP_UNCERTAINTY_NS
+GRADE_STAMP := $(foreach name,$(GRADE_FIGURES),$(name)=$($(name)))
+export $(GRADE_FIGURES)
 SYNTH_SDC ?= $(SDC)
 SIGNOFF_CONFIG ?= signoff/plrx_chip.toml
 SIGNOFF_FLAGS ?=
@@ -51,7 +74,7 @@ endef
 
 # synthesis
 $(STAMP_DIR)/synth.hash: FORCE
-	$(call stamp,$(FILE_LIST) $(RTL_SOURCES) $(wildcard $(dir $(SYNTH_SDC))*.sdc) tools/synth.tcl tools/tools.mk,$(TOP) $(THREADS) $(LEFS) $(SLOW_LIBS))
+	$(call stamp,$(FILE_LIST) $(RTL_SOURCES) $(wildcard $(dir $(SYNTH_SDC))*.sdc) tools/synth.tcl tools/tools.mk,$(TOP) $(THREADS) $(LEFS) $(SLOW_LIBS) $(GRADE_STAMP))
 
 $(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth.hash
 	$(run_synthesis)
@@ -64,7 +87,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 # floorplan: die, pads, macros, keep-out, scan flops, power grid
 $(STAMP_DIR)/floorplan.hash: $(SYNTH_DIR)/$(TOP).v FORCE
-	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/power.tcl,$(THREADS))
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/power.tcl,$(THREADS) $(GRADE_STAMP))
 
 $(FLOW_DIR)/floorplan/floorplan.odb: $(STAMP_DIR)/floorplan.hash
 	$(call run_layout,floorplan,)
@@ -73,7 +96,7 @@ floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
 
 # placement, with the stage's checks
 $(STAMP_DIR)/place.hash: $(FLOW_DIR)/floorplan/floorplan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/floorplan/floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl,$(THREADS) $(STITCH_SCAN))
+	$(call stamp,$(FLOW_DIR)/floorplan/floorplan.odb $(SDC_FILES) $(FLOW_COMMON) flow/place.tcl,$(THREADS) $(STITCH_SCAN) $(GRADE_STAMP))
 
 $(FLOW_DIR)/place/place.odb: $(STAMP_DIR)/place.hash
 	$(call run_layout,place,$(FLOW_DIR)/floorplan/floorplan.odb)
@@ -82,7 +105,7 @@ place: $(FLOW_DIR)/place/place.odb
 
 # clock tree, timing and hold repair
 $(STAMP_DIR)/cts.hash: $(FLOW_DIR)/place/place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock.tcl,$(THREADS))
+	$(call stamp,$(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FLOW_COMMON) flow/clock.tcl,$(THREADS) $(GRADE_STAMP))
 
 $(FLOW_DIR)/cts/cts.odb: $(STAMP_DIR)/cts.hash
 	$(call run_layout,cts,$(FLOW_DIR)/place/place.odb)
@@ -91,7 +114,7 @@ cts: $(FLOW_DIR)/cts/cts.odb
 
 # global route, antenna diodes and repair on its wires
 $(STAMP_DIR)/grt.hash: $(FLOW_DIR)/cts/cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/cts/cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/global_route.tcl,$(THREADS))
+	$(call stamp,$(FLOW_DIR)/cts/cts.odb $(SDC_FILES) $(FLOW_COMMON) flow/global_route.tcl,$(THREADS) $(GRADE_STAMP))
 
 $(FLOW_DIR)/grt/grt.odb: $(STAMP_DIR)/grt.hash
 	$(call run_layout,grt,$(FLOW_DIR)/cts/cts.odb)
@@ -100,7 +123,7 @@ grt: $(FLOW_DIR)/grt/grt.odb
 
 # fillers and detailed route
 $(STAMP_DIR)/route.hash: $(FLOW_DIR)/grt/grt.odb FORCE
-	$(call stamp,$(FLOW_DIR)/grt/grt.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl,$(THREADS))
+	$(call stamp,$(FLOW_DIR)/grt/grt.odb $(SDC_FILES) $(FLOW_COMMON) flow/route.tcl,$(THREADS) $(GRADE_STAMP))
 
 $(FLOW_DIR)/route/route.odb: $(STAMP_DIR)/route.hash
 	$(call run_layout,route,$(FLOW_DIR)/grt/grt.odb)
@@ -109,7 +132,7 @@ route: $(FLOW_DIR)/route/route.odb
 
 # ECO on the routed database
 $(STAMP_DIR)/eco.hash: $(FLOW_DIR)/route/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route/route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl,$(THREADS))
+	$(call stamp,$(FLOW_DIR)/route/route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl,$(THREADS) $(GRADE_STAMP))
 
 $(FLOW_DIR)/eco/eco.odb: $(STAMP_DIR)/eco.hash
 	$(call run_layout,eco,$(FLOW_DIR)/route/route.odb)

@@ -1,7 +1,19 @@
 # Functional clocks, for the func and mbist modes and the layout flow
 
+# speed grade
+# The core clock's period and every setup uncertainty come from the environment, where each
+# sign-off configuration's modes and the flow's make set them to the grade's figures. There
+# is no default, so that a session that misses one stops instead of timing the wrong grade.
+foreach name {CLK_PERIOD_NS CLK_SETUP_UNCERTAINTY_NS ADC_CLK_SETUP_UNCERTAINTY_NS
+        SPI_SCLK_SETUP_UNCERTAINTY_NS LLR_SETUP_UNCERTAINTY_NS} {
+    if {![info exists ::env($name)]} {
+        error "constraints: $name is not set"
+    }
+}
+set clk_period $::env(CLK_PERIOD_NS)
+
 # pad clocks, asynchronous to each other
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name adc_clk -period 40.0 [get_ports adc_clk]
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 
@@ -17,8 +29,10 @@ create_generated_clock -name llr_div -source [get_ports clk] -divide_by 2 \
 create_generated_clock -name llr_clk -source [get_ports clk] -edges {4 6 8} [get_ports llr_clk]
 
 # uncertainty, 3% of the period for setup and 50 ps for hold
-set_clock_uncertainty -setup 0.256 [get_clocks clk]
-set_clock_uncertainty -setup 1.2 [get_clocks adc_clk]
-set_clock_uncertainty -setup 1.5 [get_clocks spi_sclk]
-set_clock_uncertainty -setup 0.511 [get_clocks {llr_div llr_clk}]
+# The setup figures are the specification's, rounded up. 3% of the period computed here
+# would round down and lie under them (0.2307 ns against 0.231 ns at 7.69 ns).
+set_clock_uncertainty -setup $::env(CLK_SETUP_UNCERTAINTY_NS) [get_clocks clk]
+set_clock_uncertainty -setup $::env(ADC_CLK_SETUP_UNCERTAINTY_NS) [get_clocks adc_clk]
+set_clock_uncertainty -setup $::env(SPI_SCLK_SETUP_UNCERTAINTY_NS) [get_clocks spi_sclk]
+set_clock_uncertainty -setup $::env(LLR_SETUP_UNCERTAINTY_NS) [get_clocks {llr_div llr_clk}]
 set_clock_uncertainty -hold 0.05 [all_clocks]

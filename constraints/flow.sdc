@@ -6,7 +6,7 @@ source [file join $here environment.sdc]
 
 # functional clocking
 # test_mode stays at 0 here. Left free, it would time the adc_clk and spi_sclk domains on
-# the 8.51 ns clk through their test muxes. The capture paths of scan are held by the shift
+# the core clk through their test muxes. The capture paths of scan are held by the shift
 # mode instead.
 set_case_analysis 0 [get_ports test_mode]
 
@@ -27,9 +27,9 @@ set_false_path -hold -from [get_ports {scan_en scan_in*}]
 # The port A clock mux is free here, so both of its clocks reach the macros. The at-speed
 # MBIST reads on clk are repaired, and the two static crossings of func and mbist are bounded
 # as in those modes.
-set_max_delay 8.51 -ignore_clock_latency -from [get_cells u_core/fifo_ram*/a_dout*] \
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_core/fifo_ram*/a_dout*] \
     -to [get_clocks clk]
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks adc_clk] \
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks adc_clk] \
     -to [get_pins {u_core/fifo_ram*/u_sram/A_ADDR* u_core/fifo_ram*/u_sram/A_DIN*
         u_core/fifo_ram*/u_sram/A_MEN u_core/fifo_ram*/u_sram/A_WEN}]
 

@@ -20,5 +20,5 @@ source [file join $here crossings.sdc]
 # FIFO port A read data into the MBIST comparator
 # Port A never reads outside MBIST, so its output registers on adc_clk hold still and reach
 # the comparator in clk as a static crossing, bounded to one clk period.
-set_max_delay 8.51 -ignore_clock_latency -from [get_cells u_core/fifo_ram*/a_dout*] \
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_core/fifo_ram*/a_dout*] \
     -to [get_clocks clk]

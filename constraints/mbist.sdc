@@ -22,6 +22,6 @@ source [file join $here crossings.sdc]
 # With port A on clk the write pins are still driven from adc_clk. MBIST stops the FIFO
 # writes through its handshake before it moves the clock mux, so these pins are static
 # here and bounded to one clk period.
-set_max_delay 8.51 -ignore_clock_latency -from [get_clocks adc_clk] \
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks adc_clk] \
     -to [get_pins {u_core/fifo_ram*/u_sram/A_ADDR* u_core/fifo_ram*/u_sram/A_DIN*
         u_core/fifo_ram*/u_sram/A_MEN u_core/fifo_ram*/u_sram/A_WEN}]

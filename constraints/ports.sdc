@@ -21,12 +21,12 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 # chip reset
 # rst_n is asynchronous and reaches the reset synchronizers. It is bounded to one clk
 # period and its hold is cut.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan pins outside scan
 # With scan_en at 0 the chains are idle, so scan_in only needs a bound and no hold.
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 
 # irq and scan_out

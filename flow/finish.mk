@@ -67,7 +67,7 @@ VIEW_PAD_LIBS := slow:sg13g2_io_slow_1p08V_3p0V_125C typical:sg13g2_io_typ_1p2V_
 BOND_PADS := $(FINISH_DIR)/bond_pads.json
 
 $(STAMP_DIR)/views.hash: $(FINAL_DEF) FORCE
-	$(call stamp,$(FINAL_DEF) $(SDC_FILES) flow/views.tcl scripts/liberty_arcs.py scripts/chip_lef.py flow/finish.mk,$(RC_RULES) $(LEFS))
+	$(call stamp,$(FINAL_DEF) $(SDC_FILES) flow/views.tcl scripts/liberty_arcs.py scripts/chip_lef.py flow/finish.mk,$(RC_RULES) $(LEFS) $(GRADE_STAMP))
 
 define write_manifest
 	cd $(HANDOFF_DIR) && find gds lef lib spef netlist sdc -type f | sort | xargs sha256sum > manifest.txt.new

@@ -76,9 +76,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The constraints take the core clock's period and the setup uncertainties from these
+# variables, the specification's figures for this grade.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_NS = "8.51", CLK_SETUP_UNCERTAINTY_NS = "0.256", ADC_CLK_SETUP_UNCERTAINTY_NS = "1.2", SPI_SCLK_SETUP_UNCERTAINTY_NS = "1.5", LLR_SETUP_UNCERTAINTY_NS = "0.511" }
 
 [[mode]]
 name = "shift"
@@ -87,6 +90,7 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CLK_PERIOD_NS = "8.51", CLK_SETUP_UNCERTAINTY_NS = "0.256", ADC_CLK_SETUP_UNCERTAINTY_NS = "1.2", SPI_SCLK_SETUP_UNCERTAINTY_NS = "1.5", LLR_SETUP_UNCERTAINTY_NS = "0.511" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -278,10 +282,11 @@ needs = ["build/eco/flow/final/plrx_chip.v"]
 
 # The read-back is given no sign-off run here, since the faults check runs while the whole
 # run's folder is being written, so it judges the models against the views' own flat timing.
+# It reads the source constraints too, which take the grade's figures from the environment.
 [[fault]]
 name = "liberty_arc_missing"
 build = "env FAULT_HANDOFF=build/eco/handoff sh tests/faults/drop_hold_arc.sh"
-command = "env FAULT_HANDOFF=build/eco/handoff FAULT_VIEWS_WORK=build/eco/views-work FAULT_FLOW=build/eco/flow sh tests/faults/read_views_alone.sh"
+command = "env CLK_PERIOD_NS=8.51 CLK_SETUP_UNCERTAINTY_NS=0.256 ADC_CLK_SETUP_UNCERTAINTY_NS=1.2 SPI_SCLK_SETUP_UNCERTAINTY_NS=1.5 LLR_SETUP_UNCERTAINTY_NS=0.511 FAULT_HANDOFF=build/eco/handoff FAULT_VIEWS_WORK=build/eco/views-work FAULT_FLOW=build/eco/flow sh tests/faults/read_views_alone.sh"
 says = "no path times hold at adc_data[5]"
 needs = ["build/eco/handoff/gds/plrx_chip.gds", "build/eco/views-work/plrx_chip.v", "build/eco/views-work/plrx_chip.pg.v", "build/eco/handoff/spef/plrx_chip_slow.spef", "build/eco/handoff/spef/plrx_chip_typical.spef", "build/eco/handoff/spef/plrx_chip_fast.spef", "build/eco/handoff/lef/plrx_chip.lef"]
 
