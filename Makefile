@@ -263,6 +263,29 @@ extra-drc: eco-finish
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/$(TOP).toml
 	signoff run $(EXTRA_DRC_DIR)/$(TOP).toml --only drc -j 2 -D flow=$(ECO_FLOW_DIR) --out $(EXTRA_DRC_DIR)/run
 
+# path census of a layout at the grade's figures: every mode and corner at both cell
+# Liberty revisions, from a sign-off run's extraction when one is named
+CENSUS_TRIAL ?= $(BUILD)
+CENSUS_DIR ?= $(CENSUS_TRIAL)/census/$(GRADE)
+CENSUS_LAYOUT ?= $(CENSUS_TRIAL)/flow/final/$(TOP).odb
+CENSUS_PARASITICS ?=
+CENSUS_SESSIONS := $(foreach mode,func mbist shift,$(foreach corner,slow fast,$(foreach cells,flow kit,$(mode)/$(corner)/$(cells))))
+
+.PHONY: census census-test
+
+census:
+	rm -rf $(CENSUS_DIR)
+	printf '%s\n' $(CENSUS_SESSIONS) | xargs -P $(THREADS) -I SESSION sh -c 'mkdir -p $(CENSUS_DIR)/SESSION; \
+	    set -- $$(echo SESSION | tr / " "); \
+	    CENSUS_MODE=$$1 CENSUS_CORNER=$$2 CENSUS_CELLS=$$3 CENSUS_LAYOUT=$(CENSUS_LAYOUT) \
+	    CENSUS_PARASITICS=$(CENSUS_PARASITICS) CENSUS_REPORTS=$(CENSUS_DIR)/SESSION \
+	    openroad -no_init -exit scripts/census.tcl > $(CENSUS_DIR)/SESSION/census.log 2>&1 \
+	    || { tail -20 $(CENSUS_DIR)/SESSION/census.log; exit 1; }'
+	python3 scripts/census.py $(CENSUS_DIR) --output $(CENSUS_DIR)/census.txt
+
+census-test:
+	sh tests/cases/census/run.sh $(BUILD)/census-test
+
 check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/final/$(TOP).def --settings flow/settings.tcl \
 	    --numbers $(FLOW_DIR)/floorplan/floorplan_numbers.tcl --require-chains
@@ -274,7 +297,7 @@ netsim-final: handoff-netlist
 
 ci: model-test unit-test bench place check-floorplan check-floorplan-test check-untimed-test equivalence early \
     check-scan check-scan-test check-reset check-reset-test check-reset-layout check-mbist check-mbist-test \
-    check-em-test check-clock-test strict-antenna-test check-spares-test eco-status-test eco-status-test-base
+    check-em-test check-clock-test strict-antenna-test check-spares-test eco-status-test eco-status-test-base census-test
 
 versions:
 	$(tool_versions)
