@@ -246,6 +246,23 @@ unit-test:
 bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
+# the testbench at both clk periods, on the release 1.3 sources and on the patched copy
+# Each tree is built once and runs at 8.51 ns and at the 130 MHz grade's 7.69 ns, the two
+# trees side by side.
+BENCH_PERIODS := 8.51 7.69
+
+.PHONY: bench-periods bench-periods-base bench-periods-eco
+
+bench-periods:
+	$(MAKE) -j 2 bench-periods-base bench-periods-eco
+
+bench-periods-base:
+	for period in $(BENCH_PERIODS); do BENCH_DIR=$(BUILD)/tb BENCH_PERIOD_NS=$$period tb/run.sh || exit 1; done
+
+bench-periods-eco: eco-source
+	for period in $(BENCH_PERIODS); do \
+	    BENCH_SOURCE=$(ECO_SOURCE) BENCH_DIR=$(BUILD)/tb-eco BENCH_PERIOD_NS=$$period tb/run.sh || exit 1; done
+
 # The chip is the release 1.3 base with the first metal-only ECO. The base is rebuilt and
 # checked against its digests, the ECO is laid on it, and the whole sign-off and the
 # project's own checks run on the ECO'd chip. make signoff-base signs off the base alone.
@@ -295,7 +312,7 @@ netsim-final: handoff-netlist
 	$(MAKE) check-scan check-reset-layout check-mbist NETSIM_LAYOUT=$(FLOW_DIR)/final/$(TOP).odb \
 	    NETSIM_NETLIST=$(HANDOFF_DIR)/netlist/$(TOP).v
 
-ci: model-test unit-test bench place check-floorplan check-floorplan-test check-untimed-test equivalence early \
+ci: model-test unit-test bench bench-periods place check-floorplan check-floorplan-test check-untimed-test equivalence early \
     check-scan check-scan-test check-reset check-reset-test check-reset-layout check-mbist check-mbist-test \
     check-em-test check-clock-test strict-antenna-test check-spares-test eco-status-test eco-status-test-base census-test
 

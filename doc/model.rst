@@ -219,7 +219,8 @@ case        content
 =========== ======================================================================
 workload    256-QAM on all 411 tones, guard 264, 6 data symbols, 48 dB, 40 ns
 backtoback  as workload with 4 data symbols at 26.43 ns per sample, so a symbol
-            arrives every 4,000 core cycles
+            arrives every 4,000 core cycles. Its twin backtoback130 sends the same
+            at 23.88 ns per sample, 4,000 cycles of the 130 MHz grade's 7.69 ns.
 twoframes   64-QAM, 4 data symbols in each of two frames at 42 dB, with the second
             frame 14 dB per tone on tones 200 to 260. Map 1 differs on every tone
             of the band. Between the frames map 0 of tones 120 to 127 is written

@@ -76,8 +76,34 @@ judge nothing in the power-up state that the resets run starts from.
 threads) from rtl/files.f, tb/cells.v and the kit's SRAM models in their
 FUNCTIONAL form, runs every run, prints each run's verdict and exits non-zero on
 any failure. Names on its command line pick runs, and the build and the logs
-land in build/tb, or in ``$BENCH_DIR`` where that is set. tb/cells.v holds our
-own models of the kit cells that the RTL instantiates, for these runs only.
+land in build/tb, or in ``$BENCH_DIR`` where that is set, with the logs of each
+period in ``logs/PERIOD`` below it. ``$BENCH_PERIOD_NS`` sets the ``clk``
+period of the runs (8.51 by default). ``$BENCH_SOURCE`` points the build at a
+patched copy of rtl/ and tb/ instead of the repository's, such as build/eco after
+``make eco-source``. tb/cells.v holds our own models of the kit cells that the RTL
+instantiates, for these runs only.
+
+The same bench runs at 8.51 ns and at the 130 MHz grade's 7.69 ns. Every wait
+and offset that is counted in ``clk`` cycles is multiplied by the period, and
+times that the SPI host or the ADC set stay in ns. Where a cycle count has to
+leave room for a time in ns, it is computed from the period. The first probe of
+the search for the end of a clear pass is the one such count. Its read can start
+only once the RESTART write has returned, 50 ns after chip select rises, and its
+request reaches ``clk`` 1,175 ns after it starts, so the probe goes six cycles
+after the earliest cycle that allows both. That is cycle 150 at 8.51 ns and
+cycle 166 at 7.69 ns.
+
+The bench drives ``rst_n`` through one function that also records the time of
+the edge. A ``rst_n`` edge that meets a ``clk`` edge reaches the chip and the
+monitors in either order within that time step, so the monitors judge it from
+the next ``clk`` edge on. At 7.69 ns one reset of the spi run meets a ``clk``
+edge, and at 7.0 ns the spi run failed on such a meeting (``llr_clk missed a
+falling clk edge``) while the monitors took the time from ``rst_n`` itself.
+At 7.0 ns every run passes except backtoback, which has no case for that period.
+The SPI host keeps its 20 MHz, so shorter periods run out of room. The mbist run
+needs 9,000 ns for its four transfers between the chain steps at 100 and 1,400
+cycles, which takes a period of 6.93 ns or more, and at 6.5 ns the spi run's read
+in the clear pass after ``rst_n`` comes after the pass has ended.
 
 ================ ================================================================
 plusarg          use
@@ -153,6 +179,13 @@ The simulated time is left as it was, and more than half of it is SPI transfers 
 the specified 20 MHz, mostly map 0 writes and the tone-state reads that the checks
 need.
 
+With the period rule the bench prints the same lines at 8.51 ns as before it. On
+the release 1.3 RTL the twelve runs of ``tb/run.sh`` took 62.5 s at 8.51 ns and
+62.7 s at 7.69 ns by the simulator's own wall-clock figures, with another set
+running beside them, against 63.6 s at 8.51 ns before the change. The sign-off's
+bench check of that tree (``--only design,bench,coverage,mutants -j 4``) read
+41 s.
+
 Runs
 ====
 
@@ -169,8 +202,10 @@ Runs
        ``SYMBOL_CYCLES`` read, and the power window (Figures).
      - DR-3, DR-10, the specification's cycle budget
    * - backtoback
-     - The backtoback case at 26.43 ns per sample, a symbol every 4,000 core
-       cycles, with ``FIFO_OVERFLOW`` clear after the frame. The case is then
+     - The case whose symbols come to 4,000 core cycles at the run's period,
+       to within half a cycle: backtoback (26.43 ns per sample) at 8.51 ns and
+       backtoback130 (23.88 ns) at 7.69 ns. A period with neither fails the
+       run. ``FIFO_OVERFLOW`` must be clear after the frame. The case is then
        played three more times, and RX_ENABLE is cleared during the second data
        symbol's FFT (1,400 cycles after its last sample), its load (100) and the
        guard skip after its load (550). Each time exactly the bytes of data

@@ -1,6 +1,6 @@
 --- a/tb/plrx_tb.sv
 +++ b/tb/plrx_tb.sv
-@@ -728,6 +728,9 @@
+@@ -736,6 +736,9 @@
      int symbols_counted = 0;
      int symbol_cycles_max = 0;
  
@@ -10,7 +10,7 @@
      function automatic logic [15:0] reset_value(int address);
          case (address)
              REG_CHIP_ID: return 16'h504C;
-@@ -794,6 +797,7 @@
+@@ -802,6 +805,7 @@
          map0_written = '{default: 4'h0};
          frames_counted = 0;
          symbols_counted = 0;
@@ -18,7 +18,7 @@
      endfunction
  
      function automatic void model_detection();
-@@ -868,6 +872,9 @@
+@@ -876,6 +880,9 @@
          end
          spi_write(1'b0, 16'(address), data, cs_tail);
          model_write(address, data);
@@ -28,7 +28,7 @@
      endtask
  
      task automatic reg_read(int address, output logic [15:0] data);
-@@ -899,6 +906,9 @@
+@@ -907,6 +914,9 @@
                  fail($sformatf("irq was high before a STATUS read of %04x", value));
              end
          end
@@ -38,7 +38,7 @@
      endtask
  
      task automatic status_expect(logic [15:0] set_bits, logic [15:0] clear_bits, string what);
-@@ -2022,6 +2032,15 @@
+@@ -2085,6 +2095,15 @@
          wait_ns(1.0);
          reg_write(REG_CTRL, ctrl_kept() | MBIST_START);
          start = cs_rise_time;
@@ -54,7 +54,7 @@
      endtask
  
      localparam int MARCH_MIN_CYCLES = 10240;
-@@ -2032,10 +2051,37 @@
+@@ -2095,10 +2114,37 @@
      localparam int STOP_TIMEOUT_CYCLES = 512;
      localparam int STOP_TIMEOUT_SLACK = 12;
  
@@ -93,7 +93,7 @@
          string state;
          real start;
          int cycles;
-@@ -2086,6 +2132,9 @@
+@@ -2149,6 +2195,9 @@
          if (!keep_flags) begin
              clear_sticky(MBIST_DONE | MBIST_FAIL | MBIST_NO_ADC_CLK);
          end
@@ -103,7 +103,7 @@
  
          // adc_clk back, and the drop that waited for it ends
          adc_stopped = 1'b0;
-@@ -2168,7 +2217,7 @@
+@@ -2231,7 +2280,7 @@
  
          // DR-33: the time-out, with adc_clk stopped while the receiver runs and while it drops.
          // A restart keeps the sticky bits of the second.
@@ -112,7 +112,7 @@
          mbist_without_adc_clk(1'b1, 1'b1);
          reg_write(REG_CTRL, IRQ_ENABLE | RESTART);
          wait_clear_done("RESTART after an MBIST time-out");
-@@ -2245,6 +2294,17 @@
+@@ -2308,6 +2357,17 @@
          end
          note($sformatf("MBIST ends for a RESTART %0d cycles after MBIST_START", boundary));
  

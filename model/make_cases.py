@@ -21,6 +21,7 @@ MILD = ((0, 1.0), (3, 0.18), (17, -0.09), (40, 0.05))
 # the chip's CORR_WINDOW, set from the first synthesis count
 WINDOW = 76
 BACK_TO_BACK_NS = 26.43
+BACK_TO_BACK_130_NS = 23.88
 DEFAULT_NS = 40.0
 CASE_REGISTERS = ('GUARD', 'FRAME_SYMBOLS', 'IMP_LEVEL', 'IMP_COUNT', 'SYNC_ENERGY_MIN',
                   'ERASE_THR', 'TONE_THR1', 'TONE_THR2', 'TONE_THR3', 'TONE_THR4',
@@ -250,9 +251,9 @@ def case_workload(window=WINDOW):
     return case
 
 
-def case_backtoback(window=WINDOW):
-    case = Case('backtoback', '256-QAM with symbols every 4,000 core cycles', 102, window)
-    case.adc_period = BACK_TO_BACK_NS
+def back_to_back(name, purpose, seed, period, window):
+    case = Case(name, purpose, seed, window)
+    case.adc_period = period
     case.registers = registers(GUARD=264, FRAME_SYMBOLS=4)
     case.map0 = uniform_map(8)
     stream = case.stream
@@ -264,7 +265,20 @@ def case_backtoback(window=WINDOW):
     case.expect_frames(1)
     case.expect_no_hits()
     case.expect_clean(1)
+    return case
+
+
+def case_backtoback(window=WINDOW):
+    case = back_to_back('backtoback', '256-QAM with symbols every 4,000 core cycles', 102,
+                        BACK_TO_BACK_NS, window)
     case.notes.append('1,288 samples at 26.43 ns are 4,000 core cycles of 8.51 ns')
+    return case
+
+
+def case_backtoback130(window=WINDOW):
+    case = back_to_back('backtoback130', '256-QAM with symbols every 4,000 core cycles of the '
+                        '130 MHz grade', 112, BACK_TO_BACK_130_NS, window)
+    case.notes.append('1,288 samples at 23.88 ns are 4,000 core cycles of 7.69 ns')
     return case
 
 
@@ -645,6 +659,7 @@ def case_faded(window=WINDOW):
 CASES = {
     'workload': case_workload,
     'backtoback': case_backtoback,
+    'backtoback130': case_backtoback130,
     'twoframes': case_twoframes,
     'preamble': case_preamble,
     'short': case_short,

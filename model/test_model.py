@@ -615,6 +615,11 @@ def case_window(folder):
     raise ValueError('%s has no corr_window' % folder)
 
 
+def case_info(folder):
+    with open(os.path.join(folder, 'info.txt')) as handle:
+        return dict(line.rstrip('\n').split(' ', 1) for line in handle if not line.startswith('//'))
+
+
 class CasesTest(unittest.TestCase):
 
     def test_generation_is_repeatable(self):
@@ -663,6 +668,17 @@ class CasesTest(unittest.TestCase):
         case = make_cases.CASES['notch']()
         for k in make_cases.NOTCHES:
             self.assertLess(abs(case.equalized(1, k) - 1), 0.01, 'tone %d' % k)
+
+    # The backtoback run plays the case whose symbols come to the chain's budget at the run's
+    # clk period, to within half a cycle.
+    def test_back_to_back_cases_at_the_budget(self):
+        committed = os.path.join(HERE, '..', 'tests', 'cases')
+        for name, period in (('backtoback', 8.51), ('backtoback130', 7.69)):
+            info = case_info(os.path.join(committed, name))
+            symbol = int(info['guard']) + model.SYMBOL_SIZE
+            cycles = symbol * float(info['adc_period_ns']) / period
+            self.assertEqual(symbol, 1288, name)
+            self.assertLess(abs(cycles - 4000), 0.5, name)
 
     def test_committed_cases_are_current(self):
         committed = os.path.join(HERE, '..', 'tests', 'cases')

@@ -460,6 +460,7 @@ module plrx_tb;
     real clk_rise_time = 0.0;
     real clk_fall_time = 0.0;
     real rst_rise_time = 0.0;
+    real rst_fall_time = 0.0;
     real sclk_rise_time = 0.0;
     real cs_rise_time = 0.0;
     logic llr_clk_at_rise = 1'b0;
@@ -499,21 +500,28 @@ module plrx_tb;
     // simulator a trigger.
     always @(posedge clk) begin
         clk_rise_time = $realtime;
-        if (checks_on && !rst_n) begin
+        if (checks_on && !rst_n && $realtime > rst_fall_time) begin
             check_reset_outputs();
         end
     end
 
     always @(negedge clk) begin
         clk_fall_time = $realtime;
-        if (checks_on && !rst_n) begin
+        if (checks_on && !rst_n && $realtime > rst_fall_time) begin
             check_reset_outputs();
         end
     end
 
-    always @(posedge rst_n) begin
-        rst_rise_time = $realtime;
-    end
+    // A change of rst_n that meets a clk edge reaches the chip and the edge monitors in either
+    // order, so its time is taken where the bench drives it, not by a process of its own.
+    function automatic void drive_reset(logic level);
+        rst_n = level;
+        if (level) begin
+            rst_rise_time = $realtime;
+        end else begin
+            rst_fall_time = $realtime;
+        end
+    endfunction
 
     // llr_clk toggles on every falling clk edge while out of reset
     always @(posedge clk) begin
@@ -1202,13 +1210,13 @@ module plrx_tb;
 
     // reset
     task automatic apply_reset(real low = RESET_MIN_NS);
-        rst_n = 1'b0;
+        drive_reset(1'b0);
         llr_mode = LLR_QUIET;
         #0.01;
         checks_on = 1'b1;
         check_reset_outputs();
         wait_ns(low - 0.01);
-        rst_n = 1'b1;
+        drive_reset(1'b1);
         model_reset();
     endtask
 
@@ -1229,7 +1237,8 @@ module plrx_tb;
     localparam int STEP_TONE = 2900;
     localparam int STEP_STREAM = 4600;
 
-    // the guard of the next symbol, once the load is over, at the backtoback case's sample period
+    // the guard of the next symbol, once the load is over, in either backtoback case, since both
+    // put as many samples into a cycle at their own clk period
     localparam int STEP_SKIP = 550;
 
     function automatic int window_end(int frame, int symbol);
@@ -1296,6 +1305,57 @@ module plrx_tb;
             $display("FIGURE data_end_ns %0.0f", last_byte_time);
         end
     endtask
+
+    // The backtoback run plays the case whose symbols come to the chain's budget at this clk
+    // period, to within half a cycle, and fails for a period that has none.
+    string backtoback_cases [2] = '{"backtoback", "backtoback130"};
+
+    function automatic string backtoback_case();
+        string chosen;
+        int handle;
+        string line;
+        string key;
+        int guard;
+        real period;
+        real cycles;
+
+        chosen = "";
+        foreach (backtoback_cases[index]) begin
+            handle = $fopen({case_root, "/", backtoback_cases[index], "/info.txt"}, "r");
+            if (handle == 0) begin
+                fail($sformatf("cannot open %s/%s/info.txt", case_root, backtoback_cases[index]));
+                return "";
+            end
+            guard = 0;
+            period = 0.0;
+            while (!$feof(handle)) begin
+                line = "";
+                void'($fgets(line, handle));
+                key = "";
+                void'($sscanf(line, "%s", key));
+                if (key == "guard") begin
+                    void'($sscanf(line, "guard %d", guard));
+                end else if (key == "adc_period_ns") begin
+                    void'($sscanf(line, "adc_period_ns %f", period));
+                end
+            end
+            $fclose(handle);
+            cycles = (guard + 1024) * period / clk_period;
+            if (cycles > CHAIN_BUDGET - 0.5 && cycles < CHAIN_BUDGET + 0.5) begin
+                if (chosen != "") begin
+                    fail($sformatf("both %s and %s are at the chain's budget at %0.2f ns", chosen,
+                                   backtoback_cases[index], clk_period));
+                    return "";
+                end
+                chosen = backtoback_cases[index];
+            end
+        end
+        if (chosen == "") begin
+            fail($sformatf("no backtoback case has its symbols at %0d cycles of %0.2f ns (1,288 samples need %0.2f ns each)",
+                           CHAIN_BUDGET, clk_period, CHAIN_BUDGET * clk_period / 1288.0));
+        end
+        return chosen;
+    endfunction
 
     // Another case after the one played, without a reset. With the receiver disabled we write its
     // registers and the map 0 tones that differ, then enable it with both commits.
@@ -1860,13 +1920,13 @@ module plrx_tb;
         // DR-5: rst_n released at every bit of a write, then one clean write
         for (int bit_index = 0; bit_index < 40; bit_index++) begin
             logic [47:0] miso_bits;
-            rst_n = 1'b0;
+            drive_reset(1'b0);
             llr_mode = LLR_QUIET;
             wait_ns(RESET_MIN_NS);
             fork
                 begin
                     wait_ns(SPI_HALF_NS + bit_index * 2 * SPI_HALF_NS - 10.0);
-                    rst_n = 1'b1;
+                    drive_reset(1'b1);
                 end
             join_none
             spi_shift(48, {8'h00, 8'h00, 8'h00, 8'(REG_CTRL), 16'(IRQ_ENABLE | RX_ENABLE)}, miso_bits, SPI_HALF_NS, 40);
@@ -1940,11 +2000,14 @@ module plrx_tb;
         int lower;
         int upper;
         bit taken;
-        lower = 150;
+
+        // The first read goes six cycles after the earliest one that the RESTART write's
+        // chip-select tail and the read's own advance allow, which is 150 at 8.51 ns.
+        lower = int'($ceil((spi_high_ns + 24 * 2 * SPI_HALF_NS - SPI_HALF_NS) / clk_period)) + 6;
         upper = CLEAR_LIMIT_CYCLES;
         probe_after_restart(lower, 1'b0, taken);
         if (taken) begin
-            fail("a tone read 150 cycles after RESTART found the clear pass over");
+            fail($sformatf("a tone read %0d cycles after RESTART found the clear pass over", lower));
         end
         probe_after_restart(upper, 1'b0, taken);
         if (!taken) begin
@@ -2763,14 +2826,14 @@ module plrx_tb;
             fail("the LLR bus did not change in test mode while a symbol streamed");
         end
         test_window = 1'b0;
-        rst_n = 1'b0;
+        drive_reset(1'b0);
         llr_mode = LLR_QUIET;
         #0.01;
         check_reset_outputs();
         wait_ns(50.0);
         test_mode = 1'b0;
         wait_ns(RESET_MIN_NS);
-        rst_n = 1'b1;
+        drive_reset(1'b1);
         model_reset();
         stream_on = 1'b0;
         wait_ns(150.0);
@@ -2794,6 +2857,8 @@ module plrx_tb;
     // main
 
     initial begin
+        string backtoback_name;
+
         finished = 1'b0;
         checks_on = 1'b0;
         void'($value$plusargs("test=%s", test_name));
@@ -2831,11 +2896,11 @@ module plrx_tb;
             #0.5;
             test_mode = 1'b1;
             #0.5;
-            rst_n = 1'b0;
+            drive_reset(1'b0);
             #0.5;
             test_mode = 1'b0;
             #0.5;
-            rst_n = 1'b1;
+            drive_reset(1'b1);
         end
         start_clocks();
         wait_ns(4.0 * clk_period);
@@ -2843,10 +2908,13 @@ module plrx_tb;
         case (test_name)
             "workload": run_case("workload", 1'b1);
             "backtoback": begin
-                run_case(test_name, 1'b0);
-                disable_mid_frame(4, STEP_FFT, "FFT");
-                disable_mid_frame(4, STEP_LOAD, "load");
-                disable_mid_frame(4, STEP_SKIP, "guard skip");
+                backtoback_name = backtoback_case();
+                if (!finished) begin
+                    run_case(backtoback_name, 1'b0);
+                    disable_mid_frame(4, STEP_FFT, "FFT");
+                    disable_mid_frame(4, STEP_LOAD, "load");
+                    disable_mid_frame(4, STEP_SKIP, "guard skip");
+                end
             end
             "twoframes": run_twoframes();
             "preamble", "long", "guardmax", "erasure":
