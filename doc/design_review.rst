@@ -8,8 +8,9 @@ started, DR-12 to DR-16 came with later changes to the specification, DR-17 to
 DR-29 come from a review of the specification as it stood at release 1.0, and
 DR-30 to DR-35 from a review of the release 1.2 change against the requirements
 and the plan, DR-36 to DR-39 from a review of the release 1.3 plan for spare
-cells, area recovery and the hand-off views, and DR-40 to DR-44 from a review of the
-release 1.4 plan for the metal-only ECO. A row marked
+cells, area recovery and the hand-off views, DR-40 to DR-44 from a review of the
+release 1.4 plan for the metal-only ECO, and DR-45 to DR-48 from a review of the
+release 1.5 plan for the 130 MHz speed grade. A row marked
 *fix pending* has no agreed change yet. The last column names the testbench run
 or the sign-off step that must show the fault gone. A row is closed only when its run passes.
 
@@ -512,6 +513,63 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        unused.
      - the spare counts on the base (495) and on the ECO'd chip in the release
        1.4 run record, and ``make check-spares-test``
+   * - DR-45
+     - ``find_clear_end`` probes first 150 cycles after RESTART. The RESTART
+       write ends 50 ns after chip select rises and a read's request leaves
+       24 x 50 - 25 = 1,175 ns ahead, so the probe needs 150 x T above
+       1,225 ns, that is T above 8.17 ns. At 7.69 ns the runs ``spi`` and
+       ``resets`` stop with "bench could not place a tone access 150 cycles
+       after RESTART", and a locked testbench could never be mended.
+     - high
+     - Fixed. Every count of ``clk`` cycles and every time in the testbench
+       that was chosen for 8.51 ns follows the period given by
+       ``+period_ns``, with the stimulus and checks at 8.51 ns as they were.
+       The twelve runs pass at 8.51 and 7.69 ns before the testbench is
+       locked.
+     - the twelve runs at 8.51 and 7.69 ns on the release 1.3 RTL and the
+       patched copy (``make bench-periods``, in CI), and the sign-off's
+       function checks of both configurations at 8.51 ns
+   * - DR-46
+     - Release 1.3's worst slow setup is +0.855 ns with the flow platform's
+       copy of the kit's Liberty, which the sign-off uses, and +0.631 ns with
+       the kit's own newer revision, which the hand-off views use. At 7.69 ns
+       that is about +0.06 ns and -0.16 ns, a grade signed off on the older
+       models while its own views show it failing.
+     - high
+     - The grade is closed at the worse of the two revisions, setup and hold
+       at least 0 at both with an aim of +0.10 ns. A census of a placed trial
+       names every path class under +0.10 ns at either revision before any
+       fix.
+     - the path census at both revisions (runs, speed grade census); the
+       views' read-back at both revisions in the grade's release run
+   * - DR-47
+     - The sign-off's lock check wants an equal copy of every locked file. At
+       the release 1.4 commit the grade's limits and the locked testbench do
+       not exist yet, so a sign-off re-run there fails ``lock``, and with the
+       ECO's configuration removed at the head, "release 1.4 stays signed off
+       from its commit" is not true as written.
+     - medium
+     - Fixed. Older releases are rebuilt from their commits, and their
+       verdicts are those recorded in ``runs/``. A re-run at an old commit
+       fails the lock check alone, because the lock holds files added later,
+       and a later ECO on the release 1.3 masks starts from a branch at the
+       release 1.4 commit.
+     - README and the integration notes, read at release
+   * - DR-48
+     - With the setup uncertainty written as 3% of a period variable,
+       0.03 x 7.69 = 0.2307 ns lies under the locked 0.231 ns (0.2553 under
+       0.256 at 8.51 ns, 0.5106 under 0.511 on the LLR clocks), and the
+       ``sdc`` check fails in both configurations. Synthesis and layout read
+       the flow's constraints, which no sign-off mode sets, so a default of
+       8.51 ns would repair the grade's layout for 117.5 MHz.
+     - high
+     - Fixed. The constraints take the period and every setup uncertainty
+       from variables, with no default. Each configuration's modes set them
+       to the specification's figures, make sets the same for synthesis and
+       layout (``GRADE=130`` for the grade), and every bound of one ``clk``
+       period is derived from the period.
+     - the sign-off's ``sdc`` check in both configurations, and the census
+       trial's constraints as read
 
 Budgets rechecked
 =================

@@ -501,7 +501,13 @@ these steps, and each stops the build when it fails:
 The next ECO goes the same way, with its own patches, limits file and configuration
 (``plrx_chip_eco2``), and starts from the release 1.4 database as its base. Its
 digests are written once from the release 1.4 sign-off build (``make
-eco-base-digests``). Some points that this one met:
+eco-base-digests``). Such an ECO on the release 1.3 masks starts from a branch at the
+release 1.4 commit (``a408e07``), because the head moves on to release 1.5, a new
+full-layer revision, where the release 1.4 change is folded into the RTL and the base
+can no longer be rebuilt. Older releases are rebuilt from their own commits, and their
+verdicts are those recorded in ``runs/``. A sign-off run at such a commit fails its
+``lock`` check alone, since the lock holds files added after that commit, such as the
+130 MHz grade's limits. Some points that this one met:
 
 * A spare input can be the way by which the tie net reaches its other pins, so that
   taking the gate would cut the tie net in two. The script passes such a gate over

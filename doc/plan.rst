@@ -356,6 +356,9 @@ clock        source                            period    domain
 The three input clocks are mutually asynchronous and cross only through the
 schemes listed in the interface document.
 
+These are the 117.5 MHz figures. The 130 MHz grade runs ``clk`` at 7.69 ns and the
+two LLR clocks at 15.38 ns, with everything else as above (`Speed grade (release 1.5)`_).
+
 Units and their boundaries
 ==========================
 
@@ -1154,6 +1157,50 @@ nothing, a tie cell when it drives only inputs of unused spares, and a diode whe
 on no net. The base counts 495 unused cells. The ECO'd chip counts 493, with
 ``spare_17_nor2_0`` and ``spare_17_inv_1`` timed, proved and simulated as logic, and the
 spare table in `Spare cells`_ lists what is left in each group.
+
+
+Speed grade (release 1.5)
+=========================
+
+Release 1.5 adds a 130 MHz grade on a new full-layer revision. The same layout must
+also meet 117.5 MHz, and nothing else of the chip changes: ``adc_clk``, ``spi_sclk``
+and the scan clock keep their periods, and the port budgets, outline, pads, grid, IR
+and EM limits, insertion delay and skew stay as they are.
+
+==================================== ==================== ======================
+figure                               117.5 MHz            130 MHz
+==================================== ==================== ======================
+``clk`` period                       8.51 ns              7.69 ns
+``clk`` setup uncertainty            0.256 ns             0.231 ns
+``llr_div``, ``llr_clk`` period      17.02 ns             15.38 ns
+LLR clocks' setup uncertainty        0.511 ns             0.461 ns
+hold uncertainty, every clock        0.05 ns              0.05 ns
+sign-off configuration               ``plrx_chip``        ``plrx_chip_130mhz``
+==================================== ==================== ======================
+
+The constraints read the ``clk`` period and each clock's setup uncertainty from the
+environment (``CLK_PERIOD_NS``, ``CLK_SETUP_UNCERTAINTY_NS``,
+``LLR_SETUP_UNCERTAINTY_NS``, and ``ADC_CLK_SETUP_UNCERTAINTY_NS`` and
+``SPI_SCLK_SETUP_UNCERTAINTY_NS`` at 1.2 and 1.5 ns in both grades), and stop when
+one is missing. Each sign-off configuration sets them in its ``func`` and ``mbist``
+modes, and make sets them for synthesis and layout, with ``GRADE=130`` for the
+grade. The uncertainties are the table's figures and are never computed from the
+period, because 3% of 7.69 ns rounds to 0.2307 ns, under the 0.231 ns required. Every
+bound of one ``clk`` period in the crossings follows the period.
+
+The testbench takes the period from ``+period_ns``. Every cycle count and every delay
+in it that was chosen for 8.51 ns follows the period, and at 8.51 ns the stimulus and
+the checks are as before. The ``backtoback`` case sends 1,288 samples a symbol at
+26.43 ns, which is 4,000 cycles of 8.51 ns. At 7.69 ns the run takes a case at a
+23.88 ns sample period instead, so that the chain again gets a symbol every 4,000
+cycles.
+
+A path that meets 8.51 ns with slack S meets 7.69 ns with about S - 0.80 ns, which is
+0.82 ns of period less 0.025 ns of uncertainty. The grade is closed at the worse of the
+flow platform's cell Liberty, which the sign-off uses, and the kit's own revision,
+which the hand-off views use. Setup and hold must be at least 0 at both, with an aim
+of +0.10 ns in every mode and corner. The census of a placed trial lists every path
+class that misses the aim before any fix (runs, speed grade census).
 
 
 Clock-offset tolerance

@@ -26,9 +26,26 @@ rebuilt by `make signoff` beside the locked limits, gave SIGNOFF PASS in the who
 and `signoff run --release` on the same build and commit gave SIGNOFF PASS (33 passed,
 record 18 of 18). The project's own checks ran on that build at commits `ef9493e` and
 `283ca38`, which mend two faults of their make targets (runs, Whole run, release 1.4). Every figure below comes from that run's build of
-commit `a408e07` unless a row names another run. Release 1.3 stays buildable from
-commit `2fd0f83` and signed off by `make signoff-base`, release 1.2 from `86a892b`,
-release 1.1 from `212eb87`, and release 1.0 from `2e91616`.
+commit `a408e07` unless a row names another run.
+
+Release 1.5, a 130 MHz speed grade on a new full-layer revision, is in progress. The
+head is still release 1.4: its RTL, synthesis script and layout scripts are unchanged,
+and `make signoff` still signs off `plrx_chip_eco1`. The first step makes the testbench
+run at any core period, sets the constraints per configuration and counts the paths at
+130 MHz on a routed trial, with no timing fix (specification, Speed grade; runs, speed
+grade census). The constraints now take the `clk` period and every setup uncertainty
+from variables that each sign-off configuration's modes and make set, and at 8.51 ns they
+read back identical to release 1.4's, so the release 1.3 base still rebuilds equal to its
+digests. The trial closed the sign-off's timing at 7.69 ns with +0.025 ns of setup, but
+misses by 0.011 ns at the kit's own cell Liberty, and five path classes lie under the
+grade's aim of +0.10 ns.
+
+Releases 1.0 to 1.4 are rebuilt from their commits (`2e91616`, `212eb87`, `86a892b`,
+`2fd0f83` and `a408e07`), and their verdicts are those recorded in `runs/`. A sign-off
+run at one of those commits fails the `lock` check alone, because the lock holds files
+added after it, such as the grade's limits. `make signoff-base` still signs off the
+release 1.3 base at the head, and a later metal-only ECO on the release 1.3 masks starts
+from a branch at the release 1.4 commit.
 
 ## Targets and results
 
@@ -38,7 +55,7 @@ release 1.1 from `212eb87`, and release 1.0 from `2e91616`.
 | metal-only ECO | no cell added, removed, moved or resized; only the touched nets rerouted; every layer from Via3 up unchanged | 0, 0, 0 and 0 cells; 5 nets rerouted (busy, `mbist_done`, one tie net, two new nets); `frozen` 15 of 15 with the layers from Via3 up; the GDS differs from the release 1.3 digests on Metal1, Via1, Metal2, Via2 and Metal3 alone, fill included | whole sign-off (`frozen`, `goals`); `make eco-layers-check` |
 | release 1.3 base | rebuilt equal to the taped-out one | routed DEF SHA-256 `4c6e8153...` and all 65 GDS layer digests equal | `make signoff` (ECO stage's base check) |
 | STATUS at M | a read at M sees `MBIST_BUSY` 1, and no read after a start sees BUSY and DONE both at 0 | pass at a run's end and a time-out's end, on the RTL and both netlists; the unit test and the patched testbench fail on the release 1.3 RTL at M | `make eco-status-test`, `make eco-status-test-base`; whole sign-off (bench, gatesim) |
-| changed path | setup and hold met | `mbist_busy` to `spi_rdata[3]` through the spares: setup +4.001 ns (4.556 before), hold +0.689 ns (0.680 before), on the hand-off parasitics | `make eco-paths` |
+| changed path | setup and hold met | `mbist_busy` to `spi_rdata[3]` through the spares: setup +4.001 ns (4.556 before), hold +0.837 ns (0.680 before); from `mbist_done`, new in the ECO, hold +0.689 ns; on the hand-off parasitics | `make eco-paths` |
 | chain time per symbol | at most 4,000 core cycles | 3,474 (`bench_symbol_cycles`) | whole sign-off, workload run |
 | cells | about 32,000 | 32,660 logic cells (`CORR_WINDOW` = 76), and 495 spare cells, of which 493 are unused after the ECO | whole sign-off; runs, Sizing; `make eco-spare-table` |
 | utilization | 53%, square core; with the spares no higher than release 1.2's 53.90% | 53.70% with the spares, 53.51% without; core 1,728.48 x 1,727.46 um, die 2,230.72 um, chip 2,510.72 um over the seal ring | whole sign-off; `make finish` |
@@ -58,6 +75,8 @@ release 1.1 from `212eb87`, and release 1.0 from `2e91616`.
 | reset | no control output unknown after reset | pass, four states, hand-off netlist | `make check-reset-layout` |
 | MBIST | all eight macros pass on the final netlist | pass on the hand-off netlist, after a time-out with `adc_clk` stopped; fails with a stuck bit in `state_ram` | `make check-mbist`, `make check-mbist-test` |
 | testbench | twelve runs, at most 40 s of repeated runs | 12 of 12 on the patched RTL and both netlists; lines and branches 100%; mutants 27 of 30 and 18 of 20; the repeated runs take 45 s, over the 40 s advised | whole sign-off |
+| testbench at both periods | the twelve runs at 8.51 and 7.69 ns on both RTLs | 48 of 48: 12 at each period on the release 1.3 RTL with `tb/` and on the patched copy with the patched testbench; at 8.51 ns the logs are the same as before the period rule; backtoback plays the 23.88 ns case at 7.69 ns | `make bench-periods` (in CI) |
+| 130 MHz census trial | setup and hold at least 0 at both cell Liberty revisions, aim +0.10 ns | sign-off timing at 7.69 ns: setup +0.025 ns, hold +0.110 ns, `sdc` 34 of 34; at the kit's revision setup -0.011 ns (the `llr_clk` flop's reset recovery) and hold +0.097 ns; five classes under +0.10 ns, no fix made | runs, speed grade census (`signoff run` of `plrx_chip_130mhz --only timing`, `make census`) |
 | equivalence | netlist equal to the RTL | the ECO's netlist proved equal to the patched RTL's synthesis by the sign-off's equiv check, and its cone of `spi_rdata[3]` before routing; the views' netlist proved equal to the hand-off netlist | whole sign-off; ECO stage; `make views-equivalence` |
 | faults | the design's own faults caught | 7 of 7 under `[[fault]]`: synchronizer stage, FFT bank collision, March element, LLR hold constraint, scan link, Liberty arc, and the ECO's OR on the shared reply select | whole sign-off |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC; early and late arcs | the models within 0.047 ns of the chip's flat timing in setup and hold at every port and corner, early never later; LEF pins on the GDS labels; the committed LEF, Liberty and SDC equal to those rebuilt | `make views-check`; whole sign-off (`rebuilt`) |
@@ -69,12 +88,23 @@ tapeout base, and release 1.4 changes its function by the metal-only ECO alone.
 
 Closed:
 
-- Specification, interface, design review (DR-1 to DR-44), reference model and its
-  generated test cases. DR-40 to DR-44 on the ECO are each covered by the run or test
-  that they name.
+- Specification, interface, design review (DR-1 to DR-48), reference model and its
+  generated test cases. DR-40 to DR-44 on the ECO and DR-45 to DR-48 on the speed grade
+  are each covered by the run or test that they name.
 - Full RTL; the testbench's twelve runs pass on the patched RTL and on both netlists.
+- The testbench at any core period (DR-45): every cycle count and time chosen for
+  8.51 ns follows `+period_ns`, `tb/run.sh` takes the period and a patched tree, and
+  the twelve runs pass at 8.51 and 7.69 ns on both RTLs, with the 8.51 ns logs as
+  before. The backtoback run plays a new case at 23.88 ns per sample at 7.69 ns, which
+  gives the chain a symbol every 4,000 cycles.
 - Constraints for the `func`, `shift` and `mbist` modes; every exception has its
-  reason.
+  reason. The `clk` period and every setup uncertainty are variables that each
+  configuration's modes set to the specification's figures and that make sets for
+  synthesis and layout (`GRADE=130` for the grade), with no default (DR-48).
+- The path census at 130 MHz (DR-46) on a routed trial of the release 1.4 function at
+  7.69 ns, at both cell Liberty revisions, in every mode at the slow and fast corners
+  (runs, speed grade census). The sign-off's timing group of `plrx_chip_130mhz` passed
+  on that trial, `sdc` among its checks.
 - Layout from placement to a routed GDS with bond pads, seal ring and fill, on release
   1.1's floorplan, with 33 spare groups, area recovery and hand-off views (release 1.3).
 - Release 1.4's ECO: STATUS bit 3 reads `mbist_busy | mbist_done` (specification,
@@ -95,12 +125,26 @@ Closed:
 
 Open, and known weaknesses:
 
+- Release 1.5 is not closed. The census found five classes under the aim of +0.10 ns
+  at 7.69 ns: the reset recovery of the `llr_clk` flop (+0.025 ns with the flow
+  platform's cell Liberty, -0.011 ns with the kit's), the FIFO port A reads in MBIST
+  (+0.093 ns), one slicer end (+0.093 ns at the kit's revision), and hold into the
+  inputs of `eq_ram`, `pp_ram0`, `pp_ram1` and `state_ram` (+0.097 ns). No fix was made,
+  and the fix column of the census is a rule applied to the figures, not a measured
+  gain. The testbench is not locked yet, the release 1.4 change is not folded into
+  `rtl/`, and the grade has no layout of its own, no views and no faults.
+- `plrx_chip_130mhz` judges only the timing of a trial for now. It names `design.json`,
+  whose testbench period is 8.51 ns, and has no `[[rebuilt]]` or `[[fault]]` entries.
+- At 7.69 ns the `long` case still plays at 26.43 ns per sample, slower than the
+  chain's budget. Below about 6.93 ns the `mbist` run no longer fits its four SPI
+  transfers between two chain steps, since the SPI host keeps its 20 MHz.
+
 - Mutant survivors: five, the same as in release 1.2, each with its reason in the
   verification plan (verification plan, Coverage and mutants). One, the exponent's
   upper limit, is unreachable. The 1.2 logic of `frm_ctrl`, `mbist_ctrl` and `demap`
   drew no mutant in the sign-off's draw and was mutated by hand in the unit
   testbenches only.
-- The testbench's repeated runs take 45 s in the whole run (52 s in the release run, which shared the machine), over the 40 s that the
+- The testbench's repeated runs took 45 s in the release 1.4 whole run (52 s in its release run, which shared the machine), and 41 s in the function check of `plrx_chip` with the period rule, over the 40 s that the
   sign-off advises. More would need less SPI traffic in the stimulus, which was left as
   it is.
 - A noise-free tone in a 20 or 26 dB notch equalizes to within 0.1% of the chain's own
@@ -156,7 +200,9 @@ The test command that CI runs is
 
 It runs the model's tests, the unit testbenches, the STATUS unit test on the patched
 copy and on the release 1.3 RTL (where it must fail), the sign-off's function checks
-(bench, coverage, mutants) of `plrx_chip_eco1` on the patched copy, the layout through
+(bench, coverage, mutants) of `plrx_chip_eco1` on the patched copy, the twelve runs at
+8.51 and 7.69 ns on the release 1.3 sources and on the patched copy (`make
+bench-periods`), the census parser's test cases, the layout through
 placement with its checks (the placement's setup check also on a copy with an unclocked
 flop outside the spares), the equivalence proof of the placed netlist, the sign-off's
 early run on the placed layout, the spare count's test cases and the project's own
@@ -174,6 +220,10 @@ runs the release 1.3 sign-off of the base alone, against the views in `views/bas
 after a change that moves them. `make extra-drc` runs the kit's extra DRC rules on the
 ECO's GDS (over two hours on two cores), and `make strict-antenna` the strict copy of
 the kit's antenna deck on it (about 45 minutes).
+
+`GRADE=130` on make's command line builds with the 130 MHz grade's constraints, and
+`make census` times a layout in every mode at the slow and fast corners at both cell
+Liberty revisions (runs, speed grade census).
 
 The build writes to `build/`, which should be a link to a folder outside the
 checkout. Every stage is redone only when the content of its inputs changes.
@@ -198,8 +248,8 @@ The project needs:
 | `tests/` | generated cases, unit testbenches, netlist checks and check fixtures |
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | layout scripts by stage |
-| `scripts/` | floorplan, clock, EM and IR checks, IR maps, view read-back, fill |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `scripts/` | floorplan, clock, EM and IR checks, IR maps, view read-back, fill, path census |
+| `signoff/` | sign-off configurations (117.5 MHz, the ECO, the 130 MHz grade), locked limits and open items |
 | `views/` | the hand-off LEF, Liberty and SDC views of release 1.4, generated by `make eco-views-commit`, and those of the release 1.3 base in `views/base` |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
