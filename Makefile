@@ -243,15 +243,21 @@ unit-test:
 	    echo "$$unit: $$(tail -1 $$log)"; done
 
 # the sign-off's function checks on the RTL that ships, the patched copy of the ECO
+BENCH_JOBS ?= $(THREADS)
+
 bench: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench
+
+# CI gives the function checks eight cores and runs the testbench at both periods beside them
+ci-bench:
+	$(MAKE) -j 3 bench bench-periods-base bench-periods-eco BENCH_JOBS=8
 
 # the testbench at both clk periods, on the release 1.3 sources and on the patched copy
 # Each tree is built once and runs at 8.51 ns and at the 130 MHz grade's 7.69 ns, the two
 # trees side by side.
 BENCH_PERIODS := 8.51 7.69
 
-.PHONY: bench-periods bench-periods-base bench-periods-eco
+.PHONY: bench-periods bench-periods-base bench-periods-eco ci-bench
 
 bench-periods:
 	$(MAKE) -j 2 bench-periods-base bench-periods-eco
@@ -312,7 +318,7 @@ netsim-final: handoff-netlist
 	$(MAKE) check-scan check-reset-layout check-mbist NETSIM_LAYOUT=$(FLOW_DIR)/final/$(TOP).odb \
 	    NETSIM_NETLIST=$(HANDOFF_DIR)/netlist/$(TOP).v
 
-ci: model-test unit-test bench bench-periods place check-floorplan check-floorplan-test check-untimed-test equivalence early \
+ci: model-test unit-test ci-bench place check-floorplan check-floorplan-test check-untimed-test equivalence early \
     check-scan check-scan-test check-reset check-reset-test check-reset-layout check-mbist check-mbist-test \
     check-em-test check-clock-test strict-antenna-test check-spares-test eco-status-test eco-status-test-base census-test
 

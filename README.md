@@ -202,7 +202,8 @@ It runs the model's tests, the unit testbenches, the STATUS unit test on the pat
 copy and on the release 1.3 RTL (where it must fail), the sign-off's function checks
 (bench, coverage, mutants) of `plrx_chip_eco1` on the patched copy, the twelve runs at
 8.51 and 7.69 ns on the release 1.3 sources and on the patched copy (`make
-bench-periods`), the census parser's test cases, the layout through
+bench-periods`, beside the function checks, which get eight cores there), the census
+parser's test cases, the layout through
 placement with its checks (the placement's setup check also on a copy with an unclocked
 flop outside the spares), the equivalence proof of the placed netlist, the sign-off's
 early run on the placed layout, the spare count's test cases and the project's own
