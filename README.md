@@ -26,7 +26,11 @@ rebuilt by `make signoff` beside the locked limits, gave SIGNOFF PASS in the who
 and `signoff run --release` on the same build and commit gave SIGNOFF PASS (33 passed,
 record 18 of 18). The project's own checks ran on that build at commits `ef9493e` and
 `283ca38`, which mend two faults of their make targets (runs, Whole run, release 1.4). Every figure below comes from that run's build of
-commit `a408e07` unless a row names another run.
+commit `a408e07` unless a row names another run. The head was rebuilt the same way at
+commit `e678d2b`, with the first step of release 1.5 in it: `make signoff` gave SIGNOFF
+PASS for `plrx_chip_eco1` (32 passed, lock compared, faults 7 of 7), the base matched its
+digests, the figures it recorded equal those below, and the own checks passed end to end
+(runs, release 1.5 first step).
 
 Release 1.5, a 130 MHz speed grade on a new full-layer revision, is in progress. The
 head is still release 1.4: its RTL, synthesis script and layout scripts are unchanged,
@@ -144,9 +148,11 @@ Open, and known weaknesses:
   upper limit, is unreachable. The 1.2 logic of `frm_ctrl`, `mbist_ctrl` and `demap`
   drew no mutant in the sign-off's draw and was mutated by hand in the unit
   testbenches only.
-- The testbench's repeated runs took 45 s in the release 1.4 whole run (52 s in its release run, which shared the machine), and 41 s in the function check of `plrx_chip` with the period rule, over the 40 s that the
-  sign-off advises. More would need less SPI traffic in the stimulus, which was left as
-  it is.
+- The testbench's repeated runs took 45 s in the release 1.4 whole run (52 s in its
+  release run), 53 s in the whole run of `e678d2b`, which shared the machine with a CI
+  trial, and 33.8 s in the function check of `plrx_chip` with the period rule. The 40 s
+  that the sign-off advises is not met every time. More would need less SPI traffic in
+  the stimulus, which was left as it is.
 - A noise-free tone in a 20 or 26 dB notch equalizes to within 0.1% of the chain's own
   estimate, but 3 to 6% from its point, because that estimate is coarse there. The
   model's test of the 1% figure is kept as an expected failure (integration notes,
