@@ -242,49 +242,49 @@ unit-test:
 	    (cd tests/units/$$unit && ./run.sh > $$log 2>&1) || { tail -20 $$log; exit 1; }; \
 	    echo "$$unit: $$(tail -1 $$log)"; done
 
-# the sign-off's function checks on the RTL that ships, the patched copy of the ECO
+# the sign-off's function checks on the RTL
 BENCH_JOBS ?= $(THREADS)
 
-bench: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(BUILD)/signoff/bench
 
 # CI gives the function checks eight cores and runs the testbench at both periods beside them
 ci-bench:
-	$(MAKE) -j 3 bench bench-periods-base bench-periods-eco BENCH_JOBS=8
+	$(MAKE) -j 2 bench bench-periods BENCH_JOBS=8
 
-# the testbench at both clk periods, on the release 1.3 sources and on the patched copy
-# Each tree is built once and runs at 8.51 ns and at the 130 MHz grade's 7.69 ns, the two
-# trees side by side.
+# the testbench at the clk periods of both grades, 8.51 ns and the 130 MHz grade's 7.69 ns
 BENCH_PERIODS := 8.51 7.69
 
-.PHONY: bench-periods bench-periods-base bench-periods-eco ci-bench
+.PHONY: bench-periods ci-bench
 
 bench-periods:
-	$(MAKE) -j 2 bench-periods-base bench-periods-eco
-
-bench-periods-base:
 	for period in $(BENCH_PERIODS); do BENCH_DIR=$(BUILD)/tb BENCH_PERIOD_NS=$$period tb/run.sh || exit 1; done
 
-bench-periods-eco: eco-source
-	for period in $(BENCH_PERIODS); do \
-	    BENCH_SOURCE=$(ECO_SOURCE) BENCH_DIR=$(BUILD)/tb-eco BENCH_PERIOD_NS=$$period tb/run.sh || exit 1; done
-
-# The chip is the release 1.3 base with the first metal-only ECO. The base is rebuilt and
-# checked against its digests, the ECO is laid on it, and the whole sign-off and the
-# project's own checks run on the ECO'd chip. make signoff-base signs off the base alone.
-signoff: eco-views
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF_DIR)
-	$(MAKE) eco-checks
+# The whole sign-off of the chip, then the project's own checks on it and its views.
+signoff: final finish views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) handoff-netlist
+	$(MAKE) check-floorplan-final check-floorplan-release check-floorplan-release-test bond-pads-test check-clock \
+	    check-em ir-maps check-spares-test netsim-final views-check views-equivalence
 
 # The kit's extra DRC rules, which the whole run leaves out as a release of this size does.
 # They run on one core for about an hour, from a copy of the configuration that turns them on.
 EXTRA_DRC_DIR := $(BUILD)/signoff/extra-drc
 
-extra-drc: eco-finish
+extra-drc: finish
 	mkdir -p $(EXTRA_DRC_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_CONFIG) > $(EXTRA_DRC_DIR)/$(TOP).toml
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC_DIR)/$(TOP).toml
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/$(TOP).toml
-	signoff run $(EXTRA_DRC_DIR)/$(TOP).toml --only drc -j 2 -D flow=$(ECO_FLOW_DIR) --out $(EXTRA_DRC_DIR)/run
+	signoff run $(EXTRA_DRC_DIR)/$(TOP).toml --only drc -j 2 -D flow=$(FLOW_DIR) --out $(EXTRA_DRC_DIR)/run
+
+# the strict antenna deck on the chip's GDS
+.PHONY: strict-antenna
+strict-antenna: strict-antenna-layout
+
+# the project's own equivalence job on the final netlist against the RTL
+.PHONY: equivalence-final
+equivalence-final: final
+	$(call run_equivalence,$(FLOW_DIR)/final/$(TOP).v)
 
 # path census of a layout at the grade's figures: every mode and corner at both cell
 # Liberty revisions, from a sign-off run's extraction when one is named
@@ -320,7 +320,7 @@ netsim-final: handoff-netlist
 
 ci: model-test unit-test ci-bench place check-floorplan check-floorplan-test check-untimed-test equivalence early \
     check-scan check-scan-test check-reset check-reset-test check-reset-layout check-mbist check-mbist-test \
-    check-em-test check-clock-test strict-antenna-test check-spares-test eco-status-test eco-status-test-base census-test
+    check-em-test check-clock-test strict-antenna-test check-spares-test census-test
 
 versions:
 	$(tool_versions)
@@ -332,6 +332,5 @@ include flow/finish.mk
 include tests/netsim/netsim.mk
 include tests/checks.mk
 include tests/release.mk
-include eco/eco.mk
 
 FORCE:

@@ -26,11 +26,11 @@ eco-source: $(ECO_SOURCE)/design.json
 # The unit test must pass on the patched RTL and fail on release 1.3's, where the read at M
 # sees MBIST_BUSY and MBIST_DONE both at 0.
 eco-status-test: $(ECO_SOURCE)/design.json
-	BUILD_DIR=$(CURDIR)/$(ECO_STATUS_DIR)/eco eco/status/run.sh $(ECO_SOURCE)/rtl
+	BUILD_DIR=$(CURDIR)/$(ECO_STATUS_DIR)/eco tests/units/status/run.sh $(ECO_SOURCE)/rtl
 
 eco-status-test-base:
 	mkdir -p $(ECO_STATUS_DIR)
-	if BUILD_DIR=$(CURDIR)/$(ECO_STATUS_DIR)/base eco/status/run.sh rtl > $(ECO_STATUS_DIR)/base.log 2>&1; then \
+	if BUILD_DIR=$(CURDIR)/$(ECO_STATUS_DIR)/base tests/units/status/run.sh rtl > $(ECO_STATUS_DIR)/base.log 2>&1; then \
 	    cat $(ECO_STATUS_DIR)/base.log; echo "the STATUS test passed on the release 1.3 RTL"; exit 1; fi
 	grep -F 'STATUS at M: BUSY 0 DONE 0' $(ECO_STATUS_DIR)/base.log
 	if grep '^FAIL ' $(ECO_STATUS_DIR)/base.log | grep -v -F 'STATUS at M: BUSY 0 DONE 0'; then \

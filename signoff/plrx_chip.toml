@@ -11,17 +11,17 @@ synth = "build/synth/plrx_chip.v"
 odb = "$flow/final/plrx_chip.odb"
 gds = "$flow/final/plrx_chip.gds"
 
-# committed small views of the release 1.3 base against those just built
+# committed small views against those just built, copied by make views-commit
 [[rebuilt]]
-committed = "views/base/lef/plrx_chip.lef"
+committed = "views/lef/plrx_chip.lef"
 built = "build/handoff/lef/plrx_chip.lef"
 
 [[rebuilt]]
-committed = "views/base/lib/plrx_chip_*.lib"
+committed = "views/lib/plrx_chip_*.lib"
 built = "build/handoff/lib/plrx_chip_*.lib"
 
 [[rebuilt]]
-committed = "views/base/sdc/plrx_chip_*.sdc"
+committed = "views/sdc/plrx_chip_*.sdc"
 built = "build/handoff/sdc/plrx_chip_*.sdc"
 
 # The flow builds on the kit's own technology and cell LEFs, whose generated via rules

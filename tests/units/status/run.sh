@@ -1,17 +1,12 @@
 #!/bin/sh
-# STATUS and the requests at the end of MBIST; give the RTL folder or its file list
+# STATUS and the requests at the end of MBIST; give another RTL folder or file list to test that
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-here=$root/eco/status
-source=${1:-}
-build=${BUILD_DIR:-$root/build/eco-status}
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/units/status
+source=${1:-$root/rtl}
+build=${BUILD_DIR:-$root/build/units/status}
 log=$build/run.log
-
-if [ -z "$source" ]; then
-    echo "FAIL (no RTL folder or file list given)"
-    exit 1
-fi
 
 # A file list names its files from the project's root.
 files=
