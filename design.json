@@ -69,6 +69,7 @@
       "+test=backtoback",
       "+test=twoframes",
       "+test=preamble",
+      "+test=echo",
       "+test=short",
       "+test=long",
       "+test=guardmax",

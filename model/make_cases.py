@@ -354,16 +354,20 @@ def case_preamble(window=WINDOW):
                  'detections %s, expected only one near %d' % (found, expected))
     case.expect_clean(1)
 
-    # false preamble times out
-    timeouts = case.receiver.timeouts
+    # the false preamble's candidate is rejected
+    rejected = case.receiver.rejected
     false_end = false_start + 640
-    case.require(len(timeouts) == 1 and false_end <= timeouts[0] < false_end + 2 * case.window,
-                 'time-outs %s, expected one after sample %d' % (timeouts, false_end))
-    last_plateau = timeouts[0] - case.window // 2 - 1
+    case.require(len(rejected) == 1 and false_end <= rejected[0] < false_end + case.window,
+                 'rejected candidates %s, expected one after sample %d' % (rejected, false_end))
+    case.require(not case.receiver.timeouts, 'time-outs %s, expected none' % case.receiver.timeouts)
     correlator = model.Correlator(case.window, case.registers['SYNC_ENERGY_MIN'])
-    negative = [n for n, x in enumerate(samples)
-                if correlator.step(x)[0] < 0 and timeouts[0] <= n < real.preamble]
-    case.require(bool(negative), 'C(n) never falls below zero after the false preamble')
+    traces = [correlator.step(x) for x in samples[:rejected[0] + model.Correlator.CONFIRM + 1]]
+    last_plateau = max(n for n in range(rejected[0]) if traces[n][2])
+    lowest = min(traces[n][0] for n in range(rejected[0], len(traces)))
+    swing = max(traces[n][0] - min(traces[m][0] for m in range(rejected[0], n + 1))
+                for n in range(rejected[0], len(traces)))
+    ratio = swing / traces[rejected[0]][1]
+    case.require(ratio <= 0.25, 'the false candidate swings by %.3f of E(n)' % ratio)
 
     case.notes.append('a flat channel at 30 dB, with noise between the pieces as well')
     case.notes.append('lost preamble at sample %d (burst over samples %d to %d), false preamble '
@@ -371,14 +375,11 @@ def case_preamble(window=WINDOW):
                       'sample %d' % (lost.preamble, burst[0], burst[0] + burst[1] - 1,
                                      false_start, real.preamble))
     case.notes.append('the false preamble arms the detector, its last plateau sample is %d and '
-                      'the detector disarms at sample %d without a frame start'
-                      % (last_plateau, timeouts[0]))
-    case.notes.append('C(n) first falls below zero at sample %d, %d samples after the last '
-                      'plateau sample, which a detector without the time-out would take as a '
-                      'frame start' % (negative[0], negative[0] - last_plateau))
-    if negative[0] == timeouts[0]:
-        case.notes.append('that is the disarm sample itself, so the time-out must be tested '
-                          'before the sign of C(n)')
+                      'C(n) first falls below zero at sample %d, %d samples later, so that '
+                      'sample is a candidate' % (last_plateau, rejected[0], rejected[0] - last_plateau))
+    case.notes.append('in the next %d samples C(n) falls to %.3f of E(n) at the candidate and '
+                      'rises by at most %.3f of it, so the candidate is rejected'
+                      % (model.Correlator.CONFIRM, lowest / traces[rejected[0]][1], ratio))
     return case
 
 
@@ -394,6 +395,40 @@ def case_short(window=WINDOW):
     case.simulate(samples)
     case.expect_frames(1)
     case.expect_clean(1)
+    return case
+
+
+def case_echo(window=WINDOW):
+    case = Case('echo', 'three one-symbol frames through one echo 10.5 dB down and 64 samples late',
+                113, window)
+    case.registers = registers(GUARD=264, FRAME_SYMBOLS=1)
+    case.map0 = uniform_map(4)
+    stream = case.stream
+    stream.zeros(LEAD)
+    frames = []
+    for _ in range(3):
+        frames.append(stream.frame(case.map0, 1, 264))
+        stream.zeros(1600)
+    stream.zeros(TRAIL)
+    samples = stream.render(((0, 1.0), (64, 0.3)))
+    case.simulate(samples)
+    case.expect_frames(3)
+    for number in (1, 2, 3):
+        case.expect_clean(number)
+
+    # each frame start lies beyond half a window from its last plateau sample
+    correlator = model.Correlator(case.window, case.registers['SYNC_ENERGY_MIN'])
+    plateau = [correlator.step(x)[2] for x in samples]
+    gaps = []
+    for frame, start in zip(frames, case.receiver.detections):
+        last_plateau = max(n for n in range(start) if plateau[n])
+        gaps.append((start - frame.preamble, start - last_plateau))
+    case.require(len(gaps) == 3 and all(gap > case.window // 2 for _, gap in gaps),
+                 'frame starts and gaps %s, expected gaps over %d' % (gaps, case.window // 2))
+    case.notes.append('channel y[n] = x[n] + 0.3 x[n - 64], no noise')
+    case.notes.append('frame starts %s samples after their preambles, %s samples after the last '
+                      'plateau sample, beyond the half window of %d'
+                      % ([s for s, _ in gaps], [g for _, g in gaps], case.window // 2))
     return case
 
 
@@ -664,6 +699,7 @@ CASES = {
     'preamble': case_preamble,
     'short': case_short,
     'long': case_long,
+    'echo': case_echo,
     'guardmax': case_guardmax,
     'impulse': case_impulse,
     'erasure': case_erasure,

@@ -323,15 +323,17 @@ def pack_llrs(llrs):
 # preamble detector
 
 class Correlator:
-    """Delayed autocorrelation at lag 64 with arming and the frame-start rule."""
+    """Delayed autocorrelation at lag 64 with arming, the candidate and its confirmation."""
 
     LAG = 64
     ARM_RUN = 64
+    CONFIRM = 96
 
     def __init__(self, window=64, energy_min=64):
         if window % 2 or not 32 <= window <= 96:
             raise ValueError('window must be even, 32 to 96')
         self.window = window
+        self.timeout = 5 * window // 8
         self.energy_min = energy_min
         self.history = [0] * (self.LAG + window)
         self.index = 0
@@ -341,9 +343,14 @@ class Correlator:
         self.armed = False
         self.last_plateau = None
         self.timeouts = []
+        self.rejected = []
+        self.candidate = None
+        self.lowest = 0
+        self.swing_limit = 0
+        self.confirmed = False
 
     def step(self, x):
-        """Take one sample; return (C, E, plateau, start) for it."""
+        """Take one sample; return (C, E, plateau, start), start naming a confirmed n_s or None."""
         span = self.LAG + self.window
         history = self.history
         position = self.index % span
@@ -357,11 +364,29 @@ class Correlator:
         return self.c, self.e, plateau, start
 
     def advance(self, c, e):
-        """Move to the next sample, given its C and E; return (plateau, start)."""
+        """Move to the next sample, given its C and E; return (plateau, start).
+
+        start is the confirmed frame-start sample n_s, reported CONFIRM samples after
+        it, or None.
+        """
         n = self.index
         self.index += 1
         plateau = 4 * c > 3 * e and e >= 1024 * self.energy_min
-        start = False
+        start = None
+
+        # A pending candidate holds the plateau count at zero until it is decided.
+        if self.candidate is not None:
+            if 4 * (c - self.lowest) > self.swing_limit:
+                self.confirmed = True
+            self.lowest = min(self.lowest, c)
+            if n - self.candidate == self.CONFIRM:
+                if self.confirmed:
+                    start = self.candidate
+                else:
+                    self.rejected.append(self.candidate)
+                self.candidate = None
+            return plateau, start
+
         if plateau:
             self.run += 1
             self.last_plateau = n
@@ -371,22 +396,25 @@ class Correlator:
             self.run = 0
             if self.armed:
                 # The time-out is tested before the sign, so C < 0 at exactly
-                # W/2 + 1 samples after the last plateau sample is no start.
-                if n - self.last_plateau > self.window // 2:
+                # 5W/8 + 1 samples after the last plateau sample is no candidate.
+                if n - self.last_plateau > self.timeout:
                     self.armed = False
                     self.timeouts.append(n)
                 elif c < 0:
-                    start = True
                     self.armed = False
+                    self.candidate = n
+                    self.lowest = c
+                    self.swing_limit = e
+                    self.confirmed = False
         return plateau, start
 
     def frame_starts(self, samples):
-        """Feed samples; return the indices of the frame-start samples among them."""
+        """Feed samples; return the confirmed frame-start samples among them."""
         starts = []
-        base = self.index
-        for offset, x in enumerate(samples):
-            if self.step(x)[3]:
-                starts.append(base + offset)
+        for x in samples:
+            start = self.step(x)[3]
+            if start is not None:
+                starts.append(start)
         return starts
 
 
@@ -412,6 +440,7 @@ class Receiver:
         self.frames = []
         self.detections = []
         self.timeouts = []
+        self.rejected = []
         self.symbols = []
         self.frame_count = 0
         self.symbol_count = 0
@@ -462,6 +491,7 @@ class Receiver:
         correlator = Correlator(self.window, self.regs['SYNC_ENERGY_MIN'])
         self.detections = correlator.frame_starts(samples)
         self.timeouts = correlator.timeouts
+        self.rejected = correlator.rejected
         self.samples = samples
         depth = self.window // 2
         search_from = 0

@@ -391,8 +391,21 @@ class CorrelatorTest(unittest.TestCase):
             self.assertEqual(starts, [real + 640 + window // 2], window)
             self.assertEqual(len(correlator.timeouts), 1, window)
 
-    def test_disarm_boundary(self):
+    def test_single_echoes(self):
+        # the echoes that hid the preamble from the release 1.4 rule at W = 76
+        channels = ((0.3, 64), (0.4, 64), (-0.4, 61), (0.5, 53), (0.5, 54), (0.5, 64),
+                    (-0.5, 50), (-0.5, 60), (-0.5, 61))
+        stream, start = preamble_stream()
+        for gain, delay in channels:
+            samples = stream.render(((0, 1.0), (delay, gain)))
+            starts = model.Correlator(76, 64).frame_starts(samples)
+            self.assertEqual(len(starts), 1, (gain, delay))
+            self.assertTrue(0 <= starts[0] - (start + 640 + 38) <= delay, (gain, delay, starts))
+
+    def test_candidate_boundary(self):
         window = 40
+        timeout = 5 * window // 8
+        confirm = model.Correlator.CONFIRM
 
         def detector(gap, last_c):
             correlator = model.Correlator(window, 1)
@@ -400,19 +413,45 @@ class CorrelatorTest(unittest.TestCase):
                 correlator.advance(1024, 1024)
             self.assertTrue(correlator.armed)
             for _ in range(gap - 1):
-                self.assertEqual(correlator.advance(0, 1024), (False, False))
+                self.assertEqual(correlator.advance(0, 1024), (False, None))
             return correlator, correlator.advance(last_c, 1024)
 
-        correlator, result = detector(window // 2, -1)
-        self.assertEqual(result, (False, True))
+        # a candidate on the last sample of the time-out, confirmed by a swing over E/4
+        correlator, result = detector(timeout, -1)
+        self.assertEqual(result, (False, None))
+        self.assertEqual(correlator.candidate, 63 + timeout)
+        for _ in range(confirm - 1):
+            self.assertEqual(correlator.advance(300, 1024), (False, None))
+        self.assertEqual(correlator.advance(300, 1024), (False, 63 + timeout))
         self.assertEqual(correlator.timeouts, [])
-        correlator, result = detector(window // 2 + 1, -1)
-        self.assertEqual(result, (False, False))
-        self.assertEqual(correlator.timeouts, [63 + window // 2 + 1])
-        self.assertFalse(correlator.armed)
-        self.assertEqual(correlator.advance(-1, 1024), (False, False))
+        self.assertEqual(correlator.rejected, [])
 
-        correlator, result = detector(window // 2, -1)
+        # one sample later the detector disarms without a candidate
+        correlator, result = detector(timeout + 1, -1)
+        self.assertEqual(result, (False, None))
+        self.assertIsNone(correlator.candidate)
+        self.assertEqual(correlator.timeouts, [63 + timeout + 1])
+        self.assertFalse(correlator.armed)
+        self.assertEqual(correlator.advance(-1, 1024), (False, None))
+
+        # a rise of exactly E/4 does not confirm, and the candidate is rejected
+        correlator, _ = detector(timeout, -1)
+        for _ in range(confirm):
+            self.assertEqual(correlator.advance(255, 1024), (False, None))
+        self.assertEqual(correlator.rejected, [63 + timeout])
+
+        # the rise counts from the lowest C since the candidate, up to the last sample
+        correlator, _ = detector(timeout, -1)
+        correlator.advance(-100, 1024)
+        for _ in range(confirm - 2):
+            correlator.advance(155, 1024)
+        self.assertEqual(correlator.advance(157, 1024), (False, 63 + timeout))
+
+        # plateau samples while a candidate waits do not count toward arming
+        correlator, _ = detector(timeout, -1)
+        for _ in range(confirm):
+            correlator.advance(1024, 1024)
+        self.assertFalse(correlator.armed)
         for _ in range(63):
             correlator.advance(1024, 1024)
         self.assertFalse(correlator.armed)

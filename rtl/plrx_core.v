@@ -100,6 +100,8 @@ module plrx_core #(
     wire [11:0] sample;
     wire        sample_valid;
     wire        frame_start;
+    wire [11:0] delayed_sample;
+    wire        delayed_valid;
     wire [31:0] cap_word;
     wire        cap_write;
 
@@ -109,6 +111,8 @@ module plrx_core #(
         .adc_run      (adc_run),
         .adc_data     (adc_data),
         .imp_level    (imp_level),
+        .fifo_sample  (delayed_sample),
+        .fifo_valid   (delayed_valid),
         .frame_start  (frame_start),
         .sample       (sample),
         .sample_valid (sample_valid),
@@ -126,6 +130,8 @@ module plrx_core #(
         .sample          (sample),
         .sample_valid    (sample_valid),
         .sync_energy_min (sync_energy_min),
+        .fifo_sample     (delayed_sample),
+        .fifo_valid      (delayed_valid),
         .frame_start     (frame_start)
     );
 

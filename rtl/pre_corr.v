@@ -1,10 +1,10 @@
 // Preamble detector: delayed autocorrelation C at lag 64 and window energy E over
-// CORR_WINDOW samples. Samples shift through a flip-flop delay line of
-// 64 + CORR_WINDOW stages, and both running sums add the products of the entering
-// sample and subtract those of the one leaving the window. A sample is on the plateau
-// when 4C > 3E with enough energy, and 64 plateau samples in a row arm the detector.
-// The first armed sample with C < 0 within half a window of the last plateau sample
-// is flagged as the frame start, two cycles after it came in.
+// CORR_WINDOW samples, as running sums over a flip-flop delay line of 64 + CORR_WINDOW
+// samples. 64 plateau samples (4C > 3E with enough energy) arm the detector, and the
+// first armed sample with C < 0 within 5W/8 samples of the last plateau sample is a
+// candidate. The candidate is the frame start if C rises by more than E/4 above its
+// lowest value within the next 96 samples. The samples leave for the FIFO from stage
+// 97 of the delay line, so the flag goes out with its own sample once it is decided.
 module pre_corr #(
     parameter CORR_WINDOW = 76
 ) (
@@ -15,11 +15,16 @@ module pre_corr #(
     input  wire [11:0] sample,
     input  wire        sample_valid,
     input  wire [15:0] sync_energy_min,
+    output reg  [11:0] fifo_sample,
+    output reg         fifo_valid,
     output reg         frame_start
 );
 
     localparam LAG = 64;
-    localparam DEPTH = LAG + CORR_WINDOW;
+    localparam SPAN = LAG + CORR_WINDOW;
+    localparam CONFIRM = 96;
+    localparam OUTPUT_STAGE = CONFIRM + 1;
+    localparam DEPTH = (SPAN > OUTPUT_STAGE) ? SPAN : OUTPUT_STAGE;
     localparam FILL_BITS = $clog2(DEPTH + 1);
     // a window of squares of at most 2^22 each
     localparam ENERGY_BITS = $clog2(CORR_WINDOW * 4194304 + 1);
@@ -59,7 +64,7 @@ module pre_corr #(
     wire signed [11:0] x_new = sample;
     wire signed [11:0] x_lag = (fill >= LAG) ? line[12*LAG-1 -: 12] : 12'sd0;
     wire signed [11:0] x_leave = (fill >= CORR_WINDOW) ? line[12*CORR_WINDOW-1 -: 12] : 12'sd0;
-    wire signed [11:0] x_oldest = (fill >= DEPTH) ? line[12*DEPTH-1 -: 12] : 12'sd0;
+    wire signed [11:0] x_oldest = (fill >= SPAN) ? line[12*SPAN-1 -: 12] : 12'sd0;
 
     // products entering and leaving
     wire signed [23:0] corr_enter = x_new * x_lag;
@@ -98,11 +103,11 @@ module pre_corr #(
     wire plateau = corr_scaled > energy_scaled && energy >= {{(ENERGY_BITS-26){1'b0}}, sync_energy_min, 10'd0};
     wire negative = corr[CORR_BITS-1];
 
-    // Arming and frame start. Before arming, run_count counts plateau samples in a
-    // row. Once armed it counts the samples since the last plateau sample, and the
-    // detector disarms without a start when that passes half the window.
-    localparam [6:0] WINDOW_SIZE = CORR_WINDOW;
-    localparam [5:0] TIMEOUT = WINDOW_SIZE[6:1];
+    // Arming and candidate. Before arming, run_count counts plateau samples in a row.
+    // Once armed it counts the samples since the last plateau sample, and the detector
+    // disarms without a candidate when that passes 5W/8.
+    localparam [9:0] FIVE_WINDOWS = CORR_WINDOW * 5;
+    localparam [5:0] TIMEOUT = FIVE_WINDOWS[8:3];
 
     reg [5:0] run_count;
     reg       armed;
@@ -110,18 +115,46 @@ module pre_corr #(
     wire [5:0] run_next = run_count + 6'd1;
     wire       expired = run_next > TIMEOUT;
 
+    // confirmation of a candidate
+    reg                        pending;
+    reg [6:0]                  since;
+    reg signed [CORR_BITS-1:0] lowest;
+    reg [ENERGY_BITS-1:0]      swing_limit;
+    reg                        confirmed;
+
+    wire signed [CORR_BITS+2:0] rise = {corr[CORR_BITS-1], corr, 2'b00} - {lowest[CORR_BITS-1], lowest, 2'b00};
+    wire signed [CORR_BITS+2:0] limit = {4'b0000, swing_limit};
+    wire swing = rise > limit;
+    wire decided = pending && since == CONFIRM;
+
     always @(posedge adc_clk or negedge rst_n) begin
         if (!rst_n) begin
             run_count <= 6'd0;
             armed <= 1'b0;
+            pending <= 1'b0;
+            since <= 7'd0;
+            confirmed <= 1'b0;
             frame_start <= 1'b0;
         end else if (!adc_run) begin
             run_count <= 6'd0;
             armed <= 1'b0;
+            pending <= 1'b0;
+            since <= 7'd0;
+            confirmed <= 1'b0;
             frame_start <= 1'b0;
         end else begin
-            frame_start <= sum_valid && armed && !expired && negative;
-            if (sum_valid && plateau) begin
+            frame_start <= sum_valid && decided && (confirmed || swing);
+
+            // No arming while a candidate waits for its decision.
+            if (sum_valid && pending) begin
+                since <= since + 7'd1;
+                if (swing) begin
+                    confirmed <= 1'b1;
+                end
+                if (decided) begin
+                    pending <= 1'b0;
+                end
+            end else if (sum_valid && plateau) begin
                 if (armed || run_count == 6'd63) begin
                     armed <= 1'b1;
                     run_count <= 6'd0;
@@ -134,9 +167,39 @@ module pre_corr #(
                     armed <= 1'b0;
                     run_count <= 6'd0;
                 end
+                if (!expired && negative) begin
+                    pending <= 1'b1;
+                    since <= 7'd1;
+                    confirmed <= 1'b0;
+                end
             end else if (sum_valid) begin
                 run_count <= 6'd0;
             end
+        end
+    end
+
+    // lowest C since the candidate, and the swing limit E/4 taken there (as 4C against E)
+    always @(posedge adc_clk) begin
+        if (sum_valid && armed && !plateau && !expired && negative && !pending) begin
+            lowest <= corr;
+            swing_limit <= energy;
+        end else if (sum_valid && pending && corr < lowest) begin
+            lowest <= corr;
+        end
+    end
+
+    // samples to the FIFO from the output stage, with the decided flag
+    always @(posedge adc_clk) begin
+        if (sum_valid) begin
+            fifo_sample <= line[12*OUTPUT_STAGE-1 -: 12];
+        end
+    end
+
+    always @(posedge adc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_valid <= 1'b0;
+        end else begin
+            fifo_valid <= adc_run && sum_valid && fill >= OUTPUT_STAGE;
         end
     end
 

@@ -1242,6 +1242,7 @@ module plrx_tb;
     endtask
 
     // chain steps of symbol (1 and 2 are the estimation symbols), in clk cycles after its last sample
+    // reaches the FIFO
     localparam int STEP_LOAD = 100;
     localparam int STEP_FFT = 1400;
     localparam int STEP_TONE = 2900;
@@ -1251,6 +1252,10 @@ module plrx_tb;
     // put as many samples into a cycle at their own clk period
     localparam int STEP_SKIP = 550;
 
+    // A sample reaches the FIFO this many samples after it is captured, since it waits in the
+    // correlator's delay line until its frame-start flag is decided.
+    localparam int FIFO_DELAY = 97;
+
     function automatic int window_end(int frame, int symbol);
         return frame_first_window[frame] + (symbol - 1) * (frame_guard[frame] + 1024) + 1023;
     endfunction
@@ -1259,8 +1264,8 @@ module plrx_tb;
     // of the symbol's window. A write is taken after its last bit, a read after its address.
     task automatic aim_access(int frame, int symbol, int offset, bit is_write, output real target);
         real advance;
-        wait_captured(window_end(frame, symbol) - 200);
-        target = capture_time(window_end(frame, symbol)) + offset * clk_period;
+        wait_captured(window_end(frame, symbol) + FIFO_DELAY - 200);
+        target = capture_time(window_end(frame, symbol) + FIFO_DELAY) + offset * clk_period;
         advance = is_write ? (40 * 2 * SPI_HALF_NS) : (24 * 2 * SPI_HALF_NS - SPI_HALF_NS);
         if ($realtime > target - advance) begin
             fail($sformatf("bench could not aim an access at cycle %0d of symbol %0d", offset, symbol));
@@ -1297,7 +1302,7 @@ module plrx_tb;
         if (figures) begin
             fork
                 begin
-                    watch = window_end(1, 3);
+                    watch = window_end(1, 3) + FIFO_DELAY;
                     wait_captured(watch);
                     data_start_time = capture_time(watch);
                 end
@@ -1440,7 +1445,7 @@ module plrx_tb;
         logic [15:0] value;
         int cycles;
 
-        wait_captured(window_end(case_frames, 2 + frame_symbols[case_frames]));
+        wait_captured(window_end(case_frames, 2 + frame_symbols[case_frames]) + FIFO_DELAY);
         forever begin
             read_status(value);
             if ((value & FRAME_DONE) != 16'h0) begin
@@ -2977,7 +2982,7 @@ module plrx_tb;
                 end
             end
             "twoframes": run_twoframes();
-            "preamble", "long", "guardmax", "erasure":
+            "preamble", "echo", "long", "guardmax", "erasure":
                 run_case(test_name, 1'b0);
             "impulse": begin
                 run_case(test_name, 1'b0);

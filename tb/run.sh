@@ -4,7 +4,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-runs="${*:-workload backtoback twoframes preamble short long guardmax impulse erasure spi mbist resets}"
+runs="${*:-workload backtoback twoframes preamble echo short long guardmax impulse erasure spi mbist resets}"
 period=${BENCH_PERIOD_NS:-8.51}
 out=${BENCH_DIR:-build/tb}
 build=$out/sim

@@ -16,6 +16,8 @@ module corr_tb;
     wire [11:0] sample;
     wire        sample_valid;
     wire        frame_start;
+    wire [11:0] delayed_sample;
+    wire        delayed_valid;
     wire [31:0] cap_word;
     wire        cap_write;
 
@@ -27,6 +29,8 @@ module corr_tb;
         .adc_run      (adc_run),
         .adc_data     (adc_data),
         .imp_level    (12'd1500),
+        .fifo_sample  (delayed_sample),
+        .fifo_valid   (delayed_valid),
         .frame_start  (frame_start),
         .sample       (sample),
         .sample_valid (sample_valid),
@@ -44,6 +48,8 @@ module corr_tb;
         .sample          (sample),
         .sample_valid    (sample_valid),
         .sync_energy_min (energy_min),
+        .fifo_sample     (delayed_sample),
+        .fifo_valid      (delayed_valid),
         .frame_start     (frame_start)
     );
 

@@ -5,8 +5,9 @@ two runs with a stop between them, so the second run checks that the correlator 
 the pairing start again from zero. The directed streams are copies of a short
 sequence followed by negated copies. In the first kind the energy limit is chosen so
 that the plateau lasts exactly 63 or exactly 64 samples. In the second the negated
-copies are scaled so that C first falls below zero exactly W/2 or W/2 + 1 samples
-after the last plateau sample, one side of the detector's time-out each.
+copies come after a run of zeros whose length puts the first C below zero exactly 5W/8
+or 5W/8 + 1 samples after the last plateau sample, one side of the detector's time-out
+each.
 """
 
 import argparse
@@ -24,9 +25,10 @@ IMP_LEVEL = 1500
 ENERGY_MIN = 64
 
 # Samples still inside the capture pipeline when a run stops are dropped: the last
-# one never reaches the sums and the last three never reach a word.
+# one never reaches the sums, and the last 99 never reach a word, since a sample
+# leaves the correlator's delay line 96 samples after its sum.
 SUM_LOSS = 1
-WORD_LOSS = 3
+WORD_LOSS = 99
 
 
 def make_samples(seed):
@@ -50,8 +52,8 @@ def expected(samples, window, energy_min):
     for index, x in enumerate(samples):
         c, e, _, start = correlator.step(x)
         sums.append((c, e))
-        if start:
-            starts.append(index)
+        if start is not None:
+            starts.append(start)
     kept = len(samples) - WORD_LOSS
     starts = [start for start in starts if start < kept]
     return sums[:len(samples) - SUM_LOSS], starts, model.fifo_words(samples[:kept], starts, IMP_LEVEL)
@@ -100,16 +102,21 @@ def negative_gap(samples, window, energy_min):
 
 
 def timeout_samples(seed, window, gap):
-    """A stream whose first negative C comes gap samples after the last plateau sample."""
-    generator = random.Random(seed)
-    sequence = [generator.randint(-1500, 1500) for _ in range(64)]
-    for step in range(2000):
-        scale = 0.2 + step * 0.0005
-        negated = [-round(scale * x) for x in sequence]
-        samples = [0] * 100 + sequence * 3 + negated * 2 + [0] * 100
-        if negative_gap(samples, window, 1) == gap:
-            return samples, 1
-    raise SystemExit('no scale gives a gap of %d samples' % gap)
+    """A stream whose first negative C comes gap samples after the last plateau sample.
+
+    A run of zeros between the copies and the negated copies sets the gap. The negated
+    copies then correlate with each other, so C swings back up after its dip and a
+    candidate inside the time-out is confirmed.
+    """
+    for attempt in range(50):
+        generator = random.Random(seed + attempt)
+        sequence = [generator.randint(-1500, 1500) for _ in range(64)]
+        negated = [-x for x in sequence]
+        for zeros in range(200):
+            samples = [0] * 100 + sequence * 3 + [0] * zeros + negated * 2 + [0] * 100
+            if negative_gap(samples, window, 1) == gap:
+                return samples, 1
+    raise SystemExit('no run of zeros gives a gap of %d samples' % gap)
 
 
 def write_hex(path, values, digits):
@@ -131,7 +138,7 @@ def main():
         samples, energy_min = timeout_samples(args.seed, args.window, args.gap)
         split = len(samples)
         resume = split
-        wanted_starts = 1 if args.gap <= args.window // 2 else 0
+        wanted_starts = 1 if args.gap <= args.window * 5 // 8 else 0
     elif args.plateau is None:
         samples = make_samples(args.seed)
         energy_min = ENERGY_MIN

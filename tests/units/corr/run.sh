@@ -26,7 +26,7 @@ for window in $windows; do
         continue
     fi
 
-    half=$((window / 2))
+    timeout=$((window * 5 / 8))
     for stream in frames plateau63 plateau64 inside outside; do
         name="window $window, $stream"
         vectors=$build/vectors_w${window}_$stream
@@ -35,8 +35,8 @@ for window in $windows; do
             frames) options="" ;;
             plateau63) options="--plateau 63" ;;
             plateau64) options="--plateau 64" ;;
-            inside) options="--gap $half" ;;
-            outside) options="--gap $((half + 1))" ;;
+            inside) options="--gap $timeout" ;;
+            outside) options="--gap $((timeout + 1))" ;;
         esac
         # shellcheck disable=SC2086
         if ! python3 "$here/corr_vectors.py" --window "$window" $options --out "$vectors" > "$log" 2>&1; then
