@@ -88,8 +88,8 @@ space := $(subst ,, )
 # Modules that the release change leaves alone, each proved both ways against the last
 # release's RTL (scope_equivalence.sh). The touched list is kept by hand, and the job fails
 # on a name that files.f lacks, and on any other module that it cannot prove.
-SCOPE_REVISION := 212eb87
-SCOPE_TOUCHED := tone_pass reg_file frm_ctrl mbist_ctrl demap plrx_core
+SCOPE_REVISION := 5410fba
+SCOPE_TOUCHED := pre_corr cap_adc frm_ctrl reg_file plrx_core
 SCOPE_SOURCE ?= rtl
 SCOPE_DIR ?= $(BUILD)/scope-equivalence
 SCOPE_TEST_DIR ?= $(BUILD)/scope-equivalence-test
@@ -101,20 +101,20 @@ SCOPE_JOB = LIBERTY="$(SLOW_LIBS)" THREADS=$(THREADS) SCOPE_BUDGET=$(SCOPE_BUDGE
 scope-equivalence:
 	$(SCOPE_JOB) $(SCOPE_DIR) $(SCOPE_REVISION) $(SCOPE_SOURCE) $(SCOPE_TOUCHED)
 
-# planted fault: cap_adc with its first-sample start flag inverted, the only module in scope
+# planted fault: llr_out with its byte-start flag inverted, the only module in scope
 scope-equivalence-test:
 	rm -rf $(SCOPE_TEST_DIR) && mkdir -p $(SCOPE_TEST_DIR)/rtl
 	cp $(FILE_LIST) $(RTL_SOURCES) $(SCOPE_TEST_DIR)/rtl/
-	sed -i 's/first_start <= frame_start;/first_start <= !frame_start;/' $(SCOPE_TEST_DIR)/rtl/cap_adc.v
-	! cmp -s rtl/cap_adc.v $(SCOPE_TEST_DIR)/rtl/cap_adc.v
+	sed -i 's/llr_sos <= byte_sos;/llr_sos <= !byte_sos;/' $(SCOPE_TEST_DIR)/rtl/llr_out.v
+	! cmp -s rtl/llr_out.v $(SCOPE_TEST_DIR)/rtl/llr_out.v
 	if $(SCOPE_JOB) $(SCOPE_TEST_DIR)/job $(SCOPE_REVISION) $(SCOPE_TEST_DIR)/rtl \
-	    $(filter-out cap_adc,$(basename $(notdir $(RTL_SOURCES)))) > $(SCOPE_TEST_DIR)/job.txt; then \
+	    $(filter-out llr_out,$(basename $(notdir $(RTL_SOURCES)))) > $(SCOPE_TEST_DIR)/job.txt; then \
 	    cat $(SCOPE_TEST_DIR)/job.txt; echo "the scope proof passed a planted change"; exit 1; fi
 	cat $(SCOPE_TEST_DIR)/job.txt
-	grep -q 'cap_adc: old reference against new netlist: fail (exit 1)' $(SCOPE_TEST_DIR)/job.txt
-	grep -q 'cap_adc: new reference against old netlist: fail (exit 1)' $(SCOPE_TEST_DIR)/job.txt
-	grep -qx 'not proved: cap_adc' $(SCOPE_TEST_DIR)/job.txt
-	@echo "the scope proof fails on cap_adc with an inverted bit, as it must"
+	grep -q 'llr_out: old reference against new netlist: fail (exit 1)' $(SCOPE_TEST_DIR)/job.txt
+	grep -q 'llr_out: new reference against old netlist: fail (exit 1)' $(SCOPE_TEST_DIR)/job.txt
+	grep -qx 'not proved: llr_out' $(SCOPE_TEST_DIR)/job.txt
+	@echo "the scope proof fails on llr_out with an inverted bit, as it must"
 
 # The netlist that the views write against the hand-off netlist, which is the sign-off's,
 # and the same job on a copy with the A1 and B1 inputs of one a21oi swapped, where it must fail
