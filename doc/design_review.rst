@@ -9,8 +9,9 @@ DR-29 come from a review of the specification as it stood at release 1.0, and
 DR-30 to DR-35 from a review of the release 1.2 change against the requirements
 and the plan, DR-36 to DR-39 from a review of the release 1.3 plan for spare
 cells, area recovery and the hand-off views, DR-40 to DR-44 from a review of the
-release 1.4 plan for the metal-only ECO, and DR-45 to DR-48 from a review of the
-release 1.5 plan for the 130 MHz speed grade. A row marked
+release 1.4 plan for the metal-only ECO, DR-45 to DR-48 from a review of the
+plan for the 130 MHz speed grade, and DR-49 and DR-50 from faults of the receive
+chain found in simulation after release 1.4. A row marked
 *fix pending* has no agreed change yet. The last column names the testbench run
 or the sign-off step that must show the fault gone. A row is closed only when its run passes.
 
@@ -570,6 +571,36 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        period is derived from the period.
      - the sign-off's ``sdc`` check in both configurations, and the census
        trial's constraints as read
+   * - DR-49
+     - A preamble sent without noise through y[n] = x[n] + 0.3 x[n - 64], an
+       echo 10.5 dB down and well inside the guard interval, has its last
+       plateau sample at 651 and its first C(n) < 0 at 690 at W = 76, 39
+       samples later. The detector disarms there after W/2 = 38 samples, so no
+       frame is ever found on that static channel. At W = 76 nine single echoes
+       of gains up to 0.5 and delays up to 64 samples are missed this way. A
+       false preamble can fall as fast as such a real one (39 samples in the
+       preamble case), so a longer time-out alone would take it.
+     - high
+     - Fixed. The time-out is 5W/8, and a candidate is confirmed only when C(n)
+       rises by more than E/4 above its lowest value within 96 samples, as the
+       two negated copies make it do. The samples reach the FIFO 96 samples
+       after their sums, so the flag still goes with n_s. At W = 76 every single
+       echo of gain up to 0.5 at delays 1 to 264 gives one frame start. Of 300
+       random false preambles at 30 dB the detector now takes 10, where the
+       release 1.4 rule took none.
+     - echo, preamble; the model's echo scan (runs, preamble detection
+       through echoes)
+   * - DR-50
+     - Two one-symbol frames at G = 264. The first frame's last window starts
+       on the second sample of a FIFO word, so its last sample x[e] is the
+       first sample of a word. The next preamble begins at e - 677 and puts
+       n_s at e + 1, the second sample of that word. Frame control returns to
+       the search after the last window's last pop and starts at the next word,
+       so that flag is never read and the second frame is lost.
+     - medium
+     - Fixed. After an odd-aligned last window the search reads the frame-start
+       flag of the second sample of the last word loaded.
+     - adjacent
 
 Budgets rechecked
 =================

@@ -474,8 +474,10 @@ patch in ``eco/``. It has its own sign-off configuration with the same limits an
 
 Release 1.4 is the first such ECO (the specification, Metal-only ECO). It makes STATUS
 bit 3 read ``mbist_busy | mbist_done`` with one ``nor2`` and one ``inv`` of group 17,
-and changes Metal1 to Metal3 with Via1 and Via2 only. ``make signoff`` goes through
-these steps, and each stops the build when it fails:
+and changes Metal1 to Metal3 with Via1 and Via2 only. Release 1.5 carries that change
+in its RTL, so the ECO's scripts are no longer part of the build. They run at commit
+``5410fba``, where ``make signoff`` goes through these steps, and each stops the build
+when it fails:
 
 1. Rebuild the release 1.3 base and compare it with ``eco/base``: the DEF's SHA-256
    and a digest of each of the 65 GDS layers. A machine whose tools give another base
@@ -498,13 +500,13 @@ these steps, and each stops the build when it fails:
 7. Sign off ``signoff/plrx_chip_eco1.toml``, whose goals hold every cell in place and
    allow five rerouted nets, then run the project's own checks on the ECO'd chip.
 
-The next ECO goes the same way, with its own patches, limits file and configuration
-(``plrx_chip_eco2``), and starts from the release 1.4 database as its base. Its
-digests are written once from the release 1.4 sign-off build (``make
-eco-base-digests``). Such an ECO on the release 1.3 masks starts from a branch at the
-release 1.4 commit (``a408e07``), because the head moves on to release 1.5, a new
-full-layer revision, where the release 1.4 change is folded into the RTL and the base
-can no longer be rebuilt. Older releases are rebuilt from their own commits, and their
+A later ECO on the release 1.3 masks goes the same way from a branch at the release
+1.4 commit (``a408e07``), with its own patches, limits file and configuration
+(``plrx_chip_eco2``), and starts from the release 1.4 database as its base, whose
+digests it writes once from the release 1.4 sign-off build (``make
+eco-base-digests``). The head is release 1.5, a new full-layer revision, where the
+base can no longer be rebuilt. An ECO on the release 1.5 masks needs its own base
+digests and scripts adapted to its layout. Older releases are rebuilt from their own commits, and their
 verdicts are those recorded in ``runs/``. A sign-off run at such a commit fails its
 ``lock`` check alone, since the lock holds files added after that commit, such as the
 130 MHz grade's limits. Some points that this one met:

@@ -45,14 +45,16 @@ call                                returns
 ``tone_llrs(Yr, Yi, b, w)``         the tone's LLRs (-7 to 7) in stream order
 ``Correlator(window, energy_min)``  ``frame_starts(samples)`` gives the frame-start
                                     sample indices, ``step(x)`` gives C, E, the
-                                    plateau bit and the start bit of one sample,
+                                    plateau bit and the frame start decided at this
+                                    sample (n_s, 96 samples after it, or None),
                                     ``advance(C, E)`` runs the detector alone on
-                                    given sums, and ``timeouts`` lists the samples
-                                    at which it disarmed without a frame start
+                                    given sums, ``timeouts`` lists the samples at
+                                    which it disarmed without a candidate, and
+                                    ``rejected`` the candidates not confirmed
 ``Receiver(registers, window)``     after ``run(samples, actions)``: ``llr``,
                                     ``frame_states``, ``frame_count``,
                                     ``symbol_count``, ``detections``, ``timeouts``,
-                                    and ``estimates``, the averaged H of each
+                                    ``rejected`` and ``estimates``, the averaged H of each
                                     tone in the last frame
 ``dump_vectors(folder, samples)``   per-symbol vectors, described below (optional
                                     ``registers``, ``map0``, ``actions``, ``window``)
@@ -83,36 +85,44 @@ for the short case.
 Frame-start detection
 =====================
 
-The correlator computes C(n) and E(n) as running sums and applies the plateau and
-arming rules of the specification (Receive chain, Capture and preamble
-detection). The time-out there can be read in more than one way, so we fix it
-here, and the RTL must match it sample for sample.
+The correlator computes C(n) and E(n) as running sums and applies the plateau,
+arming, candidate and confirmation rules of the specification (Receive chain,
+Capture and preamble detection). The time-out and the swing can be read in more
+than one way, so we fix them here, and the RTL must match them sample for sample.
 
-Let L be the last plateau sample of an armed detector. A sample n that is not
-on the plateau is the frame start when C(n) < 0 and n - L <= W/2. If no frame
-start has come by n = L + W/2 + 1, the detector disarms at that sample. The
-time-out is tested first, so a sample at exactly L + W/2 + 1 with C(n) < 0 is
-not a frame start. A plateau sample always has C(n) > 0, and while the detector
-is armed every plateau sample moves L forward. After either kind of disarm the
-detector needs 64 new consecutive plateau samples, and the count can start on
-the next sample.
+Let L be the last plateau sample of an armed detector. A sample n that is not on
+the plateau is a candidate when C(n) < 0 and n - L <= 5W/8 (rounded down, 47 at
+W = 76). If no candidate has come by n = L + 5W/8 + 1, the detector disarms at that
+sample. The time-out is tested first, so a sample at exactly L + 5W/8 + 1 with
+C(n) < 0 is no candidate. A plateau sample always has C(n) > 0, and while the
+detector is armed every plateau sample moves L forward.
 
-The preamble case at W = 64 shows both outcomes. Its false preamble is ten
-copies of S followed by data-like symbols, with noise at 30 dB throughout.
+The candidate c is confirmed when 4 (C(n) - m) > E(c) for some n from c + 1 to
+c + 96, where m is the lowest C from c to n - 1. A rise of exactly E(c)/4 does not
+confirm. The decision is taken at c + 96, where a confirmed candidate is reported
+as the frame start n_s = c and a rejected one is listed in ``rejected``. From c to
+c + 96 no sample counts toward arming, and after a time-out or a decision the
+detector needs 64 new consecutive plateau samples, counted from the next sample.
+
+The preamble case at W = 76 shows both outcomes. Its false preamble is ten copies
+of S followed by data-like symbols, with noise at 30 dB throughout.
 
 =========================== ============== ==============
 sample                      false preamble real preamble
 =========================== ============== ==============
 start of the preamble       7,320          12,824
-last plateau sample L       7,974          13,474
-first later C(n) < 0        8,007          13,496
-n - L                       33             22
-outcome                     disarms        frame start
+last plateau sample L       7,979          13,474
+candidate c                 8,018          13,502
+c - L                       39             28
+lowest C / E(c) to c + 96   -0.219         -0.734
+largest rise / E(c)         0.195          1.577
+outcome                     rejected       frame start
 =========================== ============== ==============
 
-Note that the false preamble's first negative C(n) falls on the disarm sample
-itself. A detector without the time-out, or one that tests the sign first, takes
-it as a frame start and spends a whole frame on it.
+Note that the false preamble's C falls as fast as that of a real preamble through
+the echo y[n] = x[n] + 0.5 x[n - 64], whose candidate lies 44 samples after L. A
+time-out long enough for the echo takes the false preamble, and only the swing tells
+the two apart.
 
 Where the specification is silent
 =================================
@@ -383,9 +393,10 @@ hand: D of 2^28 and more, \|H\| = 1 at every angle, H = (255, 16), whose
 mantissa rounds to 2,048 and is normalized again to (1,024, -64) at e = 8, and
 \|H\| = 29, which gives e = 11 and Gm = 1,130. A faded tone equalizes to within
 1% of its point. The detector is driven with given sums to either side
-of the time-out, and a false preamble followed by data-like symbols must give no
-frame start at W = 32, 64 and 96 while the real preamble after it still does.
-Both of these fail with the time-out removed. A receiver with no commit must use
+of the time-out and of the swing, and a false preamble followed by data-like symbols
+must give no frame start at W = 32, 64 and 96 while the real preamble after it still
+does. A preamble through each of the nine echoes that the release 1.4 rule missed at
+W = 76 must give exactly one frame start. A receiver with no commit must use
 the map 0 written before the frame, or 0 bits on every tone if none was
 written, and a map 0 write above 8 must store 8. The last tests check that
 ``--window`` refuses an odd value and that the window moves only the frame

@@ -68,19 +68,32 @@ zero for samples before the start::
 
 A sample n is *on the plateau* when 4 C(n) > 3 E(n) and E(n) >= 1024 *
 ``SYNC_ENERGY_MIN``. The detector is *armed* after 64 consecutive plateau
-samples. The frame-start sample n_s is the first sample of an armed detector with
-C(n) < 0, which is where the window reaches the two negated copies. It must come
-within W/2 samples of the last plateau sample: an armed detector that passes W/2
-samples after its last plateau sample without C(n) < 0 disarms. In a real
-preamble the plateau ends 3W/8 samples before n_s, while ten copies of S followed
-by other signal take about W samples to bring C(n) below zero, so such a false
-preamble is not taken. The detector also disarms at n_s, and can arm again at
-once. Frame control reads the flag only while
-it searches for a frame. Without noise n_s = 640 + W/2 samples after the start of
-the preamble, so the end of the preamble lies D = 128 - W/2 samples after n_s.
+samples. The first sample of an armed detector with C(n) < 0 is a *candidate*,
+which is where the window reaches the two negated copies. It must come within 5W/8
+samples of the last plateau sample: an armed detector that passes 5W/8 samples
+after its last plateau sample without C(n) < 0 disarms. The detector also
+disarms at the candidate.
 
-The flag is written into the FIFO word at the position of sample n_s. The RTL
-delays the samples by the correlator's pipeline depth to keep them aligned.
+The candidate becomes the frame-start sample n_s when C(n) rises by more than
+E(n_s)/4 above its lowest value since n_s at some sample up to n_s + 96. The two
+negated copies correlate with each other, so in a real preamble C(n) swings back up
+after its dip, while ten copies of S followed by other signal give C(n) no such
+swing. While a candidate waits for this decision the plateau count stays at zero,
+and the detector can arm again from n_s + 97.
+
+On a flat channel the plateau ends 3W/8 samples before n_s. An echo spreads the
+fall of C(n) over its own delay, and a single echo of up to half the amplitude
+(10 log 0.25 = -6 dB) at any delay within the shortest guard interval leaves n_s at
+most 44 samples after the last plateau sample at W = 76, inside the 47 of the
+time-out. A false preamble can fall as fast as that, so the time-out alone cannot
+tell it from a real one, and the confirmation rejects it instead. Frame control
+reads the flag only while it searches for a frame. Without noise n_s = 640 + W/2
+samples after the start of the preamble, so the end of the preamble lies
+D = 128 - W/2 samples after n_s.
+
+The samples reach the FIFO from stage 97 of the correlator's delay line, 96 samples
+after their sums, so the flag is decided when it is written into the FIFO word at the
+position of sample n_s.
 
 Sample FIFO
 -----------
@@ -357,7 +370,7 @@ The three input clocks are mutually asynchronous and cross only through the
 schemes listed in the interface document.
 
 These are the 117.5 MHz figures. The 130 MHz grade runs ``clk`` at 7.69 ns and the
-two LLR clocks at 15.38 ns, with everything else as above (`Speed grade (release 1.5)`_).
+two LLR clocks at 15.38 ns, with everything else as above (`Speed grade (release 1.6)`_).
 
 Units and their boundaries
 ==========================
@@ -693,6 +706,29 @@ module          change
 Every other module is proved equal to its release 1.1 RTL (tools/equivalence.rst).
 Ports, clocks, modes, memories, the floorplan and the locked limits stay as
 released. The RTL is frozen again at the end of the change.
+
+Release 1.5 unfreezes the RTL for two faults of the receive chain, each shown by a
+failing testbench run. A preamble through a mild echo is never found (DR-49), and a
+frame whose start falls on the sample after the last window of the frame before it
+is lost with one pairing of the samples (DR-50). The release 1.4 change to STATUS
+bit 3, made in metal there, becomes part of the RTL. Only these modules change:
+
+=============== =============================================================
+module          change
+=============== =============================================================
+``pre_corr``    the candidate's time-out of 5W/8, its confirmation, and the
+                samples to the FIFO from stage 97 of the delay line
+``cap_adc``     packs the delayed samples, and the impulse compare moves
+                behind the delay
+``frm_ctrl``    the search reads the flag of the sample after an odd-aligned
+                last window
+``reg_file``    STATUS bit 3 reads ``mbist_busy | mbist_done``
+``plrx_core``   the signals between these units
+=============== =============================================================
+
+Every other module is proved equal to its release 1.4 RTL (``make
+scope-equivalence``). The layout is a new full-layer revision on the released
+floorplan.
 
 Floorplan
 =========
@@ -1058,10 +1094,11 @@ Metal-only ECO (release 1.4)
 
 Release 1.4 is the release 1.3 chip with one functional change made in metal. Release
 1.3 is the tapeout base, so its base layers (everything below Metal1, the cells and their
-places, the base-layer fill) count as fabricated. The RTL, the synthesis script and
-``flow/`` stay as they were, so that make rebuilds the 1.3 database. The change lives in
-``eco/``: ``rtl.patch`` and ``tb.patch``, which make applies to a copy under
-``build/eco``, and the scripts that lay it on the rebuilt database.
+places, the base-layer fill) count as fabricated. The change lived in ``eco/``:
+``rtl.patch`` and ``tb.patch``, applied to a copy under ``build/eco``, and the scripts
+that lay it on the rebuilt release 1.3 database. Release 1.5 carries the change in its
+RTL and is laid out anew, so these scripts are no longer part of the build. They stay in
+``eco/`` and run at commit ``5410fba``, the last with the release 1.4 build.
 
 The change
 ----------
@@ -1159,10 +1196,10 @@ on no net. The base counts 495 unused cells. The ECO'd chip counts 493, with
 spare table in `Spare cells`_ lists what is left in each group.
 
 
-Speed grade (release 1.5)
+Speed grade (release 1.6)
 =========================
 
-Release 1.5 adds a 130 MHz grade on a new full-layer revision. The same layout must
+Release 1.6 adds a 130 MHz grade on a new full-layer revision. The same layout must
 also meet 117.5 MHz, and nothing else of the chip changes: ``adc_clk``, ``spi_sclk``
 and the scan clock keep their periods, and the port budgets, outline, pads, grid, IR
 and EM limits, insertion delay and skew stay as they are.

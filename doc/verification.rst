@@ -221,8 +221,17 @@ Runs
      - DR-7, DR-12, DR-13, DR-22, DR-35
    * - preamble
      - A lost and a false preamble before the real frame. Only the real frame's
-       bytes may appear and ``FRAME_COUNT`` must read 1.
-     - DR-27, DR-28
+       bytes may appear and ``FRAME_COUNT`` must read 1. The false preamble's
+       candidate comes 39 samples after its last plateau sample, within the
+       time-out, and is rejected for want of a swing.
+     - DR-27, DR-28, DR-49
+   * - echo
+     - Three one-symbol frames without noise through y[n] = x[n] + 0.3 x[n - 64].
+       Each frame start lies 39 samples after its last plateau sample, beyond
+       the release 1.4 time-out of 38, and every byte of the three frames must
+       appear. On the release 1.4 RTL no byte appears
+       (``echo frame 1: 0 of its bytes up to 823 arrived``).
+     - DR-49
    * - short
      - The short case, ``FRAME_SYMBOLS`` = 1, with ``LLR_DONE`` timed on
        ``irq``, then the ``MAP_COMMIT`` cases (below) on nine more plays of
@@ -838,4 +847,6 @@ Not covered
 * The race of DR-18 itself, and transfers that break the 50 ns host rule.
 * Sample-clock offset (DR-11).
 * The accesses aimed at chain steps are placed from the cycle budget, not from
-  the chain's state, which the bench cannot see.
+  the chain's state, which the bench cannot see. Their cycles count from the time
+  at which the symbol's last sample reaches the FIFO, 97 samples after it is
+  captured.
