@@ -217,7 +217,9 @@ At that edge ``MAP_COMMIT`` moves into a flag of the frame and is cleared, and
 ``THR_COMMIT``, when set, moves ``ERASE_THR`` and ``TONE_THR1`` to ``TONE_THR8`` into
 the working registers in one step and is cleared. A register write takes effect at one
 ``clk`` edge too, and a write that takes effect at the detection edge is ordered after
-the detection.
+the detection. Frame control takes the frame-start flag one edge earlier. There the
+frame takes ``GUARD`` and ``FRAME_SYMBOLS`` as they stood before that edge, and
+``RX_ACTIVE`` rises.
 
 When the load of the frame's second estimation symbol begins, the frame's flag becomes
 a pending copy, and that symbol's tone pass copies map 0 tone by tone into the loading
@@ -259,9 +261,9 @@ bit   name               access reset meaning
 ===== ================== ====== ===== ============================================================
 0     CLEAR_BUSY         RO     1     a reset or restart sequence runs, from ``rst_n`` or an
                                       accepted RESTART until the clear pass has ended
-1     RX_ACTIVE          RO     0     a frame is in progress, from its detection until the chain
-                                      has finished its last symbol, or the chain works. 0 during
-                                      the frame search
+1     RX_ACTIVE          RO     0     a frame is in progress, from one edge before its detection
+                                      until the chain has finished its last symbol, or the chain
+                                      works. 0 during the frame search
 2     CHAIN_IDLE         RO     1     load, FFT and tone pass idle. The demapper may still stream
 3     MBIST_BUSY         RO     0     MBIST runs. In release 1.4 a read at M, the edge at which
                                       MBIST ends, still shows it (`MBIST`_)
@@ -293,7 +295,8 @@ When configuration takes effect
 =================================== ==================================================
 register                            taken
 =================================== ==================================================
-``GUARD``, ``FRAME_SYMBOLS``        when a frame is detected, and held for that frame
+``GUARD``, ``FRAME_SYMBOLS``        one edge before a frame's detection edge, and held
+                                    for that frame
 ``MAP_COMMIT``                      into the frame's flag when a frame is detected, and
                                     copied in the frame's second estimation symbol
 ``ERASE_THR``, ``TONE_THR1`` to     into the working registers when a frame is detected
