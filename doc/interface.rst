@@ -641,6 +641,10 @@ RESTART mid-frame                             the chain is cleared at once, and 
 a sample word that finds the FIFO full        dropped, ``FIFO_OVERFLOW`` set. The later windows
                                               of the frame in progress are misplaced, so the
                                               host restarts the receiver
+``RX_ENABLE`` cleared one cycle before a      as when cleared between a detection and the start
+detection                                     of the load of the second estimation symbol.
+                                              Cleared two cycles or more before, the frame is
+                                              neither detected nor counted
 ``RX_ENABLE`` cleared between a detection     the frame is dropped, and its ``MAP_COMMIT`` flag
 and the start of the load of the second       returns to ``MAP_COMMIT`` in the cycle in which
 estimation symbol                             frame control stops. CTRL bit 3 stays 1, and the
