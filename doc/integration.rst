@@ -433,9 +433,10 @@ and reads the result over SPI:
    answered within 512 core cycles, as when ``adc_clk`` has stopped, MBIST ends
    there without testing anything and sets ``MBIST_FAIL`` and ``MBIST_NO_ADC_CLK``
    with ``MBIST_RESULT`` at 0. The tone state is untouched and ``NEED_RESTART``
-   stays as it was, and the host repeats the start once ``adc_clk`` runs. In
-   release 1.4 the host can also poll until ``MBIST_BUSY`` reads 0, because the
-   first read that sees it at 0 also sees ``MBIST_DONE`` and the result.
+   stays as it was. Once ``adc_clk`` runs, the host writes STATUS with 0x2030 to
+   clear ``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_NO_ADC_CLK`` and repeats the
+   start. In release 1.4 the host can also poll until ``MBIST_BUSY`` reads 0,
+   because the first read that sees it at 0 also sees ``MBIST_DONE`` and the result.
 #. Read ``MBIST_RESULT``, which has one fail bit per macro, and ``MBIST_FAIL``.
    ``NEED_RESTART`` is now 1, and tone-state accesses are refused until the
    restart's clear pass has ended.

@@ -456,8 +456,9 @@ run is never reported as a pass.
 In release 1.4, the chip built from the release 1.3 base with its metal-only ECO,
 STATUS bit 3 reads the controller's busy signal or its one-cycle done pulse
 (``mbist_busy | mbist_done``), so ``MBIST_BUSY`` covers edge M as well. With
-``MBIST_DONE`` cleared before the start, a STATUS read that is executed at an edge
-from S + 2 on shows:
+``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_NO_ADC_CLK`` cleared before the start (a
+start clears none of them), a STATUS read that is executed at an edge from S + 2 on
+shows:
 
 =================== ========== ========== =============================================
 read at edge        MBIST_BUSY MBIST_DONE ``MBIST_FAIL``, ``MBIST_NO_ADC_CLK``
