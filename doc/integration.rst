@@ -251,7 +251,8 @@ clock           pin    frequency             uncertainty kept       contents
 signal between them crosses through one of the schemes in the interface document
 (Clock-domain crossings). The receiver needs no frequency relation between them.
 At 117.5 MHz and 25 MS/s a symbol at the shortest guard interval gives the chain
-6,054 core cycles, and the workload used at most 3,472 (``bench_symbol_cycles``).
+6,054 core cycles, and the workload used at most 3,474 in the release 1.4 whole run
+(``bench_symbol_cycles``).
 
 ``adc_clk`` must run close to the transmitter's sample clock, because the receiver
 does not track a sample-clock offset (design review, DR-11). The tolerated offset
@@ -265,10 +266,8 @@ cycle, and a duty-cycle error moves the host's edge against the data by the same
 amount. ``llr_clk`` runs whenever ``clk`` runs and ``rst_n`` is high, through
 restarts and MBIST.
 
-At the slow corner the clocks reach their registers 2.03 ns (``clk``), 1.76 ns
-(``adc_clk``) and 1.57 ns (``spi_sclk``) after their pads on average, and
-``llr_div`` 3.37 ns after the ``clk`` pad. Skew is 0.578 ns. The
-tree is described in the specification, Clock distribution.
+The release 1.4 whole run gives a clock skew of 0.363 ns. The tree is described in
+the specification, Clock distribution.
 
 Port budgets and board loads
 ============================
@@ -294,15 +293,10 @@ pins                           budget at the pins                           agai
                                `Reset and bring-up`_
 ============================== ============================================ =================
 
-Every port budget holds at the slow, typical and fast corners. In func and mbist
-the worst output setup slack is +3.26 ns (``llr_sos``, slow) and the worst output
-hold slack +2.40 ns (``spi_miso``, fast). The registers at each port reach their
-clock within 0.06 ns of its mean arrival (``adc_clk`` 0.058 ns, ``spi_sclk``
-0.018 ns, ``llr_div`` 0.033 ns, each at the slow corner). No port path passes
-through an SRAM. Inside the core the worst setup slack is +0.878 ns on a FIFO
-macro's read data at the slow corner in mbist (+0.950 ns in func), an estimate
-since it rests on the SRAM's Liberty, and the worst hold slack +0.140 ns at the
-fast corner, into an SRAM's address pin and so an estimate too.
+The release 1.4 whole run met every port budget in every mode, and no port path
+passes through an SRAM. Over every mode and corner, the worst setup slack of that
+run is +0.853 ns and its worst hold slack +0.112 ns. The timing at the kit's own
+cell Liberty is given under `Hand-off views`_.
 
 Two board conditions deserve a look:
 
