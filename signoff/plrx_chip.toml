@@ -231,6 +231,12 @@ command = "tests/units/fft/run.sh"
 says = "bins differ"
 
 [[fault]]
+name = "preamble_unconfirmed"
+patch = "tests/faults/preamble_unconfirmed.patch"
+command = "env BENCH_DIR=build/fault-preamble sh tb/run.sh preamble"
+says = "BENCH FAIL preamble"
+
+[[fault]]
 name = "march_element_skipped"
 patch = "tests/faults/march_element_skipped.patch"
 command = "tests/units/mbist/run.sh"
