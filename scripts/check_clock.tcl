@@ -298,6 +298,52 @@ if {[catch {
         error "no constraints named in CLOCK_SDC"
     }
 
+    # Extraction at the slow corner's maximum RC. The kit's calibrated rules hold one model,
+    # its nominal, so the check takes that model and scales its extraction by CLOCK_RC_MAX,
+    # as the sign-off does for its slow corner. A file with more models names none of them,
+    # so it is refused.
+    foreach name {CLOCK_RC_RULES CLOCK_RC_MAX} {
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            error "no $name given"
+        }
+    }
+    set rc_max $::env(CLOCK_RC_MAX)
+    if {![string is double -strict $rc_max] || $rc_max < 1.0} {
+        error "CLOCK_RC_MAX $rc_max is no factor of 1 or more"
+    }
+    set rules_file $::env(CLOCK_RC_RULES)
+    if {![file isfile $rules_file]} {
+        error "no file $rules_file"
+    }
+    set channel [open $rules_file]
+    set rules [split [read $channel] \n]
+    close $channel
+    if {[string trim [lindex $rules 0]] ne "Extraction Rules for OpenRCX"} {
+        error "$rules_file is no OpenRCX rules file"
+    }
+    set model_count ""
+    set models {}
+    set ends {}
+    foreach line $rules {
+        if {[regexp {^\s*DensityRate\s+(\d+)} $line -> count]} {
+            set model_count $count
+        } elseif {[regexp {^\s*DensityModel\s+(\d+)\s*$} $line -> index]} {
+            lappend models $index
+        } elseif {[regexp {^\s*END\s+DensityModel\s+(\d+)\s*$} $line -> index]} {
+            lappend ends $index
+        }
+    }
+    if {$model_count eq ""} {
+        error "$rules_file gives no DensityRate"
+    }
+    if {$model_count != 1 || $models ne {0}} {
+        error "$rules_file holds [llength $models] models and declares $model_count, where one is needed"
+    }
+    if {$ends ne {0}} {
+        error "model 0 of $rules_file has no end"
+    }
+    set rules_model 0
+
     read_design
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -312,12 +358,14 @@ if {[catch {
         }
     }
     if {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+        define_process_corner -ext_model_index $rules_model X
+        extract_parasitics -ext_model_file $rules_file
+        adjust_rc -res_factor $rc_max -cc_factor $rc_max -gndc_factor $rc_max
         set spef [file rootname $report_file].spef
         write_spef $spef
         set ::env(CLOCK_SPEF) $spef
-        say "parasitics: extracted from the routed wires into $spef"
+        say "parasitics: extracted from the routed wires with model $rules_model of $rules_file, scaled by $rc_max\
+            to maximum RC, into $spef"
     } else {
         unset -nocomplain ::env(CLOCK_SPEF)
         say "parasitics: estimated from placement, since the design is not routed"
@@ -328,6 +376,8 @@ if {[catch {
     # a file's constraints once read. The derates are removed, so that the spread is the
     # trees' own. A latch is read at its opening edge, the fall at GATE_N, and its closing
     # edge is listed beside it.
+    set worst_insertion [dict create]
+    set worst_skew [dict create]
     foreach sdc $sdc_files {
         set mode [file rootname [file tail $sdc]]
         set result [file rootname $report_file]-$mode.tcl
@@ -364,6 +414,12 @@ if {[catch {
                     say [format "%-9s %6d %6d %7d %9.3f %9.3f %7.3f  %s" $clock_name $sinks $macros $latches $early $late \
                         $skew [sink_name $early_pin $early_edge]]
                     say [format "%-59s  %s" "" [sink_name $late_pin $late_edge]]
+                    if {![dict exists $worst_insertion $clock_name] || $late > [lindex [dict get $worst_insertion $clock_name] 0]} {
+                        dict set worst_insertion $clock_name [list $late $where]
+                    }
+                    if {![dict exists $worst_skew $clock_name] || $skew > [lindex [dict get $worst_skew $clock_name] 0]} {
+                        dict set worst_skew $clock_name [list $skew $where]
+                    }
                     if {$late > $max_insertion} {
                         fail [format "%s insertion delay %.3f ns is over %.1f ns in %s (%s)" $clock_name $late \
                             $max_insertion $where [sink_name $late_pin $late_edge]]
@@ -408,6 +464,30 @@ if {[catch {
         }
     }
     unset -nocomplain ::env(CLOCK_MODE_SDC) ::env(CLOCK_MODE_RESULT)
+
+    # worst of each clock over the modes, and of the chip
+    say ""
+    say "worst of each clock over the modes"
+    say [format "%-9s %9s %9s  %s" clock "insertion" "skew" "modes"]
+    set chip_insertion {}
+    set chip_skew {}
+    dict for {clock_name worst} $worst_insertion {
+        lassign $worst late late_where
+        lassign [dict get $worst_skew $clock_name] skew skew_where
+        say [format "%-9s %9.3f %9.3f  insertion in %s, skew in %s" $clock_name $late $skew $late_where $skew_where]
+        if {$chip_insertion eq "" || $late > [lindex $chip_insertion 0]} {
+            set chip_insertion [list $late $clock_name $late_where]
+        }
+        if {$chip_skew eq "" || $skew > [lindex $chip_skew 0]} {
+            set chip_skew [list $skew $clock_name $skew_where]
+        }
+    }
+    if {$chip_insertion eq ""} {
+        fail "no clock tree was measured"
+    } else {
+        say [format "worst insertion delay: %.3f ns, %s in %s (limit %.1f ns)" {*}$chip_insertion $max_insertion]
+        say [format "worst skew: %.3f ns, %s in %s (limit %.2f ns)" {*}$chip_skew $max_skew]
+    }
     say [format "limits: insertion %.1f ns, skew %.2f ns, from the pad at the slow corner without derates" \
         $max_insertion $max_skew]
 

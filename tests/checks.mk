@@ -8,6 +8,11 @@ EM_TEST_KINDS := --require stripe ring
 EM_LEFS := --tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
            --lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
 CLOCK_CHECK := openroad -no_init -threads $(THREADS) -exit scripts/check_clock.tcl
+# The slow corner's maximum RC is 1.12 times the extraction with the kit's calibrated rules, as
+# the sign-off's wire capacitance at slow and typical shows. The kit's min, nom and max files
+# in the same folder are of another family, with 2.3 to 2.6 times the capacitance.
+CLOCK_RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+CLOCK_RC_MAX := 1.12
 CLOCK_SDCS := $(foreach mode,func shift mbist,$(dir $(SDC))$(mode).sdc)
 EM_CASES := tests/cases/em
 CLOCK_CASES := tests/cases/clock
@@ -55,13 +60,14 @@ ir-maps:
 check-clock:
 	mkdir -p $(CHECK_REPORTS)
 	CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SDC="$(CLOCK_SDCS)" CLOCK_REPORT=$(CHECK_REPORTS)/clock.txt CLOCK_SPARES=$(CLOCK_SPARES) \
+	    CLOCK_RC_RULES=$(CLOCK_RC_RULES) CLOCK_RC_MAX=$(CLOCK_RC_MAX) \
 	    $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock.log 2>&1 || (tail -40 $(CHECK_REPORTS)/clock.log; exit 1)
 	cat $(CHECK_REPORTS)/clock.txt
 
 check-clock-test:
 	mkdir -p $(CHECK_REPORTS)
 	CLOCK_DEF=$(CLOCK_CASES)/sample.def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc \
-	    CLOCK_REPORT=$(CHECK_REPORTS)/clock-sample.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-sample.log 2>&1 \
+	    CLOCK_RC_RULES=$(CLOCK_RC_RULES) CLOCK_RC_MAX=$(CLOCK_RC_MAX) CLOCK_REPORT=$(CHECK_REPORTS)/clock-sample.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-sample.log 2>&1 \
 	    || (tail -40 $(CHECK_REPORTS)/clock-sample.log; exit 1)
 	python3 $(CLOCK_CASES)/halve_trunk.py $(CLOCK_CASES)/sample.def $(CHECK_REPORTS)/halved.def
 	for case in crowded detour wrong_way halved skew late_latch missing spare_far spare_used; do \
@@ -69,11 +75,16 @@ check-clock-test:
 	    if [ $$case = halved ]; then def=$(CHECK_REPORTS)/halved.def; fi; \
 	    if [ $$case = skew ]; then def=$(CLOCK_CASES)/sample.def; bound=CLOCK_MAX_SKEW=0.05; fi; \
 	    if env $$bound CLOCK_DEF=$$def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_SPARES=$$(cat $$def 2>/dev/null | grep -c '^ *- spare_[0-9]*_dfrbp ') \
-	        CLOCK_REPORT=$(CHECK_REPORTS)/clock-$$case.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-$$case.log 2>&1; then \
+	        CLOCK_RC_RULES=$(CLOCK_RC_RULES) CLOCK_RC_MAX=$(CLOCK_RC_MAX) CLOCK_REPORT=$(CHECK_REPORTS)/clock-$$case.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-$$case.log 2>&1; then \
 	        echo "the clock check passed the bad input $$case"; exit 1; fi; \
 	    grep -F -f $(CLOCK_CASES)/$$case.expect $(CHECK_REPORTS)/clock-$$case.txt || exit 1; \
 	done
 	grep -F 'spare flop spare_00_dfrbp is used: D on spare_data, drives nothing' $(CHECK_REPORTS)/clock-spare_used.txt
+	head -100 $(CLOCK_RC_RULES) > $(CHECK_REPORTS)/rules_cut.rules
+	if CLOCK_DEF=$(CLOCK_CASES)/sample.def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_RC_RULES=$(CHECK_REPORTS)/rules_cut.rules \
+	    CLOCK_RC_MAX=$(CLOCK_RC_MAX) CLOCK_REPORT=$(CHECK_REPORTS)/clock-rules_cut.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-rules_cut.log 2>&1; then \
+	    echo "the clock check passed extraction rules cut short"; exit 1; fi
+	grep -F 'rules_cut.rules has no end' $(CHECK_REPORTS)/clock-rules_cut.txt
 
 # The spare count of the equivalence job, the spare table and the scan trace, on a case in which
 # an ECO took cells of group 01 (one input of a gate and the flop's data, a diode, and with them
