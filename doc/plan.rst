@@ -969,9 +969,10 @@ func the latches sit on ``clk`` (``scan_lockup_2_0``), on ``adc_clk``
 ``spi_sclk`` (``scan_lockup_3_3``). In shift all four are on ``clk``.
 
 The targets are at most 0.6 ns of skew and at most 3.5 ns of insertion delay from the
-pad at the slow corner. The project's clock check judges them in each mode, on the
-routed wires at nominal extraction and without derates, reading every sink at the
-edge that launches its data. It passed on the 1.0 layout:
+pad at the slow corner. The project's clock check judges them for every clock in each
+mode, on the routed wires extracted at the slow corner's maximum RC (the kit's
+calibrated extraction times 1.12) and without derates, reading every sink at the
+edge that launches its data. It passed on the 1.0 layout at nominal extraction:
 
 ============================ ======================= ==========================================
 figure                       value                   run
