@@ -240,6 +240,50 @@ proc measure_trees {setting channel} {
     }
 }
 
+# Drivers of clock nets that the parasitics leave out, wholly or in part, and the ports
+# among them whose nets have no wire. A port's net reaches only its pad's pin, so the
+# extraction has nothing to write for it. The annotation report also lists drivers of
+# other nets, and those of unconnected outputs, which pass.
+proc unannotated_clock_drivers {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set counted 0
+    set listed 0
+    set sections 0
+    set drivers {}
+    set unwired {}
+    set block [ord::get_db_block]
+    foreach line [split [string trimright $text] \n] {
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+            incr counted $count
+            incr sections
+        } elseif {[regexp {^ (\S+)$} $line -> name]} {
+            incr listed
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL"} {
+                error "the annotation report names $name, which is no pin"
+            }
+            if {[get_property $pin clocks] eq ""} {
+                continue
+            }
+            set port [$block findBTerm $name]
+            if {[get_property $pin is_port] && $port ne "NULL" && [$port getNet] ne "NULL"
+                    && [[$port getNet] getWire] eq "NULL"} {
+                lappend unwired $name
+            } else {
+                lappend drivers $name
+            }
+        } elseif {![regexp {^  \S+$} $line]} {
+            error "cannot read the annotation report: $line"
+        }
+    }
+    if {$sections != 2 || $counted != $listed} {
+        error "the annotation report lists $listed drivers in $sections sections, and counts $counted"
+    }
+    return [list $drivers $unwired]
+}
+
 # one mode's trees, in a session of its own
 if {[info exists ::env(CLOCK_MODE_SDC)]} {
     set channel [open $::env(CLOCK_MODE_RESULT) w]
@@ -247,13 +291,15 @@ if {[info exists ::env(CLOCK_MODE_SDC)]} {
         read_design
         read_sdc $::env(CLOCK_MODE_SDC)
         set_propagated_clock [all_clocks]
-        if {[info exists ::env(CLOCK_SPEF)]} {
-            read_spef $::env(CLOCK_SPEF)
-        } else {
-            set_wire_rc -signal -layer Metal3
-            set_wire_rc -clock -layer Metal4
-            estimate_parasitics -placement
+        if {[catch {read_spef $::env(CLOCK_SPEF)}]} {
+            error "cannot read the parasitics in $::env(CLOCK_SPEF)"
         }
+        lassign [unannotated_clock_drivers] bare unwired
+        if {$bare ne ""} {
+            error "[llength $bare] clock nets lack parasitics wholly or in part in $::env(CLOCK_SPEF),\
+                first the one driven by [lindex $bare 0]"
+        }
+        puts $channel [list unwired "" $unwired]
         unset_timing_derate
 
         set free {}
@@ -280,6 +326,22 @@ if {[info exists ::env(CLOCK_MODE_SDC)]} {
     exit
 }
 
+# the first error line of a session's log, for the message of a failure
+proc first_error {log} {
+    if {[catch {open $log} channel]} {
+        return ""
+    }
+    set found ""
+    foreach line [split [read $channel] \n] {
+        if {[string match {\[ERROR *} $line]} {
+            set found " ($line)"
+            break
+        }
+    }
+    close $channel
+    return $found
+}
+
 proc sink_name {pin edge} {
     return [expr {$edge eq "fall" ? "$pin at its fall" : $pin}]
 }
@@ -298,86 +360,40 @@ if {[catch {
         error "no constraints named in CLOCK_SDC"
     }
 
-    # Extraction at the slow corner's maximum RC. The kit's calibrated rules hold one model,
-    # its nominal, so the check takes that model and scales its extraction by CLOCK_RC_MAX,
-    # as the sign-off does for its slow corner. A file with more models names none of them,
-    # so it is refused.
-    foreach name {CLOCK_RC_RULES CLOCK_RC_MAX} {
-        if {![info exists ::env($name)] || $::env($name) eq ""} {
-            error "no $name given"
-        }
+    # the sign-off's parasitics of the layout, read in each mode's session
+    if {![info exists ::env(CLOCK_SPEF)] || $::env(CLOCK_SPEF) eq ""} {
+        error "no parasitics named in CLOCK_SPEF"
     }
-    set rc_max $::env(CLOCK_RC_MAX)
-    if {![string is double -strict $rc_max] || $rc_max < 1.0} {
-        error "CLOCK_RC_MAX $rc_max is no factor of 1 or more"
+    set spef $::env(CLOCK_SPEF)
+    if {![file isfile $spef]} {
+        error "no file $spef"
     }
-    set rules_file $::env(CLOCK_RC_RULES)
-    if {![file isfile $rules_file]} {
-        error "no file $rules_file"
+    if {![file readable $spef]} {
+        error "cannot read $spef"
     }
-    set channel [open $rules_file]
-    set rules [split [read $channel] \n]
+    set channel [open $spef]
+    set spef_head [read $channel 2000]
     close $channel
-    if {[string trim [lindex $rules 0]] ne "Extraction Rules for OpenRCX"} {
-        error "$rules_file is no OpenRCX rules file"
+    if {![string match {\*SPEF *} $spef_head]} {
+        error "$spef is no SPEF file"
     }
-    set model_count ""
-    set models {}
-    set ends {}
-    foreach line $rules {
-        if {[regexp {^\s*DensityRate\s+(\d+)} $line -> count]} {
-            set model_count $count
-        } elseif {[regexp {^\s*DensityModel\s+(\d+)\s*$} $line -> index]} {
-            lappend models $index
-        } elseif {[regexp {^\s*END\s+DensityModel\s+(\d+)\s*$} $line -> index]} {
-            lappend ends $index
-        }
-    }
-    if {$model_count eq ""} {
-        error "$rules_file gives no DensityRate"
-    }
-    if {$model_count != 1 || $models ne {0}} {
-        error "$rules_file holds [llength $models] models and declares $model_count, where one is needed"
-    }
-    if {$ends ne {0}} {
-        error "model 0 of $rules_file has no end"
-    }
-    set rules_model 0
+    set units [regexp -all -inline -line {^\*[CR]_UNIT .*$} $spef_head]
+    say "parasitics: $spef ([join [lmap unit $units {string range $unit 1 end}] {, }])"
 
     read_design
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set dbu [$tech getDbUnitsPerMicron]
 
-    # parasitics from the routed wires, else from placement in each mode's session
-    set routed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {$routed} {
-        define_process_corner -ext_model_index $rules_model X
-        extract_parasitics -ext_model_file $rules_file
-        adjust_rc -res_factor $rc_max -cc_factor $rc_max -gndc_factor $rc_max
-        set spef [file rootname $report_file].spef
-        write_spef $spef
-        set ::env(CLOCK_SPEF) $spef
-        say "parasitics: extracted from the routed wires with model $rules_model of $rules_file, scaled by $rc_max\
-            to maximum RC, into $spef"
-    } else {
-        unset -nocomplain ::env(CLOCK_SPEF)
-        say "parasitics: estimated from placement, since the design is not routed"
-    }
-
     # insertion delay and skew
     # Each mode's constraints are read in a session of their own, since the timer cannot drop
     # a file's constraints once read. The derates are removed, so that the spread is the
     # trees' own. A latch is read at its opening edge, the fall at GATE_N, and its closing
-    # edge is listed beside it.
+    # edge is listed beside it. A session stops when the parasitics miss any part of a clock
+    # net, since the trees would then be timed without those wires.
     set worst_insertion [dict create]
     set worst_skew [dict create]
+    set unwired_ports {}
     foreach sdc $sdc_files {
         set mode [file rootname [file tail $sdc]]
         set result [file rootname $report_file]-$mode.tcl
@@ -446,7 +462,10 @@ if {[catch {
                     fail "$count clock pins of $clock_name see no arrival of their launching edge in $where ($first)"
                 }
                 error {
-                    fail "cannot measure the trees of $mode: [lindex $entry 1]"
+                    fail "cannot measure the trees of $mode: [lindex $entry 1][first_error $log]"
+                }
+                unwired {
+                    set unwired_ports [lsort -unique [concat $unwired_ports [lindex $entry 2]]]
                 }
                 done {
                     set finished 1
@@ -464,6 +483,10 @@ if {[catch {
         }
     }
     unset -nocomplain ::env(CLOCK_MODE_SDC) ::env(CLOCK_MODE_RESULT)
+    if {$unwired_ports ne ""} {
+        say ""
+        say "clock ports whose nets have no wire, timed without parasitics: [join $unwired_ports {, }]"
+    }
 
     # worst of each clock over the modes, and of the chip
     say ""

@@ -8,11 +8,8 @@ EM_TEST_KINDS := --require stripe ring
 EM_LEFS := --tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
            --lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(foreach macro,$(MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef)
 CLOCK_CHECK := openroad -no_init -threads $(THREADS) -exit scripts/check_clock.tcl
-# The slow corner's maximum RC is 1.12 times the extraction with the kit's calibrated rules, as
-# the sign-off's wire capacitance at slow and typical shows. The kit's min, nom and max files
-# in the same folder are of another family, with 2.3 to 2.6 times the capacitance.
-CLOCK_RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-CLOCK_RC_MAX := 1.12
+# the sign-off run's slow-corner parasitics, which it extracts at maximum RC
+CLOCK_SPEF ?= $(SIGNOFF_RUN_DIR)/parasitics/slow_1p08V_125C.spef
 CLOCK_SDCS := $(foreach mode,func shift mbist,$(dir $(SDC))$(mode).sdc)
 EM_CASES := tests/cases/em
 CLOCK_CASES := tests/cases/clock
@@ -59,32 +56,54 @@ ir-maps:
 # insertion delay and skew in every mode, and the clk trunk, on the routed layout
 check-clock:
 	mkdir -p $(CHECK_REPORTS)
-	CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SDC="$(CLOCK_SDCS)" CLOCK_REPORT=$(CHECK_REPORTS)/clock.txt CLOCK_SPARES=$(CLOCK_SPARES) \
-	    CLOCK_RC_RULES=$(CLOCK_RC_RULES) CLOCK_RC_MAX=$(CLOCK_RC_MAX) \
-	    $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock.log 2>&1 || (tail -40 $(CHECK_REPORTS)/clock.log; exit 1)
+	CLOCK_DEF=$(LAYOUT_DEF) CLOCK_SDC="$(CLOCK_SDCS)" CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(CHECK_REPORTS)/clock.txt \
+	    CLOCK_SPARES=$(CLOCK_SPARES) $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock.log 2>&1 || (tail -40 $(CHECK_REPORTS)/clock.log; exit 1)
 	cat $(CHECK_REPORTS)/clock.txt
 
+# The test layouts have no sign-off run, so each gets parasitics estimated from its placement.
+# The sample's are also cut short, stripped of a clock leaf's net and left out, where the check
+# must fail, and stripped of the clk port's net, which has no wire and passes.
+CLOCK_TEST_DIR := $(CHECK_REPORTS)/clock-test
+
 check-clock-test:
-	mkdir -p $(CHECK_REPORTS)
-	CLOCK_DEF=$(CLOCK_CASES)/sample.def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc \
-	    CLOCK_RC_RULES=$(CLOCK_RC_RULES) CLOCK_RC_MAX=$(CLOCK_RC_MAX) CLOCK_REPORT=$(CHECK_REPORTS)/clock-sample.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-sample.log 2>&1 \
-	    || (tail -40 $(CHECK_REPORTS)/clock-sample.log; exit 1)
-	python3 $(CLOCK_CASES)/halve_trunk.py $(CLOCK_CASES)/sample.def $(CHECK_REPORTS)/halved.def
-	for case in crowded detour wrong_way halved skew late_latch missing spare_far spare_used; do \
-	    def=$(CLOCK_CASES)/$$case.def; bound=; \
-	    if [ $$case = halved ]; then def=$(CHECK_REPORTS)/halved.def; fi; \
-	    if [ $$case = skew ]; then def=$(CLOCK_CASES)/sample.def; bound=CLOCK_MAX_SKEW=0.05; fi; \
-	    if env $$bound CLOCK_DEF=$$def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_SPARES=$$(cat $$def 2>/dev/null | grep -c '^ *- spare_[0-9]*_dfrbp ') \
-	        CLOCK_RC_RULES=$(CLOCK_RC_RULES) CLOCK_RC_MAX=$(CLOCK_RC_MAX) CLOCK_REPORT=$(CHECK_REPORTS)/clock-$$case.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-$$case.log 2>&1; then \
-	        echo "the clock check passed the bad input $$case"; exit 1; fi; \
-	    grep -F -f $(CLOCK_CASES)/$$case.expect $(CHECK_REPORTS)/clock-$$case.txt || exit 1; \
+	mkdir -p $(CLOCK_TEST_DIR)
+	python3 $(CLOCK_CASES)/halve_trunk.py $(CLOCK_CASES)/sample.def $(CLOCK_TEST_DIR)/halved.def
+	for def in $(CLOCK_CASES)/*.def $(CLOCK_TEST_DIR)/halved.def; do \
+	    name=$$(basename $$def .def); \
+	    SAMPLE_DEF=$$def SAMPLE_SDC=$(CLOCK_CASES)/sample.sdc SAMPLE_SPEF=$(CLOCK_TEST_DIR)/$$name.spef \
+	        openroad -no_init -exit $(CLOCK_CASES)/sample_spef.tcl > $(CLOCK_TEST_DIR)/$$name-spef.log 2>&1 \
+	        || { tail -20 $(CLOCK_TEST_DIR)/$$name-spef.log; exit 1; }; \
 	done
-	grep -F 'spare flop spare_00_dfrbp is used: D on spare_data, drives nothing' $(CHECK_REPORTS)/clock-spare_used.txt
-	head -100 $(CLOCK_RC_RULES) > $(CHECK_REPORTS)/rules_cut.rules
-	if CLOCK_DEF=$(CLOCK_CASES)/sample.def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_RC_RULES=$(CHECK_REPORTS)/rules_cut.rules \
-	    CLOCK_RC_MAX=$(CLOCK_RC_MAX) CLOCK_REPORT=$(CHECK_REPORTS)/clock-rules_cut.txt $(CLOCK_CHECK) > $(CHECK_REPORTS)/clock-rules_cut.log 2>&1; then \
-	    echo "the clock check passed extraction rules cut short"; exit 1; fi
-	grep -F 'rules_cut.rules has no end' $(CHECK_REPORTS)/clock-rules_cut.txt
+	CLOCK_DEF=$(CLOCK_CASES)/sample.def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_SPEF=$(CLOCK_TEST_DIR)/sample.spef \
+	    CLOCK_REPORT=$(CLOCK_TEST_DIR)/sample.txt $(CLOCK_CHECK) > $(CLOCK_TEST_DIR)/sample.log 2>&1 \
+	    || (tail -40 $(CLOCK_TEST_DIR)/sample.log; exit 1)
+	for case in crowded detour wrong_way halved skew late_latch missing spare_far spare_used; do \
+	    def=$(CLOCK_CASES)/$$case.def; spef=$(CLOCK_TEST_DIR)/$$case.spef; bound=; \
+	    if [ $$case = halved ]; then def=$(CLOCK_TEST_DIR)/halved.def; fi; \
+	    if [ $$case = skew ]; then def=$(CLOCK_CASES)/sample.def; spef=$(CLOCK_TEST_DIR)/sample.spef; bound=CLOCK_MAX_SKEW=0.05; fi; \
+	    if env $$bound CLOCK_DEF=$$def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_SPEF=$$spef \
+	        CLOCK_SPARES=$$(cat $$def 2>/dev/null | grep -c '^ *- spare_[0-9]*_dfrbp ') \
+	        CLOCK_REPORT=$(CLOCK_TEST_DIR)/$$case.txt $(CLOCK_CHECK) > $(CLOCK_TEST_DIR)/$$case.log 2>&1; then \
+	        echo "the clock check passed the bad input $$case"; exit 1; fi; \
+	    grep -F -f $(CLOCK_CASES)/$$case.expect $(CLOCK_TEST_DIR)/$$case.txt || exit 1; \
+	done
+	grep -F 'spare flop spare_00_dfrbp is used: D on spare_data, drives nothing' $(CLOCK_TEST_DIR)/spare_used.txt
+	head -n $$(( $$(wc -l < $(CLOCK_TEST_DIR)/sample.spef) / 2 )) $(CLOCK_TEST_DIR)/sample.spef > $(CLOCK_TEST_DIR)/cut.spef
+	sed '/^\*D_NET clock_leaf /,/^\*END/d' $(CLOCK_TEST_DIR)/sample.spef > $(CLOCK_TEST_DIR)/bare_leaf.spef
+	for spef in cut bare_leaf none; do \
+	    if CLOCK_DEF=$(CLOCK_CASES)/sample.def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_SPEF=$(CLOCK_TEST_DIR)/$$spef.spef \
+	        CLOCK_REPORT=$(CLOCK_TEST_DIR)/spef-$$spef.txt $(CLOCK_CHECK) > $(CLOCK_TEST_DIR)/spef-$$spef.log 2>&1; then \
+	        echo "the clock check passed the parasitics $$spef"; exit 1; fi; \
+	done
+	grep -F 'cannot read the parasitics in $(CLOCK_TEST_DIR)/cut.spef ([ERROR STA-1670]' $(CLOCK_TEST_DIR)/spef-cut.txt
+	grep -F 'clock nets lack parasitics wholly or in part in $(CLOCK_TEST_DIR)/bare_leaf.spef, first the one driven by leaf_delay/X' \
+	    $(CLOCK_TEST_DIR)/spef-bare_leaf.txt
+	grep -F 'cannot run: no file $(CLOCK_TEST_DIR)/none.spef' $(CLOCK_TEST_DIR)/spef-none.txt
+	sed '/^\*D_NET clk /,/^\*END/d' $(CLOCK_TEST_DIR)/sample.spef > $(CLOCK_TEST_DIR)/bare_port.spef
+	CLOCK_DEF=$(CLOCK_CASES)/sample.def CLOCK_SDC=$(CLOCK_CASES)/sample.sdc CLOCK_SPEF=$(CLOCK_TEST_DIR)/bare_port.spef \
+	    CLOCK_REPORT=$(CLOCK_TEST_DIR)/spef-bare_port.txt $(CLOCK_CHECK) > $(CLOCK_TEST_DIR)/spef-bare_port.log 2>&1 \
+	    || (tail -40 $(CLOCK_TEST_DIR)/spef-bare_port.log; exit 1)
+	grep -F 'clock ports whose nets have no wire, timed without parasitics: clk' $(CLOCK_TEST_DIR)/spef-bare_port.txt
 
 # The spare count of the equivalence job, the spare table and the scan trace, on a case in which
 # an ECO took cells of group 01 (one input of a gate and the flop's data, a diode, and with them
