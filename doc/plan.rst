@@ -970,9 +970,11 @@ func the latches sit on ``clk`` (``scan_lockup_2_0``), on ``adc_clk``
 
 The targets are at most 0.6 ns of skew and at most 3.5 ns of insertion delay from the
 pad at the slow corner. The project's clock check judges them for every clock in each
-mode, on the routed wires extracted at the slow corner's maximum RC (the kit's
-calibrated extraction times 1.12) and without derates, reading every sink at the
-edge that launches its data. It passed on the 1.0 layout at nominal extraction:
+mode without derates, on the parasitics that the sign-off run writes for its slow
+corner, which it extracts at maximum RC. Every sink is read at the edge that launches
+its data. The check fails when that file is missing or unreadable, or when it leaves any
+part of a clock net's wires without parasitics. It passed on the 1.0 layout at nominal
+extraction:
 
 ============================ ======================= ==========================================
 figure                       value                   run

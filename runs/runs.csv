@@ -21,4 +21,4 @@ release-1.3,full RTL commit 139e69a clean checkout (release 1.1 floorplan; RTL a
 release-1.4,metal-only ECO on the release 1.3 base; commit a408e07 clean checkout; release run on the same build,whole sign-off and --release of plrx_chip_eco1 (make signoff),0.853,0.00,0.112,0,0,720221,SIGNOFF PASS in both (32 and 33 passed; record 18 of 18); cells added removed moved resized 0; nets rerouted 5; frozen 15 of 15 with Via3 to TopMetal2 unchanged; GDS differs from the release 1.3 digests on Metal1 to Metal3 with Via1 and Via2 alone; faults 7 of 7; spares 493 of 495 unused; extra DRC rules and strict antenna pass on the same masks
 speed-grade-census,release 1.4 function (patched RTL) at commit 07bb8c8 with GRADE=130 (clk 7.69 ns) on the release 1.1 floorplan,routed to final; sign-off timing of plrx_chip_130mhz (--only timing),0.025,0.00,0.110,0,0,724261,trial for the census; 34292 cells from synthesis; sdc 34 of 34; kit Liberty revision -0.011 ns setup (llr_clk flop reset recovery) and +0.097 ns hold; five classes under +0.10 ns; no fix made
 release-1.5-first-step,release 1.4 (metal-only ECO on the 1.3 base) with the period rule and constraint variables; commit e678d2b clean checkout,whole sign-off of plrx_chip_eco1 (make signoff),0.853,0.00,0.112,0,0,720221,SIGNOFF PASS (32 passed; faults 7 of 7; frozen 15 of 15); base DEF and 65 GDS layers equal the release 1.3 digests; record unchanged; own checks pass; repeated runs 53 s
-clock-check-rc-max,release 1.4 (metal-only ECO on the 1.3 base) built from commit 5410fba in an empty folder; check at fba00a8,routed ECO layout (make eco-finish); clock check; sign-off --only parasitics,not run,not run,not run,not run,not run,not run,clock check PASS at maximum RC (1.12 times the calibrated extraction): worst insertion llr_div 3.139 ns (3.035 at nominal); worst skew spi_sclk 0.360 ns (0.369 at nominal); base DEF and 65 GDS layers equal the release 1.3 digests; ECO DEF as release 1.4; sign-off slow wire capacitance 288.25 pF against 257.37 pF typical
+clock-check-rc-max,release 1.4 (metal-only ECO on the 1.3 base) built from commit 5410fba in an empty folder; check at e813697,routed ECO layout (make eco-finish); sign-off --only parasitics; clock check,not run,not run,not run,not run,not run,not run,clock check PASS on the sign-off's slow-corner SPEF (maximum RC; C_UNIT 1.12 PF and R_UNIT 1 OHM): worst insertion llr_div 3.135 ns (3.035 at nominal; 3.139 at 1.12 times the calibrated extraction); worst skew spi_sclk 0.360 ns (0.369 at nominal; 0.360 at 1.12); sign-off parasitics PASS 3 of 3 on the same layout; ECO DEF as release 1.4; the check fails on that SPEF cut in half and without the adc_clk mux net

@@ -64,8 +64,8 @@ from a branch at the release 1.4 commit.
 | cells | about 32,000 | 32,660 logic cells (`CORR_WINDOW` = 76), and 495 spare cells, of which 493 are unused after the ECO | whole sign-off; runs, Sizing; `make eco-spare-table` |
 | utilization | 53%, square core; with the spares no higher than release 1.2's 53.90% | 53.70% with the spares, 53.51% without; core 1,728.48 x 1,727.46 um, die 2,230.72 um, chip 2,510.72 um over the seal ring | whole sign-off; `make finish` |
 | spare cells | a group in each square of about 250 um of the standard-cell area | 33 groups of 15 cells, 5,509 um2; every spare flop within 213.5 um of a clock leaf with room | `make place`, `make check-clock` |
-| clock skew | 0.6 ns at the slow corner, maximum RC | worst `spi_sclk`, 0.360 ns in func (0.240 ns margin) | `make check-clock` of `fba00a8` on the ECO'd layout built from `5410fba` (runs, clock check at maximum RC) |
-| insertion delay | 3.5 ns from the pad at the slow corner, maximum RC | worst `llr_div`, 3.139 ns in func (0.361 ns margin) | `make check-clock` of `fba00a8` on the ECO'd layout built from `5410fba` (runs, clock check at maximum RC) |
+| clock skew | 0.6 ns at the slow corner, maximum RC | worst `spi_sclk`, 0.360 ns in func (0.240 ns margin) | `make check-clock` of `e813697` on the sign-off's slow-corner parasitics of the ECO'd layout built from `5410fba` (runs, clock check at maximum RC) |
+| insertion delay | 3.5 ns from the pad at the slow corner, maximum RC | worst `llr_div`, 3.135 ns in func (0.365 ns margin) | `make check-clock` of `e813697` on the sign-off's slow-corner parasitics of the ECO'd layout built from `5410fba` (runs, clock check at maximum RC) |
 | clock trunk | Metal4 and Metal5 at twice minimum width and spacing | 0.400 um wide, 0.420 um spacing, every segment | `make check-clock` |
 | floorplan | release 1.1's | die, rows, pads, macros and orientations, pins, keep-out, power grid and trunk buffer as released | `make check-floorplan-release` |
 | routing | Metal1 to Metal5, no violation | 0 router violations, 0 antennas; the ECO's wiring passes the router's rule and antenna checks; the strict antenna deck finds no marker in 31 rules on the ECO's GDS | whole sign-off; ECO stage; `make strict-antenna` |
