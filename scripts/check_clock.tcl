@@ -240,6 +240,50 @@ proc measure_trees {setting channel} {
     }
 }
 
+# Drivers of clock nets that the parasitics leave out, wholly or in part, and the ports
+# among them whose nets have no wire. A port's net reaches only its pad's pin, so the
+# extraction has nothing to write for it. The annotation report also lists drivers of
+# other nets, and those of unconnected outputs, which pass.
+proc unannotated_clock_drivers {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set counted 0
+    set listed 0
+    set sections 0
+    set drivers {}
+    set unwired {}
+    set block [ord::get_db_block]
+    foreach line [split [string trimright $text] \n] {
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+            incr counted $count
+            incr sections
+        } elseif {[regexp {^ (\S+)$} $line -> name]} {
+            incr listed
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL"} {
+                error "the annotation report names $name, which is no pin"
+            }
+            if {[get_property $pin clocks] eq ""} {
+                continue
+            }
+            set port [$block findBTerm $name]
+            if {[get_property $pin is_port] && $port ne "NULL" && [$port getNet] ne "NULL"
+                    && [[$port getNet] getWire] eq "NULL"} {
+                lappend unwired $name
+            } else {
+                lappend drivers $name
+            }
+        } elseif {![regexp {^  \S+$} $line]} {
+            error "cannot read the annotation report: $line"
+        }
+    }
+    if {$sections != 2 || $counted != $listed} {
+        error "the annotation report lists $listed drivers in $sections sections, and counts $counted"
+    }
+    return [list $drivers $unwired]
+}
+
 # one mode's trees, in a session of its own
 if {[info exists ::env(CLOCK_MODE_SDC)]} {
     set channel [open $::env(CLOCK_MODE_RESULT) w]
@@ -247,13 +291,15 @@ if {[info exists ::env(CLOCK_MODE_SDC)]} {
         read_design
         read_sdc $::env(CLOCK_MODE_SDC)
         set_propagated_clock [all_clocks]
-        if {[info exists ::env(CLOCK_SPEF)]} {
-            read_spef $::env(CLOCK_SPEF)
-        } else {
-            set_wire_rc -signal -layer Metal3
-            set_wire_rc -clock -layer Metal4
-            estimate_parasitics -placement
+        if {[catch {read_spef $::env(CLOCK_SPEF)}]} {
+            error "cannot read the parasitics in $::env(CLOCK_SPEF)"
         }
+        lassign [unannotated_clock_drivers] bare unwired
+        if {$bare ne ""} {
+            error "[llength $bare] clock nets lack parasitics wholly or in part in $::env(CLOCK_SPEF),\
+                first the one driven by [lindex $bare 0]"
+        }
+        puts $channel [list unwired "" $unwired]
         unset_timing_derate
 
         set free {}
@@ -280,6 +326,22 @@ if {[info exists ::env(CLOCK_MODE_SDC)]} {
     exit
 }
 
+# the first error line of a session's log, for the message of a failure
+proc first_error {log} {
+    if {[catch {open $log} channel]} {
+        return ""
+    }
+    set found ""
+    foreach line [split [read $channel] \n] {
+        if {[string match {\[ERROR *} $line]} {
+            set found " ($line)"
+            break
+        }
+    }
+    close $channel
+    return $found
+}
+
 proc sink_name {pin edge} {
     return [expr {$edge eq "fall" ? "$pin at its fall" : $pin}]
 }
@@ -298,36 +360,40 @@ if {[catch {
         error "no constraints named in CLOCK_SDC"
     }
 
+    # the sign-off's parasitics of the layout, read in each mode's session
+    if {![info exists ::env(CLOCK_SPEF)] || $::env(CLOCK_SPEF) eq ""} {
+        error "no parasitics named in CLOCK_SPEF"
+    }
+    set spef $::env(CLOCK_SPEF)
+    if {![file isfile $spef]} {
+        error "no file $spef"
+    }
+    if {![file readable $spef]} {
+        error "cannot read $spef"
+    }
+    set channel [open $spef]
+    set spef_head [read $channel 2000]
+    close $channel
+    if {![string match {\*SPEF *} $spef_head]} {
+        error "$spef is no SPEF file"
+    }
+    set units [regexp -all -inline -line {^\*[CR]_UNIT .*$} $spef_head]
+    say "parasitics: $spef ([join [lmap unit $units {string range $unit 1 end}] {, }])"
+
     read_design
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set dbu [$tech getDbUnitsPerMicron]
 
-    # parasitics from the routed wires, else from placement in each mode's session
-    set routed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            set routed 1
-            break
-        }
-    }
-    if {$routed} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-        set spef [file rootname $report_file].spef
-        write_spef $spef
-        set ::env(CLOCK_SPEF) $spef
-        say "parasitics: extracted from the routed wires into $spef"
-    } else {
-        unset -nocomplain ::env(CLOCK_SPEF)
-        say "parasitics: estimated from placement, since the design is not routed"
-    }
-
     # insertion delay and skew
     # Each mode's constraints are read in a session of their own, since the timer cannot drop
     # a file's constraints once read. The derates are removed, so that the spread is the
     # trees' own. A latch is read at its opening edge, the fall at GATE_N, and its closing
-    # edge is listed beside it.
+    # edge is listed beside it. A session stops when the parasitics miss any part of a clock
+    # net, since the trees would then be timed without those wires.
+    set worst_insertion [dict create]
+    set worst_skew [dict create]
+    set unwired_ports {}
     foreach sdc $sdc_files {
         set mode [file rootname [file tail $sdc]]
         set result [file rootname $report_file]-$mode.tcl
@@ -364,6 +430,12 @@ if {[catch {
                     say [format "%-9s %6d %6d %7d %9.3f %9.3f %7.3f  %s" $clock_name $sinks $macros $latches $early $late \
                         $skew [sink_name $early_pin $early_edge]]
                     say [format "%-59s  %s" "" [sink_name $late_pin $late_edge]]
+                    if {![dict exists $worst_insertion $clock_name] || $late > [lindex [dict get $worst_insertion $clock_name] 0]} {
+                        dict set worst_insertion $clock_name [list $late $where]
+                    }
+                    if {![dict exists $worst_skew $clock_name] || $skew > [lindex [dict get $worst_skew $clock_name] 0]} {
+                        dict set worst_skew $clock_name [list $skew $where]
+                    }
                     if {$late > $max_insertion} {
                         fail [format "%s insertion delay %.3f ns is over %.1f ns in %s (%s)" $clock_name $late \
                             $max_insertion $where [sink_name $late_pin $late_edge]]
@@ -390,7 +462,10 @@ if {[catch {
                     fail "$count clock pins of $clock_name see no arrival of their launching edge in $where ($first)"
                 }
                 error {
-                    fail "cannot measure the trees of $mode: [lindex $entry 1]"
+                    fail "cannot measure the trees of $mode: [lindex $entry 1][first_error $log]"
+                }
+                unwired {
+                    set unwired_ports [lsort -unique [concat $unwired_ports [lindex $entry 2]]]
                 }
                 done {
                     set finished 1
@@ -408,6 +483,34 @@ if {[catch {
         }
     }
     unset -nocomplain ::env(CLOCK_MODE_SDC) ::env(CLOCK_MODE_RESULT)
+    if {$unwired_ports ne ""} {
+        say ""
+        say "clock ports whose nets have no wire, timed without parasitics: [join $unwired_ports {, }]"
+    }
+
+    # worst of each clock over the modes, and of the chip
+    say ""
+    say "worst of each clock over the modes"
+    say [format "%-9s %9s %9s  %s" clock "insertion" "skew" "modes"]
+    set chip_insertion {}
+    set chip_skew {}
+    dict for {clock_name worst} $worst_insertion {
+        lassign $worst late late_where
+        lassign [dict get $worst_skew $clock_name] skew skew_where
+        say [format "%-9s %9.3f %9.3f  insertion in %s, skew in %s" $clock_name $late $skew $late_where $skew_where]
+        if {$chip_insertion eq "" || $late > [lindex $chip_insertion 0]} {
+            set chip_insertion [list $late $clock_name $late_where]
+        }
+        if {$chip_skew eq "" || $skew > [lindex $chip_skew 0]} {
+            set chip_skew [list $skew $clock_name $skew_where]
+        }
+    }
+    if {$chip_insertion eq ""} {
+        fail "no clock tree was measured"
+    } else {
+        say [format "worst insertion delay: %.3f ns, %s in %s (limit %.1f ns)" {*}$chip_insertion $max_insertion]
+        say [format "worst skew: %.3f ns, %s in %s (limit %.2f ns)" {*}$chip_skew $max_skew]
+    }
     say [format "limits: insertion %.1f ns, skew %.2f ns, from the pad at the slow corner without derates" \
         $max_insertion $max_skew]
 
