@@ -229,6 +229,15 @@ preamble    a frame whose preamble is covered by a 720-sample burst, ten copies 
             S followed by three data-like symbols, then a real frame, on a flat
             channel with noise at 30 dB throughout. The false preamble arms the
             detector, which times out, and only the real frame is detected.
+adjacent    four frames of one 16-QAM data symbol on a flat channel without
+            noise. Each of frames 1 to 3 is cut off where the next preamble
+            begins, inside its data symbol's window, so frames 2 and 4 start on
+            the sample after the last window before them and frame 3 two
+            samples after it. Paired from the first sample, frame 1's last
+            window ends on the first sample of a word and frame 3's on the
+            second. Whichever sample capture starts on, one of frames 2 and 4
+            therefore starts in the word that holds the last sample of the
+            window before it.
 short       ``FRAME_SYMBOLS`` = 1, 64-QAM, 40 dB
 long        255 QPSK data symbols at guard 264, 18 dB, 26.43 ns. An interferer on
             tone 300 from the first data symbol erases it 255 times, and the header

@@ -29,7 +29,11 @@ set, ``FIFO_OVERFLOW`` clear), ``FRAME_COUNT``, ``SYMBOL_COUNT`` and
 ``SYMBOL_CYCLES`` (above 0 and at most 4,000), clear both done bits and read
 back the tone state. The ADC pins hold zeros while we read between two frames,
 which the correlator and the frame search take as more of the gap that the case
-already has there. Reading every field of every tone takes about 4 ms at
+already has there. A frame whose preamble begins inside the last window of the
+frame before leaves no such gap, so we neither pause nor read there. We read
+``FRAME_COUNT`` once the new frame's first window has been played, and the
+reads above wait for the new frame's last byte, so the earlier frame's tone
+state is not read. Reading every field of every tone takes about 4 ms at
 20 MHz, so most runs read a subset:
 
 ============ ============== ====================================================
@@ -221,8 +225,12 @@ Runs
      - DR-7, DR-12, DR-13, DR-22, DR-35
    * - preamble
      - A lost and a false preamble before the real frame. Only the real frame's
-       bytes may appear and ``FRAME_COUNT`` must read 1.
-     - DR-27, DR-28
+       bytes may appear and ``FRAME_COUNT`` must read 1. Then the adjacent
+       case, whose frames 2 and 4 start on the sample after the last window
+       before them, one of them in the FIFO word that holds that window's last
+       sample. Every frame must be counted and streamed.
+     - DR-27, DR-28, the specification, Frame control, and the reference
+       model, Where the specification is silent
    * - short
      - The short case, ``FRAME_SYMBOLS`` = 1, with ``LLR_DONE`` timed on
        ``irq``, then the ``MAP_COMMIT`` cases (below) on nine more plays of
@@ -256,10 +264,10 @@ Runs
      - DR-2, DR-17, DR-18 (from 50 ns on), DR-23, DR-29, DR-30, DR-34, the
        interface, Resets
 
-A case played after another in the same run (notch, faded) follows without a
-reset. We clear RX_ENABLE, write the case's registers and the map 0 entries that
-differ from what the host has written so far, and enable the receiver with both
-commits, so that the frame takes the new map and thresholds.
+A case played after another in the same run (notch, faded, adjacent) follows
+without a reset. We clear RX_ENABLE, write the case's registers and the map 0
+entries that differ from what the host has written so far, and enable the
+receiver with both commits, so that the frame takes the new map and thresholds.
 
 The short case in the short run has ``IMP_LEVEL`` = 0, so that every sample is
 impulse-flagged, and ``IMP_COUNT`` = 0, which must leave the symbol clean.
@@ -820,8 +828,10 @@ Not covered
   cases lie hundreds of cycles away from those edges.
 * ``IMP_COUNT`` written during a frame. ``GUARD``, ``FRAME_SYMBOLS`` and the
   nine thresholds are.
-* Frames back to back, where a frame is detected before ``LLR_DONE`` of the one
-  before. Every case has a gap between its frames.
+* The tone state of a frame that the next frame follows without a gap, and a
+  ``MAP_COMMIT`` or ``THR_COMMIT`` taken by a frame that is detected while the
+  chain still runs the frame before. In the adjacent case only frame 1 takes
+  the commits, and every other case has a gap between its frames.
 * The working thresholds' reset values. The first frame after ``rst_n`` always
   takes the holding registers, because ``rst_n`` sets ``THR_COMMIT``, so no
   input shows them.

@@ -92,6 +92,7 @@ class Case:
         self.purpose = purpose
         self.stream = transmitter.Stream(seed)
         self.window = window
+        self.lead = LEAD
         self.registers = {}
         self.map0 = None
         self.actions = []
@@ -203,7 +204,7 @@ class Case:
         out.append('case %s' % self.name)
         out.append('purpose %s' % self.purpose)
         out.append('samples %d' % len(self.samples))
-        out.append('lead_zeros %d' % LEAD)
+        out.append('lead_zeros %d' % self.lead)
         out.append('adc_period_ns %.2f' % self.adc_period)
         out.append('corr_window %d' % self.window)
         out.append('frames %d' % receiver.frame_count)
@@ -379,6 +380,79 @@ def case_preamble(window=WINDOW):
     if negative[0] == timeouts[0]:
         case.notes.append('that is the disarm sample itself, so the time-out must be tested '
                           'before the sign of C(n)')
+    return case
+
+
+def cut_stream(stream, at):
+    """End the stream at sample at, inside its last segment."""
+    last = stream.segments[-1]
+    if not last.start < at <= last.start + last.length:
+        raise ValueError('sample %d is outside the last segment' % at)
+    last.length = at - last.start
+    stream.length = at
+
+
+def preamble_offset(window, energy_min):
+    """Samples from the start of a preamble to its frame start, on a flat channel without noise."""
+    stream = transmitter.Stream(0)
+    stream.zeros(LEAD)
+    stream.frame(uniform_map(4), 1, 264)
+    starts = model.Correlator(window, energy_min).frame_starts(stream.render(((0, 1.0),)))
+    return starts[0] - LEAD
+
+
+def case_adjacent(window=WINDOW):
+    case = Case('adjacent', 'four frames, each starting while the one before is still on the '
+                'line, two of them on the sample after its last window', 113, window)
+    guard = 264
+    case.registers = registers(GUARD=guard, FRAME_SYMBOLS=1)
+    case.map0 = uniform_map(4)
+
+    # from a preamble's start to the last sample of its frame's last window
+    offset = preamble_offset(window, case.registers['SYNC_ENERGY_MIN'])
+    delay = 128 - window // 2
+    span = (offset + delay + guard - model.BACKOFF + 2 * (guard + model.SYMBOL_SIZE)
+            + model.SYMBOL_SIZE - 1)
+
+    # Each frame is cut off where the next one's preamble begins. The step of 2 between frames
+    # 2 and 3 ends the first and third frames' last windows on samples of opposite parity.
+    steps = (1, 2, 1)
+    stream = case.stream
+    case.lead = LEAD + (LEAD + span) % 2
+    stream.zeros(case.lead)
+    frame = stream.frame(case.map0, 1, guard)
+    ends = []
+    for step in steps:
+        end = frame.preamble + span
+        cut_stream(stream, end + step - offset)
+        ends.append(end)
+        frame = stream.frame(case.map0, 1, guard)
+    stream.zeros(TRAIL)
+    samples = stream.render(((0, 1.0),))
+    case.simulate(samples)
+    case.expect_frames(4)
+    case.expect_no_hits()
+    case.expect_clean(4)
+
+    starts = case.receiver.frame_starts
+    for number, (step, end) in enumerate(zip(steps, ends), 1):
+        found = case.receiver.frames[number - 1]['windows'][-1] + model.SYMBOL_SIZE - 1
+        case.require(found == end, 'frame %d ends its last window at %d, not %d'
+                     % (number, found, end))
+        case.require(starts[number] == end + step, 'frame %d starts at %d, not %d after %d'
+                     % (number + 1, starts[number], step, end))
+    case.require(ends[0] % 2 == 0 and ends[2] % 2 == 1,
+                 'the last windows of frames 1 and 3 end on samples %d and %d' % (ends[0], ends[2]))
+
+    case.notes.append('flat channel without noise; each of frames 1 to 3 is cut off where the '
+                      'next preamble begins, inside its data symbol\'s window')
+    for number, (step, end) in enumerate(zip(steps, ends), 1):
+        case.notes.append('frame %d ends its last window on sample %d, and frame %d starts %d '
+                          'sample%s later' % (number, end, number + 1, step, 's' if step > 1 else ''))
+    case.notes.append('paired from the first sample, sample %d is the first sample of a word and '
+                      '%d the second, so whichever sample capture starts on, frame 2 or frame 4 '
+                      'starts on the second sample of the word that ends the window before it'
+                      % (ends[0], ends[2]))
     return case
 
 
@@ -662,6 +736,7 @@ CASES = {
     'backtoback130': case_backtoback130,
     'twoframes': case_twoframes,
     'preamble': case_preamble,
+    'adjacent': case_adjacent,
     'short': case_short,
     'long': case_long,
     'guardmax': case_guardmax,

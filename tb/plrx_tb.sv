@@ -1114,6 +1114,14 @@ module plrx_tb;
         end
     endtask
 
+    // A preamble begins 640 + W/2 samples before its frame start, at most 688 at any window.
+    localparam int PREAMBLE_LEAD_MAX = 688;
+
+    function automatic bit overlaps_next(int frame);
+        return frame < case_frames
+               && frame_start[frame + 1] - PREAMBLE_LEAD_MAX <= frame_last_window[frame] + 1023;
+    endfunction
+
     // Plays the loaded case from sample first, up to sample last if that is given, and compares its
     // bytes and, when asked, its state.
     // Between frames the ADC pins hold zeros while we read the state, which the correlator and
@@ -1157,6 +1165,10 @@ module plrx_tb;
                     if (!detected && stream_index > frame_first_window[frame]) begin
                         model_detection();
                         detected = 1'b1;
+                        if (frame > 1 && overlaps_next(frame - 1)) begin
+                            reg_expect(REG_FRAME_COUNT, 16'(frames_counted),
+                                       $sformatf("FRAME_COUNT with %s frame %0d detected", case_name, frame));
+                        end
                     end
                     if (next_action < case_action_count && stream_index > int'(case_actions[next_action][63:40])) begin
                         perform_action(next_action);
@@ -1178,6 +1190,13 @@ module plrx_tb;
                 end
                 model_copy_end();
                 symbols_counted += frame_symbols[frame];
+
+                // The next frame is on the pins already when its preamble begins inside this
+                // frame's last window, so we don't pause there. This frame's state is never read,
+                // and its counters are read after the next frame.
+                if (overlaps_next(frame)) begin
+                    continue;
+                end
                 if (frame < case_frames) begin
                     stream_pause = 1'b1;
                     if (frame_kept[frame] >= 0 && stream_index >= frame_kept[frame]) begin
@@ -2917,7 +2936,11 @@ module plrx_tb;
                 end
             end
             "twoframes": run_twoframes();
-            "preamble", "long", "guardmax", "erasure":
+            "preamble": begin
+                run_case(test_name, 1'b0);
+                play_next_case("adjacent");
+            end
+            "long", "guardmax", "erasure":
                 run_case(test_name, 1'b0);
             "impulse": begin
                 run_case(test_name, 1'b0);
