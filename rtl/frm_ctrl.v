@@ -81,12 +81,15 @@ module frm_ctrl #(
     reg        pop_search;
     reg        pop_load;
     reg        pop_prime;
+    reg        pop_tail;
     reg        search_d1;
     reg        search_d2;
     reg        load_d1;
     reg        load_d2;
     reg        prime_d1;
     reg        prime_d2;
+    reg        tail_d1;
+    reg        tail_d2;
 
     // frame and window
     reg [10:0] frame_guard;
@@ -122,10 +125,16 @@ module frm_ctrl #(
     wire        skip_done = (skip_left == {9'd0, fifo_pop});
 
     // frame-start flag in the words of a search pop
-    wire        flag_in_first = |fifo_word0[27:26];
-    wire        flag_in_second = pair_d2 & (|fifo_word1[27:26]);
-    wire        flag_found = search_d2 & (flag_in_first | flag_in_second);
-    wire        flag_odd = flag_in_first ? ~fifo_word0[26] : ~fifo_word1[26];
+    wire        flag_in_first = search_d2 & (|fifo_word0[27:26]);
+    wire        flag_in_second = search_d2 & pair_d2 & (|fifo_word1[27:26]);
+
+    // The last pop of a last window that starts on an odd sample also takes the sample after
+    // the window, in bits 23:12 of its second word. Only that sample's flag counts, and the
+    // search takes it as a flag in the second word of a pair.
+    wire        flag_after_window = tail_d2 & fifo_word1[27];
+
+    wire        flag_found = flag_in_first | flag_in_second | flag_after_window;
+    wire        flag_odd = flag_in_first ? ~fifo_word0[26] : (tail_d2 | ~fifo_word1[26]);
     wire [11:0] flag_offset = {1'b0, guard} + FLAG_TO_WINDOW + {11'd0, flag_odd};
     wire        pair_after_flag = flag_in_first & pair_d2;
     wire [10:0] flag_skip = flag_offset[11:1] - 11'd1 - {10'd0, pair_after_flag};
@@ -150,6 +159,7 @@ module frm_ctrl #(
             pop_search <= 1'b0;
             pop_load <= 1'b0;
             pop_prime <= 1'b0;
+            pop_tail <= 1'b0;
             frame_guard <= 11'd0;
             frame_length <= 8'd0;
             frame_commit <= 1'b0;
@@ -170,6 +180,7 @@ module frm_ctrl #(
             pop_search <= 1'b0;
             pop_load <= 1'b0;
             pop_prime <= 1'b0;
+            pop_tail <= 1'b0;
             frame_commit <= 1'b0;
         end else begin
             fifo_flush <= 1'b0;
@@ -179,6 +190,7 @@ module frm_ctrl #(
             pop_search <= 1'b0;
             pop_load <= 1'b0;
             pop_prime <= 1'b0;
+            pop_tail <= 1'b0;
 
             case (state)
                 ST_DROP: begin
@@ -274,6 +286,7 @@ module frm_ctrl #(
                     if (load_left != 9'd0) begin
                         fifo_pop <= 2'd2;
                         pop_load <= 1'b1;
+                        pop_tail <= load_odd & last_window & (load_left == 9'd1);
                         load_left <= load_left - 9'd1;
                     end else begin
                         window_index <= window_index + 9'd1;
@@ -312,6 +325,8 @@ module frm_ctrl #(
             load_d2 <= 1'b0;
             prime_d1 <= 1'b0;
             prime_d2 <= 1'b0;
+            tail_d1 <= 1'b0;
+            tail_d2 <= 1'b0;
         end else if (restart) begin
             pop_d1 <= 2'd0;
             pair_d2 <= 1'b0;
@@ -321,6 +336,8 @@ module frm_ctrl #(
             load_d2 <= 1'b0;
             prime_d1 <= 1'b0;
             prime_d2 <= 1'b0;
+            tail_d1 <= 1'b0;
+            tail_d2 <= 1'b0;
         end else begin
             pop_d1 <= fifo_pop;
             pair_d2 <= pop_d1[1];
@@ -330,6 +347,8 @@ module frm_ctrl #(
             load_d2 <= load_d1;
             prime_d1 <= pop_prime;
             prime_d2 <= prime_d1;
+            tail_d1 <= pop_tail;
+            tail_d2 <= tail_d1;
         end
     end
 
