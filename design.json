@@ -69,7 +69,6 @@
       "+test=backtoback",
       "+test=twoframes",
       "+test=preamble",
-      "+test=echo",
       "+test=short",
       "+test=long",
       "+test=guardmax",

@@ -588,8 +588,8 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        echo of gain up to 0.5 at delays 1 to 264 gives one frame start. Of 300
        random false preambles at 30 dB the detector now takes 10, where the
        release 1.4 rule took none.
-     - echo, preamble; the model's echo scan (runs, preamble detection
-       through echoes)
+     - preamble (the echo case); the model's echo scan (runs, preamble
+       detection through echoes)
    * - DR-50
      - Two one-symbol frames at G = 264. The first frame's last window starts
        on the second sample of a FIFO word, so its last sample x[e] is the
@@ -600,7 +600,7 @@ or the sign-off step that must show the fault gone. A row is closed only when it
      - medium
      - Fixed. After an odd-aligned last window the search reads the frame-start
        flag of the second sample of the last word loaded.
-     - adjacent
+     - preamble (the adjacent case)
 
 Budgets rechecked
 =================

@@ -29,7 +29,11 @@ set, ``FIFO_OVERFLOW`` clear), ``FRAME_COUNT``, ``SYMBOL_COUNT`` and
 ``SYMBOL_CYCLES`` (above 0 and at most 4,000), clear both done bits and read
 back the tone state. The ADC pins hold zeros while we read between two frames,
 which the correlator and the frame search take as more of the gap that the case
-already has there. Reading every field of every tone takes about 4 ms at
+already has there. A frame whose preamble begins inside the last window of the
+frame before leaves no such gap, so we neither pause nor read there. We read
+``FRAME_COUNT`` once the new frame's first window has been played, and the
+reads above wait for the new frame's last byte, so the earlier frame's tone
+state is not read. Reading every field of every tone takes about 4 ms at
 20 MHz, so most runs read a subset:
 
 ============ ============== ====================================================
@@ -223,15 +227,13 @@ Runs
      - A lost and a false preamble before the real frame. Only the real frame's
        bytes may appear and ``FRAME_COUNT`` must read 1. The false preamble's
        candidate comes 39 samples after its last plateau sample, within the
-       time-out, and is rejected for want of a swing.
-     - DR-27, DR-28, DR-49
-   * - echo
-     - Three one-symbol frames without noise through y[n] = x[n] + 0.3 x[n - 64].
-       Each frame start lies 39 samples after its last plateau sample, beyond
-       the release 1.4 time-out of 38, and every byte of the three frames must
-       appear. On the release 1.4 RTL no byte appears
-       (``echo frame 1: 0 of its bytes up to 823 arrived``).
-     - DR-49
+       time-out, and is rejected for want of a swing. Then the adjacent case,
+       whose frames 2 and 4 start on the sample after the last window before
+       them, one of them in the FIFO word that holds that window's last sample,
+       and the echo case, three one-symbol frames without noise through
+       y[n] = x[n] + 0.3 x[n - 64], whose frame starts lie 39 samples after
+       their last plateau samples. Every frame must be counted and streamed.
+     - DR-27, DR-28, DR-49, DR-50
    * - short
      - The short case, ``FRAME_SYMBOLS`` = 1, with ``LLR_DONE`` timed on
        ``irq``, then the ``MAP_COMMIT`` cases (below) on nine more plays of
@@ -265,10 +267,10 @@ Runs
      - DR-2, DR-17, DR-18 (from 50 ns on), DR-23, DR-29, DR-30, DR-34, the
        interface, Resets
 
-A case played after another in the same run (notch, faded) follows without a
-reset. We clear RX_ENABLE, write the case's registers and the map 0 entries that
-differ from what the host has written so far, and enable the receiver with both
-commits, so that the frame takes the new map and thresholds.
+A case played after another in the same run (notch, faded, adjacent) follows
+without a reset. We clear RX_ENABLE, write the case's registers and the map 0
+entries that differ from what the host has written so far, and enable the
+receiver with both commits, so that the frame takes the new map and thresholds.
 
 The short case in the short run has ``IMP_LEVEL`` = 0, so that every sample is
 impulse-flagged, and ``IMP_COUNT`` = 0, which must leave the symbol clean.
@@ -829,8 +831,10 @@ Not covered
   cases lie hundreds of cycles away from those edges.
 * ``IMP_COUNT`` written during a frame. ``GUARD``, ``FRAME_SYMBOLS`` and the
   nine thresholds are.
-* Frames back to back, where a frame is detected before ``LLR_DONE`` of the one
-  before. Every case has a gap between its frames.
+* The tone state of a frame that the next frame follows without a gap, and a
+  ``MAP_COMMIT`` or ``THR_COMMIT`` taken by a frame that is detected while the
+  chain still runs the frame before. In the adjacent case only frame 1 takes
+  the commits, and every other case has a gap between its frames.
 * The working thresholds' reset values. The first frame after ``rst_n`` always
   takes the holding registers, because ``rst_n`` sets ``THR_COMMIT``, so no
   input shows them.
