@@ -261,8 +261,9 @@ guardmax    guard 2047 in frame 1 and 265 in frame 2, two data symbols each, 16-
             415 is committed. Tones 403, 407 and 411 are written 9, 12 and 15,
             which are stored as 8, and carry 8 bits in frame 2. Frame 2's windows
             alternate in sample parity.
-impulse     10 data symbols, 16-QAM, ``IMP_LEVEL`` 1900. Symbols 2, 4, 5, 7 and
-            10 carry 40-sample bursts and are hit. Symbol 3 has a 4-sample burst
+impulse     10 data symbols, 16-QAM, ``IMP_LEVEL`` 1900. Symbols 2, 4, 5 and 7
+            carry 40-sample bursts and symbol 10 an 8-sample one, exactly
+            ``IMP_COUNT``, and all five are hit. Symbol 3 has a 4-sample burst
             below ``IMP_COUNT`` and symbol 6 one in its guard, and neither is hit.
             The frame ends with n = 5.
 erasure     loading (k - 74) mod 9, so every loading 0 to 8, 44 dB, ``ERASE_THR``

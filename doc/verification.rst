@@ -249,7 +249,8 @@ Runs
      - DR-16, DR-19
    * - impulse
      - Hit symbols with header bit 7 and zero LLRs, and sums and maps that only
-       clean symbols change. Then the faded case, the whole signal at -31 dBFS
+       clean symbols change. One hit symbol has exactly ``IMP_COUNT`` flagged
+       samples, on both samples of its words. Then the faded case, the whole signal at -31 dBFS
        rms, 16-QAM on every tone, most tones at \|H\| below 32.
      - DR-15, DR-22
    * - erasure
@@ -771,6 +772,24 @@ the divider's test) caught 26 of 30 and 18 of 20, and the release run on commit
 ``86a892b`` caught 27 of 30 and 18 of 20 with the same five survivors (runs, Whole
 run, release 1.2). That bench's runs took 53 s in
 all, over the 40 s that the sign-off advises for its repeated runs.
+
+The function checks of the release 1.5 RTL (commit ``b265daa``, ``--only
+lock,design,bench,coverage,mutants -j 6``) passed with five survivors. Four are those
+of the table above (``noise_map``, ``tone_slicer``, ``spi_slave`` and ``frm_ctrl``).
+The fifth was new to the draw:
+
+=========================== ===================================================
+mutant                      why no test showed it
+=========================== ===================================================
+``cap_adc``, ``impulse``    Only the first sample of each word lost its flag.
+stuck at 0 into             Every hit symbol of the impulse case had a burst of
+``first_impulse``           40 samples, whose other 20 flags were still more
+                            than ``IMP_COUNT`` (8), and the 4-sample burst of
+                            symbol 3 was below it either way. Symbol 10's burst
+                            is now 8 samples, exactly ``IMP_COUNT``, and the
+                            impulse run catches the mutant (``impulse: LLR
+                            byte 7407 is 10a, expected 18a``).
+=========================== ===================================================
 
 The new blocks were also mutated by hand in the unit testbenches, each change caught:
 the second normalization taken out of ``tone_pass`` (tone unit bench, directed tone

@@ -594,7 +594,7 @@ def case_impulse(window=WINDOW):
         return frame.symbol_starts[number + 1] + offset
 
     hit_numbers = (2, 4, 5, 7, 10)
-    bursts = [(inside(n, 300 + 37 * n), 40, 4000.0) for n in hit_numbers]
+    bursts = [(inside(n, 300 + 37 * n), 40 if n != 10 else 8, 4000.0) for n in hit_numbers]
     bursts.append((inside(3, 500), 4, 4000.0))
     bursts.append((inside(6, -150), 40, 4000.0))
     samples = stream.render(MILD, snr_db=34, noise_span=noise_span(stream), bursts=bursts)
@@ -623,8 +623,10 @@ def case_impulse(window=WINDOW):
             case.require(before['state'] == after['state'], 'hit symbol changed the tone state')
     case.receiver.trace = None
     flagged = {s['number']: s['flagged'] for s in symbols}
-    case.notes.append('bursts of 40 samples inside the windows of data symbols %s'
-                      % ' '.join(map(str, hit_numbers)))
+    case.require(flagged[10] == 8, 'data symbol 10 has %d flagged samples, expected 8' % flagged[10])
+    case.notes.append('bursts of 40 samples inside the windows of data symbols 2 4 5 7')
+    case.notes.append('data symbol 10 has an 8-sample burst, exactly IMP_COUNT flagged samples, '
+                      'four on each sample of a word, and is hit')
     case.notes.append('data symbol 3 has a 4-sample burst (%d flagged samples, below IMP_COUNT) '
                       'and is not hit' % flagged[3])
     case.notes.append('data symbol 6 has a 40-sample burst in its guard interval, outside every '
