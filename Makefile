@@ -260,11 +260,12 @@ BENCH_PERIODS := 8.51 7.69
 bench-periods:
 	for period in $(BENCH_PERIODS); do BENCH_DIR=$(BUILD)/tb BENCH_PERIOD_NS=$$period tb/run.sh || exit 1; done
 
-# The whole sign-off of the chip, then the project's own checks on it and its views.
+# The whole sign-off of the chip, then the project's own checks on it and its views. Every
+# own check runs even when one fails, and make fails at the end.
 signoff: final finish views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) handoff-netlist
-	$(MAKE) check-floorplan-final check-floorplan-release check-floorplan-release-test bond-pads-test check-clock \
+	$(MAKE) -k check-floorplan-final check-floorplan-release check-floorplan-release-test bond-pads-test check-clock \
 	    check-em ir-maps check-spares-test netsim-final views-check views-equivalence
 
 # The kit's extra DRC rules, which the whole run leaves out as a release of this size does.

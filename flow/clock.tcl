@@ -11,10 +11,58 @@ set trunk_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
 set trunk_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set root [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [[pad_net u_pad_clk p2c] getName]] \
     -location [list $trunk_x $trunk_y] -buffer_name clock_trunk -net_name clock_root]
-detailed_placement
 set root [$block findInst [get_full_name $root]]
+
+# The buffer takes the row through the core's centre and is held there while the placer
+# moves the cells in its way. Left to the legalizer, it took whichever neighbouring row had
+# room, which moved it from the released floorplan when the netlist changed.
+set centre_row {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] <= $trunk_y * $dbu && $trunk_y * $dbu < [$box yMax]
+            && [$box xMin] <= $trunk_x * $dbu && $trunk_x * $dbu < [$box xMax]} {
+        set centre_row $row
+        break
+    }
+}
+if {$centre_row eq {}} {
+    error "no row holds the core's centre at ($trunk_x $trunk_y)"
+}
+set site_width [[$centre_row getSite] getWidth]
+set row_x [[$centre_row getBBox] xMin]
+set root_x [expr {$row_x + int(round(($trunk_x * $dbu - $row_x) / $site_width)) * $site_width}]
+$root setOrient [$centre_row getOrient]
+$root setLocation $root_x [[$centre_row getBBox] yMin]
 $root setPlacementStatus FIRM
+detailed_placement
 set_dont_touch [get_cells [$root getName]]
+
+# llr_div source
+# The divided clock leaves the divider flop through the clock mux. The fanout repair after
+# the tree hung the mux behind a drive-1 buffer, which added its delay to every llr_div sink
+# and took the insertion delay over 3.5 ns. The flop's data loads go behind a buffer of
+# their own instead, and the flop's net is kept as it is, the mux alone on it with that buffer.
+set divider [$block findInst {u_core/u_llr_out/divider$_DFF_PN0_}]
+set mux [$block findInst u_core/u_llr_out/u_div_mux/u_cell]
+if {$divider eq "NULL" || $mux eq "NULL"} {
+    error "no llr_div divider flop or clock mux"
+}
+set divider_net [[$divider findITerm Q] getNet]
+if {[[[$mux findITerm A0] getNet] getName] ne [$divider_net getName]} {
+    error "the llr_div clock mux is not on the divider's net [$divider_net getName]"
+}
+set llr_divider_buffer sg13g2_buf_2
+set data_pins {}
+foreach iterm [$divider_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $mux} {
+        lappend data_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+insert_buffer -buffer_cell $llr_divider_buffer -net [get_nets [$divider_net getName]] -load_pins $data_pins \
+    -buffer_name llr_divider_data -net_name llr_divider_data
+set_dont_touch [get_nets [$divider_net getName]]
+detailed_placement
+puts "clock: llr_div mux alone on [$divider_net getName], [llength $data_pins] data loads behind a buffer"
 
 # trees
 # The tree builder's own rules stay off, because only the trunk is asked to be wide and the
@@ -53,9 +101,9 @@ if {[llength $trunk_nets] > 1} {
     lassign [$root getLocation] root_x root_y
     $root setPlacementStatus PLACED
     $root setLocation [lindex [$feeder getLocation] 0] $root_y
-    detailed_placement
     $root setPlacementStatus FIRM
     $feeder setPlacementStatus FIRM
+    detailed_placement
 }
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
