@@ -90,4 +90,55 @@ global_route -end_incremental
 
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
 
+# trunk column
+# The router can take the clk trunk's column for another net and send the trunk round it on
+# Metal4 against the layer's direction. Those nets are routed again with the column blocked
+# on Metal4, and then the trunk alone, with the column free.
+proc trunk_column {block results} {
+    write_def $results/trunk_column.def
+    set lines [split [exec python3 scripts/trunk_column.py $results/trunk_column.def] "\n"]
+    return [lsearch -all -inline -not -exact $lines ""]
+}
+
+set findings [trunk_column $block $results]
+if {[llength $findings] > 0} {
+    puts "trunk column: [join $findings {; }]"
+    set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+    set reach [expr {round(0.8 * $dbu)}]
+    set blockages {}
+    set detoured {}
+    global_route -start_incremental
+    foreach finding $findings {
+        lassign $finding kind name column low high
+        set net [$block findNet $name]
+        if {$kind eq "detour"} {
+            lappend detoured $net
+            lappend blockages [odb::dbObstruction_create $block $metal4 [expr {$column - $reach}] $low \
+                [expr {$column + $reach}] $high]
+        } elseif {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $results/route_drc.rpt -verbose 1
+
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    global_route -start_incremental
+    foreach net $detoured {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $results/route_drc.rpt -verbose 1
+
+    set left [trunk_column $block $results]
+    if {[llength $left] > 0} {
+        error "the clk trunk still leaves its column: [join $left {; }]"
+    }
+    puts "trunk column: clear"
+}
+
 route_checks
