@@ -251,7 +251,7 @@ clock           pin    frequency             uncertainty kept       contents
 signal between them crosses through one of the schemes in the interface document
 (Clock-domain crossings). The receiver needs no frequency relation between them.
 At 117.5 MHz and 25 MS/s a symbol at the shortest guard interval gives the chain
-6,054 core cycles, and the workload used at most 3,474 in the release 1.4 whole run
+6,054 core cycles, and the workload used at most 3,474 in the release 1.5 whole run
 (``bench_symbol_cycles``).
 
 ``adc_clk`` must run close to the transmitter's sample clock, because the receiver
@@ -266,8 +266,10 @@ cycle, and a duty-cycle error moves the host's edge against the data by the same
 amount. ``llr_clk`` runs whenever ``clk`` runs and ``rst_n`` is high, through
 restarts and MBIST.
 
-The release 1.4 whole run gives a clock skew of 0.363 ns. The tree is described in
-the specification, Clock distribution.
+The project's clock check on the release 1.5 whole run, on the sign-off's slow-corner
+parasitics, gives a worst skew of 0.530 ns (``clk``, shift) and a worst insertion delay
+of 3.295 ns (``llr_div``). The tree is described in the specification, Clock
+distribution.
 
 Port budgets and board loads
 ============================
@@ -293,9 +295,9 @@ pins                           budget at the pins                           agai
                                `Reset and bring-up`_
 ============================== ============================================ =================
 
-The release 1.4 whole run met every port budget in every mode, and no port path
+The release 1.5 whole run met every port budget in every mode, and no port path
 passes through an SRAM. Over every mode and corner, the worst setup slack of that
-run is +0.853 ns and its worst hold slack +0.112 ns. The timing at the kit's own
+run is +0.487 ns and its worst hold slack +0.111 ns. The timing at the kit's own
 cell Liberty is given under `Hand-off views`_.
 
 Two board conditions deserve a look:
@@ -569,7 +571,7 @@ against its clock. ``test_mode``, held constant in every mode, has no arc, and
 measured with the board's driving cells in place. ``rst_n`` is bounded only by a
 maximum delay with its hold cut, so it has no hold arc.
 
-``make views-check`` read every view of the release 1.3 build back in
+``make views-check`` read every view of the release 1.5 build back in
 OpenROAD, OpenSTA and KLayout in 32 sessions, and all passed. The LEF's outline
 equals the GDS top cell's, (-140, -140) to (2,370.72, 2,370.72) um, and each of the 55
 GDS labels lies inside the LEF pin of its name. Placed in a board wrapper, each
@@ -587,15 +589,15 @@ an older revision. Worst slack of the views' netlist and parasitics at both revi
 ====== ======== =========== ================= ========== ================
 mode   corner   setup, kit  setup, sign-off's  hold, kit  hold, sign-off's
 ====== ======== =========== ================= ========== ================
-func   slow     0.631       0.855             0.240      0.274
-func   typical  2.098       2.122             0.176      0.197
-func   fast     2.784       2.803             0.104      0.113
-shift  slow     3.688       3.702             0.240      0.274
-shift  typical  3.611       3.621             0.176      0.197
-shift  fast     3.578       3.588             0.104      0.113
-mbist  slow     0.631       0.855             0.240      0.274
-mbist  typical  2.098       2.122             0.176      0.197
-mbist  fast     2.784       2.803             0.104      0.113
+func   slow     0.165       0.501             0.206      0.242
+func   typical  2.252       2.285             0.175      0.192
+func   fast     2.904       2.929             0.099      0.111
+shift  slow     3.661       3.683             0.206      0.242
+shift  typical  3.646       3.662             0.175      0.192
+shift  fast     3.635       3.649             0.099      0.111
+mbist  slow     0.165       0.501             0.206      0.242
+mbist  typical  2.252       2.285             0.175      0.192
+mbist  fast     2.904       2.929             0.099      0.111
 ====== ======== =========== ================= ========== ================
 
 The LLR outputs are timed against ``llr_clk``, so a board model must create that clock

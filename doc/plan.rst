@@ -952,14 +952,16 @@ repair. The first climbs from the pad's core-side pin to Metal4 and runs north f
 (at 1,108.80, 253.26 um in the 1.0 layout). The second runs on from that buffer,
 straight north through the free middle of the south edge, to the trunk buffer
 ``clock_trunk``, a ``sg13g2_buf_16`` placed before the tree is built, which roots
-every tree below the pad. In the 1.0 layout it stands at 1,108.80, 1,115.10 um,
-5.8 um from the core center. Both buffers stand in one column, so the run needs no
+every tree below the pad. It takes the row through the core's center, at 1,108.80,
+1,115.10 um, and the placer clears the cells in its way. Both buffers stand in one column, so the run needs no
 jog against the direction of Metal4, and Metal5 carries only the two short jogs
 between the pins and the tracks (4.3 um and 7.7 um). Trunk wires are 0.40 um wide
 with 0.42 um to their neighbors, twice the kit's minimum width (0.20 um) and spacing
 (0.21 um) on both layers. Within 2 um of its own pins the router may taper the
-trunk to the default width. The trunk is routed with all other nets, and a project
-script checks its routed width and layers.
+trunk to the default width. The trunk is routed with all other nets. Where another
+net takes its column and the trunk goes round it on Metal4, the layout's last stage
+routes that net again with the column blocked, and then the trunk. A project script
+checks the trunk's routed width and layers.
 
 Below the trunk buffer the clock tree step builds one tree from ``sg13g2_buf_2``,
 ``_4`` and ``_8`` (``sg13g2_buf_16`` at its roots), with clusters of up to eight
@@ -983,7 +985,9 @@ clock        source in the 1.0 layout (um)                          sinks in fun
                                                                     east pads
 ============ ====================================================== ===================
 
-The ``adc_clk`` count includes the FIFO's port A clock mux at 875.52, 1,364.58 and
+The divider flop's data loads hang behind a buffer of their own, so that the ``llr_div``
+mux and that buffer are the only loads on its net and the fanout repair never puts the
+mux behind a weak buffer. The ``adc_clk`` count includes the FIFO's port A clock mux at 875.52, 1,364.58 and
 the 67 sinks behind it, with both FIFO macros' ``A_CLK``. The constraints define
 ``llr_div`` on the output of the divider's mux, because a generated clock on the
 divider's Q pin stops the tree builder, and ``llr_clk`` on its port as edges 4, 6
@@ -1009,28 +1013,24 @@ pad at the slow corner. The project's clock check judges them for every clock in
 mode without derates, on the parasitics that the sign-off run writes for its slow
 corner, which it extracts at maximum RC. Every sink is read at the edge that launches
 its data. The check fails when that file is missing or unreadable, or when it leaves any
-part of a clock net's wires without parasitics. It passed on the 1.0 layout at nominal
-extraction:
+part of a clock net's wires without parasitics. It passed in the release 1.5 whole run
+(clean checkout of commit ``c6f8339``):
 
-============================ ======================= ==========================================
-figure                       value                   run
-============================ ======================= ==========================================
-``clk`` skew, worst mode     0.560 ns                ``make check-clock`` on the 1.0 layout
-                                                     (shift, port A select at 1)
-``clk`` insertion delay      1.868 to 2.428 ns       ``make check-clock`` on the 1.0 layout
-``adc_clk`` skew             0.310 ns (func)         ``make check-clock`` on the 1.0 layout
-``spi_sclk`` skew            0.335 ns                ``make check-clock`` on the 1.0 layout
-``llr_div`` insertion delay  3.322 ns                ``make check-clock`` on the 1.0 layout
-trunk                        938.3 um of Metal4,     ``make check-clock`` on the 1.0 layout
-                             12.8 um of Metal5,
+============================ ======================= =============================
+figure                       value                   mode
+============================ ======================= =============================
+``clk`` skew                 0.530 ns                shift, port A select at 1
+``clk`` insertion delay      up to 2.405 ns          shift
+``adc_clk`` skew             0.425 ns                func
+``spi_sclk`` skew            0.300 ns                func
+``llr_div`` insertion delay  3.295 ns                func
+trunk                        Metal4 and Metal5,      every mode
                              0.400 um wide away
                              from the pins
-clock latency                3.368 ns                release 1.0 whole sign-off run
-clock skew                   0.578 ns                release 1.0 whole sign-off run
-============================ ======================= ==========================================
+============================ ======================= =============================
 
-The ``llr_div`` insertion delay includes the divider flop and its mux. The skew is the
-figure nearest its target, 0.022 ns under it in the sign-off.
+The ``llr_div`` insertion delay includes the divider flop and its mux, and is the figure
+nearest its target, 0.205 ns under it.
 
 Spare cells
 ===========

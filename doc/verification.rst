@@ -791,6 +791,11 @@ stuck at 0 into             Every hit symbol of the impulse case had a burst of
                             byte 7407 is 10a, expected 18a``).
 =========================== ===================================================
 
+The whole run of release 1.5 (commit ``c6f8339``, with the impulse test) caught 28 of
+30 and 18 of 20, with four survivors, those of ``noise_map``, ``tone_slicer``,
+``spi_slave`` and ``frm_ctrl`` above, and reached 100% of lines (1,776) and branches
+(1,026). The twelve runs took 20.9 s there by the simulator's own times.
+
 The new blocks were also mutated by hand in the unit testbenches, each change caught:
 the second normalization taken out of ``tone_pass`` (tone unit bench, directed tone
 for DR-30), and in ``reg_file`` and ``frm_ctrl`` the old ``NEED_RESTART`` priority,

@@ -88,6 +88,6 @@ Not checked
 
 The runs above were made before the mend joined the release 1.5 detector, on a tree
 that still built the release 1.4 ECO. The release 1.5 layout's netlist runs the
-twelve runs in its whole run (runs, whole run of release 1.5). The frm unit bench
+twelve runs in its whole run (runs, Whole run, release 1.5). The frm unit bench
 places its nearest flag seven samples after a last window, so it does not show the
 fault, and it was left as it is.

@@ -2,6 +2,9 @@
 Release 1.5, first step: bench and SDC
 ======================================
 
+The grade planned here as release 1.5 is now release 1.6, since release 1.5 became the
+revision that mends the receive chain (runs, Whole run, release 1.5).
+
 Release 1.5 brings a 130 MHz grade (``clk`` at 7.69 ns). Before the grade can be closed
 the testbench has to run at that period and the constraints have to carry the grade's
 figures, while the head stays release 1.4. This record covers those two changes, the

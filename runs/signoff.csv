@@ -1,20 +1,20 @@
 name,figure,value
-plrx_chip,bench_data_end_ns,1.40029e+06
-plrx_chip,bench_data_start_ns,1.08496e+06
+plrx_chip,bench_data_end_ns,1.40412e+06
+plrx_chip,bench_data_start_ns,1.08884e+06
 plrx_chip,bench_symbol_cycles,3474
-plrx_chip,cell_area_um2,720221
+plrx_chip,cell_area_um2,727257
 plrx_chip,core_area_um2,2.98588e+06
 plrx_chip,die_area_um2,4.97611e+06
-plrx_chip,excepted_endpoints,3496
+plrx_chip,excepted_endpoints,3530
 plrx_chip,exceptions,31
-plrx_chip,hold_slack_ns,0.111642
+plrx_chip,hold_slack_ns,0.110772
 plrx_chip,max_delays_ns,147.02
 plrx_chip,period_ns,8.51
-plrx_chip,power_mw,43.7026
-plrx_chip,setup_slack_ns,0.853476
-plrx_chip,synth_cells,33955
-plrx_chip,timed_endpoints,51501
-plrx_chip,wire_length_um,1.91657e+06
+plrx_chip,power_mw,43.7034
+plrx_chip,setup_slack_ns,0.487453
+plrx_chip,synth_cells,34475
+plrx_chip,timed_endpoints,51912
+plrx_chip,wire_length_um,1.91852e+06
 plrx_chip_eco1,bench_data_end_ns,1.40029e+06
 plrx_chip_eco1,bench_data_start_ns,1.08496e+06
 plrx_chip_eco1,bench_symbol_cycles,3474
