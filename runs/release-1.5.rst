@@ -101,10 +101,17 @@ and mutants 28 of 30 and 18 of 20. The repeated runs took 20.9 s by the simulato
 own times. The new fault ``preamble_unconfirmed`` was caught by the preamble run
 (``BENCH FAIL preamble``).
 
-Not run
-=======
+Release run and what was not run
+================================
 
-The kit's extra DRC rules were not run on this layout. A ``signoff run --release`` of
-the ``ac5595b`` build failed ``record`` alone (17 of 18, ``excepted_endpoints`` 3,530
-against the 3,496 then committed), because it reached the record before the whole run
-had written it. A release run of the ``c6f8339`` build was started during its whole run.
+On the same build and commit, ``signoff run signoff/plrx_chip.toml --release -j 6 --out
+build/signoff/release`` started while the whole run was signing off and ended after it
+had written its record::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS plrx_chip: 32 passed; not applicable: frozen, levels
+
+A release run of the ``ac5595b`` build had failed ``record`` alone (17 of 18,
+``excepted_endpoints`` 3,530 against the 3,496 then committed), because it reached the
+record before that whole run had written it. The kit's extra DRC rules were not run on
+this layout.

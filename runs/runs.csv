@@ -24,4 +24,4 @@ release-1.5-first-step,release 1.4 (metal-only ECO on the 1.3 base) with the per
 clock-check-rc-max,release 1.4 (metal-only ECO on the 1.3 base) built from commit 5410fba in an empty folder; check at e813697,routed ECO layout (make eco-finish); sign-off --only parasitics; clock check,not run,not run,not run,not run,not run,not run,clock check PASS on the sign-off's slow-corner SPEF (maximum RC; C_UNIT 1.12 PF and R_UNIT 1 OHM): worst insertion llr_div 3.135 ns (3.035 at nominal; 3.139 at 1.12 times the calibrated extraction); worst skew spi_sclk 0.360 ns (0.369 at nominal; 0.360 at 1.12); sign-off parasitics PASS 3 of 3 on the same layout; ECO DEF as release 1.4; the check fails on that SPEF cut in half and without the adc_clk mux net
 release-1.5-ac5595b,release 1.5 RTL (DR-49 and DR-50 mended; release 1.4 STATUS change in the RTL); clean checkout of ac5595b,whole sign-off of plrx_chip (make signoff),0.723,0.00,0.106,0,0,728980,SIGNOFF PASS (31 passed; faults 7 of 7); own checks failed: released-floorplan compare (trunk buffer one row up) and clock check (llr_div insertion 3.618 ns over 3.5 ns); release run failed record alone (excepted_endpoints 3530 against 3496 then committed)
 release-1.5-9fb83d9,release 1.5 with the trunk buffer on the centre row and the llr_div divider's data loads behind a buffer; development build of 9fb83d9,routed; sign-off parasitics run (--only parasitics) and clock check by hand,not run,not run,not run,0,not run,not run,clock check failed on two 0.96 um trunk jogs against Metal4's direction round a clock leaf net of adc_clk; llr_div insertion 3.296 ns; released-floorplan compare passed; the whole run of the commit was stopped in the sign-off
-release-1.5,release 1.5 with the trunk column routed clear in the layout's last stage; clean checkout of c6f8339,whole sign-off of plrx_chip (make signoff),0.487,0.00,0.111,0,0,727257,SIGNOFF PASS (31 passed; rebuilt 7 of 7; faults 7 of 7; gatesim 24 of 24); every own check passed; llr_div insertion 3.295 ns and clk skew 0.530 ns on the sign-off's slow parasitics; mutants 28 of 30 and 18 of 20; twelve runs 20.9 s; kit Liberty setup +0.165 ns and hold +0.099 ns
+release-1.5,release 1.5 with the trunk column routed clear in the layout's last stage; clean checkout of c6f8339,whole sign-off of plrx_chip (make signoff),0.487,0.00,0.111,0,0,727257,SIGNOFF PASS (31 passed; rebuilt 7 of 7; faults 7 of 7; gatesim 24 of 24); every own check passed; release run on the same build SIGNOFF PASS (32 passed; record 18 of 18); llr_div insertion 3.295 ns and clk skew 0.530 ns on the sign-off's slow parasitics; mutants 28 of 30 and 18 of 20; twelve runs 20.9 s; kit Liberty setup +0.165 ns and hold +0.099 ns

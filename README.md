@@ -31,8 +31,9 @@ Release 1.5 is signed off. A clean checkout of commit `c6f8339`, rebuilt by `mak
 signoff THREADS=4 SIGNOFF_FLAGS=--record` in an empty build folder beside the locked
 limits, gave SIGNOFF PASS for `plrx_chip` (31 passed, lock compared, `rebuilt` 7 of 7,
 `faults` 7 of 7, `gatesim` 24 of 24), and every own check that the target runs after it
-passed (runs, Whole run, release 1.5). Every figure below comes from that run's build
-unless a row names another run. Later commits change only documents and run records.
+passed (runs, Whole run, release 1.5). `signoff run --release` on the same build and
+commit gave SIGNOFF PASS (32 passed, `record` 18 of 18). Every figure below comes from
+that run's build unless a row names another run. Later commits change only documents and run records.
 
 Releases 1.0 to 1.4 are rebuilt from their commits (`2e91616`, `212eb87`, `86a892b`,
 `2fd0f83` and `a408e07`), and their verdicts are those recorded in `runs/`. A sign-off
@@ -143,10 +144,6 @@ Open, and known weaknesses:
   over two hours. They passed on release 1.4's. The strict antenna deck ran on the
   development build of the same layout, whose 65 GDS layer digests equal the whole
   run's.
-- A `signoff run --release` of the same build started during the whole run. An
-  earlier one, on the layout of commit `ac5595b`, failed `record` alone (17 of 18),
-  because it compared the figures before the whole run had written them (runs, Whole
-  run, release 1.5).
 - Mutant survivors: four, the same as in release 1.2 apart from the exponent's limit,
   which the draw did not reach, each with its reason in the verification plan. A fifth
   of the first draw on release 1.5 (the first sample's impulse flag stuck at 0) got a
