@@ -3,8 +3,10 @@
 Prints, for each window, the channels y[n] = x[n] + a x[n - d] (a = +-0.1 to +-0.5,
 d = 1 to 264, no noise) on which the detector finds no frame start or not exactly one,
 and how many of 300 false preambles (ten copies of S, then three data-like symbols, at
-30 dB) it takes. --rule release-1.4 judges the rule before the confirmation, with its
-time-out of W/2 and no confirmation, for comparison.
+30 dB) it takes. --rule judges an earlier rule for comparison: release-1.5 is the lag-64
+detector with a time-out of 5W/8 and a candidate confirmed by a rise of C by more than
+E/4 above its lowest value within 96 samples; release-1.4 is the lag-64 detector with a
+time-out of W/2 and no confirmation.
 """
 
 import argparse
@@ -16,18 +18,32 @@ GAINS = (0.1, 0.2, 0.3, 0.4, 0.5, -0.1, -0.2, -0.3, -0.4, -0.5)
 LEAD = 500
 
 
-class EarlierCorrelator(model.Correlator):
-    """The release 1.4 rule: a start at the first armed C < 0 within W/2, taken at once."""
+class Lag64Correlator(model.Correlator):
+    """The lag-64 detector of releases 1.4 and 1.5, for comparison."""
 
-    def __init__(self, window, energy_min):
+    LAG = 64
+
+    def __init__(self, window, energy_min, timeout, confirm):
         super().__init__(window, energy_min)
-        self.timeout = window // 2
+        self.timeout = timeout
+        self.confirm = confirm
+        self.lowest = 0
+        self.swing_limit = 0
 
-    def advance(self, c, e):
+    def advance(self, c, e, p):
         n = self.index
         self.index += 1
         plateau = 4 * c > 3 * e and e >= 1024 * self.energy_min
         start = None
+        if self.candidate is not None:
+            if 4 * (c - self.lowest) > self.swing_limit:
+                self.confirmed = True
+            self.lowest = min(self.lowest, c)
+            if n - self.candidate == self.CONFIRM:
+                if self.confirmed:
+                    start = self.candidate
+                self.candidate = None
+            return plateau, start
         if plateau:
             self.run += 1
             self.last_plateau = n
@@ -40,9 +56,22 @@ class EarlierCorrelator(model.Correlator):
                     self.armed = False
                     self.timeouts.append(n)
                 elif c < 0:
-                    start = n
                     self.armed = False
+                    if self.confirm:
+                        self.candidate = n
+                        self.lowest = c
+                        self.swing_limit = e
+                        self.confirmed = False
+                    else:
+                        start = n
         return plateau, start
+
+
+DETECTORS = {
+    'release-1.6': model.Correlator,
+    'release-1.5': lambda window, energy_min: Lag64Correlator(window, energy_min, 5 * window // 8, True),
+    'release-1.4': lambda window, energy_min: Lag64Correlator(window, energy_min, window // 2, False),
+}
 
 
 def stream_samples(taps, seed, false):
@@ -58,17 +87,18 @@ def stream_samples(taps, seed, false):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('--rule', choices=('release-1.5', 'release-1.4'), default='release-1.5')
+    parser.add_argument('--rule', choices=sorted(DETECTORS), default='release-1.6')
     parser.add_argument('--windows', type=int, nargs='+', default=[32, 64, 76, 96])
     parser.add_argument('--max-delay', type=int, default=264)
     parser.add_argument('--false-count', type=int, default=300)
     args = parser.parse_args()
-    detector = model.Correlator if args.rule == 'release-1.5' else EarlierCorrelator
+    detector = DETECTORS[args.rule]
 
     channels = [(gain, delay) for gain in GAINS for delay in range(1, args.max_delay + 1)]
     real = {delay: None for delay in range(1, args.max_delay + 1)}
     for window in args.windows:
         missed = []
+        early = 0
         late = 0
         for gain, delay in channels:
             samples = stream_samples(((0, 1.0), (delay, gain)), 1, False)
@@ -76,14 +106,15 @@ def main():
             if len(starts) != 1:
                 missed.append((gain, delay, len(starts)))
             else:
+                early = min(early, starts[0] - LEAD - (640 + window // 2))
                 late = max(late, starts[0] - LEAD - (640 + window // 2))
         taken = 0
         for seed in range(args.false_count):
             samples = stream_samples(((0, 1.0),), 1000 + seed, True)
             taken += bool(detector(window, 64).frame_starts(samples))
-        print('rule %s, W = %d: %d of %d channels without exactly one start, latest start %d samples '
-              'after 640 + W/2; %d of %d false preambles taken'
-              % (args.rule, window, len(missed), len(channels), late, taken, args.false_count))
+        print('rule %s, W = %d: %d of %d channels without exactly one start, starts from %d to %d '
+              'samples after 640 + W/2; %d of %d false preambles taken'
+              % (args.rule, window, len(missed), len(channels), early, late, taken, args.false_count))
         for gain, delay, count in missed:
             print('    %+.1f at %d: %d starts' % (gain, delay, count))
 

@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import echo_scan
 import plrx_model as model
 import transmitter
 
@@ -330,6 +331,22 @@ def frame_bytes(receiver):
     return [headers[i + 1] - headers[i] for i, s in enumerate(symbols) if s['number'] == 1]
 
 
+def candidate_trace(samples, window, energy_min, candidate):
+    """The last plateau sample before a candidate, and the lowest 2C / (E + P) from the
+    candidate to CONFIRM samples after it."""
+    correlator = model.Correlator(window, energy_min)
+    last_plateau = None
+    deepest = None
+    for n, x in enumerate(samples[:candidate + model.Correlator.CONFIRM + 1]):
+        c, e, plateau, _ = correlator.step(x)
+        if plateau and n < candidate:
+            last_plateau = n
+        if n >= candidate:
+            ratio = 2 * c / (e + correlator.p)
+            deepest = ratio if deepest is None else min(deepest, ratio)
+    return last_plateau, deepest
+
+
 def case_preamble(window=WINDOW):
     case = Case('preamble', 'a preamble destroyed by a burst, ten copies of S followed by '
                 'data-like symbols, then a real frame', 104, window)
@@ -361,14 +378,9 @@ def case_preamble(window=WINDOW):
     case.require(len(rejected) == 1 and false_end <= rejected[0] < false_end + case.window,
                  'rejected candidates %s, expected one after sample %d' % (rejected, false_end))
     case.require(not case.receiver.timeouts, 'time-outs %s, expected none' % case.receiver.timeouts)
-    correlator = model.Correlator(case.window, case.registers['SYNC_ENERGY_MIN'])
-    traces = [correlator.step(x) for x in samples[:rejected[0] + model.Correlator.CONFIRM + 1]]
-    last_plateau = max(n for n in range(rejected[0]) if traces[n][2])
-    lowest = min(traces[n][0] for n in range(rejected[0], len(traces)))
-    swing = max(traces[n][0] - min(traces[m][0] for m in range(rejected[0], n + 1))
-                for n in range(rejected[0], len(traces)))
-    ratio = swing / traces[rejected[0]][1]
-    case.require(ratio <= 0.25, 'the false candidate swings by %.3f of E(n)' % ratio)
+    last_plateau, deepest = candidate_trace(samples, case.window, case.registers['SYNC_ENERGY_MIN'],
+                                            rejected[0])
+    case.require(deepest >= -0.5, 'the false candidate reaches 2C / (E + P) = %.3f' % deepest)
 
     case.notes.append('a flat channel at 30 dB, with noise between the pieces as well')
     case.notes.append('lost preamble at sample %d (burst over samples %d to %d), false preamble '
@@ -378,9 +390,67 @@ def case_preamble(window=WINDOW):
     case.notes.append('the false preamble arms the detector, its last plateau sample is %d and '
                       'C(n) first falls below zero at sample %d, %d samples later, so that '
                       'sample is a candidate' % (last_plateau, rejected[0], rejected[0] - last_plateau))
-    case.notes.append('in the next %d samples C(n) falls to %.3f of E(n) at the candidate and '
-                      'rises by at most %.3f of it, so the candidate is rejected'
-                      % (model.Correlator.CONFIRM, lowest / traces[rejected[0]][1], ratio))
+    case.notes.append('up to %d samples after it 2C / (E + P) falls no lower than %.3f, so the '
+                      'candidate is rejected' % (model.Correlator.CONFIRM, deepest))
+    return case
+
+
+def case_falsepreamble(window=WINDOW):
+    case = Case('falsepreamble', 'a false preamble that the lag-64 swing rule took, then a real '
+                'frame', 1005, window)
+    case.registers = registers(GUARD=264, FRAME_SYMBOLS=2)
+    case.map0 = uniform_map(4)
+
+    # The false preamble is that of echo_scan.py's seed 1005: ten copies of S, three
+    # data-like symbols at G = 264 and 300 samples, at 30 dB, after 500 samples of noise.
+    false_part = echo_scan.stream_samples(((0, 1.0),), 1005, True)
+    false_start = echo_scan.LEAD
+    stream = case.stream
+    stream.zeros(len(false_part))
+    real = stream.frame(case.map0, 2, 264)
+    stream.zeros(TRAIL)
+    real_part = stream.render(((0, 1.0),), snr_db=30, noise_span=noise_span(stream))
+    samples = [max(-2048, min(2047, x + (false_part[n] if n < len(false_part) else 0)))
+               for n, x in enumerate(real_part)]
+    case.simulate(samples)
+    case.expect_frames(1)
+    expected = real.preamble + 640 + case.window // 2
+    found = case.receiver.detections
+    case.require(len(found) == 1 and abs(found[0] - expected) <= 4,
+                 'detections %s, expected only one near %d' % (found, expected))
+    case.expect_clean(1)
+
+    # No start on the false preamble at any window. At the chip's window it gives a
+    # candidate that is rejected, and the release 1.5 rule (lag 64, a rise of E/4) took it.
+    false_end = false_start + 640
+    rejected = [n for n in case.receiver.rejected if false_end <= n < false_end + case.window]
+    timeouts = [n for n in case.receiver.timeouts if false_end <= n < false_end + case.window]
+    case.require(len(rejected) + len(timeouts) == 1, 'rejected candidates %s and time-outs %s, '
+                 'expected one after sample %d' % (case.receiver.rejected, case.receiver.timeouts,
+                                                   false_end))
+    earlier = echo_scan.DETECTORS['release-1.5'](case.window, case.registers['SYNC_ENERGY_MIN'])
+    taken = earlier.frame_starts(samples)
+    earlier_took = bool(taken) and false_end <= taken[0] < false_end + case.window
+    case.require(case.window != WINDOW or (rejected and earlier_took),
+                 'at the chip\'s window the false preamble gives candidates %s, and the release 1.5 '
+                 'rule takes %s' % (rejected, taken))
+    case.notes.append('a flat channel at 30 dB throughout')
+    case.notes.append('false preamble at sample %d (the scan\'s seed 1005: ten copies of S, then '
+                      'three data-like symbols), real preamble at sample %d'
+                      % (false_start, real.preamble))
+    if rejected:
+        _, deepest = candidate_trace(samples, case.window, case.registers['SYNC_ENERGY_MIN'], rejected[0])
+        case.require(deepest >= -0.5, 'the false candidate reaches 2C / (E + P) = %.3f' % deepest)
+        case.notes.append('the false preamble gives a candidate at sample %d; 2C / (E + P) falls no '
+                          'lower than %.3f up to %d samples after it, so the candidate is rejected'
+                          % (rejected[0], deepest, model.Correlator.CONFIRM))
+    else:
+        case.notes.append('the false preamble times out at sample %d without a candidate' % timeouts[0])
+    if earlier_took:
+        case.notes.append('the release 1.5 rule (lag 64, a rise of E/4) took it as a frame start at '
+                          'sample %d, and that frame\'s windows covered the real preamble' % taken[0])
+    else:
+        case.notes.append('the release 1.5 rule (lag 64, a rise of E/4) did not take it at this window')
     return case
 
 
@@ -497,12 +567,16 @@ def case_echo(window=WINDOW):
     for frame, start in zip(frames, case.receiver.detections):
         last_plateau = max(n for n in range(start) if plateau[n])
         gaps.append((start - frame.preamble, start - last_plateau))
-    case.require(len(gaps) == 3 and all(gap > case.window // 2 for _, gap in gaps),
+    # At the chip's window the gaps exceed the half window after which the release 1.4
+    # detector disarmed, so the case is that detector's failure.
+    case.require(len(gaps) == 3 and (case.window != WINDOW or all(gap > case.window // 2 for _, gap in gaps)),
                  'frame starts and gaps %s, expected gaps over %d' % (gaps, case.window // 2))
     case.notes.append('channel y[n] = x[n] + 0.3 x[n - 64], no noise')
+    beyond = all(gap > case.window // 2 for _, gap in gaps)
     case.notes.append('frame starts %s samples after their preambles, %s samples after the last '
-                      'plateau sample, beyond the half window of %d'
-                      % ([s for s, _ in gaps], [g for _, g in gaps], case.window // 2))
+                      'plateau sample, %s the half window of %d'
+                      % ([s for s, _ in gaps], [g for _, g in gaps], 'beyond' if beyond else 'not beyond',
+                         case.window // 2))
     return case
 
 
@@ -777,6 +851,7 @@ CASES = {
     'short': case_short,
     'long': case_long,
     'echo': case_echo,
+    'falsepreamble': case_falsepreamble,
     'guardmax': case_guardmax,
     'impulse': case_impulse,
     'erasure': case_erasure,

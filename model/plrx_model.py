@@ -323,9 +323,9 @@ def pack_llrs(llrs):
 # preamble detector
 
 class Correlator:
-    """Delayed autocorrelation at lag 64 with arming, the candidate and its confirmation."""
+    """Delayed autocorrelation at lag 128 with arming, the candidate and its confirmation."""
 
-    LAG = 64
+    LAG = 128
     ARM_RUN = 64
     CONFIRM = 96
 
@@ -339,18 +339,20 @@ class Correlator:
         self.index = 0
         self.c = 0
         self.e = 0
+        self.p = 0
         self.run = 0
         self.armed = False
         self.last_plateau = None
         self.timeouts = []
         self.rejected = []
         self.candidate = None
-        self.lowest = 0
-        self.swing_limit = 0
         self.confirmed = False
 
     def step(self, x):
-        """Take one sample; return (C, E, plateau, start), start naming a confirmed n_s or None."""
+        """Take one sample; return (C, E, plateau, start), start naming a confirmed n_s or None.
+
+        The energy P of the newest W samples is left in self.p.
+        """
         span = self.LAG + self.window
         history = self.history
         position = self.index % span
@@ -359,12 +361,13 @@ class Correlator:
         leaving = history[(self.index - self.window) % span]
         self.c += x * delayed - leaving * oldest
         self.e += delayed * delayed - oldest * oldest
+        self.p += x * x - leaving * leaving
         history[position] = x
-        plateau, start = self.advance(self.c, self.e)
+        plateau, start = self.advance(self.c, self.e, self.p)
         return self.c, self.e, plateau, start
 
-    def advance(self, c, e):
-        """Move to the next sample, given its C and E; return (plateau, start).
+    def advance(self, c, e, p):
+        """Move to the next sample, given its C, E and P; return (plateau, start).
 
         start is the confirmed frame-start sample n_s, reported CONFIRM samples after
         it, or None.
@@ -372,13 +375,13 @@ class Correlator:
         n = self.index
         self.index += 1
         plateau = 4 * c > 3 * e and e >= 1024 * self.energy_min
+        # deep negative correlation, 2C / (E + P) < -1/2
+        deep = 4 * c < -(e + p)
         start = None
 
         # A pending candidate holds the plateau count at zero until it is decided.
         if self.candidate is not None:
-            if 4 * (c - self.lowest) > self.swing_limit:
-                self.confirmed = True
-            self.lowest = min(self.lowest, c)
+            self.confirmed = self.confirmed or deep
             if n - self.candidate == self.CONFIRM:
                 if self.confirmed:
                     start = self.candidate
@@ -403,9 +406,7 @@ class Correlator:
                 elif c < 0:
                     self.armed = False
                     self.candidate = n
-                    self.lowest = c
-                    self.swing_limit = e
-                    self.confirmed = False
+                    self.confirmed = deep
         return plateau, start
 
     def frame_starts(self, samples):

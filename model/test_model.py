@@ -375,7 +375,7 @@ class CorrelatorTest(unittest.TestCase):
         stream, _ = preamble_stream(negated=0)
         self.assertEqual(model.Correlator(64, 64).frame_starts(stream.render()), [])
 
-    def test_false_preamble_times_out(self):
+    def test_false_preamble_gives_no_start(self):
         loading = [4 if k in model.TONES else 0 for k in range(512)]
         stream = transmitter.Stream(22)
         stream.zeros(400)
@@ -389,18 +389,21 @@ class CorrelatorTest(unittest.TestCase):
             correlator = model.Correlator(window, 64)
             starts = correlator.frame_starts(samples)
             self.assertEqual(starts, [real + 640 + window // 2], window)
-            self.assertEqual(len(correlator.timeouts), 1, window)
+            self.assertEqual(len(correlator.timeouts) + len(correlator.rejected), 1, window)
 
     def test_single_echoes(self):
-        # the echoes that hid the preamble from the release 1.4 rule at W = 76
-        channels = ((0.3, 64), (0.4, 64), (-0.4, 61), (0.5, 53), (0.5, 54), (0.5, 64),
-                    (-0.5, 50), (-0.5, 60), (-0.5, 61))
+        # the echoes that hid the preamble from the release 1.4 rule at W = 76, and from
+        # the release 1.5 rule at W = 96
+        channels = ((76, 0.3, 64), (76, 0.4, 64), (76, -0.4, 61), (76, 0.5, 53), (76, 0.5, 54),
+                    (76, 0.5, 64), (76, -0.5, 50), (76, -0.5, 60), (76, -0.5, 61), (96, 0.5, 64),
+                    (96, 0.5, 128), (96, 0.5, 255))
         stream, start = preamble_stream()
-        for gain, delay in channels:
+        for window, gain, delay in channels:
             samples = stream.render(((0, 1.0), (delay, gain)))
-            starts = model.Correlator(76, 64).frame_starts(samples)
-            self.assertEqual(len(starts), 1, (gain, delay))
-            self.assertTrue(0 <= starts[0] - (start + 640 + 38) <= delay, (gain, delay, starts))
+            starts = model.Correlator(window, 64).frame_starts(samples)
+            self.assertEqual(len(starts), 1, (window, gain, delay))
+            self.assertLessEqual(abs(starts[0] - (start + 640 + window // 2)), window // 4,
+                                 (window, gain, delay, starts))
 
     def test_candidate_boundary(self):
         window = 40
@@ -410,19 +413,20 @@ class CorrelatorTest(unittest.TestCase):
         def detector(gap, last_c):
             correlator = model.Correlator(window, 1)
             for _ in range(64):
-                correlator.advance(1024, 1024)
+                correlator.advance(1024, 1024, 1024)
             self.assertTrue(correlator.armed)
             for _ in range(gap - 1):
-                self.assertEqual(correlator.advance(0, 1024), (False, None))
-            return correlator, correlator.advance(last_c, 1024)
+                self.assertEqual(correlator.advance(0, 1024, 1024), (False, None))
+            return correlator, correlator.advance(last_c, 1024, 1024)
 
-        # a candidate on the last sample of the time-out, confirmed by a swing over E/4
+        # a candidate on the last sample of the time-out, confirmed on the last sample of
+        # the confirmation by 4C < -(E + P)
         correlator, result = detector(timeout, -1)
         self.assertEqual(result, (False, None))
         self.assertEqual(correlator.candidate, 63 + timeout)
         for _ in range(confirm - 1):
-            self.assertEqual(correlator.advance(300, 1024), (False, None))
-        self.assertEqual(correlator.advance(300, 1024), (False, 63 + timeout))
+            self.assertEqual(correlator.advance(-511, 1024, 1024), (False, None))
+        self.assertEqual(correlator.advance(-513, 1024, 1024), (False, 63 + timeout))
         self.assertEqual(correlator.timeouts, [])
         self.assertEqual(correlator.rejected, [])
 
@@ -432,30 +436,39 @@ class CorrelatorTest(unittest.TestCase):
         self.assertIsNone(correlator.candidate)
         self.assertEqual(correlator.timeouts, [63 + timeout + 1])
         self.assertFalse(correlator.armed)
-        self.assertEqual(correlator.advance(-1, 1024), (False, None))
+        self.assertEqual(correlator.advance(-1, 1024, 1024), (False, None))
 
-        # a rise of exactly E/4 does not confirm, and the candidate is rejected
+        # 4C = -(E + P) does not confirm, and the candidate is rejected
         correlator, _ = detector(timeout, -1)
         for _ in range(confirm):
-            self.assertEqual(correlator.advance(255, 1024), (False, None))
+            self.assertEqual(correlator.advance(-512, 1024, 1024), (False, None))
         self.assertEqual(correlator.rejected, [63 + timeout])
 
-        # the rise counts from the lowest C since the candidate, up to the last sample
+        # P counts as E does
         correlator, _ = detector(timeout, -1)
-        correlator.advance(-100, 1024)
-        for _ in range(confirm - 2):
-            correlator.advance(155, 1024)
-        self.assertEqual(correlator.advance(157, 1024), (False, 63 + timeout))
+        for _ in range(confirm - 1):
+            correlator.advance(-600, 1024, 1400)
+        self.assertEqual(correlator.advance(-607, 1024, 1400), (False, 63 + timeout))
+        correlator, _ = detector(timeout, -1)
+        for _ in range(confirm):
+            correlator.advance(-606, 1024, 1400)
+        self.assertEqual(correlator.rejected, [63 + timeout])
+
+        # the candidate's own sample counts, and one deep sample is enough
+        correlator, result = detector(timeout, -513)
+        for _ in range(confirm - 1):
+            correlator.advance(0, 1024, 1024)
+        self.assertEqual(correlator.advance(0, 1024, 1024), (False, 63 + timeout))
 
         # plateau samples while a candidate waits do not count toward arming
         correlator, _ = detector(timeout, -1)
         for _ in range(confirm):
-            correlator.advance(1024, 1024)
+            correlator.advance(1024, 1024, 1024)
         self.assertFalse(correlator.armed)
         for _ in range(63):
-            correlator.advance(1024, 1024)
+            correlator.advance(1024, 1024, 1024)
         self.assertFalse(correlator.armed)
-        correlator.advance(1024, 1024)
+        correlator.advance(1024, 1024, 1024)
         self.assertTrue(correlator.armed)
 
     def test_energy_floor(self):
@@ -469,14 +482,17 @@ class CorrelatorTest(unittest.TestCase):
         samples = [rng.randint(-2048, 2047) for _ in range(400)]
         window = 48
         correlator = model.Correlator(window, 64)
-        values = [correlator.step(x) for x in samples]
+        values = []
+        for x in samples:
+            values.append(correlator.step(x)[:2] + (correlator.p,))
 
         def x(n):
             return samples[n] if n >= 0 else 0
-        for n in (0, 30, 63, 64, 111, 112, 113, 399):
-            c = sum(x(n - i) * x(n - i - 64) for i in range(window))
-            e = sum(x(n - i - 64) ** 2 for i in range(window))
-            self.assertEqual(values[n][:2], (c, e), n)
+        for n in (0, 30, 47, 48, 127, 128, 175, 176, 177, 399):
+            c = sum(x(n - i) * x(n - i - 128) for i in range(window))
+            e = sum(x(n - i - 128) ** 2 for i in range(window))
+            p = sum(x(n - i) ** 2 for i in range(window))
+            self.assertEqual(values[n], (c, e, p), n)
 
 
 def frame_case(loading, data_symbols, guard, seed, **render):

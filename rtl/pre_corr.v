@@ -1,10 +1,11 @@
-// Preamble detector: delayed autocorrelation C at lag 64 and window energy E over
-// CORR_WINDOW samples, as running sums over a flip-flop delay line of 64 + CORR_WINDOW
-// samples. 64 plateau samples (4C > 3E with enough energy) arm the detector, and the
-// first armed sample with C < 0 within 5W/8 samples of the last plateau sample is a
-// candidate. The candidate is the frame start if C rises by more than E/4 above its
-// lowest value within the next 96 samples. The samples leave for the FIFO from stage
-// 97 of the delay line, so the flag goes out with its own sample once it is decided.
+// Preamble detector: delayed autocorrelation C at lag 128, the energy E of the lagged
+// samples and the energy P of the newest samples, each over CORR_WINDOW samples, as
+// running sums over a flip-flop delay line of 128 + CORR_WINDOW samples. 64 plateau
+// samples (4C > 3E with enough energy) arm the detector, and the first armed sample
+// with C < 0 within 5W/8 samples of the last plateau sample is a candidate. The
+// candidate is the frame start if 4C < -(E + P) at it or at one of the next 96
+// samples. The samples leave for the FIFO from stage 97 of the delay line, so the
+// flag goes out with its own sample once it is decided.
 module pre_corr #(
     parameter CORR_WINDOW = 76
 ) (
@@ -20,7 +21,7 @@ module pre_corr #(
     output reg         frame_start
 );
 
-    localparam LAG = 64;
+    localparam LAG = 128;
     localparam SPAN = LAG + CORR_WINDOW;
     localparam CONFIRM = 96;
     localparam OUTPUT_STAGE = CONFIRM + 1;
@@ -73,10 +74,14 @@ module pre_corr #(
     wire signed [23:0] energy_leave = x_oldest * x_oldest;
     wire signed [24:0] corr_delta = corr_enter - corr_leave;
     wire signed [23:0] energy_delta = energy_enter - energy_leave;
+    wire signed [23:0] power_enter = x_new * x_new;
+    wire signed [23:0] power_leave = x_leave * x_leave;
+    wire signed [23:0] power_delta = power_enter - power_leave;
 
     // running sums
     reg signed [CORR_BITS-1:0] corr;
     reg [ENERGY_BITS-1:0]      energy;
+    reg [ENERGY_BITS-1:0]      power;
     reg                        sum_valid;
 
     always @(posedge adc_clk or negedge rst_n) begin
@@ -84,15 +89,18 @@ module pre_corr #(
             sum_valid <= 1'b0;
             corr <= {CORR_BITS{1'b0}};
             energy <= {ENERGY_BITS{1'b0}};
+            power <= {ENERGY_BITS{1'b0}};
         end else if (!adc_run) begin
             sum_valid <= 1'b0;
             corr <= {CORR_BITS{1'b0}};
             energy <= {ENERGY_BITS{1'b0}};
+            power <= {ENERGY_BITS{1'b0}};
         end else begin
             sum_valid <= sample_valid;
             if (sample_valid) begin
                 corr <= corr + {{(CORR_BITS-25){corr_delta[24]}}, corr_delta};
                 energy <= energy + {{(ENERGY_BITS-24){energy_delta[23]}}, energy_delta};
+                power <= power + {{(ENERGY_BITS-24){power_delta[23]}}, power_delta};
             end
         end
     end
@@ -102,6 +110,10 @@ module pre_corr #(
     wire signed [COMPARE_BITS-1:0] energy_scaled = {4'b0000, energy} + {3'b000, energy, 1'b0};
     wire plateau = corr_scaled > energy_scaled && energy >= {{(ENERGY_BITS-26){1'b0}}, sync_energy_min, 10'd0};
     wire negative = corr[CORR_BITS-1];
+
+    // deep negative correlation: 4C + E + P < 0, that is 2C / (E + P) < -1/2
+    wire signed [COMPARE_BITS-1:0] deep_sum = corr_scaled + {4'b0000, energy} + {4'b0000, power};
+    wire deep = deep_sum[COMPARE_BITS-1];
 
     // Arming and candidate. Before arming, run_count counts plateau samples in a row.
     // Once armed it counts the samples since the last plateau sample, and the detector
@@ -116,15 +128,10 @@ module pre_corr #(
     wire       expired = run_next > TIMEOUT;
 
     // confirmation of a candidate
-    reg                        pending;
-    reg [6:0]                  since;
-    reg signed [CORR_BITS-1:0] lowest;
-    reg [ENERGY_BITS-1:0]      swing_limit;
-    reg                        confirmed;
+    reg       pending;
+    reg [6:0] since;
+    reg       confirmed;
 
-    wire signed [CORR_BITS+2:0] rise = {corr[CORR_BITS-1], corr, 2'b00} - {lowest[CORR_BITS-1], lowest, 2'b00};
-    wire signed [CORR_BITS+2:0] limit = {4'b0000, swing_limit};
-    wire swing = rise > limit;
     wire decided = pending && since == CONFIRM;
 
     always @(posedge adc_clk or negedge rst_n) begin
@@ -143,12 +150,12 @@ module pre_corr #(
             confirmed <= 1'b0;
             frame_start <= 1'b0;
         end else begin
-            frame_start <= sum_valid && decided && (confirmed || swing);
+            frame_start <= sum_valid && decided && (confirmed || deep);
 
             // No arming while a candidate waits for its decision.
             if (sum_valid && pending) begin
                 since <= since + 7'd1;
-                if (swing) begin
+                if (deep) begin
                     confirmed <= 1'b1;
                 end
                 if (decided) begin
@@ -170,21 +177,11 @@ module pre_corr #(
                 if (!expired && negative) begin
                     pending <= 1'b1;
                     since <= 7'd1;
-                    confirmed <= 1'b0;
+                    confirmed <= deep;
                 end
             end else if (sum_valid) begin
                 run_count <= 6'd0;
             end
-        end
-    end
-
-    // lowest C since the candidate, and the swing limit E/4 taken there (as 4C against E)
-    always @(posedge adc_clk) begin
-        if (sum_valid && armed && !plateau && !expired && negative && !pending) begin
-            lowest <= corr;
-            swing_limit <= energy;
-        end else if (sum_valid && pending && corr < lowest) begin
-            lowest <= corr;
         end
     end
 

@@ -2954,7 +2954,7 @@ module plrx_tb;
 
         case (test_name)
             "long": watchdog_ns = 14.0e6;
-            "resets", "spi", "mbist", "short", "twoframes": watchdog_ns = 10.0e6;
+            "resets", "spi", "mbist", "short", "twoframes", "preamble": watchdog_ns = 10.0e6;
             default: watchdog_ns = 6.0e6;
         endcase
         fork
@@ -3005,6 +3005,7 @@ module plrx_tb;
                 run_case(test_name, 1'b0);
                 play_next_case("adjacent");
                 play_next_case("echo");
+                play_next_case("falsepreamble");
             end
             "long", "guardmax", "erasure":
                 run_case(test_name, 1'b0);

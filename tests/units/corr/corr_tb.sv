@@ -55,7 +55,7 @@ module corr_tb;
 
     // expected data
     reg [15:0] drive [0:MAX_DRIVE-1];
-    reg [63:0] sums [0:MAX_DRIVE-1];
+    reg [95:0] sums [0:MAX_DRIVE-1];
     reg [31:0] words [0:MAX_DRIVE-1];
     integer drive_count;
     integer sum_count;
@@ -92,13 +92,15 @@ module corr_tb;
 
     wire signed [31:0] corr_now = 32'(u_pre_corr.corr);
     wire [31:0]        energy_now = 32'(u_pre_corr.energy);
+    wire [31:0]        power_now = 32'(u_pre_corr.power);
 
     always @(posedge adc_clk) begin
         if (u_pre_corr.sum_valid) begin
-            if (sums_seen < sum_count && {corr_now, energy_now} !== sums[sums_seen]) begin
+            if (sums_seen < sum_count && {corr_now, energy_now, power_now} !== sums[sums_seen]) begin
                 if (errors < 10) begin
-                    $display("sum %0d: C %0d E %0d, expected C %0d E %0d", sums_seen, corr_now, energy_now,
-                             $signed(sums[sums_seen][63:32]), sums[sums_seen][31:0]);
+                    $display("sum %0d: C %0d E %0d P %0d, expected C %0d E %0d P %0d", sums_seen,
+                             corr_now, energy_now, power_now, $signed(sums[sums_seen][95:64]),
+                             sums[sums_seen][63:32], sums[sums_seen][31:0]);
                 end
                 errors = errors + 1;
             end

@@ -2,12 +2,13 @@
 
 The frame stream holds two frames in noise with impulse bursts. It is captured in
 two runs with a stop between them, so the second run checks that the correlator and
-the pairing start again from zero. The directed streams are copies of a short
-sequence followed by negated copies. In the first kind the energy limit is chosen so
-that the plateau lasts exactly 63 or exactly 64 samples. In the second the negated
-copies come after a run of zeros whose length puts the first C below zero exactly 5W/8
-or 5W/8 + 1 samples after the last plateau sample, one side of the detector's time-out
-each.
+the pairing start again from zero. The echo stream is one frame without noise through
+y[n] = x[n] + 0.5 x[n - 64], which must give one frame start. The directed streams are
+copies of a short sequence followed by negated copies. In the first kind the energy
+limit is chosen so that the plateau lasts exactly 63 or exactly 64 samples. In the
+second the negated copies come after a run of zeros whose length puts the first C
+below zero exactly 5W/8 or 5W/8 + 1 samples after the last plateau sample, one side of
+the detector's time-out each.
 """
 
 import argparse
@@ -45,13 +46,24 @@ def make_samples(seed):
     return stream.render(snr_db=24, bursts=bursts)
 
 
+def echo_samples(seed):
+    stream = transmitter.Stream(seed)
+    loading = [0] * model.FFT_SIZE
+    for k in model.TONES:
+        loading[k] = 4
+    stream.zeros(300)
+    stream.frame(loading, 1, 300)
+    stream.zeros(150)
+    return stream.render(((0, 1.0), (64, 0.5)))
+
+
 def expected(samples, window, energy_min):
     correlator = model.Correlator(window, energy_min)
     sums = []
     starts = []
     for index, x in enumerate(samples):
         c, e, _, start = correlator.step(x)
-        sums.append((c, e))
+        sums.append((c, e, correlator.p))
         if start is not None:
             starts.append(start)
     kept = len(samples) - WORD_LOSS
@@ -75,7 +87,7 @@ def directed_samples(seed, window, plateau):
     generator = random.Random(seed)
     sequence = [generator.randint(-1500, 1500) for _ in range(64)]
     negated = [-x for x in sequence]
-    samples = [0] * 100 + sequence * 2 + negated * 2 + [0] * 100
+    samples = [0] * 100 + sequence * 3 + negated * 2 + [0] * 100
     for energy_min in range(1, 1 << 16):
         if longest_plateau(samples, window, energy_min) == plateau:
             return samples, energy_min
@@ -104,16 +116,17 @@ def negative_gap(samples, window, energy_min):
 def timeout_samples(seed, window, gap):
     """A stream whose first negative C comes gap samples after the last plateau sample.
 
-    A run of zeros between the copies and the negated copies sets the gap. The negated
-    copies then correlate with each other, so C swings back up after its dip and a
-    candidate inside the time-out is confirmed.
+    A run of zeros in place of the last copies' end sets the gap. The negated copies
+    keep their place in the period, so those of their samples whose lag-128 partner is
+    not zero correlate negatively with it, and a candidate inside the time-out is
+    confirmed.
     """
     for attempt in range(50):
         generator = random.Random(seed + attempt)
         sequence = [generator.randint(-1500, 1500) for _ in range(64)]
         negated = [-x for x in sequence]
-        for zeros in range(200):
-            samples = [0] * 100 + sequence * 3 + [0] * zeros + negated * 2 + [0] * 100
+        for zeros in range(129):
+            samples = [0] * 100 + (sequence * 5)[:320 - zeros] + [0] * zeros + negated * 2 + [0] * 100
             if negative_gap(samples, window, 1) == gap:
                 return samples, 1
     raise SystemExit('no run of zeros gives a gap of %d samples' % gap)
@@ -131,6 +144,7 @@ def main():
     parser.add_argument('--seed', type=int, default=11)
     parser.add_argument('--plateau', type=int, help='directed stream with this longest plateau')
     parser.add_argument('--gap', type=int, help='directed stream with this time-out gap')
+    parser.add_argument('--echo', action='store_true', help='one frame through an echo of 0.5 at 64')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -139,6 +153,12 @@ def main():
         split = len(samples)
         resume = split
         wanted_starts = 1 if args.gap <= args.window * 5 // 8 else 0
+    elif args.echo:
+        samples = echo_samples(args.seed)
+        energy_min = ENERGY_MIN
+        split = len(samples)
+        resume = split
+        wanted_starts = 1
     elif args.plateau is None:
         samples = make_samples(args.seed)
         energy_min = ENERGY_MIN
@@ -179,7 +199,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     write_hex(os.path.join(args.out, 'drive.hex'), drive, 4)
     write_hex(os.path.join(args.out, 'sums.hex'),
-              [(model.to_unsigned(c, 32) << 32) | e for c, e in sums], 16)
+              [(model.to_unsigned(c, 32) << 64) | (e << 32) | p for c, e, p in sums], 24)
     write_hex(os.path.join(args.out, 'words.hex'), words, 8)
     with open(os.path.join(args.out, 'counts.txt'), 'w') as handle:
         handle.write('%d %d %d %d %d\n' % (len(drive), len(sums), len(words), starts_total, energy_min))

@@ -1,7 +1,8 @@
 #!/bin/sh
-# capture and correlator unit test at three window sizes, on a frame stream, on
-# streams whose plateau is one sample short of arming or just long enough, and on
-# streams whose negative C comes just inside or just outside the time-out
+# capture and correlator unit test at three window sizes, on a frame stream, on a frame
+# through an echo of half the amplitude 64 samples late, on streams whose plateau is
+# one sample short of arming or just long enough, and on streams whose negative C
+# comes just inside or just outside the time-out
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -27,12 +28,13 @@ for window in $windows; do
     fi
 
     timeout=$((window * 5 / 8))
-    for stream in frames plateau63 plateau64 inside outside; do
+    for stream in frames echo plateau63 plateau64 inside outside; do
         name="window $window, $stream"
         vectors=$build/vectors_w${window}_$stream
         log=$build/run_w${window}_$stream.log
         case $stream in
             frames) options="" ;;
+            echo) options="--echo" ;;
             plateau63) options="--plateau 63" ;;
             plateau64) options="--plateau 64" ;;
             inside) options="--gap $timeout" ;;
