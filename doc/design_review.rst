@@ -10,8 +10,9 @@ DR-30 to DR-35 from a review of the release 1.2 change against the requirements
 and the plan, DR-36 to DR-39 from a review of the release 1.3 plan for spare
 cells, area recovery and the hand-off views, DR-40 to DR-44 from a review of the
 release 1.4 plan for the metal-only ECO, DR-45 to DR-48 from a review of the
-plan for the 130 MHz speed grade, and DR-49 and DR-50 from faults of the receive
-chain found in simulation after release 1.4. A row marked
+plan for the 130 MHz speed grade, DR-49 and DR-50 from faults of the receive
+chain found in simulation after release 1.4, and DR-51 from faults of the release
+1.5 detector found in simulation and in the model's scan. A row marked
 *fix pending* has no agreed change yet. The last column names the testbench run
 or the sign-off step that must show the fault gone. A row is closed only when its run passes.
 
@@ -314,11 +315,13 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        (up to 13 ms at G = 264) on a frame that is not there, and misses the
        real ones.
      - low
-     - Fixed. An armed detector disarms W/2 samples after its last plateau
-       sample, and a real preamble reaches n_s 3W/8 samples after it. The
-       margin is statistical: at W = 32 the model still took 26 of 200 random
-       false preambles, at W = 64 none.
-     - preamble
+     - Fixed. An armed detector disarms 5W/8 samples after its last plateau
+       sample, and a candidate becomes a frame start only when 2C / (E + P) at
+       lag 128 falls below -1/2 within 96 samples, which the negated copies give
+       and other signal after ten copies of S does not (DR-51). The rejection is
+       statistical: of the model's 300 random false preambles at 30 dB none is
+       taken at W = 52 to 96, 5 at W = 32; of 3,000, none at W = 58 to 96.
+     - preamble (the preamble and falsepreamble cases); the model's echo scan
    * - DR-28
      - The LFSR x^9 + x^5 + 1 of the reference pattern can be read with the
        new bit 8 as bit 0 XOR bit 5 or as bit 0 XOR bit 4. From all ones at
@@ -581,15 +584,14 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        false preamble can fall as fast as such a real one (39 samples in the
        preamble case), so a longer time-out alone would take it.
      - high
-     - Fixed. The time-out is 5W/8, and a candidate is confirmed only when C(n)
-       rises by more than E/4 above its lowest value within 96 samples, as the
-       two negated copies make it do. The samples reach the FIFO 96 samples
-       after their sums, so the flag still goes with n_s. At W = 76 every single
-       echo of gain up to 0.5 at delays 1 to 264 gives one frame start. Of 300
-       random false preambles at 30 dB the detector now takes 10, where the
-       release 1.4 rule took none.
-     - preamble (the echo case); the model's echo scan (runs, preamble
-       detection through echoes)
+     - Fixed. The time-out is 5W/8, and a candidate is confirmed by the
+       correlation at lag 128 (DR-51). The samples reach the FIFO 96 samples
+       after their sums, so the flag still goes with n_s. At every supported
+       window (even, 44 to 96) every single echo of gain up to 0.5 at delays 1
+       to 264 gives exactly one frame start.
+     - preamble (the echo case); the correlator unit test (the echo stream at
+       W = 32, 64 and 96); the model's echo scan (runs, false preambles and
+       echoes at lag 128)
    * - DR-50
      - Two one-symbol frames at G = 264. The first frame's last window starts
        on the second sample of a FIFO word, so its last sample x[e] is the
@@ -601,6 +603,30 @@ or the sign-off step that must show the fault gone. A row is closed only when it
      - Fixed. After an odd-aligned last window the search reads the frame-start
        flag of the second sample of the last word loaded.
      - preamble (the adjacent case)
+   * - DR-51
+     - The release 1.5 detector confirmed a candidate when C(n) at lag 64 rose
+       by more than E/4 above its lowest value within 96 samples. Over data-like
+       signal C(n) wanders by about E / sqrt(W), so the rise comes by chance:
+       the false preamble of the model's scan seed 1005 (ten copies of S, three
+       data-like symbols, 30 dB) rises by 0.34 E at W = 76 and is taken, and the
+       real frame right after it falls inside the false frame's windows and is
+       lost. Of 300 such false preambles it took 10 at W = 76, 16 at W = 64, 123
+       at W = 32, where release 1.4 took 0, 0 and 48. At W = 96 the window no
+       longer fits inside one negated copy, and through y[n] = x[n] + 0.5
+       x[n - 64] C(n) stays positive past the time-out: 13 single echoes lost.
+     - high
+     - Fixed. The correlation, E and the new P are taken at lag 128, where each
+       sample of the negated copies pairs with its copy of S for 128 samples,
+       and the candidate is confirmed when 4C < -(E + P) at it or within 96
+       samples. Through any single echo of gain up to 0.5, 2C / (E + P) reaches
+       -0.6 or less there. Model scan: no echo lost at any even window from 32
+       to 96; false preambles taken 0 of 300 at W = 52 to 96 and never more than
+       the release 1.4 rule at any window. The supported windows are 44 to 96,
+       where every case passes. The delay line grows from 140 to 204 stages at
+       W = 76.
+     - preamble (the falsepreamble case: on the release 1.5 RTL ``BENCH FAIL
+       falsepreamble: LLR byte 1 is 000, expected 097``); the correlator unit
+       test's echo stream at W = 96; the model's echo scan
 
 Budgets rechecked
 =================

@@ -46,8 +46,9 @@ call                                returns
 ``Correlator(window, energy_min)``  ``frame_starts(samples)`` gives the frame-start
                                     sample indices, ``step(x)`` gives C, E, the
                                     plateau bit and the frame start decided at this
-                                    sample (n_s, 96 samples after it, or None),
-                                    ``advance(C, E)`` runs the detector alone on
+                                    sample (n_s, 96 samples after it, or None) and
+                                    leaves P in ``p``, ``advance(C, E, P)`` runs
+                                    the detector alone on
                                     given sums, ``timeouts`` lists the samples at
                                     which it disarmed without a candidate, and
                                     ``rejected`` the candidates not confirmed
@@ -85,10 +86,11 @@ for the short case.
 Frame-start detection
 =====================
 
-The correlator computes C(n) and E(n) as running sums and applies the plateau,
-arming, candidate and confirmation rules of the specification (Receive chain,
-Capture and preamble detection). The time-out and the swing can be read in more
-than one way, so we fix them here, and the RTL must match them sample for sample.
+The correlator computes C(n), E(n) and P(n) at lag 128 as running sums and applies
+the plateau, arming, candidate and confirmation rules of the specification (Receive
+chain, Capture and preamble detection). The time-out and the confirmation can be read
+in more than one way, so we fix them here, and the RTL must match them sample for
+sample.
 
 Let L be the last plateau sample of an armed detector. A sample n that is not on
 the plateau is a candidate when C(n) < 0 and n - L <= 5W/8 (rounded down, 47 at
@@ -97,32 +99,37 @@ sample. The time-out is tested first, so a sample at exactly L + 5W/8 + 1 with
 C(n) < 0 is no candidate. A plateau sample always has C(n) > 0, and while the
 detector is armed every plateau sample moves L forward.
 
-The candidate c is confirmed when 4 (C(n) - m) > E(c) for some n from c + 1 to
-c + 96, where m is the lowest C from c to n - 1. A rise of exactly E(c)/4 does not
+The candidate c is confirmed when 4 C(n) < -(E(n) + P(n)) for some n from c to
+c + 96, the candidate's own sample included. 4 C(n) = -(E(n) + P(n)) does not
 confirm. The decision is taken at c + 96, where a confirmed candidate is reported
 as the frame start n_s = c and a rejected one is listed in ``rejected``. From c to
 c + 96 no sample counts toward arming, and after a time-out or a decision the
 detector needs 64 new consecutive plateau samples, counted from the next sample.
 
-The preamble case at W = 76 shows both outcomes. Its false preamble is ten copies
-of S followed by data-like symbols, with noise at 30 dB throughout.
+The preamble and falsepreamble cases at W = 76 show both outcomes. Their false
+preambles are ten copies of S followed by data-like symbols, with noise at 30 dB
+throughout; the falsepreamble case's is the echo scan's seed 1005, which the release
+1.5 rule took.
 
-=========================== ============== ==============
-sample                      false preamble real preamble
-=========================== ============== ==============
-start of the preamble       7,320          12,824
-last plateau sample L       7,979          13,474
-candidate c                 8,018          13,502
-c - L                       39             28
-lowest C / E(c) to c + 96   -0.219         -0.734
-largest rise / E(c)         0.195          1.577
-outcome                     rejected       frame start
-=========================== ============== ==============
+================================ ============== ============== ============== ==============
+sample                           preamble case                 falsepreamble case
+-------------------------------- ----------------------------- -----------------------------
+\                                false          real           false          real
+================================ ============== ============== ============== ==============
+start of the preamble            7,320          12,824         500            5,304
+last plateau sample L            7,977          13,474         1,155          5,954
+candidate c                      8,018          13,502         1,202          5,982
+c - L                            41             28             47             28
+lowest 2C / (E + P), c to c + 96 -0.327         -0.999         -0.261         -0.999
+outcome                          rejected       frame start    rejected       frame start
+================================ ============== ============== ============== ==============
 
-Note that the false preamble's C falls as fast as that of a real preamble through
-the echo y[n] = x[n] + 0.5 x[n - 64], whose candidate lies 44 samples after L. A
-time-out long enough for the echo takes the false preamble, and only the swing tells
-the two apart.
+The false preambles' C falls as fast as that of a real preamble through the echo
+y[n] = x[n] + 0.5 x[n - 64], whose candidate lies 44 samples after L. A time-out
+long enough for the echo takes the false preamble as a candidate, and only the
+confirmation tells the two apart. Through that echo the real preamble's lowest
+2C / (E + P) is -0.6, since the negated copies' samples pair with the echo of the
+copies of S.
 
 Where the specification is silent
 =================================
@@ -224,60 +231,65 @@ first and last window and the span in which its tone state can be read: from
 ``state_final_after`` plus one chain time until ``state_kept_until``, the end of
 the next frame's first estimation window. ``note`` lines describe the case.
 
-=========== ======================================================================
-case        content
-=========== ======================================================================
-workload    256-QAM on all 411 tones, guard 264, 6 data symbols, 48 dB, 40 ns
-backtoback  as workload with 4 data symbols at 26.43 ns per sample, so a symbol
-            arrives every 4,000 core cycles. Its twin backtoback130 sends the same
-            at 23.88 ns per sample, 4,000 cycles of the 130 MHz grade's 7.69 ns.
-twoframes   64-QAM, 4 data symbols in each of two frames at 42 dB, with the second
-            frame 14 dB per tone on tones 200 to 260. Map 1 differs on every tone
-            of the band. Between the frames map 0 of tones 120 to 127 is written
-            without a commit, and frame 2 keeps the old loading.
-preamble    a frame whose preamble is covered by a 720-sample burst, ten copies of
-            S followed by three data-like symbols, then a real frame, on a flat
-            channel with noise at 30 dB throughout. The false preamble arms the
-            detector, its candidate is rejected, and only the real frame is
-            detected.
-adjacent    four frames of one 16-QAM data symbol on a flat channel without
-            noise. Each of frames 1 to 3 is cut off where the next preamble
-            begins, inside its data symbol's window, so frames 2 and 4 start on
-            the sample after the last window before them and frame 3 two
-            samples after it. Paired from the first sample, frame 1's last
-            window ends on the first sample of a word and frame 3's on the
-            second. Whichever sample capture starts on, one of frames 2 and 4
-            therefore starts in the word that holds the last sample of the
-            window before it.
-short       ``FRAME_SYMBOLS`` = 1, 64-QAM, 40 dB
-echo        three frames of one 16-QAM data symbol through y[n] = x[n] +
-            0.3 x[n - 64] without noise. Each frame start lies 39 samples after
-            its last plateau sample.
-long        255 QPSK data symbols at guard 264, 18 dB, 26.43 ns. An interferer on
-            tone 300 from the first data symbol erases it 255 times, and the header
-            numbers wrap from 127 to 0.
-guardmax    guard 2047 in frame 1 and 265 in frame 2, two data symbols each, 16-QAM.
-            Between the frames ``GUARD`` is written and a new map 0 on tones 400 to
-            415 is committed. Tones 403, 407 and 411 are written 9, 12 and 15,
-            which are stored as 8, and carry 8 bits in frame 2. Frame 2's windows
-            alternate in sample parity.
-impulse     10 data symbols, 16-QAM, ``IMP_LEVEL`` 1900. Symbols 2, 4, 5 and 7
-            carry 40-sample bursts and symbol 10 an 8-sample one, exactly
-            ``IMP_COUNT``, and all five are hit. Symbol 3 has a 4-sample burst
-            below ``IMP_COUNT`` and symbol 6 one in its guard, and neither is hit.
-            The frame ends with n = 5.
-erasure     loading (k - 74) mod 9, so every loading 0 to 8, 44 dB, ``ERASE_THR``
-            2048. Interferers on tones 150, 151 and 155 (a 0-bit tone) from data
-            symbol 1 and on tone 300 from data symbol 4 are erased, and every
-            other 0-bit tone comes back in map 1.
-notch       an input of -12 dBFS rms (rms 512) through a channel with notches of
-            20 dB on tone 200 and 26 dB on tone 330, 8 data symbols and no noise.
-            A tone carries 6 bits if it lies less than 8 dB below the channel's
-            rms, 4 bits if less than 14 dB, and 2 bits otherwise (tones 187 to
-            216 and 311 to 345). The notch tones have H = (9, 26) and (0, -15).
-faded       the whole signal at -31 dBFS rms (rms 57.5), 16-QAM at 30 dB, 4 data
-            symbols. The median \|H\| is 32, and 201 tones lie below it.
-=========== ======================================================================
+============= ======================================================================
+case          content
+============= ======================================================================
+workload      256-QAM on all 411 tones, guard 264, 6 data symbols, 48 dB, 40 ns
+backtoback    as workload with 4 data symbols at 26.43 ns per sample, so a symbol
+              arrives every 4,000 core cycles. Its twin backtoback130 sends the same
+              at 23.88 ns per sample, 4,000 cycles of the 130 MHz grade's 7.69 ns.
+twoframes     64-QAM, 4 data symbols in each of two frames at 42 dB, with the second
+              frame 14 dB per tone on tones 200 to 260. Map 1 differs on every tone
+              of the band. Between the frames map 0 of tones 120 to 127 is written
+              without a commit, and frame 2 keeps the old loading.
+preamble      a frame whose preamble is covered by a 720-sample burst, ten copies of
+              S followed by three data-like symbols, then a real frame, on a flat
+              channel with noise at 30 dB throughout. The false preamble arms the
+              detector, its candidate is rejected, and only the real frame is
+              detected.
+adjacent      four frames of one 16-QAM data symbol on a flat channel without
+              noise. Each of frames 1 to 3 is cut off where the next preamble
+              begins, inside its data symbol's window, so frames 2 and 4 start on
+              the sample after the last window before them and frame 3 two
+              samples after it. Paired from the first sample, frame 1's last
+              window ends on the first sample of a word and frame 3's on the
+              second. Whichever sample capture starts on, one of frames 2 and 4
+              therefore starts in the word that holds the last sample of the
+              window before it.
+short         ``FRAME_SYMBOLS`` = 1, 64-QAM, 40 dB
+echo          three frames of one 16-QAM data symbol through y[n] = x[n] +
+              0.3 x[n - 64] without noise. Each frame start lies 39 samples after
+              its last plateau sample.
+falsepreamble the echo scan's false preamble of seed 1005 (ten copies of S, three
+              data-like symbols) and then a frame of two 16-QAM data symbols, at
+              30 dB throughout. The false preamble's candidate is rejected and only
+              the real frame is detected; the release 1.5 rule took the false one
+              and lost the real frame inside its windows.
+long          255 QPSK data symbols at guard 264, 18 dB, 26.43 ns. An interferer on
+              tone 300 from the first data symbol erases it 255 times, and the header
+              numbers wrap from 127 to 0.
+guardmax      guard 2047 in frame 1 and 265 in frame 2, two data symbols each, 16-QAM.
+              Between the frames ``GUARD`` is written and a new map 0 on tones 400 to
+              415 is committed. Tones 403, 407 and 411 are written 9, 12 and 15,
+              which are stored as 8, and carry 8 bits in frame 2. Frame 2's windows
+              alternate in sample parity.
+impulse       10 data symbols, 16-QAM, ``IMP_LEVEL`` 1900. Symbols 2, 4, 5 and 7
+              carry 40-sample bursts and symbol 10 an 8-sample one, exactly
+              ``IMP_COUNT``, and all five are hit. Symbol 3 has a 4-sample burst
+              below ``IMP_COUNT`` and symbol 6 one in its guard, and neither is hit.
+              The frame ends with n = 5.
+erasure       loading (k - 74) mod 9, so every loading 0 to 8, 44 dB, ``ERASE_THR``
+              2048. Interferers on tones 150, 151 and 155 (a 0-bit tone) from data
+              symbol 1 and on tone 300 from data symbol 4 are erased, and every
+              other 0-bit tone comes back in map 1.
+notch         an input of -12 dBFS rms (rms 512) through a channel with notches of
+              20 dB on tone 200 and 26 dB on tone 330, 8 data symbols and no noise.
+              A tone carries 6 bits if it lies less than 8 dB below the channel's
+              rms, 4 bits if less than 14 dB, and 2 bits otherwise (tones 187 to
+              216 and 311 to 345). The notch tones have H = (9, 26) and (0, -15).
+faded         the whole signal at -31 dBFS rms (rms 57.5), 16-QAM at 30 dB, 4 data
+              symbols. The median \|H\| is 32, and 201 tones lie below it.
+============= ======================================================================
 
 The notch and faded cases check the inverse against floating point, not
 against the model's own arithmetic. On every notch tone, G H is within 0.1% of
@@ -322,7 +334,9 @@ example::
 The script refuses an odd window or one outside 32 to 96. Every case records
 its window as ``corr_window`` in info.txt, and ``test_model`` regenerates the
 committed cases at that window and fails if they were made for different ones.
-Every case passes its own checks at every even window from 32 to 96.
+Every case passes its own checks at every even window from 44 to 96, the windows that
+the specification supports. At 32 to 42 the preamble case fails: its false preamble
+is taken.
 
 Clock offset
 ============
@@ -407,10 +421,11 @@ hand: D of 2^28 and more, \|H\| = 1 at every angle, H = (255, 16), whose
 mantissa rounds to 2,048 and is normalized again to (1,024, -64) at e = 8, and
 \|H\| = 29, which gives e = 11 and Gm = 1,130. A faded tone equalizes to within
 1% of its point. The detector is driven with given sums to either side
-of the time-out and of the swing, and a false preamble followed by data-like symbols
-must give no frame start at W = 32, 64 and 96 while the real preamble after it still
-does. A preamble through each of the nine echoes that the release 1.4 rule missed at
-W = 76 must give exactly one frame start. A receiver with no commit must use
+of the time-out and of the confirmation, and a false preamble followed by data-like
+symbols must give no frame start at W = 32, 64 and 96 while the real preamble after it
+still does. A preamble through each of the nine echoes that the release 1.4 rule missed
+at W = 76, and through three echoes of 0.5 at W = 96 (delays 64, 128 and 255), must give
+exactly one frame start within W/4 of 640 + W/2. A receiver with no commit must use
 the map 0 written before the frame, or 0 bits on every tone if none was
 written, and a map 0 write above 8 must store 8. The last tests check that
 ``--window`` refuses an odd value and that the window moves only the frame

@@ -59,12 +59,18 @@ bits   content
 31:28  zero
 ====== =====================================================
 
-``pre_corr`` computes, for every sample n, the delayed autocorrelation and the
-window energy over W = ``CORR_WINDOW`` samples, with exact integer arithmetic and
-zero for samples before the start::
+``pre_corr`` computes, for every sample n, the delayed autocorrelation at lag 128,
+the energy of the lagged samples and the energy of the newest samples, each over
+W = ``CORR_WINDOW`` samples, with exact integer arithmetic and zero for samples before
+the start::
 
-    C(n) = sum over i = 0 .. W-1 of x[n-i] * x[n-i-64]
-    E(n) = sum over i = 0 .. W-1 of x[n-i-64]^2
+    C(n) = sum over i = 0 .. W-1 of x[n-i] * x[n-i-128]
+    E(n) = sum over i = 0 .. W-1 of x[n-i-128]^2
+    P(n) = sum over i = 0 .. W-1 of x[n-i]^2
+
+The lag is two copies of S. Copies of S correlate at it as they do at one copy, and
+over the two negated copies it pairs each sample of -S with its copy of S, for 128
+samples, which holds a window of up to 96 samples whole.
 
 A sample n is *on the plateau* when 4 C(n) > 3 E(n) and E(n) >= 1024 *
 ``SYNC_ENERGY_MIN``. The detector is *armed* after 64 consecutive plateau
@@ -74,22 +80,31 @@ samples of the last plateau sample: an armed detector that passes 5W/8 samples
 after its last plateau sample without C(n) < 0 disarms. The detector also
 disarms at the candidate.
 
-The candidate becomes the frame-start sample n_s when C(n) rises by more than
-E(n_s)/4 above its lowest value since n_s at some sample up to n_s + 96. The two
-negated copies correlate with each other, so in a real preamble C(n) swings back up
-after its dip, while ten copies of S followed by other signal give C(n) no such
-swing. While a candidate waits for this decision the plateau count stays at zero,
-and the detector can arm again from n_s + 97.
+The candidate becomes the frame-start sample n_s when 4 C(n) < -(E(n) + P(n)), that
+is 2 C(n) / (E(n) + P(n)) < -1/2, at n_s or at some sample up to n_s + 96. Over the
+negated copies a preamble sent through y[n] = x[n] + a x[n-d] gives 2 C / (E + P) =
+-1 where the echo is negated too and -(1 - a^2) / (1 + a^2) where it is an echo of
+the copies of S, so at most -0.6 for \|a\| <= 0.5 once the window lies inside them.
+Ten copies of S followed by other signal give C(n) no such dip: the products of S
+with other signal only wander about zero. While a candidate waits for this decision
+the plateau count stays at zero, and the detector can arm again from n_s + 97.
 
 On a flat channel the plateau ends 3W/8 samples before n_s. An echo spreads the
 fall of C(n) over its own delay, and a single echo of up to half the amplitude
 (10 log 0.25 = -6 dB) at any delay within the shortest guard interval leaves n_s at
 most 44 samples after the last plateau sample at W = 76, inside the 47 of the
-time-out. A false preamble can fall as fast as that, so the time-out alone cannot
-tell it from a real one, and the confirmation rejects it instead. Frame control
-reads the flag only while it searches for a frame. Without noise n_s = 640 + W/2
-samples after the start of the preamble, so the end of the preamble lies
-D = 128 - W/2 samples after n_s.
+time-out. Without noise the margin to the time-out is 1 to 5 samples over the
+supported windows (1 at W = 44 to 54, 3 at W = 76, 5 at W = 96). A false preamble can fall as
+fast as that, so the time-out alone cannot tell it from a real one, and the
+confirmation rejects it instead. Frame control reads the flag only while it searches
+for a frame. Without noise n_s = 640 + W/2 samples after the start of the preamble,
+so the end of the preamble lies D = 128 - W/2 samples after n_s.
+
+The windows that the detector supports are the even ones from 44 to 96. At each of
+them every single echo of gain up to +-0.5 at a delay of 1 to 264 samples gives
+exactly one frame start, and every case of the testbench passes its own checks.
+Smaller windows are accepted by the RTL but take more false preambles: at 32 to 42
+the preamble case's own false preamble is taken. The chip is built at W = 76.
 
 The samples reach the FIFO from stage 97 of the correlator's delay line, 96 samples
 after their sums, so the flag is decided when it is written into the FIFO word at the
@@ -370,7 +385,7 @@ The three input clocks are mutually asynchronous and cross only through the
 schemes listed in the interface document.
 
 These are the 117.5 MHz figures. The 130 MHz grade runs ``clk`` at 7.69 ns and the
-two LLR clocks at 15.38 ns, with everything else as above (`Speed grade (release 1.6)`_).
+two LLR clocks at 15.38 ns, with everything else as above (`Speed grade (release 1.7)`_).
 
 Units and their boundaries
 ==========================
@@ -726,9 +741,17 @@ module          change
 ``plrx_core``   the signals between these units
 =============== =============================================================
 
-Every other module is proved equal to its release 1.4 RTL (``make
-scope-equivalence``). The layout is a new full-layer revision on the released
-floorplan.
+Every other module was proved equal to its release 1.4 RTL. The layout is a new
+full-layer revision on the released floorplan.
+
+Release 1.6 unfreezes the RTL once more, for the preamble detector alone (DR-51). The
+release 1.5 confirmation, a rise of C(n) at lag 64 by more than E/4, took false
+preambles that release 1.4 rejected, and at W = 96 its time-out still lost frames
+through one echo. Only ``pre_corr`` changes: it correlates at lag 128, keeps P(n) beside
+E(n), and confirms a candidate by 4 C(n) < -(E(n) + P(n)). Its delay line grows from 140
+to 204 stages at W = 76; the FIFO still takes the samples from stage 97. Every other
+module is proved equal to its release 1.5 RTL (``make scope-equivalence``). The layout
+is a new full-layer revision on the released floorplan.
 
 Floorplan
 =========
@@ -1199,10 +1222,10 @@ on no net. The base counts 495 unused cells. The ECO'd chip counts 493, with
 spare table in `Spare cells`_ lists what is left in each group.
 
 
-Speed grade (release 1.6)
+Speed grade (release 1.7)
 =========================
 
-Release 1.6 adds a 130 MHz grade on a new full-layer revision. The same layout must
+Release 1.7 adds a 130 MHz grade on a new full-layer revision. The same layout must
 also meet 117.5 MHz, and nothing else of the chip changes: ``adc_clk``, ``spi_sclk``
 and the scan clock keep their periods, and the port budgets, outline, pads, grid, IR
 and EM limits, insertion delay and skew stay as they are.

@@ -226,14 +226,18 @@ Runs
    * - preamble
      - A lost and a false preamble before the real frame. Only the real frame's
        bytes may appear and ``FRAME_COUNT`` must read 1. The false preamble's
-       candidate comes 39 samples after its last plateau sample, within the
-       time-out, and is rejected for want of a swing. Then the adjacent case,
-       whose frames 2 and 4 start on the sample after the last window before
-       them, one of them in the FIFO word that holds that window's last sample,
-       and the echo case, three one-symbol frames without noise through
-       y[n] = x[n] + 0.3 x[n - 64], whose frame starts lie 39 samples after
-       their last plateau samples. Every frame must be counted and streamed.
-     - DR-27, DR-28, DR-49, DR-50
+       candidate comes 41 samples after its last plateau sample, within the
+       time-out, and is rejected: 2C / (E + P) falls no lower than -0.327. Then
+       the adjacent case, whose frames 2 and 4 start on the sample after the
+       last window before them, one of them in the FIFO word that holds that
+       window's last sample; the echo case, three one-symbol frames without
+       noise through y[n] = x[n] + 0.3 x[n - 64], whose frame starts lie 39
+       samples after their last plateau samples; and the falsepreamble case,
+       the model scan's false preamble of seed 1005 and then a real frame of two
+       data symbols, whose false candidate is rejected (-0.261) and whose real
+       frame must be counted once and its bytes streamed. Every frame must be
+       counted and streamed.
+     - DR-27, DR-28, DR-49, DR-50, DR-51
    * - short
      - The short case, ``FRAME_SYMBOLS`` = 1, with ``LLR_DONE`` timed on
        ``irq``, then the ``MAP_COMMIT`` cases (below) on nine more plays of
