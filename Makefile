@@ -132,7 +132,7 @@ route: $(FLOW_DIR)/route/route.odb
 
 # ECO on the routed database
 $(STAMP_DIR)/eco.hash: $(FLOW_DIR)/route/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route/route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl,$(THREADS) $(GRADE_STAMP))
+	$(call stamp,$(FLOW_DIR)/route/route.odb $(SDC_FILES) $(FLOW_COMMON) flow/eco.tcl scripts/trunk_column.py,$(THREADS) $(GRADE_STAMP))
 
 $(FLOW_DIR)/eco/eco.odb: $(STAMP_DIR)/eco.hash
 	$(call run_layout,eco,$(FLOW_DIR)/route/route.odb)

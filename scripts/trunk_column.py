@@ -22,7 +22,11 @@ def nets_of(path):
             continue
         name = head.group(1)
         segments = []
+        vias = set()
         for statement in re.split(r'\+ ROUTED |\+ FIXED |\bNEW ', block)[1:]:
+            if statement.startswith('Metal3 ') and 'Via3' in statement:
+                for x, y in POINT.findall(statement)[:1]:
+                    vias.add((int(x), int(y)))
             if not statement.startswith('Metal4 '):
                 continue
             points = []
@@ -33,28 +37,54 @@ def nets_of(path):
             if len(points) == 1:
                 points.append(points[0])
             segments += list(zip(points, points[1:]))
-        nets[name] = ('NONDEFAULTRULE clock_trunk' in block, segments)
+        nets[name] = ('NONDEFAULTRULE clock_trunk' in block, segments, vias)
     return int(units.group(1)), nets
 
 
-def detours(segments):
-    """Pairs of wrong-way Metal4 pieces that take the trunk off its column and back."""
+def detours(segments, vias):
+    """Vertical Metal4 pieces of the trunk off its column, one finding per piece.
+
+    Vertical pieces joined by wrong-way Metal4 pieces form a run. The run's column is that
+    of its piece with a via down to a pin (the longest piece if none has one), and every
+    other vertical piece of the run is off the column: an out-and-back detour round a
+    blocker, or a step aside that the trunk never takes back.
+    """
+    verticals = [s for s in segments if s[0][0] == s[1][0] and s[0][1] != s[1][1]]
     flat = [s for s in segments if s[0][1] == s[1][1] and s[0][0] != s[1][0]]
+    if not flat:
+        return []
+
+    def ends(segment):
+        return {segment[0], segment[1]}
+
+    # runs of vertical pieces joined by wrong-way pieces
+    runs = []
+    for index in range(len(verticals)):
+        runs.append({index})
+    for piece in flat:
+        joined = [i for i, v in enumerate(verticals) if ends(v) & ends(piece)]
+        if len(joined) < 2:
+            continue
+        merged = set()
+        for run in [r for r in runs if r & set(joined)]:
+            merged |= run
+            runs.remove(run)
+        runs.append(merged)
+
     found = []
-    for first in flat:
-        for second in flat:
-            xs = sorted((first[0][0], first[1][0]))
-            if sorted((second[0][0], second[1][0])) != xs or second[0][1] <= first[0][1]:
-                continue
-            low, high = first[0][1], second[0][1]
-            inside = [s for s in segments if s[0][0] == s[1][0] and min(s[0][1], s[1][1]) >= low
-                      and max(s[0][1], s[1][1]) <= high]
-            if not inside:
-                continue
-            side = inside[0][0][0]
-            column = xs[0] if side == xs[1] else xs[1]
-            found.append((column, low, high, side))
-    return found
+    for run in runs:
+        if len(run) < 2:
+            continue
+        pieces = [verticals[i] for i in sorted(run)]
+        pinned = [p for p in pieces if ends(p) & vias]
+        anchor = pinned[0] if pinned else max(pieces, key=lambda p: abs(p[1][1] - p[0][1]))
+        column = anchor[0][0]
+        for piece in pieces:
+            side = piece[0][0]
+            if side != column:
+                low, high = sorted((piece[0][1], piece[1][1]))
+                found.append((column, low, high, side))
+    return sorted(found)
 
 
 def main():
@@ -64,14 +94,14 @@ def main():
                         help='half width of the column in um, the trunk rule and a wire of another net')
     args = parser.parse_args()
     units, nets = nets_of(args.def_file)
-    trunks = [name for name, (trunk, _) in nets.items() if trunk]
+    trunks = [name for name, (trunk, _, _) in nets.items() if trunk]
     if not trunks:
         sys.exit('FAIL: no net of the clock_trunk rule in %s' % args.def_file)
     reach = round(args.reach * units)
     for name in trunks:
-        for column, low, high, side in detours(nets[name][1]):
+        for column, low, high, side in detours(nets[name][1], nets[name][2]):
             print('detour %s %d %d %d %d' % (name, column, low, high, side))
-            for other, (trunk, segments) in sorted(nets.items()):
+            for other, (trunk, segments, _) in sorted(nets.items()):
                 if trunk:
                     continue
                 for (x0, y0), (x1, y1) in segments:
