@@ -22,11 +22,7 @@ def nets_of(path):
             continue
         name = head.group(1)
         segments = []
-        vias = set()
         for statement in re.split(r'\+ ROUTED |\+ FIXED |\bNEW ', block)[1:]:
-            if statement.startswith('Metal3 ') and 'Via3' in statement:
-                for x, y in POINT.findall(statement)[:1]:
-                    vias.add((int(x), int(y)))
             if not statement.startswith('Metal4 '):
                 continue
             points = []
@@ -37,17 +33,18 @@ def nets_of(path):
             if len(points) == 1:
                 points.append(points[0])
             segments += list(zip(points, points[1:]))
-        nets[name] = ('NONDEFAULTRULE clock_trunk' in block, segments, vias)
+        nets[name] = ('NONDEFAULTRULE clock_trunk' in block, segments)
     return int(units.group(1)), nets
 
 
-def detours(segments, vias):
+def detours(segments):
     """Vertical Metal4 pieces of the trunk off its column, one finding per piece.
 
-    Vertical pieces joined by wrong-way Metal4 pieces form a run. The run's column is that
-    of its piece with a via down to a pin (the longest piece if none has one), and every
+    Vertical pieces joined by wrong-way Metal4 pieces form a run. The run's column is the
+    one that holds most of the run's length, where the router laid the trunk, and every
     other vertical piece of the run is off the column: an out-and-back detour round a
-    blocker, or a step aside that the trunk never takes back.
+    blocker, or a step aside that the trunk never takes back. The trunk may still step
+    to its pin within the pin's reach, which the clock check allows.
     """
     verticals = [s for s in segments if s[0][0] == s[1][0] and s[0][1] != s[1][1]]
     flat = [s for s in segments if s[0][1] == s[1][1] and s[0][0] != s[1][0]]
@@ -76,9 +73,10 @@ def detours(segments, vias):
         if len(run) < 2:
             continue
         pieces = [verticals[i] for i in sorted(run)]
-        pinned = [p for p in pieces if ends(p) & vias]
-        anchor = pinned[0] if pinned else max(pieces, key=lambda p: abs(p[1][1] - p[0][1]))
-        column = anchor[0][0]
+        lengths = {}
+        for piece in pieces:
+            lengths[piece[0][0]] = lengths.get(piece[0][0], 0) + abs(piece[1][1] - piece[0][1])
+        column = max(sorted(lengths), key=lambda x: lengths[x])
         for piece in pieces:
             side = piece[0][0]
             if side != column:
@@ -94,14 +92,14 @@ def main():
                         help='half width of the column in um, the trunk rule and a wire of another net')
     args = parser.parse_args()
     units, nets = nets_of(args.def_file)
-    trunks = [name for name, (trunk, _, _) in nets.items() if trunk]
+    trunks = [name for name, (trunk, _) in nets.items() if trunk]
     if not trunks:
         sys.exit('FAIL: no net of the clock_trunk rule in %s' % args.def_file)
     reach = round(args.reach * units)
     for name in trunks:
-        for column, low, high, side in detours(nets[name][1], nets[name][2]):
+        for column, low, high, side in detours(nets[name][1]):
             print('detour %s %d %d %d %d' % (name, column, low, high, side))
-            for other, (trunk, segments, _) in sorted(nets.items()):
+            for other, (trunk, segments) in sorted(nets.items()):
                 if trunk:
                     continue
                 for (x0, y0), (x1, y1) in segments:
