@@ -25,3 +25,6 @@ clock-check-rc-max,release 1.4 (metal-only ECO on the 1.3 base) built from commi
 release-1.5-ac5595b,release 1.5 RTL (DR-49 and DR-50 mended; release 1.4 STATUS change in the RTL); clean checkout of ac5595b,whole sign-off of plrx_chip (make signoff),0.723,0.00,0.106,0,0,728980,SIGNOFF PASS (31 passed; faults 7 of 7); own checks failed: released-floorplan compare (trunk buffer one row up) and clock check (llr_div insertion 3.618 ns over 3.5 ns); release run failed record alone (excepted_endpoints 3530 against 3496 then committed)
 release-1.5-9fb83d9,release 1.5 with the trunk buffer on the centre row and the llr_div divider's data loads behind a buffer; development build of 9fb83d9,routed; sign-off parasitics run (--only parasitics) and clock check by hand,not run,not run,not run,0,not run,not run,clock check failed on two 0.96 um trunk jogs against Metal4's direction round a clock leaf net of adc_clk; llr_div insertion 3.296 ns; released-floorplan compare passed; the whole run of the commit was stopped in the sign-off
 release-1.5,release 1.5 with the trunk column routed clear in the layout's last stage; clean checkout of c6f8339,whole sign-off of plrx_chip (make signoff),0.487,0.00,0.111,0,0,727257,SIGNOFF PASS (31 passed; rebuilt 7 of 7; faults 7 of 7; gatesim 24 of 24); every own check passed; release run on the same build SIGNOFF PASS (32 passed; record 18 of 18); llr_div insertion 3.295 ns and clk skew 0.530 ns on the sign-off's slow parasitics; mutants 28 of 30 and 18 of 20; twelve runs 20.9 s; kit Liberty setup +0.165 ns and hold +0.099 ns
+release-1.6-22d85f8,release 1.6 RTL (preamble detector at lag 128 confirmed by 4C < -(E + P)); clean checkout of 22d85f8,whole sign-off of plrx_chip (make signoff),0.750,0.00,0.105,0,0,785223,SIGNOFF PASS (31 passed; rebuilt 7 of 7; faults 7 of 7; gatesim 24 of 24); own checks failed: clock check (the trunk stepped off its column twice on Metal4 and never came back; clk skew 0.579 ns; llr_div insertion 3.396 ns) and floorplan check (utilization 55.86% of the routed design against 55.00%); every other own check passed
+release-1.6-da58c80,release 1.6 with the trunk column finder taking every piece off the run's column; development build of da58c80,routed; sign-off parasitics run (--only parasitics) and clock check by hand,not run,not run,not run,0,0,not run,trunk straight from 707.70 um to its pin after four nets were moved out of its column; clock check passed (clk skew 0.579 ns in shift; llr_div insertion 3.395 ns)
+release-1.6,release 1.6 with the trunk column finder taking every piece off the run's column; clean checkout of 2d8d5de,whole sign-off of plrx_chip (make signoff),0.749,0.00,0.105,0,0,785223,SIGNOFF PASS (31 passed; rebuilt 7 of 7; faults 7 of 7; gatesim 24 of 24); own checks: floorplan check failed on utilization 55.86% of the routed design against 55.00% (open); every other own check passed (clk skew 0.579 ns; llr_div insertion 3.395 ns; trunk straight); release run on the same build SIGNOFF PASS (32 passed; record 18 of 18); mutants 28 of 30 and 18 of 20; twelve runs 21.5 s; kit Liberty setup +0.403 ns and hold +0.091 ns; strict antenna 0 markers on the run's GDS; extra DRC 3 of 3 on the development build of the same masks

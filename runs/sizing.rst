@@ -52,3 +52,28 @@ of about 1,000 made for it. A synthesis of ``tone_pass`` alone grew by 59 cells.
 rest was not counted module by module. The register file's 144 working threshold
 flip-flops, each with a load multiplexer since the library has no enable flip-flop,
 should be most of it.
+
+Release 1.6
+===========
+
+The release 1.6 detector correlates at lag 128, so its delay line holds 128 + W samples
+instead of 64 + W, and it keeps a third running sum. We counted the cells at the first
+synthesis of the RTL of commit ``161aa38`` (``make synth THREADS=2``), with
+``CORR_WINDOW`` set in ``plrx_chip`` and ``plrx_core`` of a copy for the other windows:
+
+========== ================ ================= =====================================
+window     standard cells   without buffers   note
+========== ================ ================= =====================================
+44         35,456           34,177            smallest supported window
+58         35,606           34,311            smallest with none of 3,000 false
+                                              preambles taken in the model's scan
+76         35,697           34,517            the chip
+96         35,848           34,648            largest window
+76         34,434           33,241            release 1.5 RTL (lag 64)
+========== ================ ================= =====================================
+
+The change costs 1,276 cells at W = 76, and the window now moves the count by only about
+11 cells a sample. No supported window comes within 6.8% of 32,000, and going from 76
+to 44 would save 340 cells (1.0%) while the model's scan takes 15 of 3,000 false
+preambles there against none at 76 (runs, false preambles and echoes at lag 128). So
+``CORR_WINDOW`` stays at 76, and the count lies 7.9% above the estimate.
