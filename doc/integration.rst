@@ -189,19 +189,19 @@ Current at the workload
 
 The workload is the testbench's peak case, 256-QAM on all 411 tones at the shortest
 guard interval, with power counted over its data symbols only, in func at the
-typical corner (1.2 V core, 3.3 V pads, 25 C). The whole run of release 1.3 puts the
-chip at 43.7 mW, but not all of that is drawn at 1.2 V.
+typical corner (1.2 V core, 3.3 V pads, 25 C). The whole run of release 1.6 puts the
+chip at 45.6 mW, but not all of that is drawn at 1.2 V.
 
 ========================== ========= ================ ===================================
 part                       power     current          note
 ========================== ========= ================ ===================================
-cells and SRAMs (``VDD``)  28.8 mW   24.0 mA at 1.2 V estimate, 4.0 mW of it is the
+cells and SRAMs (``VDD``)  30.7 mW   25.6 mA at 1.2 V estimate, 4.0 mW of it is the
                                                       SRAMs' from the kit's Liberty
 pad cells                  14.9 mW                    13.1 mW is switching of the pad
                                                       nets, 1.8 mW internal
 ``IOVDD``                  13.1 mW   4.0 mA at 3.3 V  estimate, the 10 pF loads of the
                                                       outputs
-total                      43.7 mW                    estimate, the run's power figure
+total                      45.6 mW                    estimate, the run's power figure
 ========================== ========= ================ ===================================
 
 The switching power of an output pad charges its 10 pF from ``IOVDD`` and counts
@@ -212,13 +212,13 @@ two. Glitch power is left out, because the activity comes from a simulation
 without cell delays.
 
 The run reports no current per supply pad. Shared evenly, each of the five ``VDD``
-pads carries about 4.8 mA at the workload (6.0 mA at 1.25 times it), and each
+pads carries about 5.1 mA at the workload (6.4 mA at 1.25 times it), and each
 ``VSS`` pad returns the same. This split is an estimate. The real one depends on
 where the load sits, and current for the northeast quadrant detours round the
 keep-out. The kit's pad views give no current rating for the supply pads to set
 these figures against.
 
-Static drop at the workload is 0.371% on ``VDD`` and 0.419% on ``VSS``, against the
+Static drop at the workload is 0.411% on ``VDD`` and 0.454% on ``VSS``, against the
 1.6% that the specification allows (Power plan). Both are estimates, because the
 load includes the SRAM figures. The run leaves out the pads' own current and does
 not analyse ``IOVDD`` and ``IOVSS``.
@@ -251,7 +251,7 @@ clock           pin    frequency             uncertainty kept       contents
 signal between them crosses through one of the schemes in the interface document
 (Clock-domain crossings). The receiver needs no frequency relation between them.
 At 117.5 MHz and 25 MS/s a symbol at the shortest guard interval gives the chain
-6,054 core cycles, and the workload used at most 3,474 in the release 1.5 whole run
+6,054 core cycles, and the workload used at most 3,474 in the release 1.6 whole run
 (``bench_symbol_cycles``).
 
 ``adc_clk`` must run close to the transmitter's sample clock, because the receiver
@@ -266,9 +266,9 @@ cycle, and a duty-cycle error moves the host's edge against the data by the same
 amount. ``llr_clk`` runs whenever ``clk`` runs and ``rst_n`` is high, through
 restarts and MBIST.
 
-The project's clock check on the release 1.5 whole run, on the sign-off's slow-corner
-parasitics, gives a worst skew of 0.530 ns (``clk``, shift) and a worst insertion delay
-of 3.295 ns (``llr_div``). The tree is described in the specification, Clock
+The project's clock check on the release 1.6 whole run, on the sign-off's slow-corner
+parasitics, gives a worst skew of 0.579 ns (``clk``, shift) and a worst insertion delay
+of 3.395 ns (``llr_div``). The tree is described in the specification, Clock
 distribution.
 
 Port budgets and board loads
@@ -295,9 +295,9 @@ pins                           budget at the pins                           agai
                                `Reset and bring-up`_
 ============================== ============================================ =================
 
-The release 1.5 whole run met every port budget in every mode, and no port path
+The release 1.6 whole run met every port budget in every mode, and no port path
 passes through an SRAM. Over every mode and corner, the worst setup slack of that
-run is +0.487 ns and its worst hold slack +0.111 ns. The timing at the kit's own
+run is +0.749 ns and its worst hold slack +0.105 ns. The timing at the kit's own
 cell Liberty is given under `Hand-off views`_.
 
 Two board conditions deserve a look:
@@ -501,8 +501,8 @@ A later ECO on the release 1.3 masks goes the same way from a branch at the rele
 1.4 commit (``a408e07``), with its own patches, limits file and configuration
 (``plrx_chip_eco2``), and starts from the release 1.4 database as its base, whose
 digests it writes once from the release 1.4 sign-off build (``make
-eco-base-digests``). The head is release 1.5, a new full-layer revision, where the
-base can no longer be rebuilt. An ECO on the release 1.5 masks needs its own base
+eco-base-digests``). The head is release 1.6, a new full-layer revision, where the
+base can no longer be rebuilt. An ECO on the release 1.6 masks needs its own base
 digests and scripts adapted to its layout. Older releases are rebuilt from their own commits, and their
 verdicts are those recorded in ``runs/``. A sign-off run at such a commit fails its
 ``lock`` check alone, since the lock holds files added after that commit, such as the
@@ -571,7 +571,7 @@ against its clock. ``test_mode``, held constant in every mode, has no arc, and
 measured with the board's driving cells in place. ``rst_n`` is bounded only by a
 maximum delay with its hold cut, so it has no hold arc.
 
-``make views-check`` read every view of the release 1.5 build back in
+``make views-check`` read every view of the release 1.6 build back in
 OpenROAD, OpenSTA and KLayout in 32 sessions, and all passed. The LEF's outline
 equals the GDS top cell's, (-140, -140) to (2,370.72, 2,370.72) um, and each of the 55
 GDS labels lies inside the LEF pin of its name. Placed in a board wrapper, each
@@ -589,15 +589,15 @@ an older revision. Worst slack of the views' netlist and parasitics at both revi
 ====== ======== =========== ================= ========== ================
 mode   corner   setup, kit  setup, sign-off's  hold, kit  hold, sign-off's
 ====== ======== =========== ================= ========== ================
-func   slow     0.165       0.501             0.206      0.242
-func   typical  2.252       2.285             0.175      0.192
-func   fast     2.904       2.929             0.099      0.111
-shift  slow     3.661       3.683             0.206      0.242
-shift  typical  3.646       3.662             0.175      0.192
-shift  fast     3.635       3.649             0.099      0.111
-mbist  slow     0.165       0.501             0.206      0.242
-mbist  typical  2.252       2.285             0.175      0.192
-mbist  fast     2.904       2.929             0.099      0.111
+func   slow     0.403       0.758             0.282      0.296
+func   typical  2.386       2.408             0.176      0.186
+func   fast     2.774       2.791             0.091      0.106
+shift  slow     3.536       3.562             0.282      0.296
+shift  typical  3.600       3.619             0.176      0.186
+shift  fast     3.630       3.646             0.091      0.106
+mbist  slow     0.403       0.758             0.282      0.296
+mbist  typical  2.386       2.408             0.176      0.186
+mbist  fast     2.774       2.791             0.091      0.106
 ====== ======== =========== ================= ========== ================
 
 The LLR outputs are timed against ``llr_clk``, so a board model must create that clock
@@ -623,14 +623,22 @@ Known limits
   set the same bound.
 * The hand-off views time the cells with the kit's Liberty, which is slower than the
   sign-off's copy by up to 3.5% on small cells at the slow corner. At the kit's
-  revision the worst func setup slack is 0.631 ns and the worst hold slack 0.104 ns,
-  against the sign-off's 0.855 and 0.113 ns (see Hand-off views).
+  revision the worst func setup slack is 0.403 ns and the worst hold slack 0.091 ns,
+  against 0.758 and 0.106 ns at the sign-off's revision on the same netlist and
+  parasitics (see Hand-off views), under the 0.43 and 0.10 ns that the specification
+  keeps.
 * A noise-free tone in a deep notch equalizes to within 0.1% of the chain's own
   estimate of its channel, but that estimate is itself 3 to 6% off the true channel
   at 20 and 26 dB down at an input of -12 dBFS rms, because the FFT's output there is
   only tens of steps. The point is therefore off by that much (the reference model's
   notch case, listed as a miss in its tests), and such a tone earns the map that its
   estimate allows.
+* The preamble detector tells a real preamble from ten copies of S followed by other
+  signal by statistics. In the reference model's scan at the chip's window none of
+  3,000 such false preambles on a flat channel at 30 dB was taken, and every single echo
+  of up to half the amplitude within the shortest guard interval gave one frame start
+  without noise. Echoes with noise, several echoes and false preambles through an echo
+  were not scanned.
 * With ``adc_clk`` stopped while the capture FIFO runs, the receiver and RESTART
   still wait for it (design review, DR-24), and only MBIST gives up, after 512 core
   cycles. An ``adc_clk`` slower than about 0.7 MHz also trips that time-out.

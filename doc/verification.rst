@@ -800,6 +800,16 @@ The whole run of release 1.5 (commit ``c6f8339``, with the impulse test) caught 
 ``spi_slave`` and ``frm_ctrl`` above, and reached 100% of lines (1,776) and branches
 (1,026). The twelve runs took 20.9 s there by the simulator's own times.
 
+The function checks of the release 1.6 RTL (commit ``774550f``, ``--only
+lock,design,bench,coverage,mutants -j 6`` on the development build) caught 28 of 30 and
+18 of 20, with the same four survivors, and reached 100% of lines (1,773) and branches
+(1,023); the twelve runs took 22.0 s. None of the draw fell in ``pre_corr``'s new
+logic. The new confirmation was changed by hand only in the fault
+``preamble_unconfirmed`` (every candidate taken), which the preamble run catches.
+The whole run of release 1.6 (commit ``2d8d5de``) drew the same mutants and caught 28
+of 30 and 18 of 20 with the same four survivors, at 100% of lines (1,773) and branches
+(1,023); the twelve runs took 21.5 s there.
+
 The new blocks were also mutated by hand in the unit testbenches, each change caught:
 the second normalization taken out of ``tone_pass`` (tone unit bench, directed tone
 for DR-30), and in ``reg_file`` and ``frm_ctrl`` the old ``NEED_RESTART`` priority,
