@@ -133,7 +133,8 @@ Closed:
 - The project's own checks on the chip and its views: floorplan, the released
   floorplan, scan shift, four-state reset and MBIST on the hand-off netlist, clock
   tree, trunk and spare flops' leaves, EM and IR, the bond pads' seal ring clearance,
-  the views' read-back and netlist proof, each shown failing on a bad input.
+  the views' read-back and netlist proof, each shown failing on a bad input. On
+  release 1.6 all pass but the floorplan check, which fails on utilization (below).
 - `signoff/pending` is empty.
 
 Open, and known weaknesses:
