@@ -33,7 +33,8 @@ Release 1.6 keeps release 1.5's fixes: frames through echoes within the guard in
 (DR-49), a frame starting right after the last window of the one before (DR-50), and
 STATUS bit 3 (`MBIST_BUSY`) reading `mbist_busy | mbist_done`.
 
-Release 1.6 passes the sign-off. A clean checkout of commit `2d8d5de`, rebuilt by
+Release 1.6 is not signed off: the floorplan check fails on utilization, as
+`signoff/pending` lists. A clean checkout of commit `2d8d5de`, rebuilt by
 `make signoff THREADS=4 SIGNOFF_FLAGS=--record` in an empty build folder beside the
 locked limits, gave SIGNOFF PASS for `plrx_chip` (31 passed, lock compared, `rebuilt` 7
 of 7, `faults` 7 of 7, `gatesim` 24 of 24). Of the own checks that the target runs after
