@@ -87,35 +87,56 @@ def stream_samples(taps, seed, false):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument('--rule', choices=sorted(DETECTORS), default='release-1.6')
+    parser.add_argument('--rule', choices=sorted(DETECTORS), nargs='+', default=['release-1.6'])
     parser.add_argument('--windows', type=int, nargs='+', default=[32, 64, 76, 96])
     parser.add_argument('--max-delay', type=int, default=264)
     parser.add_argument('--false-count', type=int, default=300)
+    parser.add_argument('--first-seed', type=int, default=1000)
+    parser.add_argument('--no-echoes', action='store_true')
     args = parser.parse_args()
-    detector = DETECTORS[args.rule]
+    detectors = [(rule, window) for rule in args.rule for window in args.windows]
 
+    # single echoes, each rendered once for every detector
     channels = [(gain, delay) for gain in GAINS for delay in range(1, args.max_delay + 1)]
-    real = {delay: None for delay in range(1, args.max_delay + 1)}
-    for window in args.windows:
-        missed = []
-        early = 0
-        late = 0
-        for gain, delay in channels:
-            samples = stream_samples(((0, 1.0), (delay, gain)), 1, False)
-            starts = detector(window, 64).frame_starts(samples)
+    if args.no_echoes:
+        channels = []
+    missed = {key: [] for key in detectors}
+    early = {key: 0 for key in detectors}
+    late = {key: 0 for key in detectors}
+    for gain, delay in channels:
+        samples = stream_samples(((0, 1.0), (delay, gain)), 1, False)
+        for rule, window in detectors:
+            key = (rule, window)
+            starts = DETECTORS[rule](window, 64).frame_starts(samples)
             if len(starts) != 1:
-                missed.append((gain, delay, len(starts)))
+                missed[key].append((gain, delay, len(starts)))
             else:
-                early = min(early, starts[0] - LEAD - (640 + window // 2))
-                late = max(late, starts[0] - LEAD - (640 + window // 2))
-        taken = 0
-        for seed in range(args.false_count):
-            samples = stream_samples(((0, 1.0),), 1000 + seed, True)
-            taken += bool(detector(window, 64).frame_starts(samples))
+                early[key] = min(early[key], starts[0] - LEAD - (640 + window // 2))
+                late[key] = max(late[key], starts[0] - LEAD - (640 + window // 2))
+
+    # false preambles
+    seeds = range(args.first_seed, args.first_seed + args.false_count)
+    taken = {key: [] for key in detectors}
+    for seed in seeds:
+        samples = stream_samples(((0, 1.0),), seed, True)
+        for rule, window in detectors:
+            if DETECTORS[rule](window, 64).frame_starts(samples):
+                taken[rule, window].append(seed)
+
+    # report
+    for rule, window in detectors:
+        key = (rule, window)
+        if args.no_echoes:
+            print('rule %s, W = %d: %d of %d false preambles taken (seeds %d to %d)'
+                  % (rule, window, len(taken[key]), len(seeds), seeds[0], seeds[-1]))
+            for seed in taken[key]:
+                print('    seed %d' % seed)
+            continue
         print('rule %s, W = %d: %d of %d channels without exactly one start, starts from %d to %d '
               'samples after 640 + W/2; %d of %d false preambles taken'
-              % (args.rule, window, len(missed), len(channels), early, late, taken, args.false_count))
-        for gain, delay, count in missed:
+              % (rule, window, len(missed[key]), len(channels), early[key], late[key], len(taken[key]),
+                 args.false_count))
+        for gain, delay, count in missed[key]:
             print('    %+.1f at %d: %d starts' % (gain, delay, count))
 
 
