@@ -2,6 +2,11 @@
 
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_route_adjustments
+
+# The llr_div divider's net keeps the clock mux on it, where the clock stage looks for it.
+# The timing-driven placement once put the mux behind an inverter pair there.
+set divider_net [get_nets -of_objects [get_pins {u_core/u_llr_out/divider$_DFF_PN0_/Q}]]
+set_dont_touch $divider_net
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Spares stand fixed while the chains are stitched and the cells placed again, then are
@@ -10,7 +15,9 @@ set spare_groups [insert_spares]
 keep_spares 0
 
 if {$stitch_scan} {
+    unset_dont_touch $divider_net
     stitch_scan_chains
+    set_dont_touch $divider_net
     global_placement -timing_driven -routability_driven -incremental -density $place_density
 }
 foreach inst [spare_instances] {
@@ -19,6 +26,7 @@ foreach inst [spare_instances] {
 
 estimate_parasitics -placement
 repair_design
+unset_dont_touch $divider_net
 detailed_placement
 improve_placement
 global_connect
