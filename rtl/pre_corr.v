@@ -1,6 +1,7 @@
 // Preamble detector: delayed autocorrelation C at lag 128, the energy E of the lagged
 // samples and the energy P of the newest samples, each over CORR_WINDOW samples, as
-// running sums over a flip-flop delay line of 128 + CORR_WINDOW samples. 64 plateau
+// running sums over a delay line of 128 + CORR_WINDOW samples. The line holds its taps
+// in registers and the samples between them in latch rings (pre_delay). 64 plateau
 // samples (4C > 3E with enough energy) arm the detector, and the first armed sample
 // with C < 0 within 5W/8 samples of the last plateau sample is a candidate. The
 // candidate is the frame start if 4C < -(E + P) at it or at one of the next 96
@@ -42,11 +43,75 @@ module pre_corr #(
         .gclk        (line_clk)
     );
 
-    reg [12*DEPTH-1:0] line;
+    // The latch words take a sample after each edge at which the line advanced.
+    reg line_advanced;
+
+    always @(posedge adc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_advanced <= 1'b0;
+        end else begin
+            line_advanced <= sample_valid;
+        end
+    end
+
+    // taps at stages 1, W, 97, 128 and 128 + W
+    reg  [11:0] stage_first;
+    wire [11:0] stage_leave;
+    wire [11:0] stage_output;
+    wire [11:0] stage_lag;
+    wire [11:0] stage_oldest;
 
     always @(posedge line_clk) begin
-        line <= {line[12*DEPTH-13:0], sample};
+        stage_first <= sample;
     end
+
+    pre_delay #(
+        .DELAY (CORR_WINDOW - 1)
+    ) u_leave (
+        .adc_clk  (adc_clk),
+        .line_clk (line_clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .advanced (line_advanced),
+        .data_in  (stage_first),
+        .data_out (stage_leave)
+    );
+
+    pre_delay #(
+        .DELAY (OUTPUT_STAGE - CORR_WINDOW)
+    ) u_output (
+        .adc_clk  (adc_clk),
+        .line_clk (line_clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .advanced (line_advanced),
+        .data_in  (stage_leave),
+        .data_out (stage_output)
+    );
+
+    pre_delay #(
+        .DELAY (LAG - OUTPUT_STAGE)
+    ) u_lag (
+        .adc_clk  (adc_clk),
+        .line_clk (line_clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .advanced (line_advanced),
+        .data_in  (stage_output),
+        .data_out (stage_lag)
+    );
+
+    pre_delay #(
+        .DELAY (CORR_WINDOW)
+    ) u_oldest (
+        .adc_clk  (adc_clk),
+        .line_clk (line_clk),
+        .rst_n    (rst_n),
+        .scan_en  (scan_en),
+        .advanced (line_advanced),
+        .data_in  (stage_lag),
+        .data_out (stage_oldest)
+    );
 
     // The line is not cleared between runs. Taps are read as zero until enough
     // samples have entered, which gives the zero history before the start.
@@ -63,9 +128,9 @@ module pre_corr #(
     end
 
     wire signed [11:0] x_new = sample;
-    wire signed [11:0] x_lag = (fill >= LAG) ? line[12*LAG-1 -: 12] : 12'sd0;
-    wire signed [11:0] x_leave = (fill >= CORR_WINDOW) ? line[12*CORR_WINDOW-1 -: 12] : 12'sd0;
-    wire signed [11:0] x_oldest = (fill >= SPAN) ? line[12*SPAN-1 -: 12] : 12'sd0;
+    wire signed [11:0] x_lag = (fill >= LAG) ? stage_lag : 12'sd0;
+    wire signed [11:0] x_leave = (fill >= CORR_WINDOW) ? stage_leave : 12'sd0;
+    wire signed [11:0] x_oldest = (fill >= SPAN) ? stage_oldest : 12'sd0;
 
     // products entering and leaving
     wire signed [23:0] corr_enter = x_new * x_lag;
@@ -188,7 +253,7 @@ module pre_corr #(
     // samples to the FIFO from the output stage, with the decided flag
     always @(posedge adc_clk) begin
         if (sum_valid) begin
-            fifo_sample <= line[12*OUTPUT_STAGE-1 -: 12];
+            fifo_sample <= stage_output;
         end
     end
 

@@ -21,6 +21,34 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
+// inverter
+module sg13g2_inv_1 (
+    input  wire A,
+    output wire Y
+);
+
+    assign Y = ~A;
+
+endmodule
+
+// latch with reset
+module sg13g2_dlhrq_1 (
+    input  wire D,
+    input  wire GATE,
+    input  wire RESET_B,
+    output reg  Q
+);
+
+    always_latch begin
+        if (!RESET_B) begin
+            Q = 1'b0;
+        end else if (GATE) begin
+            Q = D;
+        end
+    end
+
+endmodule
+
 // clock multiplexer
 module sg13g2_mux2_2 (
     input  wire A0,
