@@ -95,10 +95,10 @@ set_max_delay -ignore_clock_latency\
     -from [get_cells {u_core/u_spi_slave/spi_req_toggle$_DFFE_PN0P_}]\
     -to [get_cells {u_core/u_reg_file/u_req_sync/stage1$_DFF_PN0_}] 8.5100
 set_max_delay -ignore_clock_latency\
-    -from [list [get_cells {scan_lockup_2_0}]\
-           [get_cells {scan_lockup_2_0_tie}]\
-           [get_cells {scan_lockup_2_1}]\
-           [get_cells {scan_lockup_2_1_tie}]\
+    -from [list [get_cells {scan_lockup_3_0}]\
+           [get_cells {scan_lockup_3_0_tie}]\
+           [get_cells {scan_lockup_3_1}]\
+           [get_cells {scan_lockup_3_1_tie}]\
            [get_cells {scan_lockup_3_2}]\
            [get_cells {scan_lockup_3_2_tie}]\
            [get_cells {scan_lockup_3_3}]\
