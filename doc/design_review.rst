@@ -11,8 +11,9 @@ and the plan, DR-36 to DR-39 from a review of the release 1.3 plan for spare
 cells, area recovery and the hand-off views, DR-40 to DR-44 from a review of the
 release 1.4 plan for the metal-only ECO, DR-45 to DR-48 from a review of the
 plan for the 130 MHz speed grade, DR-49 and DR-50 from faults of the receive
-chain found in simulation after release 1.4, and DR-51 from faults of the release
-1.5 detector found in simulation and in the model's scan. A row marked
+chain found in simulation after release 1.4, DR-51 from faults of the release
+1.5 detector found in simulation and in the model's scan, and DR-52 from the
+floorplan check of the release 1.6 whole run. A row marked
 *fix pending* has no agreed change yet. The last column names the testbench run
 or the sign-off step that must show the fault gone. A row is closed only when its run passes.
 
@@ -318,9 +319,9 @@ or the sign-off step that must show the fault gone. A row is closed only when it
      - Fixed. An armed detector disarms 5W/8 samples after its last plateau
        sample, and a candidate becomes a frame start only when 2C / (E + P) at
        lag 128 falls below -1/2 within 96 samples, which the negated copies give
-       and other signal after ten copies of S does not (DR-51). The rejection is
-       statistical: of the model's 300 random false preambles at 30 dB none is
-       taken at W = 52 to 96, 5 at W = 32; of 3,000, none at W = 58 to 96.
+       and other signal after ten copies of S seldom does (DR-51). The rejection
+       is statistical, at the rate that the specification gives (Receive chain,
+       Capture and preamble detection).
      - preamble (the preamble and falsepreamble cases); the model's echo scan
    * - DR-28
      - The LFSR x^9 + x^5 + 1 of the reference pattern can be read with the
@@ -620,13 +621,30 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        and the candidate is confirmed when 4C < -(E + P) at it or within 96
        samples. Through any single echo of gain up to 0.5, 2C / (E + P) reaches
        -0.6 or less there. Model scan: no echo lost at any even window from 32
-       to 96; false preambles taken 0 of 300 at W = 52 to 96 and never more than
-       the release 1.4 rule at any window. The supported windows are 44 to 96,
-       where every case passes. The delay line grows from 140 to 204 stages at
-       W = 76.
+       to 96; false preambles taken at the specification's rate, fewer than by
+       the release 1.4 rule at every supported window. The supported windows are
+       44 to 96, where every case passes. The delay line grows from 140 to 204
+       stages at W = 76 (see DR-52 for its area).
      - preamble (the falsepreamble case: on the release 1.5 RTL ``BENCH FAIL
        falsepreamble: LLR byte 1 is 000, expected 097``); the correlator unit
        test's echo stream at W = 96; the model's echo scan
+   * - DR-52
+     - The lag-128 delay line of DR-51 holds 128 + W samples of 12 bits, 2,448
+       flip-flops at W = 76, and the layout makes each a scan flop of 63.5 um2.
+       In the release 1.6 whole run the routed utilization was 55.86%, above the
+       floorplan check's window of 51 to 55% on the frozen core. Plain flops for
+       the line's shift registers, each lane a piece of scan chain, do not help:
+       a flop-to-flop link without the scan multiplexer misses the 0.10 ns hold
+       aim by about 0.03 ns, and the hold repair put a delay cell on nearly every
+       link (55.77% routed).
+     - medium
+     - Fixed. The line keeps its taps in registers and the samples between them
+       in rings of latch words with reset, 27.2 um2 a bit. A word is written in
+       the low phase of ``adc_clk``, from a register that changes only at the
+       rising edge, and read only after it has closed. The latch words are on no
+       scan chain.
+     - the floorplan check on the routed design (``make check-floorplan-final``);
+       the correlator unit test (C, E and P sample for sample); preamble
 
 Budgets rechecked
 =================

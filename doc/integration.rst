@@ -634,11 +634,11 @@ Known limits
   notch case, listed as a miss in its tests), and such a tone earns the map that its
   estimate allows.
 * The preamble detector tells a real preamble from ten copies of S followed by other
-  signal by statistics. In the reference model's scan at the chip's window none of
-  3,000 such false preambles on a flat channel at 30 dB was taken, and every single echo
-  of up to half the amplitude within the shortest guard interval gave one frame start
-  without noise. Echoes with noise, several echoes and false preambles through an echo
-  were not scanned.
+  signal by statistics. It takes such false preambles at the rate that the
+  specification gives (Receive chain, Capture and preamble detection), and the real
+  frame behind one that is taken is lost. Every single echo of up to half the amplitude
+  within the shortest guard interval gave one frame start without noise. Echoes with
+  noise, several echoes and false preambles through an echo were not scanned.
 * With ``adc_clk`` stopped while the capture FIFO runs, the receiver and RESTART
   still wait for it (design review, DR-24), and only MBIST gives up, after 512 core
   cycles. An ``adc_clk`` slower than about 0.7 MHz also trips that time-out.

@@ -85,8 +85,11 @@ is 2 C(n) / (E(n) + P(n)) < -1/2, at n_s or at some sample up to n_s + 96. Over 
 negated copies a preamble sent through y[n] = x[n] + a x[n-d] gives 2 C / (E + P) =
 -1 where the echo is negated too and -(1 - a^2) / (1 + a^2) where it is an echo of
 the copies of S, so at most -0.6 for \|a\| <= 0.5 once the window lies inside them.
-Ten copies of S followed by other signal give C(n) no such dip: the products of S
-with other signal only wander about zero. While a candidate waits for this decision
+Ten copies of S followed by other signal seldom give such a dip, because the products
+of S with other signal only wander about zero, so the rejection is statistical. At
+30 dB on a flat channel the rule takes about 3 in 100,000 such false preambles at
+W = 76 and 3.5 in 1,000 at W = 44 (runs, false preambles over 100,000 seeds). While a
+candidate waits for this decision
 the plateau count stays at zero, and the detector can arm again from n_s + 97.
 
 On a flat channel the plateau ends 3W/8 samples before n_s. An echo spreads the
@@ -109,6 +112,19 @@ the preamble case's own false preamble is taken. The chip is built at W = 76.
 The samples reach the FIFO from stage 97 of the correlator's delay line, 96 samples
 after their sums, so the flag is decided when it is written into the FIFO word at the
 position of sample n_s.
+
+The delay line keeps its taps (stages 1, W, 97, 128 and 128 + W) in registers and the
+samples between them in four rings of 12-bit latch words (``pre_delay``), of W - 1,
+97 - W, 31 and W words, 203 words at W = 76. After each advance of the line, the word
+under a ring's pointer takes the ring's input in the low phase of ``adc_clk`` and
+closes at the next rising edge. At that edge the ring's output register takes the word
+after the pointer, which holds the oldest sample, and the pointer steps on. A word is
+thus never read while it is open, and its input changes only at rising edges, after it
+has closed. Each word has its own clock gate behind an inverter
+(``cell_clock_gate_low``), and each bit is a latch with reset (``cell_latch``,
+``sg13g2_dlhrq_1``, 27.2 um2), where the scan flop that the line used before takes
+63.5 um2 (design review, DR-52). The latch words are on no scan chain. Test patterns
+reach them only through the registers at the taps.
 
 Sample FIFO
 -----------
@@ -492,7 +508,8 @@ mbist_no_adc_clk            mbist_ctrl      pulse with ``mbist_done`` after the 
 Clock gates are ``cell_clock_gate`` instances with the test enable on
 ``scan_en``. Each unit that sits idle for long stretches (the FFT, the tone pass,
 the demapper, the MBIST controller) runs its datapath registers from a gated
-clock enabled while it works.
+clock enabled while it works. The correlator's delay line advances on a gated clock
+too, and writes each latch word through a ``cell_clock_gate_low``.
 
 Modes and test
 ==============
@@ -530,8 +547,10 @@ The flops on the falling edge of ``clk`` (the ``llr_clk`` flop) sit at the head 
 a chain. No chain ends on the first stage of a synchronizer. Shift runs at
 20 MHz.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind ``cell_clock_gate``, with the test
-enable on ``scan_en``, so every gated register shifts. During capture the gates
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``cell_clock_gate`` (and behind an
+inverter in ``cell_clock_gate_low``), with the test enable on ``scan_en``, so every
+gated register shifts and every latch word of the correlator's delay line is open in
+each low phase. During capture the gates
 follow their functional enables.
 
 With ``test_mode`` at 1 the reset synchronizers of ``clk`` and ``adc_clk`` are
@@ -752,6 +771,11 @@ E(n), and confirms a candidate by 4 C(n) < -(E(n) + P(n)). Its delay line grows 
 to 204 stages at W = 76; the FIFO still takes the samples from stage 97. Every other
 module is proved equal to its release 1.5 RTL (``make scope-equivalence``). The layout
 is a new full-layer revision on the released floorplan.
+
+The first layout of release 1.6 missed the floorplan's utilization window, so the delay
+line was rebuilt from latch rings (DR-52). The detector's function is unchanged:
+``pre_corr`` and the new ``pre_delay``, ``cell_latch`` and ``cell_clock_gate_low``
+change, and every other module is proved equal to the RTL of that first layout.
 
 Floorplan
 =========
