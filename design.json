@@ -3,6 +3,8 @@
   "files": [
     "rtl/cell_sync.v",
     "rtl/cell_clock_gate.v",
+    "rtl/cell_clock_gate_low.v",
+    "rtl/cell_latch.v",
     "rtl/cell_clock_mux.v",
     "rtl/cell_reset_mux.v",
     "rtl/ram_2p_512x32.v",
@@ -11,6 +13,7 @@
     "rtl/ram_1p_512x64.v",
     "rtl/clk_rst.v",
     "rtl/cap_adc.v",
+    "rtl/pre_delay.v",
     "rtl/pre_corr.v",
     "rtl/cap_fifo.v",
     "rtl/frm_ctrl.v",
