@@ -3,7 +3,6 @@
   "files": [
     "rtl/cell_sync.v",
     "rtl/cell_clock_gate.v",
-    "rtl/cell_clock_gate_low.v",
     "rtl/cell_latch.v",
     "rtl/cell_clock_mux.v",
     "rtl/cell_reset_mux.v",

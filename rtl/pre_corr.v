@@ -43,17 +43,6 @@ module pre_corr #(
         .gclk        (line_clk)
     );
 
-    // The latch words take a sample after each edge at which the line advanced.
-    reg line_advanced;
-
-    always @(posedge adc_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            line_advanced <= 1'b0;
-        end else begin
-            line_advanced <= sample_valid;
-        end
-    end
-
     // taps at stages 1, W, 97, 128 and 128 + W
     reg  [11:0] stage_first;
     wire [11:0] stage_leave;
@@ -72,7 +61,7 @@ module pre_corr #(
         .line_clk (line_clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .advanced (line_advanced),
+        .advance  (sample_valid),
         .data_in  (stage_first),
         .data_out (stage_leave)
     );
@@ -84,7 +73,7 @@ module pre_corr #(
         .line_clk (line_clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .advanced (line_advanced),
+        .advance  (sample_valid),
         .data_in  (stage_leave),
         .data_out (stage_output)
     );
@@ -96,7 +85,7 @@ module pre_corr #(
         .line_clk (line_clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .advanced (line_advanced),
+        .advance  (sample_valid),
         .data_in  (stage_output),
         .data_out (stage_lag)
     );
@@ -108,7 +97,7 @@ module pre_corr #(
         .line_clk (line_clk),
         .rst_n    (rst_n),
         .scan_en  (scan_en),
-        .advanced (line_advanced),
+        .advance  (sample_valid),
         .data_in  (stage_lag),
         .data_out (stage_oldest)
     );

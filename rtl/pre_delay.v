@@ -1,7 +1,7 @@
-// Delay of DELAY samples for the correlator's delay line, in a ring of DELAY latch words.
-// After each advance the word under the pointer takes the input during the low phase of
-// adc_clk, and closes at the next rising edge. At that edge the output register takes the
-// word after the pointer, which holds the oldest sample, and the pointer steps on.
+// Delay of DELAY samples for the correlator's delay line, in a ring of DELAY + 1 latch
+// words. At each advance the word under the pointer opens for the high phase of adc_clk
+// and takes the new input, and the output register takes the word after it, the oldest
+// one. The output register never reads the word that opens on its own edge.
 module pre_delay #(
     parameter DELAY = 31
 ) (
@@ -9,13 +9,13 @@ module pre_delay #(
     input  wire        line_clk,
     input  wire        rst_n,
     input  wire        scan_en,
-    input  wire        advanced,
+    input  wire        advance,
     input  wire [11:0] data_in,
     output reg  [11:0] data_out
 );
 
-    localparam WORDS = DELAY;
-    localparam POINTER_BITS = (WORDS > 1) ? $clog2(WORDS) : 1;
+    localparam WORDS = DELAY + 1;
+    localparam POINTER_BITS = $clog2(WORDS);
 
     // write pointer, one step per sample
     reg [POINTER_BITS-1:0] pointer;
@@ -41,9 +41,9 @@ module pre_delay #(
         for (word = 0; word < WORDS; word = word + 1) begin : ring
             assign write_select[word] = pointer == word;
 
-            cell_clock_gate_low u_gate (
+            cell_clock_gate u_gate (
                 .clk         (adc_clk),
-                .enable      (advanced & write_select[word]),
+                .enable      (advance & write_select[word]),
                 .test_enable (scan_en),
                 .gclk        (word_clock[word])
             );

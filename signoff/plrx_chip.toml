@@ -174,7 +174,7 @@ reason = "Lockup latches hand a scan chain from one clock tree to the next."
 [[allow]]
 what = "latch"
 names = ["u_core/u_pre_corr/*u_latch/u_cell"]
-reason = "The correlator's delay line holds the samples between its taps in rings of latch words, at less than half a scan flop's area. A word takes its sample in the low phase of adc_clk and is read only after it has closed."
+reason = "The correlator's delay line holds the samples between its taps in rings of latch words, at less than half a scan flop's area. A word opens for the high phase of adc_clk at an advance of the line, takes the sample launched at that edge, and is never read while it opens."
 
 [[inserted]]
 hold = { scan_en = 0 }

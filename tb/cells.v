@@ -21,16 +21,6 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
-// inverter
-module sg13g2_inv_1 (
-    input  wire A,
-    output wire Y
-);
-
-    assign Y = ~A;
-
-endmodule
-
 // latch with reset
 module sg13g2_dlhrq_1 (
     input  wire D,

@@ -21,7 +21,7 @@ for window in $windows; do
     if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-LATCH -GCORR_WINDOW="$window" \
             --top-module corr_tb -Mdir "$objects" \
             "$here/corr_tb.sv" "$rtl/cap_adc.v" "$rtl/pre_delay.v" "$rtl/pre_corr.v" "$rtl/cell_clock_gate.v" \
-            "$rtl/cell_clock_gate_low.v" "$rtl/cell_latch.v" "$here/sg13g2_dlhrq_1.v" "$here/sg13g2_inv_1.v" \
+            "$rtl/cell_latch.v" "$here/sg13g2_dlhrq_1.v" \
             "$here/sg13g2_slgcp_1.v" >> "$log" 2>&1; then
         echo "window $window: FAIL (build)"
         status=1
