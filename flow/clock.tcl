@@ -64,11 +64,32 @@ set_dont_touch [get_nets [$divider_net getName]]
 detailed_placement
 puts "clock: llr_div mux alone on [$divider_net getName], [llength $data_pins] data loads behind a buffer"
 
+# spare flops as sinks
+# An ECO clocks a spare flop from a leaf buffer near it with room for one more sink. The
+# spare flops join clk while the tree is built, so that the tree puts a leaf by each of
+# them, and go back to their tie cells after, which leaves that leaf its room.
+set spare_clock_ties [dict create]
+foreach name [spare_flops] {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set tie_net [$clock_pin getNet]
+    dict set spare_clock_ties $name [$tie_net getName]
+    unset_dont_touch [get_nets [$tie_net getName]]
+    $clock_pin disconnect
+    $clock_pin connect [[$root findITerm X] getNet]
+}
+
 # trees
 # The tree builder's own rules stay off, because only the trunk is asked to be wide and the
 # Metal4 and Metal5 tracks are scarce between the macros.
 clock_tree_synthesis -root_buf $trunk_buffer -buf_list $clock_buffers \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr none
+
+dict for {name tie_net} $spare_clock_ties {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet $tie_net]
+}
+puts "clock: [dict size $spare_clock_ties] spare flops back on their tie cells after the tree"
 keep_spares 1
 
 # The tree builder drives the long run north from a buffer at the pad. Every net from the

@@ -75,13 +75,19 @@ proc falling_edge_sinks {} {
         if {[string match scan_lockup_* [$inst getName]] && $master eq "sg13g2_dllrq_1"} {
             lappend sinks [$inst findITerm GATE_N]
         } elseif {[string match sg13g2_sdfrbp* $master]} {
+            # The inverter may drive a subtree of its own, so the search climbs the tree's
+            # buffers.
             set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+            while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+            }
             if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
                 lappend sinks [[$driver getInst] findITerm A]
             }
         }
     }
-    return $sinks
+    # an inverter that clocks several flops counts once
+    return [lsort -unique $sinks]
 }
 
 # The select of the FIFO port A clock mux comes from a register, so the timer also sees the
