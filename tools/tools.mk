@@ -89,7 +89,7 @@ space := $(subst ,, )
 # release's RTL (scope_equivalence.sh). The touched list is kept by hand, and the job fails
 # on a name that files.f lacks, and on any other module that it cannot prove.
 SCOPE_REVISION := 2d8d5de
-SCOPE_TOUCHED := pre_corr pre_delay cell_latch cell_clock_gate_low
+SCOPE_TOUCHED := pre_corr pre_delay cell_latch
 SCOPE_SOURCE ?= rtl
 SCOPE_DIR ?= $(BUILD)/scope-equivalence
 SCOPE_TEST_DIR ?= $(BUILD)/scope-equivalence-test
