@@ -639,10 +639,10 @@ or the sign-off step that must show the fault gone. A row is closed only when it
        link (55.77% routed).
      - medium
      - Fixed. The line keeps its taps in registers and the samples between them
-       in rings of latch words with reset, 27.2 um2 a bit. A word is written in
-       the low phase of ``adc_clk``, from a register that changes only at the
-       rising edge, and read only after it has closed. The latch words are on no
-       scan chain.
+       in rings of latch words with reset, 27.2 um2 a bit. A word opens for the
+       high phase of ``adc_clk`` at an advance, takes the sample launched at that
+       edge, and is never read while it opens. The latch words are on no scan
+       chain.
      - the floorplan check on the routed design (``make check-floorplan-final``);
        the correlator unit test (C, E and P sample for sample); preamble
 

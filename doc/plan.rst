@@ -114,17 +114,22 @@ after their sums, so the flag is decided when it is written into the FIFO word a
 position of sample n_s.
 
 The delay line keeps its taps (stages 1, W, 97, 128 and 128 + W) in registers and the
-samples between them in four rings of 12-bit latch words (``pre_delay``), of W - 1,
-97 - W, 31 and W words, 203 words at W = 76. After each advance of the line, the word
-under a ring's pointer takes the ring's input in the low phase of ``adc_clk`` and
-closes at the next rising edge. At that edge the ring's output register takes the word
+samples between them in four rings of 12-bit latch words (``pre_delay``). A ring of
+delay D has D + 1 words: W, 98 - W, 32 and W + 1, 207 words at W = 76. At each advance
+of the line the word under the ring's pointer opens for the high phase of ``adc_clk``,
+through its own clock gate, and takes the sample that the ring's input register
+launches at the same edge. At that edge the ring's output register takes the word
 after the pointer, which holds the oldest sample, and the pointer steps on. A word is
-thus never read while it is open, and its input changes only at rising edges, after it
-has closed. Each word has its own clock gate behind an inverter
-(``cell_clock_gate_low``), and each bit is a latch with reset (``cell_latch``,
+thus never read while it opens. Each bit is a latch with reset (``cell_latch``,
 ``sg13g2_dlhrq_1``, 27.2 um2), where the scan flop that the line used before takes
 63.5 um2 (design review, DR-52). The latch words are on no scan chain. Test patterns
-reach them only through the registers at the taps.
+reach them only through the registers around them.
+
+A word's input arrives about 2 ns after the word opens, well inside the 20 ns of the
+high phase. The timer lets the latch borrow that time and reports each word's input at
+0 ns of setup slack, by its convention for time borrowing. The setup slack figures of
+this specification are therefore those of the flip-flop paths, and the borrowed time is
+given beside them.
 
 Sample FIFO
 -----------
@@ -509,7 +514,7 @@ Clock gates are ``cell_clock_gate`` instances with the test enable on
 ``scan_en``. Each unit that sits idle for long stretches (the FFT, the tone pass,
 the demapper, the MBIST controller) runs its datapath registers from a gated
 clock enabled while it works. The correlator's delay line advances on a gated clock
-too, and writes each latch word through a ``cell_clock_gate_low``.
+too, and writes each latch word through a clock gate of its own.
 
 Modes and test
 ==============
@@ -547,10 +552,9 @@ The flops on the falling edge of ``clk`` (the ``llr_clk`` flop) sit at the head 
 a chain. No chain ends on the first stage of a synchronizer. Shift runs at
 20 MHz.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind ``cell_clock_gate`` (and behind an
-inverter in ``cell_clock_gate_low``), with the test enable on ``scan_en``, so every
-gated register shifts and every latch word of the correlator's delay line is open in
-each low phase. During capture the gates
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``cell_clock_gate``, with the test
+enable on ``scan_en``, so every gated register shifts and every latch word of the
+correlator's delay line is open in each high phase. During capture the gates
 follow their functional enables.
 
 With ``test_mode`` at 1 the reset synchronizers of ``clk`` and ``adc_clk`` are
@@ -774,8 +778,7 @@ is a new full-layer revision on the released floorplan.
 
 The first layout of release 1.6 missed the floorplan's utilization window, so the delay
 line was rebuilt from latch rings (DR-52). The detector's function is unchanged:
-``pre_corr`` and the new ``pre_delay``, ``cell_latch`` and ``cell_clock_gate_low``
-change, and every other module is proved equal to the RTL of that first layout.
+``pre_corr`` and the new ``pre_delay`` and ``cell_latch`` change, and every other module is proved equal to the RTL of that first layout.
 
 Floorplan
 =========
