@@ -28,3 +28,8 @@ release-1.5,release 1.5 with the trunk column routed clear in the layout's last 
 release-1.6-22d85f8,release 1.6 RTL (preamble detector at lag 128 confirmed by 4C < -(E + P)); clean checkout of 22d85f8,whole sign-off of plrx_chip (make signoff),0.750,0.00,0.105,0,0,785223,SIGNOFF PASS (31 passed; rebuilt 7 of 7; faults 7 of 7; gatesim 24 of 24); own checks failed: clock check (the trunk stepped off its column twice on Metal4 and never came back; clk skew 0.579 ns; llr_div insertion 3.396 ns) and floorplan check (utilization 55.86% of the routed design against 55.00%); every other own check passed
 release-1.6-da58c80,release 1.6 with the trunk column finder taking every piece off the run's column; development build of da58c80,routed; sign-off parasitics run (--only parasitics) and clock check by hand,not run,not run,not run,0,0,not run,trunk straight from 707.70 um to its pin after four nets were moved out of its column; clock check passed (clk skew 0.579 ns in shift; llr_div insertion 3.395 ns)
 release-1.6,release 1.6 with the trunk column finder taking every piece off the run's column; clean checkout of 2d8d5de,whole sign-off of plrx_chip (make signoff),0.749,0.00,0.105,0,0,785223,SIGNOFF PASS (31 passed; rebuilt 7 of 7; faults 7 of 7; gatesim 24 of 24); own checks: floorplan check failed on utilization 55.86% of the routed design against 55.00% (open); every other own check passed (clk skew 0.579 ns; llr_div insertion 3.395 ns; trunk straight); release run on the same build SIGNOFF PASS (32 passed; record 18 of 18); mutants 28 of 30 and 18 of 20; twelve runs 21.5 s; kit Liberty setup +0.403 ns and hold +0.091 ns; strict antenna 0 markers on the run's GDS; extra DRC 3 of 3 on the development build of the same masks
+release-1.6-plain-flops,release 1.6 RTL with the delay line's shift registers stitched as chain pieces of plain flops (patch not kept); development build of 9d3e2ca,routed,not run,not run,not run,0,0,not run,floorplan check failed: utilization 55.77% routed (53.66% placed); hold repair put a delay cell or two buffers on nearly every flop-to-flop link of the line
+release-1.6-rings-low-phase,delay line in latch rings written in the low phase through an inverter and a clock gate per word; development build of 2771a50,routed; sign-off parasitics run (--only parasitics) and clock check by hand,not run,not run,not run,0,0,not run,floorplan check passed (54.31%); clock check failed: adc_clk skew 0.666 ns (words opened from the falling edge); llr_div insertion 3.630 ns; clk skew 0.655 ns in shift
+release-1.6-rings-fall-registers,delay line rings written in the high phase from a register on a falling edge (of the line's clock and then of adc_clk); development builds,routed; sign-off parasitics run and clock check by hand,not run,not run,not run,0,0,not run,floorplan check passed (54.39 to 54.45%); clock check failed: adc_clk skew 0.638 and 0.629 ns and clk skew 0.643 and 0.763 ns in shift from the falling-edge registers and their lockup latches
+release-1.6-rings-high-phase,delay line rings written in the high phase at each advance from the ring's input register; development build of 46062c8,routed; sign-off parasitics run and clock check by hand,not run,not run,not run,0,0,not run,floorplan check passed (54.50%); clock check passed (clk 0.371 ns; adc_clk 0.375 ns; llr_div 2.993 ns)
+release-1.6-800f741,release 1.6 with the delay line in latch rings; clean checkout of 800f741,whole sign-off of plrx_chip (make signoff),0.000,0.00,0.107,0,0,744710,SIGNOFF PASS (31 passed; rebuilt 7 of 7; faults 7 of 7; gatesim 24 of 24); every own check passed (utilization 54.50%; clk skew 0.371 ns; adc_clk 0.375 ns; llr_div insertion 2.993 ns); WNS 0.000 is the latch words' borrowed inputs and clk paths have +0.644 ns; mutants 28 of 30 and 18 of 20; twelve runs 110 s

@@ -2,19 +2,19 @@ name,figure,value
 plrx_chip,bench_data_end_ns,1.40412e+06
 plrx_chip,bench_data_start_ns,1.08884e+06
 plrx_chip,bench_symbol_cycles,3474
-plrx_chip,cell_area_um2,785223
+plrx_chip,cell_area_um2,744710
 plrx_chip,core_area_um2,2.98588e+06
 plrx_chip,die_area_um2,4.97611e+06
-plrx_chip,excepted_endpoints,3588
+plrx_chip,excepted_endpoints,8604
 plrx_chip,exceptions,31
-plrx_chip,hold_slack_ns,0.104633
+plrx_chip,hold_slack_ns,0.106722
 plrx_chip,max_delays_ns,147.02
 plrx_chip,period_ns,8.51
-plrx_chip,power_mw,45.5532
-plrx_chip,setup_slack_ns,0.749178
-plrx_chip,synth_cells,35738
-plrx_chip,timed_endpoints,57179
-plrx_chip,wire_length_um,2.06616e+06
+plrx_chip,power_mw,42.1155
+plrx_chip,setup_slack_ns,0
+plrx_chip,synth_cells,39291
+plrx_chip,timed_endpoints,56435
+plrx_chip,wire_length_um,2.20273e+06
 plrx_chip_eco1,bench_data_end_ns,1.40029e+06
 plrx_chip_eco1,bench_data_start_ns,1.08496e+06
 plrx_chip_eco1,bench_symbol_cycles,3474

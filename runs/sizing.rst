@@ -77,3 +77,11 @@ The change costs 1,276 cells at W = 76, and the window now moves the count by on
 to 44 would save 340 cells (1.0%) while the model's scan takes 15 of 3,000 false
 preambles there against none at 76 (runs, false preambles and echoes at lag 128). So
 ``CORR_WINDOW`` stays at 76, and the count lies 7.9% above the estimate.
+
+With the delay line in latch rings (runs, delay line of latches), the first synthesis of
+commit ``800f741`` in its whole run gives 39,250 standard cells, 37,524 without buffers,
+at W = 76: 3,553 more than with the line in flip-flops, because each word of the rings
+adds a clock gate and a share of the read multiplexer to its twelve latches. Other
+windows were not synthesized with the rings. The rings hold 131 + W words, so each
+sample of window adds one word, about 25 cells, and by that count W = 44 would lie near
+36,700 cells without buffers, still about 15% above the estimate. ``CORR_WINDOW`` stays at 76 for the false preambles.
