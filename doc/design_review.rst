@@ -631,7 +631,7 @@ or the sign-off step that must show the fault gone. A row is closed only when it
    * - DR-52
      - The lag-128 delay line of DR-51 holds 128 + W samples of 12 bits, 2,448
        flip-flops at W = 76, and the layout makes each a scan flop of 63.5 um2.
-       In the release 1.6 whole run the routed utilization was 55.86%, above the
+       In the first release 1.6 whole run the routed utilization was 55.86%, above the
        floorplan check's window of 51 to 55% on the frozen core. Plain flops for
        the line's shift registers, each lane a piece of scan chain, do not help:
        a flop-to-flop link without the scan multiplexer misses the 0.10 ns hold

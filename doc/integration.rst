@@ -218,7 +218,7 @@ where the load sits, and current for the northeast quadrant detours round the
 keep-out. The kit's pad views give no current rating for the supply pads to set
 these figures against.
 
-Static drop at the workload is 0.411% on ``VDD`` and 0.454% on ``VSS``, against the
+Static drop at the workload is 0.361% on ``VDD`` and 0.402% on ``VSS``, against the
 1.6% that the specification allows (Power plan). Both are estimates, because the
 load includes the SRAM figures. The run leaves out the pads' own current and does
 not analyse ``IOVDD`` and ``IOVSS``.
@@ -267,8 +267,8 @@ amount. ``llr_clk`` runs whenever ``clk`` runs and ``rst_n`` is high, through
 restarts and MBIST.
 
 The project's clock check on the release 1.6 whole run, on the sign-off's slow-corner
-parasitics, gives a worst skew of 0.579 ns (``clk``, shift) and a worst insertion delay
-of 3.395 ns (``llr_div``). The tree is described in the specification, Clock
+parasitics, gives a worst skew of 0.375 ns (``adc_clk``, func) and a worst insertion
+delay of 2.993 ns (``llr_div``). The tree is described in the specification, Clock
 distribution.
 
 Port budgets and board loads
@@ -296,9 +296,12 @@ pins                           budget at the pins                           agai
 ============================== ============================================ =================
 
 The release 1.6 whole run met every port budget in every mode, and no port path
-passes through an SRAM. Over every mode and corner, the worst setup slack of that
-run is +0.749 ns and its worst hold slack +0.105 ns. The timing at the kit's own
-cell Liberty is given under `Hand-off views`_.
+passes through an SRAM. The worst setup slack of the ``clk`` paths in that run is
++0.644 ns (func and mbist, slow corner), and the worst hold slack over every mode and
+corner +0.107 ns. The latch words of the correlator's delay line borrow up to 2.53 ns of
+``adc_clk``'s high phase, and the timer reports their inputs at 0 ns of setup slack
+(specification, Capture and preamble detection). The timing at the kit's own cell
+Liberty is given under `Hand-off views`_.
 
 Two board conditions deserve a look:
 
@@ -386,13 +389,15 @@ Scan
 ----
 
 Every flip-flop is a scan flop, stitched into four chains from ``scan_in[i]`` to
-``scan_out[i]``. The chains hold 1,582, 1,582, 1,582 and 1,581 flops, with two
-lockup latches each in chains 2 and 3 where they change clock tree. The falling-edge
-``llr_clk`` flop heads chain 0 and adds no rising ``clk`` edge, which makes chain 0
-shift out in 1,581 edges. These figures come from ``make check-scan`` on the hand-off
-netlist of the release 1.4 build, which shifted a pattern end to end through every
-chain. The 33 spare flops are in no chain, and the two spare gates that the ECO used
-are logic like any other. The flow writes no chain order file, and the trace that this check leaves in
+``scan_out[i]``. The chains hold 1,190, 1,189, 1,189 and 1,189 flops, with four
+lockup latches in chain 3 where it changes clock tree. The falling-edge ``llr_clk``
+flop heads chain 0 and adds no rising ``clk`` edge, which makes chain 0 shift out in
+1,189 edges. These figures come from ``make check-scan`` on the hand-off netlist of
+the release 1.6 whole run, which shifted a pattern end to end through every chain.
+The 33 spare flops are in no chain, and neither are the 2,484 latches of the
+correlator's delay line: their clock gates are open in shift, so they follow their
+inputs, and a pattern reaches them only through the registers around them. The flow
+writes no chain order file, and the trace that this check leaves in
 ``build/netsim/scan/chains.txt`` is the only record of the order. No test patterns
 were generated.
 
@@ -579,7 +584,7 @@ model's setup and hold slack lies within 0.047 ns of the flat timing of the netl
 and parasitics at every port and corner, and no model hold figure is later than flat
 timing's. The inputs read up to 0.047 ns pessimistic (``spi_cs_n`` hold at the slow
 corner) and the outputs agree to the picosecond. That flat timing, with the cell
-Liberty revision that the sign-off uses, lies within 0.019 ns of the sign-off's port
+Liberty revision that the sign-off uses, lies within 0.011 ns of the sign-off's port
 timing.
 
 The views use the kit's own cell Liberty, and the sign-off the flow platform's copy,
@@ -589,16 +594,19 @@ an older revision. Worst slack of the views' netlist and parasitics at both revi
 ====== ======== =========== ================= ========== ================
 mode   corner   setup, kit  setup, sign-off's  hold, kit  hold, sign-off's
 ====== ======== =========== ================= ========== ================
-func   slow     0.403       0.758             0.282      0.296
-func   typical  2.386       2.408             0.176      0.186
-func   fast     2.774       2.791             0.091      0.106
-shift  slow     3.536       3.562             0.282      0.296
-shift  typical  3.600       3.619             0.176      0.186
-shift  fast     3.630       3.646             0.091      0.106
-mbist  slow     0.403       0.758             0.282      0.296
-mbist  typical  2.386       2.408             0.176      0.186
-mbist  fast     2.774       2.791             0.091      0.106
+func   slow     0.000       0.000             0.319      0.330
+func   typical  0.000       0.000             0.185      0.193
+func   fast     0.000       0.000             0.101      0.108
+shift  slow     0.000       0.000             0.319      0.330
+shift  typical  0.000       0.000             0.185      0.193
+shift  fast     0.000       0.000             0.101      0.108
+mbist  slow     0.000       0.000             0.319      0.330
+mbist  typical  0.000       0.000             0.185      0.193
+mbist  fast     0.000       0.000             0.101      0.108
 ====== ======== =========== ================= ========== ================
+
+The setup figures are those of the delay line's latch inputs, which borrow and read 0.
+The flip-flop paths were not read apart from them at the kit's revision.
 
 The LLR outputs are timed against ``llr_clk``, so a board model must create that clock
 as a generated clock on the chip instance's ``llr_clk`` pin (source ``clk``, edges 4, 6
@@ -623,10 +631,10 @@ Known limits
   set the same bound.
 * The hand-off views time the cells with the kit's Liberty, which is slower than the
   sign-off's copy by up to 3.5% on small cells at the slow corner. At the kit's
-  revision the worst func setup slack is 0.403 ns and the worst hold slack 0.091 ns,
-  against 0.758 and 0.106 ns at the sign-off's revision on the same netlist and
-  parasitics (see Hand-off views), under the 0.43 and 0.10 ns that the specification
-  keeps.
+  revision the worst hold slack is 0.101 ns, against 0.108 ns at the sign-off's revision
+  on the same netlist and parasitics (see Hand-off views), 1 ps over the 0.10 ns that the
+  specification keeps. The flip-flop paths' setup at the kit's revision was not read
+  apart from the latch inputs, which read 0.
 * A noise-free tone in a deep notch equalizes to within 0.1% of the chain's own
   estimate of its channel, but that estimate is itself 3 to 6% off the true channel
   at 20 and 26 dB down at an input of -12 dBFS rms, because the FFT's output there is

@@ -1064,23 +1064,24 @@ mode without derates, on the parasitics that the sign-off run writes for its slo
 corner, which it extracts at maximum RC. Every sink is read at the edge that launches
 its data. The check fails when that file is missing or unreadable, or when it leaves any
 part of a clock net's wires without parasitics. It passed in the release 1.6 whole run
-(clean checkout of commit ``2d8d5de``):
+(clean checkout of commit ``800f741``):
 
 ============================ ======================= =============================
 figure                       value                   mode
 ============================ ======================= =============================
-``clk`` skew                 0.579 ns                shift, port A select at 1
-``clk`` insertion delay      up to 2.678 ns          shift
-``adc_clk`` skew             0.307 ns                func
-``spi_sclk`` skew            0.435 ns                func
-``llr_div`` insertion delay  3.395 ns                func
+``clk`` skew                 0.371 ns                shift, port A select at 0
+``clk`` insertion delay      up to 2.274 ns          shift
+``adc_clk`` skew             0.375 ns                func
+``spi_sclk`` skew            0.316 ns                func
+``llr_div`` insertion delay  2.993 ns                func
 trunk                        Metal4 and Metal5,      every mode
                              0.400 um wide away
                              from the pins
 ============================ ======================= =============================
 
-The ``llr_div`` insertion delay includes the divider flop and its mux, and is 0.105 ns
-under its target. The ``clk`` skew is the figure nearest its target, 0.021 ns under it.
+The ``llr_div`` insertion delay includes the divider flop and its mux, and is 0.507 ns
+under its target. The ``adc_clk`` skew is the figure nearest its target, 0.225 ns under
+it.
 
 Spare cells
 ===========

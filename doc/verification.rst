@@ -806,9 +806,10 @@ lock,design,bench,coverage,mutants -j 6`` on the development build) caught 28 of
 (1,023); the twelve runs took 22.0 s. None of the draw fell in ``pre_corr``'s new
 logic. The new confirmation was changed by hand only in the fault
 ``preamble_unconfirmed`` (every candidate taken), which the preamble run catches.
-The whole run of release 1.6 (commit ``2d8d5de``) drew the same mutants and caught 28
-of 30 and 18 of 20 with the same four survivors, at 100% of lines (1,773) and branches
-(1,023); the twelve runs took 21.5 s there.
+The whole run of release 1.6 with the delay line's latch rings (commit ``800f741``)
+caught 28 of 30 and 18 of 20 with the same four survivors, at 100% of lines (1,786) and
+branches (1,026); the twelve runs took 110 s there by the simulator's own times, against
+21.5 s with the line in flip-flops, over the 40 s advised.
 
 The new blocks were also mutated by hand in the unit testbenches, each change caught:
 the second normalization taken out of ``tone_pass`` (tone unit bench, directed tone
