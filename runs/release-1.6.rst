@@ -21,6 +21,7 @@ commit        sign-off                       own checks
                                              floorplan check (utilization 55.86%)
 ``2d8d5de``   SIGNOFF PASS, 31 passed        all passed but the floorplan check
                                              (utilization 55.86%)
+``800f741``   SIGNOFF PASS, 31 passed        all passed (utilization 54.50%)
 ============= ============================== =========================================
 
 First whole run
@@ -134,3 +135,47 @@ build/signoff/release`` started after the whole run had written its record::
 
 A CI trial of ``2d8d5de`` (``.ci/run`` in a clean checkout with an empty home folder)
 passed in 825 s.
+
+Third whole run
+===============
+
+The floorplan check of ``2d8d5de`` failed on utilization, so the delay line was rebuilt
+from latch rings and the clock stage changed (runs, delay line of latches). A clean
+checkout of ``800f741`` in an empty build folder gave SIGNOFF PASS for ``plrx_chip``,
+31 passed, with the lock compared, ``rebuilt`` 7 of 7, ``faults`` 7 of 7 and ``gatesim``
+24 of 24, and every own check passed::
+
+    note: utilization 54.50% of the routed design, window 51.00 to 55.00% (cells 744225 um2, macros 883096 um2, core 1728.48 x 1727.46 um)
+    worst insertion delay: 2.993 ns, llr_div in func (limit 3.5 ns)
+    worst skew: 0.375 ns, adc_clk in func (limit 0.60 ns)
+
+The sign-off's setup figure is 0: the inputs of the latch words borrow up to 2.53 ns of
+``adc_clk``'s high phase at the slow corner, and the timer reports them at 0 ns of
+slack. The worst ``clk`` path has +0.644 ns (func and mbist, slow corner, from
+``u_core/u_tone_pass/slot_half`` to ``product_a1[4]``, the tone pass's class of release
+1.5). Hold is +0.107 ns, power 42.12 mW, static
+drop 0.361% and 0.402%, and the worst followpin keeps 58.6% of its EM allowance. The
+mutants, 28 of 30 and 18 of 20, left the same four survivors, at 100% of lines and
+branches, but the twelve runs took 110 s by the simulator's own times, against 21.5 s
+before.
+
+========================= ============== ==============
+figure                    ``2d8d5de``    ``800f741``
+========================= ============== ==============
+utilization, routed       55.86%         54.50%
+cell area (um2)           785,223        744,710
+logic cells               34,515         37,522
+setup (sign-off figure)   +0.749 ns      0 (latch inputs)
+setup, ``clk`` paths      +0.749 ns      +0.644 ns
+hold                      +0.105 ns      +0.107 ns
+power                     45.55 mW       42.12 mW
+clk skew                  0.579 ns       0.371 ns
+llr_div insertion         3.395 ns       2.993 ns
+twelve runs               21.5 s         110 s
+========================= ============== ==============
+
+``signoff run --release`` on the same build, with the recorded figures and
+``signoff/pending`` emptied, passed every check that it had finished when this record was
+written. ``make strict-antenna`` on the run's GDS found no marker in 31 rules. The kit's
+extra DRC rules were not run on this layout. A CI trial of ``a26630c`` (``.ci/run`` on a
+clean checkout with an empty home) passed in 1,521 s.
