@@ -175,7 +175,6 @@ twelve runs               21.5 s         110 s
 ========================= ============== ==============
 
 ``signoff run --release`` on the same build, with the recorded figures and
-``signoff/pending`` emptied, passed every check that it had finished when this record was
-written. ``make strict-antenna`` on the run's GDS found no marker in 31 rules. The kit's
+``signoff/pending`` emptied, gave SIGNOFF PASS, 32 passed, ``record`` 18 of 18. ``make strict-antenna`` on the run's GDS found no marker in 31 rules. The kit's
 extra DRC rules were not run on this layout. A CI trial of ``a26630c`` (``.ci/run`` on a
 clean checkout with an empty home) passed in 1,521 s.

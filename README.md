@@ -43,8 +43,8 @@ locked limits, gave SIGNOFF PASS for `plrx_chip` (31 passed, lock compared, `reb
 of 7, `faults` 7 of 7, `gatesim` 24 of 24), and every own check that the target runs
 after it passed, the floorplan check among them at 54.50% (runs, whole run, release
 1.6). `signoff run --release` on the same build, with the figures that the run recorded
-and `signoff/pending` emptied as the next commit has them, had passed every check it had
-finished when this was written (runs, whole run, release 1.6). Every
+and `signoff/pending` emptied as the next commit has them, gave SIGNOFF PASS (32
+passed, `record` 18 of 18). Every
 figure below comes from that run's build unless a row names another run. Later commits
 change only documents and run records.
 
