@@ -76,10 +76,13 @@ def cell_outlines(box, layer=None):
 
 
 def fill_units(area, width, height, spacing):
-    """Units that fit in area, and the area left over at spacing from them.
+    """Units that fit in area, and the area left over at spacing from every one of them.
 
     The fill runs in units of the manufacturing grid, on an area shrunk by one grid step, so
-    that every unit lands on the grid and stays inside the area once scaled back."""
+    that every unit lands on the grid and stays inside the area once scaled back. The area
+    left over is the whole area less every kept unit grown by the spacing, so that a later,
+    smaller unit keeps the spacing from units in every polygon of the area, diagonal
+    neighbours across a blockage's corner included, and not only from those in its own."""
     scratch = db.Layout()
     scratch.dbu = GRID * layout.dbu
     unit = scratch.create_cell("unit")
@@ -89,9 +92,8 @@ def fill_units(area, width, height, spacing):
         return micron(value) // GRID
 
     footprint = db.Box(0, 0, steps(width), steps(height))
-    remaining = db.Region()
     target.fill_region(area.sized(-GRID).transformed(db.ICplxTrans(1.0 / GRID)), unit.cell_index(), footprint,
-                       db.Vector(steps(width + spacing), 0), db.Vector(0, steps(height + spacing)), None, remaining,
+                       db.Vector(steps(width + spacing), 0), db.Vector(0, steps(height + spacing)), None, None,
                        db.Vector(steps(spacing), steps(spacing)), None)
     units = db.Region()
     units.merged_semantics = False
@@ -108,7 +110,8 @@ def fill_units(area, width, height, spacing):
                    for polygon in units.interacting(crowded.second_edges()).each()}
     corners = [(box.left * GRID, box.bottom * GRID) for box in (polygon.bbox() for polygon in units.each())
                if (box.left, box.bottom) not in dropped]
-    return corners, remaining.transformed(db.ICplxTrans(float(GRID))), len(dropped)
+    kept = db.Region([db.Box(x, y, x + micron(width), y + micron(height)) for x, y in corners])
+    return corners, area - kept.sized(micron(spacing)), len(dropped)
 
 
 def fill_kind(area, units):
