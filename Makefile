@@ -278,6 +278,31 @@ extra-drc: finish
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/$(TOP).toml
 	signoff run $(EXTRA_DRC_DIR)/$(TOP).toml --only drc -j 2 -D flow=$(FLOW_DIR) --out $(EXTRA_DRC_DIR)/run
 
+# The kit's main and extra rules on squares cut out of the chip's GDS, at the places given,
+# in minutes where the extra rules on the whole chip take one to two hours. The places are
+# those of the Metal2 fill spacing markers that the extra rules found on the release 1.6 GDS.
+# Only markers more than 5 um inside a square count, since the cut edges break rules.
+DRC_CLIP_GDS ?= $(FLOW_DIR)/final/$(TOP).gds
+DRC_CLIP_DIR ?= $(BUILD)/signoff/drc-clips
+DRC_CLIP_PLACES ?= 778.02,1211.07 1904.16,492.39
+DRC_CLIP_HALF := 30
+
+.PHONY: drc-clips
+drc-clips: $(if $(filter $(FLOW_DIR)/final/$(TOP).gds,$(DRC_CLIP_GDS)),finish)
+	rm -rf $(DRC_CLIP_DIR)
+	mkdir -p $(DRC_CLIP_DIR)
+	status=0; for place in $(DRC_CLIP_PLACES); do \
+	    x=$${place%,*}; y=$${place#*,}; clip=$(abspath $(DRC_CLIP_DIR))/at_$${x}_$${y}; \
+	    python3 scripts/drc_clip.py cut --input $(DRC_CLIP_GDS) --x $$x --y $$y --half $(DRC_CLIP_HALF) \
+	        --output $$clip.gds || exit 1; \
+	    python3 $(KLAYOUT_TECH)/tech/drc/run_drc.py --path=$$clip.gds --topcell=$(TOP) --run_dir=$$clip \
+	        --no_density --mp=2 > $$clip.log 2>&1; \
+	    grep -q -e 'DRC Check Passed' -e 'Violations were detected' $$clip.log \
+	        || { tail -20 $$clip.log; echo "FAIL: the kit's decks did not finish on $$clip.gds"; exit 1; }; \
+	    python3 scripts/drc_clip.py markers --reports "$$clip/*.lyrdb" --x $$x --y $$y --half $(DRC_CLIP_HALF) \
+	        || status=1; \
+	done; exit $$status
+
 # the strict antenna deck on the chip's GDS
 .PHONY: strict-antenna
 strict-antenna: strict-antenna-layout
