@@ -77,6 +77,10 @@ blockage could come closer than the spacing, down to 0.385 um::
 
 The fill now runs in grid steps, and one unit of each pair closer than its own spacing is
 dropped (2 on Metal1, 54 on Metal2, 139 on Metal3, 170 on Metal4 and 127 on Metal5).
+Each smaller unit fills the whole fill area of its tile less every unit kept so far, grown
+by the spacing of the unit that was kept, so it keeps that spacing from units in every
+polygon of the area, diagonal neighbours included (runs, whole run, release 1.6, Fill
+spacing; the figures of this record were made before that).
 
 =============================== ========== ========== =========================================
 run                             Metal2     Metal3     markers

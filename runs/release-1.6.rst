@@ -21,7 +21,12 @@ commit        sign-off                       own checks
                                              floorplan check (utilization 55.86%)
 ``2d8d5de``   SIGNOFF PASS, 31 passed        all passed but the floorplan check
                                              (utilization 55.86%)
-``800f741``   SIGNOFF PASS, 31 passed        all passed (utilization 54.50%)
+``800f741``   SIGNOFF PASS, 31 passed        all passed (utilization 54.50%); the kit's
+                                             extra DRC rules, not run then, find two
+                                             M2Fil.b markers in its GDS
+``d3c71c0``   SIGNOFF PASS, 31 passed        all passed (utilization 54.50%); the fill
+                                             keeps its spacing, and the kit's extra
+                                             rules find no marker
 ============= ============================== =========================================
 
 First whole run
@@ -178,3 +183,90 @@ twelve runs               21.5 s         110 s
 ``signoff/pending`` emptied, gave SIGNOFF PASS, 32 passed, ``record`` 18 of 18. ``make strict-antenna`` on the run's GDS found no marker in 31 rules. The kit's
 extra DRC rules were not run on this layout. A CI trial of ``a26630c`` (``.ci/run`` on a
 clean checkout with an empty home) passed in 1,521 s.
+
+Fill spacing
+============
+
+The kit's extra rules, which the sign-off leaves out on a design of over 10,000 cells,
+were run on cuts of the GDS of ``800f741``. They found two Metal2 fill pairs closer than
+M2Fil.b's 0.42 um, corner to corner: a 2 x 5 um unit at (778.21, 1206.025) um and a 2 x 2
+um unit at (775.825, 1211.105) um, 0.393 um apart, and a 1 x 2 um unit at (1903.005,
+490.29) um and a 2 x 2 um unit at (1904.305, 492.485) um, 0.358 um apart. The script
+gives the cause: the area that a smaller unit filled was what KLayout's fill call had
+left of each polygon of the tile's fill area on its own, so a smaller unit kept its
+spacing only from units in its own polygon, and a polygon that took no larger unit took
+no smaller one either. No other fill layer had a pair under its rule, by a space check of
+each fill layer of the whole GDS at its rule's distance with KLayout's Python module (a
+probe, not kept in the project; the extra rules below judge the new GDS).
+
+``scripts/fill.py`` (``d3c71c0``) now gives each smaller unit the whole fill area of the
+tile less every unit kept so far, grown by that unit's spacing. This also lets the
+smaller units into polygons that took no larger unit, so the fill grew:
+
+========== ============= =============
+layer      ``800f741``   ``d3c71c0``
+========== ============= =============
+Activ      42.45%        42.44%
+Metal1     42.42%        46.75%
+Metal2     40.48%        42.66%
+Metal3     45.34%        46.13%
+Metal4     47.84%        48.52%
+Metal5     50.20%        51.08%
+TopMetal1  50.98%        50.98%
+TopMetal2  54.36%        54.36%
+========== ============= =============
+
+The density rules pass (``make finish``, the kit's deck in density-only mode), and the
+keep-out holds fill only, Metal2 at 71.4%.
+
+``make drc-clips`` cuts a 60 um square around each of the two places out of the GDS and
+runs the kit's main and extra rules (``run_drc.py`` without density) on it, counting the
+markers more than 5 um inside the cut, since the cut edges break rules::
+
+    GDS of 800f741 (the release 1.6 fill script, on the same DEF)
+    1 reports, 893 markers, 2 more than 5 um inside the cut (748.02,1181.07;808.02,1241.07)
+      M2Fil.b at (777.825,1210.937;778.21,1211.193)
+      M2Fil.b at (777.798,1211.025;778.237,1211.105)
+    1 reports, 671 markers, 2 more than 5 um inside the cut (1874.16,462.39;1934.16,522.39)
+      M2Fil.b at (1903.933,492.29;1904.377,492.485)
+      M2Fil.b at (1904.005,492.191;1904.305,492.584)
+    FAIL: markers inside the cut
+
+    GDS of d3c71c0
+    1 reports, 910 markers, 0 more than 5 um inside the cut (748.02,1181.07;808.02,1241.07)
+    1 reports, 677 markers, 0 more than 5 um inside the cut (1874.16,462.39;1934.16,522.39)
+
+A clean checkout of ``d3c71c0`` in an empty build folder (``make signoff THREADS=4
+SIGNOFF_FLAGS=--record``) gave SIGNOFF PASS for ``plrx_chip``, 31 passed, with the lock
+compared, ``rebuilt`` 7 of 7, ``faults`` 7 of 7 and ``gatesim`` 24 of 24, and every own
+check passed. Its DEF has the same SHA-256 as that of ``800f741``'s run, and it wrote the
+same 16 figures into ``runs/signoff.csv``; the clock check, the EM report and the
+utilization read the same. The twelve runs took 233 s by the simulator's own times, with
+a CI trial and the extra DRC rules on the machine at the same time (110 s in the run of
+``800f741``). ``drc`` passed in 2,672 s::
+
+    PASS  drc          3 of 3 items passed, 2672 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+``signoff run signoff/plrx_chip.toml --release -j 6 --out build/signoff/release`` on the
+same build and commit, started after the whole run had written its record::
+
+    PASS  faults       7 of 7 items passed, 686 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS plrx_chip: 32 passed; not applicable: frozen, levels
+
+``make extra-drc`` ran the kit's extra rules on the development build of ``d3c71c0``,
+whose DEF has the same SHA-256 and whose GDS has the same 65 layer digests as the whole
+run's (``scripts/gds_layers.py digest``)::
+
+    PASS  drc          3 of 3 items passed, 6746 s
+    deck: ran 863 KLayout rules, density; 0 markers
+
+``make strict-antenna`` on the same development build::
+
+    rules in the report: 31, markers: 0
+    PASS: no marker over the allowance of 220
+
+A CI trial of ``ee89e1b`` (``.ci/run`` on a clean checkout with an empty home) passed in
+2,025 s.
+

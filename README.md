@@ -37,16 +37,21 @@ Release 1.6 keeps release 1.5's fixes: frames through echoes within the guard in
 (DR-49), a frame starting right after the last window of the one before (DR-50), and
 STATUS bit 3 (`MBIST_BUSY`) reading `mbist_busy | mbist_done`.
 
-Release 1.6 passes the sign-off. A clean checkout of commit `800f741`, rebuilt by
+Release 1.6 passes the sign-off. A clean checkout of commit `d3c71c0`, rebuilt by
 `make signoff THREADS=4 SIGNOFF_FLAGS=--record` in an empty build folder beside the
 locked limits, gave SIGNOFF PASS for `plrx_chip` (31 passed, lock compared, `rebuilt` 7
 of 7, `faults` 7 of 7, `gatesim` 24 of 24), and every own check that the target runs
 after it passed, the floorplan check among them at 54.50% (runs, whole run, release
-1.6). `signoff run --release` on the same build, with the figures that the run recorded
-and `signoff/pending` emptied as the next commit has them, gave SIGNOFF PASS (32
-passed, `record` 18 of 18). Every
-figure below comes from that run's build unless a row names another run. Later commits
-change only documents and run records.
+1.6). `signoff run --release` on the same build gave SIGNOFF PASS (32 passed, `record`
+18 of 18). The kit's extra DRC rules, which the sign-off leaves out on a design of this
+size, found no marker on the same masks (`make extra-drc`, 863 rules and density).
+Every figure below comes from that run's build unless a row names another run. Later
+commits change only documents and run records.
+
+The GDS of `d3c71c0` replaces that of `800f741`, the first signed-off release 1.6
+build, whose Metal2 fill broke the kit's extra rule M2Fil.b (fill space 0.42 um) at two
+places, (778.02, 1211.07) and (1904.16, 492.39) um, with fill pairs 0.393 and 0.358 um
+apart diagonally. The layout database is the same (same DEF); only the fill differs.
 
 Releases 1.0 to 1.5 are rebuilt from their commits (`2e91616`, `212eb87`, `86a892b`,
 `2fd0f83`, `a408e07` and `c6f8339`), and their verdicts are those recorded in `runs/`.
@@ -81,17 +86,17 @@ aim of +0.10 ns. The release 1.6 layout was not timed at 7.69 ns.
 | insertion delay | 3.5 ns from the pad at the slow corner, maximum RC | worst `llr_div`, 2.993 ns in func | `make check-clock` on the sign-off's slow-corner parasitics |
 | clock trunk | Metal4 and Metal5 at twice minimum width and spacing | 0.400 um wide, 0.420 um spacing, every segment away from the pins, no run against a layer's direction | `make check-clock` |
 | floorplan | release 1.1's | die, rows, pads, macros and orientations, pins, keep-out, power grid and trunk buffer as released | `make check-floorplan-release` |
-| routing | Metal1 to Metal5, no violation | 0 router violations, 0 antennas; the strict antenna deck finds no marker in 31 rules | whole sign-off; `make strict-antenna` on the whole run's GDS |
+| routing | Metal1 to Metal5, no violation | 0 router violations, 0 antennas; the strict antenna deck finds no marker in 31 rules | whole sign-off; `make strict-antenna` on the development build of `d3c71c0` (same GDS layer digests as the whole run's) |
 | static IR drop | 1.6% per rail at the workload | VDD 0.361%, VSS 0.402% (estimate, abstract SRAM views) | whole sign-off |
 | EM | 33.6% of the LEF DC limit at the workload | worst followpin 58.6% margin (VSS), worst strap 70.3%, worst via array 87.2% | `make check-em` (runs/em-ir-report.txt) |
-| DRC and LVS | no marker | pass, main rules and density, on the bonded GDS with the pin labels on the bond pads; the kit's extra rules were not run on this layout | whole sign-off |
-| density | the kit's minimum on every layer | Metal2 40.48% against 35%; every layer within its limits | `make finish` |
+| DRC and LVS | no marker | pass, main rules and density, on the bonded GDS with the pin labels on the bond pads; the kit's extra rules pass too (863 rules and density, 0 markers, 6,746 s), as do its main and extra rules on 60 um squares at the two places where the GDS of `800f741` broke M2Fil.b | whole sign-off; `make extra-drc` on the development build of `d3c71c0` (same DEF and same 65 GDS layer digests as the whole run's); `make drc-clips` |
+| density | the kit's minimum on every layer | Metal2 42.66% against 35% (Metal1 46.75%, Activ 42.44%); every layer within its limits, in the whole chip and in the deck's 800 um windows | `make finish` |
 | bond pads | one on each of the 55 pads | 55 of 70 um with 65.8 um openings, smallest pitch 89 um, 30.7 um from the seal ring | `make finish`; integration notes, Bond pads |
 | power at the workload | | 42.12 mW (estimate, abstract SRAM views), 45.55 mW before the latch rings | whole sign-off |
 | scan | four chains within one flop | shift passes end to end on the hand-off netlist; chains of 1,190, 1,189, 1,189 and 1,189 flops, spare flops and the delay line's latch words outside them | `make check-scan` |
 | reset | no control output unknown after reset | pass, four states, hand-off netlist | `make check-reset-layout` |
 | MBIST | all eight macros pass on the final netlist | pass on the hand-off netlist, after a time-out with `adc_clk` stopped; fails with a stuck bit in `state_ram` | `make check-mbist`, `make check-mbist-test` |
-| testbench | twelve runs, at most 40 s of repeated runs | 12 of 12 on the RTL and both netlists; lines (1,786) and branches (1,026) 100%; mutants 28 of 30 and 18 of 20; the twelve runs take 110 s by the simulator's own times, over the 40 s (open) | whole sign-off |
+| testbench | twelve runs, at most 40 s of repeated runs | 12 of 12 on the RTL and both netlists; lines (1,786) and branches (1,026) 100%; mutants 28 of 30 and 18 of 20; the twelve runs take 233 s by the simulator's own times, beside a CI trial and the extra DRC rules on the same machine (110 s in the whole run of `800f741`), over the 40 s (open) | whole sign-off |
 | testbench at both periods | the twelve runs at 8.51 and 7.69 ns | 24 of 24 on the RTL; backtoback plays the 23.88 ns case at 7.69 ns | `make bench-periods` (in CI) |
 | scope of the change | modules outside the delay line's change unchanged | 28 of 28 proved equal to their RTL at `2d8d5de`, both ways (3 touched); fails on a planted change in `llr_out` | `make scope-equivalence` at `46062c8`, `make scope-equivalence-test` |
 | equivalence | netlist equal to the RTL | the final netlist proved equal to the RTL by the sign-off's equiv check; the views' netlist proved equal to the hand-off netlist | whole sign-off; `make views-equivalence` |
@@ -131,7 +136,8 @@ Closed:
 - The testbench at any core period (DR-45), and the path census at 130 MHz (DR-46) on
   a routed trial of the release 1.4 function (runs, speed grade census).
 - Layout from synthesis to a routed GDS with bond pads, seal ring and fill, on release
-  1.1's floorplan, with 33 spare groups, area recovery and hand-off views.
+  1.1's floorplan, with 33 spare groups, area recovery and hand-off views. The kit's
+  main and extra DRC rules find no marker on the GDS (`make extra-drc`).
 - The clock check judges insertion delay and skew on the sign-off's own slow-corner
   parasitics, at maximum RC, for every clock, `llr_div` included (runs, clock check
   at maximum RC).
@@ -157,7 +163,8 @@ Open, and known weaknesses:
   reports them at 0 ns of setup slack, so the sign-off's `setup_slack_ns` is 0 and the
   setup figures above are read from its report of the `clk` path group. The flip-flop
   paths' setup at the kit's own cell Liberty was not read apart from the latch inputs.
-- The testbench's twelve runs take 110 s by the simulator's own times in the sign-off,
+- The testbench's twelve runs take 110 s by the simulator's own times in the sign-off
+  of `800f741` (233 s in that of `d3c71c0`, on a machine shared with other runs),
   against the 40 s advised (21.5 s before the latch rings). The latch cells and the 207
   more clock gates are what changed; which of them costs the time was not measured. The
   function checks take correspondingly longer.
@@ -170,7 +177,6 @@ Open, and known weaknesses:
   no figure of the specification bounds.
 - Hold at the kit's own cell Liberty revision is +0.101 ns at the fast corner (+0.107 ns
   in the sign-off), only 1 ps over the 0.10 ns kept (integration notes, Hand-off views).
-- The kit's extra DRC rules were not run on this layout.
 - Mutant survivors: four, the same as in release 1.5 (`host_busy` never reset, a
   slicer span bit, `spi_write` stuck at 1, `search_d2` never reset), each with its
   reason in the verification plan.
@@ -230,7 +236,9 @@ views, runs the whole sign-off of `plrx_chip`, copies the run's netlist into the
 and then runs every own check on the chip and its views, even when one fails.
 `make views-commit` copies the LEF, Liberty and SDC views into `views/` after a change
 that moves them. `make extra-drc` runs the kit's extra DRC rules on the GDS (one to two
-and a half hours on two cores), and `make strict-antenna` the strict copy of the kit's antenna deck
+and a half hours on two cores), `make drc-clips` runs the kit's main and extra rules on
+60 um squares cut out of the GDS at the places that `DRC_CLIP_PLACES` lists (about
+90 s a square, counting only markers more than 5 um inside the cut), and `make strict-antenna` the strict copy of the kit's antenna deck
 on it (about 45 minutes). `model/echo_scan.py` runs the reference model's detector over
 single echoes and random false preambles, with the rules of releases 1.4 and 1.5 for
 comparison (runs, false preambles and echoes at lag 128).
