@@ -46,7 +46,8 @@ after it passed, the floorplan check among them at 54.50% (runs, whole run, rele
 18 of 18). The kit's extra DRC rules, which the sign-off leaves out on a design of this
 size, found no marker on the same masks (`make extra-drc`, 863 rules and density).
 Every figure below comes from that run's build unless a row names another run. Later
-commits change only documents and run records.
+commits add `make drc-clips` (`scripts/drc_clip.py`), which builds nothing, and change
+documents and run records.
 
 The GDS of `d3c71c0` replaces that of `800f741`, the first signed-off release 1.6
 build, whose Metal2 fill broke the kit's extra rule M2Fil.b (fill space 0.42 um) at two
